@@ -1,0 +1,408 @@
+module spi_regs #(
+    parameter LANES = 8
+) (
+    input  wire         clk_spi,
+    input  wire         rst_spi_n,
+    input  wire         spi_mosi,
+    output wire         spi_miso,
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_en,
+    output wire         cfg_corr_en,
+    output wire         cfg_trk_en,
+    output wire [15:0]  cfg_doppler_step,
+    output wire [13:0]  cfg_window_len,
+    output wire [13:0]  cfg_blanking,
+    output wire [7:0]   cfg_thr,
+    output wire [3:0]   cfg_nshift,
+    output wire [15:0]  cfg_noise_min,
+    output wire [3:0]   cfg_hold,
+    output wire [7:0]   cfg_xfrac,
+    output wire [7:0]   cfg_sfrac,
+    output wire [13:0]  cfg_turn,
+    output wire [3:0]   cfg_groups,
+    output wire [127:0] cfg_trk,
+    output wire [3:0]   blk_rst,
+    output wire         irq,
+    output wire         spi_tmpl_req,
+    output wire         spi_tmpl_we,
+    output wire [7:0]   spi_tmpl_addr,
+    output wire [63:0]  spi_tmpl_wdata,
+    input  wire         spi_tmpl_ack,
+    input  wire         spi_tmpl_refused,
+    input  wire [63:0]  spi_tmpl_rdata,
+    output wire         spi_trk_req,
+    output wire [9:0]   spi_trk_addr,
+    input  wire         spi_trk_ack,
+    input  wire [63:0]  spi_trk_rdata,
+    input  wire         st_window,
+    input  wire         st_tracking,
+    input  wire         st_hist_ready,
+    input  wire         ev_ping_done,
+    input  wire         ev_detection,
+    input  wire         ev_tag_error,
+    input  wire         ev_overrun,
+    input  wire         ev_rpt_overflow,
+    input  wire         ev_cand_overflow,
+    input  wire         ev_meas_overflow,
+    input  wire [31:0]  ts,
+    input  wire [15:0]  lag_cycles,
+    input  wire [31:0]  track_cycles,
+    input  wire         clear_done_det,
+    input  wire         clear_done_meas,
+    input  wire         clear_done_trk
+);
+
+    localparam [15:0] ID_VALUE = 16'h4D54;
+    localparam integer LANES_COUNT = LANES;
+    localparam [7:0]  LANES_VALUE = LANES_COUNT[7:0];
+    localparam [15:0] VERSION_VALUE = {8'h01, LANES_VALUE};
+    localparam integer GROUPS_COUNT = (64 + LANES - 1) / LANES;
+    localparam [3:0]  GROUPS_RESET = GROUPS_COUNT[3:0];
+
+    localparam [6:0] A_ID = 7'h00;
+    localparam [6:0] A_VERSION = 7'h01;
+    localparam [6:0] A_CTRL = 7'h02;
+    localparam [6:0] A_STATUS = 7'h03;
+    localparam [6:0] A_EVENTS = 7'h04;
+    localparam [6:0] A_IRQ_MASK = 7'h05;
+    localparam [6:0] A_DOPPLER_STEP = 7'h06;
+    localparam [6:0] A_WINDOW_LEN = 7'h07;
+    localparam [6:0] A_BLANKING = 7'h08;
+    localparam [6:0] A_THRESH = 7'h09;
+    localparam [6:0] A_NOISE_MIN = 7'h0A;
+    localparam [6:0] A_HOLD = 7'h0B;
+    localparam [6:0] A_XFRAC = 7'h0C;
+    localparam [6:0] A_TURN = 7'h0D;
+    localparam [6:0] A_GROUPS = 7'h0E;
+    localparam [6:0] A_TIMESTAMP_HI = 7'h0F;
+    localparam [6:0] A_TIMESTAMP_LO = 7'h10;
+    localparam [6:0] A_LAG_CYCLES = 7'h11;
+    localparam [6:0] A_TRACK_CYCLES_HI = 7'h12;
+    localparam [6:0] A_TRACK_CYCLES_LO = 7'h13;
+    localparam [6:0] A_TMPL_ADDR = 7'h20;
+    localparam [6:0] A_TMPL_D0 = 7'h21;
+    localparam [6:0] A_TMPL_D1 = 7'h22;
+    localparam [6:0] A_TMPL_D2 = 7'h23;
+    localparam [6:0] A_TMPL_D3 = 7'h24;
+    localparam [6:0] A_TRK_ADDR = 7'h28;
+    localparam [6:0] A_TRK_D0 = 7'h29;
+    localparam [6:0] A_TRK_D1 = 7'h2A;
+    localparam [6:0] A_TRK_D2 = 7'h2B;
+    localparam [6:0] A_TRK_D3 = 7'h2C;
+
+    localparam [1:0] S_IDLE = 2'd0;
+    localparam [1:0] S_TMPL = 2'd1;
+    localparam [1:0] S_TRK = 2'd2;
+
+    wire        cmd_req;
+    wire        cmd_read;
+    wire [6:0]  cmd_addr;
+    wire [15:0] cmd_wdata;
+    wire        cmd_req_sync;
+
+    reg         answer_toggle_q;
+    reg  [15:0] answer_data_q;
+
+    reg         req_seen_q;
+    reg         pending_q;
+    reg  [1:0]  state_q;
+
+    reg  [7:0]  ctrl_q;
+    reg  [7:0]  events_q;
+    reg  [7:0]  irq_mask_q;
+    reg  [15:0] doppler_step_q;
+    reg  [13:0] window_len_q;
+    reg  [13:0] blanking_q;
+    reg  [11:0] thresh_q;
+    reg  [15:0] noise_min_q;
+    reg  [3:0]  hold_q;
+    reg  [15:0] xfrac_q;
+    reg  [13:0] turn_q;
+    reg  [3:0]  groups_q;
+    reg  [15:0] ts_hi_q;
+    reg  [15:0] trk_param_q [0:7];
+    reg  [7:0]  tmpl_addr_q;
+    reg  [63:0] tmpl_data_q;
+    reg  [9:0]  trk_addr_q;
+    reg  [63:16] trk_data_q;
+    reg         tmpl_req_q;
+    reg         tmpl_we_q;
+    reg         trk_req_q;
+    reg         ready_q;
+    reg         irq_q;
+
+    reg  [15:0] read_value;
+    reg  [7:0]  events_clear;
+    reg         access_error;
+
+
+    // spi clock domain
+    spi_slave u_slave (
+        .clk_spi       (clk_spi),
+        .rst_spi_n     (rst_spi_n),
+        .spi_mosi      (spi_mosi),
+        .spi_miso      (spi_miso),
+        .cmd_req       (cmd_req),
+        .cmd_read      (cmd_read),
+        .cmd_addr      (cmd_addr),
+        .cmd_wdata     (cmd_wdata),
+        .answer_toggle (answer_toggle_q),
+        .answer_data   (answer_data_q)
+    );
+
+    sync_bit u_sync_req (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (cmd_req),
+        .q     (cmd_req_sync)
+    );
+
+    // the held command is stable from before the request edge until the next frame
+    wire request_edge = cmd_req_sync && !req_seen_q;
+    wire start = (request_edge || pending_q) && state_q == S_IDLE;
+    wire all_clear = clear_done_det & clear_done_meas & clear_done_trk;
+    wire tmpl_blocked = ctrl_q[0] | ctrl_q[5];
+    wire trk_blocked = ctrl_q[6];
+    wire do_read = start && cmd_read && ready_q;
+    wire do_write = start && !cmd_read && ready_q;
+
+    // plain register read
+    always @(*) begin
+        read_value = 16'd0;
+        case (cmd_addr)
+            A_ID: read_value = ID_VALUE;
+            A_VERSION: read_value = VERSION_VALUE;
+            A_CTRL: read_value = {8'd0, ctrl_q};
+            A_STATUS: read_value = {11'd0, ~all_clear, st_hist_ready, st_tracking, st_window, ready_q};
+            A_EVENTS: read_value = {8'd0, events_q};
+            A_IRQ_MASK: read_value = {8'd0, irq_mask_q};
+            A_DOPPLER_STEP: read_value = doppler_step_q;
+            A_WINDOW_LEN: read_value = {2'd0, window_len_q};
+            A_BLANKING: read_value = {2'd0, blanking_q};
+            A_THRESH: read_value = {4'd0, thresh_q};
+            A_NOISE_MIN: read_value = noise_min_q;
+            A_HOLD: read_value = {12'd0, hold_q};
+            A_XFRAC: read_value = xfrac_q;
+            A_TURN: read_value = {2'd0, turn_q};
+            A_GROUPS: read_value = {12'd0, groups_q};
+            A_TIMESTAMP_HI: read_value = ts_hi_q;
+            A_TIMESTAMP_LO: read_value = ts[15:0];
+            A_LAG_CYCLES: read_value = lag_cycles;
+            A_TRACK_CYCLES_HI: read_value = track_cycles[31:16];
+            A_TRACK_CYCLES_LO: read_value = track_cycles[15:0];
+            7'h18, 7'h19, 7'h1A, 7'h1B, 7'h1C, 7'h1D, 7'h1E, 7'h1F: read_value = trk_param_q[cmd_addr[2:0]];
+            A_TMPL_ADDR: read_value = {8'd0, tmpl_addr_q};
+            A_TMPL_D1: read_value = tmpl_data_q[31:16];
+            A_TMPL_D2: read_value = tmpl_data_q[47:32];
+            A_TMPL_D3: read_value = tmpl_data_q[63:48];
+            A_TRK_ADDR: read_value = {6'd0, trk_addr_q};
+            A_TRK_D1: read_value = trk_data_q[31:16];
+            A_TRK_D2: read_value = trk_data_q[47:32];
+            A_TRK_D3: read_value = trk_data_q[63:48];
+            default: read_value = 16'd0;
+        endcase
+    end
+
+    // template refusals
+    always @(*) begin
+        access_error = 1'b0;
+        if (state_q == S_TMPL && spi_tmpl_refused)
+            access_error = 1'b1;
+        if (do_read && cmd_addr == A_TMPL_D0 && tmpl_blocked)
+            access_error = 1'b1;
+        if (do_write && cmd_addr == A_TMPL_D3 && tmpl_blocked)
+            access_error = 1'b1;
+    end
+
+    always @(*) begin
+        events_clear = 8'd0;
+        if (do_write && cmd_addr == A_EVENTS)
+            events_clear = cmd_wdata[7:0];
+    end
+
+    // command handshake and access sequence
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            req_seen_q <= 1'b0;
+            pending_q <= 1'b0;
+            state_q <= S_IDLE;
+            answer_toggle_q <= 1'b0;
+            tmpl_req_q <= 1'b0;
+            tmpl_we_q <= 1'b0;
+            trk_req_q <= 1'b0;
+        end else begin
+            req_seen_q <= cmd_req_sync;
+            if (request_edge && state_q != S_IDLE)
+                pending_q <= 1'b1;
+            else if (start)
+                pending_q <= 1'b0;
+
+            case (state_q)
+                S_IDLE: begin
+                    if (start && cmd_read) begin
+                        if (ready_q && cmd_addr == A_TMPL_D0 && !tmpl_blocked) begin
+                            tmpl_req_q <= 1'b1;
+                            tmpl_we_q <= 1'b0;
+                            state_q <= S_TMPL;
+                        end else if (ready_q && cmd_addr == A_TRK_D0 && !trk_blocked) begin
+                            trk_req_q <= 1'b1;
+                            state_q <= S_TRK;
+                        end else begin
+                            answer_toggle_q <= ~answer_toggle_q;
+                        end
+                    end
+                    if (do_write && cmd_addr == A_TMPL_D3 && !tmpl_blocked) begin
+                        tmpl_req_q <= 1'b1;
+                        tmpl_we_q <= 1'b1;
+                        state_q <= S_TMPL;
+                    end
+                end
+                S_TMPL: begin
+                    if (spi_tmpl_ack || spi_tmpl_refused) begin
+                        tmpl_req_q <= 1'b0;
+                        state_q <= S_IDLE;
+                        if (!tmpl_we_q)
+                            answer_toggle_q <= ~answer_toggle_q;
+                    end
+                end
+                S_TRK: begin
+                    if (spi_trk_ack) begin
+                        trk_req_q <= 1'b0;
+                        state_q <= S_IDLE;
+                        answer_toggle_q <= ~answer_toggle_q;
+                    end
+                end
+                default: state_q <= S_IDLE;
+            endcase
+        end
+    end
+
+    // answer data, held until the next answer
+    always @(posedge clk) begin
+        if (start && cmd_read && state_q == S_IDLE) begin
+            if (!ready_q)
+                answer_data_q <= 16'd0;
+            else if (cmd_addr == A_TMPL_D0 || cmd_addr == A_TRK_D0)
+                answer_data_q <= 16'd0;
+            else
+                answer_data_q <= read_value;
+        end
+        if (state_q == S_TMPL && spi_tmpl_ack && !tmpl_we_q)
+            answer_data_q <= spi_tmpl_rdata[15:0];
+        if (state_q == S_TRK && spi_trk_ack)
+            answer_data_q <= spi_trk_rdata[15:0];
+    end
+
+    // register file
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ctrl_q <= 8'h00;
+            irq_mask_q <= 8'h00;
+            doppler_step_q <= 16'h0000;
+            window_len_q <= 14'h0800;
+            blanking_q <= 14'h0010;
+            thresh_q <= 12'h830;
+            noise_min_q <= 16'h0100;
+            hold_q <= 4'h2;
+            xfrac_q <= 16'h4040;
+            turn_q <= 14'h0000;
+            groups_q <= GROUPS_RESET;
+            ts_hi_q <= 16'h0000;
+            tmpl_addr_q <= 8'h00;
+            tmpl_data_q <= 64'd0;
+            trk_addr_q <= 10'd0;
+            trk_data_q <= 48'd0;
+            trk_param_q[0] <= 16'h0040;
+            trk_param_q[1] <= 16'h1900;
+            trk_param_q[2] <= 16'h0100;
+            trk_param_q[3] <= 16'h0666;
+            trk_param_q[4] <= 16'h0100;
+            trk_param_q[5] <= 16'h0100;
+            trk_param_q[6] <= 16'h0004;
+            trk_param_q[7] <= 16'h09C4;
+        end else begin
+            if (do_write) begin
+                case (cmd_addr)
+                    A_CTRL: ctrl_q <= cmd_wdata[7:0] & 8'hF3;
+                    A_IRQ_MASK: irq_mask_q <= cmd_wdata[7:0];
+                    A_DOPPLER_STEP: doppler_step_q <= cmd_wdata;
+                    A_WINDOW_LEN: window_len_q <= cmd_wdata[13:0];
+                    A_BLANKING: blanking_q <= cmd_wdata[13:0];
+                    A_THRESH: thresh_q <= cmd_wdata[11:0];
+                    A_NOISE_MIN: noise_min_q <= cmd_wdata;
+                    A_HOLD: hold_q <= cmd_wdata[3:0];
+                    A_XFRAC: xfrac_q <= cmd_wdata;
+                    A_TURN: turn_q <= cmd_wdata[13:0];
+                    A_GROUPS: groups_q <= cmd_wdata[3:0];
+                    7'h18, 7'h19, 7'h1A, 7'h1B, 7'h1C, 7'h1D, 7'h1E, 7'h1F: trk_param_q[cmd_addr[2:0]] <= cmd_wdata;
+                    A_TMPL_ADDR: tmpl_addr_q <= cmd_wdata[7:0];
+                    A_TMPL_D0: tmpl_data_q[15:0] <= cmd_wdata;
+                    A_TMPL_D1: tmpl_data_q[31:16] <= cmd_wdata;
+                    A_TMPL_D2: tmpl_data_q[47:32] <= cmd_wdata;
+                    A_TMPL_D3: tmpl_data_q[63:48] <= cmd_wdata;
+                    A_TRK_ADDR: trk_addr_q <= cmd_wdata[9:0];
+                    default: ;
+                endcase
+            end
+
+            if (do_read && cmd_addr == A_TIMESTAMP_LO)
+                ts_hi_q <= ts[31:16];
+            if (do_read && cmd_addr == A_TMPL_D3)
+                tmpl_addr_q <= tmpl_addr_q + 8'd1;
+            if (do_read && cmd_addr == A_TRK_D3)
+                trk_addr_q <= trk_addr_q + 10'd1;
+
+            if (state_q == S_TMPL && spi_tmpl_ack) begin
+                if (tmpl_we_q)
+                    tmpl_addr_q <= tmpl_addr_q + 8'd1;
+                else
+                    tmpl_data_q <= spi_tmpl_rdata;
+            end
+            if (state_q == S_TRK && spi_trk_ack)
+                trk_data_q <= spi_trk_rdata[63:16];
+        end
+    end
+
+    // events, status and interrupt
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            events_q <= 8'd0;
+            ready_q <= 1'b0;
+            irq_q <= 1'b0;
+        end else begin
+            events_q <= (events_q & ~events_clear) | {access_error, ev_meas_overflow, ev_cand_overflow, ev_rpt_overflow, ev_overrun, ev_tag_error, ev_detection, ev_ping_done};
+            if (all_clear)
+                ready_q <= 1'b1;
+            irq_q <= |(events_q & irq_mask_q);
+        end
+    end
+
+    // outputs
+    assign cfg_corr_en = ctrl_q[0];
+    assign cfg_trk_en = ctrl_q[1];
+    assign cfg_doppler_step = doppler_step_q;
+    assign cfg_window_len = window_len_q;
+    assign cfg_blanking = blanking_q;
+    assign cfg_thr = thresh_q[7:0];
+    assign cfg_nshift = thresh_q[11:8];
+    assign cfg_noise_min = noise_min_q;
+    assign cfg_hold = hold_q;
+    assign cfg_xfrac = xfrac_q[7:0];
+    assign cfg_sfrac = xfrac_q[15:8];
+    assign cfg_turn = turn_q;
+    assign cfg_groups = groups_q;
+    assign cfg_trk = {trk_param_q[7], trk_param_q[6], trk_param_q[5], trk_param_q[4], trk_param_q[3], trk_param_q[2], trk_param_q[1], trk_param_q[0]};
+
+    // the converter port stays in reset until the clear sequences after rst_n have ended
+    assign blk_rst = {ctrl_q[7:5], ctrl_q[4] | ~ready_q};
+
+    assign irq = irq_q;
+    assign spi_tmpl_req = tmpl_req_q;
+    assign spi_tmpl_we = tmpl_we_q;
+    assign spi_tmpl_addr = tmpl_addr_q;
+    assign spi_tmpl_wdata = tmpl_data_q;
+    assign spi_trk_req = trk_req_q;
+    assign spi_trk_addr = trk_addr_q;
+
+endmodule

@@ -1,0 +1,10 @@
+tests/models/sg13g2_mux2_2.v
+rtl/sync_bit.v
+rtl/sync_reset.v
+tests/models/sg13g2_slgcp_1.v
+rtl/clock_gate.v
+rtl/clock_mux.v
+rtl/clk_rst.v
+rtl/spi_slave.v
+rtl/spi_regs.v
+tests/unit/top/tb_spi.v

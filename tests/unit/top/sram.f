@@ -1,0 +1,3 @@
+-f tests/models/models.f
+rtl/sram_1p.v
+tests/unit/top/tb_sram.v
