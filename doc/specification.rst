@@ -310,7 +310,7 @@ The minimum length of ``rst_n`` is 500 ns, four periods of ``cnv_clk``, the slow
 Throughput budgets
 ==================
 
-A lag takes ``3 x G x 256`` cycles plus the chain fill of ``2 x LANES + 8`` cycles: 6,168 at eight lanes, 8,472 at six and 5,400 at ten, against 10,000 cycles a sample. After the window closes, the last lag, the close-out sweep (about 300 cycles) and the measurement of the last declarations come first. The engine then runs the predict half of target ``t + 1`` before the update half of target ``t``, while ``meas_assoc`` associates target ``t + 1`` against the stored prediction. At 1,700 cycles a target, 64 tracks take 108,800 cycles, and the worst case at six lanes is 8,472 + 300 + 108,800 = 117,572 cycles, under the 120,000 of the requirement.
+A lag takes ``3 x G x 256`` cycles plus the chain fill of ``2 x LANES + 4`` cycles: 6,164 at eight lanes, 8,464 at six and 5,400 at ten, against 10,000 cycles a sample. After the window closes, the last lag, the close-out sweep (about 300 cycles) and the measurement of the last declarations come first. The engine then runs the predict half of target ``t + 1`` before the update half of target ``t``, while ``meas_assoc`` associates target ``t + 1`` against the stored prediction. At 1,700 cycles a target, 64 tracks take 108,800 cycles, and the worst case at six lanes is 8,464 + 300 + 108,800 = 117,564 cycles, under the 120,000 of the requirement.
 
 Floorplan
 =========

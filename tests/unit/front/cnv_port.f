@@ -1,0 +1,3 @@
+rtl/sync_bit.v
+rtl/cnv_port.v
+tests/unit/front/tb_cnv_port.sv

@@ -1,0 +1,3 @@
+rtl/doppler_table.v
+rtl/doppler_rot.v
+tests/unit/front/tb_doppler_rot.sv
