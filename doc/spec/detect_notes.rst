@@ -1,0 +1,151 @@
+========================
+Detector and report port
+========================
+
+``detector`` applies the rules of :doc:`../specification` (Detection) to each lane result, keeps the per-code state in ``u_peak``, and hands declarations to ``rpt_port`` and ``meas_assoc``. ``rpt_port`` sends the reports of :doc:`../interface` (Report port). This page records how both are built and the choices that those pages leave open.
+
+``detector`` has the parameter ``LANES``, which ``merano_core`` passes down. It does not use ``cfg_groups``, because every pass brings its group on ``pass_group``. Its submodules are ``det_cross_code`` (lag maxima and cross-code flag) and ``det_meas_queue`` (measurement requests).
+
+Result pipeline
+===============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Registers
+   * - 2
+     - absolute values of the eight sums, and for each channel whether ``|I| > |Q|``; lane, code, bin, lag and slot of the result
+   * - 3
+     - four magnitudes; threshold ``T`` of the code
+   * - 4
+     - channel sum ``S``; new-peak decision
+   * - 5
+     - word 0 of the code updated in its entry; ``det_valid`` and the report fields
+
+The absolute values are taken before the input register, where the lane result path has time to spare, so that the magnitude stage holds only the swap and two additions. They are 19 bits wide because a pass sum never exceeds 255 x 2048 = 522,240 in magnitude. ``T`` is computed in the magnitude stage from the noise level fetched with word 0, beside the magnitudes and off the latency path.
+
+The results of a pass are counted: the ``n``-th ``res_valid_or`` pulse of a pass is lane ``n``, code ``pass_group x LANES + n``. A code above 63 is counted and otherwise ignored. Two passes can be in flight, which is all that the front end produces, and a third ``pass_start`` fails an assertion. The timestamp of a pass declaration is ``ts - 4`` in the cycle before edge 5, which is the lane's cycle 0.
+
+Per-code state in u_peak
+========================
+
+Each lane has an entry that holds word 0 of its code for the next pass, with the declaration decision and the cross-code flag. A lane's entry is fetched for a pass only after it has been written back from the previous one. A code is therefore never read while its write-back is pending, even when ``GROUPS`` is 1 and a pass revisits the codes of the one before. Two assertions check this and that every entry is loaded before its result reaches the input register.
+
+Each result with a live code also takes a slot at edge 2 that holds its 160-bit channel data. The slot is freed at edge 4 unless the result is a new peak, in which case words ``4 c + 1`` to ``4 c + 3`` are written one a cycle. Slot writes come first on the port, so that a slot whose last word is written in a cycle can take the result of that cycle. Lane ``i`` of a pass then needs its slot from cycle ``1 + 2 i`` to cycle ``6 + 3 i`` at the latest, and four slots (five at ten lanes) cover a pass in which every lane holds a new peak. An assertion checks that a slot is always free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Priority
+     - Access of the single port
+   * - 1
+     - clear after reset, 256 writes of zero
+   * - 2
+     - channel data of a new peak, words 1 to 3
+   * - 3
+     - write-back of word 0 from an entry
+   * - 4
+     - read of words 0 to 3 for the oldest measurement request
+   * - 5
+     - read of word 0 for a pass, the sweep or the per-ping clear
+
+A pass needs at most ``3 LANES`` slot writes, ``LANES`` write-backs, ``LANES`` fetches and four reads for each declaration, 90 of its 256 cycles at ten lanes.
+
+Declarations
+============
+
+A declaration of a bin-2 pass is decided when word 0 is fetched, about 250 cycles before the result, from the valid bit and ``L - Lp >= H``. At edge 5 the pipeline reports it with the fetched bin, lag and sum, and the new-peak decision at edge 4 treats the declared peak as not held.
+
+The cross-code flag is also formed at the fetch, one lag a cycle. ``det_cross_code`` keeps the largest sum and its code of the lag being computed, and stores them for lags indexed by the lag modulo 8 once a result of the next lag arrives (or before the sweep), already multiplied by ``XFRAC`` and shifted right by 8. The threshold multiplier does this in the cycle after that result, in which it has no threshold to compute. A tie keeps the code of the earlier pass. The per-ping clear empties the memory. A lag without sums (before the window, or skipped after ``OVERRUN``) reads as the lag eight before it, or as empty in the first eight lags of a ping; the test case generator rejects every case in which that could change a flag.
+
+Measurement requests
+====================
+
+A declaration pushes a record of its code and flag into a queue of eight as soon as the fetch has made it, so a request can reach ``meas_assoc`` before its report. The oldest record's words 0 to 3 are read from ``u_peak`` into the output registers (bin, lag and sum from word 0, channel data from words 1 to 3), and ``meas_valid`` is then held until ``meas_ready``. ``MEAS_OVERFLOW`` is set, and the declaration is not measured, in two cases:
+
+- the queue is full when the declaration is made;
+- the record's code holds a new peak before the record's words have been read, which would overwrite them.
+
+With ``meas_assoc`` taking a request every 21 cycles, no record of a pass in which all ten lanes declare and hold a new peak is dropped.
+
+Close-out sweep
+===============
+
+The sweep starts after ``close_sweep`` once no pass is in flight, every entry has been written back and no slot is in use. The largest sum of the last lag is scaled first. Word 0 of codes 0 to 63 is then read in order, and each held peak is declared with the ``SWEEP`` bit, its cross-code flag and the timestamp of the cycle in which its word 0 was read. A declaration takes 5 cycles and any other code 3, so 64 declarations end about 340 cycles after ``close_sweep``. The sweep does not wait for either queue: reports and requests that find their queue full are lost with ``RPT_OVERFLOW`` and ``MEAS_OVERFLOW``. The valid bits are left for the per-ping clear.
+
+``sweep_done`` is a one-cycle pulse after the sweep has ended and ``meas_assoc`` has taken every queued request, so that ``corr_sched`` can wait for ``meas_idle`` after it.
+
+Clears
+======
+
+After a reset all 256 words are written with zero, one a cycle. ``clear_done`` rises after the last write and stays high until the next reset. On ``ping_clear`` the detector waits until it is idle (a pending sweep goes first), empties the lag memory, reads word 0 of every code and writes it back with the valid bit cleared if it was set, keeping the noise level. This takes at most 256 cycles.
+
+Report port
+===========
+
+The output station is loaded at the end of every cycle with an odd timestamp (``rpt_phase`` 1), and ``rpt_data`` and ``rpt_valid`` load the station at the next rising edge of ``clk_rpt``. A pass declaration arrives in cycle 5, an odd one, so its first word is on the pads at edge 7. A sweep declaration can arrive in an even cycle and is then queued until the next station load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Word loaded into the station
+   * - 1
+     - next word of the report in progress
+   * - 2
+     - first word of the oldest queued detection report
+   * - 3
+     - first word of a detection report that arrives in that cycle
+   * - 4
+     - first word of the waiting track report
+   * - 5
+     - zero, with ``rpt_valid`` low
+
+The queue holds eight detection reports besides the one being sent, each as flags, bin, code, timestamp, lag and sum (78 bits). A queued report leaves the queue when its first word is loaded, and a declaration in that same cycle finds the freed place. A declaration that finds eight reports waiting is lost and sets ``RPT_OVERFLOW``. A track report is sent from ``trk_rpt_words`` as the tracker holds it, and ``trk_rpt_ready`` is a pulse in the cycle after its last word is loaded. ``rst_rpt_n`` empties the queue and clears the report in progress and the output registers.
+
+Size
+====
+
+Synthesis at the slow corner with every register kept as written, and with clock gates inferred for registers with an enable:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+     - Area (um2)
+     - Cells with clock gates
+     - Area with clock gates (um2)
+   * - ``detector``, 6 lanes
+     - 13,464
+     - 2,220
+     - 212,100
+     - 9,886
+     - 188,300
+   * - ``detector``, 8 lanes
+     - 14,497
+     - 2,368
+     - 228,100
+     - 10,782
+     - 203,000
+   * - ``detector``, 10 lanes
+     - 16,506
+     - 2,692
+     - 259,600
+     - 12,214
+     - 231,300
+   * - ``rpt_port``
+     - 3,299
+     - 743
+     - 60,100
+     -
+     -
+
+The registers are mostly storage that the rules demand at the worst case: one entry per lane, the slots for a pass in which every lane holds a new peak, the 205-bit measurement output, the lag memory and the eight queued reports. Registers with an enable cost a multiplexer each unless their clock is gated, which is why clock gating saves a quarter of the cells.
+
+Unit tests
+==========
+
+``tests/unit/detect`` holds two testbenches. ``tb_detector`` runs ``u_peak`` as ``sram_1p`` on the PDK's behavioural model and drives passes as the front end does, with lane ``i`` of a pass ``OFFSET`` + ``2 i`` cycles after ``pass_start``, and compares every declaration, its cycle at edge 5, every report word and every measurement request with a model of the rules. It covers a held peak declared after ``HOLD`` lags, a stronger bin in the lag that ends a hold, cross-code flags from codes in earlier and later groups, ``GROUPS`` = 1, the ``HOLD`` limits, a new peak in every lane of every pass, the sweep, the per-ping clear, a correlator reset in the middle of a lag, and the exact seven-cycle path to the pads. ``tb_rpt_port`` compares the port cycle by cycle with a model of the order above, with bursts that overflow the queue, track reports and report-port resets in the middle of a report.

@@ -1,0 +1,157 @@
+module det_meas_queue (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         push_valid,
+    input  wire [5:0]   push_code,
+    input  wire         push_xflag,
+    input  wire         drop_valid,
+    input  wire [5:0]   drop_code,
+    output wire         read_request,
+    output wire [7:0]   read_addr,
+    input  wire         read_grant,
+    input  wire [63:0]  peak_dout,
+    output reg          meas_valid,
+    output reg  [5:0]   meas_code,
+    output reg  [13:0]  meas_lag,
+    output reg  [1:0]   meas_bin,
+    output reg  [21:0]  meas_sum,
+    output reg          meas_xflag,
+    output reg  [159:0] meas_chan,
+    input  wire         meas_ready,
+    output wire         empty,
+    output reg          ev_overflow
+);
+
+    integer k;
+
+    // queued declarations
+    reg  [5:0] record_code [0:7];
+    reg        record_xflag [0:7];
+    reg  [7:0] record_live;
+    reg  [2:0] head;
+    reg  [2:0] tail;
+    reg  [3:0] count;
+    wire       full;
+    wire       push;
+    wire       pop;
+    reg        drop_hit;
+
+    // loader of the oldest declaration
+    reg        load_active;
+    reg  [2:0] load_word;
+    reg        capture;
+    reg  [1:0] capture_word;
+    wire       load_last;
+    wire       output_free;
+    wire       load_abort;
+
+    assign full = count[3];
+    assign push = push_valid && !full;
+    assign output_free = !load_active && (!meas_valid || meas_ready);
+    assign pop = output_free && count != 4'd0;
+
+    assign read_request = load_active && !load_word[2];
+    assign read_addr = {meas_code, load_word[1:0]};
+
+    // a read that returns in the same cycle as the drop was made before the new peak was written
+    assign load_last = capture && capture_word == 2'd3;
+    assign load_abort = drop_valid && load_active && meas_code == drop_code && !load_last;
+
+    always @(*) begin
+        drop_hit = 1'b0;
+        for (k = 0; k < 8; k = k + 1) begin
+            if (record_live[k] && record_code[k] == drop_code)
+                drop_hit = 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (push) begin
+            record_code[tail] <= push_code;
+            record_xflag[tail] <= push_xflag;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            record_live <= 8'd0;
+            head <= 3'd0;
+            tail <= 3'd0;
+            count <= 4'd0;
+            ev_overflow <= 1'b0;
+        end else begin
+            if (push)
+                tail <= tail + 3'd1;
+            if (pop)
+                head <= head + 3'd1;
+            if (push && !pop)
+                count <= count + 4'd1;
+            else if (pop && !push)
+                count <= count - 4'd1;
+
+            for (k = 0; k < 8; k = k + 1) begin
+                if (push && tail == k[2:0])
+                    record_live[k] <= 1'b1;
+                else if (pop && head == k[2:0])
+                    record_live[k] <= 1'b0;
+                else if (drop_valid && record_code[k] == drop_code)
+                    record_live[k] <= 1'b0;
+            end
+
+            ev_overflow <= (push_valid && full) || (drop_valid && drop_hit) || load_abort;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            load_active <= 1'b0;
+            load_word <= 3'd0;
+            capture <= 1'b0;
+            capture_word <= 2'd0;
+            meas_valid <= 1'b0;
+        end else begin
+            capture <= read_request && read_grant && !load_abort;
+            capture_word <= load_word[1:0];
+
+            if (pop) begin
+                load_active <= record_live[head] && !(drop_valid && record_code[head] == drop_code);
+                load_word <= 3'd0;
+            end else if (load_abort || load_last) begin
+                load_active <= 1'b0;
+            end else if (read_request && read_grant) begin
+                load_word <= load_word + 3'd1;
+            end
+
+            if (meas_valid && meas_ready)
+                meas_valid <= 1'b0;
+            else if (load_last && load_active)
+                meas_valid <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (pop) begin
+            meas_code <= record_code[head];
+            meas_xflag <= record_xflag[head];
+        end
+    end
+
+    // word 0 gives the held peak's bin, lag and sum, words 1 to 3 its channel data
+    always @(posedge clk) begin
+        if (capture) begin
+            case (capture_word)
+                2'd0: begin
+                    meas_bin <= peak_dout[59:58];
+                    meas_lag <= peak_dout[57:44];
+                    meas_sum <= peak_dout[43:22];
+                end
+                2'd1: meas_chan[63:0] <= peak_dout;
+                2'd2: meas_chan[127:64] <= peak_dout;
+                default: meas_chan[159:128] <= peak_dout[31:0];
+            endcase
+        end
+    end
+
+    assign empty = count == 4'd0 && !load_active && !meas_valid;
+
+endmodule

@@ -1,0 +1,2 @@
+rtl/rpt_port.v
+tests/unit/detect/tb_rpt_port.sv

@@ -1,0 +1,845 @@
+module tb;
+
+    parameter LANES = 8;
+    parameter OFFSET = 261;
+    parameter MEAS_BUSY = 20;
+    parameter DEBUG = 0;
+
+    localparam integer GROUP_COUNT = (64 + LANES - 1) / LANES;
+
+    reg          clk = 1'b0;
+    reg          rst_n = 1'b1;
+    reg          rst_corr_n = 1'b1;
+    reg  [31:0]  ts = 32'd0;
+    reg          gate_open = 1'b0;
+    wire         clk_rpt;
+    wire         rpt_phase;
+
+    reg  [159:0] res_or = 160'd0;
+    reg          res_valid_or = 1'b0;
+    reg          pass_start = 1'b0;
+    reg  [1:0]   pass_bin = 2'd0;
+    reg  [3:0]   pass_group = 4'd0;
+    reg  [13:0]  pass_lag = 14'd0;
+    reg          ping_clear = 1'b0;
+    reg          close_sweep = 1'b0;
+    reg  [7:0]   cfg_thr = 8'h30;
+    reg  [3:0]   cfg_nshift = 4'd8;
+    reg  [15:0]  cfg_noise_min = 16'h0100;
+    reg  [3:0]   cfg_hold = 4'd2;
+    reg  [7:0]   cfg_xfrac = 8'h40;
+    reg  [3:0]   cfg_groups = GROUP_COUNT[3:0];
+
+    wire         peak_men;
+    wire         peak_wen;
+    wire         peak_ren;
+    wire [7:0]   peak_addr;
+    wire [63:0]  peak_din;
+    wire [63:0]  peak_dout;
+    reg  [63:0]  peak_mem [0:255];
+
+    wire         det_valid;
+    wire [15:0]  det_word0;
+    wire [79:0]  det_words;
+    wire         meas_valid;
+    wire [5:0]   meas_code;
+    wire [13:0]  meas_lag;
+    wire [1:0]   meas_bin;
+    wire [21:0]  meas_sum;
+    wire         meas_xflag;
+    wire [159:0] meas_chan;
+    reg          meas_ready = 1'b1;
+    wire         sweep_done;
+    wire         clear_done;
+    wire         ev_detection;
+    wire         ev_meas_overflow;
+
+    reg          trk_rpt_valid = 1'b0;
+    reg  [127:0] trk_rpt_words = 128'd0;
+    wire         trk_rpt_ready;
+    wire [15:0]  rpt_data;
+    wire         rpt_valid;
+    wire         ev_rpt_overflow;
+
+    integer errors = 0;
+
+    always #5 clk = ~clk;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            ts <= 32'd0;
+        else
+            ts <= ts + 32'd1;
+    end
+
+    // report clock: a gate on clk that opens for every cycle with an odd timestamp
+    always_latch begin
+        if (!clk)
+            gate_open = rst_n && !ts[0];
+    end
+
+    assign clk_rpt = clk & gate_open;
+    assign rpt_phase = ts[0];
+
+    sram_1p #(.WORDS(256)) u_peak (
+        .clk  (clk),
+        .men  (peak_men),
+        .wen  (peak_wen),
+        .ren  (peak_ren),
+        .addr (peak_addr),
+        .din  (peak_din),
+        .dout (peak_dout)
+    );
+
+    // copy of every write, for the check of the clear sequences
+    always @(posedge clk) begin
+        if (peak_men && peak_wen)
+            peak_mem[peak_addr] <= peak_din;
+    end
+
+    detector #(.LANES(LANES)) u_detector (
+        .clk              (clk),
+        .rst_n            (rst_corr_n),
+        .res_or           (res_or),
+        .res_valid_or     (res_valid_or),
+        .pass_start       (pass_start),
+        .pass_bin         (pass_bin),
+        .pass_group       (pass_group),
+        .pass_lag         (pass_lag),
+        .ping_clear       (ping_clear),
+        .close_sweep      (close_sweep),
+        .ts               (ts),
+        .cfg_thr          (cfg_thr),
+        .cfg_nshift       (cfg_nshift),
+        .cfg_noise_min    (cfg_noise_min),
+        .cfg_hold         (cfg_hold),
+        .cfg_xfrac        (cfg_xfrac),
+        .cfg_groups       (cfg_groups),
+        .peak_men         (peak_men),
+        .peak_wen         (peak_wen),
+        .peak_ren         (peak_ren),
+        .peak_addr        (peak_addr),
+        .peak_din         (peak_din),
+        .peak_dout        (peak_dout),
+        .det_valid        (det_valid),
+        .det_word0        (det_word0),
+        .det_words        (det_words),
+        .meas_valid       (meas_valid),
+        .meas_code        (meas_code),
+        .meas_lag         (meas_lag),
+        .meas_bin         (meas_bin),
+        .meas_sum         (meas_sum),
+        .meas_xflag       (meas_xflag),
+        .meas_chan        (meas_chan),
+        .meas_ready       (meas_ready),
+        .sweep_done       (sweep_done),
+        .clear_done       (clear_done),
+        .ev_detection     (ev_detection),
+        .ev_meas_overflow (ev_meas_overflow)
+    );
+
+    rpt_port u_rpt_port (
+        .clk             (clk),
+        .clk_rpt         (clk_rpt),
+        .rst_n           (rst_n),
+        .rpt_phase       (rpt_phase),
+        .det_valid       (det_valid),
+        .det_word0       (det_word0),
+        .det_words       (det_words),
+        .trk_rpt_valid   (trk_rpt_valid),
+        .trk_rpt_words   (trk_rpt_words),
+        .trk_rpt_ready   (trk_rpt_ready),
+        .rpt_data        (rpt_data),
+        .rpt_valid       (rpt_valid),
+        .ev_rpt_overflow (ev_rpt_overflow)
+    );
+
+    task automatic fail(input string message);
+        errors = errors + 1;
+        $error("cycle %0d: %s", ts, message);
+    endtask
+
+    // reference model of the detection rules
+
+    int          noise [64];
+    bit          held [64];
+    int          peak_sum [64];
+    int          peak_lag [64];
+    int          peak_bin [64];
+    reg  [159:0] peak_chan [64];
+    int          lag_best [16384];
+    int          lag_code [16384];
+    bit          lag_seen [16384];
+
+    // expected detections: cycle of det_valid (-1 for the sweep), report words 0 and 3 to 5
+    int          exp_cycle [$];
+    int          exp_stamp [$];
+    reg  [15:0]  exp_word0 [$];
+    reg  [47:0]  exp_tail [$];
+
+    // expected measurement requests
+    int          exp_meas_code [$];
+    int          exp_meas_lag [$];
+    int          exp_meas_bin [$];
+    int          exp_meas_sum [$];
+    int          exp_meas_xflag [$];
+    reg  [159:0] exp_meas_chan [$];
+
+    // measurement requests taken from the detector
+    int          meas_busy_count = 0;
+    int          meas_taken = 0;
+    int          meas_skipped = 0;
+    int          meas_overflows = 0;
+    int          got_code [$];
+    int          got_lag [$];
+    int          got_bin [$];
+    int          got_sum [$];
+    int          got_xflag [$];
+    reg  [159:0] got_chan [$];
+
+    int          sweep_begin = 0;
+    int          sweep_last = 0;
+    int          sweep_count = 0;
+    int          declared = 0;
+    int          flagged = 0;
+    int          sweep_declared = 0;
+
+    function automatic int component(input reg [159:0] data, input int index);
+        reg [19:0] value;
+        reg [19:0] negated;
+        value = data[20*index +: 20];
+        negated = ~value + 20'd1;
+        return value[19] ? -int'(negated) : int'(value);
+    endfunction
+
+    function automatic int channel_sum(input reg [159:0] data);
+        int total;
+        int a;
+        int b;
+        total = 0;
+        for (int c = 0; c < 4; c++) begin
+            a = component(data, 2 * c);
+            b = component(data, 2 * c + 1);
+            a = a < 0 ? -a : a;
+            b = b < 0 ? -b : b;
+            if (a >= b)
+                total += a + ((3 * b) >>> 3);
+            else
+                total += b + ((3 * a) >>> 3);
+        end
+        return total;
+    endfunction
+
+    function automatic int hold_limit();
+        if (cfg_hold < 2)
+            return 2;
+        if (cfg_hold > 6)
+            return 6;
+        return int'(cfg_hold);
+    endfunction
+
+    function automatic bit cross_flag(input int code, input int lag, input int psum);
+        longint scaled;
+        for (int l = lag - 1; l <= lag + 1; l++) begin
+            if (l >= 0 && l < 16384 && lag_seen[l] && lag_code[l] >= 0 && lag_code[l] != code) begin
+                scaled = (longint'(lag_best[l]) * cfg_xfrac) >>> 8;
+                if (longint'(psum) < scaled)
+                    return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
+    task automatic model_declare(input int code, input bit sweep, input int cycle);
+        bit flag;
+        flag = cross_flag(code, peak_lag[code], peak_sum[code]);
+        held[code] = 1'b0;
+        exp_cycle.push_back(sweep ? -1 : cycle + 4);
+        exp_stamp.push_back(cycle - 1);
+        exp_word0.push_back({4'd1, flag, sweep, 2'(peak_bin[code]), 2'd0, 6'(code)});
+        exp_tail.push_back({2'd0, 14'(peak_lag[code]), 10'd0, 22'(peak_sum[code])});
+        exp_meas_code.push_back(code);
+        exp_meas_lag.push_back(peak_lag[code]);
+        exp_meas_bin.push_back(peak_bin[code]);
+        exp_meas_sum.push_back(peak_sum[code]);
+        exp_meas_xflag.push_back(int'(flag));
+        exp_meas_chan.push_back(peak_chan[code]);
+        declared++;
+        if (flag)
+            flagged++;
+        if (sweep)
+            sweep_declared++;
+    endtask
+
+    task automatic model_result(input int code, input int bin, input int lag, input reg [159:0] data, input int cycle);
+        int total;
+        int threshold;
+        int floor_value;
+        int base;
+        total = channel_sum(data);
+        floor_value = int'(cfg_noise_min) * 64;
+        base = noise[code] > floor_value ? noise[code] : floor_value;
+        threshold = int'((longint'(base) * cfg_thr) >>> 4);
+        if (bin == 2 && held[code] && lag - peak_lag[code] >= hold_limit())
+            model_declare(code, 1'b0, cycle);
+        if (total > threshold && (!held[code] || total > peak_sum[code])) begin
+            if (DEBUG) $display("hold %0d lag %0d bin %0d sum %0d thr %0d noise %0d", code, lag, bin, total, threshold, noise[code]);
+            held[code] = 1'b1;
+            peak_sum[code] = total;
+            peak_lag[code] = lag;
+            peak_bin[code] = bin;
+            peak_chan[code] = data;
+        end
+        noise[code] = noise[code] + ((total - noise[code]) >>> cfg_nshift);
+        if (!lag_seen[lag]) begin
+            lag_seen[lag] = 1'b1;
+            lag_best[lag] = 0;
+            lag_code[lag] = -1;
+        end
+        if (total > lag_best[lag]) begin
+            lag_best[lag] = total;
+            lag_code[lag] = code;
+        end
+    endtask
+
+    task automatic model_ping_clear();
+        for (int c = 0; c < 64; c++)
+            held[c] = 1'b0;
+        for (int l = 0; l < 16384; l++)
+            lag_seen[l] = 1'b0;
+    endtask
+
+    // channel data of the results
+
+    int data_mode = 0;
+    int noise_amp = 1500;
+    int target_code [$];
+    int target_lag [$];
+    int target_bin [$];
+    int target_amp [$];
+
+    function automatic reg [19:0] clamp20(input int value);
+        if (value > 522240)
+            value = 522240;
+        if (value < -522240)
+            value = -522240;
+        return 20'(value);
+    endfunction
+
+    function automatic reg [159:0] make_data(input int code, input int bin, input int lag);
+        reg [159:0] data;
+        int amp;
+        int value;
+        int distance;
+        int offset;
+        int sign;
+        amp = 0;
+        for (int t = 0; t < target_code.size(); t++) begin
+            if (target_code[t] == code) begin
+                distance = lag - target_lag[t];
+                distance = distance < 0 ? -distance : distance;
+                offset = bin - target_bin[t];
+                offset = offset < 0 ? -offset : offset;
+                value = target_amp[t];
+                if (distance == 1)
+                    value = value / 2;
+                else if (distance == 2)
+                    value = value / 8;
+                else if (distance > 2)
+                    value = 0;
+                if (offset == 1)
+                    value = value / 4;
+                else if (offset == 2)
+                    value = value / 16;
+                amp += value;
+            end
+        end
+        for (int j = 0; j < 8; j++) begin
+            sign = (j % 3 == 1) ? -1 : 1;
+            if (data_mode == 1)
+                value = sign * (1000 + 900 * lag + 300 * bin + 7 * code + j);
+            else if (data_mode == 2)
+                value = sign * (170000 - 5000 * (lag - 204) + 300 * bin + 7 * code + j);
+            else
+                value = sign * amp * (j + 3) / 10 + int'($urandom_range(2 * noise_amp, 0)) - noise_amp;
+            data[20*j +: 20] = clamp20(value);
+        end
+        return data;
+    endfunction
+
+    // front end: passes every 256 cycles, lane results two cycles apart
+
+    int          due_cycle [$];
+    int          due_code [$];
+    int          due_bin [$];
+    int          due_lag [$];
+    int          next_pass = 0;
+    int          passes = 0;
+
+    always @(negedge clk) begin
+        res_valid_or = 1'b0;
+        res_or = 160'd0;
+        if (due_cycle.size() > 0 && due_cycle[0] == int'(ts)) begin
+            res_valid_or = 1'b1;
+            if (due_code[0] < 64) begin
+                res_or = make_data(due_code[0], due_bin[0], due_lag[0]);
+                model_result(due_code[0], due_bin[0], due_lag[0], res_or, int'(ts));
+            end else begin
+                res_or = {8{20'h80000 | 20'($urandom)}};
+            end
+            void'(due_cycle.pop_front());
+            void'(due_code.pop_front());
+            void'(due_bin.pop_front());
+            void'(due_lag.pop_front());
+        end
+    end
+
+    task automatic wait_until(input int cycle);
+        @(negedge clk);
+        while (int'(ts) < cycle)
+            @(negedge clk);
+    endtask
+
+    task automatic run_pass(input int bin, input int group, input int lag);
+        int start;
+        if (next_pass < int'(ts) + 2)
+            next_pass = int'(ts) + 2;
+        if (next_pass % 2 != 0)
+            next_pass++;
+        start = next_pass;
+        wait_until(start);
+        pass_start = 1'b1;
+        pass_bin = 2'(bin);
+        pass_group = 4'(group);
+        pass_lag = 14'(lag);
+        for (int lane = 0; lane < LANES; lane++) begin
+            due_cycle.push_back(start + OFFSET + 2 * lane);
+            due_code.push_back(group * LANES + lane);
+            due_bin.push_back(bin);
+            due_lag.push_back(lag);
+        end
+        @(negedge clk);
+        pass_start = 1'b0;
+        next_pass = start + 256;
+        passes++;
+    endtask
+
+    task automatic run_lag(input int lag);
+        int groups;
+        groups = (cfg_groups == 4'd0 || int'(cfg_groups) > GROUP_COUNT) ? GROUP_COUNT : int'(cfg_groups);
+        for (int bin = 0; bin < 3; bin++)
+            for (int group = 0; group < groups; group++)
+                run_pass(bin, group, lag);
+    endtask
+
+    task automatic drain();
+        while (due_cycle.size() > 0)
+            @(negedge clk);
+        repeat (300)
+            @(negedge clk);
+    endtask
+
+    task automatic pulse_ping_clear();
+        wait_until(int'(ts) + 1);
+        ping_clear = 1'b1;
+        model_ping_clear();
+        @(negedge clk);
+        ping_clear = 1'b0;
+        repeat (300)
+            @(negedge clk);
+        next_pass = int'(ts) + 2;
+    endtask
+
+    task automatic sweep();
+        int limit;
+        drain();
+        $display("before the sweep: %0d measurement overflows", meas_overflows);
+        close_sweep = 1'b1;
+        sweep_begin = int'(ts);
+        sweep_last = sweep_begin;
+        sweep_count = sweep_declared;
+        for (int c = 0; c < 64; c++) begin
+            if (held[c])
+                model_declare(c, 1'b1, 0);
+        end
+        @(negedge clk);
+        close_sweep = 1'b0;
+        limit = int'(ts) + 20000;
+        while (!sweep_done && int'(ts) < limit)
+            @(negedge clk);
+        if (!sweep_done)
+            fail("no sweep_done");
+        $display("sweep: %0d declarations in %0d cycles", sweep_declared - sweep_count, sweep_last - sweep_begin);
+        if (sweep_last > sweep_begin + 600)
+            fail($sformatf("sweep declarations took %0d cycles", sweep_last - sweep_begin));
+        repeat (200)
+            @(negedge clk);
+        next_pass = int'(ts) + 2;
+    endtask
+
+    // correlator reset in the middle of a lag: everything in flight is lost and u_peak is
+    // cleared again
+    task automatic reset_correlator(input int lag);
+        int start;
+        fork
+            run_lag(lag);
+        join_none
+        start = int'(ts);
+        wait_until(start + 700);
+        rst_corr_n = 1'b0;
+        disable fork;
+        pass_start = 1'b0;
+        due_cycle.delete();
+        due_code.delete();
+        due_bin.delete();
+        due_lag.delete();
+        exp_cycle.delete();
+        exp_stamp.delete();
+        exp_word0.delete();
+        exp_tail.delete();
+        exp_meas_code.delete();
+        exp_meas_lag.delete();
+        exp_meas_bin.delete();
+        exp_meas_sum.delete();
+        exp_meas_xflag.delete();
+        exp_meas_chan.delete();
+        got_code.delete();
+        got_lag.delete();
+        got_bin.delete();
+        got_sum.delete();
+        got_xflag.delete();
+        got_chan.delete();
+        for (int c = 0; c < 64; c++)
+            noise[c] = 0;
+        model_ping_clear();
+        repeat (20)
+            @(negedge clk);
+        rst_corr_n = 1'b1;
+        @(negedge clk);
+        if (clear_done)
+            fail("clear_done high during the clear after a reset");
+        while (!clear_done)
+            @(negedge clk);
+        for (int a = 0; a < 256; a++) begin
+            if (peak_mem[a] !== 64'd0)
+                fail($sformatf("u_peak word %0d not cleared after the reset", a));
+        end
+        repeat (50)
+            @(negedge clk);
+        meas_skipped = meas_overflows;
+        next_pass = int'(ts) + 2;
+    endtask
+
+    // no control output is unknown once the detector is out of reset
+    always @(posedge clk) begin
+        if (rst_corr_n && rst_n && $isunknown({peak_men, peak_wen, peak_ren, det_valid, meas_valid, sweep_done, clear_done, ev_detection, ev_meas_overflow}))
+            fail("control output unknown");
+        if (rst_n && $isunknown({rpt_valid, trk_rpt_ready, ev_rpt_overflow}))
+            fail("report port control unknown");
+        if (rst_n && peak_men && $isunknown(peak_addr))
+            fail("u_peak address unknown");
+    end
+
+    // detection check at edge 5
+
+    int detections = 0;
+
+    always @(posedge clk) begin
+        if (rst_corr_n && det_valid) begin
+            detections++;
+            if (exp_cycle.size() == 0) begin
+                fail($sformatf("unexpected detection %h", det_word0));
+            end else begin
+                if (exp_cycle[0] >= 0 && exp_cycle[0] != int'(ts))
+                    fail($sformatf("detection of code %0d in cycle %0d, expected %0d", det_word0[5:0], ts, exp_cycle[0]));
+                if (det_word0 !== exp_word0[0])
+                    fail($sformatf("word 0 %h, expected %h", det_word0, exp_word0[0]));
+                if (det_words[47:0] !== exp_tail[0])
+                    fail($sformatf("words 3 to 5 of code %0d: %h, expected %h", det_word0[5:0], det_words[47:0], exp_tail[0]));
+                if (exp_cycle[0] >= 0 && det_words[79:48] !== 32'(exp_stamp[0]))
+                    fail($sformatf("timestamp %0d, expected %0d", det_words[79:48], exp_stamp[0]));
+                if (exp_cycle[0] < 0)
+                    sweep_last = int'(ts);
+                if (exp_cycle[0] < 0 && (int'(det_words[79:48]) < sweep_begin || int'(det_words[79:48]) > int'(ts) - 5))
+                    fail($sformatf("sweep timestamp %0d outside %0d to %0d", det_words[79:48], sweep_begin, ts - 5));
+                void'(exp_cycle.pop_front());
+                void'(exp_stamp.pop_front());
+                void'(exp_word0.pop_front());
+                void'(exp_tail.pop_front());
+            end
+        end else if (rst_corr_n && exp_cycle.size() > 0 && exp_cycle[0] >= 0 && exp_cycle[0] < int'(ts)) begin
+            fail($sformatf("missing detection %h due in cycle %0d", exp_word0[0], exp_cycle[0]));
+            void'(exp_cycle.pop_front());
+            void'(exp_stamp.pop_front());
+            void'(exp_word0.pop_front());
+            void'(exp_tail.pop_front());
+        end
+    end
+
+    // measurement requests, taken like meas_assoc with a busy time after each; a request is
+    // made at the prefetch, before the model declares, so both sides are matched in order later
+
+    always @(posedge clk) begin
+        if (rst_corr_n && ev_meas_overflow)
+            meas_overflows++;
+        if (rst_corr_n && meas_valid && meas_ready) begin
+            meas_taken++;
+            got_code.push_back(int'(meas_code));
+            got_lag.push_back(int'(meas_lag));
+            got_bin.push_back(int'(meas_bin));
+            got_sum.push_back(int'(meas_sum));
+            got_xflag.push_back(int'(meas_xflag));
+            got_chan.push_back(meas_chan);
+            meas_ready <= 1'b0;
+            meas_busy_count <= MEAS_BUSY;
+        end else if (meas_busy_count > 1) begin
+            meas_busy_count <= meas_busy_count - 1;
+        end else if (meas_busy_count == 1) begin
+            meas_busy_count <= 0;
+            meas_ready <= 1'b1;
+        end
+    end
+
+    always @(negedge clk) begin
+        while (got_code.size() > 0 && exp_meas_code.size() > 0) begin
+            if (exp_meas_code[0] == got_code[0] && exp_meas_lag[0] == got_lag[0] && exp_meas_bin[0] == got_bin[0]) begin
+                if (got_sum[0] != exp_meas_sum[0] || got_xflag[0] != exp_meas_xflag[0])
+                    fail($sformatf("measurement of code %0d: sum %0d flag %0d", got_code[0], got_sum[0], got_xflag[0]));
+                if (got_chan[0] !== exp_meas_chan[0])
+                    fail($sformatf("channel data of code %0d", got_code[0]));
+                void'(got_code.pop_front());
+                void'(got_lag.pop_front());
+                void'(got_bin.pop_front());
+                void'(got_sum.pop_front());
+                void'(got_xflag.pop_front());
+                void'(got_chan.pop_front());
+            end else begin
+                meas_skipped++;
+            end
+            void'(exp_meas_code.pop_front());
+            void'(exp_meas_lag.pop_front());
+            void'(exp_meas_bin.pop_front());
+            void'(exp_meas_sum.pop_front());
+            void'(exp_meas_xflag.pop_front());
+            void'(exp_meas_chan.pop_front());
+        end
+    end
+
+    // report port: words on clk_rpt, exact latency without contention
+
+    reg  [15:0]  rpt_expected [$];
+    int          rpt_first_due [$];
+    int          rpt_words = 0;
+    int          rpt_reports = 0;
+    int          rpt_last_cycle = -100;
+    int          rpt_overflows = 0;
+    int          word_index = 0;
+
+    always @(posedge clk) begin
+        // a report lost to a full queue is the newest one
+        if (rst_n && ev_rpt_overflow) begin
+            rpt_overflows++;
+            void'(rpt_first_due.pop_back());
+            repeat (6)
+                void'(rpt_expected.pop_back());
+        end
+        if (rst_corr_n && det_valid) begin
+            rpt_first_due.push_back(det_word0[10] ? -1 : int'(det_words[79:48]));
+            rpt_expected.push_back(det_word0);
+            rpt_expected.push_back(det_words[79:64]);
+            rpt_expected.push_back(det_words[63:48]);
+            rpt_expected.push_back(det_words[47:32]);
+            rpt_expected.push_back(det_words[31:16]);
+            rpt_expected.push_back(det_words[15:0]);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && ts[0]) begin
+            if (!rpt_valid && rpt_data !== 16'd0)
+                fail("rpt_data not zero while rpt_valid is low");
+            if (rpt_valid) begin
+                rpt_words++;
+                if (rpt_expected.size() == 0) begin
+                    fail($sformatf("unexpected report word %h", rpt_data));
+                end else begin
+                    if (rpt_data !== rpt_expected[0])
+                        fail($sformatf("report word %0d is %h, expected %h", word_index, rpt_data, rpt_expected[0]));
+                    if (word_index == 0) begin
+                        rpt_reports++;
+                        if (rpt_first_due[0] >= 0) begin
+                            if (rpt_last_cycle <= rpt_first_due[0] + 5 && int'(ts) != rpt_first_due[0] + 7)
+                                fail($sformatf("first word in cycle %0d, %0d cycles after the timestamp", ts, int'(ts) - rpt_first_due[0]));
+                            if (rpt_last_cycle > rpt_first_due[0] + 5 && int'(ts) != rpt_last_cycle + 2)
+                                fail("queued report did not follow the previous one");
+                        end
+                        void'(rpt_first_due.pop_front());
+                    end
+                    void'(rpt_expected.pop_front());
+                end
+                word_index = word_index == 5 ? 0 : word_index + 1;
+                rpt_last_cycle = int'(ts);
+            end else if (word_index != 0) begin
+                fail("report interrupted");
+            end
+        end
+    end
+
+    // phases
+
+    task automatic check_totals(input string phase);
+        if (exp_cycle.size() != 0)
+            fail($sformatf("%s: %0d detections not made", phase, exp_cycle.size()));
+        // every request has been handed over once sweep_done is seen, so the rest were dropped
+        meas_skipped += exp_meas_code.size();
+        exp_meas_code.delete();
+        exp_meas_lag.delete();
+        exp_meas_bin.delete();
+        exp_meas_sum.delete();
+        exp_meas_xflag.delete();
+        exp_meas_chan.delete();
+        if (got_code.size() != 0 || meas_skipped != meas_overflows)
+            fail($sformatf("%s: %0d measurements unmatched, %0d skipped, %0d overflow events", phase, got_code.size(), meas_skipped, meas_overflows));
+        if (rpt_expected.size() != 0)
+            fail($sformatf("%s: %0d report words not sent", phase, rpt_expected.size()));
+        $display("%s: %0d passes, %0d declarations (%0d by the sweep, %0d cross-code), %0d measured, %0d report words, %0d report and %0d measurement overflows",
+                 phase, passes, declared, sweep_declared, flagged, meas_taken, rpt_words, rpt_overflows, meas_overflows);
+    endtask
+
+    task automatic clear_targets();
+        target_code.delete();
+        target_lag.delete();
+        target_bin.delete();
+        target_amp.delete();
+    endtask
+
+    task automatic add_target(input int code, input int lag, input int bin, input int amp);
+        target_code.push_back(code);
+        target_lag.push_back(lag);
+        target_bin.push_back(bin);
+        target_amp.push_back(amp);
+    endtask
+
+    int declared_before;
+
+    initial begin
+        for (int c = 0; c < 64; c++)
+            noise[c] = 0;
+        model_ping_clear();
+
+        #1;
+        rst_n = 1'b0;
+        rst_corr_n = 1'b0;
+        repeat (5)
+            @(negedge clk);
+        rst_n = 1'b1;
+        rst_corr_n = 1'b1;
+        while (!clear_done)
+            @(negedge clk);
+        for (int a = 0; a < 256; a++) begin
+            if (peak_mem[a] !== 64'd0)
+                fail($sformatf("u_peak word %0d not cleared", a));
+        end
+        if (int'(ts) > 262)
+            fail($sformatf("reset clear took %0d cycles", ts));
+
+        // arrivals, a cross-code sidelobe, a stronger bin in the lag that ends a hold, sweep
+        pulse_ping_clear();
+        clear_targets();
+        add_target(5, 20, 1, 200000);
+        add_target(5 + LANES, 20, 1, 20000);
+        add_target(63, 24, 2, 150000);
+        add_target(1, 22, 0, 60000);
+        add_target(1, 24, 2, 90000);
+        add_target(2 * LANES + 3, 21, 2, 80000);
+        add_target(2 * LANES + 3, 23, 0, 30000);
+        add_target(0, 33, 1, 120000);
+        add_target(40, 32, 1, 70000);
+        add_target(2, 27, 0, 40000);
+        add_target(2 * LANES + 6, 28, 0, 250000);
+        for (int lag = 16; lag <= 33; lag++)
+            run_lag(lag);
+        sweep();
+        check_totals("arrivals");
+        if (flagged < 3 || sweep_declared == 0)
+            fail($sformatf("%0d cross-code flags and %0d sweep declarations", flagged, sweep_declared));
+
+        // one group: every pass revisits the codes of the previous one
+        cfg_groups = 4'd1;
+        cfg_hold = 4'd0;
+        pulse_ping_clear();
+        clear_targets();
+        add_target(0, 100, 0, 100000);
+        add_target(LANES - 1, 101, 2, 100000);
+        add_target(LANES - 1, 104, 1, 140000);
+        add_target(3, 108, 1, 50000);
+        for (int lag = 98; lag <= 110; lag++)
+            run_lag(lag);
+        sweep();
+        check_totals("one group");
+
+        // longest hold, a new peak in every pass, then declarations while the sums fall
+        cfg_groups = GROUP_COUNT[3:0];
+        cfg_hold = 4'd9;
+        cfg_thr = 8'd0;
+        cfg_nshift = 4'd2;
+        pulse_ping_clear();
+        data_mode = 1;
+        for (int lag = 200; lag <= 203; lag++)
+            run_lag(lag);
+        data_mode = 2;
+        for (int lag = 204; lag <= 212; lag++)
+            run_lag(lag);
+        sweep();
+        check_totals("every lane");
+
+        // after a per-ping clear only new peaks are declared; the noise level comes down first
+        cfg_hold = 4'd3;
+        cfg_thr = 8'h30;
+        cfg_nshift = 4'd1;
+        data_mode = 0;
+        pulse_ping_clear();
+        clear_targets();
+        add_target(9, 51, 2, 90000);
+        for (int lag = 40; lag <= 44; lag++)
+            run_lag(lag);
+        cfg_nshift = 4'd8;
+        declared_before = declared;
+        for (int lag = 50; lag <= 55; lag++)
+            run_lag(lag);
+        sweep();
+        check_totals("second ping");
+        if (declared != declared_before + 1)
+            fail("second ping should declare code 9 alone");
+
+        // a correlator reset in the middle of a lag, then a ping that finds nothing left over
+        reset_correlator(60);
+        cfg_nshift = 4'd8;
+        pulse_ping_clear();
+        clear_targets();
+        add_target(2, 71, 1, 100000);
+        declared_before = declared;
+        for (int lag = 70; lag <= 74; lag++)
+            run_lag(lag);
+        sweep();
+        check_totals("after reset");
+        if (declared != declared_before + 1)
+            fail("the ping after the reset should declare code 2 alone");
+
+        if (detections == 0 || meas_taken == 0)
+            fail("nothing declared");
+        if (errors == 0)
+            $display("detector test passed: %0d lanes, offset %0d", LANES, OFFSET);
+        else
+            $error("detector test failed with %0d errors", errors);
+        $finish;
+    end
+
+    initial begin
+        repeat (2000000)
+            @(posedge clk);
+        $error("timeout");
+        $finish;
+    end
+
+endmodule
