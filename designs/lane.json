@@ -1,0 +1,90 @@
+{
+  "top": "corr_lane",
+  "files": [
+    "rtl/clock_gate.v",
+    "rtl/corr_lane.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "merano_tb",
+    "files": [
+      "rtl/sync_bit.v",
+      "rtl/sync_reset.v",
+      "rtl/clock_mux.v",
+      "rtl/clock_gate.v",
+      "rtl/sram_1p.v",
+      "rtl/clk_rst.v",
+      "rtl/spi_slave.v",
+      "rtl/spi_regs.v",
+      "rtl/cnv_port.v",
+      "rtl/hist_writer.v",
+      "rtl/corr_sched.v",
+      "rtl/doppler_table.v",
+      "rtl/doppler_rot.v",
+      "rtl/det_cross_code.v",
+      "rtl/det_meas_queue.v",
+      "rtl/detector.v",
+      "rtl/cordic_vector.v",
+      "rtl/serial_mult.v",
+      "rtl/isqrt.v",
+      "rtl/meas_assoc.v",
+      "rtl/trk_program.v",
+      "rtl/trk_exp2.v",
+      "rtl/trk_norm.v",
+      "rtl/mac_engine.v",
+      "rtl/trk_engine.v",
+      "rtl/trk_sequencer.v",
+      "rtl/imm_tracker.v",
+      "rtl/rpt_port.v",
+      "rtl/merano_core.v",
+      "rtl/merano_chip.v",
+      "tb/spi_master.sv",
+      "tb/converter_driver.sv",
+      "tb/report_monitor.sv",
+      "tb/correlator_model.sv",
+      "tb/merano_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_core.g_lane[0].u_lane",
+    "plusargs": [
+      "+test=workload",
+      "+test=r1_bins",
+      "+test=lagmax"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/frontend.py",
+  "macros": [],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/lane_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lag_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,54 @@
+include = "signoff/chip.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/chip/synth.v"
+def = "build/chip/final.def"
+gds = "build/chip/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/chip_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/chip_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "corr_lane"
+lef = "build/lane/views/corr_lane.lef"
+gds = "build/lane/final.gds"
+lib = { slow_1p08V_125C = "build/lane/views/corr_lane_slow_1p08V_125C.lib", typ_1p20V_25C = "build/lane/views/corr_lane_typ_1p20V_25C.lib", fast_1p32V_m40C = "build/lane/views/corr_lane_fast_1p32V_m40C.lib" }
+report = "build/signoff/lane/report.json"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = []
+stage = "layout"
+reason = "scan chains are stitched after placement and checked in shift mode by the scan shift simulation"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "outside pin, released through a synchroniser in each domain"
+
+# pad cells' timing at each corner
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
