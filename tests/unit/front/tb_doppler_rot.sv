@@ -23,6 +23,7 @@ module tb;
     always #5 clk = ~clk;
 
     localparam real PI = 3.14159265358979323846;
+    localparam integer PASSES = 60;
 
     integer     cycle = 0;
     integer     errors = 0;
@@ -33,6 +34,7 @@ module tb;
     integer     k;
     integer     slot;
     reg  [15:0] step_values [0:5];
+    reg  [11:0] extreme_values [0:7];
 
     always @(posedge clk)
         cycle <= cycle + 1;
@@ -95,6 +97,7 @@ module tb;
                 case (mode)
                     0: random_word[12*c +: 12] = $urandom_range(0, 1) == 0 ? 12'h7ff : 12'h800;
                     1: random_word[12*c +: 12] = 12'h7ff;
+                    3: random_word[12*c +: 12] = extreme_values[$urandom_range(0, 7)];
                     default: random_word[12*c +: 12] = 12'($urandom);
                 endcase
             end
@@ -137,21 +140,29 @@ module tb;
         step_values[3] = 16'hffff;
         step_values[4] = 16'h0033;
         step_values[5] = 16'h1234;
+        extreme_values[0] = 12'h800;
+        extreme_values[1] = 12'h801;
+        extreme_values[2] = 12'h7ff;
+        extreme_values[3] = 12'h7fe;
+        extreme_values[4] = 12'h000;
+        extreme_values[5] = 12'hfff;
+        extreme_values[6] = 12'h400;
+        extreme_values[7] = 12'hc00;
         repeat (3) @(negedge clk);
         rst_n = 1'b1;
         @(negedge clk);
 
-        for (pass = 0; pass < 24; pass = pass + 1) begin
+        for (pass = 0; pass < PASSES; pass = pass + 1) begin
             cfg_doppler_step = pass < 18 ? step_values[pass / 3] : 16'($urandom);
             for (k = 0; k < 256; k = k + 1)
-                drive(random_word(pass % 6 == 0 ? 0 : pass % 6 == 1 ? 1 : 2), k < 255, pass % 3, k);
+                drive(random_word(pass < 18 ? (pass % 6 == 0 ? 0 : pass % 6 == 1 ? 1 : 2) : pass % 2 + 2), k < 255, pass % 3, k);
         end
         drive(96'd0, 1'b0, 1, 0);
         repeat (4) @(negedge clk);
 
-        if (checked != 24 * 255)
+        if (checked != PASSES * 255)
             $error("%0d words checked", checked);
-        if (errors == 0 && checked == 24 * 255)
+        if (errors == 0 && checked == PASSES * 255)
             $display("doppler_rot: %0d words checked, 0 errors", checked);
         $finish;
     end
