@@ -1,0 +1,68 @@
+set level chip
+set top merano_chip
+set results $::env(RESULTS)
+set lane_views $::env(LANE_VIEWS)
+set sdc_func constraints/chip_func.sdc
+set sdc_shift constraints/chip_shift.sdc
+
+# die and core, derived in flow/README.rst; the core's corner lies on the 0.48 um site and 0.42 um track grid
+set die_size 2645.0
+set core_x 340.32
+set core_y 340.20
+set core_sites 4093
+set core_rows 520
+set utilization_limit 0.65
+
+# pad ring: bond pads and seal ring outside the pads
+set bond_pad bondpad_70x70
+set pad_ring_offset 140.0
+set pad_order(west) {
+    cnv_ping cnv_frame cnv_iq cnv_chan_1 cnv_chan_0 iovdd_west
+    cnv_data_11 cnv_data_10 cnv_data_9 cnv_data_8 cnv_data_7 cnv_data_6 vdd_west
+    cnv_clk vss_west
+    cnv_data_5 cnv_data_4 cnv_data_3 cnv_data_2 cnv_data_1 cnv_data_0 iovss_west
+}
+set pad_order(east) {
+    rpt_data_0 rpt_data_1 rpt_data_2 rpt_data_3 rpt_data_4 rpt_data_5 iovdd_east
+    rpt_data_6 rpt_data_7 rpt_data_8 vdd_east
+    rpt_clk vss_east
+    rpt_data_9 rpt_data_10 rpt_data_11 iovss_east
+    rpt_data_12 rpt_data_13 rpt_data_14 rpt_data_15 rpt_valid
+}
+set pad_order(north) {iovdd_north test_mode vdd_north clk vss_north rst_n scan_en iovss_north}
+set pad_order(south) {iovdd_south spi_sclk spi_cs_n vdd_south spi_mosi vss_south spi_miso irq iovss_south}
+
+# macros: instance path, orientation and place, as the specification's floorplan table gives them
+set macro_halo 10.0
+set hist_channel 80.0
+set tracker_channel 200.0
+set macro_plan {
+    u_hist0 MX south-west
+    u_hist1 R0 above-u_hist0
+    u_tmpl MX south-east
+    u_trk0 R0 north-west
+    u_trk1 R0 north-east
+    u_cand R0 below-u_trk0
+    u_peak R0 below-u_trk1
+}
+
+# lanes: two rows with the detector channel between them
+set lane_west 300.00
+set lane_gap 14.40
+set lane_above_history 40.0
+set detector_channel 80.0
+
+# routing
+set signal_layers Metal1-Metal5
+
+# scan: chain i from cnv_data[i] to rpt_data[i]
+set scan_chains 8
+set dont_use {sg13g2_IOPad* sg13g2_sdf* sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp}
+
+# placement
+set place_density 0.60
+
+# registers in one lane's own chain, as the lane's placement counted them
+set handle [open [file dirname $lane_views]/scan_length.txt]
+set segment_length [string trim [read $handle]]
+close $handle

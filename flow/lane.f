@@ -1,0 +1,2 @@
+rtl/clock_gate.v
+rtl/corr_lane.v

@@ -1,0 +1,17 @@
+# a picture of a stage's DEF
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+if {$::env(LEVEL) eq "chip"} {
+    read_lef $platform/lef/sg13g2_io.lef
+    read_lef $platform/lef/bondpad_70x70.lef
+    read_lef $platform/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+    read_lef $platform/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+    read_lef $::env(LANE_VIEWS)/corr_lane.lef
+}
+read_def $::env(DEF)
+if {[info exists ::env(AREA)]} {
+    save_image -area $::env(AREA) -width $::env(WIDTH) $::env(PNG)
+} else {
+    save_image -width $::env(WIDTH) $::env(PNG)
+}
