@@ -30,15 +30,23 @@ REGISTER_RESETS = {
     'INIT_VVAR': 0x09C4,
 }
 
-# pipeline timing, in cycles after issue, at which a result can be read by a new instruction
-WRITE_BACK_LATENCY = 6
-NORM_MANTISSA_LATENCY = 2
-NORM_TABLE_LATENCY = 3
+# pipeline timing in cycles after issue: a result can be read by an instruction issued this much later
+WRITE_BACK_LATENCY = 5
+NORM_LATENCY = 2
 EXP2_LATENCY = 2
 LOAD_LATENCY = 3
-# a write-back reads its exponent register this many cycles after issue
-EXPONENT_READ = 4
+# a write-back reads its exponent register this many cycles after the last pass issues
+EXPONENT_READ = 0
+# a store takes the memory register into the SRAM this many cycles after issue
+STORE_READ = 1
 MAX_WAIT = 7
+
+# the multiplier takes operand B in two slices of this many bits
+SLICE_BITS = 12
+SLICE_MASK = (1 << SLICE_BITS) - 1
+PASS_LOW = 1
+PASS_HIGH = 2
+PASS_BOTH = 3
 
 PROB_FLOOR = 32
 PROB_CEILING = 32768 - 32
@@ -102,111 +110,54 @@ def exp2(value):
     return EXP[(x >> 10) & 63] >> (x >> 16)
 
 
-# operand sources
+# operand sources: codes below REGISTERS name a register, the others a special source
 
-SOURCES = {
-    'ML': 32, 'MH': 33, 'MT': 34,
-    'NM0': 35, 'NS0': 36, 'NL0': 37,
-    'NM1': 38, 'NS1': 39, 'NL1': 40,
-    'EX': 41, 'Z': 42,
-    'QLO': 43, 'QHI': 44, 'R4': 45, 'PSW': 46, 'K2S': 47, 'IVAR': 48, 'IVV': 49,
-}
-CONSTANTS = [0, 1, 2, 4, 8, 16, 64, 4096, 32768, 1 << 17, 1 << 21, 1 << 22, 3 << 21, 47274]
-for _index, _value in enumerate(CONSTANTS):
-    SOURCES[_value] = 50 + _index
+REGISTERS = 8
 
-SOURCE_NAMES = {code: name for name, code in SOURCES.items()}
+SOURCES_A = ['ML', 'MH', 'MT', 'NM0', 'NM1', 'NS0', 'NS1', 'NL0', 'NL1', 'EX', 'Z',
+             'QLO', 'QHI', 'RM', 'PSW', 'IVAR', 'IVV', ONE, 0]
+SOURCES_B = ['MT', 'NS0', 'NS1', 'PSW', 'K2S', 0,
+             1, 2, 4, 8, 16, 64, 4096, ONE, 47274, 1 << 17, 1 << 21, 1 << 22, 3 << 21]
+SPECIAL_BASE = REGISTERS
+CODES_A = {source: SPECIAL_BASE + index for index, source in enumerate(SOURCES_A)}
+CODES_B = {source: SPECIAL_BASE + index for index, source in enumerate(SOURCES_B)}
+NAMES_A = {code: source for source, code in CODES_A.items()}
+NAMES_B = {code: source for source, code in CODES_B.items()}
+SPECIAL_NAMES = {'ML', 'MH', 'MT', 'MG', 'NM0', 'NM1', 'NS0', 'NS1', 'NL0', 'NL1', 'EX', 'Z',
+                 'QLO', 'QHI', 'RM', 'PSW', 'K2S', 'IVAR', 'IVV', 'RPT'}
 
-REGISTERS = 24
+# instruction classes
+MAC, NORM, EXP2, LOAD, STORE, HOLD, END, NOP = range(8)
+CLASS_NAMES = ['mac', 'norm', 'exp2', 'load', 'store', 'hold', 'end', 'nop']
 
-# operand A and operand B each select from their own subset of the sources
-SOURCES_A = {'ML', 'MH', 'MT', 'NM0', 'NS0', 'NL0', 'NM1', 'NS1', 'NL1', 'Z',
-             'QLO', 'QHI', 'R4', 'PSW', 'IVAR', 'IVV', 0, 32768}
-SOURCES_B = {'NS0', 'NS1', 'EX', 'K2S'} | set(CONSTANTS)
+# write-back destinations: codes below REGISTERS name a register
+DEST_ML, DEST_MH, DEST_MT, DEST_MG, DEST_RPT = range(SPECIAL_BASE, SPECIAL_BASE + 5)
+DEST_CODES = {'ML': DEST_ML, 'MH': DEST_MH, 'MT': DEST_MT, 'MG': DEST_MG, 'RPT': DEST_RPT}
+DEST_NAMES = {code: name for name, code in DEST_CODES.items()}
 
-# instruction classes and fields
-MAC, NORM, EXP2, LOAD, STORE, END, NOP = range(7)
-CLASS_NAMES = ['mac', 'norm', 'exp2', 'load', 'store', 'end', 'nop']
-DEST_RF, DEST_STT, DEST_GATE, DEST_RPT = range(4)
 VAR_NONE, VAR_FULL, VAR_HALF = range(3)
 CLAMP_SAT, CLAMP_POS, CLAMP_PROB = range(3)
 CLAMP_NAMES = ['', 'pos', 'prob']
-STORE_PAIR, STORE_PAIR_ZERO, STORE_GATE = range(3)
 
 
-class Instruction:
-    def __init__(self, kind, **fields):
-        self.kind = kind
-        self.a = fields.get('a', 0)
-        self.b = fields.get('b', 0)
-        self.clear = fields.get('clear', 0)
-        self.negate = fields.get('negate', 0)
-        self.write = fields.get('write', 0)
-        self.dest = fields.get('dest', 0)
-        self.dest_kind = fields.get('dest_kind', DEST_RF)
-        self.shift = fields.get('shift', 0)
-        self.var = fields.get('var', VAR_NONE)
-        self.set = fields.get('set', 0)
-        self.clamp = fields.get('clamp', CLAMP_SAT)
-        self.wait = 0
-        self.issue = 0
-
-    def encode(self):
-        return ((self.kind << 37) | (self.wait << 34) | (self.a << 28) | (self.b << 22)
-                | (self.clear << 21) | (self.negate << 20) | (self.write << 19)
-                | (self.dest << 14) | (self.dest_kind << 12) | (self.shift << 6)
-                | (self.var << 4) | (self.set << 3) | (self.clamp << 1))
-
-    def text(self):
-        name = CLASS_NAMES[self.kind]
-        if self.kind == MAC:
-            sign = '-' if self.negate else ''
-            if self.clear:
-                operation = 'acc = %s%s * %s' % (sign, source_text(self.a), source_text(self.b))
-            else:
-                operation = 'acc %s= %s * %s' % (sign or '+', source_text(self.a), source_text(self.b))
-            if self.write:
-                shift = str(self.shift)
-                if self.var == VAR_FULL:
-                    shift += ' - e%d' % self.set
-                elif self.var == VAR_HALF:
-                    shift += ' - e%d/2' % self.set
-                target = {DEST_RF: 'r%d' % self.dest, DEST_STT: 'stt',
-                          DEST_GATE: 'gate', DEST_RPT: 'rpt'}[self.dest_kind]
-                operation += '; %s = acc >> %s' % (target, shift)
-                if self.clamp:
-                    operation += ' %s' % CLAMP_NAMES[self.clamp]
-            return operation
-        if self.kind == NORM:
-            return 'norm%d %s' % (self.set, source_text(self.a))
-        if self.kind == EXP2:
-            return 'exp2 %s' % source_text(self.a)
-        if self.kind == LOAD:
-            return 'load w%d' % self.dest
-        if self.kind == STORE:
-            if self.dest_kind == STORE_GATE:
-                return 'store w%d {gate, %s}' % (self.dest, source_text(self.a))
-            top = 'stt' if self.dest_kind == STORE_PAIR else '0'
-            return 'store w%d {%s, %s, %s}' % (self.dest, top, source_text(self.b), source_text(self.a))
-        return name
+def passes_of(source):
+    """Slices of operand B that a product needs: a constant only those that are not zero."""
+    if isinstance(source, int):
+        low = PASS_LOW if source & SLICE_MASK else 0
+        high = PASS_HIGH if source >> SLICE_BITS else 0
+        return (low | high) or PASS_LOW
+    return PASS_BOTH
 
 
-def source_text(code):
-    if code < REGISTERS:
-        return 'r%d' % code
-    name = SOURCE_NAMES[code]
-    return str(name) if isinstance(name, int) else name.lower()
-
-
-# microprogram source: virtual registers are lower-case names, sources upper-case
+# microprogram source: virtual registers are lower-case names, sources upper-case or numbers
 
 class Segment:
     def __init__(self, name):
         self.name = name
         self.ops = []
 
-    def mac(self, dest, terms, shift=0, var=VAR_NONE, set=0, clamp=CLAMP_SAT, kind=DEST_RF):
-        self.ops.append(('mac', dest, terms, shift, var, set, clamp, kind))
+    def mac(self, dest, terms, shift=0, var=VAR_NONE, set=0, clamp=CLAMP_SAT):
+        self.ops.append(('mac', dest, terms, shift, var, set, clamp))
 
     def norm(self, source, set):
         self.ops.append(('norm', source, set))
@@ -217,131 +168,153 @@ class Segment:
     def load(self, word):
         self.ops.append(('load', word))
 
-    def store(self, word, form, low=None, high=None):
-        self.ops.append(('store', word, form, low, high))
+    def store(self, word):
+        self.ops.append(('store', word))
+
+    def hold(self):
+        self.ops.append(('hold',))
+
+
+def mixed(s, dest, low, high, weight, other, square, spread, clamp_mode=CLAMP_SAT):
+    """Mixed value of model 1 (other = 0) or model 2 (other = 1) from a loaded word.
+
+    The weight of the model's own value is ONE - w, which does not saturate for any probability
+    that the programs store, so its product is written as two terms of the same sum.
+    """
+    own, foreign = (low, high) if other == 0 else (high, low)
+    s.mac(dest, [(own, ONE), (own, weight, '-'), (foreign, weight), (square, spread)],
+          shift=15, clamp=clamp_mode)
+
+
+def prior(s, dest):
+    """c1 = mu + P - 2 P mu from the probability in the top field of word 2."""
+    s.mac(dest, [('MT', ONE), ('PSW', ONE), ('PSW', 'MT', '-'), ('PSW', 'MT', '-')], shift=15)
+
+
+def spread(s, model):
+    """s = w (1 - w), with 1 - w as two terms of the sum."""
+    weight = 'w%d' % model
+    s.mac('s%d' % model, [(weight, ONE), (weight, weight, '-')], shift=15)
 
 
 def predict_segment():
     s = Segment('predict')
 
-    # mode probabilities and mixing priors
+    # predicted model probabilities
     s.load(2)
-    s.mac('mu', [('MT', 1)])
-    s.mac('b1', [('ML', 1)])
-    s.mac('b2', [('MH', 1)])
-    s.load(0)
-    s.mac('c1', [('mu', ONE), ('PSW', ONE), ('PSW', 'mu', '-'), ('PSW', 'mu', '-')], shift=15)
-    s.mac('p1', [('ML', 1)])
-    s.mac('p2', [('MH', 1)])
-    s.mac('v1', [('MT', 1)])
-    s.load(1)
-    s.mac('mu2', [(ONE, 1), ('mu', 1, '-')])
-    s.mac('c2', [(ONE, 1), ('c1', 1, '-')])
-    s.mac('a1', [('ML', 1)])
-    s.mac('a2', [('MH', 1)])
-    s.mac('v2', [('MT', 1)])
-    s.load(3)
+    prior(s, 'c1')
     s.norm('c1', 0)
-    s.mac('e1', [('ML', 1)])
-    s.mac('e2', [('MH', 1)])
+    s.mac('c2', [(ONE, 1), ('c1', 1, '-')])
     s.norm('c2', 1)
-    s.mac('dp', [('p2', 1), ('p1', 1, '-')])
-    s.mac('dv', [('v2', 1), ('v1', 1, '-')])
 
-    # reciprocals of the priors
+    # reciprocals of the priors, with the differences of the models between the steps
     s.mac('y1', [('NS0', 'NS0')], shift=21)
     s.mac('y2', [('NS1', 'NS1')], shift=21)
-    s.mac('dpp', [('dp', 'dp')], shift=12)
-    s.mac('dpv', [('dp', 'dv')], shift=8)
+    s.load(0)
+    s.mac('dp', [('MH', 1), ('ML', 1, '-')])
+    s.mac('t1', [('NM0', 'y1')], shift=23)
+    s.mac('t2', [('NM1', 'y2')], shift=23)
+    s.mac('dv', [('MT', 1, '-'), ('load', 1), ('MT', 1)])
+    s.mac('y1', [('y1', 1 << 22), ('t1', 'y1', '-')], shift=21)
+    s.mac('y2', [('y2', 1 << 22), ('t2', 'y2', '-')], shift=21)
+    s.mac('t1', [('NM0', 'y1')], shift=23)
+    s.mac('t2', [('NM1', 'y2')], shift=23)
+    s.mac('y1', [('y1', 1 << 22), ('t1', 'y1', '-')], shift=21)
+    s.mac('y2', [('y2', 1 << 22), ('t2', 'y2', '-')], shift=21)
+
+    # mixing weights: w1 = P (1 - mu) / c1, w2 = P mu / c2
+    s.load(2)
+    s.mac('h1', [('y1', ONE), ('y1', 'MT', '-')], shift=15)
+    s.mac('h2', [('y2', 'MT')], shift=15)
+    s.mac('w1', [('h1', 'PSW')], shift=30, var=VAR_FULL, set=0)
+    s.mac('w2', [('h2', 'PSW')], shift=30, var=VAR_FULL, set=1)
+
+    # velocity variances, word 3
+    s.load(3)
     s.mac('dvv', [('dv', 'dv')], shift=4)
-    for _ in range(2):
-        s.mac('t1', [('NM0', 'y1')], shift=23)
-        s.mac('t2', [('NM1', 'y2')], shift=23)
-        s.mac('y1', [('y1', 1 << 22), ('t1', 'y1', '-')], shift=21)
-        s.mac('y2', [('y2', 1 << 22), ('t2', 'y2', '-')], shift=21)
+    spread(s, 1)
+    mixed(s, 'mc1', 'ML', 'MH', 'w1', 0, 'dvv', 's1', CLAMP_POS)
+    spread(s, 2)
+    mixed(s, 'mc2', 'ML', 'MH', 'w2', 1, 'dvv', 's2', CLAMP_POS)
+    s.mac('ML', [('mc1', 1), ('QLO', 16)], clamp=CLAMP_POS)
+    s.mac('MH', [('mc2', 1), ('QHI', 16)], clamp=CLAMP_POS)
+    s.mac('MT', [(0, 0)])
+    s.store(3)
 
-    # mixing weights
-    s.mac('h1', [('mu2', 'y1')], shift=15)
-    s.mac('h2', [('mu', 'y2')], shift=15)
-    s.mac('w1', [('PSW', 'h1')], shift=30, var=VAR_FULL, set=0)
-    s.mac('w2', [('PSW', 'h2')], shift=30, var=VAR_FULL, set=1)
-    s.mac('u1', [(ONE, 1), ('w1', 1, '-')])
-    s.mac('u2', [(ONE, 1), ('w2', 1, '-')])
-    s.mac('s1', [('w1', 'u1')], shift=15)
-    s.mac('s2', [('w2', 'u2')], shift=15)
+    # covariances, word 2, with c1 in the top field
+    s.load(2)
+    s.mac('dpv', [('dp', 'dv')], shift=8)
+    spread(s, 1)
+    mixed(s, 'mb1', 'ML', 'MH', 'w1', 0, 'dpv', 's1')
+    spread(s, 2)
+    mixed(s, 'mb2', 'ML', 'MH', 'w2', 1, 'dpv', 's2')
+    s.mac('ML', [('mb1', 8), ('mc1', 1), ('QLO', 8)], shift=3)
+    s.mac('MH', [('mb2', 8), ('mc2', 1), ('QHI', 8)], shift=3)
+    prior(s, 'MT')
+    s.store(2)
 
-    # mixed states and covariances
-    s.mac('mp1', [('p1', 'u1'), ('p2', 'w1')], shift=15)
-    s.mac('mp2', [('p1', 'w2'), ('p2', 'u2')], shift=15)
-    s.mac('mv1', [('v1', 'u1'), ('v2', 'w1')], shift=15)
-    s.mac('mv2', [('v1', 'w2'), ('v2', 'u2')], shift=15)
-    s.mac('ma1', [('a1', 'u1'), ('a2', 'w1'), ('dpp', 's1')], shift=15, clamp=CLAMP_POS)
-    s.mac('ma2', [('a1', 'w2'), ('a2', 'u2'), ('dpp', 's2')], shift=15, clamp=CLAMP_POS)
-    s.mac('mb1', [('b1', 'u1'), ('b2', 'w1'), ('dpv', 's1')], shift=15)
-    s.mac('mb2', [('b1', 'w2'), ('b2', 'u2'), ('dpv', 's2')], shift=15)
-    s.mac('mc1', [('e1', 'u1'), ('e2', 'w1'), ('dvv', 's1')], shift=15, clamp=CLAMP_POS)
-    s.mac('mc2', [('e1', 'w2'), ('e2', 'u2'), ('dvv', 's2')], shift=15, clamp=CLAMP_POS)
-
-    # constant-velocity prediction
-    s.mac('np1', [('mp1', 1), ('mv1', 2)])
-    s.mac('np2', [('mp2', 1), ('mv2', 2)])
+    # position variances, word 1
+    s.load(1)
+    s.mac('dpp', [('dp', 'dp')], shift=12)
+    spread(s, 1)
+    mixed(s, 'ma1', 'ML', 'MH', 'w1', 0, 'dpp', 's1', CLAMP_POS)
     s.mac('na1', [('ma1', 64), ('mb1', 16), ('mc1', 1), ('QLO', 4)], shift=6, clamp=CLAMP_POS)
+    spread(s, 2)
+    mixed(s, 'ma2', 'ML', 'MH', 'w2', 1, 'dpp', 's2', CLAMP_POS)
     s.mac('na2', [('ma2', 64), ('mb2', 16), ('mc2', 1), ('QHI', 4)], shift=6, clamp=CLAMP_POS)
-    s.mac('nb1', [('mb1', 8), ('mc1', 1), ('QLO', 8)], shift=3)
-    s.mac('nb2', [('mb2', 8), ('mc2', 1), ('QHI', 8)], shift=3)
-    s.mac('nc1', [('mc1', 1), ('QLO', 16)], clamp=CLAMP_POS)
-    s.mac('nc2', [('mc2', 1), ('QHI', 16)], clamp=CLAMP_POS)
 
-    # combined prediction and gate
-    s.mac('pred', [('c1', 'np1'), ('c2', 'np2')], shift=15)
-    s.mac(None, [('mv1', 1)], kind=DEST_STT)
-    s.store(0, STORE_PAIR, 'np1', 'np2')
-    s.mac('d1', [('np1', 1), ('pred', 1, '-')])
-    s.mac('d2', [('np2', 1), ('pred', 1, '-')])
-    s.mac(None, [('mv2', 1)], kind=DEST_STT)
-    s.store(1, STORE_PAIR, 'na1', 'na2')
+    # mixed velocities, each sum taken across a load because v1 and v2 lie in different words
+    s.mac('mv1', [('MT', 'w1'), ('load', 0), ('MT', ONE), ('MT', 'w1', '-')], shift=15)
+    s.mac('mv2', [('MT', 'w2'), ('load', 1), ('MT', ONE), ('MT', 'w2', '-')], shift=15)
+    s.mac('ML', [('na1', 1)])
+    s.mac('MH', [('na2', 1)])
+    s.mac('MT', [('mv2', 1)])
+    s.store(1)
+
+    # positions, word 0, with c1 read back from word 2, where it fits the 16-bit field
+    s.load(2)
+    s.mac('c1', [('MT', 1)])
+    s.load(0)
+    s.mac('mp1', [('ML', ONE), ('ML', 'w1', '-'), ('MH', 'w1')], shift=15)
+    s.mac('mp2', [('ML', 'w2'), ('MH', ONE), ('MH', 'w2', '-')], shift=15)
+    s.mac('ML', [('mp1', 1), ('mv1', 2)])
+    s.mac('MH', [('mp2', 1), ('mv2', 2)])
+    s.mac('MT', [('mv1', 1)])
+    s.store(0)
+
+    # combined prediction, c2 = ONE - c1 exactly
+    s.mac('pred', [('ML', 'c1'), ('MH', ONE), ('MH', 'c1', '-')], shift=15)
+    s.mac('d1', [('ML', 1), ('pred', 1, '-')])
+    s.mac('d2', [('MH', 1), ('pred', 1, '-')])
+
+    # gate
     s.mac('q1', [('d1', 'd1')], shift=12)
     s.mac('q2', [('d2', 'd2')], shift=12)
-    s.mac(None, [('c1', 1)], kind=DEST_STT)
-    s.store(2, STORE_PAIR, 'nb1', 'nb2')
-    s.store(3, STORE_PAIR_ZERO, 'nc1', 'nc2')
-    s.mac('var', [('c1', 'na1'), ('c1', 'q1'), ('c2', 'na2'), ('c2', 'q2')], shift=15, clamp=CLAMP_POS)
-    s.mac('inn', [('var', 1), ('R4', 1)], clamp=CLAMP_POS)
-    s.mac(None, [('inn', 'K2S')], kind=DEST_GATE)
-    s.store(4, STORE_GATE, 'pred')
+    s.mac('var', [('na1', 'c1'), ('q1', 'c1'), ('na2', ONE), ('na2', 'c1', '-'), ('q2', ONE), ('q2', 'c1', '-')],
+          shift=15, clamp=CLAMP_POS)
+    s.mac('inn', [('var', 1), ('RM', 1)], clamp=CLAMP_POS)
+    s.mac('MG', [('inn', 'K2S')])
+    s.mac('ML', [('pred', 1)])
+    s.store(4)
     return s
 
 
 def update_segment():
     s = Segment('update')
 
-    # innovations and their variances
+    # innovation variances and their normalisation
     s.load(1)
-    s.mac('a1', [('ML', 1)])
-    s.mac('a2', [('MH', 1)])
-    s.mac('v2', [('MT', 1)])
-    s.load(0)
-    s.mac('s1', [('a1', 1), ('R4', 1)], clamp=CLAMP_POS)
-    s.mac('s2', [('a2', 1), ('R4', 1)], clamp=CLAMP_POS)
-    s.mac('p1', [('ML', 1)])
-    s.mac('p2', [('MH', 1)])
-    s.mac('v1', [('MT', 1)])
-    s.load(2)
+    s.mac('s1', [('ML', 1), ('RM', 1)], clamp=CLAMP_POS)
+    s.mac('s2', [('MH', 1), ('RM', 1)], clamp=CLAMP_POS)
     s.norm('s1', 0)
     s.norm('s2', 1)
-    s.mac('n1', [('Z', 1), ('p1', 1, '-')])
-    s.mac('n2', [('Z', 1), ('p2', 1, '-')])
-    s.mac('b1', [('ML', 1)])
-    s.mac('b2', [('MH', 1)])
-    s.mac('c1', [('MT', 1)])
-    s.load(3)
 
-    # inverse square roots of the innovation variances
+    # inverse square roots of the innovation variances, with the innovations between the steps
     s.mac('h1', [('NM0', 'NS0')], shift=23)
     s.mac('h2', [('NM1', 'NS1')], shift=23)
-    s.mac('e1', [('ML', 1)])
-    s.mac('e2', [('MH', 1)])
-    s.mac('c2', [(ONE, 1), ('c1', 1, '-')])
+    s.load(0)
+    s.mac('n1', [('Z', 1), ('ML', 1, '-')])
+    s.mac('n2', [('Z', 1), ('MH', 1, '-')])
     s.mac('h1', [('h1', 'NS0')], shift=21)
     s.mac('h2', [('h2', 'NS1')], shift=21)
     s.mac('r1', [('NS0', 3 << 21), ('h1', 'NS0', '-')], shift=22)
@@ -357,93 +330,128 @@ def update_segment():
     s.mac('g1', [('n1', 'r1')], shift=27, var=VAR_HALF, set=0)
     s.mac('g2', [('n2', 'r2')], shift=27, var=VAR_HALF, set=1)
 
-    # gains and the Kalman update
-    s.mac('k1', [('a1', 'y1')], shift=22, var=VAR_FULL, set=0)
-    s.mac('k2', [('a2', 'y2')], shift=22, var=VAR_FULL, set=1)
-    s.mac('l1', [('R4', 'y1')], shift=22, var=VAR_FULL, set=0)
-    s.mac('l2', [('R4', 'y2')], shift=22, var=VAR_FULL, set=1)
-    s.mac('j1', [('b1', 'y1')], shift=28, var=VAR_FULL, set=0)
-    s.mac('j2', [('b2', 'y2')], shift=28, var=VAR_FULL, set=1)
+    # log-likelihood ratio and its power of two
     s.mac('q1', [('g1', 'g1')], shift=16)
     s.mac('q2', [('g2', 'g2')], shift=16)
     s.mac('x', [('q2', 47274), ('q1', 47274, '-'), ('NL1', 64), ('NL0', 64, '-')], shift=8)
     s.exp2('x')
-    s.mac('np1', [('p1', 'l1'), ('Z', 'k1')], shift=23)
-    s.mac('np2', [('p2', 'l2'), ('Z', 'k2')], shift=23)
-    s.mac('na1', [('a1', 'l1')], shift=23, clamp=CLAMP_POS)
-    s.mac('na2', [('a2', 'l2')], shift=23, clamp=CLAMP_POS)
-    s.mac('den', [('c1', 4096), ('c2', 'EX')], shift=16)
-    s.norm('den', 0)
-    s.mac('nb1', [('b1', 'l1')], shift=23)
-    s.mac('nb2', [('b2', 'l2')], shift=23)
-    s.mac('nc1', [('e1', 1 << 17), ('j1', 'b1', '-')], shift=17, clamp=CLAMP_POS)
-    s.mac('nc2', [('e2', 1 << 17), ('j2', 'b2', '-')], shift=17, clamp=CLAMP_POS)
 
-    # mode probabilities
+    # gains, all before the normalisation of the denominator of mu replaces e0
+    s.mac('l1', [('RM', 'y1')], shift=22, var=VAR_FULL, set=0)
+    s.mac('l2', [('RM', 'y2')], shift=22, var=VAR_FULL, set=1)
+    s.load(2)
+    s.mac('j1', [('ML', 'y1')], shift=28, var=VAR_FULL, set=0)
+    s.mac('j2', [('MH', 'y2')], shift=28, var=VAR_FULL, set=1)
+    s.mac('b2', [('MH', 1)])
+
+    # velocity variances, word 3, the sum of nc1 taken across the load
+    s.mac('ML', [('j1', 'ML', '-'), ('load', 3), ('ML', 1 << 17)], shift=17, clamp=CLAMP_POS)
+    s.mac('MH', [('MH', 1 << 17), ('j2', 'b2', '-')], shift=17, clamp=CLAMP_POS)
+    s.mac('MT', [(0, 0)])
+    s.store(3)
+
+    # position variances and velocity of model 2, word 1
+    s.load(1)
+    s.mac('k1', [('ML', 'y1')], shift=22, var=VAR_FULL, set=0)
+    s.mac('k2', [('MH', 'y2')], shift=22, var=VAR_FULL, set=1)
+    s.mac('ML', [('ML', 'l1')], shift=23, clamp=CLAMP_POS)
+    s.mac('MH', [('MH', 'l2')], shift=23, clamp=CLAMP_POS)
+    s.mac('MT', [('MT', 1 << 21), ('j2', 'n2')], shift=21)
+    s.store(1)
+
+    # new probability of model 1, mu = c1 / (c1 + c2 2^-D), and covariances, word 2
+    s.load(2)
+    s.mac('den', [('MT', 4096), ('EX', ONE), ('EX', 'MT', '-')], shift=16)
+    s.norm('den', 0)
     s.mac('y0', [('NS0', 'NS0')], shift=21)
-    s.mac(None, [('v1', 1 << 21), ('j1', 'n1')], shift=21, kind=DEST_STT)
-    s.store(0, STORE_PAIR, 'np1', 'np2')
-    s.mac(None, [('v2', 1 << 21), ('j2', 'n2')], shift=21, kind=DEST_STT)
-    s.store(1, STORE_PAIR, 'na1', 'na2')
-    s.store(3, STORE_PAIR_ZERO, 'nc1', 'nc2')
+    s.mac('ML', [('ML', 'l1')], shift=23)
+    s.mac('MH', [('MH', 'l2')], shift=23)
     for _ in range(2):
         s.mac('t0', [('NM0', 'y0')], shift=23)
         s.mac('y0', [('y0', 1 << 22), ('t0', 'y0', '-')], shift=21)
-    s.mac('mu', [('c1', 'y0')], shift=34, var=VAR_FULL, set=0, clamp=CLAMP_PROB)
-    s.mac(None, [('mu', 1)], kind=DEST_STT)
-    s.mac('mu2', [(ONE, 1), ('mu', 1, '-')])
-    s.store(2, STORE_PAIR, 'nb1', 'nb2')
-    s.mac(None, [('np1', 'mu'), ('np2', 'mu2')], shift=15, kind=DEST_RPT)
+    s.mac('mu', [('MT', 'y0')], shift=34, var=VAR_FULL, set=0, clamp=CLAMP_PROB)
+    s.mac('MT', [('mu', 1)])
+    s.store(2)
+
+    # positions and velocity of model 1, word 0, and the reported position
+    s.load(0)
+    s.mac('n1', [('Z', 1), ('ML', 1, '-')])
+    s.mac('ML', [('ML', 'l1'), ('Z', 'k1')], shift=23)
+    s.mac('MH', [('MH', 'l2'), ('Z', 'k2')], shift=23)
+    s.mac('MT', [('MT', 1 << 21), ('j1', 'n1')], shift=21)
+    s.store(0)
+    s.mac('RPT', [('ML', 'mu'), ('MH', ONE), ('MH', 'mu', '-')], shift=15)
     return s
 
 
 def coast_segment():
     s = Segment('coast')
     s.load(4)
-    s.mac(None, [('ML', 1)], kind=DEST_RPT)
+    s.mac('RPT', [('ML', 1)])
     return s
 
 
 def start_segment():
     s = Segment('start')
-    s.mac('z', [('Z', 1)])
-    s.mac('zero', [(0, 0)])
-    s.mac('ia', [('IVAR', 1)])
-    s.mac('ic', [('IVV', 1)])
-    s.mac(None, [(ONE, 1)], shift=1, kind=DEST_STT)
-    s.mac(None, [('Z', 1)], kind=DEST_RPT)
-    s.store(0, STORE_PAIR_ZERO, 'z', 'z')
-    s.store(1, STORE_PAIR_ZERO, 'ia', 'ia')
-    s.store(2, STORE_PAIR, 'zero', 'zero')
-    s.store(3, STORE_PAIR_ZERO, 'ic', 'ic')
-    s.store(4, STORE_PAIR_ZERO, 'z', 'zero')
+    s.mac('MG', [(0, 0)])
+    s.mac('ML', [('Z', 1)])
+    s.store(4)
+    s.mac('MH', [('Z', 1)])
+    s.store(0)
+    s.mac('ML', [('IVAR', 1)])
+    s.mac('MH', [('IVAR', 1)])
+    s.store(1)
+    s.mac('ML', [('IVV', 1)])
+    s.mac('MH', [('IVV', 1)])
+    s.store(3)
+    s.mac('MG', [(0, 0)])
+    s.mac('ML', [(0, 0)])
+    s.mac('MT', [(ONE, 1)], shift=1)
+    s.store(2)
+    s.mac('RPT', [('Z', 1)])
     return s
 
 
-SEGMENTS = [predict_segment, update_segment, coast_segment, start_segment]
+def hold_segment():
+    s = Segment('hold')
+    s.load(4)
+    s.hold()
+    return s
 
 
-# assembler: in-order schedule, register allocation, waits
-
-def source_code(operand, names):
-    if isinstance(operand, int):
-        return SOURCES[operand]
-    if operand in SOURCES:
-        return SOURCES[operand]
-    return names[operand]
+def clear_segment():
+    s = Segment('clear')
+    s.mac('MG', [(0, 0)])
+    s.mac('ML', [(0, 0)])
+    s.hold()
+    return s
 
 
-def legal(operand, allowed):
-    return (isinstance(operand, str) and operand not in SOURCES) or operand in allowed
+SEGMENTS = [predict_segment, update_segment, coast_segment, start_segment, hold_segment, clear_segment]
+PROGRAM_NAMES = ['predict', 'update', 'coast', 'start', 'hold', 'clear']
+
+
+# assembler: placement of factors, in-order schedule, register allocation, waits
+
+def is_virtual(operand):
+    return isinstance(operand, str) and operand not in SPECIAL_NAMES
+
+
+def port_takes(operand, sources):
+    return is_virtual(operand) or operand in sources
 
 
 def place(a, b):
-    """Orders the factors of a product so that each port can select its own."""
-    if legal(a, SOURCES_A) and legal(b, SOURCES_B):
-        return a, b
-    if legal(b, SOURCES_A) and legal(a, SOURCES_B):
-        return b, a
-    raise ValueError('no port can take %r * %r' % (a, b))
+    """Orders the factors of a product so that each port can select its own, with the fewest passes."""
+    options = []
+    if port_takes(a, SOURCES_A) and port_takes(b, SOURCES_B):
+        options.append((bin(passes_of(b)).count('1'), 0, a, b))
+    if port_takes(b, SOURCES_A) and port_takes(a, SOURCES_B):
+        options.append((bin(passes_of(a)).count('1'), 1, b, a))
+    if not options:
+        raise ValueError('no port can take %r * %r' % (a, b))
+    _, _, first, second = min(options)
+    return first, second
 
 
 def expand(segment):
@@ -452,7 +460,7 @@ def expand(segment):
     listing = []
 
     def use(operand):
-        if isinstance(operand, str) and operand not in SOURCES:
+        if is_virtual(operand):
             if operand not in version:
                 raise ValueError('%s: %s read before it is written' % (segment.name, operand))
             return '%s.%d' % (operand, version[operand])
@@ -460,21 +468,37 @@ def expand(segment):
 
     for op in segment.ops:
         if op[0] == 'mac':
-            _, dest, terms, shift, var, set, clamp_mode, kind = op
-            sources = [place(use(term[0]), use(term[1])) + (len(term) > 2,) for term in terms]
-            if dest is None:
-                dest_name = None
-            else:
+            _, dest, terms, shift, var, set, clamp_mode = op
+            products = []
+            for term in terms:
+                if term[0] == 'load':
+                    products.append(('load', term[1]))
+                else:
+                    a, b = place(use(term[0]), use(term[1]))
+                    # one seed and logarithm table serves both ports
+                    tables = {str(x)[-1] for x in (a, b) if str(x)[:2] in ('NS', 'NL')}
+                    if len(tables) > 1:
+                        raise ValueError('%s: %s * %s reads both table sets' % (segment.name, a, b))
+                    products.append((a, b, len(term) > 2))
+            if is_virtual(dest):
                 version[dest] = version.get(dest, 0) + 1
                 dest_name = '%s.%d' % (dest, version[dest])
-            for index, (a, b, negate) in enumerate(sources):
-                last = index == len(sources) - 1
-                listing.append({'kind': MAC, 'a': a, 'b': b, 'clear': int(index == 0),
-                                'negate': int(negate), 'write': int(last),
+            else:
+                dest_name = dest
+            count = sum(1 for product in products if product[0] != 'load')
+            index = 0
+            for product in products:
+                if product[0] == 'load':
+                    listing.append({'kind': LOAD, 'word': product[1]})
+                    continue
+                a, b, negate = product
+                last = index == count - 1
+                listing.append({'kind': MAC, 'a': a, 'b': b, 'passes': passes_of(b),
+                                'clear': int(index == 0), 'negate': int(negate), 'write': int(last),
                                 'dest': dest_name if last else None,
-                                'dest_kind': kind, 'shift': shift if last else 0,
-                                'var': var if last else VAR_NONE, 'set': set if last else 0,
-                                'clamp': clamp_mode if last else CLAMP_SAT})
+                                'shift': shift if last else 0, 'var': var if last else VAR_NONE,
+                                'set': set if last else 0, 'clamp': clamp_mode if last else CLAMP_SAT})
+                index += 1
         elif op[0] == 'norm':
             listing.append({'kind': NORM, 'a': use(op[1]), 'set': op[2]})
         elif op[0] == 'exp2':
@@ -482,11 +506,35 @@ def expand(segment):
         elif op[0] == 'load':
             listing.append({'kind': LOAD, 'word': op[1]})
         elif op[0] == 'store':
-            _, word, form, low, high = op
-            listing.append({'kind': STORE, 'word': word, 'form': form,
-                            'a': use(low) if low is not None else 0,
-                            'b': use(high) if high is not None else 0})
+            listing.append({'kind': STORE, 'word': op[1]})
+        elif op[0] == 'hold':
+            listing.append({'kind': HOLD})
     return listing
+
+
+def slots(entry):
+    if entry['kind'] == MAC and entry['passes'] == PASS_BOTH:
+        return 2
+    return 1
+
+
+def resources(operand):
+    """What reading an operand depends on."""
+    if isinstance(operand, int):
+        return []
+    if operand in ('ML', 'MH', 'MT'):
+        return [operand]
+    if operand in ('NM0', 'NM1'):
+        return [operand]
+    if operand in ('NS0', 'NS1'):
+        return ['IX' + operand[-1]]
+    if operand in ('NL0', 'NL1'):
+        return ['IX' + operand[-1], 'E' + operand[-1]]
+    if operand == 'EX':
+        return ['EX']
+    if operand in SPECIAL_NAMES:
+        return []
+    return [operand]
 
 
 def reads(entry):
@@ -495,142 +543,203 @@ def reads(entry):
     result = []
     if kind in (MAC, NORM, EXP2):
         operands = [entry['a']] + ([entry['b']] if kind == MAC else [])
+        # the second pass of a product reads its operands again
         for operand in operands:
-            result.append((resource_of(operand), 0))
+            for offset in range(slots(entry)):
+                result.extend((name, offset) for name in resources(operand))
         if kind == MAC and entry['write'] and entry['var'] != VAR_NONE:
-            result.append(('E%d' % entry['set'], EXPONENT_READ))
+            result.append(('E%d' % entry['set'], slots(entry) - 1 + EXPONENT_READ))
     elif kind == STORE:
-        if entry['form'] == STORE_GATE:
-            result.append((resource_of(entry['a']), 0))
-            result.append(('GATE', 0))
-        else:
-            result.append((resource_of(entry['a']), 0))
-            result.append((resource_of(entry['b']), 0))
-            if entry['form'] == STORE_PAIR:
-                result.append(('STT', 0))
-    return [(name, offset) for name, offset in result if name is not None]
-
-
-def resource_of(operand):
-    if isinstance(operand, int):
-        return None
-    if operand in ('ML', 'MH', 'MT'):
-        return 'MDR'
-    if operand in ('NM0', 'NM1'):
-        return 'NM' + operand[-1]
-    if operand in ('NS0', 'NS1', 'NL0', 'NL1'):
-        return operand
-    if operand == 'EX':
-        return 'EX'
-    if operand in SOURCES:
-        return None
-    return operand
+        result.extend((name, STORE_READ) for name in ('ML', 'MH', 'MT'))
+    elif kind == HOLD:
+        result.extend((name, 0) for name in ('ML', 'MH', 'MT'))
+    return result
 
 
 def writes(entry):
     """Resources written by an entry and the cycle offset at which the new value can be read."""
     kind = entry['kind']
     if kind == MAC and entry['write']:
-        target = {DEST_RF: entry['dest'], DEST_STT: 'STT', DEST_GATE: 'GATE', DEST_RPT: 'RPT'}
-        return [(target[entry['dest_kind']], WRITE_BACK_LATENCY)]
+        dest = entry['dest']
+        latency = slots(entry) - 1 + WRITE_BACK_LATENCY
+        if dest == 'MG':
+            return [('MH', latency), ('MT', latency)]
+        return [(dest, latency)]
     if kind == NORM:
         k = entry['set']
-        return [('NM%d' % k, NORM_MANTISSA_LATENCY), ('E%d' % k, NORM_MANTISSA_LATENCY),
-                ('NS%d' % k, NORM_TABLE_LATENCY), ('NL%d' % k, NORM_TABLE_LATENCY)]
+        return [('NM%d' % k, NORM_LATENCY), ('IX%d' % k, NORM_LATENCY), ('E%d' % k, NORM_LATENCY)]
     if kind == EXP2:
         return [('EX', EXP2_LATENCY)]
     if kind == LOAD:
-        return [('MDR', LOAD_LATENCY)]
+        return [(name, LOAD_LATENCY) for name in ('ML', 'MH', 'MT')]
     return []
 
 
 def schedule(listing):
     ready = {}
+    landed = {}
     last_read = {}
     issue = -1
+    previous_slots = 1
     for entry in listing:
-        earliest = issue + 1
+        earliest = issue + previous_slots
         for name, offset in reads(entry):
-            if name not in ready and name not in ('RPT',):
-                raise ValueError('%s read before it is written' % name)
             earliest = max(earliest, ready.get(name, 0) - offset)
         for name, latency in writes(entry):
-            # a new value must not land before an earlier instruction has read the old one
+            # the new value must land after every earlier read and write of the same resource
             if name in last_read:
                 earliest = max(earliest, last_read[name] + 1 - latency)
+            if name in landed:
+                earliest = max(earliest, landed[name] + 1 - latency)
         issue = earliest
+        previous_slots = slots(entry)
         entry['issue'] = issue
         for name, offset in reads(entry):
             last_read[name] = max(last_read.get(name, -1), issue + offset)
         for name, latency in writes(entry):
             ready[name] = issue + latency
-    finish = issue + 1
+            landed[name] = issue + latency
+    finish = issue + previous_slots
     for entry in listing:
         for name, latency in writes(entry):
             finish = max(finish, entry['issue'] + latency)
         if entry['kind'] == STORE:
-            finish = max(finish, entry['issue'] + 2)
+            finish = max(finish, entry['issue'] + STORE_READ + 1)
     return finish
 
 
 def allocate(listing, name):
-    last_use = {}
+    """Registers in program order: a register is free from the instruction that reads its value last."""
+    start = {}
+    end = {}
     for index, entry in enumerate(listing):
-        for key in ('a', 'b'):
-            operand = entry.get(key)
-            if isinstance(operand, str) and operand not in SOURCES:
-                last_use[operand] = index
+        for operand, _ in reads(entry):
+            if '.' in operand:
+                end[operand] = index
+        for operand, _ in writes(entry):
+            if '.' in operand:
+                start[operand] = index
     physical = {}
-    free = list(range(REGISTERS))
-    live = {}
-    for index, entry in enumerate(listing):
-        for virtual, register in list(live.items()):
-            if last_use.get(virtual, -1) < index:
-                free.append(register)
-                del live[virtual]
-        dest = entry.get('dest')
-        if entry['kind'] == MAC and entry['write'] and entry['dest_kind'] == DEST_RF:
-            if dest not in last_use:
-                raise ValueError('%s: %s is never read' % (name, dest))
-            if not free:
-                raise ValueError('%s: register file full' % name)
-            free.sort()
-            register = free.pop(0)
-            physical[dest] = register
-            live[dest] = register
+    busy_until = [-1] * REGISTERS
+    for value in sorted(start, key=lambda v: start[v]):
+        if value not in end:
+            raise ValueError('%s: %s is never read' % (name, value))
+        free = [index for index in range(REGISTERS) if busy_until[index] <= start[value]]
+        if not free:
+            raise ValueError('%s: the register file is full at %d' % (name, start[value]))
+        physical[value] = free[0]
+        busy_until[free[0]] = end[value]
     return physical
+
+
+# instruction word
+
+FIELDS = [
+    ('kind', 24, 3),
+    ('wait', 21, 3),
+    ('a', 16, 5),
+    ('b', 11, 5),
+    ('negate', 10, 1),
+    ('dest', 5, 5),
+    ('mode', 0, 5),
+]
+WORD_BITS = 27
+SEMANTIC = ['passes', 'clear', 'write', 'shift', 'var', 'set', 'clamp']
+
+
+class Instruction:
+    def __init__(self, kind, **fields):
+        self.kind = kind
+        for name in [field[0] for field in FIELDS[1:]] + SEMANTIC:
+            setattr(self, name, fields.get(name, 0))
+        self.issue = 0
+        self.slots = 1
+
+    def encode(self):
+        word = 0
+        for name, low, width in FIELDS:
+            value = getattr(self, name)
+            assert 0 <= value < (1 << width), (name, value)
+            word |= value << low
+        return word
+
+    def text(self):
+        if self.kind == MAC:
+            sign = '-' if self.negate else ''
+            product = '%s%s * %s' % (sign, source_text(self.a, NAMES_A), source_text(self.b, NAMES_B))
+            operation = ('acc = ' if self.clear else 'acc += ' if not sign else 'acc ') + product
+            if not self.clear and sign:
+                operation = 'acc -= ' + product[1:]
+            if self.write:
+                shift = str(self.shift)
+                if self.var == VAR_FULL:
+                    shift += ' - e%d' % self.set
+                elif self.var == VAR_HALF:
+                    shift += ' - e%d/2' % self.set
+                dest = 'r%d' % self.dest if self.dest < SPECIAL_BASE else DEST_NAMES[self.dest].lower()
+                operation += '; %s = acc >> %s' % (dest, shift)
+                if self.clamp:
+                    operation += ' %s' % CLAMP_NAMES[self.clamp]
+            return operation
+        if self.kind == NORM:
+            return 'norm%d %s' % (self.set, source_text(self.a, NAMES_A))
+        if self.kind == EXP2:
+            return 'exp2 %s' % source_text(self.a, NAMES_A)
+        if self.kind in (LOAD, STORE):
+            return '%s w%d' % (CLASS_NAMES[self.kind], self.dest)
+        return CLASS_NAMES[self.kind]
+
+
+def source_text(code, names):
+    if code < SPECIAL_BASE:
+        return 'r%d' % code
+    name = names[code]
+    return str(name) if isinstance(name, int) else name.lower()
+
+
+def source_code(operand, codes, physical):
+    if '.' in str(operand):
+        return physical[operand]
+    return codes[operand]
 
 
 def assemble():
     program = []
     entries = {}
     lengths = {}
+    registers = 0
     for build in SEGMENTS:
         segment = build()
         listing = expand(segment)
         finish = schedule(listing)
         physical = allocate(listing, segment.name)
+        registers = max([registers] + [index + 1 for index in physical.values()])
         entries[segment.name] = len(program)
         lengths[segment.name] = finish
         instructions = []
         for entry in listing:
             kind = entry['kind']
             if kind == MAC:
+                dest = entry['dest']
+                if dest is None:
+                    dest_code = 0
+                elif dest in DEST_CODES:
+                    dest_code = DEST_CODES[dest]
+                else:
+                    dest_code = physical[dest]
                 instruction = Instruction(
-                    MAC, a=source_code(entry['a'], physical), b=source_code(entry['b'], physical),
-                    clear=entry['clear'], negate=entry['negate'], write=entry['write'],
-                    dest=physical.get(entry['dest'], 0) if entry['dest'] else 0,
-                    dest_kind=entry['dest_kind'], shift=entry['shift'], var=entry['var'],
-                    set=entry['set'], clamp=entry['clamp'])
+                    MAC, a=source_code(entry['a'], CODES_A, physical), b=source_code(entry['b'], CODES_B, physical),
+                    passes=entry['passes'], clear=entry['clear'], negate=entry['negate'], write=entry['write'],
+                    dest=dest_code, shift=entry['shift'], var=entry['var'], set=entry['set'], clamp=entry['clamp'])
             elif kind in (NORM, EXP2):
-                instruction = Instruction(kind, a=source_code(entry['a'], physical), set=entry.get('set', 0))
-            elif kind == LOAD:
-                instruction = Instruction(LOAD, dest=entry['word'])
+                instruction = Instruction(kind, a=source_code(entry['a'], CODES_A, physical), set=entry.get('set', 0),
+                                          dest=entry.get('set', 0))
+            elif kind in (LOAD, STORE):
+                instruction = Instruction(kind, dest=entry['word'])
             else:
-                instruction = Instruction(STORE, dest=entry['word'], dest_kind=entry['form'],
-                                          a=source_code(entry['a'], physical),
-                                          b=source_code(entry['b'], physical))
+                instruction = Instruction(kind)
             instruction.issue = entry['issue']
+            instruction.slots = slots(entry)
             instructions.append(instruction)
         end = Instruction(END)
         end.issue = finish
@@ -638,21 +747,37 @@ def assemble():
         previous = None
         for instruction in instructions:
             if previous is not None:
-                gap = instruction.issue - previous.issue - 1
+                gap = instruction.issue - previous.issue - previous.slots
                 while gap > MAX_WAIT:
                     previous.wait = MAX_WAIT
                     nop = Instruction(NOP)
-                    nop.issue = previous.issue + 1 + MAX_WAIT
+                    nop.issue = previous.issue + previous.slots + MAX_WAIT
                     program.append(nop)
                     previous = nop
-                    gap = instruction.issue - previous.issue - 1
+                    gap = instruction.issue - previous.issue - previous.slots
                 previous.wait = gap
             program.append(instruction)
             previous = instruction
-    return program, entries, lengths
+    modes = sorted({write_back_mode(instruction) for instruction in program
+                    if instruction.kind == MAC and instruction.write})
+    for instruction in program:
+        if instruction.kind == MAC and instruction.write:
+            instruction.mode = 1 + modes.index(write_back_mode(instruction))
+    return program, entries, lengths, registers, modes
 
 
-def check_waits(program, entries):
+def write_back_mode(instruction):
+    return (instruction.shift, instruction.var, instruction.set, instruction.clamp)
+
+
+def passes_of_code(code):
+    """The slices that the engine takes for a code of operand B."""
+    if code < SPECIAL_BASE or isinstance(NAMES_B[code], str):
+        return PASS_BOTH
+    return passes_of(NAMES_B[code])
+
+
+def check_program(program, entries):
     """Issue cycles recomputed from the wait fields must equal the schedule."""
     for name, start in entries.items():
         cycle = 0
@@ -663,49 +788,64 @@ def check_waits(program, entries):
                 raise ValueError('%s: wait fields disagree at %d' % (name, address))
             if instruction.kind == END:
                 break
-            cycle += 1 + instruction.wait
+            cycle += instruction.slots + instruction.wait
+            address += 1
+    # the engine derives the slices from operand B and clears the accumulator after each write-back
+    for name, start in entries.items():
+        fresh = True
+        address = start
+        while program[address].kind != END:
+            instruction = program[address]
+            if instruction.kind == MAC:
+                if instruction.passes != passes_of_code(instruction.b):
+                    raise ValueError('%s: passes of %d differ from operand B' % (name, address))
+                if instruction.clear != fresh:
+                    raise ValueError('%s: clear of %d differs from the last write-back' % (name, address))
+                fresh = bool(instruction.write)
             address += 1
 
 
-PROGRAM, ENTRIES, SEGMENT_CYCLES = assemble()
-check_waits(PROGRAM, ENTRIES)
+PROGRAM, ENTRIES, PROGRAM_CYCLES, REGISTERS_USED, WRITE_BACK_MODES = assemble()
+check_program(PROGRAM, ENTRIES)
 
 
 # the engine
+
+def saturate(value, bits):
+    return clamp(value, -(1 << (bits - 1)), (1 << (bits - 1)) - 1)
+
 
 class Engine:
     def __init__(self):
         self.rf = [0] * REGISTERS
         self.norm_sets = [normalise(1), normalise(1)]
-        self.exponent = [0, 0]
         self.ex = 0
-        self.mdr = 0
-        self.stt = 0
-        self.gate = 0
+        self.memory_word = 0
         self.acc = 0
+        self.z = [0, 0, 0]
         self.report = [0, 0, 0]
         self.assoc_pred = [0, 0, 0]
         self.assoc_gate = [0, 0, 0]
 
-    def source(self, code, context):
-        if code < REGISTERS:
+    def source(self, code, names, context):
+        if code < SPECIAL_BASE:
             return self.rf[code]
-        name = SOURCE_NAMES[code]
+        name = names[code]
         if isinstance(name, int):
             return name
         if name == 'ML':
-            return signed(self.mdr, 24)
+            return signed(self.memory_word, 24)
         if name == 'MH':
-            return signed(self.mdr >> 24, 24)
+            return signed(self.memory_word >> 24, 24)
         if name == 'MT':
-            return signed(self.mdr >> 48, 16)
+            return signed(self.memory_word >> 48, 16)
         if name[:2] in ('NM', 'NS', 'NL'):
             key = {'NM': 'mantissa', 'NS': 'seed', 'NL': 'log'}[name[:2]]
             return self.norm_sets[int(name[2])][key]
         if name == 'EX':
             return self.ex
         if name == 'Z':
-            return context['meas'][context['axis']]
+            return self.z[context['axis']]
         return context['params'][name]
 
     def run(self, segment, context):
@@ -718,57 +858,62 @@ class Engine:
             kind = instruction.kind
             if kind == END:
                 return
-            if kind == NOP:
-                continue
             if kind == MAC:
-                product = self.source(instruction.a, context) * self.source(instruction.b, context)
+                a = self.source(instruction.a, NAMES_A, context)
+                b = self.source(instruction.b, NAMES_B, context)
+                product = 0
+                if instruction.passes & PASS_LOW:
+                    product += a * (b & SLICE_MASK)
+                if instruction.passes & PASS_HIGH:
+                    product += a * (b >> SLICE_BITS) << SLICE_BITS
                 if instruction.negate:
                     product = -product
                 self.acc = product if instruction.clear else self.acc + product
+                assert -(1 << 49) <= self.acc < (1 << 49)
                 if instruction.write:
                     self.write_back(instruction, axis)
             elif kind == NORM:
-                value = self.source(instruction.a, context)
-                self.norm_sets[instruction.set] = normalise(value)
-                self.exponent[instruction.set] = self.norm_sets[instruction.set]['shift']
+                self.norm_sets[instruction.set] = normalise(self.source(instruction.a, NAMES_A, context))
             elif kind == EXP2:
-                self.ex = exp2(self.source(instruction.a, context))
+                self.ex = exp2(self.source(instruction.a, NAMES_A, context))
             elif kind == LOAD:
-                self.mdr = memory[5 * axis + instruction.dest]
+                self.memory_word = memory[5 * axis + instruction.dest]
             elif kind == STORE:
-                low = self.source(instruction.a, context) & 0xFFFFFF
-                if instruction.dest_kind == STORE_GATE:
-                    word = (self.gate << 24) | low
-                    self.assoc_pred[axis] = signed(low, 24)
-                    self.assoc_gate[axis] = self.gate
-                else:
-                    high = self.source(instruction.b, context) & 0xFFFFFF
-                    top = self.stt & 0xFFFF if instruction.dest_kind == STORE_PAIR else 0
-                    word = (top << 48) | (high << 24) | low
-                memory[5 * axis + instruction.dest] = word
+                memory[5 * axis + instruction.dest] = self.memory_word
+            elif kind == HOLD:
+                # the low seven bits of a gate copy bit 7: a gate is a multiple of 2^8 or all ones
+                high = self.memory_word >> 31
+                self.assoc_pred[axis] = signed(self.memory_word, 24)
+                self.assoc_gate[axis] = (high << 7) | (0x7F if high & 1 else 0)
 
     def write_back(self, instruction, axis):
         shift = instruction.shift
+        exponent = self.norm_sets[instruction.set]['shift']
         if instruction.var == VAR_FULL:
-            shift -= self.exponent[instruction.set]
+            shift -= exponent
         elif instruction.var == VAR_HALF:
-            shift -= self.exponent[instruction.set] >> 1
+            shift -= exponent >> 1
         assert 0 <= shift <= 47
         value = round_shift(self.acc, shift)
-        kind = instruction.dest_kind
-        if kind == DEST_GATE:
-            self.gate = clamp(value, 0, (1 << 40) - 1)
+        dest = instruction.dest
+        if dest == DEST_MG:
+            gate = clamp(value, 0, (1 << 40) - 1)
+            self.memory_word = (self.memory_word & 0xFFFFFF) | (gate << 24)
             return
         if instruction.clamp == CLAMP_POS:
             value = clamp(value, 0, (1 << 23) - 1)
         elif instruction.clamp == CLAMP_PROB:
             value = clamp(value, PROB_FLOOR, PROB_CEILING)
         else:
-            value = clamp(value, -(1 << 23), (1 << 23) - 1)
-        if kind == DEST_RF:
-            self.rf[instruction.dest] = value
-        elif kind == DEST_STT:
-            self.stt = clamp(value, -(1 << 15), (1 << 15) - 1)
+            value = saturate(value, 24)
+        if dest < SPECIAL_BASE:
+            self.rf[dest] = value
+        elif dest == DEST_ML:
+            self.memory_word = (self.memory_word & ~0xFFFFFF) | (value & 0xFFFFFF)
+        elif dest == DEST_MH:
+            self.memory_word = (self.memory_word & ~(0xFFFFFF << 24)) | ((value & 0xFFFFFF) << 24)
+        elif dest == DEST_MT:
+            self.memory_word = (self.memory_word & ((1 << 48) - 1)) | ((saturate(value, 16) & 0xFFFF) << 48)
         else:
             self.report[axis] = value
 
@@ -797,7 +942,7 @@ class Tracker:
         return {
             'QLO': register_value(regs, 'Q_LOW'),
             'QHI': register_value(regs, 'Q_HIGH'),
-            'R4': register_value(regs, 'R_MEAS') << 4,
+            'RM': register_value(regs, 'R_MEAS') << 4,
             'PSW': register_value(regs, 'P_SWITCH') & 0x7FFF,
             'K2S': (register_value(regs, 'GATE_K2') & 0x7FFF) << 8,
             'IVAR': register_value(regs, 'INIT_VAR') << 4,
@@ -807,24 +952,24 @@ class Tracker:
     def track_words(self, target):
         return list(self.memory[target & 63])
 
-    def run_segment(self, name, target, meas=(0, 0, 0)):
-        context = {'memory': self.memory[target], 'params': self.params(), 'meas': meas}
+    def run_segment(self, name, target):
+        context = {'memory': self.memory[target], 'params': self.params()}
         for axis in range(AXES):
             context['axis'] = axis
             self.engine.run(name, context)
 
     def predict(self, target):
-        """Predict half. Returns the association request."""
+        """Predict half. Returns the status word."""
         status = self.memory[target][STATUS_WORD]
-        active = status & 1
-        if active:
+        if status & 1:
             self.run_segment('predict', target)
-            pred = tuple(self.engine.assoc_pred)
-            gate = tuple(self.engine.assoc_gate)
-        else:
-            pred = (0, 0, 0)
-            gate = (0, 0, 0)
-        return active, status, pred, gate
+        return status
+
+    def request(self, target, status):
+        """The association request, loaded into the hold registers from word 4 of each axis."""
+        active = status & 1
+        self.run_segment('hold' if active else 'clear', target)
+        return active, status, tuple(self.engine.assoc_pred), tuple(self.engine.assoc_gate)
 
     def update(self, target, status, found, meas):
         """Update half. Returns the track report or None."""
@@ -833,9 +978,10 @@ class Tracker:
         miss_max = max(register_value(self.regs, 'MISS_MAX') & 15, 1)
         if not active and not found:
             return None
+        self.engine.z = [signed(value, 24) for value in meas]
         flags = 0
         if active and found:
-            self.run_segment('update', target, meas)
+            self.run_segment('update', target)
             miss = 0
             flags = 0x1
         elif active:
@@ -846,7 +992,7 @@ class Tracker:
                 active = 0
                 flags |= 0x8
         else:
-            self.run_segment('start', target, meas)
+            self.run_segment('start', target)
             active = 1
             miss = 0
             flags = 0x4
@@ -859,19 +1005,21 @@ class Tracker:
         return words
 
     def run_ping(self, assoc):
+        """Target t is predicted while target t - 1 is associated, then t - 1 is updated."""
         self.ping = (self.ping + 1) & 0xFFFF
         reports = []
-        pending = self.predict(0)
-        found, meas = self.associate(assoc, 0, pending)
+        status = self.predict(0)
+        pending = self.request(0, status)
         for target in range(TARGETS):
-            status = pending[1]
-            current = (found, meas)
+            found, meas = self.associate(assoc, target, pending)
+            current = pending[1]
             if target + 1 < TARGETS:
-                pending = self.predict(target + 1)
-                found, meas = self.associate(assoc, target + 1, pending)
-            words = self.update(target, status, *current)
+                status = self.predict(target + 1)
+            words = self.update(target, current, found, meas)
             if words is not None:
                 reports.append(words)
+            if target + 1 < TARGETS:
+                pending = self.request(target + 1, status)
         return reports
 
     @staticmethod
@@ -883,18 +1031,21 @@ class Tracker:
 
 
 def listing():
-    """The microprogram as text, one instruction a line."""
-    lines = []
+    """The write-back modes and the microprogram as text, one instruction a line."""
+    lines = ['modes']
+    for index, (shift, var, set_, clamp_mode) in enumerate(WRITE_BACK_MODES):
+        term = {VAR_NONE: '', VAR_FULL: ' - e%d' % set_, VAR_HALF: ' - e%d/2' % set_}[var]
+        limit = ' ' + CLAMP_NAMES[clamp_mode] if clamp_mode else ''
+        lines.append('%5d  >> %d%s%s' % (index + 1, shift, term, limit))
     names = {start: name for name, start in ENTRIES.items()}
     for address, instruction in enumerate(PROGRAM):
-        label = names.get(address, '')
-        lines.append('%3d %-8s %010x  w%d  %s' % (address, label, instruction.encode(),
-                                                 instruction.wait, instruction.text()))
+        if address in names:
+            lines.append('')
+            lines.append(names[address])
+        lines.append('%5d  %07x  %d  %s' % (address, instruction.encode(), instruction.wait, instruction.text()))
     return lines
 
 
 if __name__ == '__main__':
     for line in listing():
         print(line)
-    for name in ENTRIES:
-        print(name, ENTRIES[name], SEGMENT_CYCLES[name])

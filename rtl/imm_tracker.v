@@ -22,18 +22,18 @@ module imm_tracker (
     output reg          trk0_wen,
     output reg          trk0_ren,
     output reg  [8:0]   trk0_addr,
-    output reg  [63:0]  trk0_din,
+    output wire [63:0]  trk0_din,
     input  wire [63:0]  trk0_dout,
     output reg          trk1_men,
     output reg          trk1_wen,
     output reg          trk1_ren,
     output reg  [8:0]   trk1_addr,
-    output reg  [63:0]  trk1_din,
+    output wire [63:0]  trk1_din,
     input  wire [63:0]  trk1_dout,
     input  wire         spi_trk_req,
     input  wire [9:0]   spi_trk_addr,
-    output reg          spi_trk_ack,
-    output reg  [63:0]  spi_trk_rdata,
+    output wire         spi_trk_ack,
+    output wire [63:0]  spi_trk_rdata,
     output wire         trk_rpt_valid,
     output wire [127:0] trk_rpt_words,
     input  wire         trk_rpt_ready,
@@ -44,21 +44,19 @@ module imm_tracker (
 );
 
     wire         engine_start;
-    wire [1:0]   engine_program;
+    wire [2:0]   engine_program;
     wire         engine_done;
-    wire         engine_assoc_clear;
-    wire [71:0]  engine_meas;
-    wire [71:0]  report_pos;
     wire [71:0]  assoc_pred;
     wire [119:0] assoc_gate;
     wire         engine_req;
     wire         engine_we;
     wire [3:0]   engine_word;
-    wire [63:0]  engine_wdata;
+    wire [63:0]  memory_word;
     wire [5:0]   mem_target;
     wire         status_req;
     wire         status_we;
-    wire [63:0]  status_wdata;
+    wire         status_load;
+    wire [63:0]  status_word;
     wire [63:0]  mem_rdata;
     reg          spi_pending;
     reg          spi_read_1;
@@ -66,39 +64,37 @@ module imm_tracker (
     reg          upper_1;
     reg          upper_2;
 
-    wire spi_waiting = spi_trk_req && !spi_pending && !spi_trk_ack;
+    wire spi_waiting = spi_trk_req && !spi_pending;
 
     trk_sequencer u_sequencer (
-        .clk                (clk),
-        .rst_n              (rst_n),
-        .trk_start          (trk_start),
-        .window_close       (window_close),
-        .cfg_miss_max       (cfg_trk[99:96]),
-        .assoc_req          (assoc_req),
-        .assoc_target       (assoc_target),
-        .assoc_active       (assoc_active),
-        .assoc_done         (assoc_done),
-        .assoc_found        (assoc_found),
-        .assoc_position     ({assoc_z, assoc_y, assoc_x}),
-        .engine_start       (engine_start),
-        .engine_program     (engine_program),
-        .engine_done        (engine_done),
-        .engine_assoc_clear (engine_assoc_clear),
-        .engine_meas        (engine_meas),
-        .report_pos         (report_pos),
-        .mem_target         (mem_target),
-        .status_req         (status_req),
-        .status_we          (status_we),
-        .status_wdata       (status_wdata),
-        .mem_rdata          (mem_rdata),
-        .spi_waiting        (spi_waiting),
-        .trk_rpt_valid      (trk_rpt_valid),
-        .trk_rpt_words      (trk_rpt_words),
-        .trk_rpt_ready      (trk_rpt_ready),
-        .trk_busy           (trk_busy),
-        .clear_done         (clear_done),
-        .track_cycles       (track_cycles),
-        .ev_ping_done       (ev_ping_done)
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .trk_start      (trk_start),
+        .window_close   (window_close),
+        .cfg_miss_max   (cfg_trk[99:96]),
+        .assoc_req      (assoc_req),
+        .assoc_target   (assoc_target),
+        .assoc_active   (assoc_active),
+        .assoc_done     (assoc_done),
+        .assoc_found    (assoc_found),
+        .engine_start   (engine_start),
+        .engine_program (engine_program),
+        .engine_done    (engine_done),
+        .report_pos     (assoc_pred),
+        .mem_target     (mem_target),
+        .status_req     (status_req),
+        .status_we      (status_we),
+        .status_load    (status_load),
+        .status_word    (status_word),
+        .mem_rdata      (mem_rdata),
+        .spi_waiting    (spi_waiting),
+        .trk_rpt_valid  (trk_rpt_valid),
+        .trk_rpt_words  (trk_rpt_words),
+        .trk_rpt_ready  (trk_rpt_ready),
+        .trk_busy       (trk_busy),
+        .clear_done     (clear_done),
+        .track_cycles   (track_cycles),
+        .ev_ping_done   (ev_ping_done)
     );
 
     trk_engine u_engine (
@@ -108,16 +104,16 @@ module imm_tracker (
         .program_select (engine_program),
         .done           (engine_done),
         .cfg_trk        (cfg_trk),
-        .meas           (engine_meas),
+        .meas           ({assoc_z, assoc_y, assoc_x}),
         .mem_req        (engine_req),
         .mem_we         (engine_we),
         .mem_word       (engine_word),
-        .mem_wdata      (engine_wdata),
         .mem_rdata      (mem_rdata),
-        .assoc_clear    (engine_assoc_clear),
+        .status_load    (status_load),
+        .status_word    (status_word),
+        .memory_word    (memory_word),
         .assoc_pred     (assoc_pred),
-        .assoc_gate     (assoc_gate),
-        .report_pos     (report_pos)
+        .assoc_gate     (assoc_gate)
     );
 
     assign assoc_pred_x = assoc_pred[23:0];
@@ -128,13 +124,12 @@ module imm_tracker (
     assign assoc_gate_z = assoc_gate[119:80];
 
     // port arbitration: engine, then sequencer, then SPI reads
-    wire        own_access = engine_req || status_req;
-    wire        spi_grant = spi_waiting && !own_access;
-    wire        access = own_access || spi_grant;
-    wire [3:0]  word = engine_req ? engine_word : status_req ? 4'd15 : spi_trk_addr[3:0];
-    wire [5:0]  target = own_access ? mem_target : spi_trk_addr[9:4];
-    wire        write = engine_req ? engine_we : status_req && status_we;
-    wire [63:0] wdata = engine_req ? engine_wdata : status_wdata;
+    wire       own_access = engine_req || status_req;
+    wire       spi_grant = spi_waiting && !own_access;
+    wire       access = own_access || spi_grant;
+    wire [3:0] word = engine_req ? engine_word : status_req ? 4'd15 : spi_trk_addr[3:0];
+    wire [5:0] target = own_access ? mem_target : spi_trk_addr[9:4];
+    wire       write = engine_req ? engine_we : status_req && status_we;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -162,12 +157,11 @@ module imm_tracker (
         end
     end
 
-    always @(posedge clk) begin
-        trk0_din <= wdata;
-        trk1_din <= wdata;
-    end
+    // write data is the engine's memory register, held until the SRAM takes it
+    assign trk0_din = memory_word;
+    assign trk1_din = memory_word;
 
-    // read data two cycles after the request
+    // read data two cycles after the request, passed to spi_regs with the acknowledge
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             upper_1 <= 1'b0;
@@ -175,13 +169,11 @@ module imm_tracker (
             spi_pending <= 1'b0;
             spi_read_1 <= 1'b0;
             spi_read_2 <= 1'b0;
-            spi_trk_ack <= 1'b0;
         end else begin
             upper_1 <= word[3];
             upper_2 <= upper_1;
             spi_read_1 <= spi_grant;
             spi_read_2 <= spi_read_1;
-            spi_trk_ack <= spi_read_2;
             if (spi_grant) begin
                 spi_pending <= 1'b1;
             end else if (spi_read_2) begin
@@ -191,11 +183,7 @@ module imm_tracker (
     end
 
     assign mem_rdata = upper_2 ? trk1_dout : trk0_dout;
-
-    always @(posedge clk) begin
-        if (spi_read_2) begin
-            spi_trk_rdata <= mem_rdata;
-        end
-    end
+    assign spi_trk_ack = spi_read_2;
+    assign spi_trk_rdata = mem_rdata;
 
 endmodule

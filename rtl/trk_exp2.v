@@ -1,14 +1,17 @@
 module trk_exp2 (
     input  wire        clk,
+    input  wire        rst_n,
     input  wire        valid,
     input  wire [23:0] value,
-    output reg  [22:0] result
+    output wire [22:0] result
 );
 
     // 2^-(x + 11) with x in F16, the sum clamped to 0 .. 22
     wire signed [24:0] extended = {value[23], value};
     wire signed [24:0] biased = extended + 25'sd720896;
     reg  [20:0] clamped;
+    reg  [5:0]  fraction;
+    reg  [4:0]  whole;
     reg  [22:0] power;
 
     always @(*) begin
@@ -19,7 +22,20 @@ module trk_exp2 (
         end else begin
             clamped = biased[20:0];
         end
-        case (clamped[15:10])
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fraction <= 6'd0;
+            whole <= 5'd0;
+        end else if (valid) begin
+            fraction <= clamped[15:10];
+            whole <= clamped[20:16];
+        end
+    end
+
+    always @(*) begin
+        case (fraction)
             6'd0: power = 23'd8343305;
             6'd1: power = 23'd8253431;
             6'd2: power = 23'd8164525;
@@ -88,10 +104,6 @@ module trk_exp2 (
         endcase
     end
 
-    always @(posedge clk) begin
-        if (valid) begin
-            result <= power >> clamped[20:16];
-        end
-    end
+    assign result = power >> whole;
 
 endmodule

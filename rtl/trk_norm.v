@@ -4,14 +4,13 @@ module trk_norm (
     input  wire        valid,
     input  wire        set,
     input  wire [23:0] value,
+    input  wire        table_set,
     output reg  [22:0] mantissa0,
-    output reg  [21:0] seed0,
-    output reg  [23:0] log0,
-    output reg  [4:0]  shift0,
     output reg  [22:0] mantissa1,
-    output reg  [21:0] seed1,
-    output reg  [23:0] log1,
-    output reg  [4:0]  shift1
+    output reg  [4:0]  shift0,
+    output reg  [4:0]  shift1,
+    output reg  [21:0] seed,
+    output wire [23:0] log
 );
 
     reg  [23:0] operand;
@@ -19,11 +18,6 @@ module trk_norm (
     reg  [23:0] scaled;
     reg  [5:0]  index0;
     reg  [5:0]  index1;
-    reg         table_valid;
-    reg         table_set;
-    reg  [5:0]  index;
-    reg  [4:0]  table_shift;
-    reg  [21:0] seed;
     reg  signed [18:0] log_value;
     integer     pair;
 
@@ -43,35 +37,31 @@ module trk_norm (
         if (!rst_n) begin
             shift0 <= 5'd0;
             shift1 <= 5'd0;
-            table_valid <= 1'b0;
-            table_set <= 1'b0;
-        end else begin
-            table_valid <= valid;
-            table_set <= set;
-            if (valid && !set) begin
-                shift0 <= shift;
-            end
-            if (valid && set) begin
-                shift1 <= shift;
-            end
+            index0 <= 6'd32;
+            index1 <= 6'd32;
+        end else if (valid && !set) begin
+            shift0 <= shift;
+            index0 <= scaled[23:18];
+        end else if (valid && set) begin
+            shift1 <= shift;
+            index1 <= scaled[23:18];
         end
     end
 
     always @(posedge clk) begin
         if (valid && !set) begin
             mantissa0 <= scaled[23:1];
-            index0 <= scaled[23:18];
         end
         if (valid && set) begin
             mantissa1 <= scaled[23:1];
-            index1 <= scaled[23:18];
         end
     end
 
-    // tables on the top six bits of the normalised value
+    // tables on the top six bits of the normalised value, read by the instruction that issues
+    wire [5:0] index = table_set ? index1 : index0;
+    wire [4:0] table_shift = table_set ? shift1 : shift0;
+
     always @(*) begin
-        index = table_set ? index1 : index0;
-        table_shift = table_set ? shift1 : shift0;
         case (index)
             6'd16: seed = 22'd4130265;
             6'd17: seed = 22'd4010522;
@@ -176,15 +166,6 @@ module trk_norm (
         endcase
     end
 
-    always @(posedge clk) begin
-        if (table_valid && !table_set) begin
-            seed0 <= seed;
-            log0 <= {2'b00, 5'd24 - table_shift, 17'd0} + {{5{log_value[18]}}, log_value};
-        end
-        if (table_valid && table_set) begin
-            seed1 <= seed;
-            log1 <= {2'b00, 5'd24 - table_shift, 17'd0} + {{5{log_value[18]}}, log_value};
-        end
-    end
+    assign log = {2'b00, 5'd24 - table_shift, 17'd0} + {{5{log_value[18]}}, log_value};
 
 endmodule

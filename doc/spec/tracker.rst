@@ -4,7 +4,7 @@ IMM tracker
 
 ``imm_tracker`` keeps one track for each of the 64 targets. Each Cartesian axis of a track is filtered on its own by an interacting multiple model (IMM) filter with two constant-velocity models: model 1 with low process noise and model 2 with high process noise. One ping is the time step, so velocities are in lags per ping and the transition matrix ``F = [[1, 1], [0, 1]]`` needs no multiplier. The measurement of an axis is the position that ``meas_assoc`` returns for it (``H = [1, 0]``).
 
-All arithmetic runs on one pipelined 24 x 24 multiply-accumulate engine with a small register file, two special-function units and a microprogram. The microprogram below defines the arithmetic to the bit, and the reference model (class ``Tracker`` of the Python model) executes the same program, so the RTL matches it in every report and every track word.
+All arithmetic runs on one pipelined multiply-accumulate engine, which multiplies a 24-bit operand by 12 bits of the other in each cycle, with eight registers, a register for one track word, two special-function units and a microprogram. The microprogram below defines the arithmetic to the bit, and the reference model (class ``Tracker`` of the Python model) executes the same program, so the RTL matches it in every report, every track word and every association request.
 
 Numbers are integers. ``x >> s`` on a signed value rounds toward minus infinity. ``round_shift(x, s)`` is ``(x + 2^(s-1)) >> s`` for ``s > 0`` and ``x`` for ``s = 0``, so halves round up.
 
@@ -253,14 +253,16 @@ Between the predict half and the update half of a target the words hold the pred
 Ping sequence
 =============
 
-``trk_start`` starts a ping's tracking when the clear sequence has ended and no ping runs. It is ignored otherwise. ``trk_busy`` is high from the cycle after ``trk_start`` until the ping's last report has been loaded. The ping count (16 bits, modulo 65536, zero after reset) increments at ``trk_start``.
+``trk_start`` starts a ping's tracking when the clear sequence has ended and no ping runs. It is ignored otherwise. ``trk_busy`` is high from the cycle after ``trk_start`` until the ping's last report has been taken with ``trk_rpt_ready``, or until the update half of target 63 has ended where no report is left. The ping count (16 bits, modulo 65536, zero after reset) increments at ``trk_start``.
 
 The targets are processed in this order:
 
 1. Predict half of target 0, then its association request.
-2. For ``t`` = 0 to 63: wait for the association of target ``t``; if ``t < 63``, the predict half of target ``t + 1`` and its association request; the update half of target ``t``; its report.
+2. For ``t`` = 0 to 63: if ``t < 63``, the predict half of target ``t + 1``; wait for the association of target ``t``; the update half of target ``t`` and its report; if ``t < 63``, the association request of target ``t + 1``.
 
-So ``meas_assoc`` associates target ``t + 1`` while the engine runs the update half of target ``t``. The predict half of a target reads its status word. For an active target it runs the predict program on the three axes, which also loads the stored prediction and gate of each axis into ``assoc_pred_*`` and ``assoc_gate_*``. For an inactive target these are 0. ``assoc_req`` is then raised with ``assoc_target`` and ``assoc_active`` and held until ``assoc_done``. ``assoc_found`` and ``assoc_x``, ``assoc_y`` and ``assoc_z`` are captured with ``assoc_done`` and kept for the target's update half.
+So ``meas_assoc`` associates target ``t`` while the engine runs the predict half of target ``t + 1``. The predict half of a target reads its status word and, for an active target, runs the predict program on the three axes, which stores the prediction and the gate of each axis in word ``5 k + 4``. For the association request the hold program loads these into ``assoc_pred_*`` and ``assoc_gate_*``, or the clear program sets them to 0 for an inactive target. ``assoc_req`` is then raised with ``assoc_target`` and ``assoc_active`` and held until ``assoc_done``. Bits 6:0 of each ``assoc_gate_*`` repeat bit 7, which holds because a gate is ``2^8`` times an integer unless it is limited to ``2^40 - 1``.
+
+``assoc_found`` is captured with ``assoc_done``. The update half reads ``assoc_x``, ``assoc_y`` and ``assoc_z`` directly, because ``meas_assoc`` holds them until it takes the next request (:doc:`measurement`, Handshakes), and the next request is raised only after the update half.
 
 .. list-table::
    :header-rows: 1
@@ -296,19 +298,19 @@ The miss count saturates at 15. Every status write also records the flags and th
 Reports
 -------
 
-A target that was active before or after its update half gets a track report (:doc:`../interface`, Track report), which includes a dropped track. Words 1 to 6 carry the reported position of each axis and word 7 the ping count. The sequencer waits until the output register is free, loads the report and goes on with the next target while the report is held with ``trk_rpt_valid`` until ``trk_rpt_ready``.
+A target that was active before or after its update half gets a track report (:doc:`../interface`, Track report), which includes a dropped track. Words 1 to 6 carry the reported position of each axis and word 7 the ping count. The update, coast and start programs write the reported position of each axis into the register behind ``assoc_pred`` of that axis, which holds no request at that time, and the sequencer raises ``trk_rpt_valid`` after the status write. Word 0 is taken from the sequencer's registers of the update. The next association request waits until the report has been taken, so the report stays unchanged while ``trk_rpt_valid`` is high.
 
 End of the ping
 ---------------
 
-``ev_ping_done`` is pulsed in the cycle after the one in which the status word of target 63 is written, or after the one in which its update half is found to have nothing to write (cycle ``D``). ``track_cycles`` is loaded in the same cycle with ``D - W``, where ``W`` is the cycle of the last ``window_close``, and holds until the next ping's end. The count saturates at 2^32 - 1. ``trk_busy`` falls when target 63's report, if any, has been loaded into the output register.
+``ev_ping_done`` is pulsed in the cycle after the one in which the status word of target 63 is written, or after the one in which its update half is found to have nothing to write (cycle ``D``). ``track_cycles`` is loaded in the same cycle with ``D - W``, where ``W`` is the cycle of the last ``window_close``, and holds until the next ping's end. The count saturates at 2^32 - 1.
 
 Clear and track reads
 ---------------------
 
 After ``rst_n`` and after ``RST_TRK`` the tracker writes 0 to the status word of every target, one a cycle in target order, and then holds ``clear_done`` high.
 
-A track read from ``spi_regs`` is served in the first cycle in which the engine and the sequencer make no access of their own. The clear sequence gives way to a waiting read. No program makes more than five accesses in a row, so a read is served within eight cycles of its request, and ``spi_trk_ack`` is pulsed with ``spi_trk_rdata`` three cycles after the read is made. During a ping a read returns the word as it stands between two of the tracker's own accesses.
+A track read from ``spi_regs`` is served in the first cycle in which the engine and the sequencer make no access of their own. The clear sequence gives way to a waiting read. No program makes more than two accesses in a row, so ``spi_trk_ack`` is pulsed at most six cycles after the request. The read data come straight from the SRAM and are valid only in the cycle of ``spi_trk_ack``, two cycles after the read is made. During a ping a read returns the word as it stands between two of the tracker's own accesses.
 
 Engine
 ======
@@ -316,7 +318,7 @@ Engine
 Pipeline
 --------
 
-The engine issues at most one instruction a cycle. A multiply-accumulate instruction passes these stages, counted from its issue in cycle 0:
+The engine issues at most one slot a cycle. A multiply-accumulate instruction takes one slot for each 12-bit slice of operand B that it multiplies, the low slice first, and each slot passes these stages, counted from its issue in cycle 0:
 
 .. list-table::
    :header-rows: 1
@@ -324,19 +326,19 @@ The engine issues at most one instruction a cycle. A multiply-accumulate instruc
    * - Cycle
      - Stage
    * - 0
-     - instruction register, operand selection into the operand registers
+     - instruction register, sources into the operand registers (A 24 bits, the slice of B 13 bits)
    * - 1
-     - multiplier, first half (partial products)
+     - multiplier, 37-bit product
    * - 2
-     - multiplier, second half (48-bit product)
+     - accumulator, 50 bits, with the high slice's product weighted ``2^12``
    * - 3
-     - accumulator (52 bits)
+     - shift of the write-back, taking the exponent term read in cycle 0 of the last slot
    * - 4
-     - write-back shift and rounding, reading the exponent register
-   * - 5
-     - saturation, write to the destination
+     - rounding, limit, write to the destination
 
-A result can be read by an instruction issued 6 cycles after the one that writes it. Between any two instructions the engine can wait up to 7 cycles, given by the wait field of the first one, and the program contains no other stall. The assembler of the reference model places every instruction at the earliest cycle at which its operands can be read. It adds a wait where an instruction would otherwise read an operand too early, or where a normalisation would change an exponent register before an earlier write-back has read it.
+Operand B of a product is split as ``B = L + 2^12 H`` with ``L`` unsigned (bits 11:0) and ``H`` signed (bits 23:12). A constant takes only the slices that are not zero, so it issues one slot; every other source issues two, in consecutive cycles. The first product after a write-back, and the first of a program, clears the accumulator.
+
+Between any two instructions the engine can wait up to 7 cycles, given by the wait field of the first one, and the program contains no other stall. The assembler of the reference model places every instruction at the earliest cycle at which its operands can be read and at which its own results land after every earlier read and write of the same register or field.
 
 .. list-table::
    :header-rows: 1
@@ -345,14 +347,11 @@ A result can be read by an instruction issued 6 cycles after the one that writes
      - Result
      - Readable from cycle
    * - multiply-accumulate with write-back
-     - register, ``stt``, ``gate``, report position
-     - 6
+     - register, field of the memory register, report position
+     - 5 after its last slot
    * - ``norm``
-     - ``nm``, exponent register
+     - ``nm``, ``ns``, ``nl``, exponent register
      - 2
-   * - ``norm``
-     - ``ns``, ``nl``
-     - 3
    * - ``exp2``
      - ``ex``
      - 2
@@ -360,162 +359,173 @@ A result can be read by an instruction issued 6 cycles after the one that writes
      - ``ml``, ``mh``, ``mt``
      - 3
 
-A store reads its register operands and ``stt`` or ``gate`` in its issue cycle. The engine accesses the track memory in the cycle after a ``load`` or ``store`` issues. A program ends with ``end``, which is placed where every write of the program, including its stores, is complete. The engine then runs the same program on the next axis, whose first instruction issues two cycles after ``end``, and after axis 2 it signals the sequencer.
+A store hands the memory register to the SRAM in cycle 1, and ``hold`` reads it in cycle 0. A program ends with ``end``, which is placed where every write of the program, including its stores, is complete. The engine then runs the same program on the next axis, whose first instruction issues two cycles after ``end``, and after axis 2 it signals the sequencer.
+
+Memory register
+---------------
+
+The memory register holds one track word. A ``load`` fills it from word ``w`` of the current axis, a write-back can replace one of its fields, and a ``store`` writes it to word ``w``, so a program changes a word in place. It is also the SRAM's write data, and the sequencer loads it with the status word before each status write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Read as
+     - Written as
+   * - ``ml``
+     - 23:0
+     - 24-bit signed
+     - the limited result
+   * - ``mh``
+     - 47:24
+     - 24-bit signed
+     - the limited result
+   * - ``mt``
+     - 63:48
+     - 16-bit signed
+     - the limited result saturated to 16 bits
+   * - ``mg``
+     - 63:24
+     - 
+     - the gate, the result limited to 0 to 2^40 - 1
 
 Instructions
 ------------
 
-An instruction is 40 bits.
+An instruction is 27 bits.
 
 .. list-table::
    :header-rows: 1
 
    * - Bits
      - Field
-   * - 39:37
-     - class: 0 ``mac``, 1 ``norm``, 2 ``exp2``, 3 ``load``, 4 ``store``, 5 ``end``, 6 ``nop``
-   * - 36:34
+   * - 26:24
+     - class: 0 ``mac``, 1 ``norm``, 2 ``exp2``, 3 ``load``, 4 ``store``, 5 ``hold``, 6 ``end``, 7 ``nop``
+   * - 23:21
      - wait: idle cycles after this instruction
-   * - 33:28
+   * - 20:16
      - source A
-   * - 27:22
+   * - 15:11
      - source B
-   * - 21
-     - ``mac``: clear, the accumulator takes the product alone
-   * - 20
+   * - 10
      - ``mac``: negate the product
-   * - 19
-     - ``mac``: write back after this product
-   * - 18:14
-     - ``mac``: destination register 0 to 23. ``load``, ``store``: word 0 to 4 of the axis
-   * - 13:12
-     - ``mac``: destination kind, 0 register, 1 ``stt``, 2 ``gate``, 3 report position. ``store``: form
-   * - 11:6
-     - ``mac``: write-back shift ``s``
-   * - 5:4
-     - ``mac``: exponent term, 0 none, 1 ``E[k]``, 2 ``E[k] >> 1``
-   * - 3
-     - ``norm``: set ``k`` written. ``mac``: exponent register ``k`` read
-   * - 2:1
-     - ``mac``: limit, 0 none, 1 non-negative, 2 probability
-   * - 0
-     - zero
+   * - 9:5
+     - ``mac``: destination. ``load``, ``store``: word 0 to 4 of the axis. ``norm``: set ``k`` in bit 5
+   * - 4:0
+     - ``mac``: write-back mode, 0 for none
 
-``mac`` multiplies sources A and B (24-bit signed), negates the product if asked, and either loads it into the accumulator or adds it. With the write-back bit, the result ``r = round_shift(acc, s - x)`` is formed, where ``x`` is the exponent term, and written to the destination:
+``mac`` multiplies sources A and B (24-bit signed), negates the product if asked, and either loads it into the accumulator or adds it. A write-back mode from 1 up is an entry of the program's table of modes, each a shift ``s``, an exponent term ``x`` (none, ``E[k]`` or ``E[k] >> 1``) and a limit. After the last slot the result ``r = round_shift(acc, s - x)`` is formed and written:
 
-- a register receives ``r`` saturated to 24 bits, or limited to 0 to 2^23 - 1 (non-negative), or to 32 to 32,736 (probability, ``2^-10`` to ``1 - 2^-10`` in F15), as the limit field says;
-- ``stt`` receives the limited 24-bit result saturated to 16 bits;
-- ``gate`` receives ``r`` limited to 0 to 2^40 - 1;
-- the report position of the current axis receives the limited 24-bit result.
+- a register, ``ml`` or ``mh`` receives ``r`` saturated to 24 bits, or limited to 0 to 2^23 - 1 (``pos``), or to 32 to 32,736 (``prob``, ``2^-10`` to ``1 - 2^-10`` in F15);
+- ``mt`` receives that value saturated to 16 bits, and ``mg`` receives ``r`` limited to 0 to 2^40 - 1;
+- ``rpt`` receives the limited value as the reported position of the current axis.
 
-The program never has ``s - x`` outside 0 to 47, and never accumulates more than four products, so the 52-bit accumulator cannot overflow.
-
-``norm`` normalises source A into set ``k`` (0 or 1). ``exp2`` computes ``ex`` from source A. ``load`` reads a word of the current axis into the memory data register. ``store`` writes a word of the current axis in one of three forms:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Form
-     - Bits 63:48
-     - Bits 47:24
-     - Bits 23:0
-   * - 0
-     - ``stt``
-     - source B
-     - source A
-   * - 1
-     - zero
-     - source B
-     - source A
-   * - 2
-     - ``gate`` bits 39:24
-     - ``gate`` bits 23:0
-     - source A
-
-Form 2 also loads source A into ``assoc_pred`` and ``gate`` into ``assoc_gate`` of the current axis. Only the predict program uses it.
-
-Sources
--------
-
-Operand A and operand B each select from their own set of sources, and the assembler orders the factors of every product so that each port finds its own. A code from 32 up that is outside a port's set reads 0, and codes 24 to 31 are not used.
+The program never has ``s - x`` outside 0 to 34, and no sum leaves the 50-bit accumulator.
 
 .. list-table::
    :header-rows: 1
 
    * - Code
-     - Name
-     - Value
-     - Port
-   * - 0 to 23
-     - ``r0`` to ``r23``
-     - register file
-     - A, B
-   * - 32, 33, 34
-     - ``ml``, ``mh``, ``mt``
-     - memory data bits 23:0, 47:24 and 63:48 (sign-extended)
-     - A
-   * - 35, 36, 37
-     - ``nm0``, ``ns0``, ``nl0``
-     - normalisation set 0: mantissa, seed, logarithm
-     - A (``ns0`` also B)
-   * - 38, 39, 40
-     - ``nm1``, ``ns1``, ``nl1``
-     - normalisation set 1
-     - A (``ns1`` also B)
-   * - 41
-     - ``ex``
-     - result of ``exp2``
-     - B
-   * - 42
-     - ``z``
-     - measurement of the current axis
-     - A
-   * - 43
-     - ``qlo``
-     - ``Q_LOW``
-     - A
-   * - 44
-     - ``qhi``
-     - ``Q_HIGH``
-     - A
-   * - 45
-     - ``r4``
-     - ``R_MEAS << 4`` (``R`` in F4)
-     - A
-   * - 46
-     - ``psw``
-     - ``P_SWITCH`` bits 14:0
-     - A
-   * - 47
-     - ``k2s``
-     - ``GATE_K2`` bits 14:0 ``<< 8`` (F12)
-     - B
-   * - 48
-     - ``ivar``
-     - ``INIT_VAR << 4`` (F4)
-     - A
-   * - 49
-     - ``ivv``
-     - ``INIT_VVAR << 10`` limited to 2^23 - 1 (F10)
-     - A
-   * - 50
-     - constant 0
-     - 0
-     - A, B
-   * - 51 to 57
-     - constants
-     - 1, 2, 4, 8, 16, 64, 4096
-     - B
-   * - 58
-     - constant 32768
-     - 1.0 in F15
-     - A, B
-   * - 59 to 63
-     - constants
-     - 2^17, 2^21, 2^22, 3 x 2^21, 47274
-     - B
+     - Destination
+   * - 0 to 7
+     - ``r0`` to ``r7``
+   * - 8, 9, 10, 11
+     - ``ml``, ``mh``, ``mt``, ``mg``
+   * - 12
+     - ``rpt``
 
-The constant 47274 is ``log2(e) / 2`` in F16.
+``norm`` normalises source A into set ``k`` (0 or 1). ``exp2`` computes ``ex`` from source A. ``load`` and ``store`` move word ``w`` of the current axis. ``hold`` loads bits 23:0 of the memory register into ``assoc_pred`` and bits 63:31 into ``assoc_gate`` bits 39:7 of the current axis.
+
+Sources
+-------
+
+Codes 0 to 7 read the registers on either port, through one read port each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Port A
+     - Port B
+   * - 8
+     - ``ml``
+     - ``mt``
+   * - 9
+     - ``mh``
+     - ``ns0``
+   * - 10
+     - ``mt``
+     - ``ns1``
+   * - 11
+     - ``nm0``
+     - ``psw``
+   * - 12
+     - ``nm1``
+     - ``k2s``
+   * - 13, 14
+     - ``ns0``, ``ns1``
+     - 0, 1
+   * - 15, 16
+     - ``nl0``, ``nl1``
+     - 2, 4
+   * - 17
+     - ``ex``
+     - 8
+   * - 18
+     - ``z``
+     - 16
+   * - 19, 20
+     - ``qlo``, ``qhi``
+     - 64, 4096
+   * - 21
+     - ``rm``
+     - 32768
+   * - 22
+     - ``psw``
+     - 47274
+   * - 23
+     - ``ivar``
+     - 2^17
+   * - 24
+     - ``ivv``
+     - 2^21
+   * - 25
+     - 32768
+     - 2^22
+   * - 26
+     - 0
+     - 3 x 2^21
+
+Other codes read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+   * - ``ml``, ``mh``, ``mt``
+     - fields of the memory register
+   * - ``nmk``, ``nsk``, ``nlk``
+     - normalisation set ``k``: mantissa, seed, logarithm
+   * - ``ex``
+     - result of ``exp2``
+   * - ``z``
+     - ``assoc_x``, ``assoc_y`` or ``assoc_z`` of the current axis
+   * - ``qlo``, ``qhi``
+     - ``Q_LOW``, ``Q_HIGH``
+   * - ``rm``
+     - ``R_MEAS << 4`` (``R`` in F4)
+   * - ``psw``
+     - ``P_SWITCH`` bits 14:0
+   * - ``k2s``
+     - ``GATE_K2`` bits 14:0 ``<< 8`` (F12)
+   * - ``ivar``
+     - ``INIT_VAR << 4`` (F4)
+   * - ``ivv``
+     - ``INIT_VVAR << 10`` limited to 2^23 - 1 (F10)
+
+The constant 47274 is ``log2(e) / 2`` in F16. One table serves ``ns`` and ``nl`` of both sets, so an instruction reads them from one set only.
 
 Normalisation
 -------------
@@ -560,7 +570,6 @@ For ``X`` in F``f``, ``1/X = y 2^(n - 45 + f)`` where ``y`` (F21) is the recipro
                          r = (3 x 2^21 r - h r) >> 22 rounded   starting from r = ns
 
 and the exponent term of a later write-back applies ``2^n`` or ``2^(n/2)``.
-
 Power of two
 ------------
 
@@ -588,7 +597,7 @@ Power of two
 Microprogram
 ============
 
-The ROM holds four programs, each run once for every axis with the axis selecting the words, the measurement and the report position. The predict program mixes, predicts, forms the prediction and gate and stores the five words. The update program updates both models and the probability and stores words 0 to 3. The coast program copies the stored prediction to the report position. The start program initialises a track. Registers do not carry values from one program to the next.
+The ROM holds six programs, each run once for every axis with the axis selecting the words, the measurement and the report position. The predict program mixes, predicts, forms the prediction and gate and stores the five words. The update program updates both models and the probability and stores words 0 to 3. The coast program copies the stored prediction to the report position. The start program initialises a track. The hold and clear programs load the association request. Registers and the memory register do not carry values from one program to the next.
 
 .. list-table::
    :header-rows: 1
@@ -598,273 +607,349 @@ The ROM holds four programs, each run once for every axis with the axis selectin
      - Cycles an axis
    * - predict
      - 0
-     - 188
+     - 282
    * - update
-     - 128
-     - 175
+     - 150
+     - 209
    * - coast
-     - 225
-     - 9
+     - 241
+     - 8
    * - start
-     - 228
-     - 14
+     - 244
+     - 35
+   * - hold
+     - 261
+     - 4
+   * - clear
+     - 264
+     - 7
 
-Each line of the listing gives the address, the instruction word in hexadecimal, the wait and the operation. ``acc >> s`` stands for ``round_shift``, and ``e0`` and ``e1`` are the exponent registers.
+The programs compute the arithmetic of the filter exactly, with some sums written differently from the formulas above:
+
+- A weight ``1 - w`` multiplies as the two terms ``ONE x - w x``, and ``c2`` as ``ONE - c1``, where ``ONE`` is 1.0 in F15.
+- The mixed velocities and ``nc1`` are sums taken across a ``load``, because their terms lie in two words.
+- The predict program reads ``c1`` back from the top field of word ``5 k + 2`` after storing it there, and the update program forms ``n1`` twice.
+
+The programs store only probabilities between ``2^-10`` and ``1 - 2^-10`` in that field (the limited ``mu``, ``c1`` of such a probability, and 1/2 at a track's start). For those no difference above saturates and ``c1`` fits 16 bits, so every result equals that of the formulas.
+
+Each line of the listing gives the address, the instruction word in hexadecimal, the wait and the operation. ``acc >> s`` stands for ``round_shift``, and ``e0`` and ``e1`` are the exponent registers. The modes at the head are the write-back modes in the order of their codes.
+
+.. The listing is written by tests/unit/track/gen_rom.py from the model's program, as is the ROM.
 
 .. code-block:: text
+   :name: microprogram
+
+   modes
+       1  >> 0
+       2  >> 0 pos
+       3  >> 1
+       4  >> 3
+       5  >> 4
+       6  >> 6 pos
+       7  >> 8
+       8  >> 12
+       9  >> 15
+      10  >> 15 pos
+      11  >> 16
+      12  >> 17 pos
+      13  >> 21
+      14  >> 22
+      15  >> 22 - e0
+      16  >> 22 - e1
+      17  >> 23
+      18  >> 23 pos
+      19  >> 27 - e0/2
+      20  >> 27 - e1/2
+      21  >> 28 - e0
+      22  >> 28 - e1
+      23  >> 30 - e0
+      24  >> 30 - e1
+      25  >> 34 - e0 prob
 
    predict
-     0  6800008000  2  load w2
-     1  022ce80000  0  acc = mt * 1; r0 = acc >> 0
-     2  020ce84000  0  acc = ml * 1; r1 = acc >> 0
-     3  021ce88000  0  acc = mh * 1; r2 = acc >> 0
-     4  6800000000  2  load w0
-     5  000ea00000  0  acc = r0 * 32768
-     6  02ee800000  0  acc += psw * 32768
-     7  02e0100000  0  acc -= psw * r0
-     8  02e018c3c0  0  acc -= psw * r0; r3 = acc >> 15
-     9  020ce90000  0  acc = ml * 1; r4 = acc >> 0
-    10  021ce94000  0  acc = mh * 1; r5 = acc >> 0
-    11  022ce98000  0  acc = mt * 1; r6 = acc >> 0
-    12  6000004000  0  load w1
-    13  03ace00000  0  acc = 32768 * 1
-    14  000cd9c000  0  acc -= r0 * 1; r7 = acc >> 0
-    15  03ace00000  0  acc = 32768 * 1
-    16  003cda0000  0  acc -= r3 * 1; r8 = acc >> 0
-    17  020cea4000  0  acc = ml * 1; r9 = acc >> 0
-    18  021cea8000  0  acc = mh * 1; r10 = acc >> 0
-    19  022ceac000  0  acc = mt * 1; r11 = acc >> 0
-    20  600000c000  0  load w3
-    21  2430000000  1  norm0 r3
-    22  020ceb0000  0  acc = ml * 1; r12 = acc >> 0
-    23  021ceb4000  0  acc = mh * 1; r13 = acc >> 0
-    24  2080000008  0  norm1 r8
-    25  005ce00000  0  acc = r5 * 1
-    26  004cdb8000  0  acc -= r4 * 1; r14 = acc >> 0
-    27  00bce00000  0  acc = r11 * 1
-    28  006cdbc000  0  acc -= r6 * 1; r15 = acc >> 0
-    29  02492c0540  0  acc = ns0 * ns0; r16 = acc >> 21
-    30  0679ec4540  1  acc = ns1 * ns1; r17 = acc >> 21
-    31  04e3ac8300  1  acc = r14 * r14; r18 = acc >> 12
-    32  00e3ecc200  0  acc = r14 * r15; r19 = acc >> 8
-    33  00f3eb8100  0  acc = r15 * r15; r14 = acc >> 4
-    34  02342bc5c0  0  acc = nm0 * r16; r15 = acc >> 23
-    35  02646d05c0  0  acc = nm1 * r17; r20 = acc >> 23
-    36  0d0f600000  3  acc = r16 * 4194304
-    37  00f41d4540  0  acc -= r15 * r16; r21 = acc >> 21
-    38  011f600000  0  acc = r17 * 4194304
-    39  0d445bc540  3  acc -= r20 * r17; r15 = acc >> 21
-    40  06356c05c0  1  acc = nm0 * r21; r16 = acc >> 23
-    41  0263ec45c0  0  acc = nm1 * r15; r17 = acc >> 23
-    42  095f600000  2  acc = r21 * 4194304
-    43  01055d0540  0  acc -= r16 * r21; r20 = acc >> 21
-    44  00ff600000  0  acc = r15 * 4194304
-    45  0d13dc0540  3  acc -= r17 * r15; r16 = acc >> 21
-    46  04752bc3c0  1  acc = r7 * r20; r15 = acc >> 15
-    47  0c0429c3c0  3  acc = r0 * r16; r7 = acc >> 15
-    48  06e3e80790  1  acc = psw * r15; r0 = acc >> 30 - e0
-    49  02e1ebc798  0  acc = psw * r7; r15 = acc >> 30 - e1
-    50  0bace00000  2  acc = 32768 * 1
-    51  000cd9c000  0  acc -= r0 * 1; r7 = acc >> 0
-    52  03ace00000  0  acc = 32768 * 1
-    53  0cfcdc0000  3  acc -= r15 * 1; r16 = acc >> 0
-    54  0401ec43c0  1  acc = r0 * r7; r17 = acc >> 15
-    55  00f42d03c0  0  acc = r15 * r16; r20 = acc >> 15
-    56  0041e00000  0  acc = r4 * r7
-    57  00500d43c0  0  acc += r5 * r0; r21 = acc >> 15
-    58  0043e00000  0  acc = r4 * r15
-    59  00540903c0  0  acc += r5 * r16; r4 = acc >> 15
-    60  0061e00000  0  acc = r6 * r7
-    61  00b00943c0  0  acc += r11 * r0; r5 = acc >> 15
-    62  0063e00000  0  acc = r6 * r15
-    63  00b40983c0  0  acc += r11 * r16; r6 = acc >> 15
-    64  0091e00000  0  acc = r9 * r7
-    65  00a0000000  0  acc += r10 * r0
-    66  01244ac3c2  0  acc += r18 * r17; r11 = acc >> 15 pos
-    67  0093e00000  0  acc = r9 * r15
-    68  00a4000000  0  acc += r10 * r16
-    69  01250a43c2  0  acc += r18 * r20; r9 = acc >> 15 pos
-    70  0011e00000  0  acc = r1 * r7
-    71  0020000000  0  acc += r2 * r0
-    72  01344a83c0  0  acc += r19 * r17; r10 = acc >> 15
-    73  0013e00000  0  acc = r1 * r15
-    74  0024000000  0  acc += r2 * r16
-    75  01350843c0  0  acc += r19 * r20; r1 = acc >> 15
-    76  00c1e00000  0  acc = r12 * r7
-    77  00d0000000  0  acc += r13 * r0
-    78  00e44803c2  0  acc += r14 * r17; r0 = acc >> 15 pos
-    79  00c3e00000  0  acc = r12 * r15
-    80  00d4000000  0  acc += r13 * r16
-    81  00e50883c2  0  acc += r14 * r20; r2 = acc >> 15 pos
-    82  015ce00000  0  acc = r21 * 1
-    83  005d09c000  0  acc += r5 * 2; r7 = acc >> 0
-    84  004ce00000  0  acc = r4 * 1
-    85  006d090000  0  acc += r6 * 2; r4 = acc >> 0
-    86  00be200000  0  acc = r11 * 64
-    87  00adc00000  0  acc += r10 * 16
-    88  000cc00000  0  acc += r0 * 1
-    89  02bd4ac182  0  acc += qlo * 4; r11 = acc >> 6 pos
-    90  009e200000  0  acc = r9 * 64
-    91  001dc00000  0  acc += r1 * 16
-    92  002cc00000  0  acc += r2 * 1
-    93  02cd4a4182  0  acc += qhi * 4; r9 = acc >> 6 pos
-    94  00ada00000  0  acc = r10 * 8
-    95  000cc00000  0  acc += r0 * 1
-    96  02bd8a80c0  0  acc += qlo * 8; r10 = acc >> 3
-    97  001da00000  0  acc = r1 * 8
-    98  002cc00000  0  acc += r2 * 1
-    99  02cd8840c0  0  acc += qhi * 8; r1 = acc >> 3
-   100  000ce00000  0  acc = r0 * 1
-   101  02bdc80002  0  acc += qlo * 16; r0 = acc >> 0 pos
-   102  002ce00000  0  acc = r2 * 1
-   103  02cdc88002  0  acc += qhi * 16; r2 = acc >> 0 pos
-   104  0031e00000  0  acc = r3 * r7
-   105  00810b03c0  0  acc += r8 * r4; r12 = acc >> 15
-   106  145ce81000  5  acc = r5 * 1; stt = acc >> 0
-   107  8071000000  0  store w0 {stt, r4, r7}
-   108  007ce00000  0  acc = r7 * 1
-   109  00ccd94000  0  acc -= r12 * 1; r5 = acc >> 0
-   110  004ce00000  0  acc = r4 * 1
-   111  00ccd90000  0  acc -= r12 * 1; r4 = acc >> 0
-   112  146ce81000  5  acc = r6 * 1; stt = acc >> 0
-   113  80b2404000  0  store w1 {stt, r9, r11}
-   114  0051698300  0  acc = r5 * r5; r6 = acc >> 12
-   115  0041294300  0  acc = r4 * r4; r5 = acc >> 12
-   116  143ce81000  5  acc = r3 * 1; stt = acc >> 0
-   117  80a0408000  0  store w2 {stt, r1, r10}
-   118  800080d000  0  store w3 {0, r2, r0}
-   119  0032e00000  0  acc = r3 * r11
-   120  0031800000  0  acc += r3 * r6
-   121  0082400000  0  acc += r8 * r9
-   122  14814803c2  5  acc += r8 * r5; r0 = acc >> 15 pos
-   123  000ce00000  0  acc = r0 * 1
-   124  16dcc80002  5  acc += r4 * 1; r0 = acc >> 0 pos
-   125  140be82000  5  acc = r0 * k2s; gate = acc >> 0
-   126  84cc812000  1  store w4 {gate, r12}
-   127  a000000000  0  end
+       0  3400040  2  load w2
+       1  00aa800  0  acc = mt * 32768
+       2  016a800  0  acc += psw * 32768
+       3  0164400  0  acc -= psw * mt
+       4  0964409  4  acc -= psw * mt; r0 = acc >> 15
+       5  1000000  0  norm0 r0
+       6  0197000  0  acc = 32768 * 1
+       7  0807401  4  acc -= r0 * 1; r0 = acc >> 0
+       8  1000020  0  norm1 r0
+       9  00d480d  0  acc = ns0 * ns0; r0 = acc >> 21
+      10  00e502d  0  acc = ns1 * ns1; r1 = acc >> 21
+      11  3400000  2  load w0
+      12  0097000  0  acc = mh * 1
+      13  0087441  0  acc -= ml * 1; r2 = acc >> 0
+      14  00b0071  0  acc = nm0 * r0; r3 = acc >> 23
+      15  00c0891  0  acc = nm1 * r1; r4 = acc >> 23
+      16  00a7400  0  acc = -mt * 1
+      17  3400020  2  load w1
+      18  00a70a1  0  acc += mt * 1; r5 = acc >> 0
+      19  000c800  0  acc = r0 * 4194304
+      20  003040d  0  acc -= r3 * r0; r0 = acc >> 21
+      21  001c800  0  acc = r1 * 4194304
+      22  0240c2d  1  acc -= r4 * r1; r1 = acc >> 21
+      23  02b0071  1  acc = nm0 * r0; r3 = acc >> 23
+      24  00c0891  0  acc = nm1 * r1; r4 = acc >> 23
+      25  000c800  0  acc = r0 * 4194304
+      26  003040d  0  acc -= r3 * r0; r0 = acc >> 21
+      27  001c800  0  acc = r1 * 4194304
+      28  0040c2d  0  acc -= r4 * r1; r1 = acc >> 21
+      29  3000040  0  load w2
+      30  020a800  1  acc = r0 * 32768
+      31  0004409  0  acc -= r0 * mt; r0 = acc >> 15
+      32  0414029  2  acc = r1 * mt; r1 = acc >> 15
+      33  0005817  0  acc = r0 * psw; r0 = acc >> 30 - e0
+      34  0015838  0  acc = r1 * psw; r1 = acc >> 30 - e1
+      35  3000060  0  load w3
+      36  0052865  0  acc = r5 * r5; r3 = acc >> 4
+      37  000a800  0  acc = r0 * 32768
+      38  0000489  0  acc -= r0 * r0; r4 = acc >> 15
+      39  008a800  0  acc = ml * 32768
+      40  0080400  0  acc -= ml * r0
+      41  0090000  0  acc += mh * r0
+      42  003208a  0  acc += r3 * r4; r4 = acc >> 15 pos
+      43  001a800  0  acc = r1 * 32768
+      44  0010cc9  0  acc -= r1 * r1; r6 = acc >> 15
+      45  009a800  0  acc = mh * 32768
+      46  0090c00  0  acc -= mh * r1
+      47  0080800  0  acc += ml * r1
+      48  003306a  0  acc += r3 * r6; r3 = acc >> 15 pos
+      49  0047000  0  acc = r4 * 1
+      50  0539102  2  acc += qlo * 16; ml = acc >> 0 pos
+      51  0037000  0  acc = r3 * 1
+      52  0149122  0  acc += qhi * 16; mh = acc >> 0 pos
+      53  07a6941  3  acc = 0 * 0; mt = acc >> 0
+      54  4000060  0  store w3
+      55  3000040  0  load w2
+      56  00228a7  0  acc = r2 * r5; r5 = acc >> 8
+      57  000a800  0  acc = r0 * 32768
+      58  00004c9  0  acc -= r0 * r0; r6 = acc >> 15
+      59  008a800  0  acc = ml * 32768
+      60  0080400  0  acc -= ml * r0
+      61  0090000  0  acc += mh * r0
+      62  00530c9  0  acc += r5 * r6; r6 = acc >> 15
+      63  001a800  0  acc = r1 * 32768
+      64  0010ce9  0  acc -= r1 * r1; r7 = acc >> 15
+      65  009a800  0  acc = mh * 32768
+      66  0090c00  0  acc -= mh * r1
+      67  0080800  0  acc += ml * r1
+      68  00538a9  0  acc += r5 * r7; r5 = acc >> 15
+      69  0068800  0  acc = r6 * 8
+      70  0047000  0  acc += r4 * 1
+      71  0338904  1  acc += qlo * 8; ml = acc >> 3
+      72  0058800  0  acc = r5 * 8
+      73  0037000  0  acc += r3 * 1
+      74  0148924  0  acc += qhi * 8; mh = acc >> 3
+      75  00aa800  0  acc = mt * 32768
+      76  016a800  0  acc += psw * 32768
+      77  0164400  0  acc -= psw * mt
+      78  0764549  3  acc -= psw * mt; mt = acc >> 15
+      79  4000040  0  store w2
+      80  3000020  0  load w1
+      81  0021048  0  acc = r2 * r2; r2 = acc >> 12
+      82  000a800  0  acc = r0 * 32768
+      83  00004e9  0  acc -= r0 * r0; r7 = acc >> 15
+      84  008a800  0  acc = ml * 32768
+      85  0080400  0  acc -= ml * r0
+      86  0090000  0  acc += mh * r0
+      87  08238ea  4  acc += r2 * r7; r7 = acc >> 15 pos
+      88  0079800  0  acc = r7 * 64
+      89  0069000  0  acc += r6 * 16
+      90  0047000  0  acc += r4 * 1
+      91  0138086  0  acc += qlo * 4; r4 = acc >> 6 pos
+      92  001a800  0  acc = r1 * 32768
+      93  0010cc9  0  acc -= r1 * r1; r6 = acc >> 15
+      94  009a800  0  acc = mh * 32768
+      95  0090c00  0  acc -= mh * r1
+      96  0080800  0  acc += ml * r1
+      97  082304a  4  acc += r2 * r6; r2 = acc >> 15 pos
+      98  0029800  0  acc = r2 * 64
+      99  0059000  0  acc += r5 * 16
+     100  0037000  0  acc += r3 * 1
+     101  0148046  0  acc += qhi * 4; r2 = acc >> 6 pos
+     102  00a0000  0  acc = mt * r0
+     103  3400000  2  load w0
+     104  00aa800  0  acc += mt * 32768
+     105  00a0469  0  acc -= mt * r0; r3 = acc >> 15
+     106  00a0800  0  acc = mt * r1
+     107  3400020  2  load w1
+     108  00aa800  0  acc += mt * 32768
+     109  00a0ca9  0  acc -= mt * r1; r5 = acc >> 15
+     110  0047101  0  acc = r4 * 1; ml = acc >> 0
+     111  0427121  2  acc = r2 * 1; mh = acc >> 0
+     112  0657141  3  acc = r5 * 1; mt = acc >> 0
+     113  4000020  0  store w1
+     114  3400040  2  load w2
+     115  00a70c1  0  acc = mt * 1; r6 = acc >> 0
+     116  3400000  2  load w0
+     117  008a800  0  acc = ml * 32768
+     118  0080400  0  acc -= ml * r0
+     119  0090009  0  acc += mh * r0; r0 = acc >> 15
+     120  0080800  0  acc = ml * r1
+     121  009a800  0  acc += mh * 32768
+     122  0090c29  0  acc -= mh * r1; r1 = acc >> 15
+     123  0007000  0  acc = r0 * 1
+     124  0437901  2  acc += r3 * 2; ml = acc >> 0
+     125  0017000  0  acc = r1 * 1
+     126  0057921  0  acc += r5 * 2; mh = acc >> 0
+     127  0637141  3  acc = r3 * 1; mt = acc >> 0
+     128  4000000  0  store w0
+     129  0083000  0  acc = ml * r6
+     130  009a800  0  acc += mh * 32768
+     131  0093409  0  acc -= mh * r6; r0 = acc >> 15
+     132  0687000  3  acc = ml * 1
+     133  0007421  0  acc -= r0 * 1; r1 = acc >> 0
+     134  0097000  0  acc = mh * 1
+     135  0407461  2  acc -= r0 * 1; r3 = acc >> 0
+     136  0010828  0  acc = r1 * r1; r1 = acc >> 12
+     137  0031868  0  acc = r3 * r3; r3 = acc >> 12
+     138  0043000  0  acc = r4 * r6
+     139  0013000  0  acc += r1 * r6
+     140  002a800  0  acc += r2 * 32768
+     141  0023400  0  acc -= r2 * r6
+     142  003a800  0  acc += r3 * 32768
+     143  083342a  4  acc -= r3 * r6; r1 = acc >> 15 pos
+     144  0017000  0  acc = r1 * 1
+     145  0957022  4  acc += rm * 1; r1 = acc >> 0 pos
+     146  0016161  0  acc = r1 * k2s; mg = acc >> 0
+     147  0607101  3  acc = r0 * 1; ml = acc >> 0
+     148  4200080  1  store w4
+     149  6000000  0  end
 
    update
-   128  6800004000  2  load w1
-   129  020ce80000  0  acc = ml * 1; r0 = acc >> 0
-   130  021ce84000  0  acc = mh * 1; r1 = acc >> 0
-   131  022ce88000  0  acc = mt * 1; r2 = acc >> 0
-   132  6800000000  2  load w0
-   133  000ce00000  0  acc = r0 * 1
-   134  02dcc8c002  0  acc += r4 * 1; r3 = acc >> 0 pos
-   135  001ce00000  0  acc = r1 * 1
-   136  02dcc90002  0  acc += r4 * 1; r4 = acc >> 0 pos
-   137  020ce94000  0  acc = ml * 1; r5 = acc >> 0
-   138  021ce98000  0  acc = mh * 1; r6 = acc >> 0
-   139  022ce9c000  0  acc = mt * 1; r7 = acc >> 0
-   140  6000008000  0  load w2
-   141  2030000000  0  norm0 r3
-   142  2040000008  0  norm1 r4
-   143  02ace00000  0  acc = z * 1
-   144  005cd8c000  0  acc -= r5 * 1; r3 = acc >> 0
-   145  02ace00000  0  acc = z * 1
-   146  006cd90000  0  acc -= r6 * 1; r4 = acc >> 0
-   147  020cea0000  0  acc = ml * 1; r8 = acc >> 0
-   148  021cea4000  0  acc = mh * 1; r9 = acc >> 0
-   149  022cea8000  0  acc = mt * 1; r10 = acc >> 0
-   150  600000c000  0  load w3
-   151  02392ac5c0  0  acc = nm0 * ns0; r11 = acc >> 23
-   152  0269eb05c0  0  acc = nm1 * ns1; r12 = acc >> 23
-   153  020ceb4000  0  acc = ml * 1; r13 = acc >> 0
-   154  021ceb8000  0  acc = mh * 1; r14 = acc >> 0
-   155  03ace00000  0  acc = 32768 * 1
-   156  00acdbc000  0  acc -= r10 * 1; r15 = acc >> 0
-   157  00b92c0540  0  acc = r11 * ns0; r16 = acc >> 21
-   158  00c9eac540  0  acc = r12 * ns1; r11 = acc >> 21
-   159  0e4fa00000  3  acc = ns0 * 6291456
-   160  01091b0580  0  acc -= r16 * ns0; r12 = acc >> 22
-   161  027fa00000  0  acc = ns1 * 6291456
-   162  0cb9dc0580  3  acc -= r11 * ns1; r16 = acc >> 22
-   163  06332ac5c0  1  acc = nm0 * r12; r11 = acc >> 23
-   164  0e642c45c0  3  acc = nm1 * r16; r17 = acc >> 23
-   165  04b32c8540  1  acc = r11 * r12; r18 = acc >> 21
-   166  01142ac540  0  acc = r17 * r16; r11 = acc >> 21
-   167  08cfa00000  2  acc = r12 * 6291456
-   168  01231c4580  0  acc -= r18 * r12; r17 = acc >> 22
-   169  010fa00000  0  acc = r16 * 6291456
-   170  0cb41b0580  3  acc -= r11 * r16; r12 = acc >> 22
-   171  05146ac540  1  acc = r17 * r17; r11 = acc >> 21
-   172  00c32c0540  0  acc = r12 * r12; r16 = acc >> 21
-   173  00346c86e0  0  acc = r3 * r17; r18 = acc >> 27 - e0/2
-   174  04432c46e8  1  acc = r4 * r12; r17 = acc >> 27 - e1/2
-   175  0402eb0590  1  acc = r0 * r11; r12 = acc >> 22 - e0
-   176  00142cc598  0  acc = r1 * r16; r19 = acc >> 22 - e1
-   177  02d2ed0590  0  acc = r4 * r11; r20 = acc >> 22 - e0
-   178  02d42d4598  0  acc = r4 * r16; r21 = acc >> 22 - e1
-   179  0082ed8710  0  acc = r8 * r11; r22 = acc >> 28 - e0
-   180  00942ac718  0  acc = r9 * r16; r11 = acc >> 28 - e1
-   181  0124ac0400  0  acc = r18 * r18; r16 = acc >> 16
-   182  15146c8400  5  acc = r17 * r17; r18 = acc >> 16
-   183  012fe00000  0  acc = r18 * 47274
-   184  010fd00000  0  acc -= r16 * 47274
-   185  028e000000  0  acc += nl1 * 64
-   186  165e1c0200  5  acc -= nl0 * 64; r16 = acc >> 8
-   187  4100000000  0  exp2 r16
-   188  0055200000  0  acc = r5 * r20
-   189  02a30945c0  0  acc += z * r12; r5 = acc >> 23
-   190  0065600000  0  acc = r6 * r21
-   191  02a4c985c0  0  acc += z * r19; r6 = acc >> 23
-   192  00052b05c2  0  acc = r0 * r20; r12 = acc >> 23 pos
-   193  00156805c2  0  acc = r1 * r21; r0 = acc >> 23 pos
-   194  00ae600000  0  acc = r10 * 4096
-   195  14fa484400  5  acc += r15 * ex; r1 = acc >> 16
-   196  2010000000  0  norm0 r1
-   197  00852845c0  0  acc = r8 * r20; r1 = acc >> 23
-   198  00956bc5c0  0  acc = r9 * r21; r15 = acc >> 23
-   199  00dee00000  0  acc = r13 * 131072
-   200  01621b4442  0  acc -= r22 * r8; r13 = acc >> 17 pos
-   201  00eee00000  0  acc = r14 * 131072
-   202  00b25a0442  0  acc -= r11 * r9; r8 = acc >> 17 pos
-   203  02492a4540  0  acc = ns0 * ns0; r9 = acc >> 21
-   204  007f201000  0  acc = r7 * 2097152
-   205  1560c81540  5  acc += r22 * r3; stt = acc >> 21
-   206  8051800000  0  store w0 {stt, r6, r5}
-   207  002f201000  0  acc = r2 * 2097152
-   208  14b1081540  5  acc += r11 * r4; stt = acc >> 21
-   209  80c0004000  0  store w1 {stt, r0, r12}
-   210  80d200d000  0  store w3 {0, r8, r13}
-   211  02326805c0  0  acc = nm0 * r9; r0 = acc >> 23
-   212  109f600000  4  acc = r9 * 4194304
-   213  1402588540  5  acc -= r0 * r9; r2 = acc >> 21
-   214  0230a805c0  0  acc = nm0 * r2; r0 = acc >> 23
-   215  102f600000  4  acc = r2 * 4194304
-   216  140098c540  5  acc -= r0 * r2; r3 = acc >> 21
-   217  14a0e80894  5  acc = r10 * r3; r0 = acc >> 34 - e0 prob
-   218  000ce81000  0  acc = r0 * 1; stt = acc >> 0
-   219  03ace00000  0  acc = 32768 * 1
-   220  0c0cd88000  3  acc -= r0 * 1; r2 = acc >> 0
-   221  8013c08000  0  store w2 {stt, r15, r1}
-   222  0050203000  0  acc = r5 * r0
-   223  14608833c0  5  acc += r6 * r2; rpt = acc >> 15
-   224  a000000000  0  end
+     150  3400020  2  load w1
+     151  0087000  0  acc = ml * 1
+     152  0157002  0  acc += rm * 1; r0 = acc >> 0 pos
+     153  0097000  0  acc = mh * 1
+     154  0557022  2  acc += rm * 1; r1 = acc >> 0 pos
+     155  1200000  1  norm0 r0
+     156  1010020  0  norm1 r1
+     157  00b4811  0  acc = nm0 * ns0; r0 = acc >> 23
+     158  00c5031  0  acc = nm1 * ns1; r1 = acc >> 23
+     159  3000000  0  load w0
+     160  0327000  1  acc = z * 1
+     161  0087441  0  acc -= ml * 1; r2 = acc >> 0
+     162  0127000  0  acc = z * 1
+     163  0097461  0  acc -= mh * 1; r3 = acc >> 0
+     164  000480d  0  acc = r0 * ns0; r0 = acc >> 21
+     165  001502d  0  acc = r1 * ns1; r1 = acc >> 21
+     166  02dd000  1  acc = ns0 * 6291456
+     167  0004c0e  0  acc -= r0 * ns0; r0 = acc >> 22
+     168  00ed000  0  acc = ns1 * 6291456
+     169  021542e  1  acc -= r1 * ns1; r1 = acc >> 22
+     170  02b0091  1  acc = nm0 * r0; r4 = acc >> 23
+     171  02c08b1  1  acc = nm1 * r1; r5 = acc >> 23
+     172  024008d  1  acc = r4 * r0; r4 = acc >> 21
+     173  00508ad  0  acc = r5 * r1; r5 = acc >> 21
+     174  000d000  0  acc = r0 * 6291456
+     175  004040e  0  acc -= r4 * r0; r0 = acc >> 22
+     176  001d000  0  acc = r1 * 6291456
+     177  0250c2e  1  acc -= r5 * r1; r1 = acc >> 22
+     178  020008d  1  acc = r0 * r0; r4 = acc >> 21
+     179  00108ad  0  acc = r1 * r1; r5 = acc >> 21
+     180  0020013  0  acc = r2 * r0; r0 = acc >> 27 - e0/2
+     181  0430834  2  acc = r3 * r1; r1 = acc >> 27 - e1/2
+     182  000000b  0  acc = r0 * r0; r0 = acc >> 16
+     183  081082b  4  acc = r1 * r1; r1 = acc >> 16
+     184  001b000  0  acc = r1 * 47274
+     185  000b400  0  acc -= r0 * 47274
+     186  0109800  0  acc += nl1 * 64
+     187  08f9c07  4  acc -= nl0 * 64; r0 = acc >> 8
+     188  2000000  0  exp2 r0
+     189  015200f  0  acc = rm * r4; r0 = acc >> 22 - e0
+     190  0152830  0  acc = rm * r5; r1 = acc >> 22 - e1
+     191  3400040  2  load w2
+     192  0082055  0  acc = ml * r4; r2 = acc >> 28 - e0
+     193  00928d6  0  acc = mh * r5; r6 = acc >> 28 - e1
+     194  02970e1  1  acc = mh * 1; r7 = acc >> 0
+     195  0081400  0  acc = -ml * r2
+     196  3400060  2  load w3
+     197  008b90c  0  acc += ml * 131072; ml = acc >> 17 pos
+     198  009b800  0  acc = mh * 131072
+     199  0063d2c  0  acc -= r6 * r7; mh = acc >> 17 pos
+     200  07a6941  3  acc = 0 * 0; mt = acc >> 0
+     201  4000060  0  store w3
+     202  3400020  2  load w1
+     203  008208f  0  acc = ml * r4; r4 = acc >> 22 - e0
+     204  00928b0  0  acc = mh * r5; r5 = acc >> 22 - e1
+     205  0080112  0  acc = ml * r0; ml = acc >> 23 pos
+     206  0090932  0  acc = mh * r1; mh = acc >> 23 pos
+     207  00ac000  0  acc = mt * 2097152
+     208  066194d  3  acc += r6 * r3; mt = acc >> 21
+     209  4000020  0  store w1
+     210  3400040  2  load w2
+     211  00aa000  0  acc = mt * 4096
+     212  011a800  0  acc += ex * 32768
+     213  091446b  4  acc -= ex * mt; r3 = acc >> 16
+     214  1230000  1  norm0 r3
+     215  00d486d  0  acc = ns0 * ns0; r3 = acc >> 21
+     216  0080111  0  acc = ml * r0; ml = acc >> 23
+     217  0090931  0  acc = mh * r1; mh = acc >> 23
+     218  00b18d1  0  acc = nm0 * r3; r6 = acc >> 23
+     219  063c800  3  acc = r3 * 4194304
+     220  0861c6d  4  acc -= r6 * r3; r3 = acc >> 21
+     221  00b18d1  0  acc = nm0 * r3; r6 = acc >> 23
+     222  063c800  3  acc = r3 * 4194304
+     223  0861c6d  4  acc -= r6 * r3; r3 = acc >> 21
+     224  08a1879  4  acc = mt * r3; r3 = acc >> 34 - e0 prob
+     225  0637141  3  acc = r3 * 1; mt = acc >> 0
+     226  4000040  0  store w2
+     227  3000000  0  load w0
+     228  0327000  1  acc = z * 1
+     229  00874c1  0  acc -= ml * 1; r6 = acc >> 0
+     230  0080000  0  acc = ml * r0
+     231  0122111  0  acc += z * r4; ml = acc >> 23
+     232  0090800  0  acc = mh * r1
+     233  0122931  0  acc += z * r5; mh = acc >> 23
+     234  00ac000  0  acc = mt * 2097152
+     235  062314d  3  acc += r2 * r6; mt = acc >> 21
+     236  4000000  0  store w0
+     237  0081800  0  acc = ml * r3
+     238  009a800  0  acc += mh * 32768
+     239  0891d89  4  acc -= mh * r3; rpt = acc >> 15
+     240  6000000  0  end
 
    coast
-   225  6800010000  2  load w4
-   226  160ce83000  5  acc = ml * 1; rpt = acc >> 0
-   227  a000000000  0  end
+     241  3400080  2  load w4
+     242  0887181  4  acc = ml * 1; rpt = acc >> 0
+     243  6000000  0  end
 
    start
-   228  02ace80000  0  acc = z * 1; r0 = acc >> 0
-   229  032ca84000  0  acc = 0 * 0; r1 = acc >> 0
-   230  030ce88000  0  acc = ivar * 1; r2 = acc >> 0
-   231  031ce8c000  0  acc = ivv * 1; r3 = acc >> 0
-   232  03ace81040  0  acc = 32768 * 1; stt = acc >> 1
-   233  02ace83000  0  acc = z * 1; rpt = acc >> 0
-   234  8400001000  1  store w0 {0, r0, r0}
-   235  8420805000  1  store w1 {0, r2, r2}
-   236  8010408000  0  store w2 {stt, r1, r1}
-   237  8030c0d000  0  store w3 {0, r3, r3}
-   238  8400411000  1  store w4 {0, r1, r0}
-   239  a000000000  0  end
+     244  01a6961  0  acc = 0 * 0; mg = acc >> 0
+     245  0727101  3  acc = z * 1; ml = acc >> 0
+     246  4000080  0  store w4
+     247  0727121  3  acc = z * 1; mh = acc >> 0
+     248  4000000  0  store w0
+     249  0177101  0  acc = ivar * 1; ml = acc >> 0
+     250  0777121  3  acc = ivar * 1; mh = acc >> 0
+     251  4000020  0  store w1
+     252  0187101  0  acc = ivv * 1; ml = acc >> 0
+     253  0787121  3  acc = ivv * 1; mh = acc >> 0
+     254  4000060  0  store w3
+     255  01a6961  0  acc = 0 * 0; mg = acc >> 0
+     256  01a6901  0  acc = 0 * 0; ml = acc >> 0
+     257  0797143  3  acc = 32768 * 1; mt = acc >> 1
+     258  4000040  0  store w2
+     259  0927181  4  acc = z * 1; rpt = acc >> 0
+     260  6000000  0  end
+
+   hold
+     261  3400080  2  load w4
+     262  5000000  0  hold
+     263  6000000  0  end
+
+   clear
+     264  01a6961  0  acc = 0 * 0; mg = acc >> 0
+     265  09a6901  4  acc = 0 * 0; ml = acc >> 0
+     266  5000000  0  hold
+     267  6000000  0  end
 
 Cycle budget
 ============
 
-A target with an active track and a measurement takes 3 x 188 cycles of the predict program, 3 x 175 of the update program and about 25 cycles of sequencing, about 1,115 cycles in all. With every target updated, a ping's tracking takes about 71,300 cycles after ``trk_start``, which is 66% of the 108,800 cycles allowed in the specification (Throughput budgets). A coasting target takes about 600 cycles, and a new track about 55 cycles. A target that starts no track takes 8 cycles. The last two wait for their own association as well, because no update half of the previous target overlaps it.
+A target with an active track and a measurement takes 3 x 282 cycles of the predict program, 3 x 209 of the update program, 3 x 4 of the hold program and about 35 cycles of program starts and sequencing, about 1,520 cycles in all. With every target updated, a ping's tracking takes about 97,200 cycles after ``trk_start``, which is 89% of the 108,800 cycles allowed in the specification (Throughput budgets). A coasting target takes about 920 cycles, a new track about 150 cycles and a target that starts no track about 40. The last two wait for their own association as well, because no predict half overlaps it.
 
 .. list-table::
    :header-rows: 1
@@ -872,8 +957,43 @@ A target with an active track and a measurement takes 3 x 188 cycles of the pred
    * - Load (unit testbench, 64 targets)
      - ``track_cycles``
    * - every target started
-     - about 11,300
+     - about 19,400
    * - every target updated
-     - 71,300 to 71,600
+     - 97,300 to 97,600
 
 The testbench figures include 200 cycles from ``window_close`` to ``trk_start`` and an association time drawn at random from 2 to 301 cycles for each target, which changes the total from run to run.
+
+Size
+====
+
+Synthesis at the slow corner (1.08 V, 125 C), with the technology LEF, every register kept as written and none stored as its complement, gives about 8,100 cells, 936 of them registers. The tracker meets a clock of 7.833 ns with the same cells, which leaves 0.5 ns of the 8.333 ns period to the layout. Kept apart, the units have these sizes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+   * - ``trk_engine`` without the units below
+     - 3,411
+     - 606
+   * - ``mac_engine``
+     - 1,898
+     - 90
+   * - ``trk_norm``
+     - 786
+     - 66
+   * - ``trk_program``
+     - 765
+     - 0
+   * - ``trk_sequencer``
+     - 591
+     - 134
+   * - ``trk_exp2``
+     - 456
+     - 11
+   * - ``imm_tracker`` without the units above
+     - 447
+     - 29
+
+About 110 cells of ``imm_tracker`` are buffers that copy one signal to several output ports (``trk0_din`` and ``trk1_din``, the sign bits of the report words, the low bits of the gates), which the chip's synthesis, with the ports gone, does not need.

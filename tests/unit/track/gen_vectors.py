@@ -3,14 +3,15 @@
 import argparse
 import os
 import random
-import re
 import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.normpath(os.path.join(HERE, '..', '..', '..'))
 sys.path.insert(0, os.path.join(ROOT, 'model'))
+sys.path.insert(0, HERE)
 
 import tracker  # noqa: E402
+import gen_rom  # noqa: E402
 
 PINGS = 9
 
@@ -63,24 +64,36 @@ def full_load():
     return targets
 
 
-SCENARIOS = {'mixed': scenario, 'full': full_load}
+def extreme():
+    """Fast, noisy and far targets that drive the filter into its limits."""
+    rng = random.Random(11)
+    targets = []
+    for code in range(0, 64, 3):
+        position = [rng.uniform(-32000, 32000) for _ in range(3)]
+        velocity = [rng.uniform(-250, 250) for _ in range(3)]
+        turn = (2, 6, tuple(rng.uniform(-80, 80) for _ in range(3)))
+        visible = [ping for ping in range(PINGS) if rng.random() < 0.8]
+        targets.append(Target(code, position, velocity, visible, turn=turn, noise=rng.choice([1.0, 50.0, 2000.0])))
+    return targets
+
+
+# parameters at their limits for the extreme scenario
+EXTREME_REGS = {
+    'Q_LOW': 0x0000,
+    'Q_HIGH': 0xFFFF,
+    'R_MEAS': 0x0001,
+    'P_SWITCH': 0x7FFF,
+    'GATE_K2': 0x7FFF,
+    'INIT_VAR': 0xFFFF,
+    'MISS_MAX': 0x0003,
+    'INIT_VVAR': 0xFFFF,
+}
+
+SCENARIOS = {'mixed': scenario, 'full': full_load, 'extreme': extreme}
 
 
 def to_fixed(value):
     return int(round(value * 256)) & 0xFFFFFF
-
-
-def check_rom():
-    """The case ROM in the RTL must be the model's program."""
-    text = open(os.path.join(ROOT, 'rtl', 'trk_program.v')).read()
-    words = {int(a): int(w, 16) for a, w in re.findall(r"8'd(\d+): word = 40'h([0-9a-f]+);", text)}
-    program = {address: instruction.encode() for address, instruction in enumerate(tracker.PROGRAM)}
-    if words != program:
-        raise SystemExit('trk_program.v differs from the model program')
-    entries = {int(i): int(a) for i, a in re.findall(r"2'd(\d): entry = 8'd(\d+);", text)}
-    for index, name in enumerate(['predict', 'update', 'coast', 'start']):
-        if entries.get(index) != tracker.ENTRIES[name]:
-            raise SystemExit('trk_program.v entry of %s differs' % name)
 
 
 def main():
@@ -92,9 +105,9 @@ def main():
     parser.add_argument('--reset-after', type=int, default=-1, help='a tracker reset after this ping')
     args = parser.parse_args()
     os.makedirs(args.outdir, exist_ok=True)
-    check_rom()
+    gen_rom.check()
     rng = random.Random(args.seed)
-    regs = dict(REGS)
+    regs = dict(EXTREME_REGS if args.scenario == 'extreme' else REGS)
     model = tracker.Tracker(regs)
     targets = {target.code: target for target in SCENARIOS[args.scenario]()}
     ghosts = args.scenario == 'mixed'

@@ -165,6 +165,11 @@ module tb;
             end
             delay = 2 + ($urandom() % 300);
             serving <= 1'b1;
+            // as meas_assoc, the result of the last request is gone once a new one is taken
+            assoc_found <= 1'bx;
+            assoc_x <= 24'hxxxxxx;
+            assoc_y <= 24'hxxxxxx;
+            assoc_z <= 24'hxxxxxx;
         end else if (serving) begin
             if (delay == 0) begin
                 assoc_done <= 1'b1;
@@ -222,14 +227,17 @@ module tb;
         end
     end
 
-    // SPI track reads at random times: acknowledged within 11 cycles, data checked while idle
+    // SPI track reads at random times: acknowledged within 6 cycles, data checked while idle; a tracker
+    // reset loses a read that it meets, so the count starts again at the release
     integer    spi_wait = 0;
     integer    spi_count = 0;
     reg        spi_check = 1'b0;
     reg [63:0] spi_expect;
 
     always @(posedge clk) begin
-        if (spi_trk_req) begin
+        if (!rst_n) begin
+            spi_wait = 0;
+        end else if (spi_trk_req) begin
             spi_wait = spi_wait + 1;
             if (trk_busy || !clear_done) begin
                 spi_check = 1'b0;
@@ -242,7 +250,7 @@ module tb;
                     errors = errors + 1;
                 end
                 spi_trk_req <= 1'b0;
-            end else if (spi_wait > 11) begin
+            end else if (spi_wait > 6) begin
                 $error("track read not acknowledged after %0d cycles", spi_wait);
                 errors = errors + 1;
             end
