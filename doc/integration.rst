@@ -2,7 +2,7 @@
 Integration notes
 =================
 
-``merano_chip`` holds the 61 pads and one ``merano_core`` (``u_core``). ``merano_core`` instantiates the units, the seven SRAM wrappers and the lane chain. Every unit below is one module in ``rtl/`` with the name given. Signals between units are registered at the source unless a row says otherwise. Pulses are one core cycle long.
+``merano_chip`` holds the 61 pads and one ``merano_core`` (``u_core``). ``merano_core`` instantiates the units, the seven SRAM wrappers and the lane chain. Every unit below is one module in ``rtl/`` with the name given. ``corr_sched``, ``detector`` and ``spi_regs`` take the parameter ``LANES`` from ``merano_core``. Signals between units are registered at the source unless a row says otherwise. Pulses are one core cycle long.
 
 Common conventions
 ==================
@@ -38,7 +38,7 @@ Wrappers
      - ``clk``, ``rst_n``, ``test_mode``, ``rst_sync_n``
      - two registers set to 1 after release; ``rst_sync_n`` is ``rst_n`` itself while ``test_mode`` is 1
 
-SRAM instances in ``merano_core``: ``u_hist0``, ``u_hist1`` (512 words), ``u_tmpl``, ``u_peak``, ``u_cand`` (256 words), ``u_trk0``, ``u_trk1`` (512 words). The history pair is addressed together: word bits 95:64 go to ``u_hist1`` bits 31:0.
+The macro inside a wrapper is ``g_macro.u_macro``, so the path of a macro is, for example, ``u_core/u_hist0/g_macro.u_macro``. SRAM instances in ``merano_core``: ``u_hist0``, ``u_hist1`` (512 words), ``u_tmpl``, ``u_peak``, ``u_cand`` (256 words), ``u_trk0``, ``u_trk1`` (512 words). The history pair is addressed together: word bits 95:64 go to ``u_hist1`` bits 31:0.
 
 Units
 =====
@@ -69,7 +69,7 @@ clk_rst
      - converter and SPI clocks, replaced by ``clk`` while ``test_mode`` is 1
    * - ``clk_rpt``
      - out
-     - divider register on ``clk_core``, replaced by ``clk`` while ``test_mode`` is 1
+     - ``clk_core`` through a ``clock_gate`` enabled in every second cycle by the divider, so it rises at the start of each cycle with an odd timestamp; the gate is open while ``test_mode`` is 1
    * - ``rpt_phase``
      - out
      - the divider register's value, equal to ``ts[0]``

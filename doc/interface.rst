@@ -176,7 +176,7 @@ The timestamp of a declaration from a pass is the core cycle of the last accumul
 Track report
 ------------
 
-Eight words, made for each target whose track is active after its update, in target order.
+Eight words, made for each target whose track is active before or after its update, in target order. A track that is dropped gets a last report with the dropped flag set.
 
 .. list-table::
    :header-rows: 1
@@ -320,7 +320,7 @@ Registers
      - ``GROUPS``
      - RW
      - ``G``
-     - bits 3:0, code groups correlated in each lag, 1 to ``G``
+     - bits 3:0, code groups correlated in each lag, 1 to ``G``; 0 acts as 1 and values above ``G`` as ``G``
    * - 0x0F
      - ``TIMESTAMP_HI``
      - R

@@ -269,7 +269,7 @@ Clocks, modes and resets
      - 100 ns
      - asynchronous, runs only during a transfer
    * - ``clk_rpt``
-     - divide-by-2 register on ``clk_core``
+     - ``clk_core`` gated in every second cycle by the divider
      - 16.667 ns
      - report output registers
    * - ``clk_rpt_out``

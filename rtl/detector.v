@@ -1,5 +1,5 @@
 module detector #(
-    parameter LANES = 8
+    parameter LANES = 6
 ) (
     input  wire         clk,
     input  wire         rst_n,

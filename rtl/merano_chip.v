@@ -1,5 +1,5 @@
 module merano_chip #(
-    parameter LANES = 8
+    parameter LANES = 6
 ) (
     input  wire         cnv_clk,
     input  wire [11:0]  cnv_data,

@@ -1,5 +1,5 @@
 module spi_regs #(
-    parameter LANES = 8
+    parameter LANES = 6
 ) (
     input  wire         clk_spi,
     input  wire         rst_spi_n,

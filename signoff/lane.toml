@@ -19,3 +19,26 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the scan chain is stitched after placement"
+
+# port budgets of the lane inside the chip: the chain runs lane to lane through
+# two register stages, so a third of the period is left on each side of a port
+[[timing.port]]
+name = ["smp_in*", "tpl_in*", "ctl_in*", "clk_en", "scan_en", "scan_in", "rst_n", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["smp_out*", "tpl_out*", "ctl_out*", "res_out*", "res_valid", "scan_out"]
+modes = ["func"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10
