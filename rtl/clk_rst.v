@@ -46,9 +46,10 @@ module clk_rst (
     );
 
     // report clock as a gated core clock, so that its edges line up with clk_core in simulation
+    // the gate stays open in reset so that the output registers of rpt_port see a clock there
     clock_gate u_gate_rpt (
         .clk     (clk_core),
-        .en      (~divider & rst_core_n),
+        .en      (~divider | ~rst_core_n),
         .test_en (test_mode),
         .gclk    (clk_rpt)
     );
@@ -93,11 +94,13 @@ module clk_rst (
             blk_rst_n_q <= ~blk_rst;
     end
 
+    // rst_core_n also gates each block reset directly, so a block is in reset whenever the core
+    // is, whatever state the register holds before its clear
     // in test mode every block reset follows the pad so that shifting never resets a block
-    assign rst_cnvc_n = blk_rst_n_q[0] | (test_mode & rst_core_n);
-    assign rst_corr_n = blk_rst_n_q[1] | (test_mode & rst_core_n);
-    assign rst_trk_n = blk_rst_n_q[2] | (test_mode & rst_core_n);
-    assign rst_rpt_n = blk_rst_n_q[3] | (test_mode & rst_core_n);
+    assign rst_cnvc_n = (blk_rst_n_q[0] | test_mode) & rst_core_n;
+    assign rst_corr_n = (blk_rst_n_q[1] | test_mode) & rst_core_n;
+    assign rst_trk_n = (blk_rst_n_q[2] | test_mode) & rst_core_n;
+    assign rst_rpt_n = (blk_rst_n_q[3] | test_mode) & rst_core_n;
 
     sync_reset u_sync_cnv (
         .clk        (clk_cnv),

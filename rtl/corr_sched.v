@@ -278,7 +278,7 @@ module corr_sched #(
             lag_end <= 16'd0;
             lag_done <= 1'b0;
             lag_cycles <= 16'd0;
-            lane_en <= 1'b0;
+            lane_en <= 1'b1;
             pass_start <= 1'b0;
             pass_bin <= 2'd0;
             pass_group <= 4'd0;
@@ -311,9 +311,10 @@ module corr_sched #(
                 end
             end
 
+            // the lanes are clocked in reset, so their registers take it from any start state
             if (lag_active && lag_count == 16'd3)
                 lane_en <= 1'b1;
-            else if (lag_active && lag_count == lag_end)
+            else if (!lag_active || lag_count == lag_end)
                 lane_en <= 1'b0;
         end
     end

@@ -777,7 +777,18 @@ module detector #(
     end
 
     // checks
+`ifndef SYNTHESIS
     reg writeback_hazard;
+    reg reset_held = 1'b0;
+    reg reset_seen = 1'b0;
+
+    // checks start once a reset has been held for two cycles, because the state before it is
+    // arbitrary and a single low cycle at power-up may not reach the lanes behind their gates
+    always @(posedge clk) begin
+        reset_held <= !rst_n;
+        if (!rst_n && reset_held)
+            reset_seen <= 1'b1;
+    end
 
     always @(*) begin
         writeback_hazard = 1'b0;
@@ -787,17 +798,18 @@ module detector #(
         end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) fetch_grant |-> !writeback_hazard)
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) fetch_grant |-> !writeback_hazard)
         else $error("word 0 of code %0d read while its write-back is pending", fetch_code);
-    assert property (@(posedge clk) disable iff (!rst_n) in_valid && in_live |-> entry_state[in_lane] == ENTRY_READY && entry_code[in_lane] == in_code)
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) in_valid && in_live |-> entry_state[in_lane] == ENTRY_READY && entry_code[in_lane] == in_code)
         else $error("word 0 of code %0d not prefetched before its result", in_code);
-    assert property (@(posedge clk) disable iff (!rst_n) slot_alloc |-> free_found)
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) slot_alloc |-> free_found)
         else $error("no free slot for the result of code %0d", result_code);
-    assert property (@(posedge clk) disable iff (!rst_n) pass_start |-> context_write - context_read != 2'd2)
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) pass_start |-> context_write - context_read != 2'd2)
         else $error("third pass started before the results of the first");
-    assert property (@(posedge clk) disable iff (!rst_n) convert_now |-> !in_valid)
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) convert_now |-> !in_valid)
         else $error("lag maximum scaled in a cycle with a threshold to compute");
-    assert property (@(posedge clk) disable iff (!rst_n) pass_start |-> !reset_clear && (fetch_mode == MODE_PASS || fetch_state == FETCH_IDLE))
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) pass_start |-> !reset_clear && (fetch_mode == MODE_PASS || fetch_state == FETCH_IDLE))
         else $error("pass started during a clear or sweep");
+`endif
 
 endmodule

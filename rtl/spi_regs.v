@@ -141,6 +141,7 @@ module spi_regs #(
     spi_slave u_slave (
         .clk_spi       (clk_spi),
         .rst_spi_n     (rst_spi_n),
+        .rst_n         (rst_n),
         .spi_mosi      (spi_mosi),
         .spi_miso      (spi_miso),
         .cmd_req       (cmd_req),
@@ -397,7 +398,8 @@ module spi_regs #(
     // the converter port stays in reset until the clear sequences after rst_n have ended
     assign blk_rst = {ctrl_q[7:5], ctrl_q[4] | ~ready_q};
 
-    assign irq = irq_q;
+    // irq is low for the whole of the reset, also before irq_q has taken it
+    assign irq = irq_q & rst_n;
     assign spi_tmpl_req = tmpl_req_q;
     assign spi_tmpl_we = tmpl_we_q;
     assign spi_tmpl_addr = tmpl_addr_q;

@@ -1,6 +1,7 @@
 module spi_slave (
     input  wire        clk_spi,
     input  wire        rst_spi_n,
+    input  wire        rst_n,
     input  wire        spi_mosi,
     output wire        spi_miso,
     output wire        cmd_req,
@@ -19,6 +20,7 @@ module spi_slave (
     reg        cmd_req_q;
     reg        answer_ref_q;
     reg [15:0] miso_q;
+    reg        clock_seen_q;
     wire       answer_sync;
 
     sync_bit u_sync_answer (
@@ -39,10 +41,25 @@ module spi_slave (
             cmd_wdata_q <= {shift_q[14:0], spi_mosi};
     end
 
+    // first spi edge after the core reset
+    always @(posedge clk_spi or negedge rst_n) begin
+        if (!rst_n)
+            clock_seen_q <= 1'b0;
+        else
+            clock_seen_q <= 1'b1;
+    end
+
     // frame sequence, cleared while chip select is high
+    // a simulator clears these registers only on a falling edge of rst_spi_n, which is usually
+    // low already when rst_n falls, so the first edge after the core reset loads the reset values
     always @(posedge clk_spi or negedge rst_spi_n) begin
         if (!rst_spi_n) begin
             edge_count <= 6'd0;
+            cmd_req_q <= 1'b0;
+            answer_ref_q <= 1'b0;
+            miso_q <= 16'd0;
+        end else if (!clock_seen_q) begin
+            edge_count <= 6'd1;
             cmd_req_q <= 1'b0;
             answer_ref_q <= 1'b0;
             miso_q <= 16'd0;
@@ -67,8 +84,9 @@ module spi_slave (
         end
     end
 
-    assign spi_miso = miso_q[15];
-    assign cmd_req = cmd_req_q;
+    // held low until the first edge after the core reset
+    assign spi_miso = miso_q[15] & clock_seen_q;
+    assign cmd_req = cmd_req_q & clock_seen_q;
     assign cmd_read = cmd_read_q;
     assign cmd_addr = cmd_addr_q;
     assign cmd_wdata = cmd_wdata_q;

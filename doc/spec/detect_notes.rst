@@ -102,7 +102,12 @@ The output station is loaded at the end of every cycle with an odd timestamp (``
    * - 5
      - zero, with ``rpt_valid`` low
 
-The queue holds eight detection reports besides the one being sent, each as flags, bin, code, timestamp, lag and sum (78 bits). A queued report leaves the queue when its first word is loaded, and a declaration in that same cycle finds the freed place. A declaration that finds eight reports waiting is lost and sets ``RPT_OVERFLOW``. A track report is sent from ``trk_rpt_words`` as the tracker holds it, and ``trk_rpt_ready`` is a pulse in the cycle after its last word is loaded. ``rst_rpt_n`` empties the queue and clears the report in progress and the output registers.
+The queue holds eight detection reports besides the one being sent, each as flags, bin, code, timestamp, lag and sum (78 bits). A queued report leaves the queue when its first word is loaded, and a declaration in that same cycle finds the freed place. A declaration that finds eight reports waiting is lost and sets ``RPT_OVERFLOW``. A track report is sent from ``trk_rpt_words`` as the tracker holds it, and ``trk_rpt_ready`` is a pulse in the cycle after its last word is loaded. ``rst_rpt_n`` empties the queue and clears the report in progress and the output registers. It also gates ``rpt_data`` and ``rpt_valid`` after their registers, so the pads are 0 from the moment it falls, also in a simulation that starts with it low, where the registers take it only at the first edge of ``clk_rpt``. ``clk_rpt`` runs while ``rst_core_n`` is low (:doc:`top_notes`, Clocks and resets).
+
+Assertions
+==========
+
+The assertions are compiled only outside synthesis (``SYNTHESIS`` undefined). They are disabled while ``rst_n`` is low and until a reset has been held for two core cycles, because the state before the first reset is arbitrary. A random start can leave the detector running from any state until ``rst_n``, or hold its reset low for a single cycle while the lanes behind their clock gates keep their power-up state. The assertion on a third ``pass_start`` also fired while ``rst_core_n`` was low. It was right to, because ``rst_corr_n`` followed ``rst_core_n`` only through a register that the simulator had not yet cleared, and every block reset is therefore also taken from ``rst_core_n`` directly (:doc:`top_notes`, Resets in simulation).
 
 Size
 ====

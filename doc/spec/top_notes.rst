@@ -9,7 +9,7 @@ Clocks and resets
 
 ``clk_core`` is the ``clk`` pad net itself. The converter and SPI clocks pass through a ``clock_mux`` each and are replaced by ``clk`` while ``test_mode`` is 1.
 
-The divider register and the timestamp counter are reset by ``rst_core_n`` only. ``clk_rpt`` is not taken from the divider's output but from a ``clock_gate`` on ``clk_core`` whose enable is the inverse of the divider (and 0 in reset). It therefore rises with ``clk_core`` at the start of every cycle with an odd timestamp and is high for the first half of that cycle. The gate is used because a clock taken from a register output changes after the registers of the same ``clk_core`` edge in simulation, so the ``clk_rpt`` registers would take values one core cycle newer than the silicon does. The gated clock also belongs to the ``clk_core`` tree, so paths into the ``clk_rpt`` registers are ordinary ``clk_core`` paths. The gate's test enable is ``test_mode``, which makes ``clk_rpt`` equal to ``clk`` in test mode.
+The divider register and the timestamp counter are reset by ``rst_core_n`` only. ``clk_rpt`` is not taken from the divider's output but from a ``clock_gate`` on ``clk_core`` whose enable is the inverse of the divider, or 1 while ``rst_core_n`` is low. After reset it therefore rises with ``clk_core`` at the start of every cycle with an odd timestamp and is high for the first half of that cycle. The gate is used because a clock taken from a register output changes after the registers of the same ``clk_core`` edge in simulation, so the ``clk_rpt`` registers would take values one core cycle newer than the silicon does. The gated clock also belongs to the ``clk_core`` tree, so paths into the ``clk_rpt`` registers are ordinary ``clk_core`` paths. The gate's test enable is ``test_mode``, which makes ``clk_rpt`` equal to ``clk`` in test mode.
 
 The ``rpt_clk`` output register is clocked on the falling edge of ``clk_core`` in both modes and loads the inverse of the divider, so ``rpt_clk`` rises 1.5 core cycles after ``clk_rpt``. It is reset to 0, and its first rising edge after reset comes in the middle of the cycle with timestamp 0.
 
@@ -34,12 +34,39 @@ The ``rpt_clk`` output register is clocked on the falling edge of ``clk_core`` i
      - at once while ``rst_n`` is 0 or ``spi_cs_n`` is 1
      - when ``spi_cs_n`` falls
 
-While ``test_mode`` is 1, every block reset equals ``rst_core_n``, which equals ``rst_n``, so that shifting never resets a block and the tester controls every asynchronous reset from the pad. ``rst_spi_n`` then ignores ``spi_cs_n``.
+Each block reset is the AND of ``rst_core_n`` and its register, so a block is in reset whenever the core is, whatever value the register holds before its own clear takes effect. While ``test_mode`` is 1, every block reset equals ``rst_core_n``, which equals ``rst_n``, so that shifting never resets a block and the tester controls every asynchronous reset from the pad. ``rst_spi_n`` then ignores ``spi_cs_n``.
+
+Resets in simulation
+--------------------
+
+A simulator applies an asynchronous clear on a falling edge of the reset, or at a clock edge while the reset is low. A reset that is low from the start of a simulation, or that is already low when ``rst_n`` falls, therefore clears only the registers whose clock runs. The RTL takes the measures below so that a start from any register state meets the rules of :doc:`../interface` (Resets) once ``rst_n`` falls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Measure
+   * - block resets
+     - taken from ``rst_core_n`` directly as well as from the block reset register
+   * - ``clk_rpt`` registers
+     - the gate of ``clk_rpt`` is open while ``rst_core_n`` is low, so the registers see a clock in reset
+   * - ``rpt_data``, ``rpt_valid``, ``irq``
+     - gated with the unit's reset after their registers
+   * - SPI side, held in reset by ``spi_cs_n``
+     - ``clock_seen_q`` in ``u_slave``, cleared by ``rst_core_n``, marks the first SPI edge after it (see SPI frame)
+   * - detector assertions
+     - enabled once a reset has been held for two core cycles (:doc:`detect_notes`)
+
+Without these, a random start showed ``spi_miso`` carrying the power-up contents of the shift register in the first frame after ``rst_n``, a block left out of reset while ``rst_core_n`` was low (which fired a detector assertion), and ``rpt_valid`` and ``irq`` high during ``rst_n``.
+
+Two cases remain open. The first SPI frame after a simulation that starts with ``rst_n`` low is described under SPI frame. The lanes gate their own clock with ``lane_en`` of ``corr_sched``, which is 0 in reset. A lane whose reset is low from the start of a simulation, with no falling edge, therefore keeps its power-up state, and its stale ``res_valid`` fails the detector assertion on prefetched entries in about one random start in eight. ``corr_sched`` must hold ``lane_en`` at 1 while ``rst_corr_n`` is low to close this case.
 
 SPI frame
 =========
 
 The SPI side counts the rising edges of a frame. The command byte is taken into the held command register at edge 8. A read raises the request at edge 8, and a write raises it at edge 24 together with the data. The request is a level that stays high until ``spi_cs_n`` rises, because the control registers of the SPI side are reset between frames. The held command register has no reset and keeps the last command until the next frame loads a new one. The core side synchronises it and starts the access on its rising edge.
+
+``clock_seen_q`` is cleared by ``rst_core_n`` and set by every SPI edge. While it is 0, ``spi_miso`` and the request are held at 0, and an SPI edge loads the control registers with what their reset and that edge give (edge count 1, no request, an empty shift register). In the silicon this changes nothing, because ``rst_spi_n`` is low whenever ``rst_core_n`` is. In simulation it clears the SPI side for the first frame after ``rst_n`` although ``rst_spi_n`` was already low when ``rst_n`` fell. It needs a falling edge of ``rst_core_n``, so a two-state simulation that starts with ``rst_n`` low and the synchroniser at 0 can still show power-up values in the first frame. Clearing ``clock_seen_q`` from the ``rst_n`` pad would cover that case as well.
 
 The core side answers a read by loading the read data into a held register and inverting the answer toggle. The SPI side synchronises the toggle, keeps the value it had at edge 8 as a reference, and at edge 16 loads the read data into the ``spi_miso`` shift register if the toggle differs from the reference. Otherwise the read returns zero.
 
@@ -79,7 +106,7 @@ Register access
    * - tracker parameters 0x18 to 0x1F
      - all 16 bits stored and read back, reset values from :doc:`tracker`
 
-``clear_done`` is taken to be a level that is 0 in reset and during a clear sequence and 1 after it. ``irq`` is a register, one core cycle after the ``EVENTS`` bit.
+``clear_done`` is taken to be a level that is 0 in reset and during a clear sequence and 1 after it. ``irq`` is a register, one core cycle after the ``EVENTS`` bit, gated with ``rst_core_n`` so that it is 0 for the whole reset.
 
 ``spi_regs`` ports
 ------------------
@@ -95,7 +122,7 @@ Register access
      - SPI side
    * - ``clk``, ``rst_n``, ``scan_en``
      - in
-     - core side; ``rst_n`` is ``rst_core_n``, ``scan_en`` is not used
+     - core side; ``rst_n`` is ``rst_core_n`` and also clears ``clock_seen_q`` of the SPI side, ``scan_en`` is not used
    * - ``cfg_corr_en``, ``cfg_trk_en``, ``cfg_doppler_step[15:0]``, ``cfg_window_len[13:0]``, ``cfg_blanking[13:0]``
      - out
      - ``CTRL`` bits 0 and 1, ``DOPPLER_STEP``, ``WINDOW_LEN``, ``BLANKING``
@@ -153,6 +180,9 @@ Timing exceptions
    * - every ``sync_bit`` and ``sync_reset`` input
      - its first register
      - asynchronous
+   * - ``u_clk_rst`` block reset register (``blk_rst_n_q``) and ``u_sync_core``
+     - ``rpt_data``, ``rpt_valid`` pads, through the gate with ``rst_rpt_n``
+     - no setup check; the reset is released while the pad registers hold 0
    * - ``u_clk_rst`` falling-edge register (``rpt_clk_q``)
      - ``rpt_clk`` pad
      - generated clock, divide by 2 from the falling edge of ``clk``
@@ -184,4 +214,4 @@ The kit's SRAM models are used where they lie, compiled with ``FUNCTIONAL`` defi
      - ``chip.f``
      - ``merano_chip`` from reset to ``READY``, identity registers, one template word through ``corr_sched``, one track read answered within 64 cycles, ``rpt_clk`` period, ``rpt_valid`` and ``irq`` low while idle, scan outputs in test mode
 
-Every asynchronous reset is modelled on its falling edge. A bench must therefore give ``rst_n`` a falling edge after time 0, and ``rst_spi_n`` one as well (``spi_cs_n`` low at time 0 and high shortly after), or the SPI side keeps unknown values until the end of the first frame.
+Every asynchronous reset is modelled on its falling edge. A bench must therefore give ``rst_n`` a falling edge after time 0. The SPI side needs no falling edge of ``rst_spi_n``, because ``clock_seen_q`` restarts it at its first edge after ``rst_core_n``.
