@@ -6,6 +6,12 @@ synth = "build/lane/synth.v"
 def = "build/lane/final.def"
 gds = "build/lane/final.gds"
 
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lane_func.sdc"]
