@@ -13,3 +13,17 @@ SIMULATE = poppy sim
 
 # $(EQUIVALENCE) --config JOB
 EQUIVALENCE = eqcheck
+
+# $(SYNTHESIZE_STAGES) as $(SYNTHESIZE), also writing the inner stages into EQUIV_STAGES
+SYNTHESIZE_STAGES = SYNTH_THREADS=$(THREADS) gatesyn tools/stages.tcl
+
+# $(PROVE_EQUAL) rtl FOLDER TOP FILELIST NETLIST [NAME=VALUE ..] or netlist FOLDER TOP GOLDEN NETLIST,
+# with EQUIV_LIBS, EQUIV_CLOCKS and the other EQUIV_ settings of tools/equiv.sh in the environment
+PROVE_EQUAL = EQUIV_THREADS=$(THREADS) bash tools/equiv.sh
+
+# the four tools must be on PATH
+TEAM_TOOLS := gatesyn laypnr poppy eqcheck
+
+.PHONY: check-tools
+check-tools:
+	@for tool in $(TEAM_TOOLS); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
