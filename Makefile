@@ -1,4 +1,5 @@
 include tools/tools.mk
+.DEFAULT_GOAL := all
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -26,8 +27,6 @@ export PDK_ROOT FLOW_HOME
 
 all: lane chip
 
-# layout of both levels through placement, with their checks
-ci: lane chip
 
 lane: $(LANE)/3_place.checked lane-views
 chip: $(CHIP)/3_place.checked
@@ -85,6 +84,9 @@ $(CHIP)/3_place.checked: $(CHIP)/3_place.odb flow/check_floorplan.tcl flow/shift
 	RESULTS=$(CHIP) LANE_VIEWS=$(LANE_VIEWS) LEVEL=chip $(LAYOUT) flow/shift_timing.tcl 2>&1 | tee $(CHIP)/3_place_shift.log
 	touch $@
 
+# clock tree, routing, ECO, GDS and sign-off stages
+-include flow/backend.mk
+
 # pictures of the placed levels, drawn from their DEF
 pictures: runs/pictures/lane_place.png runs/pictures/chip_place.png
 
@@ -97,3 +99,153 @@ clean-lane:
 
 clean-chip:
 	rm -rf $(CHIP)
+
+# continuous integration
+CI := build/ci
+EQUIV := build/equiv
+UNITS := $(CI)/units
+CI_SEED := 1
+CI_PARTS := ci-model ci-units ci-function ci-flow ci-early ci-equiv
+FUNCTION_CHECKS := lock,design,bench
+BENCH_TIMEOUT := 1200
+VERILATE := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(THREADS)
+UNIT_BENCHES := $(patsubst tests/unit/%.f,%,$(wildcard tests/unit/*/*.f))
+UNIT_SOURCES := $(wildcard rtl/*.v tests/unit/*/*.f tests/unit/*/tb_* tests/models/*.v)
+TRACK_RUNS := full extreme reset
+LANE_BENCHES := detect/detector front/corr_sched
+EQUIV_CHIP_LIBS := $(CELL_LIB) $(PAD_LIB) $(SRAM_LIBS) $(LANE_VIEWS)/corr_lane_slow_1p08V_125C.lib
+CHIP_CLOCKS := clk cnv_clk spi_sclk
+
+.PHONY: $(CI_PARTS) function-lane function-chip early-lane early-chip equiv-lane equiv-chip
+
+# every part runs, and every target in it, even after one fails; the summary gives each part's result and time
+ci:
+	@mkdir -p $(CI)
+	@rm -f $(CI)/summary.txt
+	@failed=0; \
+	for part in $(CI_PARTS); do \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory --keep-going $$part; then result=passed; else result=FAILED; failed=1; fi; \
+		echo "$$part $$result $$(( $$(date +%s) - start )) s" >> $(CI)/summary.txt; \
+	done; \
+	cat $(CI)/summary.txt; \
+	exit $$failed
+
+# reference model
+ci-model:
+	python3 model/gen_cases.py --check
+	python3 model/test_model.py
+
+# unit testbenches, one build per file list
+ci-units: $(foreach bench,$(UNIT_BENCHES),$(UNITS)/$(bench).passed) $(foreach run,$(TRACK_RUNS),$(UNITS)/track/track_$(run).passed)
+ci-units: $(foreach bench,$(LANE_BENCHES),$(UNITS)/$(bench)_lanes$(LANES).passed)
+
+# kept between runs, so that a bench is built again only when its sources change
+.SECONDARY: $(foreach bench,$(UNIT_BENCHES),$(UNITS)/$(bench)/Vtb) $(foreach run,mixed $(TRACK_RUNS),$(UNITS)/track/vectors_$(run)/cfg.hex)
+.SECONDARY: $(foreach bench,$(LANE_BENCHES),$(UNITS)/$(bench)_lanes$(LANES)/Vtb)
+
+$(UNITS)/%/Vtb: tests/unit/%.f $(UNIT_SOURCES)
+	mkdir -p $(@D)
+	$(VERILATE) -f $< --top-module tb -Mdir $(@D) > $(@D).build.log 2>&1 || { tail -n 30 $(@D).build.log; false; }
+
+# the benches of units with a LANES parameter also run at the chip's count
+$(UNITS)/%_lanes$(LANES)/Vtb: tests/unit/%.f $(UNIT_SOURCES)
+	mkdir -p $(@D)
+	$(VERILATE) -GLANES=$(LANES) -f $< --top-module tb -Mdir $(@D) > $(@D).build.log 2>&1 || { tail -n 30 $(@D).build.log; false; }
+
+# $(call run_bench,BINARY,LOG,PLUSARGS): a bench passes if it exits 0 and reports no error
+run_bench = { timeout $(BENCH_TIMEOUT) $(1) +verilator+seed+$(CI_SEED) $(3) > $(2) 2>&1 && ! grep -q '%Error' $(2); } || { tail -n 30 $(2); false; }
+
+$(UNITS)/%.passed: $(UNITS)/%/Vtb
+	$(call run_bench,$<,$(UNITS)/$*.log,$(unit_plusargs_$*))
+	touch $@
+
+unit_plusargs_meas/meas_assoc = +vectors=$(UNITS)/meas/vectors.txt
+$(UNITS)/meas/meas_assoc.passed: $(UNITS)/meas/vectors.txt
+
+$(UNITS)/meas/vectors.txt: tests/unit/meas/gen_vectors.py model/measurement.py
+	python3 tests/unit/meas/gen_vectors.py $@ $(CI_SEED)
+
+unit_plusargs_track/track = +vectors=$(UNITS)/track/vectors_mixed
+$(UNITS)/track/track.passed: $(UNITS)/track/vectors_mixed/cfg.hex
+
+track_options_mixed := --scenario mixed
+track_options_full := --scenario full
+track_options_extreme := --scenario extreme
+track_options_reset := --scenario mixed --reset-after 3
+track_plusargs_reset := +reset_after=3
+
+$(UNITS)/track/vectors_%/cfg.hex: tests/unit/track/gen_vectors.py tests/unit/track/gen_rom.py model/tracker.py
+	python3 tests/unit/track/gen_vectors.py $(@D) --seed $(CI_SEED) $(track_options_$*)
+
+$(UNITS)/track/track_%.passed: $(UNITS)/track/track/Vtb $(UNITS)/track/vectors_%/cfg.hex
+	$(call run_bench,$<,$(UNITS)/track/track_$*.log,+vectors=$(UNITS)/track/vectors_$* $(track_plusargs_$*))
+	touch $@
+
+# $(call signoff_partial,CONFIG,OUT,OPTIONS): passes only on a partial verdict with no failed check
+signoff_partial = signoff run $(1) $(3) --out $(2) 2>&1 | tee $(2).log && \
+	tail -n 1 $(2).log | grep -q '^SIGNOFF PARTIAL' && ! grep -Eq '^(FAIL|ERROR)' $(2).log
+
+# sign-off's function checks: the lock, design.json and the system bench on the RTL
+ci-function: function-lane function-chip
+
+function-lane:
+	mkdir -p $(CI)
+	$(call signoff_partial,signoff/lane.toml,$(CI)/lane_function,--only $(FUNCTION_CHECKS))
+
+function-chip:
+	mkdir -p $(CI)
+	$(call signoff_partial,signoff/chip.toml,$(CI)/chip_function,--only $(FUNCTION_CHECKS))
+
+# both levels through placement, with the stage checks and the floorplan checks
+ci-flow: lane chip
+
+# constraints of the placed levels
+ci-early: early-lane early-chip
+
+early-lane: ci-flow
+	mkdir -p $(CI)
+	$(call signoff_partial,signoff/lane.toml,$(CI)/lane_early,--early $(LANE)/3_place.def)
+
+early-chip: ci-flow
+	mkdir -p $(CI)
+	$(call signoff_partial,signoff/chip.toml,$(CI)/chip_early,--early $(CHIP)/3_place.def)
+
+# the placed netlists against the RTL, with the scan chains held still
+ci-equiv: equiv-lane equiv-chip
+equiv-lane: $(EQUIV)/lane.proved
+equiv-chip: $(EQUIV)/chip.proved
+
+$(EQUIV)/lane/in/net.v: $(LANE)/3_place.odb flow/write_netlist.tcl
+	mkdir -p $(@D)
+	DB=$< DROP_PORTS=scan_out NETLIST=$@ $(LAYOUT) flow/write_netlist.tcl 2>&1 | tee $(EQUIV)/lane/netlist.log
+
+$(EQUIV)/lane.proved: $(EQUIV)/lane/in/net.v $(LANE_RTL) flow/lane.f tools/equiv.sh
+	EQUIV_LIBS="$(CELL_LIB)" EQUIV_CLOCKS=clk EQUIV_HOLD=scan_en=0 EQUIV_LEAVE_OUT=scan_out \
+		$(PROVE_EQUAL) rtl $(EQUIV)/lane corr_lane flow/lane.f $< 2>&1 | tee $(EQUIV)/lane.log
+	touch $@
+
+# the chip in two steps: the RTL against the synthesized netlist, guided by the stages of synthesis, and that
+# netlist against the placed one with registers paired by name
+$(EQUIV)/chip_rtl/in/synth.v: $(CHIP)/synth.v tools/synth.tcl tools/stages.tcl
+	rm -rf $(EQUIV)/chip_rtl/in
+	mkdir -p $(@D)
+	EQUIV_STAGES=$(EQUIV)/chip_rtl/in/stages SYNTH_LIBS="$(EQUIV_CHIP_LIBS)" SYNTH_LEF=$(TECH_LEF) SYNTH_BLACKBOXES=corr_lane \
+		$(SYNTHESIZE_STAGES) merano_chip rtl/files.f constraints/chip_func.sdc $@ LANES=$(LANES) > $(EQUIV)/chip_rtl/synth.log 2>&1
+	cmp $@ $(CHIP)/synth.v
+
+$(EQUIV)/chip_rtl.proved: $(EQUIV)/chip_rtl/in/synth.v tools/equiv.sh
+	EQUIV_LIBS="$(EQUIV_CHIP_LIBS)" EQUIV_BOXES=corr_lane EQUIV_CLOCKS="$(CHIP_CLOCKS)" EQUIV_STAGES=$(EQUIV)/chip_rtl/in/stages \
+		$(PROVE_EQUAL) rtl $(EQUIV)/chip_rtl merano_chip rtl/files.f $< LANES=$(LANES) 2>&1 | tee $(EQUIV)/chip_rtl.log
+	touch $@
+
+$(EQUIV)/chip/in/net.v: $(CHIP)/3_place.odb flow/write_netlist.tcl
+	mkdir -p $(@D)
+	DB=$< OPEN_PINS=corr_lane/scan_in NETLIST=$@ $(LAYOUT) flow/write_netlist.tcl 2>&1 | tee $(EQUIV)/chip/netlist.log
+
+# the pads are read as their simulation models, so that the held test_mode and scan_en reach the core
+$(EQUIV)/chip.proved: $(EQUIV)/chip/in/net.v $(EQUIV)/chip_rtl.proved tools/equiv.sh
+	EQUIV_LIBS="$(CELL_LIB) $(SRAM_LIBS) $(LANE_VIEWS)/corr_lane_slow_1p08V_125C.lib" EQUIV_MODELS="$(wildcard tests/models/sg13g2_IOPad*.v)" \
+		EQUIV_CLOCKS="$(CHIP_CLOCKS)" EQUIV_HOLD="scan_en=0 test_mode=0" EQUIV_OPEN=corr_lane/scan_in \
+		$(PROVE_EQUAL) netlist $(EQUIV)/chip merano_chip $(CHIP)/synth.v $< 2>&1 | tee $(EQUIV)/chip.log
+	touch $@
