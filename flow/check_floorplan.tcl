@@ -247,7 +247,8 @@ proc reached {net} {
             }
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[string match sg13g2_buf_* $master]} {
+            # hold repair puts delay cells on scan links too
+            if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
                 set output [[$inst findITerm X] getNet]
                 set flip 0
             } elseif {[string match sg13g2_inv_* $master]} {

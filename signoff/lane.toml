@@ -48,3 +48,26 @@ output_ns = [0.0, 16.0]
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# pad cells' timing at each corner, for the chip bench that tests the lane where it stands
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[allow]]
+what = "constant_output"
+names = ["tpl_out[9]"]
+reason = "the template field shifts down by one lane, so a zero enters its top bit"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "every level keeps the chip's test ports; the lane's clock gate takes its test enable from scan_en"

@@ -242,11 +242,16 @@ module tb;
     integer      lag_first_cycle = 0;
     integer      lag_done_expected = -1;
     reg          lane_en_expected = 1'b0;
+    reg          released = 1'b0;
     integer      lane_en_from = -1;
     reg  [15:0]  lag_cycles_expected = 16'd0;
 
     always @(posedge clk)
         cycle <= cycle + 1;
+
+    always @(posedge clk)
+        if (rst_n)
+            released <= 1'b1;
 
     function integer table_value(input integer angle, input integer use_sin);
         real value;
@@ -430,7 +435,8 @@ module tb;
 
             if (cycle == lane_en_from)
                 lane_en_expected = 1'b1;
-            if (lane_en != lane_en_expected) begin
+            // the lanes are clocked in reset, until the first edge after its release
+            if (lane_en != (lane_en_expected || !released)) begin
                 $error("lane_en %b at cycle %0d", lane_en, cycle);
                 errors = errors + 1;
             end
