@@ -105,7 +105,7 @@ CI := build/ci
 EQUIV := build/equiv
 UNITS := $(CI)/units
 CI_SEED := 1
-CI_PARTS := ci-model ci-units ci-function ci-flow ci-early ci-equiv
+CI_PARTS := ci-model ci-units ci-fourstate ci-function ci-flow ci-early ci-equiv
 FUNCTION_CHECKS := lock,design,bench
 BENCH_TIMEOUT := 1200
 VERILATE := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(THREADS)
@@ -129,6 +129,7 @@ ci:
 		echo "$$part $$result $$(( $$(date +%s) - start )) s" >> $(CI)/summary.txt; \
 	done; \
 	cat $(CI)/summary.txt; \
+	echo "$$(grep -c ' passed ' $(CI)/summary.txt) passed, $$(grep -c ' FAILED ' $(CI)/summary.txt) failed"; \
 	exit $$failed
 
 # reference model
@@ -249,3 +250,12 @@ $(EQUIV)/chip.proved: $(EQUIV)/chip/in/net.v $(EQUIV)/chip_rtl.proved tools/equi
 		EQUIV_CLOCKS="$(CHIP_CLOCKS)" EQUIV_HOLD="scan_en=0 test_mode=0" EQUIV_OPEN=corr_lane/scan_in \
 		$(PROVE_EQUAL) netlist $(EQUIV)/chip merano_chip $(CHIP)/synth.v $< 2>&1 | tee $(EQUIV)/chip.log
 	touch $@
+
+# four-state simulation from reset: no pad output unknown after it
+ci-fourstate: fourstate
+
+.PHONY: fourstate
+fourstate:
+	mkdir -p $(CI)
+	$(SIMULATE) -f tests/models/models.f -f rtl/files.f tests/fourstate/tb_fourstate.sv --top tb_fourstate --seed $(CI_SEED) > $(CI)/fourstate.log 2>&1 || { tail -n 20 $(CI)/fourstate.log; false; }
+	grep -q '^FOURSTATE PASS' $(CI)/fourstate.log
