@@ -11,6 +11,9 @@ LAYOUT = laypnr -exit -no_splash -threads $(THREADS)
 # $(SIMULATE) -f FILES.f --top TOP --seed N
 SIMULATE = poppy sim
 
+# $(SIMULATE_NETLIST) as $(SIMULATE), for a netlist of the kit's cells, whose timing paths and checks are left out
+SIMULATE_NETLIST = $(SIMULATE) -nospecify --timescale 1ns/1ps
+
 # $(EQUIVALENCE) --config JOB
 EQUIVALENCE = eqcheck
 
