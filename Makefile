@@ -259,3 +259,20 @@ fourstate:
 	mkdir -p $(CI)
 	$(SIMULATE) -f tests/models/models.f -f rtl/files.f tests/fourstate/tb_fourstate.sv --top tb_fourstate --seed $(CI_SEED) > $(CI)/fourstate.log 2>&1 || { tail -n 20 $(CI)/fourstate.log; false; }
 	grep -q '^FOURSTATE PASS' $(CI)/fourstate.log
+
+# scan shift through the stitched chains of the placed chip, lanes included
+SCAN := build/scan
+
+.PHONY: scan-shift
+scan-shift: $(SCAN)/chip.v $(SCAN)/lane.v $(SCAN)/lengths.txt
+	$(SIMULATE_NETLIST) -f tests/scan/cells.f $(SCAN)/lane.v $(SCAN)/chip.v tests/scan/tb_scan_shift.sv --top tb_scan_shift --seed $(CI_SEED) \
+		$$(cat $(SCAN)/lengths.txt) > $(SCAN)/scan_shift.log 2>&1 || { tail -n 20 $(SCAN)/scan_shift.log; false; }
+	grep -q '^SCAN PASS' $(SCAN)/scan_shift.log
+
+$(SCAN)/chip.v $(SCAN)/lane.v: $(SCAN)/%.v: build/%/3_place.odb flow/write_netlist.tcl
+	mkdir -p $(@D)
+	DB=$< NETLIST=$@ $(LAYOUT) flow/write_netlist.tcl > $(SCAN)/$*_netlist.log 2>&1 || { tail -n 20 $(SCAN)/$*_netlist.log; false; }
+
+$(SCAN)/lengths.txt: $(CHIP)/3_place.odb $(LANE)/3_place.odb tests/scan/chain_lengths.py
+	mkdir -p $(@D)
+	python3 tests/scan/chain_lengths.py $(CHIP)/3_place.log $(LANE)/3_place.log > $@
