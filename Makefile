@@ -105,7 +105,7 @@ CI := build/ci
 EQUIV := build/equiv
 UNITS := $(CI)/units
 CI_SEED := 1
-CI_PARTS := ci-model ci-units ci-fourstate ci-function ci-flow ci-early ci-equiv
+CI_PARTS := ci-model ci-units ci-fourstate ci-function ci-flow ci-scan ci-early ci-equiv
 FUNCTION_CHECKS := lock,design,bench
 BENCH_TIMEOUT := 1200
 VERILATE := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(THREADS)
@@ -276,3 +276,6 @@ $(SCAN)/chip.v $(SCAN)/lane.v: $(SCAN)/%.v: build/%/3_place.odb flow/write_netli
 $(SCAN)/lengths.txt: $(CHIP)/3_place.odb $(LANE)/3_place.odb tests/scan/chain_lengths.py
 	mkdir -p $(@D)
 	python3 tests/scan/chain_lengths.py $(CHIP)/3_place.log $(LANE)/3_place.log > $@
+
+# scan shift through every chain of the placed chip
+ci-scan: scan-shift

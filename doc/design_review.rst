@@ -43,7 +43,7 @@ The plan was reviewed against the requirements before design work began, and aga
      - After reset ``u_peak``, ``u_cand`` and the track status words were read before anything wrote them, giving X on ``rpt_valid`` in four-state simulation and ghost tracks in silicon. A window within 509 samples of reset correlated unwritten history.
      - Clear sequences after ``rst_n`` and each block reset; no lag before 510 samples; no port accepts a transfer until the clear ends; per-ping fields cleared in blanking.
      - four-state simulation from reset with no control output unknown; testbench run ``resets`` (ping right after reset and after each block reset)
-     - testbench passes; the four-state script is not written yet
+     - passes: testbench and the four-state check (runs/fourstate.rst)
    * - R6
      - serious
      - A tracking budget of 1,800 cycles a target finished at 121,400 to 123,670 cycles after the window's last sample, because the last lag had not been counted.
@@ -55,7 +55,7 @@ The plan was reviewed against the requirements before design work began, and aga
      - In scan shift with ``spi_cs_n`` high, the SPI shift registers were held in reset, so their part of the chain shifted zeros.
      - The chip-select reset term is ignored while ``test_mode`` is 1.
      - scan shift simulation through all eight chains with ``spi_cs_n`` high
-     - not written yet
+     - passes: all eight chains shift 1,257 cycles with spi_cs_n high (runs/scan_shift.rst)
    * - R8
      - minor
      - A peak still in hold at the window's last lag was never declared, and a stale peak was declared as a ghost in the next window.

@@ -315,7 +315,23 @@ A lag takes ``3 x G x 256`` cycles plus the chain fill of ``2 x LANES + 4`` cycl
 Floorplan
 =========
 
-The die is square, and the core is sized for 52% utilization of the cells of all levels and the SRAMs. The SRAMs alone are 880,000 um2 (four of 784.5 x 191.3 um and three of 784.5 x 118.8 um); with about 750,000 um2 of cells the core is about 1,770 um on a side. Around it come the core ring, the 180 um pad cells, the 70 um bond pads and the seal ring, so the die is about 2,450 um.
+The die is square, and the core is sized for 52% utilization of the cells of all levels and the SRAMs. The plan's estimate (about 750,000 um2 of cells and 880,000 um2 of SRAMs) gave a core of about 1,770 um and a die of about 2,450 um. The first synthesis of the whole RTL at six lanes gave more cells, so the core is sized from it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Area (um2)
+   * - chip-level cells
+     - 897,654
+   * - six lanes
+     - 229,537
+   * - SRAMs (four of 784.48 x 191.34 um, three of 784.48 x 118.78 um)
+     - 879,951
+   * - core at 52%
+     - 3,859,888
+
+The core is 1,964.64 x 1,965.60 um. Around it come 20 um for the core ring, the 180 um pad cells, the 70 um bond pads and 70 um for the seal ring, so the die is 2,645 um square. The west and east edges carry 22 pads each, 1,760 um of pad cells within the 2,005 um between the corner cells, so the pad ring does not set the die.
 
 .. list-table::
    :header-rows: 1
@@ -333,6 +349,6 @@ The die is square, and the core is sized for 52% utilization of the cells of all
    * - middle band
      - ``cnv_port`` beside the west pads, ``doppler_rot`` and ``corr_sched`` at the history channel's east end, the lane array, the detector at the array's east end, ``rpt_port`` beside the east pads, ``meas_assoc`` under ``u_cand``
 
-The lanes stand in two rows of ``LANES / 2`` with the detector channel between them. Lanes 0 to 3 run west to east in the lower row (R0) and lanes 4 to 7 east to west in the upper row (R180), so the chain is a U and every ``res_out`` faces the channel. Each lane is about 260 um square, routed on Metal2 to Metal4, with its supply pins on TopMetal1. Signals use Metal1 to Metal5; TopMetal1 and TopMetal2 carry power. Metal5 straps over each SRAM cross its Metal4 supply pins.
+The lanes stand in two rows of ``LANES / 2`` with the detector channel between them. Lanes 0 to 3 run west to east in the lower row (R0) and lanes 4 to 7 east to west in the upper row (R180), so the chain is a U and every ``res_out`` faces the channel. Each lane is 283.68 x 283.50 um, routed on Metal2 to Metal4, with its supply pins on TopMetal1. At the plan's 260 um the lane was 70% full after placement, too dense for three routing layers beside the supply via stacks. Signals use Metal1 to Metal5; TopMetal1 and TopMetal2 carry power. Metal5 straps over each SRAM cross its Metal4 supply pins.
 
 The static IR drop limit of 2% per rail is shared as 1.6% at the chip level and 0.4% inside a lane.
