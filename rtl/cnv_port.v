@@ -17,6 +17,8 @@ module cnv_port (
     output reg         ev_tag_error
 );
 
+    integer     position;
+
     reg  [2:0]  word_index;
     reg         assembling;
     reg  [83:0] assembly;
@@ -73,9 +75,13 @@ module cnv_port (
         end
     end
 
+    // one constant slice a word: a variable part-select is read into a negative-base shift that
+    // one simulator evaluates wrongly
     always @(posedge clk_cnv) begin
-        if ((cnv_frame || assembling) && tag_ok && slot != 3'd7)
-            assembly[12*slot +: 12] <= cnv_data;
+        for (position = 0; position < 7; position = position + 1) begin
+            if ((cnv_frame || assembling) && tag_ok && slot == position[2:0])
+                assembly[12*position +: 12] <= cnv_data;
+        end
         if (sample_done)
             held_word <= {cnv_data, assembly};
     end
