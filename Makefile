@@ -85,7 +85,7 @@ $(CHIP)/3_place.checked: $(CHIP)/3_place.odb flow/check_floorplan.tcl flow/shift
 	touch $@
 
 # clock tree, routing, ECO, GDS and sign-off stages
--include flow/backend.mk
+include flow/backend.mk
 
 # pictures of the placed levels, drawn from their DEF
 pictures: runs/pictures/lane_place.png runs/pictures/chip_place.png

@@ -1,15 +1,27 @@
-# timing views of the placed lane, one corner a session; the slow session also writes the abstract
+# timing views of the lane, one corner a session; the slow session also writes the abstract.
+# STAGE names the database: the placed lane (3_place) before routing, the routed one (final) after it
 set corner $::env(CORNER)
 source flow/lane_settings.tcl
 source flow/libraries.tcl
-read_db $results/3_place.odb
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "3_place"}]
+read_db $results/$stage.odb
 set ::lane_views 1
-read_sdc $sdc_func
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$stage eq "3_place"} {
+    read_sdc $sdc_func
+    estimate_parasitics -placement
+} else {
+    set ::clock_tree_built 1
+    read_sdc $sdc_func
+    set_propagated_clock [all_clocks]
+    set_extraction_rules_file $platform/IHP_rcx_patterns.rules
+    extract_parasitics -for_timing
+}
 
 file mkdir $results/views
 write_timing_model -library_name corr_lane_$corner -cell_name corr_lane $results/views/corr_lane_$corner.lib
-if {$corner eq "slow_1p08V_125C"} {
+if {$corner eq "slow_1p08V_125C" && $stage eq "3_place"} {
     write_abstract_lef $results/views/corr_lane.lef
+} elseif {$corner eq "slow_1p08V_125C"} {
+    source flow/lane_abstract.tcl
 }

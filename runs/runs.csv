@@ -11,3 +11,11 @@ chip_setup_repair,chip,6,place,-0.917,-22.719,-3.019,,,2261376,setup repair; a s
 chip_ranked_chains,chip,6,place,-0.420,-8.255,-2.848,,,2254268,chains ordered by clock domain; SRAM read into imm_tracker limits
 chip_trk_centre,chip,6,place (floorplan check failed),-0.359,-15.042,-2.518,,,2251678,u_trk0 and u_trk1 side by side at the centre; not kept
 chip_kit_sram_liberty,chip,6,place,-0.128,-0.545,-2.705,0.0993,,2248874,kit Liberty of SRAMs and pads; kept
+lane_route,lane,,final (sign-off),2.428,0.000,0.048,0,0,51832,port buffers; tree of eight-sink clusters; Metal2 to Metal4; every layout and timing check of sign-off passed
+lane_two_corners,lane,,final (sign-off),2.536,0.000,0.051,0,0,52293,repairs at the slow and fast corners in every stage; kept
+chip_tree,chip,6,cts,-0.167,-3.407,0.100,,,2276814,the tree balanced SRAM clock pins against the median register; u_trk0 read into imm_tracker lost 0.39 ns
+chip_sram_lead,chip,6,cts,0.300,0.000,0.100,,,2273654,SRAM clock pins 0.3 ns ahead of their earliest reader; rpt_clk_q balanced with the report registers
+chip_first_route,chip,6,final,-1.062,-1.062,0.077,2867,0,2283058,first detailed route; irq misses its max delay once the flow's extraction counts the bond pads
+chip_lane_abstract,chip,6,route,,,,,2,,two Metal3 spacing markers at lane pins: the abstract's obstruction covered the pin
+chip_reset_rtl,chip,6,final (scratch sign-off),-0.740,-0.740,-1.075,626,0,2283370,RTL with every register reset; shift hold cells on the reset net broke rpt_clk_q recovery; routing passed with ports on Metal5
+chip_reset_nets_kept,chip,6,final (scratch sign-off),-0.130,-0.130,-1.250,626,0,2283370,shift ECO leaves the reset cones alone; one func path and shift-mode hold and removal left

@@ -7,6 +7,10 @@ synth = "build/chip/synth.v"
 def = "build/chip/final.def"
 gds = "build/chip/final.gds"
 
+# the platform's views read the pad ring and bond pads of the layout
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/chip_func.sdc"]
@@ -52,3 +56,8 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# output pads into the board's load
+[[timing.macro_pin]]
+name = ["u_pad_rpt_clk/pad", "u_pad_rpt_data_*/pad", "u_pad_rpt_valid/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
+reason = "the board's 10 pF lies above the output pads' Liberty limit of 0.7 to 2.6 pF, inside the 10 to 30 pF range of their delay tables"

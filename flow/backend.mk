@@ -1,0 +1,82 @@
+KIT_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+LAYER_MAP := $(PLATFORM)/sg13g2.map
+CELL_LEF := $(TECH_LEF) $(PLATFORM)/lef/sg13g2_stdcell.lef
+CHIP_LEF := $(CELL_LEF) $(PLATFORM)/lef/sg13g2_io.lef $(PLATFORM)/lef/bondpad_70x70.lef \
+	$(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(PLATFORM)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(LANE_VIEWS)/corr_lane.lef
+CHIP_GDS := $(KIT_GDS) $(KIT)/sg13g2_io/gds/sg13g2_io.gds $(PLATFORM)/gds/bondpad_70x70.gds \
+	$(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds $(LANE)/final.gds
+GDS_MERGE := klayout -zz -r flow/gds.py
+
+.PHONY: lane-final lane-routed-views lane-signoff chip-final chip-signoff
+
+# every stage's database and layout stays, so that a run restarts from the stage that changed
+.PRECIOUS: build/%.odb build/%.def build/%.gds
+
+lane-final: $(LANE)/final.gds $(LANE)/views.routed runs/pictures/lane_route.png
+chip-final: $(CHIP)/final.gds runs/pictures/chip_route.png
+
+# clock tree, global route, detailed route and fill; each stage a session of its own
+build/%/4_cts.odb: build/%/3_place.odb flow/cts.tcl flow/%_backend.tcl
+	RESULTS=build/$* LEVEL=$* LANE_VIEWS=$(LANE_VIEWS) $(LAYOUT) flow/cts.tcl 2>&1 | tee build/$*/4_cts.log
+
+$(CHIP)/4_cts.odb: flow/chip_clocks.tcl
+
+build/%/5_1_grt.odb: build/%/4_cts.odb flow/global_route.tcl
+	RESULTS=build/$* LEVEL=$* LANE_VIEWS=$(LANE_VIEWS) $(LAYOUT) flow/global_route.tcl 2>&1 | tee build/$*/5_1_grt.log
+
+build/%/5_2_route.odb: build/%/5_1_grt.odb flow/detail_route.tcl
+	RESULTS=build/$* LEVEL=$* LANE_VIEWS=$(LANE_VIEWS) $(LAYOUT) flow/detail_route.tcl 2>&1 | tee build/$*/5_2_route.log
+
+# ECO on the routed database, one session a mode: shift hold first, then func, which writes the final database
+build/%/6_1_eco_shift.odb: build/%/5_2_route.odb flow/eco.tcl flow/corners.tcl
+	RESULTS=build/$* LEVEL=$* MODE=shift LANE_VIEWS=$(LANE_VIEWS) $(LAYOUT) flow/eco.tcl 2>&1 | tee build/$*/6_1_eco_shift.log
+
+build/%/final.odb: build/%/6_1_eco_shift.odb
+	RESULTS=build/$* LEVEL=$* MODE=func LANE_VIEWS=$(LANE_VIEWS) $(LAYOUT) flow/eco.tcl 2>&1 | tee build/$*/6_2_eco_func.log
+
+build/%/final.def: build/%/final.odb ;
+
+# GDS of each level from its final DEF and the layouts of its cells and macros
+$(LANE)/final.gds: $(LANE)/final.def flow/gds.py
+	$(GDS_MERGE) -rd design=$< -rd lefs="$(CELL_LEF)" -rd layouts="$(KIT_GDS)" -rd map=$(LAYER_MAP) -rd out=$@ 2>&1 | tee $(LANE)/7_gds.log
+
+# seal ring on the die's outline, drawn by the kit's generator
+KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+
+$(CHIP)/sealring.gds: $(CHIP)/final.def
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$(awk '/^DIEAREA/ {print $$7 / 1000}' $<) \
+		-rd height=$$(awk '/^DIEAREA/ {print $$8 / 1000}' $<) -rd output=$@ 2>&1 | tee $(CHIP)/7_sealring.log
+
+# the chip with its pads, bond pads, SRAMs and lanes; the SRAMs' bit-cell kits hold cells that are empty
+$(CHIP)/7_sealed.gds: $(CHIP)/final.def $(CHIP)/sealring.gds flow/gds.py $(LANE)/final.gds
+	$(GDS_MERGE) -rd design=$< -rd lefs="$(CHIP_LEF)" -rd layouts="$(CHIP_GDS)" -rd map=$(LAYER_MAP) \
+		-rd extra=$(CHIP)/sealring.gds -rd allow_empty=RM_IHPSG13_1P_BITKIT_16x2_ -rd out=$@ 2>&1 | tee $(CHIP)/7_gds.log
+
+# metal fill inside the seal ring by the kit's script, without its Activ and GatPoly step, which did not end
+# on a die of this size; the fill cells are then flattened into the top cell
+$(CHIP)/7_filled.gds: $(CHIP)/7_sealed.gds
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ $< 2>&1 | tee $(CHIP)/7_fill.log
+
+$(CHIP)/final.gds: $(CHIP)/7_filled.gds flow/fill_flatten.py
+	klayout -zz -r flow/fill_flatten.py -rd input=$< -rd out=$@ 2>&1 | tee -a $(CHIP)/7_fill.log
+
+# the lane's views for the chip, from the routed lane, one corner a session
+$(LANE)/views.routed: $(LANE)/final.odb flow/lane_views.tcl flow/lane_abstract.tcl
+	for corner in $(CORNERS); do \
+		RESULTS=$(LANE) CORNER=$$corner STAGE=final $(LAYOUT) flow/lane_views.tcl 2>&1 | tee $(LANE)/7_views_$$corner.log || exit 1; \
+	done
+	touch $@
+
+lane-routed-views: $(LANE)/views.routed
+
+# sign-off, one whole run at a time
+lane-signoff: $(LANE)/final.gds
+	signoff run signoff/lane.toml
+
+chip-signoff: $(CHIP)/final.gds
+	signoff run signoff/chip.toml
+
+runs/pictures/%_route.png: build/%/final.def flow/picture.tcl
+	mkdir -p runs/pictures
+	QT_QPA_PLATFORM=offscreen LEVEL=$* LANE_VIEWS=$(LANE_VIEWS) DEF=$< WIDTH=$(PICTURE_WIDTH) PNG=$@ openroad -no_init -no_splash -exit flow/picture.tcl

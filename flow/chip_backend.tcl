@@ -1,0 +1,24 @@
+# the pads are the ports' own cells
+set port_buffers 0
+
+# clock tree
+set cts_max_skew 0.25
+set cts_options {}
+set tree_balance flow/chip_clocks.tcl
+set hold_margin 0.1
+
+# routing: Metal1 and Metal2 carry the cells' pins
+set layer_adjustments {Metal1 0.7 Metal2 0.5 Metal3 0.3 Metal4 0.2 Metal5 0.15}
+set antenna_margin 15
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# ECO on the routed chip
+# The pads' outside nets break the slew and load limits of the board's driver and load, which no cell of the
+# chip can mend. Design repair stopped on them with an internal error, and setup repair did the same while
+# buffering toward the output pads beyond the last row of the core, so the ECO sizes cells for setup and
+# buffers for hold alone.
+set eco_hold_margin 0.05
+set eco_repair_options {-skip_design -repair_args {-skip_buffering}}
+
+# ports on the Metal5 of their pad's pin: signals stay at Metal5 and below, ports too
+set port_pin_layer Metal5

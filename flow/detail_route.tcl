@@ -1,0 +1,30 @@
+source flow/$::env(LEVEL)_settings.tcl
+source flow/$::env(LEVEL)_backend.tcl
+source flow/corners.tcl
+read_db $results/5_1_grt.odb
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_extraction_rules_file $platform/IHP_rcx_patterns.rules
+set_dont_use $dont_use
+
+# detailed routing
+detailed_route -output_drc $results/5_2_route_drc.rpt -verbose 1
+check_antennas -report_file $results/5_2_route_antenna.rpt
+
+# fill cells alone: the kit's decap cells break M1.b beside the rails
+filler_placement $fill_cells
+global_connect
+check_placement
+
+extract_parasitics -for_timing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_checks -path_delay max -format full_clock_expanded -fields {fanout capacitance slew} -digits 3 > $results/5_2_route_timing.rpt
+report_checks -path_delay min -format full_clock_expanded -fields {fanout capacitance slew} -digits 3 >> $results/5_2_route_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $results/5_2_route_limits.rpt
+
+write_db $results/5_2_route.odb
+write_def $results/5_2_route.def

@@ -1,0 +1,132 @@
+source flow/$::env(LEVEL)_settings.tcl
+source flow/$::env(LEVEL)_backend.tcl
+source flow/corners.tcl
+# one session a mode: shift first, from the routed database, then func, which writes the final one
+set mode $::env(MODE)
+set stage [dict get {shift 6_1_eco_shift func 6_2_eco_func} $mode]
+read_db $results/[dict get {shift 5_2_route func 6_1_eco_shift} $mode].odb
+set ::clock_tree_built 1
+read_sdc [set sdc_$mode]
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_extraction_rules_file $platform/IHP_rcx_patterns.rules
+set_dont_use $dont_use
+
+proc remaining {stage} {
+    extract_parasitics -for_timing
+    set counts [dict create \
+        setup_slack [format %.3f [sta::worst_slack -max]] \
+        hold_slack [format %.3f [sta::worst_slack -min]] \
+        setup_ends [sta::endpoint_violation_count max] \
+        hold_ends [sta::endpoint_violation_count min] \
+        slew [sta::max_slew_violation_count] \
+        capacitance [sta::max_capacitance_violation_count] \
+        fanout [sta::max_fanout_violation_count] \
+        antennas [check_antennas] \
+        wiring [check_wiring]]
+    puts "eco $::mode $stage: $counts"
+    return $counts
+}
+
+# In shift mode the resets are held, and delay cells for their removal checks would sit on the same nets that
+# func mode times against half a period at the forwarded clock's register, so the reset nets stay as they are.
+if {$mode eq "shift"} {
+    set reset_pins [concat [get_pins -quiet */RESET_B] [get_pins -quiet u_core.g_lane*.u_lane/rst_n]]
+    set reset_nets {}
+    if {[llength $reset_pins]} {
+        foreach pin [get_fanin -to $reset_pins] {
+            if {[get_property $pin direction] eq "output"} {
+                lappend reset_nets [get_nets -of_objects $pin]
+            }
+        }
+    }
+    foreach net $reset_nets {
+        set_dont_touch $net
+    }
+    puts "eco shift: [llength $reset_nets] reset nets kept"
+}
+
+# what the route left, at both corners
+set before [remaining before]
+set timing_misses [expr {[dict get $before setup_ends] + [dict get $before hold_ends] + [dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout]}]
+
+# timing and limits on the extracted wires; the fill cells make way for new cells and come back after
+if {$timing_misses > 0 || [dict get $before hold_slack] < $eco_hold_margin} {
+    remove_fillers
+    repair_routed_timing -hold_margin $eco_hold_margin -extract_args {-for_timing} {*}$eco_repair_options
+    filler_placement $fill_cells
+    global_connect
+}
+
+# antennas and router markers left on the routed wires
+if {[dict get $before antennas] > 0} {
+    repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
+    detailed_route
+}
+set markers [finish_route]
+puts "eco router markers: $markers"
+check_placement
+
+set after [remaining after]
+# chip ports on the metal of their pad's pin, below the top signal layer, one shape each
+if {[info exists port_pin_layer]} {
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findLayer $port_pin_layer]
+    set moved 0
+    foreach bterm [$block getBTerms] {
+        if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pad_pin ""
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[string match "sg13g2_IOPad*" [[[$iterm getInst] getMaster] getName]]} {
+                set pad_pin $iterm
+            }
+        }
+        if {$pad_pin eq ""} {
+            continue
+        }
+        set transform [[$pad_pin getInst] getTransform]
+        set pin_box ""
+        foreach shape [[$pad_pin getMTerm] getMPins] {
+            foreach box [$shape getGeometry] {
+                if {[[$box getTechLayer] getName] eq $port_pin_layer} {
+                    set pin_box [odb::Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    $transform apply $pin_box
+                }
+            }
+        }
+        if {$pin_box eq ""} {
+            continue
+        }
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]
+        $bpin setPlacementStatus FIRM
+        incr moved
+    }
+    puts "eco: $moved ports on $port_pin_layer"
+}
+
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_clock_skew -digits 3
+report_checks -path_delay max -format full_clock_expanded -fields {fanout capacitance slew} -digits 3 > $results/${stage}_timing.rpt
+report_checks -path_delay min -format full_clock_expanded -fields {fanout capacitance slew} -digits 3 >> $results/${stage}_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $results/${stage}_limits.rpt
+set handle [open $results/$stage.rpt w]
+puts $handle "before $before"
+puts $handle "after $after"
+puts $handle "router markers $markers"
+close $handle
+
+write_db $results/$stage.odb
+write_def $results/$stage.def
+if {$mode eq "func"} {
+    file copy -force $results/$stage.odb $results/final.odb
+    file copy -force $results/$stage.def $results/final.def
+    write_verilog $results/final.v
+}

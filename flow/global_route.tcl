@@ -1,0 +1,43 @@
+source flow/$::env(LEVEL)_settings.tcl
+source flow/$::env(LEVEL)_backend.tcl
+source flow/corners.tcl
+read_db $results/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use $dont_use
+
+# routing layers and capacity
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $results/5_1_congestion.rpt -verbose
+
+# timing on the global routes
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+
+# antennas: diodes on the global routes, with a margin below the kit's ratios
+repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
+check_placement
+
+estimate_parasitics -global_routing
+report_design_area
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_checks -path_delay max -format full_clock_expanded -fields {fanout capacitance slew} -digits 3 > $results/5_1_grt_timing.rpt
+report_checks -path_delay min -format full_clock_expanded -fields {fanout capacitance slew} -digits 3 >> $results/5_1_grt_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $results/5_1_grt_limits.rpt
+
+write_db $results/5_1_grt.odb
+write_def $results/5_1_grt.def
