@@ -279,3 +279,10 @@ $(SCAN)/lengths.txt: $(CHIP)/3_place.odb $(LANE)/3_place.odb tests/scan/chain_le
 
 # scan shift through every chain of the placed chip
 ci-scan: scan-shift
+
+# every level from the checkout to GDS, the sign-off command at each level and the own checks
+.PHONY: signoff
+signoff: lane-final chip-final
+	$(MAKE) lane-signoff
+	$(MAKE) chip-signoff
+	$(MAKE) fourstate scan-shift

@@ -4,31 +4,37 @@ MERANO-TRK is a 64-target USBL transponder tracker sold as a standalone chip in 
 
 <img src="runs/pictures/chip_place.png" width="320" alt="placed chip: pad ring, seven SRAMs, two rows of lanes">
 
-The picture is the placed chip of run `chip_kit_sram_liberty` (runs/chip_placement.rst).
+The picture is the placed chip of run `chip_kit_sram_liberty` (runs/chip_placement.rst); runs/pictures/chip_route.png shows the routed chip.
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model, the testbench and the layout to placement exist at full size at both levels (chip and lane); the clock tree, routing, GDS and sign-off are being brought up. The sign-off command has not yet given SIGNOFF PASS at any level. Every open item is listed in `signoff/pending` and `tb/pending`.
+The design is **not signed off**. The RTL, the reference model, the testbench and the layout exist at full size at both levels (chip and lane), and both levels are routed. The lane's whole sign-off run gives SIGNOFF OPEN with one item left (control mutants); the chip has a routed database and a GDS with seal ring and fill but no whole sign-off run yet. Every open item is listed in `signoff/pending`.
+
+Figures below come from commit e015db6 and the runs named; the runs are recorded in `runs/`.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at the slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns; placement within 5% (WNS no worse than -0.42 ns) | lane +2.335 ns, chip -0.128 ns at placement, ideal clocks | runs `lane_284`, `chip_kit_sram_liberty` (commit 1a49715) |
-| Lag of all codes, bins and channels | 10,000 cycles | 8,464 cycles at six lanes | testbench run `workload`, FIGURE lag_cycles (commit 2d89eb3) |
-| All 64 tracks after the window closes | 120,000 cycles | 43,420 cycles in the workload; 97,600 with every target updated (tracker unit bench) | testbench run `workload`, FIGURE track_cycles (commit 2d89eb3); doc/spec/tracker.rst |
-| Report latency without contention | 7 cycles | exactly 7 | testbench run `workload`, FIGURE report_latency_cycles (commit 2d89eb3) |
-| Cells of all levels | about 31,000 | about 60,000 (chip level 51,746 and six lanes of 1,678 before the rotator and tracker were reduced) | runs/first_synthesis.rst |
-| Core utilization at RTL freeze | 52% | die sized at 52% from the first synthesis; 58% after placement | flow/README.rst, runs/chip_placement.rst |
+| Core clock at the slow corner, 5% OCV, 250 ps uncertainty, placed | WNS no worse than -0.42 ns | lane +2.335 ns, chip +0.192 ns | placement in `make ci` |
+| Core clock, routed lane, both modes, three corners | setup and hold not negative | setup +2.536 ns, hold +0.051 ns | sign-off run of the lane, runs/lane_backend.rst |
+| Core clock, routed chip | setup and hold not negative | setup -0.130 ns (1 endpoint), shift hold -1.08 ns (8 endpoints), shift removal -1.25 ns | trial sign-off run of the chip, runs/chip_backend.rst |
+| Lag of all codes, bins and channels | 10,000 cycles | 8,464 cycles at six lanes | testbench run `workload`, FIGURE lag_cycles |
+| All 64 tracks after the window closes | 120,000 cycles | 43,420 in the workload; about 97,600 with every target updated | testbench run `workload`; doc/spec/tracker.rst |
+| Report latency without contention | 7 cycles | exactly 7 | testbench run `workload`, FIGURE report_latency_cycles |
+| Cells of all levels | about 31,000 | 61,477 (chip level 51,409, six lanes of 1,678) | synthesis in `make ci`, runs/first_synthesis.rst |
+| Core utilization at RTL freeze | 52% | die sized at 52%; 58% after placement | flow/README.rst |
 | Square die | square | 2,645 x 2,645 um | flow/README.rst |
-| Static IR drop | 2% per rail (1.6% chip, 0.4% lane) | not run yet | |
-| Signal layers | Metal1 to Metal5 | Metal1 to Metal5 set in the flow; not routed at the chip yet | flow/chip_settings.tcl |
-| Seal ring and fill | present | not built yet | |
-| Sign-off at every level | SIGNOFF PASS | not reached | signoff/pending |
+| Static IR drop | 2% per rail (1.6% chip, 0.4% lane) | lane 0.105%; chip not run | sign-off run of the lane |
+| Signal layers | Metal1 to Metal5 | lane Metal2 to Metal4, chip Metal1 to Metal5 | routed databases |
+| Seal ring and fill | present | in the chip GDS; density rules not yet met (45 markers) | runs/chip_backend.rst |
+| DRC and LVS | clean | lane clean; chip not run | sign-off run of the lane |
+| Sign-off at every level | SIGNOFF PASS | lane OPEN, chip not run whole | signoff/pending |
 
 Open at this commit:
 
-- The cell count is about twice the planned 31,000; the chip level is over the planned 36,000 cells of its limits (the bar is 1.5 times that). The detector, the tracker, the rotator and the measurement unit hold most of it (runs/first_synthesis.rst).
-- The testbench run `random_start` fails on reset faults found from a random start state (tb/pending).
-- Clock tree, routing, GDS, seal ring, fill, IR drop, DRC and LVS are not complete, and no whole sign-off run has passed.
+- The cell count is about twice the planned 31,000. The detector, the rotator, the tracker and the measurement unit hold most of it (runs/first_synthesis.rst).
+- Mutants: the chip's bench catches 24 of 30 (85% needed) and the lane's 2 of 3 non-equivalent control mutants (70% needed); the survivors need better tests.
+- The chip has not had a whole sign-off run on `signoff/chip.toml`. A trial run found one setup miss, shift-mode hold and removal misses, density markers, and crossings and equivalence items still to settle (runs/chip_backend.rst).
+- RTL freeze is not declared.
 
 ## Tools
 
@@ -40,9 +46,11 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It checks the case files against the model, runs the unit testbenches, runs `signoff run --only lock,design,bench` at both levels, builds both levels through placement with their stage and floorplan checks, runs early sign-off on each placed level and checks equivalence of the placed netlist with the RTL. Other targets:
+It checks the case files against the model, runs the unit testbenches and the four-state reset check, runs `signoff run --only lock,design,bench,mutants` at both levels, builds both levels through placement with their stage and floorplan checks, shifts every scan chain, runs early sign-off on each placed level and proves the placed netlists equal to the RTL. Other targets:
 
     make lane chip       both levels through placement (LANES=6 by default)
+    make lane-final chip-final   both levels routed, with GDS and pictures
+    make signoff         every level to GDS, the sign-off command at each level, the four-state and scan checks
     make pictures        pictures of the placed levels
     python3 model/gen_cases.py      regenerate the test cases from the reference model
 
