@@ -34,6 +34,7 @@ Open at this commit:
 - The cell count is about twice the planned 31,000. The detector, the rotator, the tracker and the measurement unit hold most of it (runs/first_synthesis.rst).
 - Mutants: the chip's bench catches 24 of 30 (85% needed) and the lane's 2 of 3 non-equivalent control mutants (70% needed); the survivors need better tests.
 - The chip has not had a whole sign-off run on `signoff/chip.toml`. A trial run found one setup miss, shift-mode hold and removal misses, density markers, and crossings and equivalence items still to settle (runs/chip_backend.rst).
+- The twelve testbench runs take 43 to 56 s in Verilator, over the 40 s that keeps gate-level simulation and mutants quick; about half of each generated case is the template load over SPI.
 - RTL freeze is not declared.
 
 ## Tools
@@ -46,7 +47,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It checks the case files against the model, runs the unit testbenches and the four-state reset check, runs `signoff run --only lock,design,bench,mutants` at both levels, builds both levels through placement with their stage and floorplan checks, shifts every scan chain, runs early sign-off on each placed level and proves the placed netlists equal to the RTL. Other targets:
+`make ci` took about 13 minutes in a fresh clone on this machine (8 parts passed). It checks the case files against the model, runs the unit testbenches and the four-state reset check, runs `signoff run --only lock,design,bench,mutants` at both levels, builds both levels through placement with their stage and floorplan checks, shifts every scan chain, runs early sign-off on each placed level and proves the placed netlists equal to the RTL. Other targets:
 
     make lane chip       both levels through placement (LANES=6 by default)
     make lane-final chip-final   both levels routed, with GDS and pictures
