@@ -36,7 +36,7 @@ Wrappers
      - two registers ``sync_q1`` and ``sync_q2``, reset to 0
    * - ``sync_reset``
      - ``clk``, ``rst_n``, ``test_mode``, ``rst_sync_n``
-     - two registers set to 1 after release; ``rst_sync_n`` is ``rst_n`` itself while ``test_mode`` is 1
+     - two registers set to 1 after release; ``sg13g2_mux2_2`` as ``u_bypass`` gives ``rst_sync_n`` as the second register while ``test_mode`` is 0 and as ``rst_n`` itself while it is 1
 
 The macro inside a wrapper is ``g_macro.u_macro``, so the path of a macro is, for example, ``u_core/u_hist0/g_macro.u_macro``. SRAM instances in ``merano_core``: ``u_hist0``, ``u_hist1`` (512 words), ``u_tmpl``, ``u_peak``, ``u_cand`` (256 words), ``u_trk0``, ``u_trk1`` (512 words). The history pair is addressed together: word bits 95:64 go to ``u_hist1`` bits 31:0.
 

@@ -18,7 +18,13 @@ module sync_reset (
         end
     end
 
-    // the scan tester drives the reset straight from the pad
-    assign rst_sync_n = (sync_q2 | test_mode) & rst_n;
+    // the scan tester drives the reset straight from the pad; in functional mode the pad reaches the
+    // registers only through the two synchroniser stages, which it clears at once
+    sg13g2_mux2_2 u_bypass (
+        .A0 (sync_q2),
+        .A1 (rst_n),
+        .S  (test_mode),
+        .X  (rst_sync_n)
+    );
 
 endmodule
