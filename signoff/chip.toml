@@ -34,15 +34,62 @@ report = "build/signoff/lane/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = []
+ports = ["u_core.g_lane*.u_lane/scan_in"]
 stage = "layout"
-reason = "scan chains are stitched after placement and checked in shift mode by the scan shift simulation"
+reason = "scan chains are stitched after placement, through the lanes' scan_in, and checked in shift mode by the scan shift simulation"
+
+# resets
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi_regs.u_slave.*"]
+modes = ["func"]
+reason = "the SPI slave is cleared by rst_n and released by spi_cs_n, which the host drives low at least half an sclk period before the first edge and never while rst_n rises"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "outside pin, released through a synchroniser in each domain"
+reason = "outside pin, released through the core's reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_clk_rst.blk_rst_n_q", "u_core.u_clk_rst.u_sync_core.sync_q2"]
+to = ["u_core.u_clk_rst.u_sync_cnv.*"]
+modes = ["func"]
+reason = "the converter block reset, released through the converter domain's reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_spi_regs.u_slave.clock_seen_q"]
+reason = "set once by the first SPI edge after the core reset, and read only at the SPI request synchroniser"
+
+# converter to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_cnv_port.toggle"]
+reason = "sample toggle, one change for each held sample"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_cnv_port.held_word", "u_core.u_cnv_port.held_ping", "u_core.u_cnv_port.held_error"]
+reason = "held sample, taken two core edges after its toggle has passed the synchroniser"
+
+# SPI to core and back
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi_regs.u_slave.cmd_req_q", "u_core.u_spi_regs.answer_toggle_q"]
+reason = "request and answer toggles of the SPI handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_regs.u_slave.cmd_addr_q", "u_core.u_spi_regs.u_slave.cmd_read_q", "u_core.u_spi_regs.u_slave.cmd_wdata_q"]
+reason = "held command, read once its request has passed the synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_regs.answer_data_q"]
+reason = "held read data, loaded into the SPI shift register only once its answer toggle has passed the synchroniser"
 
 # pad cells' timing at each corner
 [[corner]]
