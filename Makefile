@@ -50,7 +50,7 @@ $(CHIP)/synth.v: $(CHIP_RTL) rtl/files.f constraints/chip_func.sdc tools/synth.t
 	SYNTH_LIBS="$(CELL_LIB) $(PAD_LIB) $(SRAM_LIBS) $(LANE_VIEWS)/corr_lane_slow_1p08V_125C.lib" SYNTH_LEF=$(TECH_LEF) SYNTH_BLACKBOXES=corr_lane $(SYNTHESIZE) merano_chip rtl/files.f constraints/chip_func.sdc $@ LANES=$(LANES) 2>&1 | tee $(CHIP)/synth.log
 
 # lane layout
-$(LANE)/1_floorplan.odb: $(LANE)/synth.v flow/lane_floorplan.tcl flow/lane_settings.tcl flow/libraries.tcl flow/tracks.tcl flow/pins.tcl flow/scan_swap.tcl
+$(LANE)/1_floorplan.odb: $(LANE)/synth.v constraints/lane_func.sdc flow/lane_floorplan.tcl flow/lane_settings.tcl flow/libraries.tcl flow/tracks.tcl flow/pins.tcl flow/scan_swap.tcl
 	RESULTS=$(LANE) $(LAYOUT) flow/lane_floorplan.tcl 2>&1 | tee $(LANE)/1_floorplan.log
 
 $(LANE)/2_pdn.odb: $(LANE)/1_floorplan.odb flow/lane_pdn.tcl
@@ -70,7 +70,7 @@ $(LANE_VIEWS)/corr_lane_%.lib: $(LANE)/3_place.odb flow/lane_views.tcl
 $(LANE_VIEWS)/corr_lane.lef: $(LANE_VIEWS)/corr_lane_slow_1p08V_125C.lib
 
 # chip layout
-$(CHIP)/1_floorplan.odb: $(CHIP)/synth.v $(LANE_VIEWS)/corr_lane.lef flow/chip_floorplan.tcl flow/chip_settings.tcl flow/libraries.tcl flow/tracks.tcl flow/pad_ring.tcl flow/macros.tcl flow/scan_swap.tcl
+$(CHIP)/1_floorplan.odb: $(CHIP)/synth.v constraints/chip_func.sdc $(LANE_VIEWS)/corr_lane.lef flow/chip_floorplan.tcl flow/chip_settings.tcl flow/libraries.tcl flow/tracks.tcl flow/pad_ring.tcl flow/macros.tcl flow/scan_swap.tcl
 	RESULTS=$(CHIP) LANE_VIEWS=$(LANE_VIEWS) $(LAYOUT) flow/chip_floorplan.tcl 2>&1 | tee $(CHIP)/1_floorplan.log
 
 $(CHIP)/2_pdn.odb: $(CHIP)/1_floorplan.odb flow/chip_pdn.tcl
@@ -106,7 +106,7 @@ EQUIV := build/equiv
 UNITS := $(CI)/units
 CI_SEED := 1
 CI_PARTS := ci-model ci-units ci-fourstate ci-function ci-flow ci-scan ci-early ci-equiv
-FUNCTION_CHECKS := lock,design,bench,mutants
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 BENCH_TIMEOUT := 1200
 VERILATE := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(THREADS)
 UNIT_BENCHES := $(patsubst tests/unit/%.f,%,$(wildcard tests/unit/*/*.f))

@@ -36,6 +36,12 @@ build/%/final.odb: build/%/6_1_eco_shift.odb
 
 build/%/final.def: build/%/final.odb ;
 
+# each stage reads its level's constraints
+$(LANE)/4_cts.odb $(LANE)/5_1_grt.odb $(LANE)/5_2_route.odb $(LANE)/final.odb: constraints/lane_func.sdc
+$(LANE)/6_1_eco_shift.odb: constraints/lane_shift.sdc
+$(CHIP)/4_cts.odb $(CHIP)/5_1_grt.odb $(CHIP)/5_2_route.odb $(CHIP)/final.odb: constraints/chip_func.sdc
+$(CHIP)/6_1_eco_shift.odb: constraints/chip_shift.sdc
+
 # GDS of each level from its final DEF and the layouts of its cells and macros
 $(LANE)/final.gds: $(LANE)/final.def flow/gds.py
 	$(GDS_MERGE) -rd design=$< -rd lefs="$(CELL_LEF)" -rd layouts="$(KIT_GDS)" -rd map=$(LAYER_MAP) -rd out=$@ 2>&1 | tee $(LANE)/7_gds.log
