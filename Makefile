@@ -87,6 +87,10 @@ $(CHIP)/3_place.checked: $(CHIP)/3_place.odb flow/check_floorplan.tcl flow/shift
 # clock tree, routing, ECO, GDS and sign-off stages
 include flow/backend.mk
 
+# own checks beside sign-off, the documents generated from the routed chip, and the hand-off views
+include flow/checks.mk
+include flow/handoff.mk
+
 # pictures of the placed levels, drawn from their DEF
 pictures: runs/pictures/lane_place.png runs/pictures/chip_place.png
 
@@ -280,9 +284,9 @@ $(SCAN)/lengths.txt: $(CHIP)/3_place.odb $(LANE)/3_place.odb tests/scan/chain_le
 # scan shift through every chain of the placed chip
 ci-scan: scan-shift
 
-# every level from the checkout to GDS, the sign-off command at each level and the own checks
+# every level from the checkout to GDS, the sign-off command at each level, the own checks, the documents
+# generated from the routed chip and the hand-off views
+SIGNOFF_RUN ?= signoff
 .PHONY: signoff
 signoff: lane-final chip-final
-	$(MAKE) lane-signoff
-	$(MAKE) chip-signoff
-	$(MAKE) fourstate scan-shift
+	$(MAKE) -k lane-signoff chip-signoff fourstate scan-shift own-checks bus-plan pad-list handoff RUN_NAME=$(SIGNOFF_RUN)

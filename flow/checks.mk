@@ -1,0 +1,48 @@
+CHIP_SIGNOFF ?= build/signoff/chip
+LANE_SIGNOFF ?= build/signoff/lane
+CHIP_PLACED ?= build/chip/3_place.def
+LANE_PLACED ?= build/lane/3_place.def
+CHIP_FINAL ?= build/chip/final.def
+LANE_FINAL ?= build/lane/final.def
+CHECKS := build/checks
+CHECK_TIMEOUT := 1800
+FLAT_RUNS := func:slow_1p08V_125C func:fast_1p32V_m40C shift:slow_1p08V_125C shift:fast_1p32V_m40C
+UTILIZATION_LEFS = $(addprefix $(PLATFORM)/lef/,sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef \
+	RM_IHPSG13_1P_512x64_c2_bm_bist.lef RM_IHPSG13_1P_256x64_c2_bm_bist.lef)
+
+.PHONY: own-checks flat-timing ir-em utilization
+
+# all three, each one even after another has failed
+own-checks:
+	@failed=0; \
+	for check in flat-timing ir-em utilization; do $(MAKE) --no-print-directory $$check || failed=1; done; \
+	exit $$failed
+
+# one router run for each mode and corner, because with several corners loaded a generated clock's latency mixes them
+flat-timing:
+	mkdir -p $(CHECKS)/flat_timing
+	rm -f $(CHECKS)/flat_timing.rpt $(CHECKS)/flat_timing/*
+	@failed=0; \
+	for run in $(FLAT_RUNS); do \
+		mode=$${run%:*}; corner=$${run#*:}; name=$(CHECKS)/flat_timing/$${mode}_$$corner; \
+		MODE=$$mode CORNER=$$corner CHIP_SIGNOFF=$(CHIP_SIGNOFF) LANE_SIGNOFF=$(LANE_SIGNOFF) LANES=$(LANES) OUT=$$name \
+			timeout $(CHECK_TIMEOUT) $(LAYOUT) flow/flat_timing.tcl > $$name.log 2>&1; status=$$?; \
+		[ $$status = 0 ] || failed=1; \
+		if [ -f $$name.rpt ]; then cat $$name.rpt; \
+		elif [ $$status = 124 ]; then echo "ERROR $$mode $$corner: timed out after $(CHECK_TIMEOUT) s"; failed=1; \
+		else echo "ERROR $$mode $$corner: $$(grep -m 1 -i error $$name.log || echo 'no summary, see' $$name.log)"; failed=1; fi; \
+		echo; \
+	done > $(CHECKS)/flat_timing.rpt; \
+	grep -E '^(PASS|FAIL|ERROR) ' $(CHECKS)/flat_timing.rpt; \
+	[ $$failed = 0 ] && [ $$(grep -c '^PASS ' $(CHECKS)/flat_timing.rpt) = $(words $(FLAT_RUNS)) ]
+
+ir-em:
+	mkdir -p $(CHECKS)
+	rm -f $(CHECKS)/ir_em.rpt
+	timeout $(CHECK_TIMEOUT) python3 flow/ir_em.py $(CHIP_SIGNOFF) $(LANE_SIGNOFF) $(PLATFORM)/lef/sg13g2_tech.lef $(CHECKS)/ir_em.rpt
+
+utilization:
+	mkdir -p $(CHECKS)
+	rm -f $(CHECKS)/utilization.rpt
+	timeout $(CHECK_TIMEOUT) python3 flow/utilization.py $(addprefix --lef ,$(UTILIZATION_LEFS)) --lanes $(LANES) \
+		--stage placed $(CHIP_PLACED) $(LANE_PLACED) --stage final $(CHIP_FINAL) $(LANE_FINAL) --report $(CHECKS)/utilization.rpt
