@@ -26,11 +26,10 @@ set_case_analysis 0 [get_pins {u_core.g_lane*.u_lane/tpl_out[9]}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
-# every port at the tester's 16 ns, against clk at its pad; the tester changes its inputs no earlier than 5 ns
-# after the clock edge at the pad, so each input holds for 5 ns
+# every port at the tester's 16 ns, against clk at its pad
 set tester_inputs [get_ports {cnv_clk cnv_data[*] cnv_chan[*] cnv_iq cnv_frame cnv_ping rst_n spi_sclk spi_cs_n spi_mosi}]
 set_input_delay -clock clk_core -max 16.0 $tester_inputs
-set_input_delay -clock clk_core -min 5.0 $tester_inputs
+set_input_delay -clock clk_core -min 0.0 $tester_inputs
 set tester_outputs [get_ports {rpt_data[*] rpt_valid spi_miso irq}]
 set_output_delay -clock clk_core -max 16.0 $tester_outputs
 set_output_delay -clock clk_core -min 0.0 $tester_outputs

@@ -112,7 +112,7 @@ Board timing
      - the host needs 7.5 ns of setup and 1.0 ns of hold
    * - every port in shift
      - ``clk`` at 25 MHz
-     - 16 ns in and out; inputs, ``rst_n`` included, change no earlier than 5 ns after the rising edge of ``clk``, and ``rst_n`` stays high while the chains shift
+     - 16 ns in and out; ``rst_n`` stays high while the chains shift
 
 Converter port
 ==============
