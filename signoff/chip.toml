@@ -33,10 +33,10 @@ lib = { slow_1p08V_125C = "build/lane/views/corr_lane_slow_1p08V_125C.lib", typ_
 report = "build/signoff/lane/report.json"
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["u_core.g_lane*.u_lane/scan_in"]
+hold = { scan_en = 0, test_mode = 0, "u_core.g_lane*.u_lane/scan_in" = 0 }
+ports = []
 stage = "layout"
-reason = "scan chains are stitched after placement, through the lanes' scan_in, and checked in shift mode by the scan shift simulation"
+reason = "scan chains are stitched after placement, through the lanes' scan_in, which a lane ignores while scan_en is 0; the chains are checked in shift mode by the scan shift simulation"
 
 # resets
 [[crossing]]
@@ -58,6 +58,13 @@ from = ["u_core.u_clk_rst.blk_rst_n_q", "u_core.u_clk_rst.u_sync_core.sync_q2"]
 to = ["u_core.u_clk_rst.u_sync_cnv.*"]
 modes = ["func"]
 reason = "the converter block reset, released through the converter domain's reset synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_clk_rst.u_sync_core.sync_q2"]
+to = ["u_core.u_spi_regs.u_slave.clock_seen_q"]
+modes = ["func"]
+reason = "the core reset clears the SPI slave's first-edge flag, whose input is 1; the frame logic takes the same step at that edge whether or not it sees the flag, so a release close to an SPI edge changes nothing"
 
 [[crossing]]
 scheme = "reset"
