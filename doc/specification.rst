@@ -315,7 +315,7 @@ A lag takes ``3 x G x 256`` cycles plus the chain fill of ``2 x LANES + 4`` cycl
 Floorplan
 =========
 
-The die is square, and the core is sized for 52% utilization of the cells of all levels and the SRAMs. The plan's estimate (about 750,000 um2 of cells and 880,000 um2 of SRAMs) gave a core of about 1,770 um and a die of about 2,450 um. The first synthesis of the whole RTL at six lanes gave more cells, so the core is sized from it:
+The die is square, and the core is sized for 52% utilization, which is the cell area of all levels and the SRAMs over the core area, measured after placement. The plan's estimate (about 750,000 um2 of cells and 880,000 um2 of SRAMs) gave a core of about 1,770 um and a die of about 2,450 um. The whole RTL at six lanes has more cells, so the core is sized from the design placed at RTL freeze:
 
 .. list-table::
    :header-rows: 1
@@ -323,15 +323,15 @@ The die is square, and the core is sized for 52% utilization of the cells of all
    * - Part
      - Area (um2)
    * - chip-level cells
-     - 897,654
-   * - six lanes
-     - 229,537
+     - 887,539
+   * - six lanes (6 x 47,496)
+     - 284,976
    * - SRAMs (four of 784.48 x 191.34 um, three of 784.48 x 118.78 um)
      - 879,951
    * - core at 52%
-     - 3,859,888
+     - 3,947,050
 
-The core is 1,964.64 x 1,965.60 um. Around it come 20 um for the core ring, the 180 um pad cells, the 70 um bond pads and 70 um for the seal ring, so the die is 2,645 um square. The west and east edges carry 22 pads each, 1,760 um of pad cells within the 2,005 um between the corner cells, so the pad ring does not set the die.
+The core is 1,987.20 x 1,988.28 um (3,951,110 um2). Around it come 20 um for the core ring, the 180 um pad cells, the 70 um bond pads and 70 um for the seal ring, so the die is 2,668 um square (7,118,224 um2). The west and east edges carry 22 pads each, 1,760 um of pad cells within the 2,028 um between the corner cells, so the pad ring does not set the die.
 
 .. list-table::
    :header-rows: 1
