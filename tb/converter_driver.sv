@@ -1,6 +1,7 @@
 `timescale 1ns/1ps
 
 module converter_driver (
+    input             clk,
     input             cnv_clk,
     input      [63:0] timestamp,
     output reg [11:0] cnv_data,
@@ -26,6 +27,9 @@ module converter_driver (
     reg         ping = 1'b0;
     integer     fault = -1;
     integer     index = 8;
+
+    // capture mode drives the words on clk
+    reg         capture = 1'b0;
 
     real        frame_time = 0.0;
     real        last_word_time = 0.0;
@@ -55,7 +59,8 @@ module converter_driver (
     endtask
 
     always @(negedge cnv_clk) begin
-        if (pending && $realtime + low_time >= pending_target - 0.001 && (index == 8 || pending_overlap)) begin
+        if (capture) begin
+        end else if (pending && $realtime + low_time >= pending_target - 0.001 && (index == 8 || pending_overlap)) begin
             word = pending_word;
             ping = pending_ping;
             fault = pending_fault;
@@ -98,6 +103,26 @@ module converter_driver (
         pending_fault = fault_position;
         pending = 1'b1;
         wait (pending == 1'b0);
+    endtask
+
+    // eight words on consecutive rising edges of clk, for capture mode
+    task automatic capture_send(input [95:0] sample_word, input reg sample_ping);
+        integer k;
+        capture = 1'b1;
+        word = sample_word;
+        ping = sample_ping;
+        fault = -1;
+        samples = samples + 1;
+        for (k = 0; k < 8; k = k + 1) begin
+            drive(k);
+            @(negedge clk);
+        end
+        cnv_data = 12'd0;
+        cnv_chan = 2'd0;
+        cnv_iq = 1'b0;
+        cnv_frame = 1'b0;
+        cnv_ping = 1'b0;
+        capture = 1'b0;
     endtask
 
     // returns once the last word of the sample in flight has been taken

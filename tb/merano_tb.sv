@@ -118,6 +118,7 @@ module merano_tb;
     );
 
     spi_master spi (
+        .clk(clk),
         .rst_n(rst_n),
         .spi_sclk(spi_sclk),
         .spi_cs_n(spi_cs_n),
@@ -126,6 +127,7 @@ module merano_tb;
     );
 
     converter_driver converter (
+        .clk(clk),
         .cnv_clk(cnv_clk),
         .timestamp(cycle),
         .cnv_data(cnv_data),
@@ -184,6 +186,14 @@ module merano_tb;
         longint k;
         for (k = 0; k < count; k = k + 1) begin
             @(posedge clk);
+        end
+    endtask
+
+    // returns 0.1 ns after the rising edge of clk that starts the given cycle
+    task automatic wait_for_cycle(input longint target);
+        while (cycle < target) begin
+            @(posedge clk);
+            #0.1;
         end
     endtask
 
@@ -558,6 +568,7 @@ module merano_tb;
     integer     reply_count = 0;
     reg [15:0]  ctrl_base = 16'h0000;
     reg         previous_slow = 1'b0;
+    reg         previous_lag = 1'b0;
 
     initial begin
         amplitude[0] = 480;
@@ -602,6 +613,8 @@ module merano_tb;
         planned_sample = word;
     endfunction
 
+    // code 63 carries the same sequence as code 0, so that a lag over every group also
+    // declares target 63
     task automatic write_templates;
         integer k;
         integer low;
@@ -616,8 +629,8 @@ module merano_tb;
                 reg_write(TMPL_D0, 16'(low));
                 written = low;
             end
-            reg_write(TMPL_D3, 16'h0000);
-            model.template_word[k] = 64'(low);
+            reg_write(TMPL_D3, code_bit[k] ? 16'h8000 : 16'h0000);
+            model.template_word[k] = {code_bit[k], 62'd0, code_bit[k]};
         end
         model.template_word[255] = 64'd0;
     endtask
@@ -654,12 +667,14 @@ module merano_tb;
         model.declared_count = 0;
     endtask
 
-    // frame of a sample: back to back, except 1,000 cycles after a sample that started a
-    // lag, closed a window or lies in the blanking, so that every lag and the per-ping
-    // clear end before the next sample
+    // frame of a sample: back to back, except 1,000 cycles after a sample that closed a window
+    // or lies in the blanking, and a lag's length and 250 cycles after one that started a lag,
+    // so that every lag and the per-ping clear end before the next sample
     function automatic real next_target;
+        longint gap;
+        gap = previous_lag ? 3 * 256 * model.groups + 2 * lanes + 254 : 1000;
         if (previous_slow) begin
-            next_target = converter.frame_time + 1000.0 * period_ns;
+            next_target = converter.frame_time + gap * period_ns;
         end else begin
             next_target = $realtime;
         end
@@ -674,6 +689,7 @@ module merano_tb;
         was_open = model.window_open;
         model.sample(word, ping, started);
         previous_slow = started || (model.window_open && model.window_pos < model.blanking) || (was_open && !model.window_open);
+        previous_lag = started;
         take_declarations();
     endtask
 
@@ -691,6 +707,7 @@ module merano_tb;
         if (accepted) begin
             model.sample(word, 1'b1, started);
             previous_slow = 1'b1;
+            previous_lag = started;
             take_declarations();
         end
     endtask
@@ -735,7 +752,7 @@ module merano_tb;
         reg        started;
         converter.send(96'd0, 1'b0, $realtime, 1'b0, -1);
         converter.drain();
-        wait_cycles(400);
+        wait_cycles(60);
         read_status(status);
         if ((status & WINDOW) != 16'd0) begin
             miss("a two-sample window stayed open");
@@ -917,6 +934,7 @@ module merano_tb;
         reg [15:0] data;
         reg [15:0] status;
         reg        early_ready;
+        longint    done_at;
         integer    k;
         string     outcome;
 
@@ -1055,17 +1073,165 @@ module merano_tb;
         wait_ready();
         sweep_converter_resets();
 
-        // a clean detection after all of it
+        // a clean detection after all of it, over every group, where codes 0 and 63 peak at
+        // window position 6 and start their tracks; a second reply peaks in the last window
         start_chip();
-        configure(CORR_EN, 12, 2, 0);
+        configure(CORR_EN | TRK_EN, 9, 4, 0);
+        reg_write(GROUPS, 16'(full_groups));
+        model.groups = full_groups;
+        reg_write(IRQ_MASK, PING_DONE);
         model.reset_epoch();
+        reply_count = 2;
+        reply_start[0] = 515 + 6 - 509;
+        reply_start[1] = 528 + 6 - 509;
+        previous_slow = 1'b0;
+        detection_window(515);
+        wait_irq_cycle(100000, done_at);
+        expect_tracks(16'h2400, 1);
+        check_events(DETECTION | PING_DONE, "final detection");
+
+        track_cycles_pings();
+        reset_in_result_cycle();
+
+        // nothing of the cut pass may show in the next detection
+        configure(CORR_EN, 12, 2, 0);
         reply_count = 1;
         reply_start[0] = 515 + 6 - 509;
         previous_slow = 1'b0;
         detection_window(515);
         settle_window(6000);
-        check_events(DETECTION, "final detection");
+        check_events(DETECTION, "detection after rst_n in a result cycle");
         collect_reports(20000, 2000);
+    endtask
+
+    // core cycle in which irq is first seen high after a rising edge of clk, or -1
+    task automatic wait_irq_cycle(input longint limit, output longint at);
+        longint k;
+        at = -1;
+        for (k = 0; k < limit && at < 0; k = k + 1) begin
+            @(posedge clk);
+            #1.0;
+            if (irq === 1'b1) begin
+                at = cycle;
+            end
+        end
+        if (at < 0) begin
+            miss($sformatf("irq stayed low for %0d cycles", limit));
+        end
+    endtask
+
+    // track reports of targets 0 and 63, compared in word 0 and the ping count
+    task automatic expect_tracks(input [15:0] flags, input integer ping);
+        monitor.expect_report(8, 16'h0081, flags, 16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 16'(ping));
+        monitor.expect_report(8, 16'h0081, flags | 16'd63, 16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 16'(ping));
+    endtask
+
+    // a two-sample window with the correlator off, after which both tracks coast
+    task automatic coast_ping(input integer ping, output longint last_word);
+        send_planned(1'b1);
+        send_planned(1'b0);
+        converter.drain();
+        last_word = converter.last_word_cycle;
+        expect_tracks(16'h2200, ping);
+    endtask
+
+    // TRACK_CYCLES is D - W, with W the history write of the window's last sample, 5 to 7 cycles
+    // after the converter edge of its eighth word, and D the status write of target 63, 3 cycles
+    // before irq rises, and it must hold its value until D
+    task automatic track_cycles_pings;
+        longint    start;
+        longint    offset;
+        longint    last_word;
+        longint    irq_at;
+        longint    delay;
+        longint    figure;
+        longint    later;
+        longint    aim;
+        longint    margin;
+        reg [15:0] low;
+        reg [15:0] high;
+        reg [15:0] held;
+
+        // read latency, from a frame started 5 ns after a rising edge of clk
+        start = cycle + 2;
+        wait_for_cycle(start);
+        #4.9;
+        reg_read(TIMESTAMP_LO, low);
+        offset = (longint'(low) - start) & 64'hFFFF;
+
+        reg_write(CTRL, TRK_EN);
+        reg_write(WINDOW_LEN, 16'd2);
+        reg_write(BLANKING, 16'd1);
+        model.corr_en = 1'b0;
+        model.window_len = 2;
+        model.blanking = 1;
+        coast_ping(2, last_word);
+        wait_irq_cycle(100000, irq_at);
+        reg_read(TRACK_CYCLES_HI, high);
+        reg_read(TRACK_CYCLES_LO, low);
+        figure = {high, low};
+        delay = irq_at - last_word;
+        if (delay - figure < 7 || delay - figure > 11) begin
+            miss($sformatf("TRACK_CYCLES %0d, irq %0d cycles after the last sample's eighth word", figure, delay));
+        end
+        check_events(PING_DONE, "first coasting ping");
+
+        // the same work again, with TRACK_CYCLES_LO read about 12 cycles before the status write
+        coast_ping(3, last_word);
+        aim = last_word + delay - 3 - 12 - offset;
+        if (aim <= cycle) begin
+            miss("no time left to aim the read of TRACK_CYCLES");
+        end
+        wait_for_cycle(aim);
+        #4.9;
+        fork
+            reg_read(TRACK_CYCLES_LO, held);
+            wait_irq_cycle(100000, irq_at);
+        join
+        reg_read(TRACK_CYCLES_HI, high);
+        reg_read(TRACK_CYCLES_LO, low);
+        later = {high, low};
+        margin = irq_at - 3 - (aim + offset);
+        if (held !== figure[15:0] && held !== later[15:0]) begin
+            miss($sformatf("TRACK_CYCLES_LO read %0d cycles before the ping's end returned %0d, the figure is %0d before and %0d after",
+                           margin, held, figure, later));
+        end
+        if (margin < 2 || margin > 22) begin
+            miss($sformatf("the read of TRACK_CYCLES_LO was taken %0d cycles before the status write of target 63, not in its update half", margin));
+        end
+        check_events(PING_DONE, "second coasting ping");
+        summary = {summary, $sformatf("  TRACK_CYCLES %0d and %0d, irq %0d cycles after the eighth word; read %0d cycles before the last status write: %0d\n",
+                                      figure, later, delay, margin, held)};
+    endtask
+
+    // rst_n falls in the cycle in which lane 0 drives its result of the pass that follows the one
+    // declaring code 0, 257 cycles after the declaration's timestamp
+    task automatic reset_in_result_cycle;
+        integer    detections;
+        integer    k;
+        longint    stamp;
+        configure(CORR_EN, 9, 4, 0);
+        reg_write(GROUPS, 16'h0002);
+        model.groups = 2;
+        detections = monitor.detections;
+        send_planned(1'b1);
+        while (model.window_open) begin
+            send_planned(1'b0);
+        end
+        for (k = 0; k < 40000 && monitor.detections == detections; k = k + 1) begin
+            @(posedge clk);
+        end
+        if (monitor.detections == detections) begin
+            miss("no detection in the window before the reset");
+        end else begin
+            stamp = {monitor.seen_word[monitor.seen_count-1][1], monitor.seen_word[monitor.seen_count-1][2]};
+            wait_for_cycle(stamp + 257);
+            #1.9;
+            reset_pulse(500.0);
+            model.reset_epoch();
+            wait_ready();
+            summary = {summary, $sformatf("  rst_n in cycle %0d, lane 0's result of the pass after the declaration at %0d\n", stamp + 257, stamp)};
+        end
     endtask
 
     // registers and SPI
@@ -1206,6 +1372,41 @@ module merano_tb;
         end
         summary = {summary, $sformatf("  EVENTS clear against a tag error: %0d points around the meeting cycle, %0d kept, %0d lost\n", points, kept_count, events_lost)};
         reg_write(IRQ_MASK, 16'h0000);
+    endtask
+
+    // test_mode changes while clk and cnv_clk are both low, so that neither clock multiplexer
+    // makes an edge of its own
+    task automatic set_test_mode(input reg value);
+        @(negedge cnv_clk);
+        @(negedge clk);
+        #1.0;
+        test_mode = value;
+    endtask
+
+    // capture mode: clk clocks the converter and SPI sides, and spi_cs_n does not hold the SPI
+    // side in reset, so a write and a ping sample made on clk edges reach the core
+    task automatic check_capture_mode;
+        configure(16'h0000, 2, 1, 0);
+        reg_write(DOPPLER_STEP, 16'h0000);
+        reg_write(EVENTS, 16'h00FF);
+        converter.drain();
+        // rpt_data[7:0] carry the scan chain ends while test_mode is high
+        monitor.enabled = 1'b0;
+        set_test_mode(1'b1);
+        fork
+            spi.capture_write(DOPPLER_STEP, 16'hC35A);
+            converter.capture_send({8{12'h0A5}}, 1'b1);
+        join
+        wait_cycles(16);
+        set_test_mode(1'b0);
+        wait_cycles(8);
+        monitor.enabled = 1'b1;
+        reg_check(DOPPLER_STEP, 16'hC35A, 16'hFFFF, "write clocked by clk in capture mode");
+        reg_check(STATUS, READY | WINDOW, 16'h001F, "ping sample clocked by clk in capture mode");
+        check_events(16'h0000, "capture mode");
+        close_probe_window();
+        reg_write(DOPPLER_STEP, 16'h0000);
+        summary = {summary, "  capture mode: a write and a ping sample clocked by clk were taken\n"};
     endtask
 
     task automatic run_spi;
@@ -1368,6 +1569,7 @@ module merano_tb;
         wait_cycles(400);
         reg_check(STATUS, READY, 16'h001F, "window closed");
         check_events(OVERRUN, "ping inside a window");
+        check_capture_mode();
 
         // track words read before, during and after tracking
         track_address[0] = 10'h3F0;

@@ -1,6 +1,7 @@
 `timescale 1ns/1ps
 
 module spi_master (
+    input            clk,
     input            rst_n,
     output reg       spi_sclk,
     output reg       spi_cs_n,
@@ -108,6 +109,21 @@ module spi_master (
         if (checking && captured[31:16] !== 16'd0) begin
             miss($sformatf("spi_miso showed %h ahead of the data bits of register %h", captured[31:16], address));
         end
+    endtask
+
+    // a write clocked by clk in capture mode, where the chip takes clk in place of spi_sclk and
+    // ignores spi_cs_n, with bit 23 on spi_mosi before the first rising edge of clk
+    task automatic capture_write(input [6:0] address, input [15:0] data);
+        reg [23:0] bits;
+        integer k;
+        bits = {1'b0, address, data};
+        spi_mosi = bits[23];
+        for (k = 22; k >= 0; k = k - 1) begin
+            @(negedge clk);
+            spi_mosi = bits[k];
+        end
+        @(negedge clk);
+        spi_mosi = 1'b0;
     endtask
 
     // a frame cut after length edges
