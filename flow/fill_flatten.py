@@ -23,5 +23,8 @@ layout.delete_cells(cells)
 
 if len(layout.top_cells()) != 1:
     raise RuntimeError(f"fill: expected one top cell, found {[cell.name for cell in layout.top_cells()]}")
-layout.write(out)
+# no timestamps, so that the same layout streams to the same bytes
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out, options)
 print(f"fill: {len(cells)} fill cells, {shapes} shapes moved into {top.name}")

@@ -44,5 +44,8 @@ empty = [cell.name for cell in layout.each_cell() if cell.cell_index() != top.ce
 if empty:
     raise RuntimeError(f"gds: cells without a layout: {' '.join(sorted(empty)[:20])}")
 
-layout.write(out)
+# no timestamps, so that the same layout streams to the same bytes
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out, options)
 print(f"gds: wrote {out}, top cell {top.name}, {layout.cells()} cells")

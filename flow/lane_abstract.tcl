@@ -1,7 +1,10 @@
 # The routed lane's own wire into each pin overlaps the pin and stands in the abstract as an obstruction, which
 # the chip's router then keeps its spacing from, on the pin itself. The obstructions are cut back from every
 # pin by the layer's spacing: what lies there is the pin's own net, as the lane's clean route shows.
+# Metal1 to Metal4 are blocked whole: sign-off checks the chip against the abstract's shapes, and the wires'
+# own outlines, cut back from the pins, left slivers under the minimum width and area on those layers.
 write_abstract_lef -bloat_factor 1 $results/views/corr_lane.raw.lef
+set blocked_layers {Metal1 Metal2 Metal3 Metal4}
 
 proc subtract {box cut} {
     lassign $box x1 y1 x2 y2
@@ -44,11 +47,28 @@ set output {}
 set section ""
 set cut 0
 foreach line $lines {
+    if {[regexp {^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $line -> width height]} {
+        set outline [list 0.0 0.0 $width $height]
+    }
     if {[regexp {^\s*OBS} $line]} {
         set section obs
     }
-    if {$section eq "obs" && [regexp {^\s*LAYER (\S+)} $line -> layer]} {
+    if {$section eq "obs" && [regexp {^(\s*)LAYER (\S+)} $line -> indent layer]} {
         lappend output $line
+        if {$layer in $blocked_layers} {
+            set boxes [list $outline]
+            if {[dict exists $clearances $layer]} {
+                foreach clearance [dict get $clearances $layer] {
+                    set boxes [concat {*}[lmap box $boxes { subtract $box $clearance }]]
+                }
+            }
+            foreach box $boxes {
+                lappend output "${indent}  RECT [join [lmap value $box { format %.3f $value }]] ;"
+            }
+        }
+        continue
+    }
+    if {$section eq "obs" && $layer in $blocked_layers && [regexp {^\s*RECT} $line]} {
         continue
     }
     if {$section ne "obs" || ![regexp {^(\s*)RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> indent x1 y1 x2 y2]} {
