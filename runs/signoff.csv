@@ -9,7 +9,7 @@ lane,excepted_endpoints,0
 lane,exceptions,1
 lane,hold_slack_ns,0.05076
 lane,period_ns,8.333
-lane,power_mw,3.58786
+lane,power_mw,3.8682
 lane,setup_slack_ns,2.53589
 lane,synth_cells,1678
 lane,timed_endpoints,3673
