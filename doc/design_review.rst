@@ -37,7 +37,7 @@ The plan was reviewed against the requirements before design work began, and aga
      - ``rpt_clk`` and the divider had separate resets, so after a report-port reset alone ``rpt_clk`` rose 4.17 ns after each word change in half the cases, and a correlator reset could move the pass ends off the ``clk_rpt`` edge (latency 8).
      - One divider, reset only by the synchronised ``rst_n``; ``rpt_clk`` from a falling-edge register loading the divider's inverse; ``corr_sched`` and ``rpt_port`` take their phase from the divider.
      - testbench run ``resets`` (report-port and correlator resets alone in mid-traffic, then the ``rpt_clk`` phase and the exact seven-cycle latency); func-mode timing of the forwarded-clock outputs at both corners
-     - testbench passes; routed timing of the forwarded clock not run yet
+     - passes: testbench, and sign-off timing of the routed chip in func mode at the three corners (run ``chip_util52``, runs/chip_signoff.rst)
    * - R5
      - serious
      - After reset ``u_peak``, ``u_cand`` and the track status words were read before anything wrote them, giving X on ``rpt_valid`` in four-state simulation and ghost tracks in silicon. A window within 509 samples of reset correlated unwritten history.
@@ -85,7 +85,7 @@ The plan was reviewed against the requirements before design work began, and aga
      - The die estimate of 2,230 um left out the bond pads and the seal ring.
      - Die is the core plus twice the core ring, pad cell, bond pad and seal ring: about 2,450 um.
      - chip floorplan run with pad ring and bond pads, held by the floorplan check
-     - passes (floorplan check at placement)
+     - passes (floorplan check at placement); the die is 2,668 um at RTL freeze (runs/rtl_freeze.rst)
    * - R13
      - minor
      - With MISO launched on the rising edge, the first read bit was due on the edge that samples the last address bit, before a fetch through the core domain could finish.

@@ -59,7 +59,7 @@ A simulator applies an asynchronous clear on a falling edge of the reset, or at 
 
 Without these, a random start showed ``spi_miso`` carrying the power-up contents of the shift register in the first frame after ``rst_n``, a block left out of reset while ``rst_core_n`` was low (which fired a detector assertion), and ``rpt_valid`` and ``irq`` high during ``rst_n``.
 
-Two cases remain open. The first SPI frame after a simulation that starts with ``rst_n`` low is described under SPI frame. The lanes gate their own clock with ``lane_en`` of ``corr_sched``, which is 0 in reset. A lane whose reset is low from the start of a simulation, with no falling edge, therefore keeps its power-up state, and its stale ``res_valid`` fails the detector assertion on prefetched entries in about one random start in eight. ``corr_sched`` must hold ``lane_en`` at 1 while ``rst_corr_n`` is low to close this case.
+One case remains open, the first SPI frame after a simulation that starts with ``rst_n`` low, described under SPI frame. The lanes gate their own clock with ``lane_en`` of ``corr_sched``, which is 1 while ``rst_corr_n`` is low, so a lane's clock runs through every reset and a lane whose reset is low from the start of a simulation still takes its reset values. The lane's own testbench (``tb/lane_tb.sv``) also resets the lane while its clock is gated.
 
 SPI frame
 =========
