@@ -70,3 +70,38 @@ The last whole run, with the lane's configuration giving the chip bench its SRAM
    figures: ... power_mw=3.5879 period_ns=8.333 setup_slack_ns=2.5359 hold_slack_ns=0.05076
 
 The lane was built once more with the ECO in two sessions, shift and then func, as the chip needs; both found nothing to mend on the lane and the final DEF came out the same.
+
+Lane sign-off pass
+==================
+
+The lane's one survivor could not be caught from the chip's pins, because ``corr_sched`` keeps the lane's clock running through every reset, so ``res_valid`` reloads 0 at the first edge. The lane's own testbench (``tb/lane_tb.sv``), an extra bench of the lane's sign-off, gates the lane's clock in the cycle that shows a result and then resets the lane. It was seen to fail on copies of the RTL in which ``res_valid`` or ``ctl_stage2`` keeps its value through the reset, and the sign-off mutant check then caught both. The run of ``lane_gated_reset`` with ``--record`` gave the lane's first SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 148 s
+   PASS  ir           2 of 2 items passed, 174 s
+   SIGNOFF PASS lane: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (``lane_two_corners``)
+     - After (``lane_gated_reset``)
+   * - control mutants caught
+     - 66.7%
+     - 100%
+   * - all mutants caught
+     - 90%
+     - 96.7%
+   * - lines and branches covered
+     - 100%, 100%
+     - 100%, 100%
+   * - power
+     - 3.59 mW
+     - 3.87 mW, from the testbench's new activity
+   * - IR drop
+     - 0.105%
+     - 0.113%
+
+An extra bench does not count at a release (``signoff run --release``), where the control mutants stand at 66.7% by the chip testbench alone; the run above is not a release run.
