@@ -59,13 +59,10 @@ $(CHIP)/7_sealed.gds: $(CHIP)/final.def $(CHIP)/sealring.gds flow/gds.py $(LANE)
 	$(GDS_MERGE) -rd design=$< -rd lefs="$(CHIP_LEF)" -rd layouts="$(CHIP_GDS)" -rd map=$(LAYER_MAP) \
 		-rd extra=$(CHIP)/sealring.gds -rd allow_empty=RM_IHPSG13_1P_BITKIT_16x2_ -rd out=$@ 2>&1 | tee $(CHIP)/7_gds.log
 
-# metal fill inside the seal ring by the kit's script, without its Activ and GatPoly step, which did not end
-# on a die of this size; the fill cells are then flattened into the top cell
-$(CHIP)/7_filled.gds: $(CHIP)/7_sealed.gds
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ $< 2>&1 | tee $(CHIP)/7_fill.log
-
-$(CHIP)/final.gds: $(CHIP)/7_filled.gds flow/fill_flatten.py
-	klayout -zz -r flow/fill_flatten.py -rd input=$< -rd out=$@ 2>&1 | tee -a $(CHIP)/7_fill.log
+# fill inside the seal ring, drawn in the top cell: Activ with GatPoly outside every cell, and Metal1 to TopMetal2
+# away from the drawn metal, in tiles of 200 um on four processes; the log ends with the densities it reached
+$(CHIP)/final.gds: $(CHIP)/7_sealed.gds flow/fill.py
+	klayout -zz -r flow/fill.py -rd input=$< -rd out=$@ 2>&1 | tee $(CHIP)/7_fill.log
 
 # the lane's views for the chip, from the routed lane, one corner a session
 $(LANE)/views.routed: $(LANE)/final.odb flow/lane_views.tcl flow/lane_abstract.tcl
