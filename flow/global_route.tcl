@@ -8,6 +8,11 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use $dont_use
 
+# the chip: a diode beside each lane input, which the router's antenna check does not see
+if {$level eq "chip"} {
+    source flow/lane_diodes.tcl
+}
+
 # routing layers and capacity
 set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $layer_adjustments {
@@ -19,9 +24,13 @@ global_route -congestion_report_file $results/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-repair_design
-repair_timing -setup
+repair_design -cap_margin $grt_load_margin -slew_margin $grt_load_margin
+repair_timing -setup -setup_margin $grt_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+# setup repair can leave a new buffer far from its driver, past that driver's load limit (run chip_own_fill)
+if {$grt_design_again} {
+    repair_design -cap_margin $grt_load_margin -slew_margin $grt_load_margin
+}
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

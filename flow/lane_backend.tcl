@@ -6,6 +6,10 @@ set port_buffer sg13g2_buf_2
 set cts_max_skew 0.15
 set cts_options {}
 set hold_margin 0.05
+# the lane closed sign-off with design repair once at global route, without margins
+set grt_setup_margin 0.0
+set grt_load_margin 0
+set grt_design_again 0
 
 # routing: Metal2 carries the cells' pins and is the most crowded layer
 set layer_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.3}
