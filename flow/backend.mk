@@ -44,8 +44,14 @@ $(CHIP)/4_cts.odb $(CHIP)/5_1_grt.odb $(CHIP)/5_2_route.odb $(CHIP)/final.odb: c
 $(CHIP)/6_1_eco_shift.odb: constraints/chip_shift.sdc
 
 # GDS of each level from its final DEF and the layouts of its cells and macros
-$(LANE)/final.gds: $(LANE)/final.def flow/gds.py
+$(LANE)/7_merged.gds: $(LANE)/final.def flow/gds.py
 	$(GDS_MERGE) -rd design=$< -rd lefs="$(CELL_LEF)" -rd layouts="$(KIT_GDS)" -rd map=$(LAYER_MAP) -rd out=$@ 2>&1 | tee $(LANE)/7_gds.log
+
+# the lane's metal fill on the layers that its abstract blocks at the chip, 0.42 um inside its outline: the
+# chip cannot fill over the lanes there, and 800 um windows over two or three lanes fell under 25% of Metal2
+# to Metal4 without it
+$(LANE)/final.gds: $(LANE)/7_merged.gds flow/fill.py
+	klayout -zz -r flow/fill.py -rd input=$< -rd layers="Metal1 Metal2 Metal3 Metal4" -rd edge=0.42 -rd out=$@ 2>&1 | tee $(LANE)/7_fill.log
 
 # seal ring on the die's outline, drawn by the kit's generator
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
@@ -62,8 +68,8 @@ $(CHIP)/7_sealed.gds: $(CHIP)/final.def $(CHIP)/sealring.gds flow/gds.py $(LANE)
 
 # fill inside the seal ring, drawn in the top cell: Activ with GatPoly outside every cell, and Metal1 to TopMetal2
 # away from the drawn metal, in tiles of 200 um on four processes; the log ends with the densities it reached
-$(CHIP)/final.gds: $(CHIP)/7_sealed.gds flow/fill.py
-	klayout -zz -r flow/fill.py -rd input=$< -rd out=$@ 2>&1 | tee $(CHIP)/7_fill.log
+$(CHIP)/final.gds: $(CHIP)/7_sealed.gds flow/fill.py $(LANE_VIEWS)/corr_lane.lef
+	klayout -zz -r flow/fill.py -rd input=$< -rd abstracts="corr_lane=$(LANE_VIEWS)/corr_lane.lef" -rd out=$@ 2>&1 | tee $(CHIP)/7_fill.log
 
 # the lane's views for the chip, from the routed lane, one corner a session
 $(LANE)/views.routed: $(LANE)/final.odb flow/lane_views.tcl flow/lane_abstract.tcl

@@ -1,4 +1,5 @@
-# run as: klayout -zz -r flow/fill.py -rd input=GDS -rd out=GDS
+# run as: klayout -zz -r flow/fill.py -rd input=GDS -rd out=GDS [-rd abstracts="NAME=LEF ..."]
+#         [-rd layers="Metal1 ..."] [-rd edge=UM]
 import os
 import shutil
 import sys
@@ -58,6 +59,11 @@ seal = pya.Region(top.begin_shapes_rec(layer(EDGESEAL)))
 seal.merge()
 inner = seal.holes() & pya.Region(die) if not seal.is_empty() else pya.Region(die)
 inner.merge()
+# a hardened block is filled on the layers that its abstract blocks, by -rd layers="Metal1 ...", and keeps
+# -rd edge (um) off its outline, so that the top's wires at the outline keep their spacing to its fill
+chosen = (globals().get("layers") or "").split()
+if "edge" in globals():
+    inner = inner.sized(-units(float(edge)))
 
 # outlines of the cells with devices, of the bond pads, and of the SRAMs on each metal they draw themselves
 def holds(cell, number, datatype=0):
@@ -92,6 +98,52 @@ for instance in top.each_inst():
                 region.insert(instance.bbox())
 outlines.merge()
 pads.merge()
+
+# hardened blocks: sign-off checks the chip's shapes around a block against the block's abstract, not its
+# layout, so each block's obstructions and pins in its LEF keep the metal fill away, as drawn metal does.
+# abstracts is a list of NAME=LEF
+abstract = {number: pya.Region() for number in {**METALS, **TOP_METALS}.values()}
+layer_numbers = {**METALS, **TOP_METALS}
+
+
+def abstract_shapes(path, macro):
+    shapes, inside, layer_name = [], False, None
+    with open(path) as lef:
+        for line in lef:
+            words = line.replace(";", " ; ").split()
+            if not words:
+                continue
+            if words[:2] == ["MACRO", macro]:
+                inside = True
+            elif inside and words[:2] == ["END", macro]:
+                break
+            elif inside and words[0] == "LAYER":
+                layer_name = words[1]
+            elif inside and words[0] == "RECT" and layer_name in layer_numbers:
+                x1, y1, x2, y2 = (float(word) for word in words[1:5])
+                shapes.append((layer_numbers[layer_name], pya.DBox(x1, y1, x2, y2)))
+    if not shapes:
+        print(f"fill: no shapes of {macro} in {path}")
+        sys.exit(1)
+    return shapes
+
+
+for entry in (globals().get("abstracts") or "").split():
+    macro, path = entry.split("=", 1)
+    shapes = abstract_shapes(path, macro)
+    placed = 0
+    for instance in top.each_inst():
+        if instance.cell.name != macro:
+            continue
+        placed += 1
+        for number, box in shapes:
+            abstract[number].insert(box.to_itype(dbu).transformed(instance.trans))
+    if placed == 0:
+        print(f"fill: no instance of {macro} in {top.name}")
+        sys.exit(1)
+    print(f"fill: {placed} instances of {macro} kept out by {len(shapes)} shapes of its abstract")
+for region in abstract.values():
+    region.merge()
 
 
 # Activ and GatPoly fill stays outside every outline, so only the top cell's own shapes (the seal ring) are near
@@ -148,7 +200,9 @@ def metal_free(number, metal_space, trans_space):
     blocked = [layer(number, NOFILL), layer(number, SLIT), layer(NOMETFILLER)]
 
     def free(tile):
-        keepout = nearby(drawn, tile).sized(units(metal_space)) + nearby([layer(TRANS)], tile).sized(units(trans_space))
+        reach = tile.enlarged(units(BORDER), units(BORDER))
+        keepout = (nearby(drawn, tile) + (abstract[number] & pya.Region(reach))).sized(units(metal_space))
+        keepout += nearby([layer(TRANS)], tile).sized(units(trans_space))
         return (pya.Region(tile) & inner) - keepout - nearby(blocked, tile) - pads - srams[number]
 
     return free
@@ -160,7 +214,13 @@ groups = []
 # squares and bars, 0.6 um apart, take what is left between the wires
 METAL_MARGIN = 0.3
 metal_sizes = [(4.0, 4.0, 1.2), (2.0, 2.0, METAL_MARGIN), (1.0, 3.4, METAL_MARGIN), (3.4, 1.0, METAL_MARGIN), (1.0, 1.0, METAL_MARGIN)]
+def wanted(name):
+    return not chosen or name in chosen
+
+
 for name, number in METALS.items():
+    if not wanted(name):
+        continue
     free = metal_free(number, RULES["MFil.c"] - METAL_MARGIN, RULES["MFil.d"] - METAL_MARGIN)
     groups.append((free, squares(name, number, metal_sizes)))
 
@@ -168,6 +228,8 @@ for name, number in METALS.items():
 # script does to avoid markers at exactly 3.0 um
 TOP_MARGIN = 1.525
 for name, number in TOP_METALS.items():
+    if not wanted(name):
+        continue
     free = metal_free(number, RULES["TM1Fil.c"] + 0.05 - TOP_MARGIN, RULES["TM1Fil.d"] + 0.05 - TOP_MARGIN)
     groups.append((free, squares(name, number, [(5.0, 5.0, TOP_MARGIN)])))
 
@@ -176,7 +238,12 @@ active_stages = [
     pattern("active_large", (4.8, 5.0), [((ACTIV, FILL), (0.8, 0.5, 4.0, 4.5)), ((GATPOLY, FILL), (0.6, 1.5, 4.2, 3.5))]),
     pattern("active_small", (2.5, 2.6), [((ACTIV, FILL), (0.65, 0.5, 1.85, 2.1)), ((GATPOLY, FILL), (0.45, 0.8, 2.05, 1.8))]),
 ]
-groups.append((lambda tile: pya.Region(tile) & active_free, active_stages))
+if wanted("Activ"):
+    groups.append((lambda tile: pya.Region(tile) & active_free, active_stages))
+unknown = [name for name in chosen if name not in {**METALS, **TOP_METALS, "Activ": 0}]
+if unknown:
+    print(f"fill: unknown layers {unknown}")
+    sys.exit(1)
 
 # tiles, shared out over four worker processes. KLayout holds Python's lock through its own calls, so threads
 # would run one at a time; forked workers read the layout that is already in memory
