@@ -80,19 +80,22 @@ $(HANDOFF)/%.sdc: constraints/%.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
-# the chip's abstract, its func constraints as the timer reads them, and the parasitics of both levels
-$(HANDOFF)/merano_chip.lef $(HANDOFF)/merano_chip_func.sdc $(foreach corner,$(CORNERS),$(HANDOFF)/merano_chip_$(corner).spef) &: \
-		$(CHIP_DIR)/final.odb flow/handoff.tcl constraints/chip_func.sdc
+# the chip's abstract and its func constraints as the timer reads them
+$(HANDOFF)/merano_chip.lef $(HANDOFF)/merano_chip_func.sdc &: $(CHIP_DIR)/final.odb flow/handoff.tcl constraints/chip_func.sdc
 	mkdir -p $(HANDOFF) $(DOCS)
-	LEVEL=chip STEP=parasitics CORNER=$(SETUP_CORNER) CORNERS="$(CORNERS)" DB=$< OUT=$(HANDOFF) RESULTS=$(CHIP_DIR) \
+	LEVEL=chip STEP=abstract CORNER=$(SETUP_CORNER) DB=$< OUT=$(HANDOFF) RESULTS=$(CHIP_DIR) \
 		LANE_VIEWS=$(LANE_VIEWS) timeout $(SESSION_LIMIT) $(LAYOUT) flow/handoff.tcl > $(DOCS)/handoff_chip.log 2>&1 \
 		|| { tail -n 20 $(DOCS)/handoff_chip.log; exit 1; }
 
-$(foreach corner,$(CORNERS),$(HANDOFF)/corr_lane_$(corner).spef) &: $(LANE_DIR)/final.odb flow/handoff.tcl
-	mkdir -p $(HANDOFF) $(DOCS)
-	LEVEL=lane STEP=parasitics CORNER=$(SETUP_CORNER) CORNERS="$(CORNERS)" DB=$< OUT=$(HANDOFF) RESULTS=$(LANE_DIR) \
-		timeout $(SESSION_LIMIT) $(LAYOUT) flow/handoff.tcl > $(DOCS)/handoff_lane.log 2>&1 \
-		|| { tail -n 20 $(DOCS)/handoff_lane.log; exit 1; }
+# the parasitics of each level and corner are sign-off's: the router's rules hold one RC model, so its own
+# extraction is the same at every corner
+$(HANDOFF)/merano_chip_%.spef: $(CHIP_SIGNOFF)/parasitics/%.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/corr_lane_%.spef: $(LANE_SIGNOFF)/parasitics/%.spef
+	mkdir -p $(@D)
+	cp $< $@
 
 # timing models of the chip, one corner a session, without the board's driving cell, which the model would
 # otherwise count into every arc
