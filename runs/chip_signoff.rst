@@ -86,3 +86,58 @@ Not run
 =======
 
 The flow's own timing still reads ``irq`` 1.6 ns short of its one-period bound, because its extraction counts the bond pads' plates as wire (see the chip routing record); sign-off meets it. The antenna rules at the lanes' inputs are left to the kit's deck as sign-off runs it; the stricter copy of the deck was not run.
+
+Own fill
+========
+
+Run ``chip_own_fill`` rebuilt the chip of ``chip_lane_blocked`` (the 52% outline with the lane abstract that blocks Metal1 to Metal4) at commit ``c33692f``, with the fill of ``flow/fill.py`` in place of the kit's metal-only fill. The fill's log gave these densities of drawn and fill shapes together, over the die and over windows of 4 x 4 tiles of 200 um:
+
+.. code-block:: text
+
+   layer        die %  window min %  window max %
+   Activ        39.13         33.26         44.48
+   GatPoly      17.15         12.45         26.59
+   Metal1       45.43         39.65         51.65
+   Metal2       37.84         28.69         43.68
+   Metal3       48.55         30.13         60.18
+   Metal4       51.29         33.76         62.71
+   Metal5       54.12         37.64         67.01
+   TopMetal1    46.28         27.94         55.96
+   TopMetal2    43.09         35.69         49.40
+
+The whole run with ``--record`` passed every density rule and LVS with the fill (26 of 26 items), and failed three checks:
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed, 82 s
+     fail nets: 2 nets break an antenna rule: _000869_ on Metal4 at u_core.g_lane[3].u_lane/smp_in[20]
+     (ratio 228.49, at most 200.00), _000877_ on Metal4 at u_core.g_lane[3].u_lane/smp_in[28] (ratio 245.14, ...)
+   FAIL  slack        41 of 42 items passed, 108 s
+     fail setup/func/slow_1p08V_125C: -0.092369 ns (at least 0), u_core.g_lane[5].u_lane/res_out[159] to
+     u_core.u_detector.in_order[3]$_DFF_P_/D; 1 of 14692 endpoints miss
+   FAIL  drc          3 of 6 items passed, 3127 s
+     fail rule/M1.b: 43 of '5.16. M1.b: Min. Metal1 space or notch: 0.18μm.' at (646.49, 846.44) ...
+     fail rule/M1.e: 20 of '5.16. M1.e Min. space of Metal1 lines ...' at (646.49, 846.44) ...
+     fail rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' at (652.83, 846.51)
+   SIGNOFF FAIL chip (not signed off): 27 passed; failed: antenna, drc, slack
+
+Diagnosis and fixes, each tried on a rebuilt chip with ``signoff run --only slack,antenna,electrical`` (three minutes) before the next whole run:
+
+* **Antenna.** The router's check judges the chip's wires into a lane by the ratio in the lane's abstract and found nothing to repair. Sign-off counts the chip's Metal3 and Metal4 into the pin against the pin's gate area alone. ``flow/lane_diodes.tcl`` now puts an ``sg13g2_antennanp`` beside each of the lane's 113 non-clock inputs, past the keep-out, before global routing: 678 diodes (run ``chip_lane_diodes``). Antenna then passed. Its first run stopped in sign-off's parasitics, because the diodes' names kept the backslashes of the lane instances' names and broke the SPEF; the names are now plain.
+* **Setup.** The flow's own timing met the failing path by 0.27 ns. Read into the flow's timer, sign-off's parasitics gave sign-off's slack (-0.285 ns on the next layout), and the flow's extraction gave the lane output net 0.166 pF where sign-off's gave 0.183: the router's extraction reads about a tenth less capacitance. Setup repair at global route and in the ECO now aims 0.4 ns above zero, the ECO counts a round for any gain (the flow's own ``irq`` miss, which sign-off does not see, never closes), and design repair keeps a fifth of each slew and load limit in hand. With the margin at global route alone (``chip_lane_diodes``) the miss grew to -0.284 ns; with the ECO margin as well (``chip_eco_margin``) slack passed, and one buffer that setup repair had put 400 um from its driver left that driver at 356 fF against 300. Design repair now runs again after timing repair at global route (``chip_design_again``), and antenna, slack and electrical passed: setup +0.174 ns, hold +0.044 ns.
+* **DRC.** The markers lie at the lanes' edges. Sign-off checks the chip's shapes around a lane against its abstract, which blocks Metal1 to Metal4 over the whole lane, and the fill stood over the lanes. The fill now reads each lane's obstructions and pins from its LEF and keeps 0.42 um from them (no fill shape within 0.42 um of them, against 109,706 shapes in ``chip_own_fill``). Windows over two or three lanes then fell to 16% of Metal4, so the lane's GDS takes its own fill on Metal1 to Metal4, 0.42 um inside its outline. The lane's whole run passed on that GDS (``lane_fill``, SIGNOFF PASS, 27 passed).
+
+The chip was then built again from synthesis, against the routed lane's views (``chip_abstract_fill``). The first build of the session had synthesised the chip against the placed lane's views, because make ran both levels side by side; in sequence, ``make lane-final chip-final`` synthesises the chip after the routed views are written. Built twice from synthesis, that chip gave the same synthesis netlist and final DEF byte for byte. Its three-check run gave setup +0.419 ns and hold +0.037 ns, and the fill's log:
+
+.. code-block:: text
+
+   layer        die %  window min %  window max %
+   Activ        39.14         33.41         44.63
+   GatPoly      17.11         12.46         26.49
+   Metal1       45.41         39.61         51.56
+   Metal2       37.80         28.22         43.68
+   Metal3       48.49         29.93         60.16
+   Metal4       51.29         33.35         62.57
+   Metal5       53.97         37.16         67.02
+   TopMetal1    46.28         27.94         55.96
+   TopMetal2    43.09         35.69         49.40

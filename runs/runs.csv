@@ -24,3 +24,9 @@ chip_freeze_place,chip,6,place,0.028,0.000,-2.709,,,2250030,frozen RTL on the fi
 chip_first_whole,chip,6,final (sign-off),0.175,0.000,0.044,,50,2281831,first whole sign-off run; equiv and rtl stopped on the configuration; shift inputs held 5 ns against the scan budget
 chip_util52,chip,6,final (sign-off),0.089,0.000,0.048,345,56,2282968,core 1987.20 x 1988.28 um for 52%; every timing and equivalence check passed; density and four Metal4 notches at lane pins
 lane_gated_reset,lane,,final (sign-off),2.536,0.000,0.051,0,0,52293,SIGNOFF PASS with the lane's own testbench for a reset while its clock is gated
+chip_lane_blocked,chip,6,final,-1.620,,,2003,0,,lane abstract blocks Metal1 to Metal4; flow's only miss irq (bond pads in its extraction); shift ECO mended 194 hold endpoints
+chip_own_fill,chip,6,final (sign-off),-0.092,-0.092,0.048,,64,2282990,own fill passed every density rule; antenna at two lane inputs; setup at a lane output; spacing of fill at the lanes' abstracts
+chip_lane_diodes,chip,6,final (sign-off slack),-0.284,-0.284,,4587,0,,678 diodes beside lane inputs: antenna passed; 0.4 ns setup margin at global route alone did not hold
+chip_eco_margin,chip,6,final (sign-off slack),,0.000,,,0,,ECO setup margin 0.4 ns: slack passed; one driver at 356 fF against 300
+chip_design_again,chip,6,final (sign-off slack),0.174,0.000,0.044,,0,,design repair again after timing repair at global route: antenna slack and electrical passed
+lane_fill,lane,,final (sign-off),2.536,0.000,0.051,0,0,52293,lane GDS with its own Metal1 to Metal4 fill: SIGNOFF PASS
