@@ -29,8 +29,12 @@ set lines [split [read $handle] "\n"]
 close $handle
 
 set clearances {}
+set overhangs {}
 set section ""
 foreach line $lines {
+    if {[regexp {^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $line -> width height]} {
+        set outline [list 0.0 0.0 $width $height]
+    }
     if {[regexp {^\s*PIN } $line]} {
         set section pin
     } elseif {[regexp {^\s*OBS} $line]} {
@@ -40,6 +44,16 @@ foreach line $lines {
         set spacing [expr {[[$tech findLayer $layer] getSpacing] / double($dbu)}]
     } elseif {$section eq "pin" && [regexp {^\s*RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> x1 y1 x2 y2]} {
         dict lappend clearances $layer [list [expr {$x1 - $spacing}] [expr {$y1 - $spacing}] [expr {$x2 + $spacing}] [expr {$y2 + $spacing}]]
+    } elseif {$section eq "obs" && [regexp {^\s*LAYER (\S+)} $line -> layer]} {
+    } elseif {$section eq "obs" && [regexp {^\s*RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> x1 y1 x2 y2]} {
+        # the parts of the lane's own shapes outside its outline: rails and the grid's via pads on the edge
+        # rows reach 0.22 um past it, and the chip's wires must keep their spacing to them too (run
+        # chip_abstract_fill: a chip Metal1 wire 0.12 um below a lane's rail)
+        if {$layer in $blocked_layers} {
+            foreach piece [subtract [list $x1 $y1 $x2 $y2] $outline] {
+                dict lappend overhangs $layer $piece
+            }
+        }
     }
 }
 
@@ -57,6 +71,9 @@ foreach line $lines {
         lappend output $line
         if {$layer in $blocked_layers} {
             set boxes [list $outline]
+            if {[dict exists $overhangs $layer]} {
+                lappend boxes {*}[dict get $overhangs $layer]
+            }
             if {[dict exists $clearances $layer]} {
                 foreach clearance [dict get $clearances $layer] {
                     set boxes [concat {*}[lmap box $boxes { subtract $box $clearance }]]
@@ -92,4 +109,4 @@ set handle [open $results/views/corr_lane.lef w]
 puts -nonewline $handle [join $output "\n"]
 close $handle
 file delete $results/views/corr_lane.raw.lef
-puts "abstract: $cut obstructions cut back from the pins"
+puts "abstract: $cut obstructions cut back from the pins, [llength [concat {*}[dict values $overhangs]]] parts past the outline kept"
