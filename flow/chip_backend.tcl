@@ -14,6 +14,8 @@ set hold_margin 0.1
 set grt_setup_margin 0.4
 set grt_load_margin 20
 set grt_design_again 1
+# the irq pad's budget inside the core, for global route and the ECO
+set flow_budgets constraints/chip_flow_budgets.sdc
 
 # routing: Metal1 and Metal2 carry the cells' pins
 set layer_adjustments {Metal1 0.7 Metal2 0.5 Metal3 0.3 Metal4 0.2 Metal5 0.15}

@@ -7,6 +7,9 @@ set stage [dict get {shift 6_1_eco_shift func 6_2_eco_func} $mode]
 read_db $results/[dict get {shift 5_2_route func 6_1_eco_shift} $mode].odb
 set ::clock_tree_built 1
 read_sdc [set sdc_$mode]
+if {$mode eq "func" && $flow_budgets ne ""} {
+    source $flow_budgets
+}
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_extraction_rules_file $platform/IHP_rcx_patterns.rules

@@ -4,6 +4,9 @@ source flow/corners.tcl
 read_db $results/4_cts.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
+if {$flow_budgets ne ""} {
+    source $flow_budgets
+}
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use $dont_use

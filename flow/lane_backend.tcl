@@ -10,6 +10,7 @@ set hold_margin 0.05
 set grt_setup_margin 0.0
 set grt_load_margin 0
 set grt_design_again 0
+set flow_budgets ""
 
 # routing: Metal2 carries the cells' pins and is the most crowded layer
 set layer_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.3}
