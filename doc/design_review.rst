@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, and again later on cases worked through by hand. Each row gives a case that failed on the plan as it then stood, the change made, and the test or run that covers it. The status column says what the latest run of that test showed; it is updated with each landing.
+The plan was held against the requirements before design work began, and again later on worked cases. Each row gives a case that failed on the plan as it then stood, the change made, and the test or run that covers it. The status column says what the latest run of that test showed; it is updated with each landing.
 
 .. list-table::
    :header-rows: 1

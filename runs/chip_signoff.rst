@@ -141,3 +141,74 @@ The chip was then built again from synthesis, against the routed lane's views (`
    Metal5       53.97         37.16         67.02
    TopMetal1    46.28         27.94         55.96
    TopMetal2    43.09         35.69         49.40
+
+Lane edges and irq
+==================
+
+The whole run of ``chip_abstract_fill`` with ``--record`` passed 29 checks, density and LVS among them, with setup +0.419 ns and hold +0.037 ns, and failed drc alone:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 7 items passed, 2858 s
+     fail rule/M1.b: 56 of '5.16. M1.b: Min. Metal1 space or notch: 0.18μm.' at (693.09, 846.44) ...
+     fail rule/M1.e: 28 of '5.16. M1.e Min. space of Metal1 lines ...' at (693.07, 846.44) ...
+     fail rule/M2.b: 2 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' at (950.91, 846.51) ...
+     fail rule/M4.b: 1 of '5.17. M4.b: Min. Metal4 space or notch: 0.21 μm.' at (699.34, 1497.09)
+   SIGNOFF FAIL chip (not signed off): 29 passed; failed: drc
+
+The markers lie along the lanes' lower and upper edges. In the checked GDS a chip Metal1 wire runs at y 846.22 to 846.38, 0.12 um below lane 0's Metal1 rail, which reaches from 846.50, 0.22 um past the lane's outline at 846.72. The lane's rails and the grid's via pads on its edge rows reach past the outline, and the abstract, which blocked Metal1 to Metal4 over the outline alone, left them out, so the router did not keep its spacing to them. The abstract now keeps those 202 parts as obstructions too. On the rebuilt chip (``chip_overhang``) no top-cell shape on Metal1 to Metal4 lay closer than the layer's spacing to a lane's shapes (a probe of the GDS, which found the wire above when one was added), and the lane's whole run passed again.
+
+The whole run of ``chip_overhang`` then failed slack on ``irq``, and was stopped before its layout checks:
+
+.. code-block:: text
+
+   fail output_setup/func/slow_1p08V_125C: -0.033429 ns (at least 0), u_core.u_clk_rst.u_sync_core.sync_q2$_DFF_PN0_/Q
+   to irq; 1 of 19 endpoints miss
+
+The path runs from the reset synchroniser through the reset tree and an AND gate to the pad, whose delay into the board's 10 pF is 4.50 ns. The router reads that pad about 2 ns slower, because its extraction counts the bond pad's plate, so its repair set the end apart as out of reach. ``constraints/chip_flow_budgets.sdc``, which only the router's global-route and ECO sessions read, bounds the core's part of the path at the pad cell's input: one period less 4.50 ns and 0.3 ns in hand. On the rebuilt chip (``chip_irq_budget``) sign-off's slack, antenna and electrical checks passed, with setup +0.166 ns and hold +0.013 ns.
+
+Own checks on ``chip_irq_budget``
+=================================
+
+Run with ``make own-checks`` on the routed chip and lane of ``chip_irq_budget`` and ``lane_fill``, with the parasitics, netlists and drop analysis of their whole sign-off runs (build/checks/*.rpt).
+
+Flat timing (``make flat-timing``), the chip's netlist with each lane's routed netlist and SPEF in place of its view:
+
+.. code-block:: text
+
+   func slow_1p08V_125C   setup WNS    0.127 ns  failing endpoints 0 of 23560  (judged)
+                          hold  WNS    0.252 ns  failing endpoints 0 of 23537  (judged)
+   func fast_1p32V_m40C   hold  WNS    0.080 ns  failing endpoints 0 of 23537  (judged)
+   shift slow_1p08V_125C  setup WNS   13.128 ns, hold WNS 0.252 ns
+   shift fast_1p32V_m40C  hold  WNS    0.013 ns
+   PASS func slow_1p08V_125C, func fast_1p32V_m40C, shift slow_1p08V_125C, shift fast_1p32V_m40C
+
+   lane                          setup     into   out of      own     hold     into   out of      own
+   u_core.g_lane[2].u_lane       2.535    0.735    0.367    2.536    0.408    0.713    0.826    0.199
+   u_core.g_lane[5].u_lane       2.535    2.572    0.127    2.536    0.408    0.856    1.698    0.199
+
+The worst flat setup path leaves lane 5's ``res_out`` for the detector (0.127 ns), 0.04 ns under sign-off's figure for the chip, which times the lanes by their views. The mean insertion delay from a lane's clock pin to its port registers is 0.685 to 0.694 ns at the slow corner and 0.293 to 0.297 ns at the fast one, against 0.676 and 0.288 ns in the lane's own sign-off; the port registers of one lane arrive within 0.127 ns of each other.
+
+Static IR drop and DC current (``make ir-em``), from the drop analyses of both sign-off runs:
+
+.. code-block:: text
+
+   chip  VDD   1.200V  10.569mV  0.881%   1.6%
+   chip  VSS   0.000V   9.308mV  0.776%   1.6%
+   lane  VDD   1.200V   1.361mV  0.113%   0.4%
+   lane  VSS   0.000V   0.515mV  0.043%   0.4%
+   total VDD                     0.994%   2.0%  chip and lane added
+   total VSS                     0.819%   2.0%  chip and lane added
+   chip  VDD  Metal1     rails   0.404 mA/um against 1.00    40.4%   (worst kind of segment)
+   chip  VDD  TopVia2    vias    1.479 mA/cut against 10.00  14.8%
+   PASS static IR drop and DC current of the grid
+
+Utilization (``make utilization``), as the plan defines it:
+
+.. code-block:: text
+
+   stage     chip cells  lane cells lanes      SRAMs          sum         core    util vs 52.0%
+   placed       886,812      47,496     6    879,951    2,051,736    3,951,110   51.9%    -0.1
+   final        921,762      52,293     6    879,951    2,115,471    3,951,110   53.5%    +1.5
+
+The four-state reset check (``make fourstate``) and the scan shift through the eight chains of the placed chip (``make scan-shift``, 8 chains of 1,257, 6,541 shift cycles) passed on this session's build. ``doc/bus_plan.rst`` and ``doc/pads.rst`` are generated from this run, and ``make handoff`` wrote the hand-off views with sign-off's SPEF of each corner.

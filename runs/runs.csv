@@ -30,3 +30,5 @@ chip_lane_diodes,chip,6,final (sign-off slack),-0.284,-0.284,,4587,0,,678 diodes
 chip_eco_margin,chip,6,final (sign-off slack),,0.000,,,0,,ECO setup margin 0.4 ns: slack passed; one driver at 356 fF against 300
 chip_design_again,chip,6,final (sign-off slack),0.174,0.000,0.044,,0,,design repair again after timing repair at global route: antenna slack and electrical passed
 lane_fill,lane,,final (sign-off),2.536,0.000,0.051,0,0,52293,lane GDS with its own Metal1 to Metal4 fill: SIGNOFF PASS
+chip_abstract_fill,chip,6,final (sign-off),0.419,0.000,0.037,,87,2289722,fill off the lanes' abstracts and lane fill: density passed; spacing to the lanes' rails past their outline
+chip_overhang,chip,6,final (sign-off slack),-0.033,-0.033,,,,,abstract keeps the lanes' shapes past the outline; irq missed by 0.033 ns; run stopped before its layout checks

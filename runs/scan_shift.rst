@@ -54,7 +54,7 @@ Results
    * - copy with the 66 scan registers of the SPI slave held in reset
      - ``chain 7: walking one seen never``, ``SCAN FAIL: 2 errors``, exit 1
 
-The bad inputs were made by editing copies of ``build/scan/chip.v`` and run with the same command as the make target. The last one has the shape of finding R7, and shows that chain 7 carries the SPI slave's registers through to ``rpt_data[7]`` with ``spi_cs_n`` high. The routed netlists, written in the same way from ``final.odb`` of both levels, also gave ``SCAN PASS`` with the same lengths. That run was made by hand and is not a make target.
+The bad inputs were made by editing copies of ``build/scan/chip.v`` and run with the same command as the make target. The last one has the shape of finding R7, and shows that chain 7 carries the SPI slave's registers through to ``rpt_data[7]`` with ``spi_cs_n`` high. The routed netlists, written in the same way from ``final.odb`` of both levels, also gave ``SCAN PASS`` with the same lengths. That run was made from the command line and is not a make target.
 
 Not covered
 ===========
