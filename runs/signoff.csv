@@ -2,19 +2,19 @@ name,figure,value
 chip,bench_lag_cycles,8464
 chip,bench_report_latency_cycles,7
 chip,bench_track_cycles,43420
-chip,cell_area_um2,920500
+chip,cell_area_um2,925496
 chip,core_area_um2,3.95111e+06
 chip,die_area_um2,7.11822e+06
-chip,excepted_endpoints,1092
+chip,excepted_endpoints,1094
 chip,exceptions,21
-chip,hold_slack_ns,0.047654
+chip,hold_slack_ns,0.013377
 chip,max_delays_ns,64.999
 chip,period_ns,8.333
-chip,power_mw,93.5427
-chip,setup_slack_ns,-0.092369
-chip,synth_cells,51435
-chip,timed_endpoints,31171
-chip,wire_length_um,4.15422e+06
+chip,power_mw,93.1012
+chip,setup_slack_ns,0.166327
+chip,synth_cells,51460
+chip,timed_endpoints,31172
+chip,wire_length_um,4.38637e+06
 lane,bench_lag_cycles,8464
 lane,bench_report_latency_cycles,7
 lane,bench_track_cycles,43420
