@@ -1,6 +1,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 36000
+# planned size of the chip level at six lanes, from its first synthesis
+cells = 52000
 
 [limits]
 # 2% per rail in total, 0.4% of it inside each lane
@@ -104,3 +105,8 @@ max = 120000
 [[goal]]
 figure = "bench_report_latency_cycles"
 max = 7
+
+# outline at RTL freeze: square die for 52% core utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7118224
