@@ -294,3 +294,298 @@ merano_core and merano_chip
 ``merano_core`` has the pad-side ports of the chip plus ``scan_in[7:0]`` and ``scan_out[7:0]``. While ``test_mode`` is 1, ``rpt_data[7:0]`` carries ``scan_out[7:0]``; ``scan_out`` is 0 in the RTL and driven by the stitched chains in the layout. ``merano_chip`` connects ``scan_in[i]`` to the ``cnv_data[i]`` input pad.
 
 Pad cells: ``sg13g2_IOPadIn`` for inputs, ``sg13g2_IOPadOut16mA`` for outputs, ``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``, ``sg13g2_IOPadIOVdd`` and ``sg13g2_IOPadIOVss`` for supplies, named ``u_pad_PORT`` (bus bits ``u_pad_PORT_N``) and ``u_pad_vdd_EDGE`` and so on, with ``EDGE`` one of ``west``, ``east``, ``north``, ``south``.
+
+Hand-off
+========
+
+The chip is handed off as the views below. ``make handoff`` builds them into ``build/handoff`` from the routed levels and their last whole sign-off runs, and writes ``MANIFEST.txt`` beside them with the SHA-256 sum of every file, the commit and the run. Figures in this section come from the chip's run ``chip_irq_budget`` (commit ``9a5c164``) and the lane's run ``lane_fill``. Both gave SIGNOFF PASS, and neither was a release run.
+
+Views
+-----
+
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``. Sign-off judged setup and hold at all three, in func and in shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Corners and modes
+     - Contents
+   * - chip layout
+     - ``merano_chip.gds``
+     - all
+     - The routed chip merged with the layouts of the cells, pads, bond pads, SRAMs and six lanes, with the seal ring and fill. It is the GDS that sign-off checked.
+   * - lane layout
+     - ``corr_lane.gds``
+     - all
+     - The routed lane with its own fill on Metal1 to Metal4. The chip's GDS already holds it.
+   * - chip abstract
+     - ``merano_chip.lef``
+     - all
+     - The 2,668 um square die with one pin at the bond pad of each signal and four for each of ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS``.
+   * - lane abstract
+     - ``corr_lane.lef``
+     - all
+     - The 283.68 x 283.50 um lane as the chip was routed against it. Metal1 to Metal4 are blocked over the whole lane and over its shapes past the outline, cut back from each pin by the layer's spacing. The supply pins are the TopMetal1 straps.
+   * - chip timing model
+     - ``merano_chip_CORNER.lib``
+     - each corner, func
+     - Written from the routed chip with sign-off's SPEF of the corner and the func constraints, less the board's driving cell. The headers give ``IOVDD`` the core voltage of the corner, whereas the pad arcs inside come from the pad Liberty at 3.0, 3.3 and 3.6 V.
+   * - lane timing model
+     - ``corr_lane_CORNER.lib``
+     - each corner, func
+     - Written from the routed lane with the router's own extraction and the lane's func budgets, without a driving cell. The chip was built and signed off with these views.
+   * - netlists
+     - ``merano_chip.v``, ``corr_lane.v``
+     - all
+     - The final netlist of each level after the ECO, without supply connections. Lanes, SRAMs, pads and bond pads are instances.
+   * - netlists with supplies
+     - ``merano_chip_lvs.v``, ``corr_lane_lvs.v``
+     - all
+     - The same netlists with the supply pins of every instance connected.
+   * - parasitics
+     - ``merano_chip_CORNER.spef``, ``corr_lane_CORNER.spef``
+     - each corner
+     - Sign-off's extraction of each level, max RC at the slow corner, nominal at the typical and min RC at the fast. The chip's SPEF ends at the lane pins, so flat timing reads each lane's SPEF onto every lane instance.
+   * - chip constraints
+     - ``chip_func.sdc``, ``chip_shift.sdc``
+     - func, shift, every corner
+     - The constraints that sign-off read.
+   * - chip constraints, written
+     - ``merano_chip_func.sdc``
+     - func
+     - The func constraints as the timer wrote them out of the routed chip.
+   * - lane constraints
+     - ``lane_func.sdc``, ``lane_shift.sdc``
+     - func, shift
+     - The lane's port budgets, for timing the lane alone. At the chip, real paths take their place.
+   * - router budgets
+     - ``chip_flow_budgets.sdc``
+     - func
+     - Read by the router's repair only. It is not a sign-off constraint and must not be used to time the chip.
+
+Board timing
+------------
+
+The constraints assume that the board drives every input through an ``sg13g2_buf_4`` and loads every output with 10 pF. Each budget holds at the pads, against the clock at its own pad, and the budgets are the specification's (:doc:`interface`, Board timing). The slack is sign-off's worst over the three corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Reference
+     - Budget at the pads
+     - Constraint
+     - Slack, setup and hold (ns)
+   * - ``cnv_data``, ``cnv_chan``, ``cnv_iq``, ``cnv_frame``, ``cnv_ping``
+     - rising ``cnv_clk``, 125 ns
+     - setup 50 ns, hold 2 ns
+     - input delay 75 ns max, 2 ns min
+     - +41.54, +2.31
+   * - ``spi_mosi``, ``spi_cs_n``
+     - rising ``spi_sclk``, 100 ns
+     - input delay 45 ns
+     - input delay 45 ns max, 0 min
+     - +52.15, +0.40
+   * - ``spi_miso``
+     - rising ``spi_sclk``
+     - output delay 45 ns
+     - output delay 45 ns max, 0 min
+     - +44.61, +2.90
+   * - ``rpt_data``, ``rpt_valid``
+     - rising ``rpt_clk``
+     - host setup 7.5 ns, hold 1.0 ns
+     - output delay 7.5 ns max, -1.0 ns min against ``clk_rpt_out``
+     - +4.25, +1.41
+   * - ``rst_n``
+     - asynchronous
+     - none
+     - one core period (8.333 ns) from the pad to the synchronisers, no hold
+     - +5.61
+   * - ``irq``
+     - asynchronous
+     - none
+     - one core period from its register to the pad, no hold
+     - +0.60
+   * - every port in shift
+     - rising ``clk``, 40 ns
+     - 16 ns in and out
+     - 16 ns max, 0 min, ``rst_n`` held at 1
+     - +13.13, +0.013
+
+``rpt_clk`` is a generated clock at its pad, rising 1.5 core periods after the report registers are clocked, and carries no budget of its own. In shift it is only bounded to one period. The ``irq`` path has the least setup margin, because its pad takes 4.50 ns into 10 pF at the slow corner. The shift hold of +0.013 ns is from ``cnv_data[1]`` into the converter port's held word, and it holds for inputs that change no earlier than ``clk`` at the pads.
+
+Supplies and IR drop
+--------------------
+
+Each edge has one pad of each supply, 16 in all. The core supply ``VDD`` is 1.08, 1.20 and 1.32 V at the three corners. The pads are timed at 3.0, 3.3 and 3.6 V of ``IOVDD``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Supply
+     - Pad cell
+     - Leads
+   * - ``VDD``
+     - ``sg13g2_IOPadVdd``
+     - 7, 23, 40, 59
+   * - ``VSS``
+     - ``sg13g2_IOPadVss``
+     - 5, 26, 42, 56
+   * - ``IOVDD``
+     - ``sg13g2_IOPadIOVdd``
+     - 14, 20, 36, 61
+   * - ``IOVSS``
+     - ``sg13g2_IOPadIOVss``
+     - 29, 46, 52, 62
+
+Sign-off's power analysis gives 93.1 mW at the typical corner on the testbench's workload run, 7.46 mW of it in the pads.
+
+The static IR drop budget is 2% of ``VDD`` per rail, 1.6% of it in the chip's grid and 0.4% inside a lane. The drop is counted from the supply pads, which the analysis takes as ideal sources, so the bond wires, the package and the board are outside the budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Chip (limit 1.6%)
+     - Lane (limit 0.4%)
+     - Sum (limit 2%)
+   * - ``VDD``
+     - 0.881% (10.57 mV)
+     - 0.113%
+     - 0.994%
+   * - ``VSS``
+     - 0.776%
+     - 0.043%
+     - 0.819%
+
+The sum is a bound, because the lane's worst pin need not lie under the chip's worst point. The grid's DC current is highest in the Metal1 rails, at 40.4% of the layer's limit.
+
+Scan chains
+-----------
+
+Full scan has eight chains of 1,257 shift cycles each. Chain ``i`` enters on ``cnv_data[i]`` and leaves on ``rpt_data[i]``. It starts on a converter-domain register near its input pad and takes the converter registers first, then the core registers and then the SPI registers, so that it crosses only between domains whose paths the constraints bound. Lanes 0 to 5 close chains 0 to 5 with their own chains of 548 registers. Chain 0 also holds the one falling-edge register (the ``rpt_clk`` output register), which adds no shift cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Scan in (lead)
+     - Scan out (lead)
+     - Lane
+   * - 0
+     - ``cnv_data[0]`` (63)
+     - ``rpt_data[0]`` (30)
+     - 0
+   * - 1
+     - ``cnv_data[1]`` (64)
+     - ``rpt_data[1]`` (31)
+     - 1
+   * - 2
+     - ``cnv_data[2]`` (1)
+     - ``rpt_data[2]`` (32)
+     - 2
+   * - 3
+     - ``cnv_data[3]`` (2)
+     - ``rpt_data[3]`` (33)
+     - 3
+   * - 4
+     - ``cnv_data[4]`` (3)
+     - ``rpt_data[4]`` (34)
+     - 4
+   * - 5
+     - ``cnv_data[5]`` (4)
+     - ``rpt_data[5]`` (35)
+     - 5
+   * - 6
+     - ``cnv_data[6]`` (8)
+     - ``rpt_data[6]`` (37)
+     - none
+   * - 7
+     - ``cnv_data[7]`` (9)
+     - ``rpt_data[7]`` (38)
+     - none
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``test_mode``
+     - ``scan_en``
+     - Use
+   * - 0
+     - 0
+     - Functional operation.
+   * - 1
+     - 1
+     - Shift. Every scan flop takes its scan input and every clock gate is enabled. ``clk`` replaces the converter and SPI clocks, the gate of ``clk_rpt`` is open, the reset synchronisers are bypassed so that ``rst_n`` drives every reset, and ``spi_cs_n`` no longer resets the SPI shift logic. A multiplexer ahead of each ``rpt_data[i]`` pad puts chain ``i``'s end out.
+   * - 1
+     - 0
+     - Capture. As in shift, but the scan flops take their functional inputs and the clock gates follow their enables.
+
+``test_mode`` is static within a mode, and ``scan_en`` is held at 0 in functional operation. The tester shifts at 25 MHz and holds ``rst_n`` high while the chains shift. The shift simulation drove ``rst_n`` low for eight cycles first and then shifted 6,541 cycles through the placed netlists with ``SCAN PASS``, and the routed netlists gave the same lengths. No test patterns have been generated.
+
+Reset sequence
+--------------
+
+1. Hold ``rst_n`` low for at least 500 ns with ``clk`` and ``cnv_clk`` running. The assertion is asynchronous, and ``rpt_valid`` and ``irq`` are low while it lasts.
+2. Release ``rst_n``. Its edge need not be aligned to any clock, since each domain releases it through its own two-register synchroniser. The timestamp counter is 0 in the core cycle that starts at the second rising edge of ``clk`` after the release, and ``rpt_clk`` rises for the first time in the middle of that cycle.
+3. The chip then runs its clear sequences. No port accepts a transfer until ``STATUS.READY`` is 1, so the host polls ``STATUS`` over SPI (a read returns zero until then).
+4. The host must not lower ``spi_cs_n`` while ``rst_n`` rises, and must lower it at least half an ``spi_sclk`` period before the first rising edge of a frame. The crossing check takes both as given.
+5. Templates and registers are then written with ``CORR_EN`` at 0, and ``CORR_EN`` and ``TRK_EN`` are set last. The correlator starts no lag until 510 samples have been written.
+
+In test mode the synchronisers are bypassed, and ``rst_n`` acts on every register at once.
+
+Checks left out or estimated
+----------------------------
+
+The items below come from the notes of the sign-off reports of ``chip_irq_budget`` and ``lane_fill`` and from the run records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Left out or estimated
+     - What stands in
+   * - timing inside the lanes
+     - Sign-off times the chip with the lane's Liberty views. These were written on the router's extraction, which holds one nominal RC model at every corner and reads about a tenth less wire capacitance than sign-off's. Paths and clock trees inside the lanes are therefore not seen at the chip.
+     - The own flat timing, with each lane's netlist and sign-off SPEF in place of its view, at the slow and fast corners. It gave func setup +0.127 ns, func hold +0.080 ns and shift hold +0.013 ns. It leaves out the typical corner and crosstalk.
+   * - RC corners
+     - The kit's extraction rules are nominal only. Max and min RC are their capacitance times 1.12 and 0.88.
+     - 
+   * - SRAMs at the fast corner
+     - The kit has no SRAM Liberty at -40 C, so the SRAMs are timed with its 1.32 V, -55 C models at ``fast_1p32V_m40C``.
+     - 
+   * - output pads
+     - The output pads' Liberty limits their load to 0.7 to 2.6 pF, below the board's 10 pF. Sign-off holds the 20 output pins that face the board to the range of their delay tables (10 to 30 pF) and does not judge their slew. Sign-off's extraction counts no capacitance for the bond pads' plates, which the router's extraction puts at 1.6 pF a pad.
+     - 
+   * - antenna
+     - Not checked at the bond pads and at the inputs of the output pads, whose LEF gives no gate area. At the lanes' inputs only the kit's deck as sign-off runs it was used, and the stricter copy of the deck was not run.
+     - 
+   * - IR drop
+     - Static, with ideal supplies at the pads. The pads' own current is left out, ``IOVDD`` and ``IOVSS`` are not analysed, and each level is judged apart.
+     - The own IR check adds the two levels' worst drops against 2% and judges the grid's DC current against the technology LEF.
+   * - power
+     - The activity comes from a simulation without cell delays, so glitch power is left out. Each lane counts with the 3.87 mW of its own run.
+     - 
+   * - utilization
+     - Sign-off counts each lane's whole outline as a macro (57.9%).
+     - The own utilization check counts the lanes' cells, as the plan defines it: 51.9% placed, 53.5% routed.
+   * - DRC
+     - The lanes, SRAMs, pads and bond pads are black boxes, and the chip is checked around each lane's abstract, so no run has read the merged GDS flat. The 748 markers where the kit's bond pad meets its I/O cell (``Pad.fR``) are noted and not counted. The kit's extra rules left 35 minimum-area markers on Metal2 and Metal3 (``M2.d``, ``M3.d``), all inside the lanes' outlines where only the abstract stands, and these are not counted either. At a release, sign-off leaves the extra rules out for a layout of over 10,000 cells, so the chip's release run will check the main rules and density only.
+     - The lane's own run, which passed the main and extra rules on its layout.
+   * - LVS
+     - The same black boxes as DRC.
+     - The lane's own run.
+   * - equivalence
+     - Both proofs hold ``scan_en``, ``test_mode`` and the lanes' ``scan_in`` at 0, so the scan paths are not proven. Against the RTL, 380 of 22,993 compare points rest on 64 random runs of 20,000 cycles rather than on proof.
+     - The scan shift simulation.
+   * - crossings
+     - Shift mode is not searched, and the check reads structure only. Two crossings are listed with a reason and not verified: ``rst_n`` into the SPI slave, and the core reset into the slave's first-edge flag.
+     - The host's rules in the reset sequence above, and the testbench for the data's stability.
+   * - scan
+     - The shift simulation has zero delays. Capture is neither simulated nor timed, and neither the functional paths through the chain multiplexers nor the SRAMs' own test logic is exercised.
+     - Static timing of the shift mode.
+   * - release
+     - Neither level has had a ``--release`` run. The lane's would fail its control mutants (66.7% against 70%), because its own testbench does not count at a release.
+     - 
