@@ -283,10 +283,3 @@ $(SCAN)/lengths.txt: $(CHIP)/3_place.odb $(LANE)/3_place.odb tests/scan/chain_le
 
 # scan shift through every chain of the placed chip
 ci-scan: scan-shift
-
-# every level from the checkout to GDS, the sign-off command at each level, the own checks, the documents
-# generated from the routed chip and the hand-off views
-SIGNOFF_RUN ?= signoff
-.PHONY: signoff
-signoff: lane-final chip-final
-	$(MAKE) -k lane-signoff chip-signoff fourstate scan-shift own-checks bus-plan pad-list handoff RUN_NAME=$(SIGNOFF_RUN)

@@ -1,4 +1,5 @@
-# documents generated from the routed chip, and the hand-off views of both levels
+# documents generated from the routed chip, the final timing and IR reports, the hand-off views of both levels
+# and the release run
 
 # the routed levels and their sign-off runs, which may point at other copies
 CHIP_DIR ?= $(CHIP)
@@ -6,6 +7,7 @@ LANE_DIR ?= $(LANE)
 CHIP_SIGNOFF ?= build/signoff/chip
 LANE_SIGNOFF ?= build/signoff/lane
 RUN_COMMIT ?= $(shell git describe --always --dirty)
+LANE_RUN_NAME ?= $(RUN_NAME)
 
 DOCS := build/docs
 HANDOFF ?= build/handoff
@@ -14,7 +16,7 @@ HOLD_CORNER := fast_1p32V_m40C
 SESSION_LIMIT := 1800
 IO_LEF = $(PLATFORM)/lef/sg13g2_io.lef $(PLATFORM)/lef/bondpad_70x70.lef
 
-.PHONY: bus-plan pad-list handoff run-name
+.PHONY: bus-plan pad-list handoff release-reports run-name signoff
 
 # the documents name the run that made their figures
 run-name:
@@ -42,15 +44,48 @@ pad-list: run-name
 	python3 flow/pad_list.py --def $(CHIP_DIR)/final.def --settings flow/chip_settings.tcl --lef $(IO_LEF) \
 		--run $(RUN_NAME) --commit $(RUN_COMMIT) --out doc/pads.rst
 
-# hand-off views, collected with a checksum of each file
+# final timing and IR drop of both levels' sign-off runs: in full under build/docs, and the excerpt in runs/
+release-reports: run-name
+	python3 flow/signoff_excerpt.py --chip $(CHIP_SIGNOFF) $(RUN_NAME) --lane $(LANE_SIGNOFF) $(LANE_RUN_NAME) \
+		--commit $(RUN_COMMIT) --report $(DOCS)/release_reports.rst --out runs/release_reports.rst
+
+# hand-off views, with a manifest line for each file: checksum, size, commit, run, sign-off folder and the step
+# that made it
 HANDOFF_FILES = merano_chip.gds corr_lane.gds merano_chip.lef corr_lane.lef merano_chip.v corr_lane.v \
-	merano_chip_func.sdc $(notdir $(wildcard constraints/*.sdc)) \
+	merano_chip_lvs.v corr_lane_lvs.v merano_chip_func.sdc $(notdir $(wildcard constraints/*.sdc)) \
 	$(foreach corner,$(CORNERS),merano_chip_$(corner).lib corr_lane_$(corner).lib merano_chip_$(corner).spef corr_lane_$(corner).spef)
+
+step.merano_chip.gds = chip-final flow/fill.py
+step.corr_lane.gds = lane-final flow/fill.py
+step.merano_chip.v = chip-final flow/eco.tcl
+step.corr_lane.v = lane-final flow/eco.tcl
+step.merano_chip_lvs.v = handoff flow/handoff.tcl netlist
+step.corr_lane_lvs.v = handoff flow/handoff.tcl netlist
+step.merano_chip.lef = handoff flow/handoff.tcl abstract
+step.merano_chip_func.sdc = handoff flow/handoff.tcl abstract
+step.corr_lane.lef = lane-final flow/lane_views.tcl
+handoff_level = $(if $(filter corr_lane% lane_%,$(1)),lane,chip)
+handoff_step = $(or $(step.$(1)),$(if $(filter %.spef,$(1)),$(call handoff_level,$(1))-signoff parasitics), \
+	$(if $(filter merano_chip_%.lib,$(1)),handoff flow/handoff.tcl model), \
+	$(if $(filter corr_lane_%.lib,$(1)),lane-final flow/lane_views.tcl),$(if $(filter %.sdc,$(1)),committed constraints/$(1)))
+handoff_run.chip = $(RUN_NAME) $(CHIP_SIGNOFF)
+handoff_run.lane = $(LANE_RUN_NAME) $(LANE_SIGNOFF)
+signoff_verdict = python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); print(report["name"] + " of " + report["top"] \
+	+ ", SIGNOFF " + report["verdict"] + (", release run" if report["release"] else ", not a release run"))' $(1)/report.json
 
 handoff: $(HANDOFF)/MANIFEST.txt
 
-$(HANDOFF)/MANIFEST.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
-	(echo "# sha256 of each hand-off file, written by make handoff"; cd $(HANDOFF) && sha256sum $(HANDOFF_FILES)) > $@
+$(HANDOFF)/MANIFEST.txt: run-name $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) $(CHIP_SIGNOFF)/report.json $(LANE_SIGNOFF)/report.json
+	commit=$(RUN_COMMIT); \
+	chip_verdict=$$($(call signoff_verdict,$(CHIP_SIGNOFF))) && lane_verdict=$$($(call signoff_verdict,$(LANE_SIGNOFF))) && { \
+		echo "# hand-off views of merano_chip and corr_lane at commit $$commit, run $(RUN_NAME), written by make handoff"; \
+		echo "# $(CHIP_SIGNOFF): run $(RUN_NAME), sign-off $$chip_verdict"; \
+		echo "# $(LANE_SIGNOFF): run $(LANE_RUN_NAME), sign-off $$lane_verdict"; \
+		echo "# sha256 bytes file commit run sign-off step"; \
+		$(foreach file,$(HANDOFF_FILES),printf '%s  %10s  %-34s  %s  %s  %s  %s\n' \
+			"$$(sha256sum < $(HANDOFF)/$(file) | cut -d ' ' -f 1)" "$$(stat -c %s $(HANDOFF)/$(file))" $(file) $$commit \
+			$(handoff_run.$(call handoff_level,$(file))) "$(strip $(call handoff_step,$(file)))" &&) true; \
+	} > $@
 
 $(HANDOFF)/merano_chip.gds: $(CHIP_DIR)/final.gds
 	mkdir -p $(@D)
@@ -67,6 +102,19 @@ $(HANDOFF)/merano_chip.v: $(CHIP_DIR)/final.v
 $(HANDOFF)/corr_lane.v: $(LANE_DIR)/final.v
 	mkdir -p $(@D)
 	cp $< $@
+
+# netlists with supplies as LVS reads them, every instance kept, one session a level
+$(HANDOFF)/merano_chip_lvs.v: $(CHIP_DIR)/final.odb flow/handoff.tcl
+	mkdir -p $(@D) $(DOCS)
+	LEVEL=chip STEP=netlist CORNER=$(SETUP_CORNER) DB=$< OUT=$(HANDOFF) RESULTS=$(CHIP_DIR) LANE_VIEWS=$(LANE_VIEWS) \
+		timeout $(SESSION_LIMIT) $(LAYOUT) flow/handoff.tcl > $(DOCS)/handoff_netlist_chip.log 2>&1 \
+		|| { tail -n 20 $(DOCS)/handoff_netlist_chip.log; exit 1; }
+
+$(HANDOFF)/corr_lane_lvs.v: $(LANE_DIR)/final.odb flow/handoff.tcl
+	mkdir -p $(@D) $(DOCS)
+	LEVEL=lane STEP=netlist CORNER=$(SETUP_CORNER) DB=$< OUT=$(HANDOFF) RESULTS=$(LANE_DIR) \
+		timeout $(SESSION_LIMIT) $(LAYOUT) flow/handoff.tcl > $(DOCS)/handoff_netlist_lane.log 2>&1 \
+		|| { tail -n 20 $(DOCS)/handoff_netlist_lane.log; exit 1; }
 
 $(HANDOFF)/corr_lane.lef: $(LANE_VIEWS)/corr_lane.lef
 	mkdir -p $(@D)
@@ -107,3 +155,41 @@ $(HANDOFF)/merano_chip_%.lib: $(CHIP_DIR)/final.odb $(HANDOFF)/merano_chip_%.spe
 	LEVEL=chip STEP=model CORNER=$* DB=$< OUT=$(HANDOFF) SDC=$(DOCS)/chip_func_model.sdc RESULTS=$(CHIP_DIR) \
 		LANE_VIEWS=$(LANE_VIEWS) timeout $(SESSION_LIMIT) $(LAYOUT) flow/handoff.tcl > $(DOCS)/handoff_model_$*.log 2>&1 \
 		|| { tail -n 20 $(DOCS)/handoff_model_$*.log; exit 1; }
+
+# the release: both levels to GDS, each level's sign-off at the release bars with its figures recorded, the own
+# checks, the documents and the hand-off views, from the checkout at one commit
+RELEASE := build/release
+
+# steps reach make through a variable, so that make -n lists them and starts none
+release_make = $(MAKE) --no-print-directory RUN_NAME=$(RUN_NAME) RUN_COMMIT=$$(cat $(RELEASE)/commit)
+
+# $(call release_step,NAME,COMMAND): the step's output goes to its log and its wall time to times.txt
+release_step = @start=$$(date +%s); echo "release step $(1): $(2)"; { $(2); } > $(RELEASE)/$(1).log 2>&1; status=$$?; \
+	printf '%-16s %7d s\n' $(1) $$(( $$(date +%s) - start )) >> $(RELEASE)/times.txt; \
+	[ $$status = 0 ] || { tail -n 20 $(RELEASE)/$(1).log; \
+		echo "release $(RUN_NAME) stopped at step $(1) (exit $$status), see $(RELEASE)/$(1).log"; exit 1; }
+
+# with --release an open item fails too, but only a pass may go on
+release_verdict = @tail -n 1 $(RELEASE)/$(1)-signoff.log | grep -q '^SIGNOFF PASS' \
+	|| { echo "release $(RUN_NAME) stopped: sign-off of the $(1) ends with '$$(tail -n 1 $(RELEASE)/$(1)-signoff.log)'"; exit 1; }
+
+signoff: run-name
+	@git diff --quiet HEAD -- || { echo "release $(RUN_NAME) not started: the checkout has uncommitted changes"; exit 1; }
+	@mkdir -p $(RELEASE) && rm -f $(RELEASE)/*.log
+	@echo "$(RUN_COMMIT)" > $(RELEASE)/commit
+	@echo "# release $(RUN_NAME) at commit $$(cat $(RELEASE)/commit), started $$(date '+%F %T'), wall time of each step" > $(RELEASE)/times.txt
+	$(call release_step,lane-final,$(release_make) lane-final)
+	$(call release_step,chip-final,$(release_make) chip-final)
+	$(call release_step,lane-signoff,signoff run signoff/lane.toml --release --record)
+	$(call release_verdict,lane)
+	$(call release_step,chip-signoff,signoff run signoff/chip.toml --release --record)
+	$(call release_verdict,chip)
+	$(call release_step,own-checks,$(release_make) own-checks)
+	$(call release_step,fourstate,$(release_make) fourstate)
+	$(call release_step,scan-shift,$(release_make) scan-shift)
+	$(call release_step,bus-plan,$(release_make) bus-plan)
+	$(call release_step,pad-list,$(release_make) pad-list)
+	$(call release_step,release-reports,$(release_make) release-reports)
+	$(call release_step,handoff,$(release_make) handoff)
+	@awk '!/^#/ { total += $$2 } END { printf "%-16s %7d s\n", "total", total }' $(RELEASE)/times.txt >> $(RELEASE)/times.txt
+	@cat $(RELEASE)/times.txt
