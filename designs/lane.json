@@ -18,54 +18,19 @@
     "sync": false
   },
   "bench": {
-    "top": "merano_tb",
+    "top": "lane_tb",
     "files": [
-      "rtl/sync_bit.v",
-      "rtl/sync_reset.v",
-      "rtl/clock_mux.v",
-      "rtl/clock_gate.v",
-      "rtl/sram_1p.v",
-      "rtl/clk_rst.v",
-      "rtl/spi_slave.v",
-      "rtl/spi_regs.v",
-      "rtl/cnv_port.v",
-      "rtl/hist_writer.v",
-      "rtl/corr_sched.v",
-      "rtl/doppler_table.v",
-      "rtl/doppler_rot.v",
-      "rtl/det_cross_code.v",
-      "rtl/det_meas_queue.v",
-      "rtl/detector.v",
-      "rtl/cordic_vector.v",
-      "rtl/serial_mult.v",
-      "rtl/isqrt.v",
-      "rtl/meas_assoc.v",
-      "rtl/trk_program.v",
-      "rtl/trk_exp2.v",
-      "rtl/trk_norm.v",
-      "rtl/mac_engine.v",
-      "rtl/trk_engine.v",
-      "rtl/trk_sequencer.v",
-      "rtl/imm_tracker.v",
-      "rtl/rpt_port.v",
-      "rtl/merano_core.v",
-      "rtl/merano_chip.v",
-      "tb/spi_master.sv",
-      "tb/converter_driver.sv",
-      "tb/report_monitor.sv",
-      "tb/correlator_model.sv",
-      "tb/merano_tb.sv"
+      "tb/lane_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
-    "instance": "dut.u_core.g_lane[0].u_lane",
+    "data": [],
+    "seconds": 1,
     "plusargs": [
       "+test=workload",
-      "+test=r1_bins",
-      "+test=lagmax"
+      "+test=stream",
+      "+test=full_scale",
+      "+test=clock_gate",
+      "+test=gated_reset"
     ],
     "timescale": "1ns/1ps"
   },
@@ -80,7 +45,7 @@
     ]
   },
   "goal": {
-    "figure": "bench_lag_cycles",
+    "figure": "bench_result_latency_cycles",
     "claimed": null
   },
   "lineage": {

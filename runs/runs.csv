@@ -32,3 +32,5 @@ chip_design_again,chip,6,final (sign-off slack),0.174,0.000,0.044,,0,,design rep
 lane_fill,lane,,final (sign-off),2.536,0.000,0.051,0,0,52293,lane GDS with its own Metal1 to Metal4 fill: SIGNOFF PASS
 chip_abstract_fill,chip,6,final (sign-off),0.419,0.000,0.037,,87,2289722,fill off the lanes' abstracts and lane fill: density passed; spacing to the lanes' rails past their outline
 chip_overhang,chip,6,final (sign-off slack),-0.033,-0.033,,,,,abstract keeps the lanes' shapes past the outline; irq missed by 0.033 ns; run stopped before its layout checks
+lane_bench_1,lane,,function (partial sign-off),,,,,,,lane_tb as the main bench: mutants 29 of 30 and 3 of 3; gatesim failed: clock_gate hit the watchdog from one random start
+lane_bench_3,lane,,function (partial sign-off),,,,,,,"design, bench, coverage, mutants and gatesim passed: mutants 29 of 30 and 3 of 3, lines and branches 100%; first is never reset survives"

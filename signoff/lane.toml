@@ -20,12 +20,6 @@ sdc = ["constraints/lane_func.sdc"]
 name = "shift"
 sdc = ["constraints/lane_shift.sdc"]
 
-# the lane alone, for what the chip cannot drive: a reset while the lane's clock is gated
-[[extra_bench]]
-top = "lane_tb"
-files = ["tb/lane_tb.sv"]
-plusargs = ["+test=gated_reset"]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
