@@ -64,7 +64,7 @@ $(LANE)/3_place.checked: $(LANE)/3_place.odb flow/check_floorplan.tcl flow/shift
 	RESULTS=$(LANE) LEVEL=lane $(LAYOUT) flow/shift_timing.tcl 2>&1 | tee $(LANE)/3_place_shift.log
 	touch $@
 
-$(LANE_VIEWS)/corr_lane_%.lib: $(LANE)/3_place.odb flow/lane_views.tcl
+$(LANE_VIEWS)/corr_lane_%.lib: $(LANE)/3_place.odb flow/lane_views.tcl flow/rc.tcl build/rcx/late.rules build/rcx/early.rules
 	RESULTS=$(LANE) CORNER=$* $(LAYOUT) flow/lane_views.tcl 2>&1 | tee $(LANE)/4_views_$*.log
 
 $(LANE_VIEWS)/corr_lane.lef: $(LANE_VIEWS)/corr_lane_slow_1p08V_125C.lib

@@ -37,6 +37,19 @@ build/%/final.odb: build/%/6_1_eco_shift.odb
 
 build/%/final.def: build/%/final.odb ;
 
+# extraction rules at sign-off's spread of the slow and fast corners, for the routed stages and the lane's views
+RCX_RULES := build/rcx/late.rules build/rcx/early.rules
+build/rcx/late.rules: flow/rcx_spread.py
+	mkdir -p $(@D)
+	python3 flow/rcx_spread.py $(PLATFORM)/IHP_rcx_patterns.rules 1.12 $@
+
+build/rcx/early.rules: flow/rcx_spread.py
+	mkdir -p $(@D)
+	python3 flow/rcx_spread.py $(PLATFORM)/IHP_rcx_patterns.rules 0.88 $@
+
+$(LANE)/5_2_route.odb $(LANE)/6_1_eco_shift.odb $(LANE)/final.odb $(LANE)/views.routed: flow/rc.tcl $(RCX_RULES)
+$(CHIP)/5_2_route.odb $(CHIP)/6_1_eco_shift.odb $(CHIP)/final.odb: flow/rc.tcl $(RCX_RULES)
+
 # each stage reads its level's constraints
 $(LANE)/4_cts.odb $(LANE)/5_1_grt.odb $(LANE)/5_2_route.odb $(LANE)/final.odb: constraints/lane_func.sdc
 $(LANE)/6_1_eco_shift.odb: constraints/lane_shift.sdc

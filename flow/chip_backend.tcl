@@ -6,11 +6,10 @@ set cts_max_skew 0.25
 set cts_options {}
 set tree_balance flow/chip_clocks.tcl
 set hold_margin 0.1
-# The router's extraction gives wires about a tenth less capacitance than sign-off's: a lane output path met
-# by 0.27 ns in the flow's timing and missed by 0.09 ns at sign-off (run chip_own_fill), and the flow's timer
-# gave sign-off's slack once it read sign-off's parasitics. Setup repair at global route therefore aims 0.4 ns
-# above zero, design repair keeps a fifth of each slew and load limit in hand, and the ECO aims 0.4 ns above
-# zero too.
+# Sign-off reads the slow corner's wires 12% heavier than the kit's nominal extraction, and the global route's
+# estimates are nominal. Setup repair at global route therefore aims 0.4 ns above zero and design repair
+# keeps a fifth of each slew and load limit in hand; these were set on the nominal extraction and were not
+# measured again.
 set grt_setup_margin 0.4
 set grt_load_margin 20
 set grt_design_again 1
@@ -27,9 +26,13 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 # chip can mend. Design repair stopped on them with an internal error, and setup repair did the same while
 # buffering toward the output pads beyond the last row of the core, so the ECO sizes cells for setup and
 # buffers for hold alone.
+# The ECO extracts each corner at sign-off's spread (flow/rc.tcl). On run chip_irq_budget its 20 worst setup
+# ends read 0.12 ns worse to 0.014 ns better than sign-off's, and its 20 worst hold ends within 0.005 ns, so
+# setup aims 0.1 ns above zero and hold 0.05 ns in both modes, against fill and later small edits.
 set eco_hold_margin 0.05
+set eco_setup_margin 0.1
 # The flow's own irq miss, which sign-off does not see, never closes, so a round counts for any gain.
-set eco_repair_options {-skip_design -setup_margin 0.4 -all_gains -repair_args {-skip_buffering}}
+set eco_repair_options {-skip_design -all_gains -repair_args {-skip_buffering}}
 
 # ports on the Metal5 of their pad's pin: signals stay at Metal5 and below, ports too
 set port_pin_layer Metal5

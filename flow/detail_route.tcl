@@ -5,8 +5,7 @@ read_db $results/5_1_grt.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-set_extraction_rules_file $platform/IHP_rcx_patterns.rules
+source flow/rc.tcl
 set_dont_use $dont_use
 
 # detailed routing

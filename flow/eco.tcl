@@ -11,12 +11,19 @@ if {$mode eq "func" && $flow_budgets ne ""} {
     source $flow_budgets
 }
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-set_extraction_rules_file $platform/IHP_rcx_patterns.rules
+source flow/rc.tcl
 set_dont_use $dont_use
 
+# each corner on its own spread of the extraction, as sign-off reads it
 proc remaining {stage} {
-    extract_parasitics -for_timing
+    foreach {corner rules} [list slow_1p08V_125C $::rules_late fast_1p32V_m40C $::rules_early] {
+        extract_parasitics -allow_connection_faults -ext_model_file $rules
+        write_spef $::results/eco_${::mode}_$corner.spef
+    }
+    foreach corner {slow_1p08V_125C fast_1p32V_m40C} {
+        read_spef -corner $corner $::results/eco_${::mode}_$corner.spef
+        file delete $::results/eco_${::mode}_$corner.spef
+    }
     set counts [dict create \
         setup_slack [format %.3f [sta::worst_slack -max]] \
         hold_slack [format %.3f [sta::worst_slack -min]] \
@@ -53,10 +60,19 @@ if {$mode eq "shift"} {
 set before [remaining before]
 set timing_misses [expr {[dict get $before setup_ends] + [dict get $before hold_ends] + [dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout]}]
 
-# timing and limits on the extracted wires; the fill cells make way for new cells and come back after
-if {$timing_misses > 0 || [dict get $before hold_slack] < $eco_hold_margin} {
+# timing and limits on the extracted wires: hold on the early spread, then setup and limits on the late one.
+# The fill cells make way for new cells and come back after.
+if {$timing_misses > 0 || [dict get $before hold_slack] < $eco_hold_margin || [dict get $before setup_slack] < $eco_setup_margin} {
     remove_fillers
-    repair_routed_timing -hold_margin $eco_hold_margin -extract_args {-for_timing} {*}$eco_repair_options
+    set middle $before
+    if {[dict get $before hold_slack] < $eco_hold_margin} {
+        repair_routed_timing -hold_margin $eco_hold_margin -extract_args [list -for_timing -ext_model_file $rules_early] {*}$eco_repair_options
+        set middle [remaining hold]
+    }
+    set late_misses [expr {[dict get $middle setup_ends] + [dict get $middle slew] + [dict get $middle capacitance] + [dict get $middle fanout]}]
+    if {$late_misses > 0 || [dict get $middle setup_slack] < $eco_setup_margin} {
+        repair_routed_timing -skip_hold -setup_margin $eco_setup_margin -extract_args [list -for_timing -ext_model_file $rules_late] {*}$eco_repair_options
+    }
     filler_placement $fill_cells
     global_connect
 }

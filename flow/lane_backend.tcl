@@ -18,5 +18,6 @@ set antenna_margin 15
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # ECO on the routed lane: hold margin at the fast corner
-set eco_hold_margin 0.03
+set eco_hold_margin 0.05
+set eco_setup_margin 0.0
 set eco_repair_options {}

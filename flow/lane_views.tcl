@@ -6,7 +6,7 @@ source flow/libraries.tcl
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "3_place"}]
 read_db $results/$stage.odb
 set ::lane_views 1
-source $platform/setRC.tcl
+source flow/rc.tcl
 if {$stage eq "3_place"} {
     read_sdc $sdc_func
     estimate_parasitics -placement
@@ -14,8 +14,7 @@ if {$stage eq "3_place"} {
     set ::clock_tree_built 1
     read_sdc $sdc_func
     set_propagated_clock [all_clocks]
-    set_extraction_rules_file $platform/IHP_rcx_patterns.rules
-    extract_parasitics -for_timing
+    extract_parasitics -for_timing -ext_model_file [dict get $corner_rules $corner]
 }
 
 file mkdir $results/views

@@ -1,0 +1,33 @@
+# slack of every setup end at the slow corner and every hold end at the fast one, on the router's extraction of
+# a routed level: EXTRACTION=nominal (the kit's rules at both corners) or spread (flow/rc.tcl, as the ECO reads)
+source flow/$::env(LEVEL)_settings.tcl
+source flow/$::env(LEVEL)_backend.tcl
+source flow/corners.tcl
+read_db $::env(DB)
+set ::clock_tree_built 1
+read_sdc [set sdc_$::env(MODE)]
+set_propagated_clock [all_clocks]
+source flow/rc.tcl
+set out $::env(OUT)
+
+if {$::env(EXTRACTION) eq "nominal"} {
+    foreach corner {slow_1p08V_125C fast_1p32V_m40C} {
+        dict set corner_rules $corner $rules_nominal
+    }
+}
+foreach corner {slow_1p08V_125C fast_1p32V_m40C} {
+    extract_parasitics -allow_connection_faults -ext_model_file [dict get $corner_rules $corner]
+    write_spef $out.$corner.spef
+}
+foreach corner {slow_1p08V_125C fast_1p32V_m40C} {
+    read_spef -corner $corner $out.$corner.spef
+    file delete $out.$corner.spef
+}
+
+set handle [open $out w]
+foreach {side corner} {max slow_1p08V_125C min fast_1p32V_m40C} {
+    foreach end [find_timing_paths -path_delay $side -group_path_count 200000 -endpoint_path_count 1 -corner $corner] {
+        puts $handle "$side\t[get_full_name [get_property $end endpoint]]\t[get_property $end slack]"
+    }
+}
+close $handle
