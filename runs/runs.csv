@@ -19,7 +19,7 @@ chip_first_route,chip,6,final,-1.062,-1.062,0.077,2867,0,2283058,first detailed 
 chip_lane_abstract,chip,6,route,,,,,2,,two Metal3 spacing markers at lane pins: the abstract's obstruction covered the pin
 chip_reset_rtl,chip,6,final (scratch sign-off),-0.740,-0.740,-1.075,626,0,2283370,RTL with every register reset; shift hold cells on the reset net broke rpt_clk_q recovery; routing passed with ports on Metal5
 chip_reset_nets_kept,chip,6,final (scratch sign-off),-0.130,-0.130,-1.250,626,0,2283370,shift ECO leaves the reset cones alone; one func path and shift-mode hold and removal left
-chip_ci_current_rtl,chip,6,place,0.192,0.000,-2.669,,,2252176,current RTL (reset fixes, constant converter slices) placed by make ci in a fresh clone
+chip_ci_current_rtl,chip,6,place,0.192,0.000,-2.669,,,2252176,"current RTL (reset fixes, constant converter slices) placed by make ci in a fresh clone"
 chip_freeze_place,chip,6,place,0.028,0.000,-2.709,,,2250030,frozen RTL on the first outline; 53.1% of the core by the plan's utilization
 chip_first_whole,chip,6,final (sign-off),0.175,0.000,0.044,,50,2281831,first whole sign-off run; equiv and rtl stopped on the configuration; shift inputs held 5 ns against the scan budget
 chip_util52,chip,6,final (sign-off),0.089,0.000,0.048,345,56,2282968,core 1987.20 x 1988.28 um for 52%; every timing and equivalence check passed; density and four Metal4 notches at lane pins

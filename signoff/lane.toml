@@ -49,7 +49,7 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# pad cells' timing at each corner, for the chip bench that tests the lane where it stands
+# pad cells' timing at each corner
 [[corner]]
 name = "slow_1p08V_125C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
