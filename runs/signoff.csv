@@ -2,31 +2,29 @@ name,figure,value
 chip,bench_lag_cycles,8464
 chip,bench_report_latency_cycles,7
 chip,bench_track_cycles,43420
-chip,cell_area_um2,925496
+chip,cell_area_um2,934692
 chip,core_area_um2,3.95111e+06
 chip,die_area_um2,7.11822e+06
-chip,excepted_endpoints,1094
+chip,excepted_endpoints,1092
 chip,exceptions,21
-chip,hold_slack_ns,0.013377
+chip,hold_slack_ns,0.060711
 chip,max_delays_ns,64.999
 chip,period_ns,8.333
-chip,power_mw,93.1012
-chip,setup_slack_ns,0.166327
-chip,synth_cells,51460
-chip,timed_endpoints,31172
-chip,wire_length_um,4.38637e+06
-lane,bench_lag_cycles,8464
-lane,bench_report_latency_cycles,7
-lane,bench_track_cycles,43420
-lane,cell_area_um2,52292.8
+chip,power_mw,70.7892
+chip,setup_slack_ns,0.233968
+chip,synth_cells,51353
+chip,timed_endpoints,31171
+chip,wire_length_um,4.38102e+06
+lane,bench_result_latency_cycles,3
+lane,cell_area_um2,52670.2
 lane,core_area_um2,80423.3
 lane,die_area_um2,80423.3
 lane,excepted_endpoints,0
 lane,exceptions,1
-lane,hold_slack_ns,0.05076
+lane,hold_slack_ns,0.05579
 lane,period_ns,8.333
-lane,power_mw,3.8682
-lane,setup_slack_ns,2.53589
+lane,power_mw,5.51955
+lane,setup_slack_ns,2.52331
 lane,synth_cells,1678
 lane,timed_endpoints,3673
-lane,wire_length_um,109725
+lane,wire_length_um,110132
