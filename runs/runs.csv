@@ -34,3 +34,5 @@ chip_abstract_fill,chip,6,final (sign-off),0.419,0.000,0.037,,87,2289722,fill of
 chip_overhang,chip,6,final (sign-off slack),-0.033,-0.033,,,,,abstract keeps the lanes' shapes past the outline; irq missed by 0.033 ns; run stopped before its layout checks
 lane_bench_1,lane,,function (partial sign-off),,,,,,,lane_tb as the main bench: mutants 29 of 30 and 3 of 3; gatesim failed: clock_gate hit the watchdog from one random start
 lane_bench_3,lane,,function (partial sign-off),,,,,,,"design, bench, coverage, mutants and gatesim passed: mutants 29 of 30 and 3 of 3, lines and branches 100%; first is never reset survives"
+chip_spread_record,chip,6,final (partial sign-off with --record),0.234,0.000,0.061,,,934692,"ECO on each corner's spread of the extraction, setup margin 0.1 ns, hold 0.05 ns: bench, size, placement, routing, power, slack, constrained and exceptions passed; figures recorded"
+lane_spread_record,lane,,final (partial sign-off with --record),2.523,0.000,0.056,,,52670,"same flow at the lane, lane's own bench: eight checks passed; figures recorded"
