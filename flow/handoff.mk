@@ -156,7 +156,7 @@ $(HANDOFF)/merano_chip_%.lib: $(CHIP_DIR)/final.odb $(HANDOFF)/merano_chip_%.spe
 		LANE_VIEWS=$(LANE_VIEWS) timeout $(SESSION_LIMIT) $(LAYOUT) flow/handoff.tcl > $(DOCS)/handoff_model_$*.log 2>&1 \
 		|| { tail -n 20 $(DOCS)/handoff_model_$*.log; exit 1; }
 
-# the release: both levels to GDS, each level's sign-off at the release bars with its figures recorded, the own
+# the release: both levels to GDS, each level's sign-off at the release bars against the recorded figures, the own
 # checks, the documents and the hand-off views, from the checkout at one commit
 RELEASE := build/release
 
@@ -180,9 +180,9 @@ signoff: run-name
 	@echo "# release $(RUN_NAME) at commit $$(cat $(RELEASE)/commit), started $$(date '+%F %T'), wall time of each step" > $(RELEASE)/times.txt
 	$(call release_step,lane-final,$(release_make) lane-final)
 	$(call release_step,chip-final,$(release_make) chip-final)
-	$(call release_step,lane-signoff,signoff run signoff/lane.toml --release --record)
+	$(call release_step,lane-signoff,signoff run signoff/lane.toml --release)
 	$(call release_verdict,lane)
-	$(call release_step,chip-signoff,signoff run signoff/chip.toml --release --record)
+	$(call release_step,chip-signoff,signoff run signoff/chip.toml --release)
 	$(call release_verdict,chip)
 	$(call release_step,own-checks,$(release_make) own-checks)
 	$(call release_step,fourstate,$(release_make) fourstate)
