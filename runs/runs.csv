@@ -36,3 +36,5 @@ lane_bench_1,lane,,function (partial sign-off),,,,,,,lane_tb as the main bench: 
 lane_bench_3,lane,,function (partial sign-off),,,,,,,"design, bench, coverage, mutants and gatesim passed: mutants 29 of 30 and 3 of 3, lines and branches 100%; first is never reset survives"
 chip_spread_record,chip,6,final (partial sign-off with --record),0.234,0.000,0.061,,,934692,"ECO on each corner's spread of the extraction, setup margin 0.1 ns, hold 0.05 ns: bench, size, placement, routing, power, slack, constrained and exceptions passed; figures recorded"
 lane_spread_record,lane,,final (partial sign-off with --record),2.523,0.000,0.056,,,52670,"same flow at the lane, lane's own bench: eight checks passed; figures recorded"
+release_1.0_first,chip,6,final (release sign-off),0.234,0.000,0.061,,,934692,"fresh clone at 07e1af4: lane SIGNOFF PASS at release; chip 30 checks passed, record failed: power 103.91 mW against 70.79 recorded, because the recording run read no lane run of the new flow"
+chip_power_record,chip,6,final (partial sign-off with --record),,,,,,,"power alone, with the lane's release run beside it: 103.91 mW recorded"

@@ -10,7 +10,7 @@ chip,exceptions,21
 chip,hold_slack_ns,0.060711
 chip,max_delays_ns,64.999
 chip,period_ns,8.333
-chip,power_mw,70.7892
+chip,power_mw,103.907
 chip,setup_slack_ns,0.233968
 chip,synth_cells,51353
 chip,timed_endpoints,31171
