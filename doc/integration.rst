@@ -298,7 +298,7 @@ Pad cells: ``sg13g2_IOPadIn`` for inputs, ``sg13g2_IOPadOut16mA`` for outputs, `
 Hand-off
 ========
 
-The chip is handed off as the views below. ``make handoff`` builds them into ``build/handoff`` from the routed levels and their last whole sign-off runs, and writes ``MANIFEST.txt`` beside them with the SHA-256 sum of every file, the commit and the run. Figures in this section come from the chip's run ``chip_irq_budget`` (commit ``9a5c164``) and the lane's run ``lane_fill``. Both gave SIGNOFF PASS, and neither was a release run.
+The chip is handed off as the views below. ``make handoff`` builds them into ``build/handoff`` from the routed levels and their last whole sign-off runs, and writes ``MANIFEST.txt`` beside them with the SHA-256 sum of every file, the commit and the run. Figures in this section come from the release run ``release_1.0`` (commit ``7db98b9``), in which both levels gave SIGNOFF PASS with ``signoff run --release``.
 
 Views
 -----
@@ -382,39 +382,39 @@ The constraints assume that the board drives every input through an ``sg13g2_buf
      - rising ``cnv_clk``, 125 ns
      - setup 50 ns, hold 2 ns
      - input delay 75 ns max, 2 ns min
-     - +41.54, +2.31
+     - +38.47, +2.47
    * - ``spi_mosi``, ``spi_cs_n``
      - rising ``spi_sclk``, 100 ns
      - input delay 45 ns
      - input delay 45 ns max, 0 min
-     - +52.15, +0.40
+     - +51.62, +0.49
    * - ``spi_miso``
      - rising ``spi_sclk``
      - output delay 45 ns
      - output delay 45 ns max, 0 min
-     - +44.61, +2.90
+     - +43.98, +2.90
    * - ``rpt_data``, ``rpt_valid``
      - rising ``rpt_clk``
      - host setup 7.5 ns, hold 1.0 ns
      - output delay 7.5 ns max, -1.0 ns min against ``clk_rpt_out``
-     - +4.25, +1.41
+     - +3.94, +1.78
    * - ``rst_n``
      - asynchronous
      - none
      - one core period (8.333 ns) from the pad to the synchronisers, no hold
-     - +5.61
+     - +6.40
    * - ``irq``
      - asynchronous
      - none
      - one core period from its register to the pad, no hold
-     - +0.60
+     - +0.56
    * - every port in shift
      - rising ``clk``, 40 ns
      - 16 ns in and out
      - 16 ns max, 0 min, ``rst_n`` held at 1
-     - +13.13, +0.013
+     - +12.56, +0.199
 
-``rpt_clk`` is a generated clock at its pad, rising 1.5 core periods after the report registers are clocked, and carries no budget of its own. In shift it is only bounded to one period. The ``irq`` path has the least setup margin, because its pad takes 4.50 ns into 10 pF at the slow corner. The shift hold of +0.013 ns is from ``cnv_data[1]`` into the converter port's held word, and it holds for inputs that change no earlier than ``clk`` at the pads.
+``rpt_clk`` is a generated clock at its pad, rising 1.5 core periods after the report registers are clocked, and carries no budget of its own. In shift it is only bounded to one period. The ``irq`` path has the least setup margin, because its pad takes 4.50 ns into 10 pF at the slow corner. The ports' shift hold of +0.199 ns is from the converter inputs into the converter port's registers, and it holds for inputs that change no earlier than ``clk`` at the pads.
 
 Supplies and IR drop
 --------------------
@@ -440,7 +440,7 @@ Each edge has one pad of each supply, 16 in all. The core supply ``VDD`` is 1.08
      - ``sg13g2_IOPadIOVss``
      - 29, 46, 52, 62
 
-Sign-off's power analysis gives 93.1 mW at the typical corner on the testbench's workload run, 7.46 mW of it in the pads.
+Sign-off's power analysis gives 103.9 mW at the typical corner on the testbench's workload run, each lane counted with the 5.52 mW of its own workload run.
 
 The static IR drop budget is 2% of ``VDD`` per rail, 1.6% of it in the chip's grid and 0.4% inside a lane. The drop is counted from the supply pads, which the analysis takes as ideal sources, so the bond wires, the package and the board are outside the budget.
 
@@ -452,15 +452,15 @@ The static IR drop budget is 2% of ``VDD`` per rail, 1.6% of it in the chip's gr
      - Lane (limit 0.4%)
      - Sum (limit 2%)
    * - ``VDD``
-     - 0.881% (10.57 mV)
-     - 0.113%
-     - 0.994%
+     - 1.060% (12.72 mV)
+     - 0.157%
+     - 1.216%
    * - ``VSS``
-     - 0.776%
-     - 0.043%
-     - 0.819%
+     - 0.938% (11.25 mV)
+     - 0.060%
+     - 0.998%
 
-The sum is a bound, because the lane's worst pin need not lie under the chip's worst point. The grid's DC current is highest in the Metal1 rails, at 40.4% of the layer's limit.
+The sum is a bound, because the lane's worst pin need not lie under the chip's worst point. The grid's DC current is highest in the Metal1 rails, at 46.7% of the layer's limit.
 
 Scan chains
 -----------
@@ -539,7 +539,7 @@ In test mode the synchronisers are bypassed, and ``rst_n`` acts on every registe
 Checks left out or estimated
 ----------------------------
 
-The items below come from the notes of the sign-off reports of ``chip_irq_budget`` and ``lane_fill`` and from the run records.
+The items below come from the notes of the sign-off reports of the release run ``release_1.0`` and from the run records.
 
 .. list-table::
    :header-rows: 1
@@ -549,7 +549,7 @@ The items below come from the notes of the sign-off reports of ``chip_irq_budget
      - What stands in
    * - timing inside the lanes
      - Sign-off times the chip with the lane's Liberty views. These were written on the router's extraction, which holds one nominal RC model at every corner and reads about a tenth less wire capacitance than sign-off's. Paths and clock trees inside the lanes are therefore not seen at the chip.
-     - The own flat timing, with each lane's netlist and sign-off SPEF in place of its view, at the slow and fast corners. It gave func setup +0.127 ns, func hold +0.080 ns and shift hold +0.013 ns. It leaves out the typical corner and crosstalk.
+     - The own flat timing, with each lane's netlist and sign-off SPEF in place of its view, at the slow and fast corners. It gave func setup +0.233 ns, func hold +0.061 ns and shift hold +0.061 ns. It leaves out the typical corner and crosstalk.
    * - RC corners
      - The kit's extraction rules are nominal only. Max and min RC are their capacitance times 1.12 and 0.88.
      - 
@@ -566,13 +566,13 @@ The items below come from the notes of the sign-off reports of ``chip_irq_budget
      - Static, with ideal supplies at the pads. The pads' own current is left out, ``IOVDD`` and ``IOVSS`` are not analysed, and each level is judged apart.
      - The own IR check adds the two levels' worst drops against 2% and judges the grid's DC current against the technology LEF.
    * - power
-     - The activity comes from a simulation without cell delays, so glitch power is left out. Each lane counts with the 3.87 mW of its own run.
+     - The activity comes from a simulation without cell delays, so glitch power is left out. Each lane counts with the 5.52 mW of its own run.
      - 
    * - utilization
      - Sign-off counts each lane's whole outline as a macro (57.9%).
-     - The own utilization check counts the lanes' cells, as the plan defines it: 51.9% placed, 53.5% routed.
+     - The own utilization check counts the lanes' cells, as the plan defines it: 52.0% placed, 53.8% routed.
    * - DRC
-     - The lanes, SRAMs, pads and bond pads are black boxes, and the chip is checked around each lane's abstract, so no run has read the merged GDS flat. The 748 markers where the kit's bond pad meets its I/O cell (``Pad.fR``) are noted and not counted. The kit's extra rules left 35 minimum-area markers on Metal2 and Metal3 (``M2.d``, ``M3.d``), all inside the lanes' outlines where only the abstract stands, and these are not counted either. At a release, sign-off leaves the extra rules out for a layout of over 10,000 cells, so the chip's release run will check the main rules and density only.
+     - The lanes, SRAMs, pads and bond pads are black boxes, and the chip is checked around each lane's abstract, so no run has read the merged GDS flat. The 748 markers where the kit's bond pad meets its I/O cell (``Pad.fR``) are noted and not counted. The kit's extra rules left 35 minimum-area markers on Metal2 and Metal3 (``M2.d``, ``M3.d``), all inside the lanes' outlines where only the abstract stands, and these are not counted either. Those markers are from the run ``chip_irq_budget``. At a release, sign-off leaves the extra rules out for a layout of over 10,000 cells, so the chip's release run checked the main rules and density only.
      - The lane's own run, which passed the main and extra rules on its layout.
    * - LVS
      - The same black boxes as DRC.
@@ -587,5 +587,5 @@ The items below come from the notes of the sign-off reports of ``chip_irq_budget
      - The shift simulation has zero delays. Capture is neither simulated nor timed, and neither the functional paths through the chain multiplexers nor the SRAMs' own test logic is exercised.
      - Static timing of the shift mode.
    * - release
-     - Neither level has had a ``--release`` run. The lane's would fail its control mutants (66.7% against 70%), because its own testbench does not count at a release.
+     - Both levels passed ``signoff run --release`` in the release run. One lane mutant survives ("first is never reset"), because no document gives the sums a value between a reset and the next ``first``.
      - 

@@ -38,3 +38,4 @@ chip_spread_record,chip,6,final (partial sign-off with --record),0.234,0.000,0.0
 lane_spread_record,lane,,final (partial sign-off with --record),2.523,0.000,0.056,,,52670,"same flow at the lane, lane's own bench: eight checks passed; figures recorded"
 release_1.0_first,chip,6,final (release sign-off),0.234,0.000,0.061,,,934692,"fresh clone at 07e1af4: lane SIGNOFF PASS at release; chip 30 checks passed, record failed: power 103.91 mW against 70.79 recorded, because the recording run read no lane run of the new flow"
 chip_power_record,chip,6,final (partial sign-off with --record),,,,,,,"power alone, with the lane's release run beside it: 103.91 mW recorded"
+release_1.0,both,6,final (release sign-off),0.234,0.000,0.061,,,934692,"make signoff in a fresh clone at 7db98b9, 2,152 s: lane and chip SIGNOFF PASS with --release (28 and 31 checks), own checks, documents and hand-off views; lane setup +2.523 ns hold +0.056 ns"

@@ -4,41 +4,46 @@ MERANO-TRK is a 64-target USBL transponder tracker sold as a standalone chip in 
 
 <img src="runs/pictures/chip_route.png" width="360" alt="routed chip: pad ring, seven SRAMs, two rows of lanes">
 
-The picture is the routed chip of run `chip_irq_budget` (runs/chip_signoff.rst); runs/pictures/lane_route.png shows the routed lane.
+The picture is the routed chip of the release run `release_1.0` (runs/release_1.0.rst); runs/pictures/lane_route.png shows the routed lane. Its block labels print cut short (see the open items); the specification (Floorplan) names where each SRAM and lane stands.
 
 ## Status
 
-**Both levels give SIGNOFF PASS** from whole runs of `signoff run` in func and shift modes at the slow, typical and fast corners: the lane (run `lane_fill`, 27 checks passed) and the chip (run `chip_irq_budget`, 30 checks passed, with `--record`). `signoff/pending` is empty. Neither run is a `--release` run; see the open items.
+**Release 1.0 is built from commit 7db98b9**, tagged `v1.0`. In one `make signoff RUN_NAME=release_1.0` from a fresh clone with an empty build folder, both levels were rebuilt to GDS and **both gave SIGNOFF PASS with `signoff run --release`**: the lane with 28 checks passed and the chip with 31, in func and shift modes at the slow, typical and fast corners, with the figures within 2% of those recorded in runs/signoff.csv. `signoff/pending` is empty. The own checks, the generated documents and the hand-off views come from the same run, which took 36 minutes (runs/release_1.0.rst).
 
 The RTL is frozen at commit 7fe924e (runs/rtl_freeze.rst); later RTL changes need a reason from a sign-off report, a review finding or a failing test.
 
-Figures below come from commit 829794e and the runs named; the runs are recorded in `runs/` (runs/runs.csv and one record for each stage).
+Figures below come from the release run `release_1.0` at commit 7db98b9 unless another run is named; runs/runs.csv lists every run, and runs/ holds a record of each that decided something.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, routed lane, both modes, three corners | setup and hold not negative | setup +2.536 ns, hold +0.051 ns | lane sign-off, run `lane_fill` |
-| Core clock, routed chip, both modes, three corners | setup and hold not negative | setup +0.166 ns, hold +0.013 ns | chip sign-off, run `chip_irq_budget` |
-| Flat timing across chip and lanes (own check) | not negative | func setup +0.127 ns, hold +0.080 ns; shift hold +0.013 ns | `make flat-timing`, runs/chip_signoff.rst |
+| Core clock, routed lane, both modes, three corners | setup and hold not negative | setup +2.523 ns, hold +0.056 ns | lane sign-off, `--release` |
+| Core clock, routed chip, both modes, three corners | setup and hold not negative | setup +0.234 ns, hold +0.061 ns | chip sign-off, `--release` |
+| Flat timing across chip and lanes (own check) | not negative | func setup +0.233 ns, hold +0.061 ns; shift hold +0.061 ns | `make own-checks` in the release run |
 | Lag of all codes, bins and channels | 10,000 cycles | 8,464 cycles at six lanes | sign-off bench figure |
 | All 64 tracks after the window closes | 120,000 cycles | 43,420 in the workload | sign-off bench figure |
 | Report latency without contention | 7 cycles | exactly 7, also on the routed netlist (gatesim) | sign-off bench and gatesim |
-| Cells at synthesis, chip level and lane | estimate 18,000 and 1,600, planned 52,000 and 3,200 (corrected to the sizes measured at six lanes) | 51,460 and 1,678 | sign-off `size`, runs `chip_irq_budget` and `lane_fill` |
-| Core utilization at RTL freeze | 52% | placed 51.9%, routed 53.5% | `make utilization` |
-| Die and core | square | die 2,668 x 2,668 um, core 1,987.20 x 1,988.28 um | flow/README.rst |
-| Static IR drop | 2% per rail (1.6% chip, 0.4% lane) | chip 0.881%, lane 0.113%, 0.994% added | sign-off ir, `make ir-em` |
-| Signal layers | Metal1 to Metal5 | lane Metal2 to Metal4, chip Metal1 to Metal5 | routed databases |
+| Cells at synthesis, chip level and lane | estimate 18,000 and 1,600; planned 52,000 and 3,200 (the chip's corrected to its size measured at six lanes, 51,460 at the first synthesis) | 51,353 and 1,678 | sign-off `size` |
+| Die area (outline at RTL freeze) | at most 7,118,224 um2 | 7,118,224 um2 (2,668 x 2,668 um), core 1,987.20 x 1,988.28 um | sign-off `placement`, flow/README.rst |
+| Core utilization | 52% | placed 52.0%, routed 53.8% | `make own-checks` |
+| Static IR drop | 2% per rail (1.6% chip, 0.4% lane) | VDD: chip 1.060%, lane 0.157%, 1.216% added; VSS 0.998% added | sign-off ir, `make own-checks` |
+| Signal layers | Metal1 to Metal5 | lane Metal2 to Metal4, chip Metal1 to Metal5 | sign-off routing |
 | Seal ring, fill, density | present, density passing | passing | chip sign-off drc |
-| DRC and LVS | clean | clean at both levels | sign-off runs |
+| DRC and LVS | clean | clean at both levels (the chip's extra DRC rules are not run at a release of over 10,000 cells) | sign-off drc, lvs |
 | Coverage | 90% lines and branches | chip 95.0% lines, 91.4% branches; lane 100% | sign-off coverage |
-| Sign-off at every level | SIGNOFF PASS | lane PASS, chip PASS | runs/signoff.csv |
+| Mutants | 85% of all, 70% of control | chip 93.3% and 95%; lane 96.7% and 100% | sign-off mutants, `--release` |
+| Flow's post-route timing against sign-off | within 2% of the period (0.167 ns) | setup -0.119 to +0.014 ns, hold within 0.005 ns at the 20 worst ends | runs/extraction.rst, on the layout of run `chip_irq_budget` |
+| Sign-off at every level | SIGNOFF PASS | lane PASS, chip PASS, both `--release` | runs/release_1.0.rst |
 
 Open at this commit:
 
-- Not a release: `signoff run --release` of the lane fails its control mutants (66.7% against 70%), because the extra lane testbench that catches the survivor does not count there, and the chip's pins cannot show it. The chip was not run with `--release`, so its extra DRC rules were not run.
-- The cell count is about twice the planned 31,000 (detector, rotator, tracker and measurement unit).
-- The router's own extraction reads about a tenth less wire capacitance than sign-off's and counts the bond pads' plates; the flow keeps margins and a flow-only irq budget for it (flow/README.rst).
-- Chip hold at sign-off is +0.013 ns, thin.
-- CI last passed (8 of 8, about 16 minutes) in a fresh clone at commit 118cc7a; it was not run again at this commit.
+- The cell count is about 1.7 times the 31,000 of the requirements (detector, rotator, tracker and measurement unit); the locked plan is corrected to 52,000 at the chip level.
+- Antenna at the lanes' inputs still rests on 678 diodes beside them, because the router's antenna check judges the chip's wires into a lane by the abstract's own ratio. Protecting the inputs inside the lane was not tried (runs/closure.rst).
+- The router still counts each bond pad's plate into its pad's net, so the flow reads the pads' outside paths 1.4 to 2.8 ns slower than sign-off, and `irq` keeps a flow-only budget (flow/README.rst, Extraction and repair margins). Global route keeps its 0.4 ns setup margin and a fifth of each slew and load limit, which were set before the extraction's cause was found and were not measured again.
+- One lane mutant survives ("first is never reset"), since no document gives the sums a value between a reset and the next `first` (runs/lane_mutants.rst).
+- The layout scripts call some of the router's own commands and options (the routed repair, the extraction's `-for_timing` and `-allow_connection_faults`, the final route), which the tools rule would keep in tools/.
+- `.ci/run` checks for the tools it uses but installs only Python's numpy; it installs no system packages.
+- The picture's block labels print cut short; the router's picture command takes no labels without a display.
+- CI passed 8 of 8 in a fresh clone with an empty home folder at the release commit 7db98b9 (about 10 minutes). Commits after it change only documents and run records.
 
 ## Tools
 
@@ -54,12 +59,14 @@ The test command, which CI runs through `.ci/run`, is:
 
     make lane chip               both levels through placement (LANES=6 by default)
     make lane-final chip-final   both levels routed, with GDS, seal ring, fill and pictures (about 10 minutes)
-    make signoff                 every level to GDS, then the sign-off command at each level (about an hour
-                                 at the chip), the four-state and scan checks, the own checks, the generated
-                                 documents and the hand-off views
+    make signoff RUN_NAME=NAME   the release: both levels to GDS, signoff run --release at each level (about
+                                 25 minutes at the chip), the own checks, the four-state and scan checks, the
+                                 generated documents and the hand-off views; logs and times in build/release
     make own-checks              flat timing across both levels, static IR and DC current, utilization
     make bus-plan pad-list RUN_NAME=NAME   doc/bus_plan.rst and doc/pads.rst from the routed chip
-    make handoff                 GDS, LEF, Liberty, netlists, SPEF and SDC in build/handoff, with checksums
+    make handoff RUN_NAME=NAME   GDS, LEF, Liberty, netlists (also with supplies), SPEF and SDC in build/handoff,
+                                 with a manifest of checksums, commit, run and step
+    make release-reports RUN_NAME=NAME   timing and IR excerpts of the sign-off runs in runs/release_reports.rst
     python3 model/gen_cases.py   regenerate the test cases from the reference model
 
 Run `make lane-final chip-final` in sequence (not with `-j`): the chip is synthesised against the routed lane's views, which `lane-final` writes.
