@@ -20,7 +20,8 @@ build/%/4_cts.odb: build/%/3_place.odb flow/cts.tcl flow/%_backend.tcl
 	RESULTS=build/$* LEVEL=$* LANE_VIEWS=$(LANE_VIEWS) $(LAYOUT) flow/cts.tcl 2>&1 | tee build/$*/4_cts.log
 
 $(CHIP)/4_cts.odb: flow/chip_clocks.tcl
-$(CHIP)/5_1_grt.odb: flow/lane_diodes.tcl
+$(LANE)/5_1_grt.odb: flow/lane_input_diodes.tcl
+$(CHIP)/5_1_grt.odb: flow/irq_reset_tap.tcl
 
 build/%/5_1_grt.odb: build/%/4_cts.odb flow/global_route.tcl
 	RESULTS=build/$* LEVEL=$* LANE_VIEWS=$(LANE_VIEWS) $(LAYOUT) flow/global_route.tcl 2>&1 | tee build/$*/5_1_grt.log

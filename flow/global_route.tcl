@@ -11,9 +11,13 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use $dont_use
 
-# the chip: a diode beside each lane input, which the router's antenna check does not see
+# the lane: a diode on each input, so that the chip's wires into the lane cannot break the antenna rule
+if {$level eq "lane"} {
+    source flow/lane_input_diodes.tcl
+}
+# the chip: irq's reset gate on the root of the reset tree
 if {$level eq "chip"} {
-    source flow/lane_diodes.tcl
+    source flow/irq_reset_tap.tcl
 }
 
 # routing layers and capacity
