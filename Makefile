@@ -94,9 +94,10 @@ include flow/handoff.mk
 # pictures of the placed levels, drawn from their DEF
 pictures: runs/pictures/lane_place.png runs/pictures/chip_place.png
 
-runs/pictures/%_place.png: build/%/3_place.odb flow/picture.tcl
+runs/pictures/%_place.png: build/%/3_place.odb flow/picture.tcl flow/picture_labels.py
 	mkdir -p runs/pictures
 	QT_QPA_PLATFORM=offscreen LEVEL=$* LANE_VIEWS=$(LANE_VIEWS) DEF=build/$*/3_place.def WIDTH=$(PICTURE_WIDTH) PNG=$@ openroad -no_init -no_splash -exit flow/picture.tcl
+	$(if $(filter chip,$*),$(PICTURE_LABELS) -rd design=build/$*/3_place.def -rd png=$@)
 
 clean-lane:
 	rm -rf $(LANE)

@@ -102,6 +102,11 @@ lane-signoff: $(LANE)/final.gds
 chip-signoff: $(CHIP)/final.gds
 	signoff run signoff/chip.toml
 
-runs/pictures/%_route.png: build/%/final.def flow/picture.tcl
+runs/pictures/%_route.png: build/%/final.def flow/picture.tcl flow/picture_labels.py
 	mkdir -p runs/pictures
 	QT_QPA_PLATFORM=offscreen LEVEL=$* LANE_VIEWS=$(LANE_VIEWS) DEF=$< WIDTH=$(PICTURE_WIDTH) PNG=$@ openroad -no_init -no_splash -exit flow/picture.tcl
+	$(if $(filter chip,$*),$(PICTURE_LABELS) -rd design=$< -rd png=$@)
+
+# the chip's blocks and SRAMs named by instance on its pictures
+PICTURE_LABELS = klayout -zz -r flow/picture_labels.py -rd width=$(PICTURE_WIDTH) \
+	-rd lefs="$(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(PLATFORM)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(LANE_VIEWS)/corr_lane.lef"

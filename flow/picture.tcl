@@ -13,5 +13,8 @@ read_def $::env(DEF)
 if {[info exists ::env(AREA)]} {
     save_image -area $::env(AREA) -width $::env(WIDTH) $::env(PNG)
 } else {
-    save_image -width $::env(WIDTH) $::env(PNG)
+    # the die alone, so that the labels' script can lay its frames pixel for pixel over it
+    set die [[ord::get_db_block] getDieArea]
+    set unit [[ord::get_db_block] getDbUnitsPerMicron]
+    save_image -area [lmap v [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($v) / $unit} }] -width $::env(WIDTH) $::env(PNG)
 }
