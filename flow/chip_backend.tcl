@@ -32,7 +32,7 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set eco_hold_margin 0.05
 set eco_setup_margin 0.1
 # The flow's own irq miss, which sign-off does not see, never closes, so a round counts for any gain.
-set eco_repair_options {-skip_design -all_gains -repair_args {-skip_buffering}}
+set eco_repair_options {no_design_repair any_gain sizes_only}
 
 # ports on the Metal5 of their pad's pin: signals stay at Metal5 and below, ports too
 set port_pin_layer Metal5

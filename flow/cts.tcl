@@ -4,6 +4,7 @@ source flow/corners.tcl
 read_db $results/3_place.odb
 read_sdc $sdc_func
 source $platform/setRC.tcl
+source tools/layout.tcl
 set_dont_use $dont_use
 
 # port buffers
@@ -18,7 +19,7 @@ if {$port_buffers} {
 # Liberty limits every pin to a fanout of 8, clock nets too, so leaf clusters hold eight sinks at most
 set_cts_config -sink_clustering_size 8
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size 8 -max_skew $cts_max_skew {*}$cts_options
+build_clock_tree 8 $cts_max_skew $cts_options
 if {[info exists tree_balance]} {
     source $tree_balance
 }

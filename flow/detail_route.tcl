@@ -17,7 +17,7 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
-extract_parasitics -for_timing
+extract_for_timer
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3

@@ -17,7 +17,7 @@ set_dont_use $dont_use
 # each corner on its own spread of the extraction, as sign-off reads it
 proc remaining {stage} {
     foreach {corner rules} [list slow_1p08V_125C $::rules_late fast_1p32V_m40C $::rules_early] {
-        extract_parasitics -allow_connection_faults -ext_model_file $rules
+        extract_for_spef $rules
         write_spef $::results/eco_${::mode}_$corner.spef
     }
     foreach corner {slow_1p08V_125C fast_1p32V_m40C} {
@@ -33,7 +33,7 @@ proc remaining {stage} {
         capacitance [sta::max_capacitance_violation_count] \
         fanout [sta::max_fanout_violation_count] \
         antennas [check_antennas] \
-        wiring [check_wiring]]
+        wiring [wiring_faults]]
     puts "eco $::mode $stage: $counts"
     return $counts
 }
@@ -66,12 +66,12 @@ if {$timing_misses > 0 || [dict get $before hold_slack] < $eco_hold_margin || [d
     remove_fillers
     set middle $before
     if {[dict get $before hold_slack] < $eco_hold_margin} {
-        repair_routed_timing -hold_margin $eco_hold_margin -extract_args [list -for_timing -ext_model_file $rules_early] {*}$eco_repair_options
+        routed_hold_repair $eco_hold_margin $rules_early $eco_repair_options
         set middle [remaining hold]
     }
     set late_misses [expr {[dict get $middle setup_ends] + [dict get $middle slew] + [dict get $middle capacitance] + [dict get $middle fanout]}]
     if {$late_misses > 0 || [dict get $middle setup_slack] < $eco_setup_margin} {
-        repair_routed_timing -skip_hold -setup_margin $eco_setup_margin -extract_args [list -for_timing -ext_model_file $rules_late] {*}$eco_repair_options
+        routed_setup_repair $eco_setup_margin $rules_late $eco_repair_options
     }
     filler_placement $fill_cells
     global_connect
@@ -82,7 +82,7 @@ if {[dict get $before antennas] > 0} {
     repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
     detailed_route
 }
-set markers [finish_route]
+set markers [finish_routing]
 puts "eco router markers: $markers"
 check_placement
 

@@ -14,7 +14,7 @@ if {$stage eq "3_place"} {
     set ::clock_tree_built 1
     read_sdc $sdc_func
     set_propagated_clock [all_clocks]
-    extract_parasitics -for_timing -ext_model_file [dict get $corner_rules $corner]
+    extract_for_timer [dict get $corner_rules $corner]
 }
 
 file mkdir $results/views

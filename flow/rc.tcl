@@ -1,3 +1,6 @@
+# the layout tool's own commands, behind the project's procedures
+source tools/layout.tcl
+
 # the platform's wire values for estimates
 source $platform/setRC.tcl
 
@@ -24,4 +27,4 @@ set rules_nominal $platform/IHP_rcx_patterns.rules
 set rules_late build/rcx/late.rules
 set rules_early build/rcx/early.rules
 set corner_rules [dict create slow_1p08V_125C $rules_late typ_1p20V_25C $rules_nominal fast_1p32V_m40C $rules_early]
-set_extraction_rules_file $rules_late
+default_extraction_rules $rules_late

@@ -13,10 +13,7 @@ Clock tree and ports
 
 Sign-off wants a buffer at every port, and the placed lane had none, so the clock-tree stage first puts an ``sg13g2_buf_2`` on each input and output (111 and 269). The tree then clusters eight sinks a leaf, for the libraries' fanout limit of 8, and the SDC is read again with ``::clock_tree_built`` set, so that the port budgets count from the registers' mean arrival before timing repair.
 
-.. code-block:: text
-
-   [INFO CTS-0018]     Created 108 clock buffers.
-   [INFO CTS-0901]  Latency 675.4 - 796.9 ps, skew 121.5 ps, largest slew at a register 76.6 ps, wire 7551 um
+The tree stage's log gave 108 clock buffers, a latency of 675.4 to 796.9 ps (skew 121.5 ps), a largest slew at a register of 76.6 ps and 7,551 um of clock wire.
 
 Routing
 =======
