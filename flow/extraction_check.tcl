@@ -1,5 +1,6 @@
 # slack of every setup end at the slow corner and every hold end at the fast one, on the router's extraction of
-# a routed level: EXTRACTION=nominal (the kit's rules at both corners) or spread (flow/rc.tcl, as the ECO reads)
+# a routed level: EXTRACTION=nominal (the kit's rules at both corners) or spread (flow/rc.tcl, as the ECO reads);
+# or, on the database after global route, EXTRACTION=global_route (the estimate that repair there reads)
 source flow/$::env(LEVEL)_settings.tcl
 source flow/$::env(LEVEL)_backend.tcl
 source flow/corners.tcl
@@ -7,21 +8,33 @@ read_db $::env(DB)
 set ::clock_tree_built 1
 read_sdc [set sdc_$::env(MODE)]
 set_propagated_clock [all_clocks]
-source flow/rc.tcl
 set out $::env(OUT)
 
-if {$::env(EXTRACTION) eq "nominal"} {
-    foreach corner {slow_1p08V_125C fast_1p32V_m40C} {
-        dict set corner_rules $corner $rules_nominal
+if {$::env(EXTRACTION) eq "global_route"} {
+    # the estimate that repair at global route reads: the global routes again, on the platform's wire values
+    # alone, as that stage sets them
+    source $platform/setRC.tcl
+    set_routing_layers -signal $signal_layers
+    foreach {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
     }
-}
-foreach corner {slow_1p08V_125C fast_1p32V_m40C} {
-    extract_parasitics -allow_connection_faults -ext_model_file [dict get $corner_rules $corner]
-    write_spef $out.$corner.spef
-}
-foreach corner {slow_1p08V_125C fast_1p32V_m40C} {
-    read_spef -corner $corner $out.$corner.spef
-    file delete $out.$corner.spef
+    global_route
+    estimate_parasitics -global_routing
+} else {
+    source flow/rc.tcl
+    if {$::env(EXTRACTION) eq "nominal"} {
+        foreach corner {slow_1p08V_125C fast_1p32V_m40C} {
+            dict set corner_rules $corner $rules_nominal
+        }
+    }
+    foreach corner {slow_1p08V_125C fast_1p32V_m40C} {
+        extract_for_spef [dict get $corner_rules $corner]
+        write_spef $out.$corner.spef
+    }
+    foreach corner {slow_1p08V_125C fast_1p32V_m40C} {
+        read_spef -corner $corner $out.$corner.spef
+        file delete $out.$corner.spef
+    }
 }
 
 set handle [open $out w]
