@@ -46,3 +46,19 @@ utilization:
 	rm -f $(CHECKS)/utilization.rpt
 	timeout $(CHECK_TIMEOUT) python3 flow/utilization.py $(addprefix --lef ,$(UTILIZATION_LEFS)) --lanes $(LANES) \
 		--stage placed $(CHIP_PLACED) $(LANE_PLACED) --stage final $(CHIP_FINAL) $(LANE_FINAL) --report $(CHECKS)/utilization.rpt
+
+# the estimate at global route against the routed chip's extraction on sign-off's spread, on the same netlist,
+# for the margins of repair at global route (runs/grt_margins_table.rst); RUN_NAME names the layout's run
+GRT_PORTS := clk cnv_chan cnv_clk cnv_data cnv_frame cnv_iq cnv_ping irq rpt_clk rpt_data rpt_valid rst_n scan_en \
+	spi_cs_n spi_miso spi_mosi spi_sclk test_mode
+.PHONY: grt-margins
+grt-margins: $(CHIP)/5_1_grt.odb $(CHIP)/5_2_route.odb flow/extraction_check.tcl flow/grt_error_table.py
+	@test -n "$(RUN_NAME)" || { echo "grt-margins: give RUN_NAME, the run that built the chip"; exit 1; }
+	mkdir -p $(CHECKS)/grt
+	RESULTS=$(CHIP) LEVEL=chip MODE=func LANE_VIEWS=$(LANE_VIEWS) DB=$(CHIP)/5_1_grt.odb EXTRACTION=global_route \
+		OUT=$(CHECKS)/grt/grt_func.tsv LOADS=$(CHECKS)/grt/grt_loads.tsv $(LAYOUT) flow/extraction_check.tcl > $(CHECKS)/grt/grt_func.log 2>&1
+	RESULTS=$(CHIP) LEVEL=chip MODE=func LANE_VIEWS=$(LANE_VIEWS) DB=$(CHIP)/5_2_route.odb EXTRACTION=spread \
+		OUT=$(CHECKS)/grt/route_func.tsv LOADS=$(CHECKS)/grt/route_loads.tsv $(LAYOUT) flow/extraction_check.tcl > $(CHECKS)/grt/route_func.log 2>&1
+	python3 flow/grt_error_table.py --grt $(CHECKS)/grt/grt_func.tsv --routed $(CHECKS)/grt/route_func.tsv --leave-out irq \
+		--grt-loads $(CHECKS)/grt/grt_loads.tsv --routed-loads $(CHECKS)/grt/route_loads.tsv $(addprefix --outside ,$(GRT_PORTS)) \
+		--title "Global route against the routed chip, func mode, run $(RUN_NAME)" > runs/grt_margins_table.rst

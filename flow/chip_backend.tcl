@@ -6,10 +6,10 @@ set cts_max_skew 0.25
 set cts_options {}
 set tree_balance flow/chip_clocks.tcl
 set hold_margin 0.1
-# Sign-off reads the slow corner's wires 12% heavier than the kit's nominal extraction, and the global route's
-# estimates are nominal. Setup repair at global route therefore aims 0.4 ns above zero and design repair
-# keeps a fifth of each slew and load limit in hand; these were set on the nominal extraction and were not
-# measured again.
+# The global route's estimates read setup optimistic against the routed chip on sign-off's spread: on run
+# chip_irq_tap by a median of 0.126 ns over the 200 worst ends, 0.310 ns at the 95th percentile and 0.562 ns at
+# most (flow/README.rst). Setup repair at global route aims 0.4 ns above zero, beyond the 95th percentile, and
+# design repair keeps a fifth of each slew and load limit in hand, which was not measured.
 set grt_setup_margin 0.4
 set grt_load_margin 20
 set grt_design_again 1

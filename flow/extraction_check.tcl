@@ -44,3 +44,17 @@ foreach {side corner} {max slow_1p08V_125C min fast_1p32V_m40C} {
     }
 }
 close $handle
+
+# with LOADS set, the capacitance of every net and the slew at its driver, at the slow corner
+if {[info exists ::env(LOADS)]} {
+    set handle [open $::env(LOADS) w]
+    foreach net [get_nets *] {
+        set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $drivers] != 1} {
+            continue
+        }
+        puts $handle "[get_full_name $net]\t[get_property $net capacitance]\t[get_property $drivers slew_max]"
+    }
+    close $handle
+}
+

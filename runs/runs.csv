@@ -39,3 +39,9 @@ lane_spread_record,lane,,final (partial sign-off with --record),2.523,0.000,0.05
 release_1.0_first,chip,6,final (release sign-off),0.234,0.000,0.061,,,934692,"fresh clone at 07e1af4: lane SIGNOFF PASS at release; chip 30 checks passed, record failed: power 103.91 mW against 70.79 recorded, because the recording run read no lane run of the new flow"
 chip_power_record,chip,6,final (partial sign-off with --record),,,,,,,"power alone, with the lane's release run beside it: 103.91 mW recorded"
 release_1.0,both,6,final (release sign-off),0.234,0.000,0.061,,,934692,"make signoff in a fresh clone at 7db98b9, 2,152 s: lane and chip SIGNOFF PASS with --release (28 and 31 checks), own checks, documents and hand-off views; lane setup +2.523 ns hold +0.056 ns"
+lane_input_diodes,lane,,final (whole sign-off),2.529,0.000,0.052,,0,52921,"112 antenna diodes inside the lane on its gate-fed inputs, abstract gives each ANTENNADIFFAREA 2.0154: 28 checks passed"
+chip_input_diodes,chip,6,final (partial sign-off: slack antenna electrical),-0.189,-0.189,0.066,,,,"no diodes beside the lanes, 10 from the chip's antenna repair: antenna and electrical passed; irq missed by 0.189 ns, its gate six buffers deep in the reset tree"
+chip_irq_tap,chip,6,final (partial sign-off: slack antenna electrical),0.216,0.000,0.059,,,,"irq's reset gate moved onto the reset tree's root at global route: slack, antenna and electrical passed; irq +0.514 ns"
+chip_irq_tap_whole,chip,6,final (whole sign-off),0.216,0.000,0.059,,0,915770,"30 checks passed, DRC and LVS among them; record failed: cell area -2.0% and wire length -5.1% against the release figures; the stricter antenna deck found 0 items here and 0 on release_1.0"
+lane_diodes_record,lane,,final (partial sign-off with --record),2.529,0.000,0.052,,,52921,"bench, size, placement, routing, power, slack, constrained and exceptions passed; figures recorded"
+chip_tap_record,chip,6,final (partial sign-off with --record),0.216,0.000,0.059,,,915770,"the same eight checks passed, power 102.22 mW with each lane's own run; figures recorded"
