@@ -298,7 +298,7 @@ Pad cells: ``sg13g2_IOPadIn`` for inputs, ``sg13g2_IOPadOut16mA`` for outputs, `
 Hand-off
 ========
 
-The chip is handed off as the views below. ``make handoff`` builds them into ``build/handoff`` from the routed levels and their last whole sign-off runs, and writes ``MANIFEST.txt`` beside them with the SHA-256 sum of every file, the commit and the run. Figures in this section come from the release run ``release_1.0`` (commit ``7db98b9``), in which both levels gave SIGNOFF PASS with ``signoff run --release``.
+The chip is handed off as the views below. ``make handoff`` builds them into ``build/handoff`` from the routed levels and their last whole sign-off runs, and writes ``MANIFEST.txt`` beside them with the SHA-256 sum of every file, the commit and the run. Figures in this section come from the release run ``release_1.1`` (commit ``dd047d9``), in which both levels gave SIGNOFF PASS with ``signoff run --release``.
 
 Views
 -----
@@ -382,39 +382,39 @@ The constraints assume that the board drives every input through an ``sg13g2_buf
      - rising ``cnv_clk``, 125 ns
      - setup 50 ns, hold 2 ns
      - input delay 75 ns max, 2 ns min
-     - +38.47, +2.47
+     - +39.94, +2.44
    * - ``spi_mosi``, ``spi_cs_n``
      - rising ``spi_sclk``, 100 ns
      - input delay 45 ns
      - input delay 45 ns max, 0 min
-     - +51.62, +0.49
+     - +51.88, +0.38
    * - ``spi_miso``
      - rising ``spi_sclk``
      - output delay 45 ns
      - output delay 45 ns max, 0 min
-     - +43.98, +2.90
+     - +44.47, +2.89
    * - ``rpt_data``, ``rpt_valid``
      - rising ``rpt_clk``
      - host setup 7.5 ns, hold 1.0 ns
      - output delay 7.5 ns max, -1.0 ns min against ``clk_rpt_out``
-     - +3.94, +1.78
+     - +4.49, +1.32
    * - ``rst_n``
      - asynchronous
      - none
      - one core period (8.333 ns) from the pad to the synchronisers, no hold
-     - +6.40
+     - +6.29
    * - ``irq``
      - asynchronous
      - none
      - one core period from its register to the pad, no hold
-     - +0.56
+     - +0.51
    * - every port in shift
      - rising ``clk``, 40 ns
      - 16 ns in and out
      - 16 ns max, 0 min, ``rst_n`` held at 1
-     - +12.56, +0.199
+     - +12.98, +0.134
 
-``rpt_clk`` is a generated clock at its pad, rising 1.5 core periods after the report registers are clocked, and carries no budget of its own. In shift it is only bounded to one period. The ``irq`` path has the least setup margin, because its pad takes 4.50 ns into 10 pF at the slow corner. The ports' shift hold of +0.199 ns is from the converter inputs into the converter port's registers, and it holds for inputs that change no earlier than ``clk`` at the pads.
+``rpt_clk`` is a generated clock at its pad, rising 1.5 core periods after the report registers are clocked, and carries no budget of its own. In shift it is only bounded to one period. The ``irq`` path has the least setup margin, because its pad takes 4.50 ns into 10 pF at the slow corner. The ports' shift hold of +0.134 ns is from ``spi_mosi`` into the SPI slave's shift register, and it holds for inputs that change no earlier than ``clk`` at the pads. The slacks are the worst of the sign-off paths that start or end at each group of ports in run ``release_1.1``, at any corner, as ``flow/port_slack.py`` reads them from the run's timing reports.
 
 Supplies and IR drop
 --------------------
@@ -440,7 +440,7 @@ Each edge has one pad of each supply, 16 in all. The core supply ``VDD`` is 1.08
      - ``sg13g2_IOPadIOVss``
      - 29, 46, 52, 62
 
-Sign-off's power analysis gives 103.9 mW at the typical corner on the testbench's workload run, each lane counted with the 5.52 mW of its own workload run.
+Sign-off's power analysis gives 102.2 mW at the typical corner on the testbench's workload run, each lane counted with the 5.49 mW of its own workload run.
 
 The static IR drop budget is 2% of ``VDD`` per rail, 1.6% of it in the chip's grid and 0.4% inside a lane. The drop is counted from the supply pads, which the analysis takes as ideal sources, so the bond wires, the package and the board are outside the budget.
 
@@ -452,15 +452,15 @@ The static IR drop budget is 2% of ``VDD`` per rail, 1.6% of it in the chip's gr
      - Lane (limit 0.4%)
      - Sum (limit 2%)
    * - ``VDD``
-     - 1.060% (12.72 mV)
+     - 1.047% (12.57 mV)
      - 0.157%
-     - 1.216%
+     - 1.204%
    * - ``VSS``
-     - 0.938% (11.25 mV)
+     - 0.926% (11.11 mV)
      - 0.060%
-     - 0.998%
+     - 0.986%
 
-The sum is a bound, because the lane's worst pin need not lie under the chip's worst point. The grid's DC current is highest in the Metal1 rails, at 46.7% of the layer's limit.
+The sum is a bound, because the lane's worst pin need not lie under the chip's worst point. The grid's DC current is highest in the Metal1 rails, at 42.6% of the layer's limit.
 
 Scan chains
 -----------
@@ -539,7 +539,7 @@ In test mode the synchronisers are bypassed, and ``rst_n`` acts on every registe
 Checks left out or estimated
 ----------------------------
 
-The items below come from the notes of the sign-off reports of the release run ``release_1.0`` and from the run records.
+The items below come from the notes of the sign-off reports of the release run ``release_1.1`` and from the run records.
 
 .. list-table::
    :header-rows: 1
@@ -549,7 +549,7 @@ The items below come from the notes of the sign-off reports of the release run `
      - What stands in
    * - timing inside the lanes
      - Sign-off times the chip with the lane's Liberty views. These were written on the router's extraction, which holds one nominal RC model at every corner and reads about a tenth less wire capacitance than sign-off's. Paths and clock trees inside the lanes are therefore not seen at the chip.
-     - The own flat timing, with each lane's netlist and sign-off SPEF in place of its view, at the slow and fast corners. It gave func setup +0.233 ns, func hold +0.061 ns and shift hold +0.061 ns. It leaves out the typical corner and crosstalk.
+     - The own flat timing, with each lane's netlist and sign-off SPEF in place of its view, at the slow and fast corners. It gave func setup +0.215 ns, func hold +0.059 ns and shift hold +0.059 ns. It leaves out the typical corner and crosstalk.
    * - RC corners
      - The kit's extraction rules are nominal only. Max and min RC are their capacitance times 1.12 and 0.88.
      - 
@@ -560,7 +560,7 @@ The items below come from the notes of the sign-off reports of the release run `
      - The output pads' Liberty limits their load to 0.7 to 2.6 pF, below the board's 10 pF. Sign-off holds the 20 output pins that face the board to the range of their delay tables (10 to 30 pF) and does not judge their slew. Sign-off's extraction counts no capacitance for the bond pads' plates, which the router's extraction puts at 1.6 pF a pad.
      - 
    * - antenna
-     - Not checked at the bond pads and at the inputs of the output pads, whose LEF gives no gate area. At the lanes' inputs only the kit's deck as sign-off runs it was used, and the stricter copy of the deck was not run.
+     - Not checked at the bond pads and at the inputs of the output pads, whose LEF gives no gate area. Each lane protects its 112 gate-fed inputs with diodes inside it, and its abstract gives them their diffusion area. A stricter copy of the kit's deck, which counts a diode only from the layer that joins it, found nothing on the chip's GDS of run ``chip_irq_tap`` (runs/lane_input_diodes.rst); it is not a sign-off check.
      - 
    * - IR drop
      - Static, with ideal supplies at the pads. The pads' own current is left out, ``IOVDD`` and ``IOVSS`` are not analysed, and each level is judged apart.
@@ -570,7 +570,7 @@ The items below come from the notes of the sign-off reports of the release run `
      - 
    * - utilization
      - Sign-off counts each lane's whole outline as a macro (57.9%).
-     - The own utilization check counts the lanes' cells, as the plan defines it: 52.0% placed, 53.8% routed.
+     - The own utilization check counts the lanes' cells, as the plan defines it: 51.9% placed, 53.4% routed.
    * - DRC
      - The lanes, SRAMs, pads and bond pads are black boxes, and the chip is checked around each lane's abstract, so no run has read the merged GDS flat. The 748 markers where the kit's bond pad meets its I/O cell (``Pad.fR``) are noted and not counted. The kit's extra rules left 35 minimum-area markers on Metal2 and Metal3 (``M2.d``, ``M3.d``), all inside the lanes' outlines where only the abstract stands, and these are not counted either. Those markers are from the run ``chip_irq_budget``. At a release, sign-off leaves the extra rules out for a layout of over 10,000 cells, so the chip's release run checked the main rules and density only.
      - The lane's own run, which passed the main and extra rules on its layout.

@@ -22,13 +22,13 @@ Levels and sizes
      - ``merano_chip`` (pad ring, seal ring, fill, ``merano_core``)
      - 1
      - 18,000
-     - 51,353, run ``release_1.0`` (51,460 at the first synthesis)
+     - 51,493, run ``release_1.1`` (51,460 at the first synthesis)
      - 52,000
    * - lane
      - ``corr_lane`` (hardened)
      - ``LANES``
      - 1,600
-     - 1,678, run ``release_1.0``
+     - 1,678, run ``release_1.1``
      - 3,200
 
 ``LANES`` is a parameter of ``merano_chip`` and ``merano_core``. It is 6, 8 or 10, because the lanes stand in two rows, and it is chosen at the first synthesis so that the cells of all levels together come nearest 31,000. Every choice came out at more than twice that figure, and six lanes came nearest, so ``LANES`` is 6 and the planned sizes are corrected to those measured at six lanes. The chip level's figure leaves out the cells inside the lanes. ``corr_lane`` has no parameters, so every copy is the same macro. ``G = ceil(64 / LANES)`` is the number of code groups.
@@ -362,29 +362,29 @@ The static IR drop limit of 2% per rail is shared as 1.6% at the chip level and 
 Implementation risks
 ====================
 
-Six parts of the requirements were known risks for the layout. The table gives how the design meets each and the figures of the release run ``release_1.0`` at commit ``7db98b9``. Setup slack is sign-off's at ``slow_1p08V_125C`` and hold slack at ``fast_1p32V_m40C``, both with sign-off's parasitics. Bus latencies and slacks are those of :doc:`bus_plan`.
+Six parts of the requirements were known risks for the layout. The table gives how the design meets each and the figures of the release run ``release_1.1`` at commit ``dd047d9``. Setup slack is sign-off's at ``slow_1p08V_125C`` and hold slack at ``fast_1p32V_m40C``, both with sign-off's parasitics. Bus latencies and slacks are those of :doc:`bus_plan`.
 
 .. list-table::
    :header-rows: 1
 
    * - Risk
      - How it is met
-     - Figure, run ``release_1.0``
+     - Figure, run ``release_1.1``
    * - The 96-bit sample word and the 64-bit template word leave SRAMs pinned at the core's south edge and must reach every lane.
      - ``doppler_rot`` registers the history's read data in a capture row in the channel between ``u_hist0`` and ``u_hist1``, and ``corr_sched`` captures the template word and narrows it to the 10-bit field. Both then travel lane to lane through two registers in each lane, so the data inputs of each lane are driven by its neighbour alone.
-     - Sample word setup +0.233 ns (the rotator's sums after the capture row, the chip's worst path), hold +0.129 ns. Template word setup +1.804 ns, hold +0.176 ns. Latency 5 cycles to lane 0 and 15 to lane 5.
+     - Sample word setup +0.329 ns (into the rotator's capture row), hold +0.171 ns. Template word setup +1.736 ns, hold +0.125 ns. Latency 5 cycles to lane 0 and 15 to lane 5.
    * - The 960 result bits of six lanes converge on the detector.
      - A lane drives ``res_out`` only in its own slot and zero otherwise, so the detector takes the OR of all lanes. Both rows of lanes face the 80 um detector channel with their ``res_out`` pins, and the results are registered at the lane's output and at the detector's input.
-     - Setup +0.334 ns into ``u_detector.in_order[3]``, hold +0.137 ns. Timed flat with each lane's netlist and parasitics, the chip's worst setup is +0.233 ns.
+     - Setup +0.548 ns into ``u_detector.in_order[1]``, hold +0.132 ns. Timed flat with each lane's netlist and parasitics, the chip's worst setup is +0.215 ns (``u_meas_assoc.big_q``, away from the lanes).
    * - The detection path must reach the east pads within seven cycles.
      - ``rpt_port`` stands beside the east pads. The first report word passes the detector's declaration registers, the transport station and the output registers (edges 5 to 7 in Latency stages). The last two load on every second edge, in phase with the pass ends.
-     - Setup +0.861 ns on the path, and +3.94 ns at ``rpt_data`` with the host's 7.5 ns of setup.
+     - Setup +0.444 ns on the path, and +4.49 ns at ``rpt_data`` with the host's 7.5 ns of setup.
    * - The SRAM strips split the core.
      - The SRAMs stand in two bands along the south and north edges, at the west and east ends of the core, which leaves a gap of about 418 um at its middle for the wires between the halves. The units that read an SRAM sit in the channel beside it (the capture row between the history SRAMs, ``imm_tracker`` under the track SRAMs, ``meas_assoc`` under ``u_cand``).
-     - Routed with no marker. Setup +0.380 ns from a ``u_trk0`` read, hold +0.061 ns into ``u_hist1``, the chip's worst hold in both modes.
+     - Routed with no marker. Setup +0.271 ns from a ``u_trk0`` read, hold +0.059 ns into ``u_cand``'s address, the chip's worst hold in both modes.
    * - The tracker's multiply-accumulate must close at 1.08 V.
      - One pipelined engine serves the whole filter. It multiplies a 24-bit operand by a 12-bit slice of the other in each cycle, with the product, accumulation, shift and rounding in stages of their own (:doc:`spec/tracker`, Engine).
-     - Setup +0.669 ns inside the engine at the slow corner (the multiplier into its product register), +0.404 ns from a track SRAM read into it. All 64 tracks in 43,420 cycles against 120,000.
+     - Setup +0.572 ns inside the engine at the slow corner (the multiplier into its product register), +0.307 ns from a track SRAM read into it. All 64 tracks in 43,420 cycles against 120,000.
    * - Pass and report latency must be fixed.
      - Passes follow each other without a gap from even timestamps, and each lane runs two cycles behind the one before it, so every pass ends on an even timestamp and every report leaves at a ``clk_rpt`` edge. The stages from a lane's result to the pads are fixed, and no block reset moves the divider's phase.
      - Every lag 8,464 cycles and every report 7 cycles in the testbench, the least equal to the most. The routed netlist passes the same runs from four start states.

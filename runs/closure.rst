@@ -59,4 +59,4 @@ The chip was synthesised again against the lane's new views, whose arcs now carr
 Antenna at the lane inputs
 --------------------------
 
-Not changed. The lane's abstract already carries each input pin's gate area (``ANTENNAGATEAREA`` on 113 inputs, as the abstract writer gives it); the router's antenna check judges the chip's wires into a lane by the abstract's own area ratio and finds nothing, while sign-off's counts the chip's Metal3 and Metal4 against the gate area alone. The 678 diodes beside the lane inputs therefore stay. Protecting the inputs inside the lane, so that the abstract gives each input a diffusion area, was not tried in this round.
+Not changed. The lane's abstract already carries each input pin's gate area (``ANTENNAGATEAREA`` on 113 inputs, as the abstract writer gives it); the router's antenna check judges the chip's wires into a lane by the abstract's own area ratio and finds nothing, while sign-off's counts the chip's Metal3 and Metal4 against the gate area alone. The 678 diodes beside the lane inputs therefore stay. Protecting the inputs inside the lane, so that the abstract gives each input a diffusion area, was not tried in this round; the next round did it (runs/lane_input_diodes.rst).

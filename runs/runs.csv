@@ -45,3 +45,4 @@ chip_irq_tap,chip,6,final (partial sign-off: slack antenna electrical),0.216,0.0
 chip_irq_tap_whole,chip,6,final (whole sign-off),0.216,0.000,0.059,,0,915770,"30 checks passed, DRC and LVS among them; record failed: cell area -2.0% and wire length -5.1% against the release figures; the stricter antenna deck found 0 items here and 0 on release_1.0"
 lane_diodes_record,lane,,final (partial sign-off with --record),2.529,0.000,0.052,,,52921,"bench, size, placement, routing, power, slack, constrained and exceptions passed; figures recorded"
 chip_tap_record,chip,6,final (partial sign-off with --record),0.216,0.000,0.059,,,915770,"the same eight checks passed, power 102.22 mW with each lane's own run; figures recorded"
+release_1.1,both,6,final (release sign-off),0.216,0.000,0.059,,0,915766,"make signoff in a fresh clone at dd047d9, 1,886 s: lane and chip SIGNOFF PASS with --release (28 and 31 checks), own checks, documents and hand-off views; lane setup +2.529 ns hold +0.052 ns"
