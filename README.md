@@ -32,7 +32,7 @@ Figures below come from the release run `release_1.1` at commit dd047d9 unless a
 | Antenna | the kit's rules | passing at both levels; 112 diodes inside each lane, 10 from the chip's repair (685 at the chip in release 1.0) | sign-off antenna, runs/lane_input_diodes.rst |
 | Coverage | 90% lines and branches | chip 95.0% lines, 91.4% branches; lane 100% | sign-off coverage |
 | Mutants | 85% of all, 70% of control | chip 93.3% and 95%; lane 96.7% and 100% | sign-off mutants, `--release` |
-| Flow's post-route timing against sign-off | within 2% of the period (0.167 ns) | setup -0.119 to +0.014 ns, hold within 0.005 ns at the 20 worst ends | runs/extraction.rst, on the layout of run `chip_irq_budget` |
+| Flow's post-route timing against sign-off | within 2% of the period (0.167 ns) | setup -0.110 to -0.003 ns, hold -0.000 to +0.006 ns at the 20 worst ends of func mode | runs/extraction.rst, on the layout of `release_1.1` |
 | Sign-off at every level | SIGNOFF PASS | lane PASS, chip PASS, both `--release` | runs/release_1.1.rst |
 
 Open at this commit:
@@ -42,7 +42,7 @@ Open at this commit:
 - Global route's setup estimate was measured against the routed chip and its 0.4 ns aim kept (runs/grt_margins_table.rst); the fifth of each slew and load limit that design repair keeps in hand there is not sized from that measurement: routed loads reach 1.5 times the estimate at the 95th percentile and about twice at the 99th. Sign-off's electrical check passed.
 - One lane mutant survives ("first is never reset"), since no document gives the sums a value between a reset and the next `first` (runs/lane_mutants.rst).
 - The stricter copy of the kit's antenna deck found nothing on the chip, but it was not seen to fail on an unprotected input (runs/lane_input_diodes.rst).
-- CI passed 8 of 8 in a fresh clone with an empty home folder at the release commit dd047d9 (about 10 minutes).
+- CI passed 8 of 8 in fresh clones with an empty home folder at the release commit dd047d9 and at 8a641e4, which adds the release's documents (about 11 minutes each); later commits change only documents and run records.
 
 ## Tools
 
