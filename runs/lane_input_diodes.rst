@@ -52,7 +52,7 @@ The kit's cumulative rule allows a ratio of 200 without a diode and 3,200 and mo
      - 0 items (1,157 s)
      - 0 items (1,188 s)
 
-The last row is the stricter copy of the kit's antenna deck that the sign-off tool's notes give for hardened blocks: the diode flag is dropped, and a gate's ratio on each layer counts as zero only where the diode is already joined at that layer. It was made from the kit's deck by the three substitutions of those notes into a scratch folder, and run on the release chip's GDS and on this round's, with four threads. It found nothing on either layout. It was not seen to fail on a layout with an unprotected input, so it stands as a reading, not as a check of this project's.
+The last row is the stricter copy of the kit's antenna deck that the sign-off tool's notes give for hardened blocks: the diode flag is dropped, and a gate's ratio on each layer counts as zero only where the diode is already joined at that layer. It was made from the kit's deck by the three substitutions of those notes into a scratch folder, and run on the release chip's GDS and on this round's, with four threads. It found nothing on either layout. To see it fail, the release chip's DEF was merged again with the 678 diodes beside the lanes taken out (and the release's lane, which has none inside): the deck then flagged 106 gates inside the lanes (102 in lane 3, 4 in lane 0) against the ratio of 200 from Metal4 up, and 6 of them from Metal3 up (430 items, 1,321 s). So the deck does see an unprotected lane input, and both protected layouts are clean. It is a reading made by hand, not a check of the project's build.
 
 The lane itself kept its timing and size (lane whole sign-off run, 28 passed): setup +2.529 ns, hold +0.052 ns at the fast corner (release +2.523 and +0.056), cell area 52,921 um2 (52,670), utilization 65.8% (65.5%), power 5.49 mW (5.52).
 

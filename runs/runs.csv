@@ -46,3 +46,4 @@ chip_irq_tap_whole,chip,6,final (whole sign-off),0.216,0.000,0.059,,0,915770,"30
 lane_diodes_record,lane,,final (partial sign-off with --record),2.529,0.000,0.052,,,52921,"bench, size, placement, routing, power, slack, constrained and exceptions passed; figures recorded"
 chip_tap_record,chip,6,final (partial sign-off with --record),0.216,0.000,0.059,,,915770,"the same eight checks passed, power 102.22 mW with each lane's own run; figures recorded"
 release_1.1,both,6,final (release sign-off),0.216,0.000,0.059,,0,915766,"make signoff in a fresh clone at dd047d9, 1,886 s: lane and chip SIGNOFF PASS with --release (28 and 31 checks), own checks, documents and hand-off views; lane setup +2.529 ns hold +0.052 ns"
+antenna_deck_unprotected,chip,6,final (stricter antenna deck by hand),,,,,,,"release_1.0 chip with its 678 beside-lane diodes taken out, merged with the release lane: 106 lane gates over the ratio of 200 (430 items), so the deck sees an unprotected lane input"

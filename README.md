@@ -41,7 +41,7 @@ Open at this commit:
 - The router still counts each bond pad's plate into its pad's net, so the flow reads the pads' outside paths 1.4 to 2.8 ns slower than sign-off, and `irq` keeps a flow-only budget (flow/README.rst, Extraction and repair margins). For the same kind of reason the flow's func ECO reports hold misses at `rpt_data` at the slow corner (worst -0.176 ns) that sign-off, timing one corner at a time, does not see (+1.32 ns there): the forwarded clock's latency mixes the corners when both are loaded.
 - Global route's setup estimate was measured against the routed chip and its 0.4 ns aim kept (runs/grt_margins_table.rst); the fifth of each slew and load limit that design repair keeps in hand there is not sized from that measurement: routed loads reach 1.5 times the estimate at the 95th percentile and about twice at the 99th. Sign-off's electrical check passed.
 - One lane mutant survives ("first is never reset"), since no document gives the sums a value between a reset and the next `first` (runs/lane_mutants.rst).
-- The stricter copy of the kit's antenna deck found nothing on the chip, but it was not seen to fail on an unprotected input (runs/lane_input_diodes.rst).
+- The stricter copy of the kit's antenna deck (clean on the chip, 106 gates flagged in the lanes once the protection is taken out) ran by hand, not from the build (runs/lane_input_diodes.rst).
 - CI passed 8 of 8 in fresh clones with an empty home folder at the release commit dd047d9 and at 8a641e4, which adds the release's documents (about 11 minutes each); later commits change only documents and run records.
 
 ## Tools
