@@ -61,3 +61,8 @@ proc routed_setup_repair {margin rules options} {
     repair_routed_timing -skip_hold -setup_margin $margin -extract_args [list -for_timing -ext_model_file $rules] \
         {*}[routed_repair_args $options]
 }
+
+# setup repair goes on past an end that it cannot reach, to every end within reach
+proc repair_reachable_ends {} {
+    set_opt_config -close_reachable 1
+}
