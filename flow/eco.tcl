@@ -14,11 +14,18 @@ set_propagated_clock [all_clocks]
 source flow/rc.tcl
 set_dont_use $dont_use
 
-# each corner on its own spread of the extraction, as sign-off reads it
+# Each corner on its own spread of the extraction, as sign-off reads it. With PORT_NETS=pins the nets from the
+# bond pads to the pad cells are left out, as sign-off reads them (flow/spef_without_ports.py); the release 1.1
+# chip was built without this.
+set port_nets [expr {[info exists ::env(PORT_NETS)] ? $::env(PORT_NETS) : "extracted"}]
 proc remaining {stage} {
     foreach {corner rules} [list slow_1p08V_125C $::rules_late fast_1p32V_m40C $::rules_early] {
         extract_for_spef $rules
         write_spef $::results/eco_${::mode}_$corner.spef
+        if {$::port_nets eq "pins"} {
+            exec python3 flow/spef_without_ports.py $::results/eco_${::mode}_$corner.spef $::results/eco_${::mode}_$corner.pins.spef
+            file rename -force $::results/eco_${::mode}_$corner.pins.spef $::results/eco_${::mode}_$corner.spef
+        }
     }
     foreach corner {slow_1p08V_125C fast_1p32V_m40C} {
         read_spef -corner $corner $::results/eco_${::mode}_$corner.spef
