@@ -254,8 +254,8 @@ Registers
    * - 0x01
      - ``VERSION``
      - R
-     - 0x0100
-     - bits 15:8 version, bits 7:0 ``LANES``
+     - 0x0206
+     - bits 15:8 version (0x01 in release 1.1, 0x02 from release 1.2), bits 7:0 ``LANES`` (6)
    * - 0x02
      - ``CTRL``
      - RW
@@ -346,6 +346,11 @@ Registers
      - R
      - 0
      - bits 15:0 of the same
+   * - 0x14 to 0x17
+     - ``CODE_EN0`` to ``CODE_EN3``
+     - RW
+     - 0xFFFF
+     - bit ``n`` of ``CODE_EN`` ``k`` enables code ``16 k + n`` (from release 1.2)
    * - 0x18 to 0x1F
      - tracker parameters
      - RW
@@ -376,6 +381,22 @@ The block resets in ``CTRL`` hold their logic in reset while the bit is 1 (:doc:
 
 ``irq`` is high while any bit of ``EVENTS`` is set whose bit in ``IRQ_MASK`` is set. ``EVENTS`` bits are set by hardware and cleared by writing 1; a set and a clear in the same cycle leave the bit set.
 
+Code enables
+------------
+
+From release 1.2, ``CODE_EN0`` to ``CODE_EN3`` switch off the codes that the host does not track, for example codes with no transponder deployed. Their reset value enables every code, which gives release 1.1's behaviour. They are reset by ``rst_n`` only, and keep their values through ``RST_CORR`` and ``RST_TRK``.
+
+A disabled code is correlated, held, declared and measured as before, and its arrivals keep their four candidate slots, because association compares every candidate with the other codes' slots when it rejects cross-code ghosts. Two things change:
+
+- A declaration of a disabled code makes no detection report and does not set ``DETECTION``. It therefore cannot set ``RPT_OVERFLOW``. ``CAND_OVERFLOW`` and ``MEAS_OVERFLOW`` are set as for an enabled code.
+- Association gives a disabled target no arrival, so the tracker treats it as a target whose arrivals were all rejected (:doc:`spec/tracker`).
+
+For a report, the enable bit is read when the code's word 0 is fetched for the pass that declares it, or for the close-out sweep. A write that completes in the core domain before that fetch applies to the declaration, and one that completes after it does not. A pass's fetch is made about 250 cycles before its declaration, and the next pass starts before the current one declares, so for a write made while lags run the order is free for the passes already started. During the close-out sweep, the fetch of code ``c`` is the cycle given by the timestamp of the code's sweep report.
+
+For association, the bit of target ``t`` is read when its association starts. Targets are associated in the order 0 to 63, each while the tracker updates the target before it. A write made while ``STATUS.TRACKING`` is 1 applies to the targets whose association starts after it completes, and the order is free for the target being associated. A host that needs a defined result writes ``CODE_EN`` while ``TRACKING`` is 0.
+
+An SPI write completes in the core domain within 6 core cycles after the 24th rising edge of ``spi_sclk``.
+
 Template access
 ---------------
 
@@ -396,6 +417,10 @@ Requests that meet
      - Outcome
    * - SPI write of a register and a hardware update of the same bit of ``EVENTS`` in one cycle
      - the bit stays set
+   * - ``CODE_EN`` write and the fetch of a code's word 0 for a pass or the sweep
+     - the write applies to the code's declaration if it completes before the fetch; for passes already started the order is free
+   * - ``CODE_EN`` write while ``STATUS.TRACKING`` is 1
+     - applies to the targets whose association starts after the write; for the target being associated the order is free
    * - SPI template access and a running lag
      - access refused, ``ACCESS_ERROR``
    * - SPI track read and a tracker access

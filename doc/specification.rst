@@ -178,6 +178,13 @@ When the lag with the window's last sample has ended, a close-out sweep reads ev
 
 Each declaration makes one detection report and one measurement request to ``meas_assoc``. A declaration while the measurement queue is full is still reported, but it is not measured, and the event ``MEAS_OVERFLOW`` is set.
 
+Code enables
+------------
+
+From release 1.2 (``VERSION`` bits 15:8 at 0x02), registers ``CODE_EN0`` to ``CODE_EN3`` enable each code, and all are enabled after ``rst_n``. A disabled code is still declared and measured, and its arrivals keep their candidate slots, so that association can still reject its ghosts in the other codes. Its declarations make no detection report and set no ``DETECTION`` event, and association gives its target no arrival.
+
+The detector reads the enable bit of a code when it fetches the code's word 0, for a pass or for the close-out sweep, and keeps it in the lane's entry beside the declaration decision. The declaration then gains one AND term. A vector taken at the start of a pass would not serve, because the next pass starts before the current one makes its declarations. ``meas_assoc`` reads the bit of a target when its association starts. The interface document gives the outcome of a write that meets a fetch or a running association (Code enables).
+
 Measurement and association
 ===========================
 

@@ -30,7 +30,7 @@ The results of a pass are counted: the ``n``-th ``res_valid_or`` pulse of a pass
 Per-code state in u_peak
 ========================
 
-Each lane has an entry that holds word 0 of its code for the next pass, with the declaration decision and the cross-code flag. A lane's entry is fetched for a pass only after it has been written back from the previous one. A code is therefore never read while its write-back is pending, even when ``GROUPS`` is 1 and a pass revisits the codes of the one before. Two assertions check this and that every entry is loaded before its result reaches the input register.
+Each lane has an entry that holds word 0 of its code for the next pass, with the declaration decision and the cross-code flag. From release 1.2 the entry also holds the code's enable bit from ``CODE_EN``, read in the cycle in which word 0 is read from ``u_peak`` for a pass or the sweep, so a sweep report's timestamp is the cycle of that read. ``det_valid``, which makes the report and the ``DETECTION`` event, is the declaration ANDed with that bit; the measurement request and the write-back of word 0 are as for an enabled code. A lane's entry is fetched for a pass only after it has been written back from the previous one. A code is therefore never read while its write-back is pending, even when ``GROUPS`` is 1 and a pass revisits the codes of the one before. Two assertions check this and that every entry is loaded before its result reaches the input register.
 
 Each result with a live code also takes a slot at edge 2 that holds its 160-bit channel data. The slot is freed at edge 4 unless the result is a new peak, in which case words ``4 c + 1`` to ``4 c + 3`` are written one a cycle. Slot writes come first on the port, so that a slot whose last word is written in a cycle can take the result of that cycle. Lane ``i`` of a pass then needs its slot from cycle ``1 + 2 i`` to cycle ``6 + 3 i`` at the latest, and four slots (five at ten lanes) cover a pass in which every lane holds a new peak. An assertion checks that a slot is always free.
 

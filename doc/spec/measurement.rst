@@ -244,7 +244,7 @@ Gate and choice
 
 If ``assoc_active`` is 1, a candidate is inside the gate when ``(x - px)^2 <= gx``, ``(y - py)^2 <= gy`` and ``(z - pz)^2 <= gz``, with the differences and squares taken exactly (a difference of ``2^20`` or more in magnitude is always outside). A candidate outside gets outcome 3. If ``assoc_active`` is 0, there is no gate.
 
-The chosen arrival is the candidate left with the smallest ``Lp``, the lowest slot on a tie; it is the direct path, and later arrivals of the same code are taken as multipath. ``assoc_found`` is 1 and ``assoc_x``, ``assoc_y`` and ``assoc_z`` carry its position. If no candidate is left, ``assoc_found`` is 0 and the position is zero.
+The chosen arrival is the candidate left with the smallest ``Lp``, the lowest slot on a tie; it is the direct path, and later arrivals of the same code are taken as multipath. ``assoc_found`` is 1 and ``assoc_x``, ``assoc_y`` and ``assoc_z`` carry its position. If no candidate is left, ``assoc_found`` is 0 and the position is zero. From release 1.2 the target's bit of ``CODE_EN`` is read when the request is taken, and for a disabled target ``assoc_found`` is 0 and the position zero whatever is left; the scan of the slots, the rejections and the cycles taken are those of an enabled target.
 
 After the choice the outcomes of the four slots of code ``t`` are written back. Empty slots stay all zeros. The scan of later targets reads only the valid bit, lag and sum, so the write-back changes no other result.
 
