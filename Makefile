@@ -87,6 +87,9 @@ $(CHIP)/3_place.checked: $(CHIP)/3_place.odb flow/check_floorplan.tcl flow/shift
 # clock tree, routing, ECO, GDS and sign-off stages
 include flow/backend.mk
 
+# release 1.2: the functional ECO on the routed chip
+include flow/eco.mk
+
 # own checks beside sign-off, the documents generated from the routed chip, and the hand-off views
 include flow/checks.mk
 include flow/handoff.mk
@@ -110,7 +113,7 @@ CI := build/ci
 EQUIV := build/equiv
 UNITS := $(CI)/units
 CI_SEED := 1
-CI_PARTS := ci-model ci-units ci-fourstate ci-function ci-flow ci-scan ci-early ci-equiv
+CI_PARTS := ci-model ci-units ci-fourstate ci-function ci-eco ci-flow ci-scan ci-early ci-equiv
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 BENCH_TIMEOUT := 1200
 VERILATE := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(THREADS)
@@ -202,6 +205,15 @@ function-lane:
 function-chip:
 	mkdir -p $(CI)
 	$(call signoff_partial,signoff/chip.toml,$(CI)/chip_function,--only $(FUNCTION_CHECKS))
+
+# the ECO's changed sources: the model's cases, the unit benches and sign-off's function checks of the changed RTL
+.PHONY: ci-eco function-eco
+ci-eco: function-eco fourstate-eco
+	cd $(ECO_SRC) && python3 model/gen_cases.py --check && python3 model/test_model.py
+
+function-eco: $(ECO)/design.json
+	mkdir -p $(CI)
+	$(call signoff_partial,signoff/chip_eco.toml,$(CI)/chip_eco_function,--only $(FUNCTION_CHECKS))
 
 # both levels through placement, with the stage checks and the floorplan checks
 ci-flow: lane chip

@@ -6,7 +6,7 @@ CHIP_DIR ?= $(CHIP)
 LANE_DIR ?= $(LANE)
 CHIP_SIGNOFF ?= build/signoff/chip
 LANE_SIGNOFF ?= build/signoff/lane
-RUN_COMMIT ?= $(shell git describe --always --dirty)
+RUN_COMMIT ?= $(shell git rev-parse --short=7 HEAD)$(shell git diff --quiet HEAD -- || echo -dirty)
 LANE_RUN_NAME ?= $(RUN_NAME)
 
 DOCS := build/docs
@@ -55,9 +55,10 @@ HANDOFF_FILES = merano_chip.gds corr_lane.gds merano_chip.lef corr_lane.lef mera
 	merano_chip_lvs.v corr_lane_lvs.v merano_chip_func.sdc $(notdir $(wildcard constraints/*.sdc)) \
 	$(foreach corner,$(CORNERS),merano_chip_$(corner).lib corr_lane_$(corner).lib merano_chip_$(corner).spef corr_lane_$(corner).spef)
 
-step.merano_chip.gds = chip-final flow/fill.py
+chip_stage = $(if $(filter $(ECO),$(CHIP_DIR)),eco-final,chip-final)
+step.merano_chip.gds = $(chip_stage) flow/fill.py
 step.corr_lane.gds = lane-final flow/fill.py
-step.merano_chip.v = chip-final flow/eco.tcl
+step.merano_chip.v = $(chip_stage) flow/eco.tcl
 step.corr_lane.v = lane-final flow/eco.tcl
 step.merano_chip_lvs.v = handoff flow/handoff.tcl netlist
 step.corr_lane_lvs.v = handoff flow/handoff.tcl netlist
@@ -156,9 +157,12 @@ $(HANDOFF)/merano_chip_%.lib: $(CHIP_DIR)/final.odb $(HANDOFF)/merano_chip_%.spe
 		LANE_VIEWS=$(LANE_VIEWS) timeout $(SESSION_LIMIT) $(LAYOUT) flow/handoff.tcl > $(DOCS)/handoff_model_$*.log 2>&1 \
 		|| { tail -n 20 $(DOCS)/handoff_model_$*.log; exit 1; }
 
-# the release: both levels to GDS, each level's sign-off at the release bars against the recorded figures, the own
-# checks, the documents and the hand-off views, from the checkout at one commit
+# the release: both levels and the ECO to GDS, each one's sign-off at the release bars against the recorded figures,
+# the own checks, the documents and the hand-off views of the ECO's layout, from the checkout at one commit
 RELEASE := build/release
+
+# the own checks, documents and hand-off views take the ECO's layout and its sign-off run
+ECO_VIEWS := CHIP_DIR=$(ECO) CHIP_SIGNOFF=build/signoff/chip_eco CHIP_PLACED=$(ECO)/5_2_route.def CHIP_FINAL=$(ECO)/final.def
 
 # steps reach make through a variable, so that make -n lists them and starts none
 release_make = $(MAKE) --no-print-directory RUN_NAME=$(RUN_NAME) RUN_COMMIT=$$(cat $(RELEASE)/commit)
@@ -180,16 +184,19 @@ signoff: run-name
 	@echo "# release $(RUN_NAME) at commit $$(cat $(RELEASE)/commit), started $$(date '+%F %T'), wall time of each step" > $(RELEASE)/times.txt
 	$(call release_step,lane-final,$(release_make) lane-final)
 	$(call release_step,chip-final,$(release_make) chip-final)
+	$(call release_step,eco-final,$(release_make) eco-final)
 	$(call release_step,lane-signoff,signoff run signoff/lane.toml --release)
 	$(call release_verdict,lane)
 	$(call release_step,chip-signoff,signoff run signoff/chip.toml --release)
 	$(call release_verdict,chip)
-	$(call release_step,own-checks,$(release_make) own-checks)
-	$(call release_step,fourstate,$(release_make) fourstate)
-	$(call release_step,scan-shift,$(release_make) scan-shift)
-	$(call release_step,bus-plan,$(release_make) bus-plan)
-	$(call release_step,pad-list,$(release_make) pad-list)
-	$(call release_step,release-reports,$(release_make) release-reports)
-	$(call release_step,handoff,$(release_make) handoff)
+	$(call release_step,chip_eco-signoff,signoff run signoff/chip_eco.toml --release)
+	$(call release_verdict,chip_eco)
+	$(call release_step,own-checks,$(release_make) $(ECO_VIEWS) own-checks)
+	$(call release_step,fourstate,$(release_make) fourstate-eco)
+	$(call release_step,scan-shift,$(release_make) scan-shift-eco)
+	$(call release_step,bus-plan,$(release_make) $(ECO_VIEWS) bus-plan)
+	$(call release_step,pad-list,$(release_make) $(ECO_VIEWS) pad-list)
+	$(call release_step,release-reports,$(release_make) $(ECO_VIEWS) release-reports)
+	$(call release_step,handoff,$(release_make) $(ECO_VIEWS) handoff)
 	@awk '!/^#/ { total += $$2 } END { printf "%-16s %7d s\n", "total", total }' $(RELEASE)/times.txt >> $(RELEASE)/times.txt
 	@cat $(RELEASE)/times.txt

@@ -10,11 +10,13 @@ if {$::env(LEVEL) eq "chip"} {
     read_lef $::env(LANE_VIEWS)/corr_lane.lef
 }
 read_def $::env(DEF)
+# no instance names: the chip's labels name the blocks, and the viewer's own are cut short
+set names_off {Misc/Instances/Names false}
 if {[info exists ::env(AREA)]} {
-    save_image -area $::env(AREA) -width $::env(WIDTH) $::env(PNG)
+    save_image -area $::env(AREA) -width $::env(WIDTH) -display_option $names_off $::env(PNG)
 } else {
     # the die alone, so that the labels' script can lay its frames pixel for pixel over it
     set die [[ord::get_db_block] getDieArea]
     set unit [[ord::get_db_block] getDbUnitsPerMicron]
-    save_image -area [lmap v [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($v) / $unit} }] -width $::env(WIDTH) $::env(PNG)
+    save_image -area [lmap v [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($v) / $unit} }] -width $::env(WIDTH) -display_option $names_off $::env(PNG)
 }

@@ -14,6 +14,16 @@ def read(path):
 def main():
     chip_log, lane_log = read(sys.argv[1]), read(sys.argv[2])
 
+    # an ECO's log may follow, with the registers it stitched into each chain
+    added = [0] * CHAINS
+    if len(sys.argv) > 3:
+        stitched = re.search(r"^eco patch: \d+ registers stitched, by chain ([\d ]+)$", read(sys.argv[3]), re.M)
+        if stitched is None:
+            sys.exit(f"no stitched registers in {sys.argv[3]}")
+        added = [int(count) for count in stitched.group(1).split()]
+        if len(added) != CHAINS:
+            sys.exit(f"expected {CHAINS} chain counts in {sys.argv[3]}")
+
     lane_chains = re.findall(r"^scan chain (\d+): (\d+) cells", lane_log, re.M)
     if len(lane_chains) != 1:
         sys.exit(f"expected one lane scan chain in {sys.argv[2]}, found {len(lane_chains)}")
@@ -29,7 +39,7 @@ def main():
 
     plusargs = []
     for number, cells, first, last in chains:
-        length = int(cells)
+        length = int(cells) + added[int(number)]
 
         # lane k closes chain k mod 8, so the last lane named tells how many the chain holds
         lane = re.search(r"g_lane\\?\[(\d+)\\?\]\.u_lane$", last)
