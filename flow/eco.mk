@@ -10,7 +10,7 @@ ECO_LEFS := $(CELL_LEF) $(PLATFORM)/lef/sg13g2_io.lef $(PLATFORM)/lef/bondpad_70
 	$(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(PLATFORM)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(LANE_VIEWS)/corr_lane.lef
 ECO_STAGE = RESULTS=$(ECO) LEVEL=chip LANE_VIEWS=$(LANE_VIEWS)
 
-.PHONY: eco-source eco-final eco-signoff
+.PHONY: eco-source eco-final eco-signoff eco-frozen
 eco-source: $(ECO_SRC)/.applied
 eco-final: $(ECO)/final.gds runs/pictures/chip_eco_route.png
 
@@ -32,13 +32,10 @@ $(ECO)/synth.v: $(ECO_RTL_PATCH) $(CHIP_RTL) constraints/chip_func.sdc tools/syn
 	SYNTH_LIBS="$(CELL_LIB) $(PAD_LIB) $(SRAM_LIBS) $(LANE_VIEWS)/corr_lane_slow_1p08V_125C.lib" SYNTH_LEF=$(TECH_LEF) SYNTH_BLACKBOXES=corr_lane \
 		$(SYNTHESIZE) merano_chip $(ECO)/files.f constraints/chip_func.sdc $@ LANES=$(LANES) 2>&1 | tee $(ECO)/synth.log
 
-# The cones to copy, against the routed base's netlist, with the test inputs held at their functional values.
-# ECO_WHOLE_CONES may name registers whose cones are copied down to registers, macros and ports.
-ECO_WHOLE_CONES :=
-
+# the cones to copy, against the routed base's netlist, with the test inputs held at their functional values
 $(ECO)/patch.txt: $(ECO)/synth.v $(CHIP)/final.odb flow/eco_cones.py
 	python3 flow/eco_cones.py --base $(CHIP)/final.v --changed $(ECO)/synth.v $(addprefix --lef ,$(ECO_LEFS)) \
-		--liberty $(CELL_LIB) --hold u_pad_scan_en/p2c --hold u_pad_test_mode/p2c $(foreach cone,$(ECO_WHOLE_CONES),--whole '$(cone)') \
+		--liberty $(CELL_LIB) --hold u_pad_scan_en/p2c --hold u_pad_test_mode/p2c \
 		--patch $@ --report $(ECO)/cones.rpt
 
 # the patch placed and routed on the base, then the base's ECO stages, with the port nets read as sign-off reads them
@@ -57,10 +54,10 @@ $(ECO)/patch.proved: $(ECO)/patch/in/net.v tools/equiv.sh
 	touch $@
 
 $(ECO)/6_1_eco_shift.odb: $(ECO)/patch.proved $(ECO)/5_2_route.odb flow/eco.tcl flow/corners.tcl flow/spef_without_ports.py constraints/chip_shift.sdc
-	$(ECO_STAGE) MODE=shift PORT_NETS=pins $(LAYOUT) flow/eco.tcl 2>&1 | tee $(ECO)/6_1_eco_shift.log
+	$(ECO_STAGE) MODE=shift PORT_NETS=pins ECO_CELLS=$(ECO)/eco_cells.txt $(LAYOUT) flow/eco.tcl 2>&1 | tee $(ECO)/6_1_eco_shift.log
 
 $(ECO)/final.odb: $(ECO)/6_1_eco_shift.odb constraints/chip_func.sdc constraints/chip_flow_budgets.sdc
-	$(ECO_STAGE) MODE=func PORT_NETS=pins $(LAYOUT) flow/eco.tcl 2>&1 | tee $(ECO)/6_2_eco_func.log
+	$(ECO_STAGE) MODE=func PORT_NETS=pins ECO_CELLS=$(ECO)/eco_cells.txt $(LAYOUT) flow/eco.tcl 2>&1 | tee $(ECO)/6_2_eco_func.log
 
 $(ECO)/final.def: $(ECO)/final.odb ;
 
@@ -79,6 +76,10 @@ runs/pictures/chip_eco_route.png: $(ECO)/final.def flow/picture.tcl flow/picture
 	mkdir -p runs/pictures
 	QT_QPA_PLATFORM=offscreen LEVEL=chip LANE_VIEWS=$(LANE_VIEWS) DEF=$< WIDTH=$(PICTURE_WIDTH) PNG=$@ openroad -no_init -no_splash -exit flow/picture.tcl
 	$(PICTURE_LABELS) -rd design=$< -rd png=$@
+
+# the frozen table of the ECO's sign-off from its record; committed, since sign-off reads it from the checkout
+eco-frozen: $(ECO)/5_2_route.odb flow/eco_frozen.py
+	python3 flow/eco_frozen.py --record $(ECO)/eco_patch.rpt --start $(CHIP)/final.def --out signoff/chip_eco_frozen.toml
 
 eco-signoff: $(ECO)/final.gds
 	signoff run signoff/chip_eco.toml

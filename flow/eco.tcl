@@ -18,6 +18,19 @@ set_dont_use $dont_use
 # bond pads to the pad cells are left out, as sign-off reads them (flow/spef_without_ports.py); the release 1.1
 # chip was built without this.
 set port_nets [expr {[info exists ::env(PORT_NETS)] ? $::env(PORT_NETS) : "extracted"}]
+# With ECO_CELLS naming a functional ECO's list of its own cells, every other placed cell keeps its place and
+# size through the repairs (a resize moved four base cells by a site), and only those cells and the repair's
+# new ones change; the release 1.1 chip was built without this.
+set eco_cells {}
+if {[info exists ::env(ECO_CELLS)]} {
+    set handle [open $::env(ECO_CELLS)]
+    foreach name [split [read $handle] "\n"] {
+        if {$name ne ""} {
+            dict set eco_cells $name 1
+        }
+    }
+    close $handle
+}
 proc remaining {stage} {
     foreach {corner rules} [list slow_1p08V_125C $::rules_late fast_1p32V_m40C $::rules_early] {
         extract_for_spef $rules
@@ -71,6 +84,16 @@ set timing_misses [expr {[dict get $before setup_ends] + [dict get $before hold_
 # The fill cells make way for new cells and come back after.
 if {$timing_misses > 0 || [dict get $before hold_slack] < $eco_hold_margin || [dict get $before setup_slack] < $eco_setup_margin} {
     remove_fillers
+    set locked {}
+    if {[dict size $eco_cells]} {
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $eco_cells [$inst getName]]} {
+                $inst setPlacementStatus LOCKED
+                $inst setDoNotTouch 1
+                lappend locked $inst
+            }
+        }
+    }
     set middle $before
     if {[dict get $before hold_slack] < $eco_hold_margin} {
         routed_hold_repair $eco_hold_margin $rules_early $eco_repair_options
@@ -79,6 +102,10 @@ if {$timing_misses > 0 || [dict get $before hold_slack] < $eco_hold_margin || [d
     set late_misses [expr {[dict get $middle setup_ends] + [dict get $middle slew] + [dict get $middle capacitance] + [dict get $middle fanout]}]
     if {$late_misses > 0 || [dict get $middle setup_slack] < $eco_setup_margin} {
         routed_setup_repair $eco_setup_margin $rules_late $eco_repair_options
+    }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+        $inst setDoNotTouch 0
     }
     filler_placement $fill_cells
     global_connect

@@ -304,7 +304,6 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--hold", action="append", default=[], help="input port or cell output held at 0")
-    parser.add_argument("--whole", action="append", default=[], help="register whose cone is copied whole")
     parser.add_argument("--patch", required=True)
     parser.add_argument("--report", required=True)
     options = parser.parse_args()
@@ -373,35 +372,13 @@ def main():
         for pin, net in connections.items():
             if net is not None and lef_pins[master].get(pin, "INPUT") != "OUTPUT":
                 stack.append(net)
-    # Cones of the registers named by --whole are copied down to registers, macros and ports, with no base
-    # net taken inside them: there a base net agreed with the new one on every pattern and still differed.
-    whole_nets = set()
-    whole_stack = []
-    for cell, connections in ((name, changed.cells[name][1]) for name in changed.cells):
-        if any(re.fullmatch(pattern_text, cell) for pattern_text in options.whole):
-            master = changed.cells[cell][0]
-            whole_stack += [net for pin, net in connections.items()
-                            if net is not None and pin not in SCAN_PINS and lef_pins[master].get(pin, "INPUT") != "OUTPUT"]
-    while whole_stack:
-        net = whole_stack.pop()
-        if net in whole_nets:
-            continue
-        whole_nets.add(net)
-        cell = changed.driver.get(net, ("", ""))[0]
-        if cell == "" or changed_sig.leaf_cell(changed.cells[cell][0]) or TIE.match(changed.cells[cell][0]):
-            continue
-        master, connections = changed.cells[cell]
-        whole_stack += [input_net for input_pin, input_net in connections.items()
-                        if input_net is not None and lef_pins[master].get(input_pin, "INPUT") != "OUTPUT"]
-
     new_nets = set()
     while stack:
         net = stack.pop()
         if net in new_nets:
             continue
         changed_sig.of(net)
-        boundary = changed_sig.kind[net][0] in ("tie", "leaf", "port")
-        if changed_structure.of(net) in by_structure and net not in reached and (boundary or net not in whole_nets):
+        if changed_structure.of(net) in by_structure and net not in reached:
             continue
         new_nets.add(net)
         cell, pin = changed.driver[net]
@@ -459,7 +436,7 @@ def main():
         handle.write(f"base cells {len(base.cells)}, new netlist cells {len(changed.cells)}\n")
         handle.write(f"new registers {len(new_cells)}\n")
         handle.write(f"changed endpoints {len(moved_ends)}\n")
-        handle.write(f"cells to copy {len(copy)}, new nets {len(new_nets)}, {len(whole_nets)} nets in whole cones\n")
+        handle.write(f"cells to copy {len(copy)}, new nets {len(new_nets)}\n")
         for cell, pin in sorted(moved_ends):
             handle.write(f"  end {cell}/{pin}\n")
         for master, count in sorted(area_cells.items()):

@@ -45,8 +45,12 @@ proc sequential {inst} {
     expr {[$master isBlock] || [$master isPad] || [regexp {sg13g2_(s?dfr|dll|dlh|slgcp|lgcp)} [$master getName]]}
 }
 
-# fill out, so that the new cells find free sites
+# fill out, so that the new cells find free sites; the base's places are kept to count moves at the end
 remove_fillers
+set start_places {}
+foreach inst [$block getInsts] {
+    dict set start_places [$inst getName] [$inst getLocation]
+}
 set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -399,14 +403,10 @@ foreach entry $base_pins {
     dict set touched [$best getName] 1
 }
 
-# clocks from the nearest leaf of the register's tree with a load to spare
-set leaves {}
-foreach net [$block getNets] {
-    set driver [driver_of $net]
-    if {$driver ne "" && [string match "clkbuf_leaf_*" [[$driver getInst] getName]]} {
-        lappend leaves $net [[$driver getInst] getName]
-    }
-}
+# Clocks: the new registers in groups of up to the fanout limit within a reach, nearest first, each group on a leaf buffer of
+# its own beside it, driven from the nearest net of the same tree that feeds leaf buffers and has a load to
+# spare, so that the group sits at a leaf's depth in the tree. Hanging them on the nearest base leaves with
+# a load to spare gave clock slews up to 590 ps, against the limit of 150.
 proc tree_root {net} {
     while {1} {
         set driver [driver_of $net]
@@ -422,31 +422,90 @@ proc tree_root {net} {
         set net $input
     }
 }
+
+set branches {}
+foreach net [$block getNets] {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match clkbuf_leaf_* [[$iterm getInst] getName]]} {
+            lappend branches $net [[$iterm getInst] getMaster]
+            break
+        }
+    }
+}
+
+set waiting {}
 foreach entry $clock_pins {
     lassign $entry iterm root
-    set root [tree_root $root]
-    lassign [[$iterm getInst] getLocation] x y
-    set best ""
+    lappend waiting [list $iterm [tree_root $root]]
+}
+set groups 0
+while {[llength $waiting]} {
+    lassign [lindex $waiting 0] first root
+    lassign [[$first getInst] getLocation] x y
+    set ranked {}
+    foreach entry $waiting {
+        lassign $entry iterm other_root
+        if {$other_root ne $root} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] ix iy
+        set span [expr {abs($ix - $x) + abs($iy - $y)}]
+        if {$span <= $eco_leaf_reach * [$block getDbUnitsPerMicron]} {
+            lappend ranked [list $span $entry]
+        }
+    }
+    set group [lmap item [lrange [lsort -real -index 0 $ranked] 0 [expr {$fanout_limit - 1}]] { lindex $item 1 }]
+    set waiting [lmap entry $waiting { if {$entry in $group} { continue } else { set entry } }]
+
+    set sum_x 0
+    set sum_y 0
+    foreach entry $group {
+        lassign [[[lindex $entry 0] getInst] getLocation] ix iy
+        incr sum_x $ix
+        incr sum_y $iy
+    }
+    set cx [expr {$sum_x / [llength $group]}]
+    set cy [expr {$sum_y / [llength $group]}]
+
+    set parent ""
+    set parent_master ""
     set best_distance 1e18
-    foreach {net leaf} $leaves {
-        if {![string match "clkbuf_leaf_*_[$root getName]" $leaf]} {
+    foreach {net master} $branches {
+        if {[tree_root $net] ne $root || [load_count $net] >= $fanout_limit} {
             continue
         }
-        if {[load_count $net] >= $fanout_limit} {
-            continue
-        }
-        set span [distance $net $x $y]
+        set span [distance $net $cx $cy]
         if {$span < $best_distance} {
-            set best $net
+            set parent $net
+            set parent_master $master
             set best_distance $span
         }
     }
-    if {$best eq ""} {
-        error "eco patch: no leaf of [$root getName] with a load to spare"
+    if {$parent eq ""} {
+        error "eco patch: no branch of [$root getName] with a load to spare"
     }
-    $iterm connect $best
-    dict set touched [$best getName] 1
+
+    set leaf [odb::dbInst_create $block $parent_master clkbuf_leaf_eco${groups}_[$root getName]]
+    set leaf_net [odb::dbNet_create $block clknet_leaf_eco${groups}_[$root getName]]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $parent
+    [$leaf findITerm X] connect $leaf_net
+    $leaf setLocation $cx $cy
+    $leaf setPlacementStatus PLACED
+    foreach entry $group {
+        [lindex $entry 0] connect $leaf_net
+    }
+    dict set created [$leaf getName] $leaf
+    dict set new_insts [$leaf getName] 1
+    dict set touched [$parent getName] 1
+
+    incr groups
 }
+puts "eco patch: [llength $clock_pins] new registers on $groups new leaf buffers"
 
 # scan enable from the nearest register with one to spare
 set scan_registers {}
@@ -545,7 +604,7 @@ proc leaf_root {inst} {
     if {$driver eq ""} {
         return ""
     }
-    regsub {^clkbuf_leaf_[0-9]+_} [[$driver getInst] getName] {} root
+    regsub {^clkbuf_leaf_[^_]+_} [[$driver getInst] getName] {} root
     return $root
 }
 set stitched 0
@@ -595,8 +654,27 @@ foreach name [lsort $registers] {
 }
 puts "eco patch: $stitched registers stitched, by chain $per_chain"
 
-# Timing of the new cones on estimated wires. Copied gates can stand far apart, so buffers and sizes are
-# repaired on the new and changed nets alone, with every base cell and every other net held.
+# legal places for the new cells alone
+proc place_new_cells {} {
+    set locked {}
+    foreach inst [$::block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $::new_insts [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+place_new_cells
+
+# Timing of the new cones on estimated wires, once they have legal places. Copied gates can stand far apart,
+# so buffers and sizes are repaired on the new and changed nets alone, with every base cell and every other
+# net held. Placing the repair's buffers may shift a base cell by a site or two, which the record lists; with
+# the base cells locked as well, the SPI read path from u_trk0 missed by 0.04 ns once routed.
 dict for {name inst} $created {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -655,29 +733,14 @@ set created $living
 set new_insts [dict map {name inst} $living {set inst 1}]
 puts "eco patch: $repair_cells buffers from repair of the new cones, [dict size $created] new cells in all"
 
-# legal places for the new cells alone
-set locked {}
+place_new_cells
+set moved {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_insts [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+    if {[dict exists $start_places [$inst getName]] && [$inst getLocation] ne [dict get $start_places [$inst getName]]} {
+        lappend moved [$inst getName]
     }
 }
-set before_places {}
-foreach inst $locked {
-    dict set before_places [$inst getName] [$inst getLocation]
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-set moved 0
-foreach inst $locked {
-    if {[$inst getLocation] ne [dict get $before_places [$inst getName]]} {
-        incr moved
-    }
-}
-puts "eco patch: $moved base cells moved by legalisation"
+puts "eco patch: [llength $moved] base cells moved"
 global_connect
 
 # the wires of every net whose pins changed are routed again
@@ -714,7 +777,7 @@ set handle [open $results/eco_patch.rpt w]
 puts $handle "added [dict size $created]"
 puts $handle "registers [llength $registers]"
 puts $handle "removed [llength $removed]"
-puts $handle "base cells moved $moved"
+puts $handle "base cells moved [llength $moved]"
 puts $handle "nets rerouted $rerouted"
 puts $handle "scan registers by chain $per_chain"
 dict for {name inst} $created {
@@ -722,6 +785,16 @@ dict for {name inst} $created {
 }
 foreach item $removed {
     puts $handle "removed [join $item]"
+}
+foreach name $moved {
+    puts $handle "moved $name"
+}
+close $handle
+
+# the ECO's own cells, which the later repairs may move
+set handle [open $results/eco_cells.txt w]
+dict for {name inst} $created {
+    puts $handle [$inst getName]
 }
 close $handle
 

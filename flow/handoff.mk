@@ -162,7 +162,7 @@ $(HANDOFF)/merano_chip_%.lib: $(CHIP_DIR)/final.odb $(HANDOFF)/merano_chip_%.spe
 RELEASE := build/release
 
 # the own checks, documents and hand-off views take the ECO's layout and its sign-off run
-ECO_VIEWS := CHIP_DIR=$(ECO) CHIP_SIGNOFF=build/signoff/chip_eco CHIP_PLACED=$(ECO)/5_2_route.def CHIP_FINAL=$(ECO)/final.def
+ECO_VIEWS := CHIP_DIR=$(ECO) CHIP_SIGNOFF=build/signoff/chip_eco CHIP_FINAL=$(ECO)/final.def
 
 # steps reach make through a variable, so that make -n lists them and starts none
 release_make = $(MAKE) --no-print-directory RUN_NAME=$(RUN_NAME) RUN_COMMIT=$$(cat $(RELEASE)/commit)
@@ -191,6 +191,7 @@ signoff: run-name
 	$(call release_verdict,chip)
 	$(call release_step,chip_eco-signoff,signoff run signoff/chip_eco.toml --release)
 	$(call release_verdict,chip_eco)
+	$(call release_step,utilization-base,$(release_make) CHECKS=build/checks_base utilization)
 	$(call release_step,own-checks,$(release_make) $(ECO_VIEWS) own-checks)
 	$(call release_step,fourstate,$(release_make) fourstate-eco)
 	$(call release_step,scan-shift,$(release_make) scan-shift-eco)

@@ -15,6 +15,22 @@ chip,setup_slack_ns,0.215781
 chip,synth_cells,51493
 chip,timed_endpoints,31171
 chip,wire_length_um,4.15675e+06
+chip_eco,bench_lag_cycles,8464
+chip_eco,bench_report_latency_cycles,7
+chip_eco,bench_track_cycles,43420
+chip_eco,cell_area_um2,929161
+chip_eco,core_area_um2,3.95111e+06
+chip_eco,die_area_um2,7.11822e+06
+chip_eco,excepted_endpoints,1222
+chip_eco,exceptions,21
+chip_eco,hold_slack_ns,0.065656
+chip_eco,max_delays_ns,64.999
+chip_eco,period_ns,8.333
+chip_eco,power_mw,102.775
+chip_eco,setup_slack_ns,0.052123
+chip_eco,synth_cells,51841
+chip_eco,timed_endpoints,31521
+chip_eco,wire_length_um,4.42442e+06
 lane,bench_result_latency_cycles,3
 lane,cell_area_um2,52920.6
 lane,core_area_um2,80423.3

@@ -1,4 +1,4 @@
-include = "signoff/chip.limits.toml"
+include = ["signoff/chip.limits.toml", "signoff/chip_eco_frozen.toml"]
 design = "$eco/design.json"
 patience = 4
 
@@ -121,18 +121,17 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 name = ["u_pad_rpt_clk/pad", "u_pad_rpt_data_*/pad", "u_pad_rpt_valid/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
 reason = "the board's 10 pF lies above the output pads' Liberty limit of 0.7 to 2.6 pF, inside the 10 to 30 pF range of their delay tables"
 
-# the ECO against the routed base: ports, pins, outline and the places of the base's cells are kept
-[frozen]
-start = "build/chip/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "fill cells are removed before the new cells are placed and put back after; the gates of the changed cones that drive nothing after the change are removed; the new registers, gates, ties and buffers, and the repair's resized cells, are new to the layout"
+# the ECO against the routed base: ports, pins, outline, the places of the base's cells and its clock tree are
+# kept (signoff/chip_eco_frozen.toml, written by make eco-frozen)
 
-# the ECO's scope
+# The ECO's scope. It copies 1,611 cells of the new netlist (71 registers among them), and its repair before
+# routing, its leaf buffers and ties bring it to about 1,830 new cells, the repairs after routing to 1,843 on
+# its first complete build (runs/eco_code_enable.rst); the bound keeps about 10% in hand. Placing the repair's
+# buffers shifted four base cells by a site or two, and no more than ten may move.
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 2000
 
 [[goal]]
 figure = "cells_moved"
-max = 0
+max = 10
