@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 of MERANO-TRK is the commit ``7db98b9``, tagged ``v1.0``. The release run built it from a fresh clone of that commit with an empty build folder, in one ``make signoff RUN_NAME=release_1.0`` on this machine (15 cores, four router threads), started at 16:49 UTC and finished after 2,152 s (36 minutes).
+Release 1.0 of MERANO-TRK is the commit ``7db98b9``. The release run built it from a fresh clone of that commit with an empty build folder, in one ``make signoff RUN_NAME=release_1.0`` on this machine (15 cores, four router threads), started at 16:49 UTC and finished after 2,152 s (36 minutes).
 
 Steps and times
 ---------------

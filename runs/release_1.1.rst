@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 of MERANO-TRK is the commit ``dd047d9`` (``git describe``: ``v1.0-10-gdd047d9``), tagged ``v1.1``. Against release 1.0 it protects the lanes' inputs with antenna diodes inside the lane in place of 678 beside the lanes, moves ``irq``'s reset gate onto the root of the reset tree (runs/lane_input_diodes.rst), keeps the layout scripts to OpenROAD's commands with the router's own ones behind procedures in tools/, names the SRAMs and lanes on the chip's pictures, and installs CI's system packages where they are missing. The RTL is unchanged.
+Release 1.1 of MERANO-TRK is the commit ``dd047d9``. Against release 1.0 it protects the lanes' inputs with antenna diodes inside the lane in place of 678 beside the lanes, moves ``irq``'s reset gate onto the root of the reset tree (runs/lane_input_diodes.rst), keeps the layout scripts to OpenROAD's commands with the router's own ones behind procedures in tools/, names the SRAMs and lanes on the chip's pictures, and installs CI's system packages where they are missing. The RTL is unchanged.
 
 The release run built it from a fresh clone of that commit with an empty build folder, in one ``make signoff RUN_NAME=release_1.1`` on this machine (15 cores, four router threads), started at 19:38 UTC and finished after 1,886 s (31 minutes). Its final DEF files are byte for byte those of the runs ``chip_irq_tap`` and ``lane_input_diodes`` in the working checkout, and of a third build from an empty folder after the move of the router's own commands into tools/.
 
@@ -10,7 +10,7 @@ Steps and times
 
 .. code-block:: text
 
-   # release release_1.1 at commit v1.0-10-gdd047d9, started 2026-12-23 19:38:45, wall time of each step
+   # release release_1.1 at commit dd047d9, started 2026-12-23 19:38:45, wall time of each step
    lane-final            21 s
    chip-final           368 s
    lane-signoff          45 s
@@ -111,7 +111,9 @@ Hand-off
 
 .. code-block:: text
 
-   # hand-off views of merano_chip and corr_lane at commit v1.0-10-gdd047d9, run release_1.1, written by make handoff
+   # hand-off views of merano_chip and corr_lane at commit dd047d9, run release_1.1, written by make handoff
    # build/signoff/chip: run release_1.1, sign-off chip of merano_chip, SIGNOFF PASS, release run
    # build/signoff/lane: run release_1.1, sign-off lane of corr_lane, SIGNOFF PASS, release run
    # sha256 bytes file commit run sign-off step
+
+The step times and the manifest above were written by that run, which named the commit as ``git describe`` gave it (``v1.0-10-gdd047d9``, from a tag of the working checkout); they are quoted here with the commit's hash, since the landed repository carries no tags.
