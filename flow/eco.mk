@@ -92,11 +92,13 @@ fourstate-eco: $(ECO)/files.f
 		> $(CI)/fourstate_eco.log 2>&1 || { tail -n 20 $(CI)/fourstate_eco.log; false; }
 	grep -q '^FOURSTATE PASS' $(CI)/fourstate_eco.log
 
-# scan shift through every chain of the ECO's chip, whose new registers lengthen the chains
+# Scan shift through every chain of the ECO's chip, whose new registers lengthen the chains. The lane's netlist
+# is the base's (build/scan), named in full because the Makefile sets SCAN after this file is read; the
+# release run at 407bc4b stopped here on the empty variable.
 SCAN_ECO := build/scan_eco
 
-scan-shift-eco: $(SCAN_ECO)/chip.v $(SCAN)/lane.v $(SCAN_ECO)/lengths.txt
-	$(SIMULATE_NETLIST) -f tests/scan/cells.f $(SCAN)/lane.v $(SCAN_ECO)/chip.v tests/scan/tb_scan_shift.sv --top tb_scan_shift --seed $(CI_SEED) \
+scan-shift-eco: $(SCAN_ECO)/chip.v build/scan/lane.v $(SCAN_ECO)/lengths.txt
+	$(SIMULATE_NETLIST) -f tests/scan/cells.f build/scan/lane.v $(SCAN_ECO)/chip.v tests/scan/tb_scan_shift.sv --top tb_scan_shift --seed $(CI_SEED) \
 		$$(cat $(SCAN_ECO)/lengths.txt) > $(SCAN_ECO)/scan_shift.log 2>&1 || { tail -n 20 $(SCAN_ECO)/scan_shift.log; false; }
 	grep -q '^SCAN PASS' $(SCAN_ECO)/scan_shift.log
 
