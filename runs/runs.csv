@@ -47,3 +47,9 @@ lane_diodes_record,lane,,final (partial sign-off with --record),2.529,0.000,0.05
 chip_tap_record,chip,6,final (partial sign-off with --record),0.216,0.000,0.059,,,915770,"the same eight checks passed, power 102.22 mW with each lane's own run; figures recorded"
 release_1.1,both,6,final (release sign-off),0.216,0.000,0.059,,0,915766,"make signoff in a fresh clone at dd047d9, 1,886 s: lane and chip SIGNOFF PASS with --release (28 and 31 checks), own checks, documents and hand-off views; lane setup +2.529 ns hold +0.052 ns"
 antenna_deck_unprotected,chip,6,final (stricter antenna deck by hand),,,,,,,"release_1.0 chip with its 678 beside-lane diodes taken out, merged with the release lane: 106 lane gates over the ratio of 200 (430 items), so the deck sees an unprotected lane input"
+eco_port_nets,chip,6,final (router timing on the release 1.1 layout),0.105,0.000,0.062,,,,"pad outside nets without the router's bond pad metal: rpt_data[10] hold at the slow corner +1.259 ns against -0.176 with it and +1.320 at sign-off; the same -0.176 with the slow corner alone loaded"
+eco_values_match,chip_eco,6,final (sign-off partial),,,,,,,"cones matched to any base net with the same simulated values: equiv failed at six registers (det_valid, chosen_lag[3], chosen_lag[5], target_enable, answer_data_q[13], answer_data_q[14]); clocks failed, 590 ps slew at the new registers on base leaves"
+eco_spread_cells,chip_eco,6,final (router),-0.260,,0.039,,,,"new cells at the plain mean of their pins: SPI read path from u_trk0 to answer_data_q short by 0.26 ns through three inverter pairs; 0.085 ns with loads weighing four times"
+eco_weighted,chip_eco,6,final (sign-off partial),0.052,0.000,0.066,,,929161,"structural matching, loads weighing twelve times, leaf buffers within 100 um, repair on legal places: equiv, slack, clocks, electrical, antenna passed; frozen failed on four base cells shifted a site by the repair's buffers; figures recorded"
+eco_locked_repair,chip_eco,6,final (router),-0.043,,0.065,,,,"base cells also locked through the repair before routing: the SPI read path short by 0.043 ns, so the shifted cells are listed instead"
+release_1.2,all,6,final (release sign-off),0.046,0.000,0.066,,0,929016,"make signoff in a fresh clone at 407bc4b: lane, chip and chip_eco SIGNOFF PASS with --release (28, 31 and 32 checks), own checks and four-state passed; stopped at the scan shift step on an empty make variable, which b73937b fixes; scan shift, bus plan, pad list, reports and hand-off then passed in the same build folder"

@@ -2,47 +2,50 @@
 
 MERANO-TRK is a 64-target USBL transponder tracker sold as a standalone chip in IHP SG13G2. It takes 12-bit complex baseband from a four-element hydrophone array at 12 kS/s per channel, correlates it against 64 transponder codes of 255 BPSK chips in three Doppler bins, declares arrivals with a fixed seven-cycle report latency, measures their range and direction cosines, and updates 64 tracks with an interacting-multiple-model filter after each listening window. The core runs at 120 MHz; the die has a ring of 61 pads, seven SRAMs and six copies of the hardened correlator lane.
 
-<img src="runs/pictures/chip_route.png" width="480" alt="routed chip: pad ring, seven SRAMs and six lanes, each framed and named by instance">
+<img src="runs/pictures/chip_eco_route.png" width="480" alt="routed chip of release 1.2: pad ring, seven SRAMs and six lanes, each framed and named by instance">
 
-The picture is the routed chip of the release run `release_1.1` (runs/release_1.1.rst), with each SRAM and lane framed and named by its instance (`u_hist0` is `u_core.u_hist0.g_macro.u_macro`, `g_lane[0]` is `u_core.g_lane[0].u_lane`); the router's own cut names ("...ne") still show beneath. runs/pictures/lane_route.png shows the routed lane.
+The picture is the routed chip of release 1.2 from the release run `release_1.2` at commit 407bc4b (runs/release_1.2.rst), with each SRAM and lane framed and named by its instance (`u_hist0` is `u_core.u_hist0.g_macro.u_macro`, `g_lane[0]` is `u_core.g_lane[0].u_lane`). runs/pictures/chip_route.png shows the base of release 1.1 and runs/pictures/lane_route.png the routed lane.
 
 ## Status
 
-**Release 1.1 is built from commit dd047d9**, tagged `v1.1`. In one `make signoff RUN_NAME=release_1.1` from a fresh clone with an empty build folder, both levels were rebuilt to GDS and **both gave SIGNOFF PASS with `signoff run --release`**: the lane with 28 checks passed and the chip with 31, in func and shift modes at the slow, typical and fast corners, with the figures within 2% of those recorded in runs/signoff.csv. `signoff/pending` is empty. The own checks, the generated documents and the hand-off views come from the same run, which took 31 minutes (runs/release_1.1.rst). Release 1.0 (commit 7db98b9, runs/release_1.0.rst) is superseded: 1.1 protects the lanes' inputs inside the lane and moves `irq`'s reset gate to the root of the reset tree (runs/lane_input_diodes.rst).
+**Release 1.2 is commit 407bc4b.** It adds the code enables (`CODE_EN0` to `CODE_EN3` at 0x14 to 0x17, `VERSION` 0x02; interface document, Code enables) as a functional ECO on the routed chip of release 1.1. In one `make signoff RUN_NAME=release_1.2` from a fresh clone with an empty build folder, the lane, the chip of release 1.1 and the ECO were rebuilt to GDS and **all three gave SIGNOFF PASS with `signoff run --release`** (lane 28 checks, chip 31, chip_eco 32), with the figures within 2% of runs/signoff.csv, and the own checks and four-state check passed on the ECO. The run then stopped at its scan shift step on an empty make variable; commit b73937b fixes that line alone, and the scan shift, bus plan, pad list, release reports and hand-off views then ran in the same build folder and passed (runs/release_1.2.rst). `signoff/pending` is empty. CI passed 9 of 9 at 407bc4b.
 
-The RTL is frozen at commit 7fe924e (runs/rtl_freeze.rst); later RTL changes need a reason from a sign-off report, a review finding or a failing test.
+**Release 1.1 (commit dd047d9) is the frozen base.** Its RTL, testbench, cases and scripts are unchanged, and make rebuilds its chip and lane byte for byte (runs/release_1.1.rst). The change of release 1.2 stands as patches in eco/code_enable that make applies to a copy; `flow/eco.mk` synthesises the changed RTL, copies the changed cones into the routed base (1,611 cells, 71 of them registers; 795 base gates removed; 2 base cells shifted a site), proves the patched chip equal to the new netlist, and repairs, refills and streams it (runs/eco_code_enable.rst). The RTL of release 1.1 was frozen at commit 7fe924e (runs/rtl_freeze.rst).
 
-Figures below come from the release run `release_1.1` at commit dd047d9 unless another run is named; runs/runs.csv lists every run, and runs/ holds a record of each that decided something.
+Figures below come from the release run `release_1.2` at commit 407bc4b, for the ECO's layout unless the base is named; runs/runs.csv lists every run, and runs/ holds a record of each that decided something.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, routed lane, both modes, three corners | setup and hold not negative | setup +2.529 ns, hold +0.052 ns | lane sign-off, `--release` |
-| Core clock, routed chip, both modes, three corners | setup and hold not negative | setup +0.216 ns, hold +0.059 ns | chip sign-off, `--release` |
-| Flat timing across chip and lanes (own check) | not negative | func setup +0.215 ns, hold +0.059 ns; shift hold +0.059 ns | `make own-checks` in the release run |
+| Core clock, routed chip of release 1.2, both modes, three corners | setup and hold not negative | func setup +0.046 ns, hold +0.066 ns; shift setup +12.819 ns | chip_eco sign-off, `--release` |
+| Core clock, base of release 1.1 | setup and hold not negative | setup +0.216 ns, hold +0.059 ns | chip sign-off, `--release` |
+| Flat timing across chip and lanes (own check) | not negative | func setup +0.034 ns, hold +0.066 ns; shift hold +0.066 ns | `make own-checks` on the ECO |
 | Lag of all codes, bins and channels | 10,000 cycles | 8,464 cycles at six lanes | sign-off bench figure |
 | All 64 tracks after the window closes | 120,000 cycles | 43,420 in the workload | sign-off bench figure |
-| Report latency without contention | 7 cycles | exactly 7, also on the routed netlist (gatesim) | sign-off bench and gatesim |
-| Cells at synthesis, chip level and lane | estimate 18,000 and 1,600; planned 52,000 and 3,200 (the chip's corrected to its size measured at six lanes, 51,460 at the first synthesis) | 51,493 and 1,678 | sign-off `size` |
-| Die area (outline at RTL freeze) | at most 7,118,224 um2 | 7,118,224 um2 (2,668 x 2,668 um), core 1,987.20 x 1,988.28 um | sign-off `placement`, flow/README.rst |
-| Core utilization | 52% | placed 51.9%, routed 53.4% | `make own-checks` |
-| Static IR drop | 2% per rail (1.6% chip, 0.4% lane) | VDD: chip 1.047%, lane 0.157%, 1.204% added; VSS 0.986% added | sign-off ir, `make own-checks` |
+| Report latency without contention | 7 cycles | exactly 7, also on the ECO's routed netlist (gatesim) | sign-off bench and gatesim |
+| Cells at synthesis, chip level and lane | planned 52,000 and 3,200 | 51,841 (base 51,493) and 1,678 | sign-off `size` |
+| ECO scope | at most 2,000 cells added, 10 moved (goals of signoff/chip_eco.toml) | 1,827 added, 795 removed, 4 moved | sign-off `frozen`, `goals` |
+| Die area (outline at RTL freeze) | at most 7,118,224 um2 | 7,118,224 um2 (2,668 x 2,668 um) | sign-off `placement` |
+| Core utilization | 52% at RTL freeze | base 51.9% placed, 53.4% routed; ECO 53.7% routed (+13,251 um2, 52.2% on the base's placed figure) | `make own-checks` |
+| Static IR drop | 2% per rail (1.6% chip, 0.4% lane) | VDD: chip 1.050%, lane 0.157%, 1.207% added; VSS 0.989% added | sign-off ir, `make own-checks` |
 | Signal layers | Metal1 to Metal5 | lane Metal2 to Metal4, chip Metal1 to Metal5 | sign-off routing |
-| Seal ring, fill, density | present, density passing | passing | chip sign-off drc |
-| DRC and LVS | clean | clean at both levels (the chip's extra DRC rules are not run at a release of over 10,000 cells) | sign-off drc, lvs |
-| Antenna | the kit's rules | passing at both levels; 112 diodes inside each lane, 10 from the chip's repair (685 at the chip in release 1.0) | sign-off antenna, runs/lane_input_diodes.rst |
-| Coverage | 90% lines and branches | chip 95.0% lines, 91.4% branches; lane 100% | sign-off coverage |
-| Mutants | 85% of all, 70% of control | chip 93.3% and 95%; lane 96.7% and 100% | sign-off mutants, `--release` |
-| Flow's post-route timing against sign-off | within 2% of the period (0.167 ns) | setup -0.110 to -0.003 ns, hold -0.000 to +0.006 ns at the 20 worst ends of func mode | runs/extraction.rst, on the layout of `release_1.1` |
-| Sign-off at every level | SIGNOFF PASS | lane PASS, chip PASS, both `--release` | runs/release_1.1.rst |
+| Seal ring, fill, density | present, density passing | passing | sign-off drc |
+| DRC and LVS | clean | clean at every level (the chip's extra DRC rules are not run at a release of over 10,000 cells) | sign-off drc, lvs |
+| Antenna | the kit's rules | passing at every level | sign-off antenna |
+| Coverage | 90% lines and branches | ECO 95.0% lines, 91.4% branches; lane 100% | sign-off coverage |
+| Mutants | 85% of all, 70% of control | ECO 93.3% and 100%; base 93.3% and 95%; lane 96.7% and 100% | sign-off mutants, `--release` |
+| Sign-off at every level | SIGNOFF PASS | lane, chip and chip_eco PASS, all `--release` | runs/release_1.2.rst |
 
 Open at this commit:
 
+- No single `make signoff` has run through every step at one commit: the release run at 407bc4b passed all three sign-offs, the own checks and the four-state check, and stopped at the scan shift step; the remaining steps passed after the one-line fix of b73937b, in the same build folder.
+- The ECO's setup margin is small (+0.046 ns at the slow corner, on the SPI read path from the tracker's SRAM to `answer_data_q`, whose read multiplexer gained the four enable registers).
 - The cell count is about 1.7 times the 31,000 of the requirements (detector, rotator, tracker and measurement unit); the locked plan is corrected to 52,000 at the chip level.
-- The router still counts each bond pad's plate into its pad's net, so the flow reads the pads' outside paths 1.4 to 2.8 ns slower than sign-off, and `irq` keeps a flow-only budget (flow/README.rst, Extraction and repair margins). For the same kind of reason the flow's func ECO reports hold misses at `rpt_data` at the slow corner (worst -0.176 ns) that sign-off, timing one corner at a time, does not see (+1.32 ns there): the forwarded clock's latency mixes the corners when both are loaded.
-- Global route's setup estimate was measured against the routed chip and its 0.4 ns aim kept (runs/grt_margins_table.rst); the fifth of each slew and load limit that design repair keeps in hand there is not sized from that measurement: routed loads reach 1.5 times the estimate at the 95th percentile and about twice at the 99th. Sign-off's electrical check passed.
-- One lane mutant survives ("first is never reset"), since no document gives the sums a value between a reset and the next `first` (runs/lane_mutants.rst).
-- The stricter copy of the kit's antenna deck (clean on the chip, 106 gates flagged in the lanes once the protection is taken out) ran by hand, not from the build (runs/lane_input_diodes.rst).
-- CI passed 8 of 8 in fresh clones with an empty home folder at the release commit dd047d9 and at 8a641e4, which adds the release's documents (about 11 minutes each); later commits change only documents and run records.
+- The router counts each bond pad's metal into its pad's net. The ECO's stages now read those nets as sign-off does, which also showed that the false `rpt_data` hold misses of release 1.1's ECO came from this and not from mixed corners (runs/eco_port_nets.rst); release 1.1's own stages keep the old reading, and `irq` keeps its flow-only budget.
+- Global route's slew and load margins are not sized from the measured routed loads (runs/grt_margins_table.rst); sign-off's electrical check passed.
+- One lane mutant survives ("first is never reset"), since no document gives the sums a value between a reset and the next `first` (runs/lane_mutants.rst). Two chip mutants survive in unchanged logic.
+- The stricter copy of the kit's antenna deck ran by hand on release 1.1, not from the build and not on the ECO (runs/lane_input_diodes.rst).
+- The ECO's unit benches are not in CI; a CODE_EN write during lags before a pass that has not started is not tested.
 
 ## Tools
 
@@ -54,13 +57,14 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-`make ci` took about 16 minutes in a fresh clone on this machine (8 parts passed). It checks the case files against the model, runs the unit testbenches and the four-state reset check, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels (coverage of 90% of lines and branches, and the mutant scores, join CI there), builds both levels through placement with their stage and floorplan checks, shifts every scan chain, runs early sign-off on each placed level and proves the placed netlists equal to the RTL. Other targets:
+`make ci` took about 22 minutes in a fresh clone on this machine (9 parts passed). It checks the case files against the model, runs the unit testbenches and the four-state reset check, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels and on the release 1.2 ECO's patched RTL (with the ECO's case check and four-state check), builds both levels through placement with their stage and floorplan checks, shifts every scan chain, runs early sign-off on each placed level and proves the placed netlists equal to the RTL. Other targets:
 
     make lane chip               both levels through placement (LANES=6 by default)
     make lane-final chip-final   both levels routed, with GDS, seal ring, fill and pictures (about 10 minutes)
-    make signoff RUN_NAME=NAME   the release: both levels to GDS, signoff run --release at each level (about
-                                 25 minutes at the chip), the own checks, the four-state and scan checks, the
-                                 generated documents and the hand-off views; logs and times in build/release
+    make eco-final               the release 1.2 ECO on the routed chip, with GDS and picture (build/chip_eco)
+    make signoff RUN_NAME=NAME   the release: both levels and the ECO to GDS, signoff run --release of lane, chip
+                                 and chip_eco, the own checks, the four-state and scan checks, the generated
+                                 documents and the hand-off views of the ECO; logs and times in build/release
     make own-checks              flat timing across both levels, static IR and DC current, utilization
     make bus-plan pad-list RUN_NAME=NAME   doc/bus_plan.rst and doc/pads.rst from the routed chip
     make handoff RUN_NAME=NAME   GDS, LEF, Liberty, netlists (also with supplies), SPEF and SDC in build/handoff,
@@ -70,14 +74,15 @@ The test command, which CI runs through `.ci/run`, is:
     python3 flow/port_slack.py build/signoff/chip/timing   worst sign-off slack at each group of ports
     python3 model/gen_cases.py   regenerate the test cases from the reference model
 
-Run `make lane-final chip-final` in sequence (not with `-j`): the chip is synthesised against the routed lane's views, which `lane-final` writes.
+Run `make lane-final chip-final eco-final` in sequence (not with `-j`): the chip is synthesised against the routed lane's views, which `lane-final` writes, and the ECO starts from the routed chip.
 
 ## Contents
 
 | Folder | Contents |
 |---|---|
 | doc/ | specification, interface, integration notes, design review, bus plan, pad and bond list, unit sections in doc/spec/ |
-| rtl/ | the Verilog, one module per file; rtl/files.f lists it in order |
+| rtl/ | the Verilog of release 1.1, one module per file; rtl/files.f lists it in order |
+| eco/ | the release 1.2 change as patches to the sources of release 1.1 (eco/code_enable) |
 | model/ | the bit-exact reference model and the case generator |
 | tb/ | the chip testbench and the lane's own testbench |
 | tests/ | generated cases (tests/cases), cell models for simulation (tests/models), unit testbenches (tests/unit), the four-state and scan shift benches |
