@@ -127,7 +127,7 @@ The plan was held against the requirements before design work began, and again l
      - "A declaration in the same cycle as the write uses the old value" cannot hold: a write completing at P+100 of a pass whose word 0 was fetched earlier still reports the code, and the sweep's bit is registered a stage before its declaration.
      - The point of effect is the fetch of word 0, for a pass or the sweep; for passes already started the order is free; association reads the bit when the target's association starts, with writes made while ``TRACKING`` is 0 for a defined result (interface document, Code enables).
      - testbench run ``code_en_timing`` (writes before and after a code's sweep fetch, and during tracking); detector unit bench (writes in the read cycle and one cycle after)
-     - passes (``code_en_timing``, release_1.2 at 407bc4b; fails on the release 1.1 RTL); a write during lags before a pass that has not started is not run
+     - passes (``code_en_timing``, release_1.2 at 407bc4b; fails on the release 1.1 RTL). From commit d7dfc29 its fourth window writes ``CODE_EN0`` while lags run, 98 lags after a declaration of a code that it disables and 200 and 300 lags before the peaks of a code that it disables and one that it enables; it passes in the ECO's function checks and fails with pass enables taken at the window's opening. The free order for passes already started is not exercised
    * - E4
      - serious
      - Dropping a disabled code's candidates removes them from cross-code rejection: code 5 disabled with a peak of 400,000 at lag 1,000, and code 12's ghost of 80,000 at lag 1,200, which association rejected in release 1.1, starts code 12's track 200 lags short.

@@ -156,5 +156,9 @@ Mutants of the patched RTL in the ECO's sign-off: 93.3% of all (28 of 30; the tw
 What was not run
 ================
 
-- The ECO's unit benches (the detector, association, SPI and chip benches in the patch) were run when the change was written, but CI and the release run only run sign-off's bench, coverage and mutants on the patched RTL.
-- The stricter copy of the kit's antenna deck was not run on the ECO's layout.
+- The release run runs sign-off's bench, coverage and mutants on the patched RTL, and not the ECO's unit benches. CI runs them from commit 18f27d2 (``eco-units``: the detector at eight and six lanes, measurement and association, the chip top and the SPI registers, 74 s). With the enable taken out of the pass declaration and of association in a scratch copy, the detector and association benches failed.
+
+Antenna, stricter deck
+======================
+
+The stricter copy of the kit's antenna deck (runs/lane_input_diodes.rst) was run by hand on the ECO's GDS of the release run at 407bc4b, with four threads. Its md5 (``7e365b42``) equals that of the GDS of the release run at a0090a0. The deck reported no item in any rule in 25 minutes 49 s (3.4 GB). It is a reading made by hand and not a check of the build; the deck was seen to fail on the release 1.0 chip with its beside-lane diodes taken out (runs/lane_input_diodes.rst).
