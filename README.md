@@ -44,8 +44,8 @@ Open at this commit:
 - The router counts each bond pad's metal into its pad's net. The ECO's stages now read those nets as sign-off does, which also showed that the false `rpt_data` hold misses of release 1.1's ECO came from this and not from mixed corners (runs/eco_port_nets.rst); release 1.1's own stages keep the old reading, and `irq` keeps its flow-only budget.
 - Global route's slew and load margins are not sized from the measured routed loads (runs/grt_margins_table.rst); sign-off's electrical check passed.
 - One lane mutant survives ("first is never reset"), since no document gives the sums a value between a reset and the next `first` (runs/lane_mutants.rst). Two chip mutants survive in unchanged logic.
-- The stricter copy of the kit's antenna deck ran by hand on release 1.1, not from the build and not on the ECO (runs/lane_input_diodes.rst).
-- The ECO's unit benches are not in CI; a CODE_EN write during lags before a pass that has not started is not tested.
+- The stricter copy of the kit's antenna deck runs by hand, not from the build. It found no item on the GDS of release 1.1 (runs/lane_input_diodes.rst) and of release 1.2 (runs/eco_code_enable.rst).
+- A `CODE_EN` write while lags run is tested only far from the declarations of the codes that it changes, since the interface leaves the order free for passes already started; a detector that read the enable at the declaration instead of at the fetch would pass it.
 
 ## Tools
 
@@ -57,7 +57,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-`make ci` took about 22 minutes in a fresh clone on this machine (9 parts passed). It checks the case files against the model, runs the unit testbenches and the four-state reset check, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels and on the release 1.2 ECO's patched RTL (with the ECO's case check and four-state check), builds both levels through placement with their stage and floorplan checks, shifts every scan chain, runs early sign-off on each placed level and proves the placed netlists equal to the RTL. Other targets:
+`make ci` took about 22 minutes in a fresh clone on this machine (9 parts passed). It checks the case files against the model, runs the unit testbenches and the four-state reset check, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels and on the release 1.2 ECO's patched RTL (with the ECO's case check, unit benches and four-state check), builds both levels through placement with their stage and floorplan checks, shifts every scan chain, runs early sign-off on each placed level and proves the placed netlists equal to the RTL. Other targets:
 
     make lane chip               both levels through placement (LANES=6 by default)
     make lane-final chip-final   both levels routed, with GDS, seal ring, fill and pictures (about 10 minutes)
