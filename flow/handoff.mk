@@ -194,6 +194,7 @@ signoff: run-name
 	$(call release_step,utilization-base,$(release_make) CHECKS=build/checks_base utilization)
 	$(call release_step,own-checks,$(release_make) $(ECO_VIEWS) own-checks)
 	$(call release_step,fourstate,$(release_make) fourstate-eco)
+	$(call release_step,eco-units,$(release_make) eco-units)
 	$(call release_step,scan-shift,$(release_make) scan-shift-eco)
 	$(call release_step,bus-plan,$(release_make) $(ECO_VIEWS) bus-plan)
 	$(call release_step,pad-list,$(release_make) $(ECO_VIEWS) pad-list)

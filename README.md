@@ -63,7 +63,7 @@ The test command, which CI runs through `.ci/run`, is:
     make lane-final chip-final   both levels routed, with GDS, seal ring, fill and pictures (about 10 minutes)
     make eco-final               the release 1.2 ECO on the routed chip, with GDS and picture (build/chip_eco)
     make signoff RUN_NAME=NAME   the release: both levels and the ECO to GDS, signoff run --release of lane, chip
-                                 and chip_eco, the own checks, the four-state and scan checks, the generated
+                                 and chip_eco, the own checks, the four-state, unit bench and scan checks of the ECO, the generated
                                  documents and the hand-off views of the ECO; logs and times in build/release
     make own-checks              flat timing across both levels, static IR and DC current, utilization
     make bus-plan pad-list RUN_NAME=NAME   doc/bus_plan.rst and doc/pads.rst from the routed chip
