@@ -115,42 +115,42 @@ The plan was held against the requirements before design work began, and again l
      - Release 1.2, code enables. One enable vector loaded at pass start: at six lanes with only code 6 disabled, pass (2,1) starts at P+256 and reloads the vector before pass (2,0)'s declarations at P+264+2i, so code 0 is dropped and code 6 is reported.
      - The bit is read at the fetch of the code's word 0 and kept in the lane's detector entry beside the declaration decision; the declaration gains one AND term.
      - testbench run ``code_en_lanes`` (a single disabled code in each lane position, an enabled code in the following group), against the model; detector unit bench
-     - passes (testbench run ``code_en_lanes`` in sign-off of the ECO, release_1.2 at commit 407bc4b; fails on the release 1.1 RTL)
+     - passes (testbench run ``code_en_lanes`` in sign-off of the ECO, release_1.2 at commit 1686941; fails on the release 1.1 RTL)
    * - E2
      - serious
      - The measurement request is made at the fetch, about 250 cycles before the declaration register, so dropping a disabled code at the declaration left its candidate written and associated.
      - Kept on purpose with E4: a disabled code's candidates stay, and association gives a disabled target no arrival.
      - testbench run ``code_en_ghost`` (a disabled code's transponder answers: no report, no ``DETECTION``, the track follows the rule for a target without an arrival); association unit bench
-     - passes (``code_en_ghost``, release_1.2 at 407bc4b; fails on the release 1.1 RTL)
+     - passes (``code_en_ghost``, release_1.2 at 1686941; fails on the release 1.1 RTL)
    * - E3
      - serious
      - "A declaration in the same cycle as the write uses the old value" cannot hold: a write completing at P+100 of a pass whose word 0 was fetched earlier still reports the code, and the sweep's bit is registered a stage before its declaration.
      - The point of effect is the fetch of word 0, for a pass or the sweep; for passes already started the order is free; association reads the bit when the target's association starts, with writes made while ``TRACKING`` is 0 for a defined result (interface document, Code enables).
      - testbench run ``code_en_timing`` (writes before and after a code's sweep fetch, and during tracking); detector unit bench (writes in the read cycle and one cycle after)
-     - passes (``code_en_timing``, release_1.2 at 407bc4b; fails on the release 1.1 RTL). From commit d7dfc29 its fourth window writes ``CODE_EN0`` while lags run, 98 lags after a declaration of a code that it disables and 200 and 300 lags before the peaks of a code that it disables and one that it enables; it passes in the ECO's function checks and fails with pass enables taken at the window's opening. The free order for passes already started is not exercised
+     - passes (``code_en_timing``, release_1.2 at 1686941; fails on the release 1.1 RTL). Its fourth window writes ``CODE_EN0`` while lags run, 98 lags after a declaration of a code that it disables and 200 and 300 lags before the peaks of a code that it disables and one that it enables; it passes and fails with pass enables taken at the window's opening. The free order for passes already started is not exercised
    * - E4
      - serious
      - Dropping a disabled code's candidates removes them from cross-code rejection: code 5 disabled with a peak of 400,000 at lag 1,000, and code 12's ghost of 80,000 at lag 1,200, which association rejected in release 1.1, starts code 12's track 200 lags short.
      - A disabled code is still declared inside the detector, measured and stored; only its report and ``DETECTION`` are suppressed, and its target gets no arrival.
      - testbench run ``code_en_ghost`` (strong disabled code, the enabled code's ghost 200 lags before its reply), against the model
-     - passes (``code_en_ghost``, ``code_en_timing``, release_1.2 at 407bc4b)
+     - passes (``code_en_ghost``, ``code_en_timing``, release_1.2 at 1686941)
    * - E5
      - minor
      - The plan counted 64 new registers; the per-entry bits add more, and inferred clock gates of 16 registers would exceed the base's clock gate fanout. Copying D cones only would load the registers every cycle and fail equivalence.
      - 71 new registers (64 enable bits, six entry bits, one association bit), each a scan register, spread over the eight chains within one of each other. The base has no inferred clock gate (registers with an enable hold their value through a multiplexer), so the ECO adds none and the enable cones are copied with the D cones.
      - scan shift simulation of the ECO's netlist through all chains; sign-off's equiv and frozen checks on the ECO's layout; hold at the fast corner in both modes
-     - passes (scan shift of the ECO's netlist, equiv and frozen in sign-off, hold in both modes, release_1.2 at 407bc4b)
+     - passes (scan shift of the ECO's netlist, equiv and frozen in sign-off, hold in both modes, release_1.2 at 1686941)
    * - E6
      - minor
      - A routed, filled base with every start cell locked has no free site, and replaced cone cells count as removed in the frozen placement check.
      - Fill cells are removed first and put back at the end; removed fill cells and replaced cone cells are listed under the frozen check's exceptions with their reason.
      - sign-off's frozen check of ``signoff/chip_eco.toml``
-     - passes (frozen in sign-off of the ECO, release_1.2 at 407bc4b: 795 removed cone cells and 2 base cells shifted a site are listed, with the reason)
+     - passes (frozen in sign-off of the ECO, release_1.2 at 1686941: 795 removed cone cells and 2 base cells shifted a site are listed, with the reason)
    * - E7
      - minor
      - The base is at 51.95% placed, the ECO's cells take it higher, and the plan did not say which figure the utilization check reads.
      - 52% is the base's figure at RTL freeze; the ECO's figure is recorded beside it.
      - own utilization check on both layouts
-     - passes (own utilization check, release_1.2 at 407bc4b: base 51.9% placed and 53.4% routed, the ECO 53.7% routed, 13,251 um2 added, 52.2% on the base's placed figure)
+     - passes (own utilization check, release_1.2 at 1686941: base 51.9% placed and 53.4% routed, the ECO 53.7% routed, 13,251 um2 added, 52.2% on the base's placed figure)
 
 The review also noted that the four-magnitude stage is the tightest of the latency pipeline at the slow corner, that the SRAMs' address and data inputs need hold buffering at the fast corner, and that the rotator's sixteen multipliers are the largest uncertainty in the cell count. None of these is a fault; each is watched in the timing runs.

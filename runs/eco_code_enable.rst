@@ -76,7 +76,7 @@ Runs that decided the method
 Timing before and after
 =======================
 
-Sign-off of the base (``signoff/chip.toml``) and of the ECO (``signoff/chip_eco.toml``) in the release run ``release_1.2`` at commit ``407bc4b``, both with ``--release``, worst slack in ns:
+Sign-off of the base (``signoff/chip.toml``) and of the ECO (``signoff/chip_eco.toml``) in the release run ``release_1.2`` at commit ``1686941``, both with ``--release``, worst slack in ns (the runs at ``407bc4b`` and ``a0090a0`` gave the same figures from the same layouts):
 
 .. list-table::
    :header-rows: 1
@@ -161,4 +161,4 @@ What was not run
 Antenna, stricter deck
 ======================
 
-The stricter copy of the kit's antenna deck (runs/lane_input_diodes.rst) was run by hand on the ECO's GDS of the release run at 407bc4b, with four threads. Its md5 (``7e365b42``) equals that of the GDS of the release run at a0090a0. The deck reported no item in any rule in 25 minutes 49 s (3.4 GB). It is a reading made by hand and not a check of the build; the deck was seen to fail on the release 1.0 chip with its beside-lane diodes taken out (runs/lane_input_diodes.rst).
+The stricter copy of the kit's antenna deck (runs/lane_input_diodes.rst) was run by hand on the ECO's GDS of the release run at 407bc4b, with four threads. Its md5 (``7e365b42``) equals that of the GDS of the release runs at a0090a0 and 1686941. The deck reported no item in any rule in 25 minutes 49 s (3.4 GB). It is a reading made by hand and not a check of the build; the deck was seen to fail on the release 1.0 chip with its beside-lane diodes taken out (runs/lane_input_diodes.rst).

@@ -52,5 +52,7 @@ eco_values_match,chip_eco,6,final (sign-off partial),,,,,,,"cones matched to any
 eco_spread_cells,chip_eco,6,final (router),-0.260,,0.039,,,,"new cells at the plain mean of their pins: SPI read path from u_trk0 to answer_data_q short by 0.26 ns through three inverter pairs; 0.085 ns with loads weighing four times"
 eco_weighted,chip_eco,6,final (sign-off partial),0.052,0.000,0.066,,,929161,"structural matching, loads weighing twelve times, leaf buffers within 100 um, repair on legal places: equiv, slack, clocks, electrical, antenna passed; frozen failed on four base cells shifted a site by the repair's buffers; figures recorded"
 eco_locked_repair,chip_eco,6,final (router),-0.043,,0.065,,,,"base cells also locked through the repair before routing: the SPI read path short by 0.043 ns, so the shifted cells are listed instead"
-release_1.2,all,6,final (release sign-off),0.046,0.000,0.066,,0,929016,"make signoff in a fresh clone at 407bc4b: lane, chip and chip_eco SIGNOFF PASS with --release (28, 31 and 32 checks), own checks and four-state passed; stopped at the scan shift step on an empty make variable, which b73937b fixes; scan shift, bus plan, pad list, reports and hand-off then passed in the same build folder"
+release_1.2_407bc4b,all,6,final (release sign-off),0.046,0.000,0.066,,0,929016,"make signoff in a fresh clone at 407bc4b: lane, chip and chip_eco SIGNOFF PASS with --release (28, 31 and 32 checks), own checks and four-state passed; stopped at the scan shift step on an empty make variable, which b73937b fixes; scan shift, bus plan, pad list, reports and hand-off then passed in the same build folder"
 antenna_deck_eco,chip_eco,6,final (stricter antenna deck by hand),,,,,,,"ECO GDS of release_1.2 at 407bc4b (md5 7e365b42, equal to the GDS of the run at a0090a0): 0 items in 25 min 49 s with four threads"
+release_1.2_a0090a0,all,6,final (release sign-off),0.046,0.000,0.066,,0,929016,"make signoff in a fresh clone at a0090a0, 4,092 s, every step passed: lane, chip and chip_eco SIGNOFF PASS with --release (28, 31 and 32 checks), own checks, four-state, scan shift, documents and hand-off; layouts byte for byte those of 407bc4b; CI 9 of 9"
+release_1.2_1686941,all,6,final (release sign-off),0.046,0.000,0.066,,0,929016,"the release: make signoff in a fresh clone at 1686941, 4,175 s, every step passed, with the lag-time CODE_EN window and the ECO unit benches added; same layouts and figures as a0090a0; CI 9 of 9 in 1,136 s"

@@ -4,15 +4,15 @@ MERANO-TRK is a 64-target USBL transponder tracker sold as a standalone chip in 
 
 <img src="runs/pictures/chip_eco_route.png" width="480" alt="routed chip of release 1.2: pad ring, seven SRAMs and six lanes, each framed and named by instance">
 
-The picture is the routed chip of release 1.2 from the release run `release_1.2` at commit 407bc4b (runs/release_1.2.rst), with each SRAM and lane framed and named by its instance (`u_hist0` is `u_core.u_hist0.g_macro.u_macro`, `g_lane[0]` is `u_core.g_lane[0].u_lane`). runs/pictures/chip_route.png shows the base of release 1.1 and runs/pictures/lane_route.png the routed lane.
+The picture is the routed chip of release 1.2 from the release run `release_1.2` at commit 1686941 (runs/release_1.2.rst), with each SRAM and lane framed and named by its instance (`u_hist0` is `u_core.u_hist0.g_macro.u_macro`, `g_lane[0]` is `u_core.g_lane[0].u_lane`). runs/pictures/chip_route.png shows the base of release 1.1 and runs/pictures/lane_route.png the routed lane.
 
 ## Status
 
-**Release 1.2 is commit 407bc4b.** It adds the code enables (`CODE_EN0` to `CODE_EN3` at 0x14 to 0x17, `VERSION` 0x02; interface document, Code enables) as a functional ECO on the routed chip of release 1.1. In one `make signoff RUN_NAME=release_1.2` from a fresh clone with an empty build folder, the lane, the chip of release 1.1 and the ECO were rebuilt to GDS and **all three gave SIGNOFF PASS with `signoff run --release`** (lane 28 checks, chip 31, chip_eco 32), with the figures within 2% of runs/signoff.csv, and the own checks and four-state check passed on the ECO. The run then stopped at its scan shift step on an empty make variable; commit b73937b fixes that line alone, and the scan shift, bus plan, pad list, release reports and hand-off views then ran in the same build folder and passed (runs/release_1.2.rst). `signoff/pending` is empty. CI passed 9 of 9 at 407bc4b.
+**Release 1.2 is commit 1686941.** It adds the code enables (`CODE_EN0` to `CODE_EN3` at 0x14 to 0x17, `VERSION` 0x02; interface document, Code enables) as a functional ECO on the routed chip of release 1.1. In one `make signoff RUN_NAME=release_1.2` from a fresh clone with an empty build folder (4,175 s), the lane, the chip of release 1.1 and the ECO were rebuilt to GDS and **all three gave SIGNOFF PASS with `signoff run --release`** (lane 28 checks, chip 31, chip_eco 32), with the figures within 2% of runs/signoff.csv. The own checks, the four-state check, the ECO's unit benches, the scan shift of the ECO's netlist, the bus plan, the pad list, the release reports and the hand-off views followed in the same run and passed (runs/release_1.2.rst). `signoff/pending` is empty. CI passed 9 of 9 at 1686941.
 
 **Release 1.1 (commit dd047d9) is the frozen base.** Its RTL, testbench, cases and scripts are unchanged, and make rebuilds its chip and lane byte for byte (runs/release_1.1.rst). The change of release 1.2 stands as patches in eco/code_enable that make applies to a copy; `flow/eco.mk` synthesises the changed RTL, copies the changed cones into the routed base (1,611 cells, 71 of them registers; 795 base gates removed; 2 base cells shifted a site), proves the patched chip equal to the new netlist, and repairs, refills and streams it (runs/eco_code_enable.rst). The RTL of release 1.1 was frozen at commit 7fe924e (runs/rtl_freeze.rst).
 
-Figures below come from the release run `release_1.2` at commit 407bc4b, for the ECO's layout unless the base is named; runs/runs.csv lists every run, and runs/ holds a record of each that decided something.
+Figures below come from the release run `release_1.2` at commit 1686941, for the ECO's layout unless the base is named; runs/runs.csv lists every run, and runs/ holds a record of each that decided something.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -38,13 +38,13 @@ Figures below come from the release run `release_1.2` at commit 407bc4b, for the
 
 Open at this commit:
 
-- No single `make signoff` has run through every step at one commit: the release run at 407bc4b passed all three sign-offs, the own checks and the four-state check, and stopped at the scan shift step; the remaining steps passed after the one-line fix of b73937b, in the same build folder.
 - The ECO's setup margin is small (+0.046 ns at the slow corner, on the SPI read path from the tracker's SRAM to `answer_data_q`, whose read multiplexer gained the four enable registers).
 - The cell count is about 1.7 times the 31,000 of the requirements (detector, rotator, tracker and measurement unit); the locked plan is corrected to 52,000 at the chip level.
 - The router counts each bond pad's metal into its pad's net. The ECO's stages now read those nets as sign-off does, which also showed that the false `rpt_data` hold misses of release 1.1's ECO came from this and not from mixed corners (runs/eco_port_nets.rst); release 1.1's own stages keep the old reading, and `irq` keeps its flow-only budget.
 - Global route's slew and load margins are not sized from the measured routed loads (runs/grt_margins_table.rst); sign-off's electrical check passed.
-- One lane mutant survives ("first is never reset"), since no document gives the sums a value between a reset and the next `first` (runs/lane_mutants.rst). Two chip mutants survive in unchanged logic.
+- One lane mutant survives ("first is never reset"), since no document gives the sums a value between a reset and the next `first` (runs/lane_mutants.rst). Two chip mutants survive in unchanged logic: the multiplier's step counter of `serial_mult` held at zero (it then shifts on after its product has been taken, which no output shows) and the SPI request synchroniser's first stage without reset. The base's sign-off also leaves one control mutant in `corr_sched` (95% of control).
 - The stricter copy of the kit's antenna deck runs by hand, not from the build. It found no item on the GDS of release 1.1 (runs/lane_input_diodes.rst) and of release 1.2 (runs/eco_code_enable.rst).
+- The ECO's bench runs take 59 s in sign-off's build, over the 40 s at which it notes that gate-level simulation and mutants run slowly (772 s and 946 s in the release run).
 - A `CODE_EN` write while lags run is tested only far from the declarations of the codes that it changes, since the interface leaves the order free for passes already started; a detector that read the enable at the declaration instead of at the fetch would pass it.
 
 ## Tools
@@ -57,7 +57,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-`make ci` took about 22 minutes in a fresh clone on this machine (9 parts passed). It checks the case files against the model, runs the unit testbenches and the four-state reset check, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels and on the release 1.2 ECO's patched RTL (with the ECO's case check, unit benches and four-state check), builds both levels through placement with their stage and floorplan checks, shifts every scan chain, runs early sign-off on each placed level and proves the placed netlists equal to the RTL. Other targets:
+`make ci` took 1,136 s in a fresh clone at 1686941 on this machine, beside the release run (9 parts passed). It checks the case files against the model, runs the unit testbenches and the four-state reset check, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels and on the release 1.2 ECO's patched RTL (with the ECO's case check, unit benches and four-state check), builds both levels through placement with their stage and floorplan checks, shifts every scan chain, runs early sign-off on each placed level and proves the placed netlists equal to the RTL. Other targets:
 
     make lane chip               both levels through placement (LANES=6 by default)
     make lane-final chip-final   both levels routed, with GDS, seal ring, fill and pictures (about 10 minutes)
