@@ -87,7 +87,7 @@ $(CHIP)/3_place.checked: $(CHIP)/3_place.odb flow/check_floorplan.tcl flow/shift
 # clock tree, routing, ECO, GDS and sign-off stages
 include flow/backend.mk
 
-# release 1.2: the functional ECO on the routed chip
+# the functional-ECO stages on the routed chip, for a change given as patches under eco/NAME
 include flow/eco.mk
 
 # own checks beside sign-off, the documents generated from the routed chip, and the hand-off views
@@ -113,7 +113,7 @@ CI := build/ci
 EQUIV := build/equiv
 UNITS := $(CI)/units
 CI_SEED := 1
-CI_PARTS := ci-model ci-units ci-fourstate ci-function ci-eco ci-flow ci-scan ci-early ci-equiv
+CI_PARTS := ci-model ci-units ci-fourstate ci-function ci-flow ci-scan ci-early ci-equiv
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 BENCH_TIMEOUT := 1200
 VERILATE := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(THREADS)
@@ -205,44 +205,6 @@ function-lane:
 function-chip:
 	mkdir -p $(CI)
 	$(call signoff_partial,signoff/chip.toml,$(CI)/chip_function,--only $(FUNCTION_CHECKS))
-
-# the ECO's changed sources: the model's cases, the unit benches and sign-off's function checks of the changed RTL
-.PHONY: ci-eco function-eco eco-units
-ci-eco: function-eco fourstate-eco eco-units
-	cd $(ECO_SRC) && python3 model/gen_cases.py --check && python3 model/test_model.py
-
-# the unit benches of the changed units, built in the ECO's copy of the sources; the detector's also at the chip's
-# count of lanes, as in ci-units
-ECO_UNITS := $(CI)/eco_units
-ECO_UNIT_BENCHES := detect/detector meas/meas_assoc top/chip top/spi
-eco-units: $(foreach bench,$(ECO_UNIT_BENCHES),$(ECO_UNITS)/$(bench).passed) $(ECO_UNITS)/detect/detector_lanes$(LANES).passed
-
-.SECONDARY: $(foreach bench,$(ECO_UNIT_BENCHES),$(ECO_UNITS)/$(bench)/Vtb) $(ECO_UNITS)/detect/detector_lanes$(LANES)/Vtb
-
-$(ECO_UNITS)/%/Vtb: $(ECO_SRC)/.applied
-	mkdir -p $(@D)
-	cd $(ECO_SRC) && $(VERILATE) -f tests/unit/$*.f --top-module tb -Mdir $(abspath $(@D)) > $(abspath $(@D)).build.log 2>&1 \
-		|| { tail -n 30 $(abspath $(@D)).build.log; false; }
-
-$(ECO_UNITS)/%_lanes$(LANES)/Vtb: $(ECO_SRC)/.applied
-	mkdir -p $(@D)
-	cd $(ECO_SRC) && $(VERILATE) -GLANES=$(LANES) -f tests/unit/$*.f --top-module tb -Mdir $(abspath $(@D)) > $(abspath $(@D)).build.log 2>&1 \
-		|| { tail -n 30 $(abspath $(@D)).build.log; false; }
-
-$(ECO_UNITS)/%.passed: $(ECO_UNITS)/%/Vtb
-	$(call run_bench,$<,$(ECO_UNITS)/$*.log,$(eco_unit_plusargs_$*))
-	touch $@
-
-eco_unit_plusargs_meas/meas_assoc = +vectors=$(abspath $(ECO_UNITS))/meas/vectors.txt
-$(ECO_UNITS)/meas/meas_assoc.passed: $(ECO_UNITS)/meas/vectors.txt
-
-$(ECO_UNITS)/meas/vectors.txt: $(ECO_SRC)/.applied
-	mkdir -p $(@D)
-	cd $(ECO_SRC) && python3 tests/unit/meas/gen_vectors.py $(abspath $@) $(CI_SEED)
-
-function-eco: $(ECO)/design.json
-	mkdir -p $(CI)
-	$(call signoff_partial,signoff/chip_eco.toml,$(CI)/chip_eco_function,--only $(FUNCTION_CHECKS))
 
 # both levels through placement, with the stage checks and the floorplan checks
 ci-flow: lane chip

@@ -72,17 +72,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=r1_bins",
+      "+test=r1_bins,r3_crosscode",
       "+test=r2_track",
-      "+test=r3_crosscode",
-      "+test=r8_lastlag",
-      "+test=sidelobes",
-      "+test=farcross",
-      "+test=lagmax",
+      "+test=r8_lastlag,lagmax",
+      "+test=sidelobes,farcross",
       "+test=errors",
       "+test=resets",
       "+test=spi",
-      "+test=random_start +verilator+rand+reset+2"
+      "+test=random_start +verilator+rand+reset+2",
+      "+test=code_en_lanes",
+      "+test=code_en_ghost",
+      "+test=code_en_timing"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,6 +1,10 @@
-# functional ECO on the routed chip of release 1.1: the change stands as a patch to the frozen sources, which is
-# applied to a copy, synthesised, and copied into the routed chip's database cone by cone
-ECO_NAME := code_enable
+# functional ECO on the routed chip: a change stands as two patches to the sources at the routed base's commit,
+# eco/$(ECO_NAME)/rtl.patch and eco/$(ECO_NAME)/verification.patch, which are applied to a copy, synthesised, and
+# copied into the routed chip's database cone by cone. No ECO is open at this commit: release 1.2's code enables,
+# made by these stages on release 1.1 (runs/eco_code_enable.rst), joined the main sources, and its patches and
+# sign-off configuration are at commit 1686941. A new ECO names itself with ECO_NAME and brings its sign-off
+# configuration, signoff/chip_eco.toml, which includes the frozen table that make eco-frozen writes.
+ECO_NAME ?=
 ECO := build/chip_eco
 ECO_SRC := $(ECO)/src
 ECO_RTL_PATCH := eco/$(ECO_NAME)/rtl.patch
@@ -17,6 +21,7 @@ eco-final: $(ECO)/final.gds runs/pictures/chip_eco_route.png
 # the frozen sources with the change applied, and the design description with its paths into the copy; the
 # file list is written again only when it changes, so that a change to the tests alone leaves the layout as it is
 $(ECO_SRC)/.applied: $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH) $(ECO_FROZEN)
+	@test -n "$(ECO_NAME)" || { echo "no functional ECO is open: give ECO_NAME, the folder under eco/ with its patches"; exit 1; }
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r --parents rtl model tb tests design.json $(ECO_SRC)
@@ -109,3 +114,26 @@ $(SCAN_ECO)/chip.v: $(ECO)/final.odb flow/write_netlist.tcl
 $(SCAN_ECO)/lengths.txt: $(CHIP)/3_place.odb $(LANE)/3_place.odb $(ECO)/5_2_route.odb tests/scan/chain_lengths.py
 	mkdir -p $(@D)
 	python3 tests/scan/chain_lengths.py $(CHIP)/3_place.log $(LANE)/3_place.log $(ECO)/5_2_patch.log > $@
+
+# the ECO's function checks, its model's cases and the unit benches that it names in ECO_UNIT_BENCHES, built in the
+# ECO's copy of the sources
+.PHONY: ci-eco function-eco eco-units
+ECO_UNIT_BENCHES ?=
+ECO_UNITS := $(CI)/eco_units
+ci-eco: function-eco fourstate-eco eco-units
+	cd $(ECO_SRC) && python3 model/gen_cases.py --check && python3 model/test_model.py
+
+eco-units: $(foreach bench,$(ECO_UNIT_BENCHES),$(ECO_UNITS)/$(bench).passed)
+
+$(ECO_UNITS)/%/Vtb: $(ECO_SRC)/.applied
+	mkdir -p $(@D)
+	cd $(ECO_SRC) && $(VERILATE) -f tests/unit/$*.f --top-module tb -Mdir $(abspath $(@D)) > $(abspath $(@D)).build.log 2>&1 \
+		|| { tail -n 30 $(abspath $(@D)).build.log; false; }
+
+$(ECO_UNITS)/%.passed: $(ECO_UNITS)/%/Vtb
+	$(call run_bench,$<,$(ECO_UNITS)/$*.log,)
+	touch $@
+
+function-eco: $(ECO)/design.json
+	mkdir -p $(CI)
+	$(call signoff_partial,signoff/chip_eco.toml,$(CI)/chip_eco_function,--only $(FUNCTION_CHECKS))

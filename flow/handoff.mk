@@ -157,12 +157,9 @@ $(HANDOFF)/merano_chip_%.lib: $(CHIP_DIR)/final.odb $(HANDOFF)/merano_chip_%.spe
 		LANE_VIEWS=$(LANE_VIEWS) timeout $(SESSION_LIMIT) $(LAYOUT) flow/handoff.tcl > $(DOCS)/handoff_model_$*.log 2>&1 \
 		|| { tail -n 20 $(DOCS)/handoff_model_$*.log; exit 1; }
 
-# the release: both levels and the ECO to GDS, each one's sign-off at the release bars against the recorded figures,
-# the own checks, the documents and the hand-off views of the ECO's layout, from the checkout at one commit
+# the release: both levels to GDS, each one's sign-off at the release bars against the recorded figures, the own
+# checks, the documents and the hand-off views, from the checkout at one commit
 RELEASE := build/release
-
-# the own checks, documents and hand-off views take the ECO's layout and its sign-off run
-ECO_VIEWS := CHIP_DIR=$(ECO) CHIP_SIGNOFF=build/signoff/chip_eco CHIP_FINAL=$(ECO)/final.def
 
 # steps reach make through a variable, so that make -n lists them and starts none
 release_make = $(MAKE) --no-print-directory RUN_NAME=$(RUN_NAME) RUN_COMMIT=$$(cat $(RELEASE)/commit)
@@ -184,21 +181,16 @@ signoff: run-name
 	@echo "# release $(RUN_NAME) at commit $$(cat $(RELEASE)/commit), started $$(date '+%F %T'), wall time of each step" > $(RELEASE)/times.txt
 	$(call release_step,lane-final,$(release_make) lane-final)
 	$(call release_step,chip-final,$(release_make) chip-final)
-	$(call release_step,eco-final,$(release_make) eco-final)
 	$(call release_step,lane-signoff,signoff run signoff/lane.toml --release)
 	$(call release_verdict,lane)
 	$(call release_step,chip-signoff,signoff run signoff/chip.toml --release)
 	$(call release_verdict,chip)
-	$(call release_step,chip_eco-signoff,signoff run signoff/chip_eco.toml --release)
-	$(call release_verdict,chip_eco)
-	$(call release_step,utilization-base,$(release_make) CHECKS=build/checks_base utilization)
-	$(call release_step,own-checks,$(release_make) $(ECO_VIEWS) own-checks)
-	$(call release_step,fourstate,$(release_make) fourstate-eco)
-	$(call release_step,eco-units,$(release_make) eco-units)
-	$(call release_step,scan-shift,$(release_make) scan-shift-eco)
-	$(call release_step,bus-plan,$(release_make) $(ECO_VIEWS) bus-plan)
-	$(call release_step,pad-list,$(release_make) $(ECO_VIEWS) pad-list)
-	$(call release_step,release-reports,$(release_make) $(ECO_VIEWS) release-reports)
-	$(call release_step,handoff,$(release_make) $(ECO_VIEWS) handoff)
+	$(call release_step,own-checks,$(release_make) own-checks)
+	$(call release_step,fourstate,$(release_make) fourstate)
+	$(call release_step,scan-shift,$(release_make) scan-shift)
+	$(call release_step,bus-plan,$(release_make) bus-plan)
+	$(call release_step,pad-list,$(release_make) pad-list)
+	$(call release_step,release-reports,$(release_make) release-reports)
+	$(call release_step,handoff,$(release_make) handoff)
 	@awk '!/^#/ { total += $$2 } END { printf "%-16s %7d s\n", "total", total }' $(RELEASE)/times.txt >> $(RELEASE)/times.txt
 	@cat $(RELEASE)/times.txt

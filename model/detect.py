@@ -25,6 +25,7 @@ class Declaration:
         self.declared_at = declared_at
         self.xflag = 0
         self.flag_depends_on_missing_lag = False
+        self.reported = True
 
     def report_words(self):
         word0 = (1 << 12) | (self.xflag << 11) | (int(self.sweep) << 10) | (self.bin << 8) | self.code

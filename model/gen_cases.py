@@ -10,6 +10,7 @@ import sys
 
 import merano
 from frontend import CHIPS, CODES, HISTORY_READY, WINDOW_SPAN
+from measurement import Measurement, Slot
 from merano import ADDRESSES, Chip
 
 CASE_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), 'tests', 'cases')
@@ -27,6 +28,31 @@ SAMPLE_CYCLES = 120
 LAG_MARGIN = 48
 TRACK_TIMEOUT = 200000
 TRACK_ESTIMATE = 110000
+
+# a CODE_EN write that must meet the close-out sweep or the association at a chosen point is
+# timed from the return of the window's last sample, which the bench makes when its frame word
+# is on the pins: 62.5 ns and seven converter periods to the eighth word, then the synchroniser
+WRITE_AFTER_FRAME = 119
+SPI_EDGE24 = 282
+SPI_CROSSING = 6
+SPI_READ_FRAME = 402
+SPI_READ_SAMPLE = 90
+SWEEP_START = 8
+SWEEP_DECLARE = 5
+SWEEP_READ = 3
+SWEEP_MARGIN = 24
+FETCH_LEAD = 250
+LAG_WRITE_MARGIN = 24
+SWEEP_SETTLE = 2000
+MEASURE_CYCLES = 31
+ASSOC_CYCLES = 285
+ASSOC_CANDIDATE = 97
+TRACK_MARGIN = 300
+
+# samples whose lags are skipped, counted from the frame of the sample that started the lag
+SKIP_FIRST = 150
+SKIP_SPACING = 280
+SKIP_MARGIN = 60
 
 # a reply's first chip starts this many samples before the lag of its peak
 PEAK_OFFSET = WINDOW_SPAN + 1
@@ -173,6 +199,9 @@ class Case:
         self.lag_started = None
         self.lag_length = None
         self.deferred = []
+        self.tracking_pending = False
+        self.lag_writes = []
+        self.window_first = 0
 
     def note(self, text):
         self.stim.append('# ' + text)
@@ -181,6 +210,8 @@ class Case:
         address = ADDRESSES.get(name)
         if address is None:
             address = next(number for number, register in self.chip.tracker_names.items() if register == name)
+        if name.startswith('CODE_EN'):
+            require(self.quiet(), '%s: %s written while a lag, sweep or tracking may run' % (self.name, name))
         self.chip.spi_write(address, value)
         self.stim.append('spi_w %02x %04x' % (address, value & 0xFFFF))
         self.cycles += SPI_WRITE_CYCLES
@@ -193,6 +224,60 @@ class Case:
         self.cycles += SPI_READ_CYCLES
         return value
 
+    def spi_w_timed(self, name, value):
+        """The line of a CODE_EN write whose effect the model was given beforehand, because it
+        completes in the sweep or association that the window's last sample started."""
+        self.stim.append('spi_w %02x %04x' % (ADDRESSES[name], value & 0xFFFF))
+        self.cycles += SPI_WRITE_CYCLES
+
+    def spi_w_lag(self, name, value):
+        """A CODE_EN write sent straight after the line of a sample whose lag runs, so that it
+        completes in that lag. The model takes it before the next lag, and the case stops as soon
+        as a code whose bit it changes is declared within write_span() lags of it."""
+        require(name.startswith('CODE_EN'), '%s: %s is not a code enable' % (self.name, name))
+        require(self.chip.window_open and self.last_frame == self.lag_started and self.stim[-1].startswith('smp '),
+                '%s: %s not sent straight after a sample whose lag runs' % (self.name, name))
+        require(SPI_EDGE24 + SPI_CROSSING + LAG_WRITE_MARGIN <= WRITE_AFTER_FRAME + self.lag_length,
+                '%s: %s completes after the end of its lag' % (self.name, name))
+        first_code = 16 * int(name[-1])
+        changed = {first_code + bit for bit in range(16) if (self.chip.regs[name] ^ value) >> bit & 1}
+        self.lag_writes.append((self.chip.position, changed))
+        self.check_lag_writes()
+        self.chip.spi_write(ADDRESSES[name], value)
+        self.stim.append('spi_w %02x %04x' % (ADDRESSES[name], value & 0xFFFF))
+        self.cycles += SPI_WRITE_CYCLES
+
+    def write_span(self):
+        return -(-(FETCH_LEAD + SPI_EDGE24 + SPI_CROSSING + LAG_WRITE_MARGIN) // self.lag_cycles())
+
+    def check_lag_writes(self):
+        """Refuse the window's lag-time CODE_EN writes that come near a declaration of a code whose
+        bit they change. The sweep counts as the lag after the last."""
+        span = self.write_span()
+        last = (self.chip.regs['WINDOW_LEN'] & 0x3FFF) - 1
+        for lag, changed in self.lag_writes:
+            for declaration in self.chip.declarations[self.window_first:]:
+                declared = last + 1 if declaration.sweep else declaration.declared_at[0]
+                require(declaration.code not in changed or abs(declared - lag) > span,
+                        '%s: code %d declared in lag %d, within %d lag(s) of the CODE_EN write in lag %d'
+                        % (self.name, declaration.code, declared, span, lag))
+
+    def status(self, value, mask):
+        """A STATUS read whose expected bits come from the timing of the case."""
+        self.stim.append('spi_r %02x %04x %04x' % (ADDRESSES['STATUS'], value & mask, mask))
+        self.cycles += SPI_READ_CYCLES
+
+    def quiet(self):
+        """True when no lag, close-out sweep or tracking can be running."""
+        if self.tracking_pending:
+            return False
+        if self.lag_started is None:
+            return True
+        settled = self.lag_started + self.lag_length + LAG_MARGIN
+        if not self.chip.window_open:
+            settled += SWEEP_SETTLE
+        return self.cycles >= settled
+
     def wait(self, cycles):
         self.stim.append('wait %d' % cycles)
         self.cycles += cycles
@@ -201,6 +286,7 @@ class Case:
         require(self.chip.irq, '%s: the model raises no interrupt to wait for' % self.name)
         self.stim.append('wait_irq %d' % TRACK_TIMEOUT)
         self.cycles += TRACK_ESTIMATE
+        self.tracking_pending = False
 
     def events(self, mask=0x00ff):
         """Read EVENTS and clear it. A bit that depends on cycle timing, such as MEAS_OVERFLOW after a
@@ -234,8 +320,12 @@ class Case:
             elapsed = earliest - self.lag_started
             busy = not loose and elapsed < self.lag_length - 3 * LAG_MARGIN
             unsure = not busy and elapsed < self.lag_length + LAG_MARGIN
+        was_open = self.chip.window_open
         outcome = self.chip.sample(words, ping=bool(ping), tag_error=tag_word is not None, lag_busy=busy)
         require(not (unsure and outcome), '%s: a sample comes too close to the end of a lag' % self.name)
+        self.check_lag_writes()
+        if was_open and not self.chip.window_open and self.chip.regs['CTRL'] & merano.TRK_EN:
+            self.tracking_pending = True
         if outcome == 'lag':
             self.lag_started = frame
             self.lag_length = self.lag_cycles()
@@ -247,10 +337,11 @@ class Case:
             self.stim.append('smp_tag %d %x %d %s' % (gap, ping, tag_word, body))
         return outcome
 
-    def template_accesses(self, groups=None):
-        """Template words for the codes that the lags correlate. Fields above them stay zero, so with
-        one or two groups only TMPL_D0 changes from word to word."""
-        codes = CODES if groups is None else min(CODES, groups * self.lanes)
+    def template_accesses(self, groups=None, codes=None):
+        """Template words for the codes that the lags correlate, or for the first codes only. Fields
+        above them stay zero, so with one or two groups only TMPL_D0 changes from word to word."""
+        if codes is None:
+            codes = CODES if groups is None else min(CODES, groups * self.lanes)
         fields = -(-codes // 16)
         accesses = [('w', 'TMPL_ADDR', 0)]
         accesses += [('w', 'TMPL_D%d' % index, 0) for index in range(fields, 3)]
@@ -268,7 +359,8 @@ class Case:
         else:
             self.spi_r(name)
 
-    def start(self, groups, trk, readback=False, all_codes=False, in_blanking=True, **registers):
+    def start(self, groups, trk, readback=False, all_codes=False, in_blanking=True, template_codes=None,
+              **registers):
         """Registers, then templates and CTRL. With in_blanking the templates are written between
         the samples of the first window's blanking, while CORR_EN is still 0, and CTRL follows
         before its first lag."""
@@ -276,7 +368,7 @@ class Case:
         self.spi_w('GROUPS', groups)
         for name, value in registers.items():
             self.spi_w(name, value)
-        accesses = self.template_accesses(None if all_codes else groups)
+        accesses = self.template_accesses(None if all_codes else groups, template_codes)
         if readback:
             for address in (0, 254):
                 accesses.append(('w', 'TMPL_ADDR', address))
@@ -291,11 +383,17 @@ class Case:
             for entry in accesses:
                 self.access(entry)
 
-    def window(self, scene, pre=0, lag_gap=None):
+    def window(self, scene, pre=0, lag_gap=None, dense=None, after=None):
         """Samples from pre before the ping to the window's last one. Of the samples before the
         ping only those are sent that the first lag needs to find 510 samples written since the
         correlator's reset; the others are still drawn, so the scene's noise stays the same.
-        Deferred register accesses are spread over the samples before the first lag."""
+        Deferred register accesses are spread over the samples before the first lag.
+
+        With dense, a list of index ranges, only the lags inside them are all computed. Between
+        them two of every three samples arrive while a lag runs, so that their lags are skipped with
+        OVERRUN. after maps a sample's index to commands sent after it."""
+        self.window_first = len(self.chip.declarations)
+        self.lag_writes = []
         if scene not in self.scenes:
             self.scenes.append(scene)
         blanking = self.chip.regs['BLANKING'] & 0x3FFF
@@ -312,11 +410,57 @@ class Case:
                 while self.deferred:
                     self.access(self.deferred.pop(0))
             gap = lag_gap if blanking < index else FAST_GAP
+            if blanking < index and dense is not None and not any(first <= index <= last for first, last in dense):
+                gap = self.sparse_gap(lag_gap)
             self.smp(gap, words, ping=1 if index == 0 else 0)
             for _ in range(each):
                 if self.deferred:
                     self.access(self.deferred.pop(0))
+            if after and index in after:
+                after[index]()
         require(not self.deferred, '%s: accesses left after the window' % self.name)
+
+    def sparse_gap(self, lag_gap):
+        """A gap after which the sample arrives in the first passes of the running lag, so that its
+        own lag is skipped, or else one that starts the next lag clear of the end of the running
+        one. The history takes one sample a pass, at the pass's end, so the skipped samples are
+        SKIP_SPACING apart and none waits for the end of the lag's last pass."""
+        if self.lag_started is None:
+            return lag_gap
+        loose = self.cycles > self.last_frame + SAMPLE_CYCLES
+        offset = self.last_frame - self.lag_started
+        skip = SKIP_FIRST if offset == 0 else offset + SKIP_SPACING
+        if not loose and skip <= 256 * (3 * self.chip.groups() - 1) - SKIP_MARGIN:
+            return skip - offset
+        return self.lag_started + self.lag_length + 2 * LAG_MARGIN - self.last_frame
+
+    def sweep_fetches(self, held):
+        """Estimated cycle of each code's fetch in the close-out sweep after the window's last sample,
+        counted from the return of that sample, and the end of the sweep. held are the codes that it
+        declares."""
+        at = WRITE_AFTER_FRAME + 3 * self.chip.groups() * 256 + 2 * self.lanes + 4 + SWEEP_START
+        fetches = []
+        for code in range(CODES):
+            fetches.append(at)
+            at += SWEEP_DECLARE if code in held else SWEEP_READ
+        return fetches, at
+
+    def association_starts(self, held, ping_reports):
+        """Estimated start of each target's association and of the tracking, counted as in
+        sweep_fetches. A target's association takes longer with each stored arrival, and the next
+        one starts after the target's update half."""
+        _, end = self.sweep_fetches(held)
+        tracking = end + MEASURE_CYCLES * len(held)
+        words = self.chip.measurement.slot_words()
+        flags = {words_[0] & 0x3F: (words_[0] >> 8) & 0xF for words_ in ping_reports}
+        update = {0x4: 150, 0x1: 700, 0x2: 100, 0xA: 100}
+        starts = []
+        at = tracking + 10
+        for target in range(CODES):
+            starts.append(at)
+            stored = sum(1 for word in words[4 * target:4 * target + 4] if word >> 63)
+            at += ASSOC_CYCLES + ASSOC_CANDIDATE * stored + update.get(flags.get(target), 40)
+        return tracking, starts
 
     def declarations(self, code=None, near=None):
         return [declaration for declaration in self.chip.declarations
@@ -353,7 +497,7 @@ class Case:
         found = sum(1 for reply in replies if any(
             declaration.code == reply.code and abs(declaration.lag - reply.peak_lag) <= 1
             for declaration in declarations))
-        return ('%-13s %d ping(s) %4d lags, %2d of %2d replies declared, %3d declarations '
+        return ('%-14s %d ping(s) %4d lags, %2d of %2d replies declared, %3d declarations '
                 '(%d cross-code, %d by sweep), %3d detection reports (%d may drop), %2d track reports, '
                 '%7d cycles' % (
                     self.name, chip.pings, chip.lags_run, found, len(replies), len(declarations),
@@ -827,6 +971,330 @@ def errors(codes, lanes):
     case.wait(20000)
     events = case.events()
     require(events & merano.RPT_OVERFLOW, 'errors: report queue overflow not certain')
+    return case
+
+def enable_bits(codes):
+    return sum(1 << (code & 15) for code in codes)
+
+
+def associate_without(chip, target, removed, active=0, pred=(0, 0, 0), gate=(0, 0, 0)):
+    """Association of a target with the stored arrivals of the removed codes taken out."""
+    copy = Measurement(chip.regs)
+    copy.words = chip.measurement.slot_words()
+    for code in removed:
+        copy.words[4 * code:4 * code + 4] = [0] * 4
+    return copy.associate(target, active, pred, gate)
+
+
+@bench_case
+def code_en_lanes(codes, lanes):
+    groups = 3
+    disabled = list(range(lanes, 2 * lanes))
+    case = Case('code_en_lanes', [
+        'the codes of three groups reply at one delay and are declared in the bin-2 passes of one',
+        'lag. The middle group is disabled, one code in each lane, so its declarations make no',
+        'report, while the groups before and after it are reported. A detector that loaded one',
+        'enable vector at the start of a pass would take the next pass\'s bits for a declaration,',
+        'because pass (2, g) declares after pass (2, g + 1) has started.',
+    ], codes, lanes)
+    step = 0x0100
+    hold = 2
+    turn = 0x0010
+    delay = 30
+    scene = Scene(codes, step, noise=40.0, seed=1301)
+    generator = random.Random(1302)
+    for code in range(groups * lanes):
+        scene.add(Reply(code, delay, 60.0, random_position(generator, delay - turn),
+                        doppler=generator.uniform(-0.1, 0.1), phase=generator.uniform(0, 2 * math.pi)))
+    peak = scene.replies[0].peak_lag
+    enables = 0xFFFF & ~enable_bits(disabled)
+
+    case.note('codes %d to %d disabled, every reply peaks at lag %d' % (disabled[0], disabled[-1], peak))
+    case.start(groups=groups, trk=False, DOPPLER_STEP=step, THRESH=0x0830, NOISE_MIN=0x00a0, HOLD=hold,
+               TURN=turn, BLANKING=peak - 3, WINDOW_LEN=peak + hold + 4, CODE_EN0=enables)
+    case.note('samples')
+    case.window(scene, pre=HISTORY_READY)
+    case.wait(5000)
+    case.events()
+
+    declarations = case.declarations()
+    declared = sorted((d.code, d.lag) for d in declarations)
+    require(declared == [(code, peak) for code in range(groups * lanes)],
+            'code_en_lanes: declarations %s' % declared)
+    right = {d.code for d in declarations if d.reported}
+    require(right == set(range(groups * lanes)) - set(disabled), 'code_en_lanes: reported %s' % sorted(right))
+
+    # the bit that a vector loaded at each pass start holds when the pass's declarations are made
+    wrong = set()
+    for declaration in declarations:
+        _, group, lane = declaration.declared_at
+        later = (group + 1) * lanes + lane if group + 1 < groups else declaration.code
+        if case.chip.code_enabled(later):
+            wrong.add(declaration.code)
+    require(wrong - right and right - wrong, 'code_en_lanes: a vector taken at pass start would pass')
+    return case
+
+
+@bench_case
+def code_en_ghost(codes, lanes):
+    # the pair in group 0 and the shift near -100 chips with the largest cross-correlation, so the
+    # strong code's ghost in the weak code lies about 200 lags after the strong peak
+    _, chip_shift, strong_code, weak_code = max(
+        (abs(cross_correlation(codes[weak], codes[strong], shift)), shift, strong, weak)
+        for shift in range(-110, -89) for strong in range(lanes) for weak in range(lanes) if strong != weak)
+    case = Case('code_en_ghost', [
+        'a strong transponder on code %d, which is disabled, and a weaker one on code %d. The ghost of' % (
+            strong_code, weak_code),
+        'the strong reply in code %d lies 200 lags before that code\'s own reply, and only' % weak_code,
+        'association\'s scan against the strong code\'s stored arrival rejects it, before the track',
+        'starts in the first ping and inside its gate in the second. The disabled code makes no',
+        'report and no DETECTION and gets no track.',
+    ], codes, lanes)
+    step = 0x0100
+    hold = 2
+    turn = 0x0010
+    strong_peak = 1000
+    ghost_lag = strong_peak - 2 * chip_shift
+    weak_peak = ghost_lag + 200
+    strong_position = (-144.0, 116.0, 437.0)
+    weak_position = (-260.0, 210.0, 790.0)
+    others = [code for code in range(lanes) if code != weak_code]
+    enables = 0xFFFF & ~enable_bits(others)
+
+    # the threshold of 63,700 lies below the ghost and far below the strong peak
+    case.note('strong code %d peaks at lag %d, its ghost in code %d at lag %d, code %d at lag %d' % (
+        strong_code, strong_peak, weak_code, ghost_lag, weak_code, weak_peak))
+    case.start(groups=1, trk=True, DOPPLER_STEP=step, THRESH=0x0830, NOISE_MIN=0x014c, HOLD=hold, TURN=turn,
+               BLANKING=strong_peak - 4, WINDOW_LEN=weak_peak + hold + 4, XFRAC=0x4040,
+               IRQ_MASK=merano.PING_DONE, CODE_EN0=enables)
+    dense = [(strong_peak - 3, strong_peak + hold + 2), (ghost_lag - 3, ghost_lag + hold + 2),
+             (weak_peak - 3, weak_peak + hold + 4)]
+    read_at = (strong_peak + ghost_lag) // 2
+
+    def no_detection_yet():
+        require(case.declarations(strong_code, near=strong_peak), 'code_en_ghost: strong peak not declared yet')
+        require(not case.chip.events & merano.DETECTION, 'code_en_ghost: DETECTION before the ghost')
+        case.note('EVENTS after the strong declaration, before the ghost')
+        case.spi_r('EVENTS', merano.DETECTION)
+
+    flags = []
+    for ping in range(2):
+        scene = Scene(codes, step, noise=40.0, seed=1401 + ping)
+        scene.add(Reply(strong_code, strong_peak - PEAK_OFFSET, 410.0, strong_position, doppler=0.0, phase=0.5 + ping))
+        scene.add(Reply(weak_code, weak_peak - PEAK_OFFSET, 150.0, weak_position, doppler=0.0, phase=2.5 - ping))
+        case.note('ping %d' % ping)
+        count = len(case.chip.declarations)
+        reports = len(case.chip.reports)
+        state = list(case.chip.tracker.track_words(weak_code))
+        case.window(scene, pre=HISTORY_READY if ping == 0 else 0, dense=dense, after={read_at: no_detection_yet})
+        case.wait_irq()
+        case.events()
+
+        made = case.chip.declarations[count:]
+        peaks = [d for d in made if d.code == strong_code and d.lag == strong_peak]
+        require(peaks and 350000 <= peaks[0].psum <= 450000, 'code_en_ghost: strong peak %s' % [d.psum for d in peaks])
+        ghosts = [d for d in made if d.code == weak_code and abs(d.lag - ghost_lag) <= 1]
+        require(ghosts and not any(d.xflag for d in ghosts) and 60000 <= ghosts[0].psum <= 100000,
+                'code_en_ghost: ghost missing, flagged or out of range in ping %d' % ping)
+        require(any(d.code == weak_code and d.lag == weak_peak for d in made), 'code_en_ghost: weak reply not declared')
+        require(not any(d.reported for d in made if d.code != weak_code), 'code_en_ghost: a disabled code reported')
+        outcome = case.slot_outcomes(weak_code)
+        require(outcome.get(weak_peak) == 0 and all(outcome.get(d.lag) == 1 for d in ghosts),
+                'code_en_ghost: outcomes %s in ping %d' % (outcome, ping))
+
+        # without the disabled code's arrival the ghost, the earliest arrival, would be taken
+        active = state[15] & 1
+        predicted = case.chip.tracker.track_words(weak_code)
+        pred = [predicted[5 * axis + 4] & 0xFFFFFF if active else 0 for axis in range(3)]
+        gate = [predicted[5 * axis + 4] >> 24 if active else 0 for axis in range(3)]
+        ghost_slot = next(Slot(word) for word in case.chip.measurement.slot_words()[4 * weak_code:4 * weak_code + 4]
+                          if word >> 63 and abs(Slot(word).lag - ghost_lag) <= 1)
+        found, position = associate_without(case.chip, weak_code, [strong_code], active, pred, gate)
+        require(found and position == case.chip.measurement.position(ghost_slot),
+                'code_en_ghost: without the strong arrival the ghost would not be taken in ping %d' % ping)
+        for report in case.chip.reports[reports:]:
+            if report.kind == 'track':
+                flags.append((report.words[0] & 0x3F, (report.words[0] >> 8) & 0xF))
+
+    require(flags == [(weak_code, 0x4), (weak_code, 0x1)], 'code_en_ghost: track flags %s' % flags)
+    return case
+
+
+@bench_case
+def code_en_timing(codes, lanes):
+    case = Case('code_en_timing', [
+        'CODE_EN0 written in the middle of a close-out sweep that declares codes 0 to 15, so that it',
+        'completes after the fetches of codes 0 and 1 and before those of codes 14 and 15, with more',
+        'than 24 cycles to each. Codes 0 and 14 are enabled before the write and 1 and 15 after it, so',
+        'only 0 and 15 are reported. A second window starts tracks for codes 0 and 5, and CODE_EN0',
+        'written while targets 1 to 4 are associated disables 0, 2 and 5: target 0 keeps its new track',
+        'and target 5 starts none. Targets 1 to 4 have no arrival, so the free order does not matter.',
+        'In a third window target 0, active and disabled, coasts and is dropped (MISS_MAX 1).',
+        'In a fourth window CODE_EN0 is written while lags run, 100 lags after code 1 peaks and 200',
+        'and 300 lags before codes 3 and 4 peak. It disables 1 and 3 and enables 4: code 1 keeps',
+        'its report, code 3 makes none and sets no DETECTION, and code 4 is reported and starts a',
+        'track. Association reads the bits after the window, so targets 1 and 3 start none.',
+    ], codes, lanes)
+    step = 0x0100
+    hold = 2
+    turn = 0x0010
+    groups = 3
+    swept = list(range(16))
+    first_after = 8
+    before = enable_bits([0, 14])
+    after = enable_bits([1, 15])
+
+    scene = Scene(codes, step, noise=40.0, seed=1501)
+    generator = random.Random(1502)
+    for code in swept:
+        scene.add(Reply(code, 20, 60.0, random_position(generator, 20 - turn),
+                        doppler=generator.uniform(-0.1, 0.1), phase=generator.uniform(0, 2 * math.pi)))
+    peak = scene.replies[0].peak_lag
+    case.note('sweep window: every reply peaks in the last lag, %d' % peak)
+    case.start(groups=groups, trk=False, template_codes=16, DOPPLER_STEP=step, THRESH=0x0830, NOISE_MIN=0x00a0,
+               HOLD=hold, TURN=turn, BLANKING=peak - 3, WINDOW_LEN=peak + 1, CODE_EN0=before, CODE_EN1=0x0000)
+    case.note('samples')
+    case.chip.write_in_sweep('CODE_EN0', after, first_after)
+    count = len(case.chip.declarations)
+    case.window(scene, pre=HISTORY_READY)
+    made = [d for d in case.chip.declarations[count:] if d.sweep]
+    require([d.code for d in made] == swept, 'code_en_timing: sweep declared %s' % [d.code for d in made])
+
+    fetches, _ = case.sweep_fetches({d.code for d in made})
+    wait = int(round((fetches[first_after - 1] + fetches[first_after] - SPI_CROSSING) / 2.0)) - SPI_EDGE24
+    written = (wait + SPI_EDGE24, wait + SPI_EDGE24 + SPI_CROSSING)
+    changed = [code for code in swept if (before ^ after) >> code & 1]
+    margin = min(min(abs(fetches[code] - edge) for edge in written) for code in changed)
+    require(margin >= SWEEP_MARGIN, 'code_en_timing: %d cycles from the write to a fetch' % margin)
+    case.note('CODE_EN0 written %d to %d cycles after the fetch of code %d and before that of code %d' % (
+        written[0] - fetches[first_after - 1], written[1] - fetches[first_after - 1], first_after - 1, first_after))
+    case.wait(wait)
+    case.spi_w_timed('CODE_EN0', after)
+    case.wait(5000)
+    case.events()
+    reported = [d.code for d in made if d.reported]
+    require(reported == [0, 15], 'code_en_timing: sweep reported %s' % reported)
+
+    # second window: tracks of codes 0 and 5
+    first_free, last_free = 1, 4
+    track_scene = Scene(codes, step, noise=40.0, seed=1503)
+    first = track_scene.add(Reply(0, 24, 90.0, (20, 10, 30), doppler=0.0, phase=1.0))
+    second = track_scene.add(Reply(5, 27, 90.0, (-15, 25, 30), doppler=0.0, phase=4.0))
+    case.note('tracking window: code 0 peaks at lag %d, code 5 at lag %d' % (first.peak_lag, second.peak_lag))
+    case.spi_w('GROUPS', 1)
+    case.spi_w('CODE_EN0', 0xFFFF)
+    case.spi_w('BLANKING', first.peak_lag - 4)
+    case.spi_w('WINDOW_LEN', second.peak_lag + hold + 4)
+    case.spi_w('IRQ_MASK', merano.PING_DONE)
+    case.spi_w('CTRL', merano.CORR_EN | merano.TRK_EN)
+    disable = 0xFFFF & ~enable_bits([0, 2, 5])
+    case.chip.write_in_tracking('CODE_EN0', disable, first_free, last_free)
+    count = len(case.chip.declarations)
+    reports = len(case.chip.reports)
+    case.window(track_scene, pre=0)
+    require(not case.chip.order_conflicts, 'code_en_timing: targets %s depend on the free order'
+            % case.chip.order_conflicts)
+    made = case.chip.declarations[count:]
+    ping_reports = [report.words for report in case.chip.reports[reports:] if report.kind == 'track']
+    tracking, starts = case.association_starts({d.code for d in made if d.sweep}, ping_reports)
+    target = (starts[first_free] + starts[last_free + 1]) / 2.0
+    wait = int(round(target - SPI_CROSSING / 2.0)) - SPI_EDGE24 - SPI_READ_FRAME
+    written = (wait + SPI_READ_FRAME + SPI_EDGE24, wait + SPI_READ_FRAME + SPI_EDGE24 + SPI_CROSSING)
+    require(written[0] - starts[first_free] >= TRACK_MARGIN and starts[last_free + 1] - written[1] >= TRACK_MARGIN,
+            'code_en_timing: the write meets targets outside %d to %d' % (first_free, last_free))
+    require(wait + SPI_READ_SAMPLE >= tracking + TRACK_MARGIN, 'code_en_timing: STATUS read before tracking')
+    case.note('CODE_EN0 written about %d cycles after tracking starts' % (written[0] - tracking))
+    case.wait(wait)
+    case.status(0x0004, 0x0004)
+    case.spi_w_timed('CODE_EN0', disable)
+    case.status(0x0004, 0x0004)
+    case.wait_irq()
+    case.events()
+
+    targets = {words[0] & 0x3F: (words[0] >> 8) & 0xF for words in ping_reports}
+    require(targets == {0: 0x4}, 'code_en_timing: track reports %s' % targets)
+    found, _ = case.chip.measurement.associate(5, 0, (0, 0, 0), (0, 0, 0))
+    require(found, 'code_en_timing: target 5 had no arrival to lose')
+
+    # third window: target 0 is active and disabled, so its reply inside the gate is no arrival
+    case.note('third window: target 0 active and disabled, dropped at its first miss')
+    case.spi_w('MISS_MAX', 1)
+    coast_scene = Scene(codes, step, noise=40.0, seed=1504)
+    coast_scene.add(Reply(0, 24, 90.0, (20, 10, 30), doppler=0.0, phase=1.6))
+    coast_scene.add(Reply(5, 27, 90.0, (-15, 25, 30), doppler=0.0, phase=4.6))
+    reports = len(case.chip.reports)
+    case.window(coast_scene, pre=0)
+    case.wait_irq()
+    case.events()
+
+    targets = {report.words[0] & 0x3F: (report.words[0] >> 8) & 0xF for report in case.chip.reports[reports:]
+               if report.kind == 'track'}
+    require(targets == {0: 0xA}, 'code_en_timing: track reports %s in the third window' % targets)
+    predicted = case.chip.tracker.track_words(0)
+    found, _ = case.chip.measurement.associate(0, 1, [predicted[5 * axis + 4] & 0xFFFFFF for axis in range(3)],
+                                               [predicted[5 * axis + 4] >> 24 for axis in range(3)])
+    require(found, 'code_en_timing: target 0 had no arrival in its gate to lose')
+
+    # fourth window: CODE_EN0 written while lags run
+    early_code, disabled_code, enabled_code = 1, 3, 4
+    lag_scene = Scene(codes, step, noise=40.0, seed=1505)
+    early = lag_scene.add(Reply(early_code, 20, 90.0, (-20, 15, 30), doppler=0.0, phase=0.7))
+    disabled = lag_scene.add(Reply(disabled_code, 320, 90.0, (25, -10, 35), doppler=0.0, phase=2.9))
+    enabled = lag_scene.add(Reply(enabled_code, 420, 90.0, (-10, -25, 40), doppler=0.0, phase=5.2))
+    cleared_at = early.peak_lag + hold + 30
+    write_at = early.peak_lag + 100
+    read_at = disabled.peak_lag + 50
+    case.note('fourth window: code %d peaks at lag %d, code %d at lag %d and code %d at lag %d' % (
+        early_code, early.peak_lag, disabled_code, disabled.peak_lag, enabled_code, enabled.peak_lag))
+    case.note('CODE_EN0 written in lag %d' % write_at)
+    case.spi_w('CODE_EN0', enable_bits([early_code, disabled_code]))
+    case.spi_w('BLANKING', early.peak_lag - 4)
+    case.spi_w('WINDOW_LEN', enabled.peak_lag + hold + 4)
+
+    # the EVENTS accesses and the write follow samples of computed lags, so that no OVERRUN of a
+    # skipped lag meets the read and the write completes in a lag that runs
+    dense = [(reply.peak_lag - 3, reply.peak_lag + hold + 2) for reply in lag_scene.replies]
+    dense += [(index - 4, index + 2) for index in (cleared_at, write_at, read_at)]
+    count = len(case.chip.declarations)
+    reports = len(case.chip.reports)
+
+    def clear_detection():
+        require(case.chip.events & merano.DETECTION, 'code_en_timing: code %d set no DETECTION' % early_code)
+        case.spi_r('EVENTS', merano.DETECTION)
+        case.spi_w('EVENTS', merano.DETECTION)
+
+    def write_enables():
+        case.spi_w_lag('CODE_EN0', enable_bits([enabled_code]))
+
+    def no_detection():
+        require(any(d.code == disabled_code for d in case.chip.declarations[count:]),
+                'code_en_timing: code %d not declared before the EVENTS read' % disabled_code)
+        require(not case.chip.events & merano.DETECTION, 'code_en_timing: DETECTION after the write')
+        case.spi_r('EVENTS', merano.DETECTION)
+
+    case.window(lag_scene, pre=0, dense=dense,
+                after={cleared_at: clear_detection, write_at: write_enables, read_at: no_detection})
+    case.wait_irq()
+    case.events()
+
+    made = [(d.code, d.lag, d.declared_at[0] if d.declared_at else None, d.reported)
+            for d in case.chip.declarations[count:]]
+    expected = [(early_code, early.peak_lag, early.peak_lag + hold, True),
+                (disabled_code, disabled.peak_lag, disabled.peak_lag + hold, False),
+                (enabled_code, enabled.peak_lag, enabled.peak_lag + hold, True)]
+    require(made == expected, 'code_en_timing: fourth window declared %s' % made)
+    targets = {report.words[0] & 0x3F: (report.words[0] >> 8) & 0xF for report in case.chip.reports[reports:]
+               if report.kind == 'track'}
+    require(targets == {enabled_code: 0x4}, 'code_en_timing: track reports %s in the fourth window' % targets)
+    for target in (early_code, disabled_code):
+        found, _ = case.chip.measurement.associate(target, 0, (0, 0, 0), (0, 0, 0))
+        require(found, 'code_en_timing: target %d had no arrival to lose' % target)
+
+    case.note('status words of targets %d, %d and %d' % (early_code, disabled_code, enabled_code))
+    for target in (early_code, disabled_code, enabled_code):
+        case.spi_w('TRK_ADDR', target << 4 | 15)
+        for index in range(4):
+            case.spi_r('TRK_D%d' % index)
     return case
 
 

@@ -7,7 +7,7 @@ from measurement import Measurement
 
 REGISTERS = {
     0x00: ('ID', 0x4D54),
-    0x01: ('VERSION', 0x0100),
+    0x01: ('VERSION', 0x0200),
     0x02: ('CTRL', 0x0000),
     0x03: ('STATUS', 0x0000),
     0x04: ('EVENTS', 0x0000),
@@ -26,6 +26,10 @@ REGISTERS = {
     0x11: ('LAG_CYCLES', None),
     0x12: ('TRACK_CYCLES_HI', None),
     0x13: ('TRACK_CYCLES_LO', None),
+    0x14: ('CODE_EN0', 0xFFFF),
+    0x15: ('CODE_EN1', 0xFFFF),
+    0x16: ('CODE_EN2', 0xFFFF),
+    0x17: ('CODE_EN3', 0xFFFF),
     0x20: ('TMPL_ADDR', 0x0000),
     0x21: ('TMPL_D0', 0x0000),
     0x22: ('TMPL_D1', 0x0000),
@@ -111,7 +115,7 @@ class Chip:
         self.regs = dict(tracker_resets)
         for address, (name, value) in REGISTERS.items():
             self.regs[name] = value if value is not None else 0
-        self.regs['VERSION'] = 0x0100 | lanes
+        self.regs['VERSION'] = 0x0200 | lanes
         self.regs['GROUPS'] = self.group_count
         self.tmpl_data = [0, 0, 0, 0]
         self.trk_data = [0, 0, 0, 0]
@@ -137,6 +141,11 @@ class Chip:
         self.pings = 0
         self.lags_run = 0
         self.lags_skipped = []
+
+        # CODE_EN writes that complete inside the next sweep or the next ping's association
+        self.sweep_writes = []
+        self.tracking_writes = []
+        self.order_conflicts = []
 
     # registers
 
@@ -217,6 +226,42 @@ class Chip:
         if ctrl & RST_TRK:
             self.tracker.reset()
 
+    # code enables
+
+    def code_enabled(self, code):
+        return bool((self.regs['CODE_EN%d' % (code >> 4)] >> (code & 15)) & 1)
+
+    def write_in_sweep(self, name, value, first_code):
+        """A CODE_EN write that completes in the next close-out sweep, after the fetch of code
+        first_code - 1 and before the fetch of first_code."""
+        self.sweep_writes.append((first_code, name, value & 0xFFFF))
+
+    def write_in_tracking(self, name, value, first_free, last_free):
+        """A CODE_EN write that completes during the next ping's association, while one of the
+        targets first_free to last_free is associated. Earlier targets see the old value and later
+        ones the new value; the free targets may see either, so their result must not depend on it."""
+        self.tracking_writes.append((last_free + 1, name, value & 0xFFFF, first_free))
+
+    def apply_writes(self, writes, position):
+        for write in [write for write in writes if write[0] <= position]:
+            writes.remove(write)
+            self.regs[write[1]] = write[2]
+
+    def associate(self, target, active, pred, gate):
+        """Association as the tracker requests it: a disabled target gets no arrival."""
+        self.apply_writes(self.tracking_writes, target)
+        enabled = self.code_enabled(target)
+        result = self.measurement.associate(target, active, pred, gate) if enabled else (0, (0, 0, 0))
+
+        for _, name, value, first_free in self.tracking_writes:
+            if target >= first_free and name == 'CODE_EN%d' % (target >> 4):
+                other = bool((value >> (target & 15)) & 1)
+                if other != enabled:
+                    other_result = self.measurement.associate(target, active, pred, gate) if other else (0, (0, 0, 0))
+                    if other_result != result:
+                        self.order_conflicts.append(target)
+        return result
+
     # sample path
 
     def lag_allowed(self):
@@ -295,34 +340,45 @@ class Chip:
         self.window_open = False
 
         # reports of the last pass may still wait in the queue when the sweep starts
-        in_flight = len(self.last_burst) if self.last_lag == self.position else 0
+        last_burst = self.last_burst if self.last_lag == self.position else []
         self.detector.configure(self.regs)
-        self.take(self.detector.sweep(), in_flight, sweep=True)
+        self.take(self.detector.sweep(), len(last_burst), sweep=True,
+                  reports_in_flight=sum(1 for declaration in last_burst if declaration.reported))
+        self.apply_writes(self.sweep_writes, CODES)
         self.last_lag = None
         self.last_burst = []
 
         if not self.regs['CTRL'] & TRK_EN:
             self.events_unknown |= PING_DONE
+            self.apply_writes(self.tracking_writes, CODES)
             return
         if not self.measurement_exact:
             raise RuntimeError('tracking after declarations that may not have been measured')
-        for words in self.tracker.run_ping(self.measurement.associate):
+        for words in self.tracker.run_ping(self.associate):
             self.reports.append(Report(TRACK_MASK, list(words), 'track'))
+        self.apply_writes(self.tracking_writes, CODES)
         self.events |= PING_DONE
 
-    def take(self, burst, in_flight, sweep=False):
-        """Queue the reports and measurement requests of declarations made close together."""
+    def take(self, burst, in_flight, sweep=False, reports_in_flight=None):
+        """Queue the reports and measurement requests of declarations made close together. A
+        disabled code is measured but makes no report."""
+        reports = in_flight if reports_in_flight is None else reports_in_flight
         for index, declaration in enumerate(burst):
-            self.events |= DETECTION
+            if sweep:
+                self.apply_writes(self.sweep_writes, declaration.code)
+            declaration.reported = self.code_enabled(declaration.code)
             self.declarations.append(declaration)
 
-            position = in_flight + index
-            mask = DETECTION_MASK
-            if position >= QUEUE_DEPTH:
-                mask |= OPTIONAL
-                self.events_unknown |= RPT_OVERFLOW
-            self.reports.append(Report(mask, declaration.report_words(), 'detection', declaration))
+            if declaration.reported:
+                self.events |= DETECTION
+                mask = DETECTION_MASK
+                if reports >= QUEUE_DEPTH:
+                    mask |= OPTIONAL
+                    self.events_unknown |= RPT_OVERFLOW
+                self.reports.append(Report(mask, declaration.report_words(), 'detection', declaration))
+                reports += 1
 
+            position = in_flight + index
             if position >= MEAS_QUEUE_DEPTH:
                 self.events_unknown |= MEAS_OVERFLOW
                 self.measurement_exact = False
@@ -335,9 +391,8 @@ class Chip:
                 elif not self.events & CAND_OVERFLOW:
                     self.events_unknown |= CAND_OVERFLOW
 
-        total = in_flight + len(burst)
         drained = SWEEP_MAX_CYCLES // REPORT_CYCLES if sweep else 2 * len(burst) // REPORT_CYCLES
-        if total > QUEUE_CERTAIN + drained:
+        if reports > QUEUE_CERTAIN + drained:
             self.events |= RPT_OVERFLOW
             self.events_unknown &= ~RPT_OVERFLOW
 

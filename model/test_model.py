@@ -4,8 +4,10 @@ import random
 
 import numpy as np
 
-from detect import Detector, channel_sums
+import merano
+from detect import Declaration, Detector, channel_sums
 from frontend import CHIPS, CODES, COS_TABLE, SIN_TABLE, Correlator, History, pair_sum, signed
+from measurement import Slot
 
 
 def sat12(value):
@@ -80,6 +82,70 @@ def test_hold_and_declaration():
 
 def test_signed():
     assert signed(0x800, 12) == -2048 and signed(0x7FF, 12) == 2047
+
+
+def declaration(code, lag, psum, sweep=False):
+    # channel 0 leads, so every arrival has a direction
+    chan = [psum // 4, 0, psum // 5, psum // 9, psum // 6, -psum // 7, psum // 4, -psum // 11]
+    return Declaration(code, lag, 1, psum, chan, sweep, None if sweep else (lag, 0, code % 6))
+
+
+def test_code_enables_reset():
+    chip = merano.Chip(lanes=6)
+    assert chip.spi_read(0x01) == (0x0206, 0xFFFF)
+    assert [chip.spi_read(address)[0] for address in range(0x14, 0x18)] == [0xFFFF] * 4
+    chip.spi_write(0x15, 0x1234)
+    chip.spi_write(0x02, merano.RST_CORR | merano.RST_TRK)
+    chip.spi_write(0x02, 0x0000)
+    assert chip.spi_read(0x15)[0] == 0x1234 and chip.code_enabled(18) and not chip.code_enabled(16)
+
+
+def test_disabled_code_measured_but_not_reported():
+    chip = merano.Chip(lanes=6)
+    chip.spi_write(0x14, 0xFFFF & ~(1 << 3))
+    chip.take([declaration(3, 600, 300000), declaration(4, 600, 200000)], 0)
+    assert [report.words[0] & 0x3F for report in chip.reports] == [4]
+    assert chip.events & merano.DETECTION
+    assert chip.measurement.slot_words()[4 * 3] >> 63
+
+    chip = merano.Chip(lanes=6)
+    chip.spi_write(0x14, 0x0000)
+    chip.take([declaration(code, 600, 100000) for code in range(6)], 0)
+    assert not chip.reports and not chip.events & merano.DETECTION
+
+
+def test_disabled_arrival_still_rejects_ghost():
+    chip = merano.Chip(lanes=6)
+    chip.spi_write(0x14, 0xFFFF & ~(1 << 5))
+    chip.take([declaration(5, 1000, 400000), declaration(4, 1200, 80000), declaration(4, 1400, 160000)], 0)
+    found, position = chip.associate(4, 0, (0, 0, 0), (0, 0, 0))
+    own = [Slot(word) for word in chip.measurement.slot_words()[16:20] if word >> 63]
+    assert found and position == chip.measurement.position([slot for slot in own if slot.lag == 1400][0])
+    assert chip.associate(5, 0, (0, 0, 0), (0, 0, 0)) == (0, (0, 0, 0))
+
+
+def test_write_in_sweep_applies_from_its_code():
+    chip = merano.Chip(lanes=6)
+    chip.spi_write(0x14, 1 << 0 | 1 << 9)
+    chip.write_in_sweep('CODE_EN0', 1 << 5 | 1 << 9, 5)
+    chip.take([declaration(code, 600, 100000, sweep=True) for code in (0, 3, 5, 9)], 0, sweep=True)
+    chip.apply_writes(chip.sweep_writes, CODES)
+    assert [report.words[0] & 0x3F for report in chip.reports] == [0, 5, 9]
+    assert chip.regs['CODE_EN0'] == 1 << 5 | 1 << 9
+
+
+def test_write_in_tracking_checks_free_targets():
+    chip = merano.Chip(lanes=6)
+    chip.take([declaration(1, 600, 100000), declaration(4, 700, 100000)], 0)
+    chip.write_in_tracking('CODE_EN0', 0xFFFF & ~(1 << 2 | 1 << 4), 2, 3)
+    results = [chip.associate(target, 0, (0, 0, 0), (0, 0, 0))[0] for target in range(6)]
+    assert results == [0, 1, 0, 0, 0, 0] and not chip.order_conflicts
+
+    chip = merano.Chip(lanes=6)
+    chip.take([declaration(2, 600, 100000)], 0)
+    chip.write_in_tracking('CODE_EN0', 0xFFFF & ~(1 << 2), 1, 3)
+    [chip.associate(target, 0, (0, 0, 0), (0, 0, 0)) for target in range(6)]
+    assert chip.order_conflicts == [2]
 
 
 if __name__ == '__main__':

@@ -18,6 +18,7 @@ module detector #(
     input  wire [3:0]   cfg_hold,
     input  wire [7:0]   cfg_xfrac,
     input  wire [3:0]   cfg_groups,
+    input  wire [63:0]  cfg_code_en,
     output wire         peak_men,
     output wire         peak_wen,
     output wire         peak_ren,
@@ -87,6 +88,7 @@ module detector #(
     reg  [63:0] entry_word [0:LANES-1];
     reg  [5:0]  entry_code [0:LANES-1];
     reg         entry_declare [0:LANES-1];
+    reg         entry_enable [0:LANES-1];
     reg         entry_xflag [0:LANES-1];
     reg         entries_free;
 
@@ -171,6 +173,7 @@ module detector #(
     wire [63:0]  sum_entry;
     wire         sum_declare;
     wire         sum_xflag;
+    wire         sum_enable;
     wire [22:0]  noise_diff;
     wire [45:0]  noise_wide;
     wire [22:0]  noise_next;
@@ -210,6 +213,7 @@ module detector #(
     wire        start_clear;
     wire        sweep_declare;
     wire        sweep_stamp;
+    wire        sweep_enable;
     wire        meas_push;
     wire        query_start;
     wire        query_done;
@@ -385,6 +389,7 @@ module detector #(
     assign sum_entry = entry_word[sum_lane];
     assign sum_declare = entry_declare[sum_lane];
     assign sum_xflag = entry_xflag[sum_lane];
+    assign sum_enable = entry_enable[sum_lane];
     assign noise_diff = {1'b0, sum_value} - {1'b0, sum_entry[21:0]};
     assign noise_wide = {{23{noise_diff[22]}}, noise_diff} >> cfg_nshift;
     assign noise_next = {1'b0, sum_entry[21:0]} + noise_wide[22:0];
@@ -402,7 +407,7 @@ module detector #(
         if (!rst_n)
             det_valid <= 1'b0;
         else
-            det_valid <= pipe_declare || sweep_declare;
+            det_valid <= (pipe_declare && sum_enable) || (sweep_declare && sweep_enable);
     end
 
     always @(posedge clk) begin
@@ -530,6 +535,7 @@ module detector #(
     assign fetch_finish = (fetch_item_done && fetch_item_last) || fetch_skip;
     assign sweep_declare = fetch_mode == MODE_SWEEP && fetch_state == FETCH_FLAG && query_done;
     assign sweep_stamp = fetch_mode == MODE_SWEEP && fetch_grant;
+    assign sweep_enable = entry_enable[fetch_lane];
     assign meas_push = fetch_mode != MODE_CLEAR && fetch_state == FETCH_FLAG && query_done;
 
     always @(*) begin
@@ -607,8 +613,12 @@ module detector #(
             else if (update_entry && sum_lane == e[LANE_BITS-1:0])
                 entry_word[e] <= updated_word;
 
-            if (fetch_grant && fetch_lane == e[LANE_BITS-1:0])
+            // the code's enable is read with its word 0 and kept in the entry, because the
+            // next pass starts before this one declares
+            if (fetch_grant && fetch_lane == e[LANE_BITS-1:0]) begin
                 entry_code[e] <= fetch_code[5:0];
+                entry_enable[e] <= cfg_code_en[fetch_code[5:0]];
+            end
 
             if (fetch_eval && fetch_lane == e[LANE_BITS-1:0])
                 entry_declare[e] <= fetch_declare;

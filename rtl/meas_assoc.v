@@ -15,6 +15,7 @@ module meas_assoc (
     input  wire [13:0]  cfg_turn,
     input  wire [7:0]   cfg_sfrac,
     input  wire [7:0]   cfg_xfrac,
+    input  wire [63:0]  cfg_code_en,
 
     output reg          cand_men,
     output reg          cand_wen,
@@ -477,6 +478,7 @@ module meas_assoc (
     wire        inside_now;
     wire        acceptable;
     reg  [13:0] chosen_lag;
+    reg         target_enable;
     reg         load_mult;
     reg  [20:0] mcand;
     reg  [20:0] mplier;
@@ -641,6 +643,7 @@ module meas_assoc (
             reject_side <= 4'd0;
             gate_out <= 4'd0;
             chosen_lag <= 14'd0;
+            target_enable <= 1'b0;
             assoc_found <= 1'b0;
             assoc_x <= 24'd0;
             assoc_y <= 24'd0;
@@ -652,6 +655,7 @@ module meas_assoc (
             if (start_assoc) begin
                 cand_slot <= 2'd0;
                 cand_count <= 7'd0;
+                target_enable <= cfg_code_en[assoc_target];
                 assoc_found <= 1'b0;
                 assoc_x <= 24'd0;
                 assoc_y <= 24'd0;
@@ -681,7 +685,7 @@ module meas_assoc (
                 end else begin
                     cand_count <= cand_count + 7'd1;
                 end
-                if (cand_count == 7'd96 && acceptable && (!assoc_found || head[57:44] < chosen_lag)) begin
+                if (cand_count == 7'd96 && acceptable && target_enable && (!assoc_found || head[57:44] < chosen_lag)) begin
                     assoc_found <= 1'b1;
                     chosen_lag <= head[57:44];
                     assoc_x <= pos_x;

@@ -53,6 +53,7 @@ module merano_core #(
     wire [7:0]   cfg_sfrac;
     wire [13:0]  cfg_turn;
     wire [3:0]   cfg_groups;
+    wire [63:0]  cfg_code_en;
     wire [127:0] cfg_trk;
 
     // sample path
@@ -243,6 +244,7 @@ module merano_core #(
         .cfg_sfrac        (cfg_sfrac),
         .cfg_turn         (cfg_turn),
         .cfg_groups       (cfg_groups),
+        .cfg_code_en      (cfg_code_en),
         .cfg_trk          (cfg_trk),
         .blk_rst          (blk_rst),
         .irq              (irq),
@@ -459,6 +461,7 @@ module merano_core #(
         .cfg_hold         (cfg_hold),
         .cfg_xfrac        (cfg_xfrac),
         .cfg_groups       (cfg_groups),
+        .cfg_code_en      (cfg_code_en),
         .peak_men         (peak_men),
         .peak_wen         (peak_wen),
         .peak_ren         (peak_ren),
@@ -507,6 +510,7 @@ module merano_core #(
         .cfg_turn         (cfg_turn),
         .cfg_sfrac        (cfg_sfrac),
         .cfg_xfrac        (cfg_xfrac),
+        .cfg_code_en      (cfg_code_en),
         .cand_men         (cand_men),
         .cand_wen         (cand_wen),
         .cand_ren         (cand_ren),

@@ -21,6 +21,7 @@ module spi_regs #(
     output wire [7:0]   cfg_sfrac,
     output wire [13:0]  cfg_turn,
     output wire [3:0]   cfg_groups,
+    output wire [63:0]  cfg_code_en,
     output wire [127:0] cfg_trk,
     output wire [3:0]   blk_rst,
     output wire         irq,
@@ -56,7 +57,7 @@ module spi_regs #(
     localparam [15:0] ID_VALUE = 16'h4D54;
     localparam integer LANES_COUNT = LANES;
     localparam [7:0]  LANES_VALUE = LANES_COUNT[7:0];
-    localparam [15:0] VERSION_VALUE = {8'h01, LANES_VALUE};
+    localparam [15:0] VERSION_VALUE = {8'h02, LANES_VALUE};
     localparam integer GROUPS_COUNT = (64 + LANES - 1) / LANES;
     localparam [3:0]  GROUPS_RESET = GROUPS_COUNT[3:0];
 
@@ -80,6 +81,10 @@ module spi_regs #(
     localparam [6:0] A_LAG_CYCLES = 7'h11;
     localparam [6:0] A_TRACK_CYCLES_HI = 7'h12;
     localparam [6:0] A_TRACK_CYCLES_LO = 7'h13;
+    localparam [6:0] A_CODE_EN0 = 7'h14;
+    localparam [6:0] A_CODE_EN1 = 7'h15;
+    localparam [6:0] A_CODE_EN2 = 7'h16;
+    localparam [6:0] A_CODE_EN3 = 7'h17;
     localparam [6:0] A_TMPL_ADDR = 7'h20;
     localparam [6:0] A_TMPL_D0 = 7'h21;
     localparam [6:0] A_TMPL_D1 = 7'h22;
@@ -121,6 +126,7 @@ module spi_regs #(
     reg  [13:0] turn_q;
     reg  [3:0]  groups_q;
     reg  [15:0] ts_hi_q;
+    reg  [15:0] code_en_q [0:3];
     reg  [15:0] trk_param_q [0:7];
     reg  [7:0]  tmpl_addr_q;
     reg  [63:0] tmpl_data_q;
@@ -192,6 +198,7 @@ module spi_regs #(
             A_LAG_CYCLES: read_value = lag_cycles;
             A_TRACK_CYCLES_HI: read_value = track_cycles[31:16];
             A_TRACK_CYCLES_LO: read_value = track_cycles[15:0];
+            A_CODE_EN0, A_CODE_EN1, A_CODE_EN2, A_CODE_EN3: read_value = code_en_q[cmd_addr[1:0]];
             7'h18, 7'h19, 7'h1A, 7'h1B, 7'h1C, 7'h1D, 7'h1E, 7'h1F: read_value = trk_param_q[cmd_addr[2:0]];
             A_TMPL_ADDR: read_value = {8'd0, tmpl_addr_q};
             A_TMPL_D1: read_value = tmpl_data_q[31:16];
@@ -310,6 +317,10 @@ module spi_regs #(
             turn_q <= 14'h0000;
             groups_q <= GROUPS_RESET;
             ts_hi_q <= 16'h0000;
+            code_en_q[0] <= 16'hFFFF;
+            code_en_q[1] <= 16'hFFFF;
+            code_en_q[2] <= 16'hFFFF;
+            code_en_q[3] <= 16'hFFFF;
             tmpl_addr_q <= 8'h00;
             tmpl_data_q <= 64'd0;
             trk_addr_q <= 10'd0;
@@ -336,6 +347,7 @@ module spi_regs #(
                     A_XFRAC: xfrac_q <= cmd_wdata;
                     A_TURN: turn_q <= cmd_wdata[13:0];
                     A_GROUPS: groups_q <= cmd_wdata[3:0];
+                    A_CODE_EN0, A_CODE_EN1, A_CODE_EN2, A_CODE_EN3: code_en_q[cmd_addr[1:0]] <= cmd_wdata;
                     7'h18, 7'h19, 7'h1A, 7'h1B, 7'h1C, 7'h1D, 7'h1E, 7'h1F: trk_param_q[cmd_addr[2:0]] <= cmd_wdata;
                     A_TMPL_ADDR: tmpl_addr_q <= cmd_wdata[7:0];
                     A_TMPL_D0: tmpl_data_q[15:0] <= cmd_wdata;
@@ -393,6 +405,7 @@ module spi_regs #(
     assign cfg_sfrac = xfrac_q[15:8];
     assign cfg_turn = turn_q;
     assign cfg_groups = groups_q;
+    assign cfg_code_en = {code_en_q[3], code_en_q[2], code_en_q[1], code_en_q[0]};
     assign cfg_trk = {trk_param_q[7], trk_param_q[6], trk_param_q[5], trk_param_q[4], trk_param_q[3], trk_param_q[2], trk_param_q[1], trk_param_q[0]};
 
     // the converter port stays in reset until the clear sequences after rst_n have ended

@@ -23,6 +23,10 @@ module merano_tb;
     localparam [6:0] LAG_CYCLES = 7'h11;
     localparam [6:0] TRACK_CYCLES_HI = 7'h12;
     localparam [6:0] TRACK_CYCLES_LO = 7'h13;
+    localparam [6:0] CODE_EN0 = 7'h14;
+    localparam [6:0] CODE_EN1 = 7'h15;
+    localparam [6:0] CODE_EN2 = 7'h16;
+    localparam [6:0] CODE_EN3 = 7'h17;
     localparam [6:0] TMPL_ADDR = 7'h20;
     localparam [6:0] TMPL_D0 = 7'h21;
     localparam [6:0] TMPL_D1 = 7'h22;
@@ -267,7 +271,7 @@ module merano_tb;
         reg [15:0] data;
         reg_read(VERSION, data);
         lanes = data[7:0];
-        if (data[15:8] != 8'h01 || (lanes != 6 && lanes != 8 && lanes != 10)) begin
+        if (data[15:8] != 8'h02 || (lanes != 6 && lanes != 8 && lanes != 10)) begin
             miss($sformatf("VERSION reads %h", data));
             lanes = 8;
         end
@@ -391,6 +395,73 @@ module merano_tb;
         end
     endtask
 
+    // CODE_EN writes of a case, by the core cycle of their 24th SPI edge
+    longint     code_en_written [0:15];
+    integer     code_en_writes = 0;
+
+    // the detection reports fetched nearest before and after each CODE_EN write of a case, and the
+    // track reports sent nearest to it, which show the margins of a write aimed at the sweep or at
+    // the association
+    task automatic show_code_en_writes;
+        integer n;
+        integer r;
+        integer earlier;
+        integer later;
+        longint stamp;
+        longint stamp_before;
+        longint stamp_after;
+        string  text;
+        for (n = 0; n < code_en_writes; n = n + 1) begin
+            earlier = -1;
+            later = -1;
+            stamp_before = 0;
+            stamp_after = 0;
+            for (r = 0; r < monitor.seen_count; r = r + 1) begin
+                if (monitor.seen_word[r][0][15:12] == 4'h1) begin
+                    stamp = {monitor.seen_word[r][1], monitor.seen_word[r][2]};
+                    if (stamp <= code_en_written[n] && (earlier < 0 || stamp > stamp_before)) begin
+                        earlier = r;
+                        stamp_before = stamp;
+                    end
+                    if (stamp > code_en_written[n] && (later < 0 || stamp < stamp_after)) begin
+                        later = r;
+                        stamp_after = stamp;
+                    end
+                end
+            end
+            text = $sformatf("  CODE_EN write with its 24th edge in cycle %0d", code_en_written[n]);
+            if (earlier >= 0 && code_en_written[n] - stamp_before < 2000) begin
+                text = {text, $sformatf(", %0d cycles after the fetch of code %0d", code_en_written[n] - stamp_before,
+                                        monitor.seen_word[earlier][0][5:0])};
+            end
+            if (later >= 0 && stamp_after - code_en_written[n] < 2000) begin
+                text = {text, $sformatf(", %0d cycles before the fetch of code %0d", stamp_after - code_en_written[n],
+                                        monitor.seen_word[later][0][5:0])};
+            end
+            earlier = -1;
+            later = -1;
+            for (r = 0; r < monitor.seen_count; r = r + 1) begin
+                if (monitor.seen_word[r][0][15:12] == 4'h2) begin
+                    if (monitor.seen_first[r] <= code_en_written[n]) begin
+                        earlier = r;
+                    end else if (later < 0) begin
+                        later = r;
+                    end
+                end
+            end
+            if (earlier >= 0 && code_en_written[n] - monitor.seen_first[earlier] < 20000) begin
+                text = {text, $sformatf(", %0d cycles after the track report of target %0d",
+                                        code_en_written[n] - monitor.seen_first[earlier], monitor.seen_word[earlier][0][5:0])};
+            end
+            if (later >= 0 && monitor.seen_first[later] - code_en_written[n] < 20000) begin
+                text = {text, $sformatf(", %0d cycles before the track report of target %0d",
+                                        monitor.seen_first[later] - code_en_written[n], monitor.seen_word[later][0][5:0])};
+            end
+            summary = {summary, text, "\n"};
+        end
+        code_en_writes = 0;
+    endtask
+
     // the testbench's own view of the listening window, for the tracking figure
     integer     case_window_len = 2048;
     reg         case_window_open = 1'b0;
@@ -417,6 +488,11 @@ module merano_tb;
         longint    gap;
         longint    timeout;
         reg        done;
+        longint    written;
+        monitor.clear_lists();
+        case_window_len = 2048;
+        case_window_open = 1'b0;
+        case_window_pos = 0;
         load_expected({case_dir, "/", name, ".exp"});
         fd = $fopen({case_dir, "/", name, ".stim"}, "r");
         if (fd == 0) begin
@@ -433,6 +509,19 @@ module merano_tb;
             tokenize(line);
             command = (token_count == 0) ? "#" : tokens[0];
             if (command.getc(0) == 8'h23) begin
+            end else if (command == "spi_w" && token_count == 3 && tokens[1].atohex() >= CODE_EN0
+                         && tokens[1].atohex() <= CODE_EN3) begin
+                fork
+                    reg_write(7'(tokens[1].atohex()), 16'(tokens[2].atohex()));
+                    begin
+                        wait (spi.edges == 24);
+                        written = cycle;
+                    end
+                join
+                if (code_en_writes < 16) begin
+                    code_en_written[code_en_writes] = written;
+                    code_en_writes = code_en_writes + 1;
+                end
             end else if (command == "spi_w" && token_count == 3) begin
                 reg_write(7'(tokens[1].atohex()), 16'(tokens[2].atohex()));
                 if (tokens[1].atohex() == WINDOW_LEN) begin
@@ -512,6 +601,28 @@ module merano_tb;
             miss("stimulus has no end line");
         end
         collect_reports(200000, 4000);
+        show_code_en_writes();
+    endtask
+
+    // several cases in one run, their names separated by commas, each after its own reset
+    task automatic run_cases(input string names);
+        integer k;
+        integer start;
+        string  name;
+        start = 0;
+        for (k = 0; k <= names.len(); k = k + 1) begin
+            if (k == names.len() || names.getc(k) == 8'h2C) begin
+                name = names.substr(start, k - 1);
+                start = k + 1;
+                run_case(name);
+                if (name == "workload") begin
+                    while (window_last_pending) begin
+                        @(posedge clk);
+                    end
+                    workload_figures();
+                end
+            end
+        end
     endtask
 
     // workload figures, read from the chip and checked against the pads
@@ -839,9 +950,18 @@ module merano_tb;
         summary = {summary, $sformatf("  RST_CNV released across a sample, offsets -1500 ns up: %s\n", pattern)};
     endtask
 
+    task automatic code_en_check(input [15:0] first, input [15:0] second, input [15:0] third, input [15:0] fourth,
+                                 input string what);
+        reg_check(CODE_EN0, first, 16'hFFFF, what);
+        reg_check(CODE_EN1, second, 16'hFFFF, what);
+        reg_check(CODE_EN2, third, 16'hFFFF, what);
+        reg_check(CODE_EN3, fourth, 16'hFFFF, what);
+    endtask
+
     task automatic reset_defaults_check(input string what);
         reg_check(CTRL, 16'h0000, 16'h00F3, what);
         reg_check(WINDOW_LEN, 16'h0800, 16'h3FFF, what);
+        code_en_check(16'hFFFF, 16'hFFFF, 16'hFFFF, 16'hFFFF, what);
         reg_check(EVENTS, 16'h0000, 16'h00FF, what);
         reg_check(STATUS, READY, 16'h001F, what);
     endtask
@@ -965,6 +1085,13 @@ module merano_tb;
         end
         check_events(16'h0000, "after power-on");
 
+        // code enables that differ from their reset value, kept by every block reset; code 0 stays
+        // enabled because the detections below use it
+        reg_write(CODE_EN0, 16'hC3A5);
+        reg_write(CODE_EN1, 16'h5A5A);
+        reg_write(CODE_EN2, 16'hA5A5);
+        reg_write(CODE_EN3, 16'h3C3C);
+
         // detection with RST_TRK, RST_CNV and RST_RPT each alone in mid-traffic
         write_templates();
         configure(CORR_EN, 12, 2, 0);
@@ -976,6 +1103,7 @@ module merano_tb;
             if (k == 5) begin
                 block_reset(ctrl_base, RST_TRK);
                 wait_clear_done();
+                code_en_check(16'hC3A5, 16'h5A5A, 16'hA5A5, 16'h3C3C, "after RST_TRK alone");
             end
         end
         reg_write(CTRL, ctrl_base | RST_CNV);
@@ -995,10 +1123,15 @@ module merano_tb;
                 wait_cycles(20);
                 monitor.cut_allowed = 1'b0;
             end
+            // codes 32 to 47 are not correlated with one group, so the write changes no report
+            if (model.window_pos == 6) begin
+                reg_write(CODE_EN2, 16'h0FF0);
+            end
             send_planned(1'b0);
         end
         settle_window(6000);
         check_events(DETECTION, "after the first detection");
+        reg_check(CODE_EN2, 16'h0FF0, 16'hFFFF, "written while lags ran");
 
         // RST_CORR alone in a running window, then a ping at once and replies around sample 510
         reg_write(WINDOW_LEN, 16'd530);
@@ -1019,6 +1152,7 @@ module merano_tb;
         end
         settle_window(6000);
         check_events(DETECTION, "after RST_CORR");
+        code_en_check(16'hC3A5, 16'h5A5A, 16'h0FF0, 16'h3C3C, "after RST_CORR alone");
 
         // every block reset together in a running window
         reg_write(WINDOW_LEN, 16'd12);
@@ -1065,7 +1199,36 @@ module merano_tb;
         reg_check(CTRL, 16'h0000, 16'h00F3, "after rst_n");
         reg_check(GROUPS, 16'(full_groups), 16'h000F, "after rst_n");
         reg_check(THRESH, 16'h0830, 16'h0FFF, "after rst_n");
+        code_en_check(16'hFFFF, 16'hFFFF, 16'hFFFF, 16'hFFFF, "after rst_n");
         check_events(16'h0000, "after rst_n");
+
+        // a code enable read in the first cycle after rst_n, then one written in the first cycle
+        // after the next
+        reg_write(CODE_EN1, 16'h1234);
+        reset_pulse(500.0);
+        reg_read(CODE_EN1, data);
+        if (data !== 16'h0000 && data !== 16'hFFFF) begin
+            miss($sformatf("CODE_EN1 read across the end of rst_n returned %h", data));
+        end
+        outcome = (data == 16'hFFFF) ? "reset value" : "zero";
+        wait_ready();
+        reset_pulse(500.0);
+        reg_write(CODE_EN3, 16'h0F0F);
+        read_status(status);
+        early_ready = status[0];
+        wait_ready();
+        reg_read(CODE_EN3, data);
+        if (data !== 16'hFFFF && data !== 16'h0F0F) begin
+            miss($sformatf("write across the end of rst_n left CODE_EN3 at %h", data));
+        end
+        if (data === 16'h0F0F && !early_ready) begin
+            miss("CODE_EN3 written while STATUS.READY was still low");
+        end
+        summary = {summary, $sformatf("  CODE_EN1 read in the first cycle after rst_n: %s\n", outcome)};
+        outcome = (data == 16'h0F0F) ? "made" : "lost whole";
+        summary = {summary, $sformatf("  CODE_EN3 write in the first cycle after rst_n: %s\n", outcome)};
+        code_en_check(16'hFFFF, 16'hFFFF, 16'hFFFF, data, "after rst_n");
+        reg_write(CODE_EN3, 16'hFFFF);
 
         // transfers cut by resets
         sweep_reset_across_sample();
@@ -1427,7 +1590,7 @@ module merano_tb;
 
         // reset values and read/write behaviour
         check_read_only(ID, 16'h4D54, 16'hFFFF);
-        check_read_only(VERSION, {8'h01, 8'(lanes)}, 16'hFFFF);
+        check_read_only(VERSION, {8'h02, 8'(lanes)}, 16'hFFFF);
         reg_check(STATUS, READY, 16'h001F, "reset value");
         reg_check(EVENTS, 16'h0000, 16'h00FF, "reset value");
         check_read_only(LAG_CYCLES, 16'h0000, 16'hFFFF);
@@ -1444,6 +1607,10 @@ module merano_tb;
         check_read_write(TURN, 16'h3FFF, 16'h0000);
         check_read_write(TMPL_ADDR, 16'h00FF, 16'h0000);
         check_read_write(TRK_ADDR, 16'h03FF, 16'h0000);
+        check_read_write(CODE_EN0, 16'hFFFF, 16'hFFFF);
+        check_read_write(CODE_EN1, 16'hFFFF, 16'hFFFF);
+        check_read_write(CODE_EN2, 16'hFFFF, 16'hFFFF);
+        check_read_write(CODE_EN3, 16'hFFFF, 16'hFFFF);
         reg_check(GROUPS, 16'(full_groups), 16'h000F, "reset value");
         reg_write(GROUPS, 16'h0001);
         reg_check(GROUPS, 16'h0001, 16'h000F, "one group written");
@@ -1470,10 +1637,10 @@ module merano_tb;
 
         // unmapped addresses read zero and take no write
         reg_write(7'h47, 16'hFFFF);
-        reg_write(7'h14, 16'hFFFF);
+        reg_write(7'h26, 16'hFFFF);
         reg_write(7'h7F, 16'hFFFF);
-        reg_check(7'h14, 16'h0000, 16'hFFFF, "unmapped address");
-        reg_check(7'h17, 16'h0000, 16'hFFFF, "unmapped address");
+        reg_check(7'h26, 16'h0000, 16'hFFFF, "unmapped address");
+        reg_check(7'h27, 16'h0000, 16'hFFFF, "unmapped address");
         reg_check(7'h25, 16'h0000, 16'hFFFF, "unmapped address");
         reg_check(7'h2D, 16'h0000, 16'hFFFF, "unmapped address");
         reg_check(7'h47, 16'h0000, 16'hFFFF, "unmapped address");
@@ -1727,13 +1894,7 @@ module merano_tb;
         end else if (test == "random_start") begin
             run_random_start();
         end else begin
-            run_case(test);
-            if (test == "workload") begin
-                while (window_last_pending) begin
-                    @(posedge clk);
-                end
-                workload_figures();
-            end
+            run_cases(test);
         end
         finish_run();
     end

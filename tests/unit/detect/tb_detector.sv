@@ -29,6 +29,7 @@ module tb;
     reg  [3:0]   cfg_hold = 4'd2;
     reg  [7:0]   cfg_xfrac = 8'h40;
     reg  [3:0]   cfg_groups = GROUP_COUNT[3:0];
+    reg  [63:0]  cfg_code_en = {64{1'b1}};
 
     wire         peak_men;
     wire         peak_wen;
@@ -115,6 +116,7 @@ module tb;
         .cfg_hold         (cfg_hold),
         .cfg_xfrac        (cfg_xfrac),
         .cfg_groups       (cfg_groups),
+        .cfg_code_en      (cfg_code_en),
         .peak_men         (peak_men),
         .peak_wen         (peak_wen),
         .peak_ren         (peak_ren),
@@ -197,6 +199,13 @@ module tb;
     int          got_xflag [$];
     reg  [159:0] got_chan [$];
 
+    // enables that the model expects, kept apart from the stimulus on cfg_code_en
+    bit          model_enable [64];
+    bit          reported [64];
+    bit          measured [64];
+    int          report_stamp [64];
+    int          suppressed = 0;
+
     int          sweep_begin = 0;
     int          sweep_last = 0;
     int          sweep_count = 0;
@@ -254,10 +263,14 @@ module tb;
         bit flag;
         flag = cross_flag(code, peak_lag[code], peak_sum[code]);
         held[code] = 1'b0;
-        exp_cycle.push_back(sweep ? -1 : cycle + 4);
-        exp_stamp.push_back(cycle - 1);
-        exp_word0.push_back({4'd1, flag, sweep, 2'(peak_bin[code]), 2'd0, 6'(code)});
-        exp_tail.push_back({2'd0, 14'(peak_lag[code]), 10'd0, 22'(peak_sum[code])});
+        if (model_enable[code]) begin
+            exp_cycle.push_back(sweep ? -1 : cycle + 4);
+            exp_stamp.push_back(cycle - 1);
+            exp_word0.push_back({4'd1, flag, sweep, 2'(peak_bin[code]), 2'd0, 6'(code)});
+            exp_tail.push_back({2'd0, 14'(peak_lag[code]), 10'd0, 22'(peak_sum[code])});
+        end else begin
+            suppressed++;
+        end
         exp_meas_code.push_back(code);
         exp_meas_lag.push_back(peak_lag[code]);
         exp_meas_bin.push_back(peak_bin[code]);
@@ -545,8 +558,12 @@ module tb;
     int detections = 0;
 
     always @(posedge clk) begin
+        if (rst_corr_n && ev_detection !== det_valid)
+            fail("ev_detection differs from det_valid");
         if (rst_corr_n && det_valid) begin
             detections++;
+            reported[det_word0[5:0]] = 1'b1;
+            report_stamp[det_word0[5:0]] = int'(det_words[79:48]);
             if (exp_cycle.size() == 0) begin
                 fail($sformatf("unexpected detection %h", det_word0));
             end else begin
@@ -584,6 +601,7 @@ module tb;
             meas_overflows++;
         if (rst_corr_n && meas_valid && meas_ready) begin
             meas_taken++;
+            measured[meas_code] = 1'b1;
             got_code.push_back(int'(meas_code));
             got_lag.push_back(int'(meas_lag));
             got_bin.push_back(int'(meas_bin));
@@ -702,8 +720,8 @@ module tb;
             fail($sformatf("%s: %0d measurements unmatched, %0d skipped, %0d overflow events", phase, got_code.size(), meas_skipped, meas_overflows));
         if (rpt_expected.size() != 0)
             fail($sformatf("%s: %0d report words not sent", phase, rpt_expected.size()));
-        $display("%s: %0d passes, %0d declarations (%0d by the sweep, %0d cross-code), %0d measured, %0d report words, %0d report and %0d measurement overflows",
-                 phase, passes, declared, sweep_declared, flagged, meas_taken, rpt_words, rpt_overflows, meas_overflows);
+        $display("%s: %0d passes, %0d declarations (%0d by the sweep, %0d cross-code, %0d of disabled codes), %0d measured, %0d report words, %0d report and %0d measurement overflows",
+                 phase, passes, declared, sweep_declared, flagged, suppressed, meas_taken, rpt_words, rpt_overflows, meas_overflows);
     endtask
 
     task automatic clear_targets();
@@ -720,12 +738,90 @@ module tb;
         target_amp.push_back(amp);
     endtask
 
+    // enable changes timed from the read of a code's word 0. The bit changes at the negedge
+    // of the read cycle plus the delay, so a delay of 0 stands for a register that already
+    // holds the new value in the read cycle.
+    bit          watch_armed [64];
+    int          watch_delay [64];
+    bit          watch_value [64];
+    int          watch_read [64];
+
+    always @(negedge clk) begin
+        for (int c = 0; c < 64; c++) begin
+            if (watch_armed[c]) begin
+                if (watch_read[c] < 0 && peak_men && peak_ren && peak_addr == {6'(c), 2'd0})
+                    watch_read[c] = int'(ts);
+                if (watch_read[c] >= 0 && int'(ts) == watch_read[c] + watch_delay[c]) begin
+                    cfg_code_en[c] = watch_value[c];
+                    watch_armed[c] = 1'b0;
+                end
+            end
+        end
+    end
+
+    task automatic arm_watch(input int code, input int delay, input bit value);
+        watch_armed[code] = 1'b1;
+        watch_delay[code] = delay;
+        watch_value[code] = value;
+        watch_read[code] = -1;
+    endtask
+
+    task automatic check_watches(input string phase);
+        for (int c = 0; c < 64; c++) begin
+            if (watch_armed[c])
+                fail($sformatf("%s: word 0 of code %0d not read", phase, c));
+            watch_armed[c] = 1'b0;
+        end
+    endtask
+
+    task automatic set_enable(input int code, input bit value);
+        cfg_code_en[code] = value;
+        model_enable[code] = value;
+    endtask
+
+    task automatic enable_all();
+        cfg_code_en = {64{1'b1}};
+        for (int c = 0; c < 64; c++)
+            model_enable[c] = 1'b1;
+    endtask
+
+    task automatic clear_records();
+        for (int c = 0; c < 64; c++) begin
+            reported[c] = 1'b0;
+            measured[c] = 1'b0;
+            report_stamp[c] = -1;
+        end
+    endtask
+
+    // declared codes, measured and reported as expected
+    task automatic check_codes(input string phase, input int codes [$], input bit expect_report [$]);
+        for (int n = 0; n < codes.size(); n++) begin
+            if (!measured[codes[n]])
+                fail($sformatf("%s: code %0d not measured", phase, codes[n]));
+            if (expect_report[n] && !reported[codes[n]])
+                fail($sformatf("%s: code %0d not reported", phase, codes[n]));
+            if (!expect_report[n] && reported[codes[n]])
+                fail($sformatf("%s: code %0d reported while disabled", phase, codes[n]));
+        end
+    endtask
+
     int declared_before;
+    int taken_before;
+    int meas_overflows_before;
+    int rpt_overflows_before;
+    int first_taken;
+    int first_meas_overflows;
+    int first_declared;
+    int first_rpt_overflows;
+    int code_list [$];
+    bit report_list [$];
 
     initial begin
         for (int c = 0; c < 64; c++)
             noise[c] = 0;
         model_ping_clear();
+        enable_all();
+        clear_records();
 
         #1;
         rst_n = 1'b0;
@@ -785,6 +881,10 @@ module tb;
         cfg_nshift = 4'd2;
         pulse_ping_clear();
         data_mode = 1;
+        taken_before = meas_taken;
+        meas_overflows_before = meas_overflows;
+        declared_before = declared;
+        rpt_overflows_before = rpt_overflows;
         for (int lag = 200; lag <= 203; lag++)
             run_lag(lag);
         data_mode = 2;
@@ -792,6 +892,10 @@ module tb;
             run_lag(lag);
         sweep();
         check_totals("every lane");
+        first_taken = meas_taken - taken_before;
+        first_meas_overflows = meas_overflows - meas_overflows_before;
+        first_declared = declared - declared_before;
+        first_rpt_overflows = rpt_overflows - rpt_overflows_before;
 
         // after a per-ping clear only new peaks are declared; the noise level comes down first
         cfg_hold = 4'd3;
@@ -825,6 +929,136 @@ module tb;
         check_totals("after reset");
         if (declared != declared_before + 1)
             fail("the ping after the reset should declare code 2 alone");
+
+        // disabled codes are declared inside and measured but not reported. Lanes 0, 2 and 3
+        // hold a disabled code in one group and an enabled one in the other, and each pass
+        // declares after the next pass has started.
+        cfg_hold = 4'd3;
+        cfg_thr = 8'h30;
+        cfg_nshift = 4'd8;
+        pulse_ping_clear();
+        clear_targets();
+        clear_records();
+        set_enable(LANES, 1'b0);
+        set_enable(LANES + 2, 1'b0);
+        set_enable(3, 1'b0);
+        set_enable(4, 1'b0);
+        add_target(0, 81, 0, 120000);
+        add_target(LANES, 81, 0, 120000);
+        add_target(2, 81, 1, 120000);
+        add_target(LANES + 2, 81, 1, 120000);
+        add_target(3, 81, 2, 110000);
+        add_target(LANES + 3, 81, 2, 110000);
+        add_target(4, 88, 1, 100000);
+        add_target(LANES + 4, 88, 1, 100000);
+        declared_before = declared;
+        for (int lag = 78; lag <= 88; lag++)
+            run_lag(lag);
+        drain();
+        code_list = {0, LANES, 2, LANES + 2, 3, LANES + 3};
+        foreach (code_list[n]) begin
+            if (peak_mem[4 * code_list[n]][63] !== 1'b0)
+                fail($sformatf("code %0d still held after its declaration", code_list[n]));
+        end
+        if (peak_mem[16][63] !== 1'b1 || peak_mem[4 * (LANES + 4)][63] !== 1'b1)
+            fail("codes 4 and LANES + 4 not held before the sweep");
+        sweep();
+        check_totals("disabled codes");
+        code_list = {0, LANES, 2, LANES + 2, 3, LANES + 3, 4, LANES + 4};
+        report_list = {1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1};
+        check_codes("disabled codes", code_list, report_list);
+        if (declared != declared_before + 8)
+            fail($sformatf("disabled codes: %0d declarations, expected 8", declared - declared_before));
+        enable_all();
+
+        // enable written next to the read of word 0, in a pass and in the sweep. A new value
+        // held in the read cycle applies and one a cycle later does not. A sweep report carries
+        // the read cycle as its timestamp.
+        pulse_ping_clear();
+        clear_targets();
+        clear_records();
+        set_enable(5, 1'b0);
+        set_enable(LANES + 5, 1'b0);
+        set_enable(3, 1'b0);
+        set_enable(LANES + 3, 1'b0);
+        add_target(1, 91, 1, 120000);
+        add_target(5, 91, 0, 120000);
+        add_target(LANES + 1, 91, 2, 120000);
+        add_target(LANES + 5, 91, 1, 120000);
+        add_target(2, 96, 1, 100000);
+        add_target(LANES + 2, 96, 1, 100000);
+        add_target(3, 96, 1, 100000);
+        add_target(LANES + 3, 96, 1, 100000);
+        for (int lag = 89; lag <= 93; lag++)
+            run_lag(lag);
+        for (int bin = 0; bin < 3; bin++) begin
+            for (int group = 0; group < GROUP_COUNT; group++) begin
+                if (bin == 2 && group == 0) begin
+                    arm_watch(1, 0, 1'b0);
+                    arm_watch(5, 0, 1'b1);
+                    arm_watch(LANES + 1, 1, 1'b0);
+                    arm_watch(LANES + 5, 1, 1'b1);
+                    model_enable[1] = 1'b0;
+                    model_enable[5] = 1'b1;
+                end
+                run_pass(bin, group, 94);
+            end
+        end
+        for (int lag = 95; lag <= 96; lag++)
+            run_lag(lag);
+        drain();
+        check_watches("pass fetch");
+        arm_watch(2, 0, 1'b0);
+        arm_watch(3, 0, 1'b1);
+        arm_watch(LANES + 2, 1, 1'b0);
+        arm_watch(LANES + 3, 1, 1'b1);
+        model_enable[2] = 1'b0;
+        model_enable[3] = 1'b1;
+        sweep();
+        check_watches("sweep fetch");
+        check_totals("enable timing");
+        code_list = {1, 5, LANES + 1, LANES + 5, 2, 3, LANES + 2, LANES + 3};
+        report_list = {1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0};
+        check_codes("enable timing", code_list, report_list);
+        if (report_stamp[3] != watch_read[3] || report_stamp[LANES + 2] != watch_read[LANES + 2])
+            fail($sformatf("sweep timestamps %0d and %0d, word 0 read in cycles %0d and %0d", report_stamp[3], report_stamp[LANES + 2], watch_read[3], watch_read[LANES + 2]));
+        enable_all();
+
+        // every-lane ping again with four codes enabled, which must give the same declarations
+        // and measurements and no report overflow
+        cfg_hold = 4'd9;
+        cfg_thr = 8'd0;
+        cfg_nshift = 4'd2;
+        pulse_ping_clear();
+        clear_records();
+        cfg_code_en = 64'h8000_0000_0001_0101;
+        for (int c = 0; c < 64; c++)
+            model_enable[c] = cfg_code_en[c];
+        taken_before = meas_taken;
+        meas_overflows_before = meas_overflows;
+        declared_before = declared;
+        rpt_overflows_before = rpt_overflows;
+        data_mode = 1;
+        for (int lag = 200; lag <= 203; lag++)
+            run_lag(lag);
+        data_mode = 2;
+        for (int lag = 204; lag <= 212; lag++)
+            run_lag(lag);
+        sweep();
+        check_totals("every lane, four codes enabled");
+        if (declared - declared_before != first_declared || meas_taken - taken_before != first_taken || meas_overflows - meas_overflows_before != first_meas_overflows)
+            fail($sformatf("%0d declarations, %0d measured, %0d measurement overflows, against %0d, %0d and %0d with every code enabled",
+                           declared - declared_before, meas_taken - taken_before, meas_overflows - meas_overflows_before, first_declared, first_taken, first_meas_overflows));
+        if (rpt_overflows != rpt_overflows_before || first_rpt_overflows == 0)
+            fail($sformatf("%0d report overflows with four codes enabled, %0d with all", rpt_overflows - rpt_overflows_before, first_rpt_overflows));
+        for (int c = 0; c < 64; c++) begin
+            if (reported[c] && !cfg_code_en[c])
+                fail($sformatf("disabled code %0d reported", c));
+            if (!reported[c] && cfg_code_en[c])
+                fail($sformatf("enabled code %0d not reported", c));
+        end
+        data_mode = 0;
+        enable_all();
 
         if (detections == 0 || meas_taken == 0)
             fail("nothing declared");

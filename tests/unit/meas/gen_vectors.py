@@ -20,7 +20,16 @@ OP_ASSOC = 4
 OP_SLOT = 5
 OP_EVENTS = 6
 OP_DRAIN = 7
+OP_ENABLE = 8
 OP_END = 9
+
+ALL_CODES = (1 << 64) - 1
+
+# when an enable vector reaches meas_assoc: at once, in the cycle in which the next request is
+# raised to an idle unit, or one cycle after it
+ENABLE_NOW = 0
+ENABLE_AT_START = 1
+ENABLE_AFTER_START = 2
 
 CORNERS = [(1, 1), (-1, 1), (-1, -1), (1, -1)]
 
@@ -66,6 +75,8 @@ class Writer:
     def __init__(self, path, regs):
         self.lines = []
         self.model = None
+        self.enable = ALL_CODES
+        self.pending = None
         self.configure(regs)
         self.path = path
 
@@ -87,13 +98,33 @@ class Writer:
         self.emit(str(OP_DECLARE), hex_of(code, 6), hex_of(lag, 14), hex_of(bin_index, 2),
                   hex_of(psum, 22), hex_of(xflag, 1), hex_of(pack_chan(chan), 160))
 
+    def set_enable(self, vector, when=ENABLE_NOW):
+        """A vector timed to a request follows a drain, so that the unit is idle when the
+        request is raised and starts the association in that cycle."""
+        if when != ENABLE_NOW:
+            self.emit(str(OP_DRAIN))
+        self.emit(str(OP_ENABLE), hex_of(vector, 64), str(when))
+        if when == ENABLE_AFTER_START:
+            self.pending = vector
+        else:
+            self.enable = vector
+
     def associate(self, target, active, pred, gate):
+        """Returns whether the target would have an arrival if it were enabled."""
         found, position = self.model.associate(target, active, pred, gate)
+        arrival = found
+        # a disabled target is associated as usual, slot outcomes included, but gets no arrival
+        if not self.enable >> target & 1:
+            found, position = 0, (0, 0, 0)
+        if self.pending is not None:
+            self.enable = self.pending
+            self.pending = None
         fields = [str(OP_ASSOC), hex_of(target, 6), hex_of(active, 1)]
         fields += [hex_of(value, 24) for value in pred]
         fields += [hex_of(value, 40) for value in gate]
         fields += [hex_of(found, 1)] + [hex_of(value, 24) for value in position]
         self.emit(*fields)
+        return arrival
 
     def check_slots(self):
         self.emit(str(OP_DRAIN))
@@ -173,6 +204,10 @@ def ping(writer, rng, codes, ping_index):
         writer.check_slots()
     writer.emit(str(OP_DRAIN))
 
+    if ping_index % 2 == 1:
+        writer.set_enable(rng.getrandbits(64) | rng.getrandbits(64))
+    else:
+        writer.set_enable(ALL_CODES)
     for target in range(64):
         if target not in codes and rng.random() < 0.8:
             continue
@@ -180,6 +215,48 @@ def ping(writer, rng, codes, ping_index):
         pred, gate = gate_around(rng, model, target, rng.randrange(4))
         writer.associate(target, active, pred, gate)
     writer.check_slots()
+
+
+def disabled_codes(writer, rng):
+    """A disabled code's arrival still rejects the weaker arrival of another code, and an
+    enable that reaches the unit as an association starts applies to that association."""
+    writer.configure({'TURN': 100, 'XFRAC': 0x4040})
+    writer.set_enable(ALL_CODES)
+    writer.clear()
+    writer.declare(10, 5000, 1, 20000, 0, channel_data(rng, 0.3, 0.1, 3000, 20))
+    writer.declare(11, 5100, 1, 1000000, 0, channel_data(rng, -0.2, 0.4, 160000, 800))
+    writer.declare(12, 9000, 1, 20000, 0, channel_data(rng, 0.1, -0.5, 3000, 20))
+    writer.declare(13, 9500, 2, 30000, 0, channel_data(rng, 0.4, 0.2, 5000, 20))
+    writer.declare(14, 12000, 0, 40000, 0, channel_data(rng, -0.4, -0.1, 6000, 20))
+    writer.emit(str(OP_DRAIN))
+    no_gate = ((0, 0, 0), (0, 0, 0))
+
+    def enables(*disabled):
+        vector = ALL_CODES
+        for code in disabled:
+            vector &= ~(1 << code)
+        return vector
+
+    def expect_arrival(target, arrival):
+        if writer.associate(target, 0, *no_gate) != arrival:
+            raise RuntimeError("target %d: the vectors no longer test what they should" % target)
+
+    writer.set_enable(enables(11))
+    expect_arrival(10, 0)
+    if Slot(writer.model.words[SLOTS * 10]).outcome != 1:
+        raise RuntimeError("code 10 not rejected by the arrival of code 11")
+    expect_arrival(11, 1)
+
+    writer.set_enable(enables(11, 12), ENABLE_AT_START)
+    expect_arrival(12, 1)
+    writer.set_enable(enables(11, 12, 13, 14), ENABLE_AFTER_START)
+    expect_arrival(13, 1)
+    expect_arrival(14, 1)
+    writer.set_enable(ALL_CODES, ENABLE_AFTER_START)
+    expect_arrival(13, 1)
+    expect_arrival(12, 1)
+    writer.check_slots()
+    writer.set_enable(ALL_CODES)
 
 
 def main():
@@ -211,6 +288,8 @@ def main():
     writer.check_slots()
     writer.associate(5, 0, (0, 0, 0), (0, 0, 0))
     writer.check_slots()
+
+    disabled_codes(writer, rng)
     writer.write()
 
 

@@ -13,6 +13,9 @@ module tb;
     reg          ping_clear = 1'b0;
     reg  [13:0]  cfg_turn = 14'd0;
     reg  [15:0]  cfg_fractions = 16'h4040;
+    reg  [63:0]  code_en = {64{1'b1}};
+    reg  [63:0]  code_flip = 64'd0;
+    wire [63:0]  cfg_code_en = code_en ^ code_flip;
     wire         cand_men;
     wire         cand_wen;
     wire         cand_ren;
@@ -52,6 +55,7 @@ module tb;
         .cfg_turn         (cfg_turn),
         .cfg_sfrac        (cfg_fractions[15:8]),
         .cfg_xfrac        (cfg_fractions[7:0]),
+        .cfg_code_en      (cfg_code_en),
         .cand_men         (cand_men),
         .cand_wen         (cand_wen),
         .cand_ren         (cand_ren),
@@ -93,6 +97,18 @@ module tb;
 
     integer cycle = 0;
     integer overflows = 0;
+    integer flips = 0;
+
+    // the target's own enable bit is inverted from its second own slot read to assoc_done,
+    // which must not change the result because the bit is read when the association starts
+    always @(posedge clk) begin
+        if (assoc_done) begin
+            code_flip <= 64'd0;
+        end else if (assoc_req && meas_idle && code_flip == 64'd0 && cand_men && cand_ren && cand_addr == {assoc_target, 2'd1}) begin
+            code_flip <= 64'd1 << assoc_target;
+            flips <= flips + 1;
+        end
+    end
 
     always @(posedge clk) begin
         cycle <= cycle + 1;
@@ -113,6 +129,9 @@ module tb;
     integer max_assoc = 0;
     integer start_cycle;
     integer late_drop = 0;
+    integer enable_when = 0;
+    integer disabled_count = 0;
+    reg [63:0]  enable_next;
     reg [159:0] field_chan;
     reg [63:0]  field_a;
     reg [63:0]  field_b;
@@ -206,9 +225,19 @@ module tb;
                     gate_z = field_e[39:0];
                     status = $fscanf(fd, "%h %h %h %h", expected_found, expected_x, expected_y, expected_z);
                     @(negedge clk);
+                    if (enable_when == 1) begin
+                        code_en = enable_next;
+                        enable_when = 0;
+                    end
                     assoc_req = 1'b1;
                     start_cycle = cycle;
+                    if (!code_en[assoc_target])
+                        disabled_count = disabled_count + 1;
                     @(negedge clk);
+                    if (enable_when == 2) begin
+                        code_en = enable_next;
+                        enable_when = 0;
+                    end
                     while (!assoc_done)
                         @(negedge clk);
                     if (cycle - start_cycle > max_assoc)
@@ -247,6 +276,11 @@ module tb;
                     end
                 end
                 7: drain;
+                8: begin
+                    status = $fscanf(fd, "%h %d", enable_next, enable_when);
+                    if (enable_when == 0)
+                        code_en = enable_next;
+                end
                 9: begin
                 end
                 default: begin
@@ -256,7 +290,11 @@ module tb;
             endcase
         end
 
-        $display("meas_assoc: %0d declarations, %0d associations (%0d found), %0d slot words checked", declarations, associations, found_count, slot_checks);
+        $display("meas_assoc: %0d declarations, %0d associations (%0d found, %0d of disabled targets), %0d slot words checked", declarations, associations, found_count, disabled_count, slot_checks);
+        if (flips != associations) begin
+            errors = errors + 1;
+            $display("enable inverted in %0d of %0d associations", flips, associations);
+        end
         $display("meas_assoc: shortest declaration interval %0d cycles, longest association %0d cycles", min_interval, max_assoc);
         if (errors != 0)
             $error("meas_assoc: %0d errors", errors);

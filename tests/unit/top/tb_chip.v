@@ -148,10 +148,23 @@ module tb;
         end
 
         expect_read(7'h00, 16'h4D54);
-        expect_read(7'h01, 16'h0108);
+        expect_read(7'h01, 16'h0208);
         expect_read(7'h0E, 16'h0008);
         spi_frame(8'h06, 16'h1234, rd);
         expect_read(7'h06, 16'h1234);
+
+        // code enables reach the detector and meas_assoc and stay through the block resets
+        expect_read(7'h14, 16'hFFFF);
+        expect_read(7'h17, 16'hFFFF);
+        spi_frame(8'h15, 16'h5A5A, rd);
+        spi_frame(8'h02, 16'h0060, rd);
+        spi_frame(8'h02, 16'h0000, rd);
+        expect_read(7'h15, 16'h5A5A);
+        if (dut.u_core.u_detector.cfg_code_en !== 64'hFFFF_FFFF_5A5A_FFFF || dut.u_core.u_meas_assoc.cfg_code_en !== 64'hFFFF_FFFF_5A5A_FFFF) begin
+            errors = errors + 1;
+            $display("%0t: code enables %h and %h", $time, dut.u_core.u_detector.cfg_code_en, dut.u_core.u_meas_assoc.cfg_code_en);
+        end
+        spi_frame(8'h15, 16'hFFFF, rd);
 
         // one template word through the scheduler
         spi_frame(8'h20, 16'h0005, rd);

@@ -42,6 +42,7 @@ module tb;
     wire [7:0]   cfg_sfrac;
     wire [13:0]  cfg_turn;
     wire [3:0]   cfg_groups;
+    wire [63:0]  cfg_code_en;
     wire [127:0] cfg_trk;
     wire         irq;
 
@@ -79,6 +80,8 @@ module tb;
     reg  [31:0]  ts_before;
     reg  [31:0]  ts_after;
     reg  [31:0]  ts_read;
+    realtime     last_rise = 0.0;
+    realtime     code_en_change = 0.0;
 
     always #(CORE_HALF) clk = ~clk;
     always #62.5 cnv_clk = ~cnv_clk;
@@ -132,6 +135,7 @@ module tb;
         .cfg_sfrac        (cfg_sfrac),
         .cfg_turn         (cfg_turn),
         .cfg_groups       (cfg_groups),
+        .cfg_code_en      (cfg_code_en),
         .cfg_trk          (cfg_trk),
         .blk_rst          (blk_rst),
         .irq              (irq),
@@ -226,6 +230,7 @@ module tb;
                     $display("%0t: miso %b outside the data bits at edge %0d", $time, spi_miso, n);
                 end
                 spi_sclk = 1'b1;
+                last_rise = $realtime;
                 #(SPI_HALF);
                 spi_sclk = 1'b0;
             end
@@ -270,6 +275,15 @@ module tb;
         end
     endtask
 
+    reg  [63:0]  code_en_seen = {64{1'b1}};
+
+    // sampled at the falling edge, so the register changed at the rising edge before it
+    always @(negedge clk_core) begin
+        if (cfg_code_en !== code_en_seen)
+            code_en_change = $realtime - CORE_HALF;
+        code_en_seen = cfg_code_en;
+    end
+
     task check;
         input        condition;
         input [127:0] label;
@@ -306,7 +320,7 @@ module tb;
 
         // identity and reset values
         expect_read(7'h00, 16'h4D54);
-        expect_read(7'h01, 16'h0108);
+        expect_read(7'h01, 16'h0208);
         expect_read(7'h02, 16'h0000);
         expect_read(7'h04, 16'h0000);
         expect_read(7'h05, 16'h0000);
@@ -330,6 +344,9 @@ module tb;
         expect_read(7'h1D, 16'h0100);
         expect_read(7'h1E, 16'h0004);
         expect_read(7'h1F, 16'h09C4);
+        for (index = 16'h14; index <= 16'h17; index = index + 16'd1)
+            expect_read(index[6:0], 16'hFFFF);
+        check(cfg_code_en == {64{1'b1}}, "enables reset");
 
         // writable bits
         spi_write(7'h05, 16'hFFFF);
@@ -361,10 +378,28 @@ module tb;
         check(cfg_xfrac == 8'h80 && cfg_sfrac == 8'h12 && cfg_turn == 14'h3FFF && cfg_groups == 4'h3, "cfg c");
         check(cfg_trk[15:0] == 16'h1118 && cfg_trk[127:112] == 16'h881F, "cfg trk");
 
+        // code enables, bit n of CODE_EN k for code 16 k + n
+        spi_write(7'h14, 16'hFFFE);
+        spi_write(7'h15, 16'h7FFF);
+        spi_write(7'h16, 16'h0000);
+        spi_write(7'h17, 16'hA5C3);
+        expect_read(7'h14, 16'hFFFE);
+        expect_read(7'h15, 16'h7FFF);
+        expect_read(7'h16, 16'h0000);
+        expect_read(7'h17, 16'hA5C3);
+        check(cfg_code_en == 64'hA5C3_0000_7FFF_FFFE, "code enables");
+        check(!cfg_code_en[0] && cfg_code_en[1] && !cfg_code_en[31] && !cfg_code_en[32] && cfg_code_en[63], "code enable bits");
+        spi_write(7'h16, 16'h8001);
+        #200;
+        check(code_en_change > last_rise && code_en_change - last_rise < 6.0 * 2.0 * CORE_HALF, "code_en latency");
+        $display("code enable write: register changed %0.1f ns (%0.2f core cycles) after the 24th rising edge",
+                 code_en_change - last_rise, (code_en_change - last_rise) / (2.0 * CORE_HALF));
+        check(cfg_code_en == 64'hA5C3_8001_7FFF_FFFE, "code enables 2");
+
         // unmapped addresses
-        spi_write(7'h14, 16'hFFFF);
+        spi_write(7'h25, 16'hFFFF);
         spi_write(7'h7F, 16'hFFFF);
-        expect_read(7'h14, 16'h0000);
+        expect_read(7'h25, 16'h0000);
         expect_read(7'h30, 16'h0000);
         expect_read(7'h7F, 16'h0000);
         expect_read(7'h06, 16'hA5C3);
@@ -524,6 +559,8 @@ module tb;
         #100;
         check(rst_corr_n == 1'b1, "blk rst off");
         expect_read(7'h06, 16'hA5C3);
+        expect_read(7'h16, 16'h8001);
+        check(cfg_code_en == 64'hA5C3_8001_7FFF_FFFE, "enables kept");
 
         if (errors != 0)
             $error("spi: %0d errors", errors);
