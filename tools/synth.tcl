@@ -1,6 +1,6 @@
 # gatesyn tools/synth.tcl TOP FILELIST SDC NETLIST [NAME=VALUE ..]
 # the words after the netlist are parameters of the top; SYNTH_LIBS, SYNTH_LEF,
-# SYNTH_BLACKBOXES and SYNTH_THREADS come from make
+# SYNTH_BLACKBOXES, SYNTH_THREADS and SYNTH_CLOCK_GATE with SYNTH_CLOCK_GATE_BITS come from make
 lassign $argv top filelist sdc netlist
 set parameters [lrange $argv 4 end]
 
@@ -40,6 +40,11 @@ set_design_rules -same_polarity
 
 read_rtl {*}$options {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
+
+# bank clock gates on register groups with a common load enable, where make names the gate cell
+if {[info exists ::env(SYNTH_CLOCK_GATE)] && $::env(SYNTH_CLOCK_GATE) ne ""} {
+    set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits $::env(SYNTH_CLOCK_GATE_BITS)
+}
 
 synthesize
 report_results
