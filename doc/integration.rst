@@ -7,7 +7,8 @@ Integration notes
 Common conventions
 ==================
 
-- Every core-domain unit has ``clk`` (the core clock) and ``rst_n`` (its block reset, active low, asserted asynchronously and released synchronously by ``clk_rst``).
+- Every core-domain unit has ``clk`` (the core clock, or the gated clock of its unit gate) and ``rst_n`` (its block reset, active low, asserted asynchronously and released synchronously by ``clk_rst``).
+- A unit behind a unit gate has an output ``active``, which is high while any of its registers can change without a new event from outside. Outputs named ``*_next`` are high in the cycle before a register output of the same unit rises.
 - A unit that gates its own clock has ``scan_en``, which is the test enable of its clock gates.
 - Configuration fields come from ``spi_regs`` and are static while the logic that reads them runs; they are not synchronised again.
 - Event outputs ``ev_*`` are pulses into ``spi_regs``.
@@ -95,7 +96,7 @@ clk_rst
 cnv_port
 --------
 
-Inputs ``clk_cnv``, ``rst_cnv_n`` and the converter pads in the converter domain; ``clk``, ``rst_n`` (``rst_cnvc_n``) in the core domain; ``test_mode``. Outputs in the core domain: ``smp_valid`` (pulse), ``smp_word[95:0]`` and ``smp_ping`` (valid with the pulse and held), ``ev_tag_error``. The held register, the toggle and its ``sync_bit`` form the only crossing.
+Inputs ``clk_cnv``, ``rst_cnv_n`` and the converter pads in the converter domain; ``clk``, ``rst_n`` (``rst_cnvc_n``) in the core domain; ``test_mode``. Outputs in the core domain: ``smp_valid`` (pulse), ``smp_word[95:0]`` and ``smp_ping`` (valid with the pulse and held until the next transfer, which may be one with a tag error and no pulse), ``ev_tag_error``. The held register, the toggle and its ``sync_bit`` form the only crossing.
 
 hist_writer
 -----------
@@ -165,6 +166,9 @@ corr_sched
    * - ``trk_busy``
      - in
      - from ``imm_tracker``: a ping marker is ignored while it is high
+   * - ``lag_busy``, ``window_write``, ``window_closed``
+     - out
+     - terms of the unit gates' enables (:doc:`specification`, Clock gates), not registered
    * - ``st_window``, ``st_hist_ready``, ``lag_cycles[15:0]``, ``ev_overrun``
      - out
      - status, measured lag length and event
@@ -215,6 +219,9 @@ detector
    * - ``sweep_done``, ``clear_done``, ``ev_detection``, ``ev_meas_overflow``
      - out
      - 
+   * - ``active``, ``meas_pending``, ``declare_next``
+     - out
+     - terms of the unit gates' enables, not registered; ``declare_next`` is the D input of ``det_valid``
 
 meas_assoc
 ----------
@@ -246,6 +253,9 @@ meas_assoc
    * - ``meas_idle``, ``clear_done``, ``ev_cand_overflow``
      - out
      - 
+   * - ``active``
+     - out
+     - term of the enable of ``u_cg_meas``, not registered
 
 imm_tracker
 -----------
@@ -277,21 +287,58 @@ imm_tracker
    * - ``trk_busy``, ``clear_done``, ``track_cycles[31:0]``, ``ev_ping_done``
      - out
      - 
+   * - ``active``, ``assoc_next``, ``report_next``
+     - out
+     - terms of the unit gates' enables, not registered
 
 rpt_port
 --------
 
-Inputs ``clk``, ``clk_rpt``, ``rst_n`` (``rst_rpt_n``), ``rpt_phase``, ``det_valid``, ``det_word0``, ``det_words``, ``trk_rpt_valid``, ``trk_rpt_words``. Outputs ``trk_rpt_ready``, ``rpt_data[15:0]`` and ``rpt_valid`` (registers on ``clk_rpt``, to the pads), ``ev_rpt_overflow``. Edge 6 of the latency table is its transport station and edge 7 its output register.
+Inputs ``clk``, ``clk_rpt``, ``rst_n`` (``rst_rpt_n``), ``rpt_phase``, ``det_valid``, ``det_word0``, ``det_words``, ``trk_rpt_valid``, ``trk_rpt_words``. Outputs ``trk_rpt_ready``, ``rpt_data[15:0]`` and ``rpt_valid`` (registers on ``clk_rpt``, to the pads), ``ev_rpt_overflow`` and ``active``. Edge 6 of the latency table is its transport station and edge 7 its output register. Its ``clk`` is the gated clock of ``u_cg_rptq``, and the output registers take ``clk_rpt``, which is gated from ``clk_core`` by the divider alone.
 
 spi_regs
 --------
 
-SPI side ``clk_spi``, ``rst_spi_n``, ``spi_mosi``, ``spi_miso``; core side ``clk``, ``rst_n`` (``rst_core_n``), ``scan_en``. Outputs the configuration fields, ``blk_rst[3:0]``, ``irq``, and the template and track requests; inputs the status bits, event pulses, ``ts``, ``lag_cycles``, ``track_cycles`` and the ``clear_done`` of ``detector``, ``meas_assoc`` and ``imm_tracker`` (``STATUS.READY`` is their AND after ``rst_n``). The crossing is a held command register with a toggle into the core domain and a held read-data register with a toggle back, which the SPI clock edges of the turnaround byte synchronise.
+SPI side ``clk_spi``, ``rst_spi_n``, ``spi_mosi``, ``spi_miso``; core side ``clk``, ``rst_n`` (``rst_core_n``), ``scan_en``. Outputs the configuration fields, ``blk_rst[3:0]``, ``irq``, the template and track requests, and ``spi_trk_start``, high in the cycle before ``spi_trk_req`` rises; inputs the status bits, event pulses, ``ts``, ``lag_cycles``, ``track_cycles`` and the ``clear_done`` of ``detector``, ``meas_assoc`` and ``imm_tracker`` (``STATUS.READY`` is their AND after ``rst_n``). The crossing is a held command register with a toggle into the core domain and a held read-data register with a toggle back, which the SPI clock edges of the turnaround byte synchronise.
+
+The core side starts a command in the cycle in which its request leaves the synchroniser, or later if a template or track access is still running. At the end of that cycle the command is copied into core registers (``command_read_q``, ``command_addr_q`` and ``command_data_q``, which holds the write data or, for a read, bits 31:16 of the timestamp), and the register file loads from the copy one edge later. While ``command_q`` is high the configuration outputs, the template and track addresses, the template data and the read multiplexer take the new value from the copy, so no access moves by a cycle and the SPI timing of the interface is unchanged. These outputs therefore leave ``spi_regs`` through a multiplexer after the registers, and ``blk_rst`` is registered in ``clk_rst`` before it resets a block. Every load enable of the register file and of ``answer_data_q`` is then formed from core registers, which lets synthesis gate them. A write loads zero into ``answer_data_q``, which the SPI side takes only after an answer toggle.
 
 merano_core and merano_chip
 ---------------------------
 
-``merano_core`` has the pad-side ports of the chip plus ``scan_in[7:0]`` and ``scan_out[7:0]``. While ``test_mode`` is 1, ``rpt_data[7:0]`` carries ``scan_out[7:0]``; ``scan_out`` is 0 in the RTL and driven by the stitched chains in the layout. ``merano_chip`` connects ``scan_in[i]`` to the ``cnv_data[i]`` input pad.
+``merano_core`` has the pad-side ports of the chip plus ``scan_in[7:0]`` and ``scan_out[7:0]``. While ``test_mode`` is 1, ``rpt_data[7:0]`` carries ``scan_out[7:0]``; ``scan_out`` is 0 in the RTL and driven by the stitched chains in the layout. ``merano_chip`` connects ``scan_in[i]`` to the ``cnv_data[i]`` input pad. Both modules take the parameters ``LANES`` and ``UNIT_GATES_OPEN``.
+
+``merano_core`` holds the five unit gates and their enable registers, with the terms given in :doc:`specification` (Clock gates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clock
+     - Unit
+     - Enable register
+   * - ``u_cg_trk``
+     - ``clk_trk``
+     - ``u_imm_tracker``
+     - ``cg_trk_en_q``
+   * - ``u_cg_meas``
+     - ``clk_meas``
+     - ``u_meas_assoc``
+     - ``cg_meas_en_q``
+   * - ``u_cg_rot``
+     - ``clk_rot``
+     - ``u_doppler_rot``
+     - ``cg_rot_en_q``
+   * - ``u_cg_det``
+     - ``clk_det``
+     - ``u_detector``
+     - ``cg_det_en_q``
+   * - ``u_cg_rptq``
+     - ``clk_rptq``
+     - ``u_rpt_port`` (``clk`` only)
+     - ``cg_rptq_en_q``
+
+Each gate is a ``clock_gate`` with ``clk_core`` on ``clk``, ``scan_en`` on ``test_en`` and its enable register on ``en``. The other units and the SRAMs take ``clk_core``.
 
 Pad cells: ``sg13g2_IOPadIn`` for inputs, ``sg13g2_IOPadOut16mA`` for outputs, ``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``, ``sg13g2_IOPadIOVdd`` and ``sg13g2_IOPadIOVss`` for supplies, named ``u_pad_PORT`` (bus bits ``u_pad_PORT_N``) and ``u_pad_vdd_EDGE`` and so on, with ``EDGE`` one of ``west``, ``east``, ``north``, ``south``.
 

@@ -320,6 +320,85 @@ Resets
 
 The minimum length of ``rst_n`` is 500 ns, four periods of ``cnv_clk``, the slowest running clock. A block reset lasts from one register write to the next, at least one SPI frame (2.4 us), which is longer than any pipeline, synchroniser or handshake that it clears. A transfer between clocks that a reset cuts is lost whole: a converter sample is dropped, an SPI write is not made, an SPI read returns zero.
 
+Clock gates
+-----------
+
+Each lane has its own clock gate, enabled by ``lane_en``, and ``clk_rpt`` comes from a gate that the divider enables. Five more gates in ``merano_core`` each stop the clock of one unit while it has no work. They are ``clock_gate`` instances (``sg13g2_slgcp_1``) with ``scan_en`` as their test enable, and the gated clock drives the unit's ``clk`` port. The SRAMs stay on ``clk_core``, because the macros have their own enables.
+
+The enable of each gate is a register on ``clk_core`` in ``merano_core``, set asynchronously by the unit's block reset, so that every gate is open while its unit is in reset and in the first cycle after it. Its D input is the OR of the terms in the table below, so that the register is 1 in every cycle at whose end a register of the unit can change. Because the register's output in a cycle enables the edge at the end of that cycle, each term must be true one cycle before the edge it is needed for. A term either shows work already held in a unit, or announces an event a cycle ahead, from the next-state logic of the source or from a register that precedes the event by one cycle. The cycle behaviour at every port is exactly that of the same RTL with the gates held open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Enable register (set by)
+     - Open conditions (D input)
+   * - ``u_cg_trk``
+     - ``imm_tracker``: sequencer, engine, operand, program and SRAM port registers, the cycle counter
+     - ``cg_trk_en_q`` (``rst_trk_n``)
+     - ``u_imm_tracker.active`` (sequencer state not ``STATE_IDLE``, ``spi_pending``, ``spi_read_1`` or ``spi_read_2``), ``window_write``, ``window_closed``, ``spi_trk_start``, ``spi_trk_req``
+   * - ``u_cg_meas``
+     - ``meas_assoc`` with its CORDIC, multiplier and root
+     - ``cg_meas_en_q`` (``rst_corr_n``)
+     - ``u_meas_assoc.active`` (state not ``ST_IDLE``, or ``clear_pending``), ``u_detector.meas_pending``, ``window_write``, ``ping_clear``, ``u_imm_tracker.assoc_next``, ``assoc_req``
+   * - ``u_cg_rot``
+     - ``doppler_rot``
+     - ``cg_rot_en_q`` (``rst_corr_n``)
+     - ``hist_ren``, ``rot_valid``, ``rot_valid_d``
+   * - ``u_cg_det``
+     - ``detector`` with ``det_cross_code`` and ``det_meas_queue``
+     - ``cg_det_en_q`` (``rst_corr_n``)
+     - ``u_detector.active``, ``lag_busy``, ``window_write``, ``ping_clear``, ``window_closed``
+   * - ``u_cg_rptq``
+     - ``rpt_port`` on ``clk``: queue, report formatter, transport station, ``trk_rpt_ready``, ``ev_rpt_overflow``
+     - ``cg_rptq_en_q`` (``rst_rpt_n``)
+     - ``u_rpt_port.active`` (``report_busy``, queue not empty, or ``station_valid``), ``u_detector.declare_next``, ``det_valid``, ``u_imm_tracker.report_next``, ``trk_rpt_valid``
+
+The terms from ``corr_sched``, ``spi_regs`` and the units are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Source
+     - High while
+   * - ``window_write``
+     - ``corr_sched``
+     - a history write is pending (``write_pending``) in the open window or with the ping marker (``pair_ping``); it announces ``ping_clear`` and ``window_close``
+   * - ``window_closed``
+     - ``corr_sched``
+     - ``window_state`` is ``WIN_CLOSING``, ``WIN_SWEEP``, ``WIN_MEAS`` or ``WIN_HANDOFF``, from ``window_close`` until ``trk_start`` or the return to idle
+   * - ``lag_busy``
+     - ``corr_sched``
+     - ``lag_request`` or ``lag_active``, which covers every ``pass_start`` of the lag
+   * - ``spi_trk_start``
+     - ``spi_regs``
+     - the command decoded in this cycle sets ``spi_trk_req`` at the next edge
+   * - ``u_detector.active``
+     - ``detector``
+     - a pass started whose results or prefetch are outstanding, a pipeline stage valid, an entry not ``ENTRY_FREE``, a slot busy, the fetch machine not idle, ``reset_clear``, a sweep or per-ping clear requested, ``sweep_drain``, ``sweep_done``, ``det_valid`` or a measurement queued
+   * - ``u_detector.meas_pending``
+     - ``detector``
+     - the measurement queue holds a declaration, is loading one, or holds ``meas_valid``
+   * - ``u_detector.declare_next``
+     - ``detector``
+     - D input of ``det_valid``: the declaration decision at edge 4 of an enabled code, or a sweep declaration
+   * - ``u_imm_tracker.assoc_next``, ``u_imm_tracker.report_next``
+     - ``trk_sequencer``
+     - state ``STATE_ASSOC`` or ``STATE_REPORT``, which set ``assoc_req`` or ``trk_rpt_valid`` at the next edge
+   * - ``rot_valid_d``
+     - ``merano_core``
+     - ``rot_valid`` of the previous cycle
+
+A history read (``hist_ren``) is followed by ``rot_valid`` in the next cycle, and the rotator's capture and two rotation stages take the chip in that cycle and the two after it. The tracker's gate stays open from the window's close until tracking starts, although the tracker is idle there, because the cycle counter behind ``TRACK_CYCLES`` counts from ``window_close``. Because the gates are open in reset, the registers without reset (the report queue's records during ``RST_RPT``, for example) load there as they would on an ungated clock. The divider, the ``rpt_clk`` register and the ``rpt_data`` and ``rpt_valid`` output registers are outside every unit gate.
+
+Parameter ``UNIT_GATES_OPEN`` of ``merano_chip`` and ``merano_core`` (0 unless set) holds the ``en`` input of all five gates at 1 when it is 1. At 0 it adds no logic.
+
+Synthesis adds a bank gate (``sg13g2_slgcp_1``, test enable ``scan_en``) to every group of at least four registers with a common load enable, inside and outside the unit gates. Synchronisers and reset synchronisers, the converter capture registers on ``clk_cnv``, the SPI shift logic on ``clk_spi``, the divider, the ``rpt_clk`` register and the report output registers are not gated.
+
+Synthesis gates no group whose enable reads a register of another clock, so the core side of the two crossings takes its enables from core registers alone. In ``spi_regs`` the command is copied into the core domain in the cycle in which it starts, and the register file loads from that copy one cycle later. In that cycle the register values that leave ``spi_regs``, and those that its reads return, are taken from the copy, so every write and every read acts in the same core cycle as with a direct load. The sample registers of ``cnv_port`` (``smp_word`` and ``smp_ping``) load on every transfer, including one that carries a tag error, and ``hist_writer`` reads them only with ``smp_valid``.
+
 Throughput budgets
 ==================
 

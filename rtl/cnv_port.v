@@ -106,13 +106,15 @@ module cnv_port (
             toggle_seen <= toggle_sync;
             smp_valid <= transfer && !held_error;
             ev_tag_error <= transfer && held_error;
-            if (transfer && !held_error)
+            if (transfer)
                 smp_ping <= held_ping;
         end
     end
 
+    // a transfer with a tag error loads the sample too, so that the enable reads no converter
+    // register. hist_writer takes smp_word and smp_ping only with smp_valid
     always @(posedge clk) begin
-        if (transfer && !held_error)
+        if (transfer)
             smp_word <= held_word;
     end
 

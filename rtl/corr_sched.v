@@ -61,6 +61,10 @@ module corr_sched #(
     output reg         window_close,
     input  wire        trk_busy,
 
+    output wire        lag_busy,
+    output wire        window_write,
+    output wire        window_closed,
+
     output wire        st_window,
     output wire        st_hist_ready,
     output reg  [15:0] lag_cycles,
@@ -132,7 +136,6 @@ module corr_sched #(
     wire [13:0] last_index;
     wire        closing;
     wire        lag_wanted;
-    wire        lag_busy;
     wire        hist_full;
     wire        lag_skip;
     wire        lag_new;
@@ -147,6 +150,10 @@ module corr_sched #(
     assign tmpl_din = spi_tmpl_wdata;
     assign st_window = window_state == WIN_OPEN;
     assign st_hist_ready = sample_count == 9'd510;
+
+    // work ahead, for the unit clock gates
+    assign window_write = write_pending && (window_state == WIN_OPEN || pair_ping);
+    assign window_closed = window_state == WIN_CLOSING || window_state == WIN_SWEEP || window_state == WIN_MEAS || window_state == WIN_HANDOFF;
 
     // pass order
     assign last_group = pass_g == groups_used - 4'd1;

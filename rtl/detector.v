@@ -39,7 +39,10 @@ module detector #(
     output reg          sweep_done,
     output reg          clear_done,
     output wire         ev_detection,
-    output wire         ev_meas_overflow
+    output wire         ev_meas_overflow,
+    output wire         active,
+    output wire         meas_pending,
+    output wire         declare_next
 );
 
     // enough slots for a pass in which every lane holds a new peak
@@ -403,11 +406,13 @@ module detector #(
     // cycle 0 of the pass is four cycles before this one
     assign stamp_high = ts[31:2] - 30'd1;
 
+    assign declare_next = (pipe_declare && sum_enable) || (sweep_declare && sweep_enable);
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             det_valid <= 1'b0;
         else
-            det_valid <= (pipe_declare && sum_enable) || (sweep_declare && sweep_enable);
+            det_valid <= declare_next;
     end
 
     always @(posedge clk) begin
@@ -752,6 +757,12 @@ module detector #(
             sweep_done <= sweep_drain && meas_empty;
         end
     end
+
+    // any state that moves without a new pass, sweep or clear
+    assign active = context_read != context_write || pass_waiting || in_valid || mag_valid || sum_valid || !entries_free
+        || slot_busy != {SLOTS{1'b0}} || fetch_state != FETCH_IDLE || reset_clear || sweep_request || clear_request
+        || sweep_drain || sweep_done || det_valid || !meas_empty;
+    assign meas_pending = !meas_empty;
 
     // port of u_peak
     assign grant_clear = reset_clear;

@@ -40,7 +40,10 @@ module imm_tracker (
     output wire         trk_busy,
     output wire         clear_done,
     output wire [31:0]  track_cycles,
-    output wire         ev_ping_done
+    output wire         ev_ping_done,
+    output wire         active,
+    output wire         assoc_next,
+    output wire         report_next
 );
 
     wire         engine_start;
@@ -48,6 +51,7 @@ module imm_tracker (
     wire         engine_done;
     wire [71:0]  assoc_pred;
     wire [119:0] assoc_gate;
+    wire         sequencer_active;
     wire         engine_req;
     wire         engine_we;
     wire [3:0]   engine_word;
@@ -94,7 +98,10 @@ module imm_tracker (
         .trk_busy       (trk_busy),
         .clear_done     (clear_done),
         .track_cycles   (track_cycles),
-        .ev_ping_done   (ev_ping_done)
+        .ev_ping_done   (ev_ping_done),
+        .active         (sequencer_active),
+        .assoc_next     (assoc_next),
+        .report_next    (report_next)
     );
 
     trk_engine u_engine (
@@ -183,6 +190,7 @@ module imm_tracker (
     end
 
     assign mem_rdata = upper_2 ? trk1_dout : trk0_dout;
+    assign active = sequencer_active || spi_pending || spi_read_1 || spi_read_2;
     assign spi_trk_ack = spi_read_2;
     assign spi_trk_rdata = mem_rdata;
 

@@ -41,7 +41,8 @@ module meas_assoc (
 
     output reg          meas_idle,
     output reg          clear_done,
-    output reg          ev_cand_overflow
+    output reg          ev_cand_overflow,
+    output wire         active
 );
 
     localparam [2:0] ST_CLEAR = 3'd0;
@@ -85,6 +86,7 @@ module meas_assoc (
     assign stream_end = state == ST_ASSOC && phase == PH_STREAM && count == 9'd263;
     assign side_end = state == ST_ASSOC && phase == PH_SIDE && count == 9'd11;
     assign assoc_last = state == ST_ASSOC && phase == PH_WRITE && count == 9'd3;
+    assign active = state != ST_IDLE || clear_pending;
 
     always @(*) begin
         state_next = state;

@@ -1,5 +1,6 @@
 module merano_chip #(
-    parameter LANES = 6
+    parameter LANES = 6,
+    parameter UNIT_GATES_OPEN = 0
 ) (
     input  wire         cnv_clk,
     input  wire [11:0]  cnv_data,
@@ -362,7 +363,7 @@ module merano_chip #(
     (* keep *)
     sg13g2_IOPadIOVss u_pad_iovss_south ();
 
-    merano_core #(.LANES(LANES)) u_core (
+    merano_core #(.LANES(LANES), .UNIT_GATES_OPEN(UNIT_GATES_OPEN)) u_core (
         .cnv_clk    (cnv_clk_in),
         .cnv_data   (cnv_data_in),
         .cnv_chan   (cnv_chan_in),

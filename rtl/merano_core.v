@@ -1,5 +1,6 @@
 module merano_core #(
-    parameter LANES = 6
+    parameter LANES = 6,
+    parameter UNIT_GATES_OPEN = 0
 ) (
     input  wire        clk,
     input  wire        rst_n,
@@ -38,6 +39,37 @@ module merano_core #(
     wire        rst_rpt_n;
     wire        rst_spi_n;
     wire [3:0]  blk_rst;
+
+    // unit clock gates
+    wire        gates_open = UNIT_GATES_OPEN != 0;
+    wire        clk_trk;
+    wire        clk_meas;
+    wire        clk_rot;
+    wire        clk_det;
+    wire        clk_rptq;
+    reg         cg_trk_en_q;
+    reg         cg_meas_en_q;
+    reg         cg_rot_en_q;
+    reg         cg_det_en_q;
+    reg         cg_rptq_en_q;
+    wire        cg_trk_en_d;
+    wire        cg_meas_en_d;
+    wire        cg_rot_en_d;
+    wire        cg_det_en_d;
+    wire        cg_rptq_en_d;
+    reg         rot_valid_d;
+    wire        lag_busy;
+    wire        window_write;
+    wire        window_closed;
+    wire        det_active;
+    wire        det_meas_pending;
+    wire        det_declare_next;
+    wire        meas_active;
+    wire        trk_active;
+    wire        trk_assoc_next;
+    wire        trk_report_next;
+    wire        rpt_active;
+    wire        spi_trk_start;
 
     // configuration
     wire         cfg_corr_en;
@@ -223,6 +255,79 @@ module merano_core #(
         .rst_spi_n   (rst_spi_n)
     );
 
+    // unit gate enables
+    // an enable register lets through the edge at the end of its own cycle, so every term is true a
+    // cycle ahead; the tracker stays open from window_close on, because its cycle counter runs from there
+    assign cg_trk_en_d = trk_active || window_write || window_closed || spi_trk_start || spi_trk_req;
+    assign cg_meas_en_d = meas_active || det_meas_pending || window_write || ping_clear || trk_assoc_next || assoc_req;
+    assign cg_rot_en_d = hist_ren || rot_valid || rot_valid_d;
+    assign cg_det_en_d = det_active || lag_busy || window_write || ping_clear || window_closed;
+    assign cg_rptq_en_d = rpt_active || det_declare_next || det_valid || trk_report_next || trk_rpt_valid;
+
+    // set in reset, so that registers without a reset load there as they would without the gate
+    always @(posedge clk_core or negedge rst_trk_n) begin
+        if (!rst_trk_n)
+            cg_trk_en_q <= 1'b1;
+        else
+            cg_trk_en_q <= cg_trk_en_d;
+    end
+
+    always @(posedge clk_core or negedge rst_corr_n) begin
+        if (!rst_corr_n) begin
+            cg_meas_en_q <= 1'b1;
+            cg_rot_en_q <= 1'b1;
+            cg_det_en_q <= 1'b1;
+            rot_valid_d <= 1'b0;
+        end else begin
+            cg_meas_en_q <= cg_meas_en_d;
+            cg_rot_en_q <= cg_rot_en_d;
+            cg_det_en_q <= cg_det_en_d;
+            rot_valid_d <= rot_valid;
+        end
+    end
+
+    always @(posedge clk_core or negedge rst_rpt_n) begin
+        if (!rst_rpt_n)
+            cg_rptq_en_q <= 1'b1;
+        else
+            cg_rptq_en_q <= cg_rptq_en_d;
+    end
+
+    clock_gate u_cg_trk (
+        .clk     (clk_core),
+        .en      (cg_trk_en_q | gates_open),
+        .test_en (scan_en),
+        .gclk    (clk_trk)
+    );
+
+    clock_gate u_cg_meas (
+        .clk     (clk_core),
+        .en      (cg_meas_en_q | gates_open),
+        .test_en (scan_en),
+        .gclk    (clk_meas)
+    );
+
+    clock_gate u_cg_rot (
+        .clk     (clk_core),
+        .en      (cg_rot_en_q | gates_open),
+        .test_en (scan_en),
+        .gclk    (clk_rot)
+    );
+
+    clock_gate u_cg_det (
+        .clk     (clk_core),
+        .en      (cg_det_en_q | gates_open),
+        .test_en (scan_en),
+        .gclk    (clk_det)
+    );
+
+    clock_gate u_cg_rptq (
+        .clk     (clk_core),
+        .en      (cg_rptq_en_q | gates_open),
+        .test_en (scan_en),
+        .gclk    (clk_rptq)
+    );
+
     spi_regs #(.LANES(LANES)) u_spi_regs (
         .clk_spi          (clk_spi),
         .rst_spi_n        (rst_spi_n),
@@ -256,6 +361,7 @@ module merano_core #(
         .spi_tmpl_refused (spi_tmpl_refused),
         .spi_tmpl_rdata   (spi_tmpl_rdata),
         .spi_trk_req      (spi_trk_req),
+        .spi_trk_start    (spi_trk_start),
         .spi_trk_addr     (spi_trk_addr),
         .spi_trk_ack      (spi_trk_ack),
         .spi_trk_rdata    (spi_trk_rdata),
@@ -356,6 +462,9 @@ module merano_core #(
         .trk_start        (trk_start),
         .window_close     (window_close),
         .trk_busy         (trk_busy),
+        .lag_busy         (lag_busy),
+        .window_write     (window_write),
+        .window_closed    (window_closed),
         .st_window        (st_window),
         .st_hist_ready    (st_hist_ready),
         .lag_cycles       (lag_cycles),
@@ -394,7 +503,7 @@ module merano_core #(
     );
 
     doppler_rot u_doppler_rot (
-        .clk              (clk_core),
+        .clk              (clk_rot),
         .rst_n            (rst_corr_n),
         .hist_dout        (hist_dout),
         .rot_valid        (rot_valid),
@@ -444,7 +553,7 @@ module merano_core #(
     assign res_valid_or = res_valid_acc[LANES];
 
     detector #(.LANES(LANES)) u_detector (
-        .clk              (clk_core),
+        .clk              (clk_det),
         .rst_n            (rst_corr_n),
         .res_or           (res_or),
         .res_valid_or     (res_valid_or),
@@ -482,7 +591,10 @@ module merano_core #(
         .sweep_done       (sweep_done),
         .clear_done       (clear_done_det),
         .ev_detection     (ev_detection),
-        .ev_meas_overflow (ev_meas_overflow)
+        .ev_meas_overflow (ev_meas_overflow),
+        .active           (det_active),
+        .meas_pending     (det_meas_pending),
+        .declare_next     (det_declare_next)
     );
 
     sram_1p #(.WORDS(256)) u_peak (
@@ -496,7 +608,7 @@ module merano_core #(
     );
 
     meas_assoc u_meas_assoc (
-        .clk              (clk_core),
+        .clk              (clk_meas),
         .rst_n            (rst_corr_n),
         .meas_valid       (meas_valid),
         .meas_code        (meas_code),
@@ -533,7 +645,8 @@ module merano_core #(
         .assoc_z          (assoc_z),
         .meas_idle        (meas_idle),
         .clear_done       (clear_done_meas),
-        .ev_cand_overflow (ev_cand_overflow)
+        .ev_cand_overflow (ev_cand_overflow),
+        .active           (meas_active)
     );
 
     sram_1p #(.WORDS(256)) u_cand (
@@ -547,7 +660,7 @@ module merano_core #(
     );
 
     imm_tracker u_imm_tracker (
-        .clk           (clk_core),
+        .clk           (clk_trk),
         .rst_n         (rst_trk_n),
         .trk_start     (trk_start),
         .window_close  (window_close),
@@ -588,7 +701,10 @@ module merano_core #(
         .trk_busy      (trk_busy),
         .clear_done    (clear_done_trk),
         .track_cycles  (track_cycles),
-        .ev_ping_done  (ev_ping_done)
+        .ev_ping_done  (ev_ping_done),
+        .active        (trk_active),
+        .assoc_next    (trk_assoc_next),
+        .report_next   (trk_report_next)
     );
 
     sram_1p #(.WORDS(512)) u_trk0 (
@@ -612,7 +728,7 @@ module merano_core #(
     );
 
     rpt_port u_rpt_port (
-        .clk             (clk_core),
+        .clk             (clk_rptq),
         .clk_rpt         (clk_rpt),
         .rst_n           (rst_rpt_n),
         .rpt_phase       (rpt_phase),
@@ -624,7 +740,8 @@ module merano_core #(
         .trk_rpt_ready   (trk_rpt_ready),
         .rpt_data        (rpt_data_func),
         .rpt_valid       (rpt_valid),
-        .ev_rpt_overflow (ev_rpt_overflow)
+        .ev_rpt_overflow (ev_rpt_overflow),
+        .active          (rpt_active)
     );
 
     // scan outputs share the low report bits; the layout stitches the chains onto scan_chain_out

@@ -11,7 +11,8 @@ module rpt_port (
     output reg          trk_rpt_ready,
     output reg  [15:0]  rpt_data,
     output reg          rpt_valid,
-    output reg          ev_rpt_overflow
+    output reg          ev_rpt_overflow,
+    output wire         active
 );
 
     // a detection report is kept as flags, bin, code, timestamp, lag and sum
@@ -54,6 +55,7 @@ module rpt_port (
     assign start_track = advance && !report_busy && queue_empty && !det_valid && trk_rpt_valid;
     assign pop = start_queued;
     assign push = det_valid && !start_direct && (!queue_full || pop);
+    assign active = report_busy || !queue_empty || station_valid;
 
     // words 1 to 5 of the detection report and words 1 to 7 of the track report
     always @(*) begin

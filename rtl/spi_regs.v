@@ -33,6 +33,7 @@ module spi_regs #(
     input  wire         spi_tmpl_refused,
     input  wire [63:0]  spi_tmpl_rdata,
     output wire         spi_trk_req,
+    output wire         spi_trk_start,
     output wire [9:0]   spi_trk_addr,
     input  wire         spi_trk_ack,
     input  wire [63:0]  spi_trk_rdata,
@@ -113,6 +114,11 @@ module spi_regs #(
     reg         pending_q;
     reg  [1:0]  state_q;
 
+    reg         command_q;
+    reg         command_read_q;
+    reg  [6:0]  command_addr_q;
+    reg  [15:0] command_data_q;
+
     reg  [7:0]  ctrl_q;
     reg  [7:0]  events_q;
     reg  [7:0]  irq_mask_q;
@@ -137,6 +143,26 @@ module spi_regs #(
     reg         trk_req_q;
     reg         ready_q;
     reg         irq_q;
+
+    wire        last_write;
+    wire        last_read;
+    wire [7:0]  ctrl;
+    wire [7:0]  irq_mask;
+    wire [15:0] doppler_step;
+    wire [13:0] window_len;
+    wire [13:0] blanking;
+    wire [11:0] thresh;
+    wire [15:0] noise_min;
+    wire [3:0]  hold;
+    wire [15:0] xfrac;
+    wire [13:0] turn;
+    wire [3:0]  groups;
+    wire [15:0] ts_hi;
+    wire [63:0] code_en;
+    wire [127:0] trk_param;
+    wire [7:0]  tmpl_addr;
+    wire [63:0] tmpl_data;
+    wire [9:0]  trk_addr;
 
     reg  [15:0] read_value;
     reg  [7:0]  events_clear;
@@ -169,10 +195,13 @@ module spi_regs #(
     wire request_edge = cmd_req_sync && !req_seen_q;
     wire start = (request_edge || pending_q) && state_q == S_IDLE;
     wire all_clear = clear_done_det & clear_done_meas & clear_done_trk;
-    wire tmpl_blocked = ctrl_q[0] | ctrl_q[5];
-    wire trk_blocked = ctrl_q[6];
+    wire tmpl_blocked = ctrl[0] | ctrl[5];
+    wire trk_blocked = ctrl[6];
     wire do_read = start && cmd_read && ready_q;
     wire do_write = start && !cmd_read && ready_q;
+
+    // a track read is requested in the next cycle
+    assign spi_trk_start = do_read && cmd_addr == A_TRK_D0 && !trk_blocked;
 
     // plain register read
     always @(*) begin
@@ -180,31 +209,41 @@ module spi_regs #(
         case (cmd_addr)
             A_ID: read_value = ID_VALUE;
             A_VERSION: read_value = VERSION_VALUE;
-            A_CTRL: read_value = {8'd0, ctrl_q};
+            A_CTRL: read_value = {8'd0, ctrl};
             A_STATUS: read_value = {11'd0, ~all_clear, st_hist_ready, st_tracking, st_window, ready_q};
             A_EVENTS: read_value = {8'd0, events_q};
-            A_IRQ_MASK: read_value = {8'd0, irq_mask_q};
-            A_DOPPLER_STEP: read_value = doppler_step_q;
-            A_WINDOW_LEN: read_value = {2'd0, window_len_q};
-            A_BLANKING: read_value = {2'd0, blanking_q};
-            A_THRESH: read_value = {4'd0, thresh_q};
-            A_NOISE_MIN: read_value = noise_min_q;
-            A_HOLD: read_value = {12'd0, hold_q};
-            A_XFRAC: read_value = xfrac_q;
-            A_TURN: read_value = {2'd0, turn_q};
-            A_GROUPS: read_value = {12'd0, groups_q};
-            A_TIMESTAMP_HI: read_value = ts_hi_q;
+            A_IRQ_MASK: read_value = {8'd0, irq_mask};
+            A_DOPPLER_STEP: read_value = doppler_step;
+            A_WINDOW_LEN: read_value = {2'd0, window_len};
+            A_BLANKING: read_value = {2'd0, blanking};
+            A_THRESH: read_value = {4'd0, thresh};
+            A_NOISE_MIN: read_value = noise_min;
+            A_HOLD: read_value = {12'd0, hold};
+            A_XFRAC: read_value = xfrac;
+            A_TURN: read_value = {2'd0, turn};
+            A_GROUPS: read_value = {12'd0, groups};
+            A_TIMESTAMP_HI: read_value = ts_hi;
             A_TIMESTAMP_LO: read_value = ts[15:0];
             A_LAG_CYCLES: read_value = lag_cycles;
             A_TRACK_CYCLES_HI: read_value = track_cycles[31:16];
             A_TRACK_CYCLES_LO: read_value = track_cycles[15:0];
-            A_CODE_EN0, A_CODE_EN1, A_CODE_EN2, A_CODE_EN3: read_value = code_en_q[cmd_addr[1:0]];
-            7'h18, 7'h19, 7'h1A, 7'h1B, 7'h1C, 7'h1D, 7'h1E, 7'h1F: read_value = trk_param_q[cmd_addr[2:0]];
-            A_TMPL_ADDR: read_value = {8'd0, tmpl_addr_q};
-            A_TMPL_D1: read_value = tmpl_data_q[31:16];
-            A_TMPL_D2: read_value = tmpl_data_q[47:32];
-            A_TMPL_D3: read_value = tmpl_data_q[63:48];
-            A_TRK_ADDR: read_value = {6'd0, trk_addr_q};
+            A_CODE_EN0: read_value = code_en[15:0];
+            A_CODE_EN1: read_value = code_en[31:16];
+            A_CODE_EN2: read_value = code_en[47:32];
+            A_CODE_EN3: read_value = code_en[63:48];
+            7'h18: read_value = trk_param[15:0];
+            7'h19: read_value = trk_param[31:16];
+            7'h1A: read_value = trk_param[47:32];
+            7'h1B: read_value = trk_param[63:48];
+            7'h1C: read_value = trk_param[79:64];
+            7'h1D: read_value = trk_param[95:80];
+            7'h1E: read_value = trk_param[111:96];
+            7'h1F: read_value = trk_param[127:112];
+            A_TMPL_ADDR: read_value = {8'd0, tmpl_addr};
+            A_TMPL_D1: read_value = tmpl_data[31:16];
+            A_TMPL_D2: read_value = tmpl_data[47:32];
+            A_TMPL_D3: read_value = tmpl_data[63:48];
+            A_TRK_ADDR: read_value = {6'd0, trk_addr};
             A_TRK_D1: read_value = trk_data_q[31:16];
             A_TRK_D2: read_value = trk_data_q[47:32];
             A_TRK_D3: read_value = trk_data_q[63:48];
@@ -287,20 +326,74 @@ module spi_regs #(
     end
 
     // answer data, held until the next answer
+    // a write loads zero, which the SPI side never takes, so that the enable reads no SPI register
     always @(posedge clk) begin
-        if (start && cmd_read && state_q == S_IDLE) begin
-            if (!ready_q)
-                answer_data_q <= 16'd0;
-            else if (cmd_addr == A_TMPL_D0 || cmd_addr == A_TRK_D0)
-                answer_data_q <= 16'd0;
-            else
+        if (start) begin
+            if (do_read && cmd_addr != A_TMPL_D0 && cmd_addr != A_TRK_D0)
                 answer_data_q <= read_value;
+            else
+                answer_data_q <= 16'd0;
         end
         if (state_q == S_TMPL && spi_tmpl_ack && !tmpl_we_q)
             answer_data_q <= spi_tmpl_rdata[15:0];
         if (state_q == S_TRK && spi_trk_ack)
             answer_data_q <= spi_trk_rdata[15:0];
     end
+
+    // command copy for the register file
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            command_q <= 1'b0;
+            command_read_q <= 1'b0;
+            command_addr_q <= 7'd0;
+            command_data_q <= 16'd0;
+        end else begin
+            command_q <= start && ready_q;
+            if (start) begin
+                command_read_q <= cmd_read;
+                command_addr_q <= cmd_addr;
+                command_data_q <= cmd_read ? ts[31:16] : cmd_wdata;
+            end
+        end
+    end
+
+    // register values as the core sees them
+    // synthesis gates no bank whose enable reads an SPI register, so the registers below take a
+    // command from its copy one cycle late. These values pass the copy through in that cycle, which
+    // keeps every output and every read in the cycle it had with a direct load
+    assign last_write = command_q && !command_read_q;
+    assign last_read = command_q && command_read_q;
+
+    assign ctrl = last_write && command_addr_q == A_CTRL ? command_data_q[7:0] & 8'hF3 : ctrl_q;
+    assign irq_mask = last_write && command_addr_q == A_IRQ_MASK ? command_data_q[7:0] : irq_mask_q;
+    assign doppler_step = last_write && command_addr_q == A_DOPPLER_STEP ? command_data_q : doppler_step_q;
+    assign window_len = last_write && command_addr_q == A_WINDOW_LEN ? command_data_q[13:0] : window_len_q;
+    assign blanking = last_write && command_addr_q == A_BLANKING ? command_data_q[13:0] : blanking_q;
+    assign thresh = last_write && command_addr_q == A_THRESH ? command_data_q[11:0] : thresh_q;
+    assign noise_min = last_write && command_addr_q == A_NOISE_MIN ? command_data_q : noise_min_q;
+    assign hold = last_write && command_addr_q == A_HOLD ? command_data_q[3:0] : hold_q;
+    assign xfrac = last_write && command_addr_q == A_XFRAC ? command_data_q : xfrac_q;
+    assign turn = last_write && command_addr_q == A_TURN ? command_data_q[13:0] : turn_q;
+    assign groups = last_write && command_addr_q == A_GROUPS ? command_data_q[3:0] : groups_q;
+    assign ts_hi = last_read && command_addr_q == A_TIMESTAMP_LO ? command_data_q : ts_hi_q;
+
+    genvar word;
+    generate
+        for (word = 0; word < 4; word = word + 1) begin : g_code_en
+            assign code_en[16*word +: 16] = last_write && command_addr_q == A_CODE_EN0 + word ? command_data_q : code_en_q[word];
+        end
+        for (word = 0; word < 8; word = word + 1) begin : g_trk_param
+            assign trk_param[16*word +: 16] = last_write && command_addr_q == 7'h18 + word ? command_data_q : trk_param_q[word];
+        end
+        for (word = 0; word < 4; word = word + 1) begin : g_tmpl_data
+            assign tmpl_data[16*word +: 16] = last_write && command_addr_q == A_TMPL_D0 + word ? command_data_q : tmpl_data_q[16*word +: 16];
+        end
+    endgenerate
+
+    assign tmpl_addr = last_write && command_addr_q == A_TMPL_ADDR ? command_data_q[7:0] :
+                       last_read && command_addr_q == A_TMPL_D3 ? tmpl_addr_q + 8'd1 : tmpl_addr_q;
+    assign trk_addr = last_write && command_addr_q == A_TRK_ADDR ? command_data_q[9:0] :
+                      last_read && command_addr_q == A_TRK_D3 ? trk_addr_q + 10'd1 : trk_addr_q;
 
     // register file
     always @(posedge clk or negedge rst_n) begin
@@ -334,38 +427,35 @@ module spi_regs #(
             trk_param_q[6] <= 16'h0004;
             trk_param_q[7] <= 16'h09C4;
         end else begin
-            if (do_write) begin
-                case (cmd_addr)
-                    A_CTRL: ctrl_q <= cmd_wdata[7:0] & 8'hF3;
-                    A_IRQ_MASK: irq_mask_q <= cmd_wdata[7:0];
-                    A_DOPPLER_STEP: doppler_step_q <= cmd_wdata;
-                    A_WINDOW_LEN: window_len_q <= cmd_wdata[13:0];
-                    A_BLANKING: blanking_q <= cmd_wdata[13:0];
-                    A_THRESH: thresh_q <= cmd_wdata[11:0];
-                    A_NOISE_MIN: noise_min_q <= cmd_wdata;
-                    A_HOLD: hold_q <= cmd_wdata[3:0];
-                    A_XFRAC: xfrac_q <= cmd_wdata;
-                    A_TURN: turn_q <= cmd_wdata[13:0];
-                    A_GROUPS: groups_q <= cmd_wdata[3:0];
-                    A_CODE_EN0, A_CODE_EN1, A_CODE_EN2, A_CODE_EN3: code_en_q[cmd_addr[1:0]] <= cmd_wdata;
-                    7'h18, 7'h19, 7'h1A, 7'h1B, 7'h1C, 7'h1D, 7'h1E, 7'h1F: trk_param_q[cmd_addr[2:0]] <= cmd_wdata;
-                    A_TMPL_ADDR: tmpl_addr_q <= cmd_wdata[7:0];
-                    A_TMPL_D0: tmpl_data_q[15:0] <= cmd_wdata;
-                    A_TMPL_D1: tmpl_data_q[31:16] <= cmd_wdata;
-                    A_TMPL_D2: tmpl_data_q[47:32] <= cmd_wdata;
-                    A_TMPL_D3: tmpl_data_q[63:48] <= cmd_wdata;
-                    A_TRK_ADDR: trk_addr_q <= cmd_wdata[9:0];
-                    default: ;
-                endcase
-            end
+            ctrl_q <= ctrl;
+            irq_mask_q <= irq_mask;
+            doppler_step_q <= doppler_step;
+            window_len_q <= window_len;
+            blanking_q <= blanking;
+            thresh_q <= thresh;
+            noise_min_q <= noise_min;
+            hold_q <= hold;
+            xfrac_q <= xfrac;
+            turn_q <= turn;
+            groups_q <= groups;
+            ts_hi_q <= ts_hi;
+            code_en_q[0] <= code_en[15:0];
+            code_en_q[1] <= code_en[31:16];
+            code_en_q[2] <= code_en[47:32];
+            code_en_q[3] <= code_en[63:48];
+            trk_param_q[0] <= trk_param[15:0];
+            trk_param_q[1] <= trk_param[31:16];
+            trk_param_q[2] <= trk_param[47:32];
+            trk_param_q[3] <= trk_param[63:48];
+            trk_param_q[4] <= trk_param[79:64];
+            trk_param_q[5] <= trk_param[95:80];
+            trk_param_q[6] <= trk_param[111:96];
+            trk_param_q[7] <= trk_param[127:112];
+            tmpl_addr_q <= tmpl_addr;
+            tmpl_data_q <= tmpl_data;
+            trk_addr_q <= trk_addr;
 
-            if (do_read && cmd_addr == A_TIMESTAMP_LO)
-                ts_hi_q <= ts[31:16];
-            if (do_read && cmd_addr == A_TMPL_D3)
-                tmpl_addr_q <= tmpl_addr_q + 8'd1;
-            if (do_read && cmd_addr == A_TRK_D3)
-                trk_addr_q <= trk_addr_q + 10'd1;
-
+            // a template or track access never acknowledges in the cycle after a command starts
             if (state_q == S_TMPL && spi_tmpl_ack) begin
                 if (tmpl_we_q)
                     tmpl_addr_q <= tmpl_addr_q + 8'd1;
@@ -387,37 +477,37 @@ module spi_regs #(
             events_q <= (events_q & ~events_clear) | {access_error, ev_meas_overflow, ev_cand_overflow, ev_rpt_overflow, ev_overrun, ev_tag_error, ev_detection, ev_ping_done};
             if (all_clear)
                 ready_q <= 1'b1;
-            irq_q <= |(events_q & irq_mask_q);
+            irq_q <= |(events_q & irq_mask);
         end
     end
 
     // outputs
-    assign cfg_corr_en = ctrl_q[0];
-    assign cfg_trk_en = ctrl_q[1];
-    assign cfg_doppler_step = doppler_step_q;
-    assign cfg_window_len = window_len_q;
-    assign cfg_blanking = blanking_q;
-    assign cfg_thr = thresh_q[7:0];
-    assign cfg_nshift = thresh_q[11:8];
-    assign cfg_noise_min = noise_min_q;
-    assign cfg_hold = hold_q;
-    assign cfg_xfrac = xfrac_q[7:0];
-    assign cfg_sfrac = xfrac_q[15:8];
-    assign cfg_turn = turn_q;
-    assign cfg_groups = groups_q;
-    assign cfg_code_en = {code_en_q[3], code_en_q[2], code_en_q[1], code_en_q[0]};
-    assign cfg_trk = {trk_param_q[7], trk_param_q[6], trk_param_q[5], trk_param_q[4], trk_param_q[3], trk_param_q[2], trk_param_q[1], trk_param_q[0]};
+    assign cfg_corr_en = ctrl[0];
+    assign cfg_trk_en = ctrl[1];
+    assign cfg_doppler_step = doppler_step;
+    assign cfg_window_len = window_len;
+    assign cfg_blanking = blanking;
+    assign cfg_thr = thresh[7:0];
+    assign cfg_nshift = thresh[11:8];
+    assign cfg_noise_min = noise_min;
+    assign cfg_hold = hold;
+    assign cfg_xfrac = xfrac[7:0];
+    assign cfg_sfrac = xfrac[15:8];
+    assign cfg_turn = turn;
+    assign cfg_groups = groups;
+    assign cfg_code_en = code_en;
+    assign cfg_trk = trk_param;
 
     // the converter port stays in reset until the clear sequences after rst_n have ended
-    assign blk_rst = {ctrl_q[7:5], ctrl_q[4] | ~ready_q};
+    assign blk_rst = {ctrl[7:5], ctrl[4] | ~ready_q};
 
     // irq is low for the whole of the reset, also before irq_q has taken it
     assign irq = irq_q & rst_n;
     assign spi_tmpl_req = tmpl_req_q;
     assign spi_tmpl_we = tmpl_we_q;
-    assign spi_tmpl_addr = tmpl_addr_q;
-    assign spi_tmpl_wdata = tmpl_data_q;
+    assign spi_tmpl_addr = tmpl_addr;
+    assign spi_tmpl_wdata = tmpl_data;
     assign spi_trk_req = trk_req_q;
-    assign spi_trk_addr = trk_addr_q;
+    assign spi_trk_addr = trk_addr;
 
 endmodule

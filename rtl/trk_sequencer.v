@@ -26,7 +26,10 @@ module trk_sequencer (
     output reg          trk_busy,
     output reg          clear_done,
     output reg  [31:0]  track_cycles,
-    output reg          ev_ping_done
+    output reg          ev_ping_done,
+    output wire         active,
+    output wire         assoc_next,
+    output wire         report_next
 );
 
     localparam [2:0] PROGRAM_PREDICT = 3'd0;
@@ -78,6 +81,10 @@ module trk_sequencer (
     wire [3:0] miss_next = (cur_miss == 4'd15) ? 4'd15 : cur_miss + 4'd1;
     wire       drop = miss_next >= miss_limit;
     wire       last_target = update_target == 6'd63;
+
+    assign active = state != STATE_IDLE;
+    assign assoc_next = state == STATE_ASSOC;
+    assign report_next = state == STATE_REPORT;
 
     // status words go to the SRAM through the engine's memory register
     assign status_req = (state == STATE_CLEAR && !spi_waiting) || state == STATE_PRED_READ || state == STATE_UPD_STATUS;
