@@ -80,7 +80,7 @@
       "+test=resets",
       "+test=spi",
       "+test=random_start +verilator+rand+reset+2",
-      "+test=code_en_lanes",
+      "+test=code_en_lanes,gate_tracker,gate_reports +seed=1665458338",
       "+test=code_en_ghost",
       "+test=code_en_timing"
     ],

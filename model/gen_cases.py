@@ -49,6 +49,13 @@ ASSOC_CYCLES = 285
 ASSOC_CANDIDATE = 97
 TRACK_MARGIN = 300
 
+# RST_RPT writes timed from the return of wait_irq on the DETECTION of a declaration in pass (2, 0) of
+# the last lag at four groups, measured on the RTL: the first makes rst_rpt_n fall one cycle after the
+# sweep pushes the report of code 3 into the idle queue, the second makes it rise one cycle before
+# that declaration reaches the port
+RPT_RESET_QUEUED = 508
+RPT_RESET_BEFORE = 200
+
 # samples whose lags are skipped, counted from the frame of the sample that started the lag
 SKIP_FIRST = 150
 SKIP_SPACING = 280
@@ -1295,6 +1302,157 @@ def code_en_timing(codes, lanes):
         case.spi_w('TRK_ADDR', target << 4 | 15)
         for index in range(4):
             case.spi_r('TRK_D%d' % index)
+    return case
+
+
+@bench_case
+def gate_tracker(codes, lanes):
+    case = Case('gate_tracker', [
+        'track reads while the tracker is idle: in the cycles after PING_DONE, during the blanking of',
+        'the next window and while its lags run. RST_TRK held while the window runs and tracking is',
+        'idle, with a read of the status word as the next frame. RST_CNV and then RST_CORR held while',
+        'nothing runs, each followed at once by a sample, and a third window that needs the clear of',
+        'u_peak and u_cand after RST_CORR.',
+    ], codes, lanes)
+    step = 0x0100
+    hold = 2
+    turn = 0x0010
+    code = 3
+    status_word = 15
+    base = merano.CORR_EN | merano.TRK_EN
+
+    def reply(scene, phase):
+        return scene.add(Reply(code, 24, 90.0, (20, 10, 30), doppler=0.0, phase=phase))
+
+    def read_track(word):
+        case.spi_w('TRK_ADDR', code << 4 | word)
+        for index in range(4):
+            case.spi_r('TRK_D%d' % index)
+
+    scene = Scene(codes, step, noise=40.0, seed=1601)
+    peak = reply(scene, 1.0).peak_lag
+    case.note('code %d peaks at lag %d in every window' % (code, peak))
+    case.start(groups=1, trk=True, template_codes=16, DOPPLER_STEP=step, THRESH=0x0830, NOISE_MIN=0x00a0,
+               HOLD=hold, TURN=turn, BLANKING=peak - 4, WINDOW_LEN=peak + hold + 4, IRQ_MASK=merano.PING_DONE)
+    case.spi_w('TRK_ADDR', code << 4)
+    case.note('first window, then the track words of target %d read as soon as PING_DONE rises' % code)
+    case.window(scene, pre=HISTORY_READY)
+    case.wait_irq()
+    for index in range(4):
+        case.spi_r('TRK_D%d' % index)
+    for index in range(4):
+        case.spi_r('TRK_D%d' % index)
+    case.events()
+    require(case.chip.tracker.track_words(code)[status_word] & 1, 'gate_tracker: no track after the first window')
+
+    # reads in the blanking and in lags that run, and RST_TRK in a lag that runs
+    scene = Scene(codes, step, noise=40.0, seed=1602)
+    reply(scene, 1.6)
+    blanking = peak - 4
+
+    def in_blanking():
+        case.note('track words read in the blanking')
+        read_track(4)
+
+    def in_lag():
+        case.note('track words read while a lag runs')
+        read_track(9)
+        read_track(status_word)
+
+    def reset_tracker():
+        case.note('RST_TRK while a lag runs, then the status word read at once')
+        case.spi_w('CTRL', base | merano.RST_TRK)
+        case.spi_w('CTRL', base)
+        read_track(status_word)
+
+    case.note('second window')
+    case.window(scene, pre=0, after={blanking - 2: in_blanking, blanking + 1: in_lag, peak + 1: reset_tracker})
+    case.wait_irq()
+    case.events()
+    read_track(status_word)
+
+    # converter and correlator resets while nothing runs, each followed at once by a sample
+    scene = Scene(codes, step, noise=40.0, seed=1603)
+    reply(scene, 2.2)
+    case.note('RST_CNV, then a sample at once; its fate does not matter, because RST_CORR follows')
+    case.spi_w('CTRL', base | merano.RST_CNV)
+    case.spi_w('CTRL', base)
+    case.stim.append('smp %d 0 %s' % (FAST_GAP, ' '.join('%03x' % word for word in scene.sample(-600))))
+    case.cycles += SAMPLE_CYCLES
+    case.wait(400)
+    case.note('RST_CORR, then the samples of the third window at once')
+    case.spi_w('CTRL', base | merano.RST_CORR)
+    case.spi_w('CTRL', base)
+    count = len(case.chip.declarations)
+    case.window(scene, pre=HISTORY_READY)
+    case.wait_irq()
+    case.events()
+    read_track(status_word)
+    require(any(d.code == code and d.lag == peak for d in case.chip.declarations[count:]),
+            'gate_tracker: no declaration after RST_CORR')
+    return case
+
+
+def sweep_scene(codes, seed, swept, phase_seed):
+    """Replies of the swept codes that all peak in the window's last lag."""
+    scene = Scene(codes, 0x0100, noise=40.0, seed=seed)
+    generator = random.Random(phase_seed)
+    for code in swept:
+        scene.add(Reply(code, 20, 60.0, random_position(generator, 4),
+                        doppler=generator.uniform(-0.1, 0.1), phase=generator.uniform(0, 2 * math.pi)))
+    return scene
+
+
+@bench_case
+def gate_reports(codes, lanes):
+    case = Case('gate_reports', [
+        'report queue gate. A close-out sweep declares codes 0, 2, 6, 9, 12 and 15, so that code 9 is',
+        'declared in the first cycle after the report of code 6 has left the queue, code 12 in the first',
+        'cycle of the report clock after that of code 9, and code 15 again in the first cycle after.',
+        'In a second window RST_RPT rises while the sweep report of code 3 waits in the queue with no',
+        'report in progress, and in a third it falls in the cycle before the sweep declares code 3.',
+        'Both RST_RPT writes are timed from the irq of a DETECTION of code 0 in the same lag.',
+    ], codes, lanes)
+    hold = 2
+    turn = 0x0010
+    swept = [0, 2, 6, 9, 12, 15]
+    scene = sweep_scene(codes, 1701, swept, 1702)
+    peak = scene.replies[0].peak_lag
+    case.note('first window: the sweep declares codes %s, all peaking at lag %d' % (swept, peak))
+    case.start(groups=3, trk=False, template_codes=16, DOPPLER_STEP=0x0100, THRESH=0x0830, NOISE_MIN=0x00a0,
+               HOLD=hold, TURN=turn, BLANKING=peak - 3, WINDOW_LEN=peak + 1, IRQ_MASK=merano.DETECTION)
+    case.window(scene, pre=HISTORY_READY)
+    made = [d.code for d in case.chip.declarations if d.sweep]
+    require(made == swept, 'gate_reports: the first sweep declared %s' % made)
+    case.wait(5000)
+    case.events()
+
+    # code 0 peaks two lags before the others, so that the bin-2 pass (2, 0) of the last lag declares it
+    # and its DETECTION gives every later cycle of that lag and of the sweep
+    case.spi_w('GROUPS', 4)
+    for window, (swept, wait) in enumerate((([3], RPT_RESET_QUEUED), ([3, 7, 11, 14], RPT_RESET_BEFORE))):
+        scene = sweep_scene(codes, 1703 + window, swept, 1705 + window)
+        scene.add(Reply(0, 18, 60.0, (10, 5, 20), doppler=0.0, phase=0.5 + window))
+        count = len(case.chip.declarations)
+        reports = len(case.chip.reports)
+        case.note('%s window: code 0 declared in the last lag, the sweep declares codes %s' % (
+            ('second', 'third')[window], swept))
+        case.window(scene, pre=0)
+        made = [(d.code, d.sweep) for d in case.chip.declarations[count:]]
+        require(made == [(0, False)] + [(code, True) for code in swept], 'gate_reports: declared %s' % made)
+        case.wait_irq()
+        case.note(('RST_RPT rises while the report of code 3 is queued',
+                   'RST_RPT falls in the cycle before the sweep declares code 3')[window])
+        case.wait(wait)
+        case.spi_w_timed('CTRL', merano.CORR_EN | merano.RST_RPT)
+        case.spi_w_timed('CTRL', merano.CORR_EN)
+        if window == 0:
+            for report in case.chip.reports[reports:]:
+                if report.source.code == 3:
+                    report.mask |= merano.OPTIONAL
+            case.exp_notes.append('the report of code 3 in the second window is emptied from the queue by RST_RPT')
+        case.wait(5000)
+        case.events()
     return case
 
 

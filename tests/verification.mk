@@ -1,0 +1,95 @@
+# lock-step run: every case in tests/cases into a chip with its unit gates held open and the chip as built
+LOCKSTEP := $(CI)/lockstep
+LOCKSTEP_CASES := $(patsubst tests/cases/%.stim,%,$(wildcard tests/cases/*.stim))
+LOCKSTEP_SOURCES := $(wildcard rtl/*.v tests/models/*.v) rtl/files.f tests/models/models.f tests/lockstep/lockstep.f \
+	tests/lockstep/lockstep_tb.sv tb/spi_master.sv tb/converter_driver.sv
+LOCKSTEP_JOBS ?= 4
+
+# leaves the parameter UNIT_GATES_OPEN out, for an RTL that does not have it
+LOCKSTEP_DEFINES ?=
+
+.PHONY: lockstep lockstep-cases lockstep-faults
+.SECONDARY: $(LOCKSTEP)/obj/Vlockstep_tb
+
+$(LOCKSTEP)/obj/Vlockstep_tb: $(LOCKSTEP_SOURCES)
+	mkdir -p $(@D)
+	$(VERILATE) $(LOCKSTEP_DEFINES) -f tests/lockstep/lockstep.f --top-module lockstep_tb -Mdir $(@D) > $(LOCKSTEP)/build.log 2>&1 \
+		|| { tail -n 30 $(LOCKSTEP)/build.log; false; }
+
+$(LOCKSTEP)/%.passed: $(LOCKSTEP)/obj/Vlockstep_tb tests/cases/%.stim tests/cases/%.exp
+	rm -f $@
+	$(call run_bench,$<,$(LOCKSTEP)/$*.log,+case=$*)
+	grep -q '^LOCKSTEP PASS $*:' $(LOCKSTEP)/$*.log
+	touch $@
+
+lockstep-cases: $(foreach case,$(LOCKSTEP_CASES),$(LOCKSTEP)/$(case).passed)
+
+# passes only if every case ran and matched; the summary line is printed either way
+lockstep: $(LOCKSTEP)/obj/Vlockstep_tb
+	@start=$$(date +%s); \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory --keep-going -j $(LOCKSTEP_JOBS) lockstep-cases; \
+	passed=0; failed=""; \
+	for case in $(LOCKSTEP_CASES); do \
+		if [ -f $(LOCKSTEP)/$$case.passed ]; then passed=$$((passed + 1)); else failed="$$failed $$case"; fi; \
+	done; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ -z "$$failed" ]; then \
+		echo "LOCKSTEP PASS: $$passed of $(words $(LOCKSTEP_CASES)) cases matched in every cycle, $$seconds s"; \
+	else \
+		grep -h '^LOCKSTEP FAIL' $(LOCKSTEP)/*.log 2>/dev/null; \
+		echo "LOCKSTEP FAIL: $$passed of $(words $(LOCKSTEP_CASES)) cases matched, failed:$$failed, $$seconds s"; \
+		false; \
+	fi
+
+# the compare must fail on a copy that differs: an output forced and a declaration dropped inside
+LOCKSTEP_FAULT_CASE := code_en_lanes
+
+lockstep-faults: $(LOCKSTEP)/obj/Vlockstep_tb
+	! $< +case=$(LOCKSTEP_FAULT_CASE) +force_cycle=150000 > $(LOCKSTEP)/fault_output.log 2>&1
+	grep -q '^LOCKSTEP FAIL $(LOCKSTEP_FAULT_CASE): cycle 150000 .*irq is 0 with the gates open and 1 as built' $(LOCKSTEP)/fault_output.log
+	! $< +case=$(LOCKSTEP_FAULT_CASE) +drop_declaration=3 > $(LOCKSTEP)/fault_declaration.log 2>&1
+	grep -q '^LOCKSTEP FAIL $(LOCKSTEP_FAULT_CASE): cycle .* rpt_' $(LOCKSTEP)/fault_declaration.log
+	@echo "LOCKSTEP FAULTS SEEN: $$(grep -h '^LOCKSTEP FAIL' $(LOCKSTEP)/fault_output.log $(LOCKSTEP)/fault_declaration.log | wc -l) of 2"
+
+# unit benches of the five unit gate enables, built and run as unit benches; det and rptq run again on
+# gate_tracker, for RST_CORR held with the detector's gate closed and for the track reports
+GATE_BENCHES := trk meas rot det rptq
+GATE_TRACKER_RUNS := det rptq
+GATE_SOURCES := tests/unit/gates/gate_check.sv $(LOCKSTEP_SOURCES)
+GATE_RUNS := $(foreach gate,$(GATE_BENCHES),$(UNITS)/gates/$(gate).passed) \
+	$(foreach gate,$(GATE_TRACKER_RUNS),$(UNITS)/gates/$(gate)_gate_tracker.passed)
+
+.PHONY: gate-units gate-units-faults
+
+$(foreach gate,$(GATE_BENCHES),$(UNITS)/gates/$(gate)/Vtb): $(GATE_SOURCES)
+
+$(UNITS)/gates/%_gate_tracker.passed: $(UNITS)/gates/%/Vtb
+	$(call run_bench,$<,$(UNITS)/gates/$*_gate_tracker.log,+case=gate_tracker)
+	touch $@
+
+ci-units: $(GATE_RUNS)
+
+gate-units: $(GATE_RUNS)
+
+# each bench must fail on a copy of merano_core with one term left out of its gate's enable
+GATE_FAULTS := $(UNITS)/gates/faults
+gate_fault_trk := spi_trk_start
+gate_fault_meas := trk_assoc_next
+gate_fault_rot := rot_valid_d
+gate_fault_det := lag_busy
+gate_fault_rptq := det_declare_next
+
+$(GATE_FAULTS)/%.seen: tests/unit/gates/%.f tests/unit/gates/tb_%.sv $(GATE_SOURCES)
+	rm -rf $(GATE_FAULTS)/$* && mkdir -p $(GATE_FAULTS)/$*
+	sed '/assign cg_$*_en_d/s/ || $(gate_fault_$*)\b//' rtl/merano_core.v > $(GATE_FAULTS)/$*/merano_core.v
+	! cmp -s rtl/merano_core.v $(GATE_FAULTS)/$*/merano_core.v
+	sed 's|^rtl/merano_core.v$$|$(GATE_FAULTS)/$*/merano_core.v|' rtl/files.f > $(GATE_FAULTS)/$*/files.f
+	sed 's|^-f rtl/files.f$$|-f $(GATE_FAULTS)/$*/files.f|' $< > $(GATE_FAULTS)/$*/bench.f
+	$(VERILATE) -f $(GATE_FAULTS)/$*/bench.f --top-module tb -Mdir $(GATE_FAULTS)/$*/obj > $(GATE_FAULTS)/$*/build.log 2>&1 \
+		|| { tail -n 30 $(GATE_FAULTS)/$*/build.log; false; }
+	! timeout $(BENCH_TIMEOUT) $(GATE_FAULTS)/$*/obj/Vtb > $(GATE_FAULTS)/$*.log 2>&1
+	grep '^GATE FAIL u_cg_$*: cycle .* while the conditions require a clock' $(GATE_FAULTS)/$*.log
+	touch $@
+
+gate-units-faults: $(foreach gate,$(GATE_BENCHES),$(GATE_FAULTS)/$(gate).seen)
+	@echo "GATE FAULTS SEEN: $(words $^) of $(words $(GATE_BENCHES))"
