@@ -45,9 +45,13 @@ $(LANE)/synth.v: $(LANE_RTL) flow/lane.f constraints/lane_func.sdc tools/synth.t
 	mkdir -p $(LANE)
 	SYNTH_LIBS="$(CELL_LIB)" SYNTH_LEF=$(TECH_LEF) SYNTH_BLACKBOXES= $(SYNTHESIZE) corr_lane flow/lane.f constraints/lane_func.sdc $@ 2>&1 | tee $(LANE)/synth.log
 
-$(CHIP)/synth.v: $(CHIP_RTL) rtl/files.f constraints/chip_func.sdc tools/synth.tcl $(LANE_VIEWS)/corr_lane_slow_1p08V_125C.lib
+# the chip's register groups with a common load enable of four bits or more get bank clock gates
+CHIP_SYNTH_ENV = SYNTH_LIBS="$(CELL_LIB) $(PAD_LIB) $(SRAM_LIBS) $(LANE_VIEWS)/corr_lane_slow_1p08V_125C.lib" SYNTH_LEF=$(TECH_LEF) \
+	SYNTH_BLACKBOXES=corr_lane SYNTH_CLOCK_GATE=sg13g2_slgcp_1 SYNTH_CLOCK_GATE_BITS=4
+
+$(CHIP)/synth.v: $(CHIP_RTL) rtl/files.f constraints/chip_synth.sdc tools/synth.tcl $(LANE_VIEWS)/corr_lane_slow_1p08V_125C.lib
 	mkdir -p $(CHIP)
-	SYNTH_LIBS="$(CELL_LIB) $(PAD_LIB) $(SRAM_LIBS) $(LANE_VIEWS)/corr_lane_slow_1p08V_125C.lib" SYNTH_LEF=$(TECH_LEF) SYNTH_BLACKBOXES=corr_lane $(SYNTHESIZE) merano_chip rtl/files.f constraints/chip_func.sdc $@ LANES=$(LANES) 2>&1 | tee $(CHIP)/synth.log
+	$(CHIP_SYNTH_ENV) $(SYNTHESIZE) merano_chip rtl/files.f constraints/chip_synth.sdc $@ LANES=$(LANES) 2>&1 | tee $(CHIP)/synth.log
 
 # lane layout
 $(LANE)/1_floorplan.odb: $(LANE)/synth.v constraints/lane_func.sdc flow/lane_floorplan.tcl flow/lane_settings.tcl flow/libraries.tcl flow/tracks.tcl flow/pins.tcl flow/scan_swap.tcl
@@ -76,7 +80,7 @@ $(CHIP)/1_floorplan.odb: $(CHIP)/synth.v constraints/chip_func.sdc $(LANE_VIEWS)
 $(CHIP)/2_pdn.odb: $(CHIP)/1_floorplan.odb flow/chip_pdn.tcl
 	RESULTS=$(CHIP) LANE_VIEWS=$(LANE_VIEWS) $(LAYOUT) flow/chip_pdn.tcl 2>&1 | tee $(CHIP)/2_pdn.log
 
-$(CHIP)/3_place.odb: $(CHIP)/2_pdn.odb flow/place.tcl flow/chip_scan.tcl flow/scan_stitch.tcl flow/sdc_checks.tcl flow/checks.tcl constraints/chip_func.sdc
+$(CHIP)/3_place.odb: $(CHIP)/2_pdn.odb flow/place.tcl flow/spares.tcl flow/chip_scan.tcl flow/scan_stitch.tcl flow/sdc_checks.tcl flow/checks.tcl constraints/chip_func.sdc
 	RESULTS=$(CHIP) LANE_VIEWS=$(LANE_VIEWS) LEVEL=chip $(LAYOUT) flow/place.tcl 2>&1 | tee $(CHIP)/3_place.log
 
 $(CHIP)/3_place.checked: $(CHIP)/3_place.odb flow/check_floorplan.tcl flow/shift_timing.tcl constraints/chip_shift.sdc
@@ -92,6 +96,7 @@ include flow/eco.mk
 
 # own checks beside sign-off, the documents generated from the routed chip, and the hand-off views
 include flow/checks.mk
+include flow/gating.mk
 include flow/handoff.mk
 
 # pictures of the placed levels, drawn from their DEF
@@ -113,12 +118,12 @@ CI := build/ci
 EQUIV := build/equiv
 UNITS := $(CI)/units
 CI_SEED := 1
-CI_PARTS := ci-model ci-units ci-fourstate ci-function ci-flow ci-scan ci-early ci-equiv
+CI_PARTS := ci-model ci-units ci-fourstate ci-lockstep ci-function ci-flow ci-gating ci-scan ci-early ci-equiv
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 BENCH_TIMEOUT := 1200
 VERILATE := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(THREADS)
 UNIT_BENCHES := $(patsubst tests/unit/%.f,%,$(wildcard tests/unit/*/*.f))
-UNIT_SOURCES := $(wildcard rtl/*.v tests/unit/*/*.f tests/unit/*/tb_* tests/models/*.v)
+UNIT_SOURCES := $(wildcard rtl/*.v tests/unit/*/*.f tests/unit/*/*.sv tests/unit/*/tb_* tests/models/*.v tb/*.sv)
 TRACK_RUNS := full extreme reset
 LANE_BENCHES := detect/detector front/corr_sched
 EQUIV_CHIP_LIBS := $(CELL_LIB) $(PAD_LIB) $(SRAM_LIBS) $(LANE_VIEWS)/corr_lane_slow_1p08V_125C.lib
@@ -139,6 +144,12 @@ ci:
 	cat $(CI)/summary.txt; \
 	echo "$$(grep -c ' passed ' $(CI)/summary.txt) passed, $$(grep -c ' FAILED ' $(CI)/summary.txt) failed"; \
 	exit $$failed
+
+# lock-step run of every case with the unit gates held open against the chip as built, and the check that
+# the compare fails on a copy that differs
+include tests/verification.mk
+.PHONY: ci-lockstep
+ci-lockstep: lockstep lockstep-faults gate-units-faults
 
 # reference model
 ci-model:
@@ -206,6 +217,10 @@ function-chip:
 	mkdir -p $(CI)
 	$(call signoff_partial,signoff/chip.toml,$(CI)/chip_function,--only $(FUNCTION_CHECKS))
 
+# gated and ungated registers of the synthesised chip by unit, and the check's own test on a bad netlist
+.PHONY: ci-gating
+ci-gating: clock-gating-selftest clock-gating
+
 # both levels through placement, with the stage checks and the floorplan checks
 ci-flow: lane chip
 
@@ -239,8 +254,8 @@ $(EQUIV)/lane.proved: $(EQUIV)/lane/in/net.v $(LANE_RTL) flow/lane.f tools/equiv
 $(EQUIV)/chip_rtl/in/synth.v: $(CHIP)/synth.v tools/synth.tcl tools/stages.tcl
 	rm -rf $(EQUIV)/chip_rtl/in
 	mkdir -p $(@D)
-	EQUIV_STAGES=$(EQUIV)/chip_rtl/in/stages SYNTH_LIBS="$(EQUIV_CHIP_LIBS)" SYNTH_LEF=$(TECH_LEF) SYNTH_BLACKBOXES=corr_lane \
-		$(SYNTHESIZE_STAGES) merano_chip rtl/files.f constraints/chip_func.sdc $@ LANES=$(LANES) > $(EQUIV)/chip_rtl/synth.log 2>&1
+	EQUIV_STAGES=$(EQUIV)/chip_rtl/in/stages $(CHIP_SYNTH_ENV) \
+		$(SYNTHESIZE_STAGES) merano_chip rtl/files.f constraints/chip_synth.sdc $@ LANES=$(LANES) > $(EQUIV)/chip_rtl/synth.log 2>&1
 	cmp $@ $(CHIP)/synth.v
 
 $(EQUIV)/chip_rtl.proved: $(EQUIV)/chip_rtl/in/synth.v tools/equiv.sh

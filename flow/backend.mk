@@ -56,7 +56,6 @@ $(LANE)/4_cts.odb $(LANE)/5_1_grt.odb $(LANE)/5_2_route.odb $(LANE)/final.odb: c
 $(LANE)/6_1_eco_shift.odb: constraints/lane_shift.sdc
 $(CHIP)/4_cts.odb $(CHIP)/5_1_grt.odb $(CHIP)/5_2_route.odb $(CHIP)/final.odb: constraints/chip_func.sdc
 $(CHIP)/6_1_eco_shift.odb: constraints/chip_shift.sdc
-$(CHIP)/5_1_grt.odb $(CHIP)/final.odb: constraints/chip_flow_budgets.sdc
 
 # GDS of each level from its final DEF and the layouts of its cells and macros
 $(LANE)/7_merged.gds: $(LANE)/final.def flow/gds.py

@@ -8,13 +8,14 @@ set tree_balance flow/chip_clocks.tcl
 set hold_margin 0.1
 # The global route's estimates read setup optimistic against the routed chip on sign-off's spread: on run
 # chip_irq_tap by a median of 0.126 ns over the 200 worst ends, 0.310 ns at the 95th percentile and 0.562 ns at
-# most (flow/README.rst). Setup repair at global route aims 0.4 ns above zero, beyond the 95th percentile, and
-# design repair keeps a fifth of each slew and load limit in hand, which was not measured.
+# most (flow/README.rst). Setup repair at global route aims 0.4 ns above zero, beyond the 95th percentile.
+# Routed nets of over 50 fF carried 1.66 times their estimated load and driver slew at the 95th percentile
+# (runs/grt_margins_table.rst), so design repair at global route keeps 40% of each limit in hand.
 set grt_setup_margin 0.4
-set grt_load_margin 20
+set grt_load_margin 40
 set grt_design_again 1
-# the irq pad's budget inside the core, for global route and the ECO
-set flow_budgets constraints/chip_flow_budgets.sdc
+# every stage reads the pads' outside nets as sign-off does, so no budget of the flow's own
+set flow_budgets ""
 
 # routing: Metal1 and Metal2 carry the cells' pins
 set layer_adjustments {Metal1 0.7 Metal2 0.5 Metal3 0.3 Metal4 0.2 Metal5 0.15}
@@ -30,9 +31,9 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 # ends read 0.12 ns worse to 0.014 ns better than sign-off's, and its 20 worst hold ends within 0.005 ns, so
 # setup aims 0.1 ns above zero and hold 0.05 ns in both modes, against fill and later small edits.
 set eco_hold_margin 0.05
+set hold_delay_cell sg13g2_dlygate4sd3_1
 set eco_setup_margin 0.1
-# The flow's own irq miss, which sign-off does not see, never closes, so a round counts for any gain.
-set eco_repair_options {no_design_repair any_gain sizes_only}
+set eco_repair_options {no_design_repair sizes_only}
 
 # ports on the Metal5 of their pad's pin: signals stay at Metal5 and below, ports too
 set port_pin_layer Metal5

@@ -62,6 +62,13 @@ set dont_use {sg13g2_IOPad* sg13g2_sdf* sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgc
 # placement
 set place_density 0.60
 
+# spare groups: five in a ring of 40 um around each of the busiest control units, and a 4 x 3 grid over the
+# core, 27 groups of 17 cells, about 1% of the cells
+set spare_units {u_core.u_spi_regs. u_core.u_corr_sched. u_core.u_rpt_port.}
+set spare_groups_per_unit 5
+set spare_ring 40.0
+set spare_grid {4 3}
+
 # registers in one lane's own chain, as the lane's placement counted them
 set handle [open [file dirname $lane_views]/scan_length.txt]
 set segment_length [string trim [read $handle]]

@@ -44,7 +44,7 @@ $(ECO)/patch.txt: $(ECO)/synth.v $(CHIP)/final.odb flow/eco_cones.py
 		--patch $@ --report $(ECO)/cones.rpt
 
 # the patch placed and routed on the base, then the base's ECO stages, with the port nets read as sign-off reads them
-$(ECO)/5_2_route.odb: $(ECO)/patch.txt $(CHIP)/final.odb flow/eco_patch.tcl flow/eco_settings.tcl tools/layout.tcl constraints/chip_flow_budgets.sdc flow/rc.tcl $(RCX_RULES)
+$(ECO)/5_2_route.odb: $(ECO)/patch.txt $(CHIP)/final.odb flow/eco_patch.tcl flow/eco_settings.tcl tools/layout.tcl flow/rc.tcl $(RCX_RULES)
 	$(ECO_STAGE) BASE_DB=$(CHIP)/final.odb PATCH=$(ECO)/patch.txt $(LAYOUT) flow/eco_patch.tcl 2>&1 | tee $(ECO)/5_2_patch.log
 
 # the patched chip against the changed RTL's netlist, with the scan chains held still, before any repair of timing
@@ -59,10 +59,10 @@ $(ECO)/patch.proved: $(ECO)/patch/in/net.v tools/equiv.sh
 	touch $@
 
 $(ECO)/6_1_eco_shift.odb: $(ECO)/patch.proved $(ECO)/5_2_route.odb flow/eco.tcl flow/corners.tcl flow/spef_without_ports.py constraints/chip_shift.sdc
-	$(ECO_STAGE) MODE=shift PORT_NETS=pins ECO_CELLS=$(ECO)/eco_cells.txt $(LAYOUT) flow/eco.tcl 2>&1 | tee $(ECO)/6_1_eco_shift.log
+	$(ECO_STAGE) MODE=shift ECO_CELLS=$(ECO)/eco_cells.txt $(LAYOUT) flow/eco.tcl 2>&1 | tee $(ECO)/6_1_eco_shift.log
 
-$(ECO)/final.odb: $(ECO)/6_1_eco_shift.odb constraints/chip_func.sdc constraints/chip_flow_budgets.sdc
-	$(ECO_STAGE) MODE=func PORT_NETS=pins ECO_CELLS=$(ECO)/eco_cells.txt $(LAYOUT) flow/eco.tcl 2>&1 | tee $(ECO)/6_2_eco_func.log
+$(ECO)/final.odb: $(ECO)/6_1_eco_shift.odb constraints/chip_func.sdc
+	$(ECO_STAGE) MODE=func ECO_CELLS=$(ECO)/eco_cells.txt $(LAYOUT) flow/eco.tcl 2>&1 | tee $(ECO)/6_2_eco_func.log
 
 $(ECO)/final.def: $(ECO)/final.odb ;
 

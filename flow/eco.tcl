@@ -14,10 +14,9 @@ set_propagated_clock [all_clocks]
 source flow/rc.tcl
 set_dont_use $dont_use
 
-# Each corner on its own spread of the extraction, as sign-off reads it. With PORT_NETS=pins the nets from the
-# bond pads to the pad cells are left out, as sign-off reads them (flow/spef_without_ports.py); the release 1.1
-# chip was built without this.
-set port_nets [expr {[info exists ::env(PORT_NETS)] ? $::env(PORT_NETS) : "extracted"}]
+# Each corner on its own spread of the extraction, as sign-off reads it; at the chip without the nets from the
+# bond pads to the pad cells, which sign-off reads as the pins and the board's load (flow/spef_without_ports.py)
+set port_nets [expr {$level eq "chip" ? "pins" : "extracted"}]
 # With ECO_CELLS naming a functional ECO's list of its own cells, every other placed cell keeps its place and
 # size through the repairs (a resize moved four base cells by a site), and only those cells and the repair's
 # new ones change; the release 1.1 chip was built without this.
@@ -98,6 +97,29 @@ if {$timing_misses > 0 || [dict get $before hold_slack] < $eco_hold_margin || [d
     if {[dict get $before hold_slack] < $eco_hold_margin} {
         routed_hold_repair $eco_hold_margin $rules_early $eco_repair_options
         set middle [remaining hold]
+    }
+
+    # Ends that the repair's rounds leave sit on nets that also feed other ends, where a buffer ahead of the
+    # fork gains nothing (shift mode's converter inputs at the test clock's deep tree). Each gets delay cells
+    # at its own pin, one for each 0.3 ns short, up to four. Only shift mode, whose setup has 12 ns to spare,
+    # takes them, and only at levels that name a delay cell.
+    if {$mode eq "shift" && [info exists hold_delay_cell] && ([dict get $middle hold_ends] > 0 || [dict get $middle hold_slack] < $eco_hold_margin)} {
+        set padded 0
+        foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 200 -endpoint_path_count 1] {
+            set pin [get_full_name [get_property $path endpoint]]
+            if {![string match */* $pin]} {
+                continue
+            }
+            set short [expr {$eco_hold_margin - [get_property $path slack]}]
+            set cells [expr {min(4, int(ceil($short / 0.3)))}]
+            for {set cell 0} {$cell < $cells} {incr cell} {
+                insert_buffer -buffer_cell $hold_delay_cell -load_pins $pin -buffer_name hold_pad -net_name hold_pad
+                incr padded
+            }
+        }
+        detailed_placement
+        puts "eco $mode: $padded delay cells at the pins of the ends that hold repair left"
+        set middle [remaining padded]
     }
     set late_misses [expr {[dict get $middle setup_ends] + [dict get $middle slew] + [dict get $middle capacitance] + [dict get $middle fanout]}]
     if {$late_misses > 0 || [dict get $middle setup_slack] < $eco_setup_margin} {

@@ -7,7 +7,9 @@ source flow/eco_settings.tcl
 read_db $::env(BASE_DB)
 set ::clock_tree_built 1
 read_sdc $sdc_func
-source $flow_budgets
+if {$flow_budgets ne ""} {
+    source $flow_budgets
+}
 set_propagated_clock [all_clocks]
 source flow/rc.tcl
 set_dont_use $dont_use

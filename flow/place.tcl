@@ -20,8 +20,29 @@ proc forwarded_clock_latency {} {
 
 # first placement, then the chains by location, then placement again along the chains
 global_placement -timing_driven -density $place_density
+if {$level eq "chip"} {
+    source flow/spares.tcl
+}
 source flow/$::env(LEVEL)_scan.tcl
 global_placement -timing_driven -incremental -density $place_density
+
+# each bank clock gate of synthesis at the centre of the registers that it clocks
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]] || ![string match clockgate* [$inst getName]]} {
+        continue
+    }
+    set sinks {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks [[$iterm getInst] getLocation]
+        }
+    }
+    if {[llength $sinks]} {
+        set x [expr {round([tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 0 }]] / double([llength $sinks]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / double([llength $sinks]))}]
+        $inst setLocation $x $y
+    }
+}
 
 # slew, load and fan-out repair on the placed wires, then legal places on the rows, which end at the
 # keep-outs around the macros

@@ -32,3 +32,22 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 puts "scan swap: $swapped registers on [$scan_enable_net getName]"
+
+# synthesis ties the test enable of its bank clock gates low: scan_en opens them for the shift
+set opened 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set enable [$inst findITerm SCE]
+    set net [$enable getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        continue
+    }
+    if {[[[[$net getFirstOutput] getInst] getMaster] getName] eq "sg13g2_tielo"} {
+        $enable disconnect
+        $enable connect $scan_enable_net
+        incr opened
+    }
+}
+puts "scan swap: $opened bank clock gates opened by [$scan_enable_net getName]"
