@@ -284,7 +284,9 @@ fourstate:
 	grep -q '^FOURSTATE PASS' $(CI)/fourstate.log
 
 # scan shift through the stitched chains of the placed chip, lanes included
-SCAN := build/scan
+# the placed netlists in CI, the routed ones at a release (SCAN_STAGE=final SCAN=build/scan_final)
+SCAN ?= build/scan
+SCAN_STAGE ?= 3_place
 
 .PHONY: scan-shift
 scan-shift: $(SCAN)/chip.v $(SCAN)/lane.v $(SCAN)/lengths.txt
@@ -292,7 +294,7 @@ scan-shift: $(SCAN)/chip.v $(SCAN)/lane.v $(SCAN)/lengths.txt
 		$$(cat $(SCAN)/lengths.txt) > $(SCAN)/scan_shift.log 2>&1 || { tail -n 20 $(SCAN)/scan_shift.log; false; }
 	grep -q '^SCAN PASS' $(SCAN)/scan_shift.log
 
-$(SCAN)/chip.v $(SCAN)/lane.v: $(SCAN)/%.v: build/%/3_place.odb flow/write_netlist.tcl
+$(SCAN)/chip.v $(SCAN)/lane.v: $(SCAN)/%.v: build/%/$(SCAN_STAGE).odb flow/write_netlist.tcl
 	mkdir -p $(@D)
 	DB=$< NETLIST=$@ $(LAYOUT) flow/write_netlist.tcl > $(SCAN)/$*_netlist.log 2>&1 || { tail -n 20 $(SCAN)/$*_netlist.log; false; }
 

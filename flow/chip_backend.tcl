@@ -32,6 +32,7 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 # setup aims 0.1 ns above zero and hold 0.05 ns in both modes, against fill and later small edits.
 set eco_hold_margin 0.05
 set hold_delay_cell sg13g2_dlygate4sd3_1
+set macro_output_buffer sg13g2_buf_4
 set eco_setup_margin 0.1
 set eco_repair_options {no_design_repair sizes_only}
 

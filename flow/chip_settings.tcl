@@ -6,11 +6,11 @@ set sdc_func constraints/chip_func.sdc
 set sdc_shift constraints/chip_shift.sdc
 
 # die and core, derived in flow/README.rst; the core's corner lies on the 0.48 um site and 0.42 um track grid
-set die_size 2668.0
+set die_size 2654.0
 set core_x 340.32
 set core_y 340.20
-set core_sites 4140
-set core_rows 526
+set core_sites 4112
+set core_rows 522
 set utilization_limit 0.65
 
 # pad ring: bond pads and seal ring outside the pads

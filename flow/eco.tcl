@@ -125,6 +125,30 @@ if {$timing_misses > 0 || [dict get $before hold_slack] < $eco_hold_margin || [d
     if {$late_misses > 0 || [dict get $middle setup_slack] < $eco_setup_margin} {
         routed_setup_repair $eco_setup_margin $rules_late $eco_repair_options
     }
+
+    # A macro's output over its load limit on the routed wires, which the repair does not buffer: a buffer
+    # beside the pin takes the net's loads (three outputs of u_trk1 at 67 fF against 64 on the first routed
+    # chip of release 2.0).
+    if {[info exists macro_output_buffer]} {
+        with_output_to_variable limits { report_check_types -max_capacitance -violators }
+        set buffered 0
+        foreach line [split $limits "\n"] {
+            if {![regexp {^(\S+/\S+)\s.*\(VIOLATED\)} $line -> pin]} {
+                continue
+            }
+            set iterm [[ord::get_db_block] findITerm $pin]
+            if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock] || ![$iterm isOutputSignal]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] - x y
+            set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+            insert_buffer -buffer_cell $macro_output_buffer -net [get_full_name [get_nets -of_objects [get_pins $pin]]] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 6.0}]] -buffer_name macro_out -net_name macro_out
+            incr buffered
+        }
+        detailed_placement
+        puts "eco $mode: $buffered macro outputs buffered"
+    }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
         $inst setDoNotTouch 0
