@@ -91,5 +91,22 @@ $(GATE_FAULTS)/%.seen: tests/unit/gates/%.f tests/unit/gates/tb_%.sv $(GATE_SOUR
 	grep '^GATE FAIL u_cg_$*: cycle .* while the conditions require a clock' $(GATE_FAULTS)/$*.log
 	touch $@
 
-gate-units-faults: $(foreach gate,$(GATE_BENCHES),$(GATE_FAULTS)/$(gate).seen)
-	@echo "GATE FAULTS SEEN: $(words $^) of $(words $(GATE_BENCHES))"
+# each bench must also fail on a copy with its gate stuck open, the enable's D input tied to 1. For meas
+# only meas_active is tied, the term that the mutation run left alive.
+gate_open_meas := s/cg_meas_en_d = meas_active /cg_meas_en_d = 1'b1 /
+gate_open = $(or $(gate_open_$(1)),s/cg_$(1)_en_d = .*;/cg_$(1)_en_d = 1'b1;/)
+
+$(GATE_FAULTS)/%.stuck_open.seen: tests/unit/gates/%.f tests/unit/gates/tb_%.sv $(GATE_SOURCES)
+	rm -rf $(GATE_FAULTS)/$*_open && mkdir -p $(GATE_FAULTS)/$*_open
+	sed "/assign cg_$*_en_d /$(call gate_open,$*)" rtl/merano_core.v > $(GATE_FAULTS)/$*_open/merano_core.v
+	! cmp -s rtl/merano_core.v $(GATE_FAULTS)/$*_open/merano_core.v
+	sed 's|^rtl/merano_core.v$$|$(GATE_FAULTS)/$*_open/merano_core.v|' rtl/files.f > $(GATE_FAULTS)/$*_open/files.f
+	sed 's|^-f rtl/files.f$$|-f $(GATE_FAULTS)/$*_open/files.f|' $< > $(GATE_FAULTS)/$*_open/bench.f
+	$(VERILATE) -f $(GATE_FAULTS)/$*_open/bench.f --top-module tb -Mdir $(GATE_FAULTS)/$*_open/obj > $(GATE_FAULTS)/$*_open/build.log 2>&1 \
+		|| { tail -n 30 $(GATE_FAULTS)/$*_open/build.log; false; }
+	! timeout $(BENCH_TIMEOUT) $(GATE_FAULTS)/$*_open/obj/Vtb > $(GATE_FAULTS)/$*_open.log 2>&1
+	grep '^GATE FAIL u_cg_$*: cycle .* open for .* cycles while no condition holds' $(GATE_FAULTS)/$*_open.log
+	touch $@
+
+gate-units-faults: $(foreach gate,$(GATE_BENCHES),$(GATE_FAULTS)/$(gate).seen $(GATE_FAULTS)/$(gate).stuck_open.seen)
+	@echo "GATE FAULTS SEEN: $(words $^) of $(words $(GATE_BENCHES) $(GATE_BENCHES))"

@@ -59,7 +59,12 @@ module tb;
                     | `DET(built_chip).close_sweep | (`DET(built_chip).meas_valid & `DET(built_chip).meas_ready)
                     | `DET(built_chip).ping_clear | !`DET(built_chip).clear_done;
 
-    gate_check #(.NAME("u_cg_det"), .WIDTH($bits(built_outputs))) check (
+    // lag_busy holds the gate open for the whole lag, and the ports show only the pass starts and the
+    // results. The limit is therefore one lag at six lanes, which is loose and catches a gate stuck open
+    // only in the gaps between lags.
+    localparam IDLE_OPEN_LIMIT = 8464;
+
+    gate_check #(.NAME("u_cg_det"), .WIDTH($bits(built_outputs)), .IDLE_OPEN_LIMIT(IDLE_OPEN_LIMIT)) check (
         .clk           (clk),
         .cycle         (run.cycle),
         .rst_n         (run.rst_n),

@@ -42,7 +42,11 @@ module tb;
     wire required = `MEAS(built_chip).meas_valid | `MEAS(built_chip).assoc_req | `MEAS(built_chip).ping_clear
                     | !`MEAS(built_chip).clear_done;
 
-    gate_check #(.NAME("u_cg_meas"), .WIDTH($bits(built_outputs))) check (
+    // only the cycle of ping_clear shows at the ports. The clear then waits one cycle in clear_pending,
+    // writes the 256 slots, and the next-state enable keeps the gate open one cycle after it.
+    localparam IDLE_OPEN_LIMIT = 1 + 256 + 1;
+
+    gate_check #(.NAME("u_cg_meas"), .WIDTH($bits(built_outputs)), .IDLE_OPEN_LIMIT(IDLE_OPEN_LIMIT)) check (
         .clk           (clk),
         .cycle         (run.cycle),
         .rst_n         (run.rst_n),

@@ -30,7 +30,10 @@ module tb;
         `CORE(built_chip).res_or
     };
 
-    gate_check #(.NAME("u_cg_rot"), .WIDTH($bits(built_outputs))) check (
+    // hist_ren opens the gate exactly for the cycle of rot_valid, so no idle cycle is allowed
+    localparam IDLE_OPEN_LIMIT = 0;
+
+    gate_check #(.NAME("u_cg_rot"), .WIDTH($bits(built_outputs)), .IDLE_OPEN_LIMIT(IDLE_OPEN_LIMIT)) check (
         .clk           (clk),
         .cycle         (run.cycle),
         .rst_n         (run.rst_n),

@@ -15,7 +15,11 @@ module tb;
     // a declaration and a waiting track report
     wire required = `RPT(built_chip).det_valid | (`RPT(built_chip).trk_rpt_valid & !`RPT(built_chip).trk_rpt_ready);
 
-    gate_check #(.NAME("u_cg_rptq"), .WIDTH($bits(built_outputs))) check (
+    // after the last det_valid the first word leaves three cycles later, and a full queue of eight
+    // detection reports (six words) behind a track report (eight words) sends one word every two cycles
+    localparam IDLE_OPEN_LIMIT = 3 + 2 * (8 + 8 * 6);
+
+    gate_check #(.NAME("u_cg_rptq"), .WIDTH($bits(built_outputs)), .IDLE_OPEN_LIMIT(IDLE_OPEN_LIMIT)) check (
         .clk           (clk),
         .cycle         (run.cycle),
         .rst_n         (run.rst_n),

@@ -63,7 +63,12 @@ module tb;
                     | `TRK(built_chip).spi_trk_req | `TRK(built_chip).assoc_done | `TRK(built_chip).trk_rpt_ready
                     | !`TRK(built_chip).clear_done;
 
-    gate_check #(.NAME("u_cg_trk"), .WIDTH($bits(built_outputs))) check (
+    // window_closed keeps the gate open from window_close to trk_start with the tracker idle. That span
+    // holds at most the last lag at six lanes, the close-out sweep and a measurement of 31 cycles for
+    // each of the 64 codes.
+    localparam IDLE_OPEN_LIMIT = 8464 + 300 + 64 * 31;
+
+    gate_check #(.NAME("u_cg_trk"), .WIDTH($bits(built_outputs)), .IDLE_OPEN_LIMIT(IDLE_OPEN_LIMIT)) check (
         .clk           (clk),
         .cycle         (run.cycle),
         .rst_n         (run.rst_n),
