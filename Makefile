@@ -265,7 +265,7 @@ $(EQUIV)/chip_rtl.proved: $(EQUIV)/chip_rtl/in/synth.v tools/equiv.sh
 
 $(EQUIV)/chip/in/net.v: $(CHIP)/3_place.odb flow/write_netlist.tcl
 	mkdir -p $(@D)
-	DB=$< OPEN_PINS=corr_lane/scan_in NETLIST=$@ $(LAYOUT) flow/write_netlist.tcl 2>&1 | tee $(EQUIV)/chip/netlist.log
+	DB=$< OPEN_PINS=corr_lane/scan_in DROP_SPARES=spare_ NETLIST=$@ $(LAYOUT) flow/write_netlist.tcl 2>&1 | tee $(EQUIV)/chip/netlist.log
 
 # the pads are read as their simulation models, so that the held test_mode and scan_en reach the core
 $(EQUIV)/chip.proved: $(EQUIV)/chip/in/net.v $(EQUIV)/chip_rtl.proved tools/equiv.sh

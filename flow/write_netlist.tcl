@@ -34,6 +34,31 @@ if {[info exists ::env(OPEN_PINS)]} {
     }
 }
 
+# spare flops, which synthesis never made, are left out of a netlist for the equivalence check; the scan input
+# that a spare flop fed takes its group's tie-low instead
+if {[info exists ::env(DROP_SPARES)]} {
+    set dropped 0
+    foreach instance [$block getInsts] {
+        set name [$instance getName]
+        if {![string match "$::env(DROP_SPARES)*_flop" $name]} {
+            continue
+        }
+        set low [[$instance findITerm D] getNet]
+        set link [[$instance findITerm Q] getNet]
+        if {$link ne "NULL"} {
+            foreach reader [$link getITerms] {
+                if {[$reader isInputSignal]} {
+                    $reader disconnect
+                    $reader connect $low
+                }
+            }
+        }
+        odb::dbInst_destroy $instance
+        incr dropped
+    }
+    puts "netlist: $dropped spare flops left out"
+}
+
 # bond pads, pad fillers and corners have no logic view
 foreach instance [$block getInsts] {
     if {[[$instance getMaster] getType] in {COVER COVER_BUMP PAD_SPACER CORE_SPACER}} {
