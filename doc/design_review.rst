@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was held against the requirements before design work began, and again later on worked cases. Each row gives a case that failed on the plan as it then stood, the change made, and the test or run that covers it. The status column says what the latest run of that test showed; it is updated with each landing. Rows E1 to E7 come from the review of the release 1.2 change, the code enables made as a functional ECO.
+The plan was held against the requirements before design work began, and again later on worked cases. Each row gives a case that failed on the plan as it then stood, the change made, and the test or run that covers it. The status column says what the latest run of that test showed; it is updated with each landing. Rows E1 to E7 come from the review of the release 1.2 change, the code enables made as a functional ECO, and rows C1 to C10 from the review of release 2.0, clock gating throughout.
 
 .. list-table::
    :header-rows: 1
@@ -152,5 +152,65 @@ The plan was held against the requirements before design work began, and again l
      - 52% is the base's figure at RTL freeze; the ECO's figure is recorded beside it.
      - own utilization check on both layouts
      - passes (own utilization check, release_1.2 at 1686941: base 51.9% placed and 53.4% routed, the ECO 53.7% routed, 13,251 um2 added, 52.2% on the base's placed figure)
+   * - C1
+     - serious
+     - The release 1.2 testbench is locked, so the gates' hazards (an SPI track read in the window while the tracker is idle, a declaration in the first cycle after the report queue empties, a block reset while a gate is closed and an access right after it, ``rst_rpt_n`` falling with a report queued) have no test, and a gate that closes a cycle early shows only in such cases.
+     - New cases made by the model (``gate_tracker``, ``gate_reports``) run in the locked bench; a lock-step run compares every chip output in every cycle of every case between a copy with the unit gates held open and the chip as built; unit benches check each enable cycle by cycle against a model of its conditions.
+     - bench items with the new cases; ``make lockstep`` and ``make gate-units-faults`` in CI; unit benches ``tests/unit/gates``; mutants at ``--release``
+     - passes (release_2.0 at 099b525: bench 17 of 17 with ``gate_tracker`` and ``gate_reports``; lock-step 14 of 14 cases; gate benches and their 10 fault runs; mutants 2 of 2, the stuck-open measurement enable surviving the bench and caught by its gate bench)
+   * - C2
+     - serious (plan text)
+     - The plan let a code declare in the lag after its peak, when the bin-2 sums of that lag are not all known, so a ghost one lag from a stronger code's peak could go unflagged.
+     - Already in the specification (declaration no earlier than the second lag after the peak, ``HOLD`` at least 2); the rule is unchanged in release 2.0.
+     - locked cases ``r3_crosscode`` and ``farcross`` on release 2.0
+     - passes (``r3_crosscode``, ``farcross``, release_2.0 at 099b525)
+   * - C3
+     - minor
+     - Spare flops with a tied clock are unclocked endpoints and scan cells outside every chain.
+     - Each spare flop is clocked from the core clock's root net, which the tree builder hangs on its nearest ungated leaf, has D tied and is stitched into a chain by place.
+     - sign-off's constrained and slack checks; scan shift simulation with the chain lengths
+     - passes (constrained and slack in sign-off, scan shift of the routed netlists through all eight chains with the 27 spare flops, release_2.0 at 099b525)
+   * - C4
+     - minor
+     - Spares created after global placement add about 0.1% on a die sized for exactly 52%.
+     - The die is sized on the placed design with the 27 spare groups in it.
+     - own utilization check at release 2.0's RTL freeze
+     - passes (outline from the placed design with the spares, 52.0% on the new core; own utilization check, release_2.0 at 099b525)
+   * - C5
+     - minor
+     - One gate for the rotator and the detector's pass pipeline would drive a gated trunk 0.7 to 1 mm across the lane array.
+     - Two gates, ``u_cg_rot`` and ``u_cg_det``, each with its own enable register.
+     - clock tree report; setup on the rotator to lane 0 and lane to detector buses at the slow corner
+     - partly: two gates, each placed among its unit's cells, and setup met on all three buses at the slow corner (release_2.0 at 099b525); the tree's skew bound is not kept across gated and ungated branches (0.96 ns of register arrival spread), and the common clock path on the three buses was not worked further
+   * - C6
+     - minor
+     - "A report is queued or in progress" is false in the uncontended case that defines the seven cycles, so the queue's gate would open a cycle late; the measurement gate has the same problem.
+     - Each enable register takes the next-state form of its conditions, with the events that bring work (declaration decision at the fourth stage, measurement request, tracker report request, SPI access).
+     - latency exactly 7 on the RTL and on the routed netlist (gatesim); ``gate_reports`` declares right after the queue empties
+     - passes (latency exactly 7 in the bench and in gatesim on the routed netlist; ``gate_reports``; release_2.0 at 099b525)
+   * - C7
+     - minor
+     - ``meas_assoc`` has no block reset of its own, yet its gate opened on "its reset".
+     - The gate opens on ``RST_CORR``, the block reset that clears ``meas_assoc`` and ``u_cand``; every enable register is set by its block reset.
+     - ``gate_tracker`` (``RST_CORR`` followed at once by a window); gate unit benches (enable required in reset and the cycle after)
+     - passes (``gate_tracker``, gate benches with the enable required in reset, release_2.0 at 099b525)
+   * - C8
+     - minor
+     - The clock table described ``clk_rpt`` as a divide-by-2 register; the design makes it with a clock gate on ``clk_core``, and the divider is in ``clk_rst``.
+     - Plan text corrected.
+     - none needed
+     - closed (text)
+   * - C9
+     - minor
+     - ``VERSION`` stays 0x0206, so a host cannot tell release 2.0 from release 1.2.
+     - Not changed: ``VERSION`` names the register map's version, which release 2.0 keeps, and the locked testbench checks 0x0206.
+     - the locked bench's register checks
+     - passes (bench register checks, release_2.0 at 099b525)
+   * - C10
+     - minor
+     - The floorplan text named lanes 0 to 7 in two rows of four; at six lanes the rows hold lanes 0 to 2 and 3 to 5.
+     - Plan text corrected.
+     - none needed
+     - closed (text)
 
 The review also noted that the four-magnitude stage is the tightest of the latency pipeline at the slow corner, that the SRAMs' address and data inputs need hold buffering at the fast corner, and that the rotator's sixteen multipliers are the largest uncertainty in the cell count. None of these is a fault; each is watched in the timing runs.

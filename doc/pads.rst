@@ -163,36 +163,36 @@ Positions are the centres of the pad cells and of the bond pads in the chip's DE
      - ``IOVDD``
      - sg13g2_IOPadIOVdd
      - south
-     - 490.0, 230.0
-     - 490.0, 105.0
+     - 489.0, 230.0
+     - 489.0, 105.0
    * - 21
      - ``u_pad_spi_sclk``
      - ``spi_sclk``
      - sg13g2_IOPadIn
      - south
-     - 700.0, 230.0
-     - 700.0, 105.0
+     - 698.0, 230.0
+     - 698.0, 105.0
    * - 22
      - ``u_pad_spi_cs_n``
      - ``spi_cs_n``
      - sg13g2_IOPadIn
      - south
-     - 910.0, 230.0
-     - 910.0, 105.0
+     - 907.0, 230.0
+     - 907.0, 105.0
    * - 23
      - ``u_pad_vdd_south``
      - ``VDD``
      - sg13g2_IOPadVdd
      - south
-     - 1120.0, 230.0
-     - 1120.0, 105.0
+     - 1116.0, 230.0
+     - 1116.0, 105.0
    * - 24
      - ``u_pad_spi_mosi``
      - ``spi_mosi``
      - sg13g2_IOPadIn
      - south
-     - 1330.0, 230.0
-     - 1330.0, 105.0
+     - 1325.0, 230.0
+     - 1325.0, 105.0
    * - 25
      - not connected
      -
@@ -205,204 +205,204 @@ Positions are the centres of the pad cells and of the bond pads in the chip's DE
      - ``VSS``
      - sg13g2_IOPadVss
      - south
-     - 1540.0, 230.0
-     - 1540.0, 105.0
+     - 1534.0, 230.0
+     - 1534.0, 105.0
    * - 27
      - ``u_pad_spi_miso``
      - ``spi_miso``
      - sg13g2_IOPadOut16mA
      - south
-     - 1750.0, 230.0
-     - 1750.0, 105.0
+     - 1743.0, 230.0
+     - 1743.0, 105.0
    * - 28
      - ``u_pad_irq``
      - ``irq``
      - sg13g2_IOPadOut16mA
      - south
-     - 1960.0, 230.0
-     - 1960.0, 105.0
+     - 1952.0, 230.0
+     - 1952.0, 105.0
    * - 29
      - ``u_pad_iovss_south``
      - ``IOVSS``
      - sg13g2_IOPadIOVss
      - south
-     - 2170.0, 230.0
-     - 2170.0, 105.0
+     - 2161.0, 230.0
+     - 2161.0, 105.0
    * - 30
      - ``u_pad_rpt_data_0``
      - ``rpt_data[0]``
      - sg13g2_IOPadOut16mA
      - east
-     - 2438.0, 371.0
-     - 2563.0, 371.0
+     - 2424.0, 371.0
+     - 2549.0, 371.0
    * - 31
      - ``u_pad_rpt_data_1``
      - ``rpt_data[1]``
      - sg13g2_IOPadOut16mA
      - east
-     - 2438.0, 462.0
-     - 2563.0, 462.0
+     - 2424.0, 462.0
+     - 2549.0, 462.0
    * - 32
      - ``u_pad_rpt_data_2``
      - ``rpt_data[2]``
      - sg13g2_IOPadOut16mA
      - east
-     - 2438.0, 553.0
-     - 2563.0, 553.0
+     - 2424.0, 553.0
+     - 2549.0, 553.0
    * - 33
      - ``u_pad_rpt_data_3``
      - ``rpt_data[3]``
      - sg13g2_IOPadOut16mA
      - east
-     - 2438.0, 644.0
-     - 2563.0, 644.0
+     - 2424.0, 644.0
+     - 2549.0, 644.0
    * - 34
      - ``u_pad_rpt_data_4``
      - ``rpt_data[4]``
      - sg13g2_IOPadOut16mA
      - east
-     - 2438.0, 735.0
-     - 2563.0, 735.0
+     - 2424.0, 735.0
+     - 2549.0, 735.0
    * - 35
      - ``u_pad_rpt_data_5``
      - ``rpt_data[5]``
      - sg13g2_IOPadOut16mA
      - east
-     - 2438.0, 826.0
-     - 2563.0, 826.0
+     - 2424.0, 826.0
+     - 2549.0, 826.0
    * - 36
      - ``u_pad_iovdd_east``
      - ``IOVDD``
      - sg13g2_IOPadIOVdd
      - east
-     - 2438.0, 917.0
-     - 2563.0, 917.0
+     - 2424.0, 917.0
+     - 2549.0, 917.0
    * - 37
      - ``u_pad_rpt_data_6``
      - ``rpt_data[6]``
      - sg13g2_IOPadOut16mA
      - east
-     - 2438.0, 1008.0
-     - 2563.0, 1008.0
+     - 2424.0, 1008.0
+     - 2549.0, 1008.0
    * - 38
      - ``u_pad_rpt_data_7``
      - ``rpt_data[7]``
      - sg13g2_IOPadOut16mA
      - east
-     - 2438.0, 1099.0
-     - 2563.0, 1099.0
+     - 2424.0, 1099.0
+     - 2549.0, 1099.0
    * - 39
      - ``u_pad_rpt_data_8``
      - ``rpt_data[8]``
      - sg13g2_IOPadOut16mA
      - east
-     - 2438.0, 1190.0
-     - 2563.0, 1190.0
+     - 2424.0, 1190.0
+     - 2549.0, 1190.0
    * - 40
      - ``u_pad_vdd_east``
      - ``VDD``
      - sg13g2_IOPadVdd
      - east
-     - 2438.0, 1281.0
-     - 2563.0, 1281.0
+     - 2424.0, 1281.0
+     - 2549.0, 1281.0
    * - 41
      - ``u_pad_rpt_clk``
      - ``rpt_clk``
      - sg13g2_IOPadOut16mA
      - east
-     - 2438.0, 1372.0
-     - 2563.0, 1372.0
+     - 2424.0, 1372.0
+     - 2549.0, 1372.0
    * - 42
      - ``u_pad_vss_east``
      - ``VSS``
      - sg13g2_IOPadVss
      - east
-     - 2438.0, 1463.0
-     - 2563.0, 1463.0
+     - 2424.0, 1463.0
+     - 2549.0, 1463.0
    * - 43
      - ``u_pad_rpt_data_9``
      - ``rpt_data[9]``
      - sg13g2_IOPadOut16mA
      - east
-     - 2438.0, 1554.0
-     - 2563.0, 1554.0
+     - 2424.0, 1554.0
+     - 2549.0, 1554.0
    * - 44
      - ``u_pad_rpt_data_10``
      - ``rpt_data[10]``
      - sg13g2_IOPadOut16mA
      - east
-     - 2438.0, 1645.0
-     - 2563.0, 1645.0
+     - 2424.0, 1645.0
+     - 2549.0, 1645.0
    * - 45
      - ``u_pad_rpt_data_11``
      - ``rpt_data[11]``
      - sg13g2_IOPadOut16mA
      - east
-     - 2438.0, 1736.0
-     - 2563.0, 1736.0
+     - 2424.0, 1736.0
+     - 2549.0, 1736.0
    * - 46
      - ``u_pad_iovss_east``
      - ``IOVSS``
      - sg13g2_IOPadIOVss
      - east
-     - 2438.0, 1827.0
-     - 2563.0, 1827.0
+     - 2424.0, 1827.0
+     - 2549.0, 1827.0
    * - 47
      - ``u_pad_rpt_data_12``
      - ``rpt_data[12]``
      - sg13g2_IOPadOut16mA
      - east
-     - 2438.0, 1918.0
-     - 2563.0, 1918.0
+     - 2424.0, 1918.0
+     - 2549.0, 1918.0
    * - 48
      - ``u_pad_rpt_data_13``
      - ``rpt_data[13]``
      - sg13g2_IOPadOut16mA
      - east
-     - 2438.0, 2009.0
-     - 2563.0, 2009.0
+     - 2424.0, 2009.0
+     - 2549.0, 2009.0
    * - 49
      - ``u_pad_rpt_data_14``
      - ``rpt_data[14]``
      - sg13g2_IOPadOut16mA
      - east
-     - 2438.0, 2100.0
-     - 2563.0, 2100.0
+     - 2424.0, 2100.0
+     - 2549.0, 2100.0
    * - 50
      - ``u_pad_rpt_data_15``
      - ``rpt_data[15]``
      - sg13g2_IOPadOut16mA
      - east
-     - 2438.0, 2191.0
-     - 2563.0, 2191.0
+     - 2424.0, 2191.0
+     - 2549.0, 2191.0
    * - 51
      - ``u_pad_rpt_valid``
      - ``rpt_valid``
      - sg13g2_IOPadOut16mA
      - east
-     - 2438.0, 2282.0
-     - 2563.0, 2282.0
+     - 2424.0, 2282.0
+     - 2549.0, 2282.0
    * - 52
      - ``u_pad_iovss_north``
      - ``IOVSS``
      - sg13g2_IOPadIOVss
      - north
-     - 2152.0, 2438.0
-     - 2152.0, 2563.0
+     - 2136.0, 2424.0
+     - 2136.0, 2549.0
    * - 53
      - ``u_pad_scan_en``
      - ``scan_en``
      - sg13g2_IOPadIn
      - north
-     - 1918.0, 2438.0
-     - 1918.0, 2563.0
+     - 1904.0, 2424.0
+     - 1904.0, 2549.0
    * - 54
      - ``u_pad_rst_n``
      - ``rst_n``
      - sg13g2_IOPadIn
      - north
-     - 1684.0, 2438.0
-     - 1684.0, 2563.0
+     - 1672.0, 2424.0
+     - 1672.0, 2549.0
    * - 55
      - not connected
      -
@@ -415,15 +415,15 @@ Positions are the centres of the pad cells and of the bond pads in the chip's DE
      - ``VSS``
      - sg13g2_IOPadVss
      - north
-     - 1450.0, 2438.0
-     - 1450.0, 2563.0
+     - 1440.0, 2424.0
+     - 1440.0, 2549.0
    * - 57
      - ``u_pad_clk``
      - ``clk``
      - sg13g2_IOPadIn
      - north
-     - 1216.0, 2438.0
-     - 1216.0, 2563.0
+     - 1208.0, 2424.0
+     - 1208.0, 2549.0
    * - 58
      - not connected
      -
@@ -436,22 +436,22 @@ Positions are the centres of the pad cells and of the bond pads in the chip's DE
      - ``VDD``
      - sg13g2_IOPadVdd
      - north
-     - 982.0, 2438.0
-     - 982.0, 2563.0
+     - 976.0, 2424.0
+     - 976.0, 2549.0
    * - 60
      - ``u_pad_test_mode``
      - ``test_mode``
      - sg13g2_IOPadIn
      - north
-     - 748.0, 2438.0
-     - 748.0, 2563.0
+     - 744.0, 2424.0
+     - 744.0, 2549.0
    * - 61
      - ``u_pad_iovdd_north``
      - ``IOVDD``
      - sg13g2_IOPadIOVdd
      - north
-     - 514.0, 2438.0
-     - 514.0, 2563.0
+     - 512.0, 2424.0
+     - 512.0, 2549.0
    * - 62
      - ``u_pad_iovss_west``
      - ``IOVSS``
@@ -474,4 +474,4 @@ Positions are the centres of the pad cells and of the bond pads in the chip's DE
      - 230.0, 2100.0
      - 105.0, 2100.0
 
-The table is generated by flow/pad_list.py from the chip of run release_1.2 at commit 1686941.
+The table is generated by flow/pad_list.py from the chip of run release_2.0 at commit 099b525.

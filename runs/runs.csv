@@ -56,3 +56,6 @@ release_1.2_407bc4b,all,6,final (release sign-off),0.046,0.000,0.066,,0,929016,"
 antenna_deck_eco,chip_eco,6,final (stricter antenna deck by hand),,,,,,,"ECO GDS of release_1.2 at 407bc4b (md5 7e365b42, equal to the GDS of the run at a0090a0): 0 items in 25 min 49 s with four threads"
 release_1.2_a0090a0,all,6,final (release sign-off),0.046,0.000,0.066,,0,929016,"make signoff in a fresh clone at a0090a0, 4,092 s, every step passed: lane, chip and chip_eco SIGNOFF PASS with --release (28, 31 and 32 checks), own checks, four-state, scan shift, documents and hand-off; layouts byte for byte those of 407bc4b; CI 9 of 9"
 release_1.2_1686941,all,6,final (release sign-off),0.046,0.000,0.066,,0,929016,"the release: make signoff in a fresh clone at 1686941, 4,175 s, every step passed, with the lag-time CODE_EN window and the ECO unit benches added; same layouts and figures as a0090a0; CI 9 of 9 in 1,136 s"
+chip_r20_place,chip,6,place,,,,,,2025304,"release 2.0's frozen RTL (b2f4764) with spares, placed on release 1.1's outline: 860,379 um2 of chip cells, 2,025,304 um2 with lanes and SRAMs, 51.3% of the old core; sets the outline of 2,654 um square for 52%"
+chip_r20_record,chip,6,final (sign-off --record),0.127,0.000,0.026,,,903320,"the routed chip of release 2.0 on its new outline (final DEF dd695fa5): every check but the decks passed, figures recorded in runs/signoff.csv; power 69.18 mW; IR VDD 0.842%, VSS 0.766%"
+release_2.0_099b525,all,6,final (release sign-off),0.127,0.000,0.026,,0,903320,"the release: make signoff in a fresh clone at 099b525, 2,197 s, every step passed: lane and chip SIGNOFF PASS with --release (28 and 31 checks), own checks (flat timing, IR and current, utilization), gate count, four-state, lock-step 14 of 14, scan shift of the routed netlists, documents and hand-off; chip final DEF dd695fa5, GDS 0b0a1bba, lane 43f32c67; CI 10 of 10 in 950 s"
