@@ -1,7 +1,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
-# planned size of the chip level at six lanes, from its first synthesis
-cells = 52000
+# planned size of the chip level at six lanes with clock gating, from the synthesis at its RTL freeze
+cells = 43000
 
 [limits]
 # 2% per rail in total, 0.4% of it inside each lane
@@ -109,4 +109,4 @@ max = 7
 # outline at RTL freeze: square die for 52% core utilization
 [[goal]]
 figure = "die_area_um2"
-max = 7118224
+max = 7043716
