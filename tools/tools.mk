@@ -5,6 +5,9 @@ THREADS ?= 4
 # $(SYNTHESIZE) TOP FILELIST SDC NETLIST [NAME=VALUE ..], with SYNTH_LIBS, SYNTH_LEF and SYNTH_BLACKBOXES in the environment
 SYNTHESIZE = SYNTH_THREADS=$(THREADS) gatesyn tools/synth.tcl
 
+# $(GATING_SUMMARY) LOG OUT: the counts of the synthesis log's clock gating note, as NAME VALUE lines
+GATING_SUMMARY = python3 tools/gating_summary.py
+
 # $(LAYOUT) SCRIPT, run from the project's root
 LAYOUT = laypnr -exit -no_splash -threads $(THREADS)
 
