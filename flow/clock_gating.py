@@ -685,6 +685,10 @@ def main():
                         help="levels of logic traced back from D, four more on a second try")
     parser.add_argument("--inputs", type=int, default=14, help="free nets of a cone at most, four more on a second try")
     parser.add_argument("--listed", type=int, default=3, help="buses named for each failing group")
+    parser.add_argument("--floor", help="gated bits by unit that none may fall below (unit, unit gate, bank gate)")
+    parser.add_argument("--write-floor", help="write this netlist's gated bits by unit as a floor file")
+    parser.add_argument("--kept-enables", help="synthesis's count of enable multiplexers kept, as 'NAME VALUE' lines")
+    parser.add_argument("--kept-limit", type=int, default=2, help="most enable bits that synthesis may keep on multiplexers")
     arguments = parser.parse_args()
 
     cells = read_libraries(arguments.liberty)
@@ -834,6 +838,12 @@ def main():
         lines += table_text(["gates", "least", "median", "most", "without registers"],
                             [[len(fanout), min(fanout), f"{statistics.median(fanout):g}", max(fanout),
                               sum(1 for f in fanout if f == 0)]], right=range(5))
+        histogram = defaultdict(int)
+        for count in fanout:
+            histogram[count] += 1
+        lines += ["", "Registers behind each bank gate", ""]
+        lines += table_text(["registers", "gates"], [[count, histogram[count]] for count in sorted(histogram)],
+                            right=(0, 1))
     else:
         lines += ["none"]
 
@@ -856,15 +866,79 @@ def main():
     if unknown:
         lines += ["", "Cells without Liberty, read as black boxes: " + ", ".join(unknown)]
 
-    verdict = "FAIL" if failing else "PASS"
+    # gated bits by unit against the floor, and the enables that synthesis kept on multiplexers
+    floor_misses = []
+    if arguments.floor:
+        floor = read_floor(arguments.floor)
+        rows = []
+        for unit in sorted(floor):
+            for column in ("unit gate", "bank gate"):
+                least = floor[unit][column]
+                have = units[unit][column] if unit in units else 0
+                rows.append([unit, column, least, have, "below" if have < least else "kept"])
+                if have < least:
+                    floor_misses.append(f"{unit} {column} {have} of {least}")
+        lines += ["", f"Gated bits by unit against the floor ({arguments.floor})", ""]
+        lines += table_text(["unit", "gate", "floor", "bits", "verdict"], rows, right=(2, 3))
+    kept_misses = []
+    if arguments.kept_enables:
+        counts = read_counts(arguments.kept_enables)
+        kept = counts["multiplexer_kept"] + counts["late_enable_bits"]
+        lines += ["", f"Enable bits that synthesis kept on multiplexers: {kept} "
+                  f"({counts['multiplexer_kept']} beside gates, {counts['late_enable_bits']} late or untimed), "
+                  f"at most {arguments.kept_limit}"]
+        if kept > arguments.kept_limit:
+            kept_misses.append(f"{kept} enable bits kept on multiplexers, above {arguments.kept_limit}")
+    if arguments.write_floor:
+        with open(arguments.write_floor, "w") as handle:
+            handle.write("unit\tunit gate\tbank gate\n")
+            for unit in sorted(units):
+                if units[unit]["unit gate"] or units[unit]["bank gate"]:
+                    handle.write(f"{unit}\t{units[unit]['unit gate']}\t{units[unit]['bank gate']}\n")
+
+    verdict = "FAIL" if failing or floor_misses or kept_misses else "PASS"
     summary = (f"{verdict} clock gating: {len(failing)} ungated enable groups of {MIN_BITS} bits or more "
                f"({bits} registers); {totals['unit gate']} registers behind unit gates, "
                f"{totals['bank gate']} behind {len(bank_gates)} bank gates, {len(ungated)} ungated")
+    for miss in floor_misses:
+        summary += f"; below the floor: {miss}"
+    for miss in kept_misses:
+        summary += f"; {miss}"
     lines += ["", summary]
     with open(arguments.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(summary)
-    return 1 if failing else 0
+    return 1 if verdict == "FAIL" else 0
+
+
+def read_floor(path):
+    floor = {}
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header != ["unit", "unit gate", "bank gate"]:
+            raise Unreadable(f"{path}: unexpected header {header}")
+        for number, line in enumerate(handle, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 3 or not fields[1].isdigit() or not fields[2].isdigit():
+                raise Unreadable(f"{path}:{number}: unparsed line {line.strip()!r}")
+            floor[fields[0]] = {"unit gate": int(fields[1]), "bank gate": int(fields[2])}
+    if not floor:
+        raise Unreadable(f"{path}: no units")
+    return floor
+
+
+def read_counts(path):
+    counts = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if len(fields) != 2 or not fields[1].isdigit():
+                raise Unreadable(f"{path}:{number}: unparsed line {line.strip()!r}")
+            counts[fields[0]] = int(fields[1])
+    for name in ("multiplexer_kept", "late_enable_bits"):
+        if name not in counts:
+            raise Unreadable(f"{path}: no count {name}")
+    return counts
 
 
 if __name__ == "__main__":

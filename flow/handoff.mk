@@ -186,7 +186,7 @@ signoff: run-name
 	$(call release_step,chip-signoff,signoff run signoff/chip.toml --release)
 	$(call release_verdict,chip)
 	$(call release_step,own-checks,$(release_make) own-checks)
-	$(call release_step,clock-gating,$(release_make) clock-gating)
+	$(call release_step,clock-gating,$(release_make) clock-gating clock-gating-final clock-gating-selftest)
 	$(call release_step,fourstate,$(release_make) fourstate)
 	$(call release_step,lockstep,$(release_make) lockstep)
 	$(call release_step,scan-shift,$(release_make) SCAN_STAGE=final SCAN=build/scan_final scan-shift)
