@@ -10,12 +10,12 @@ FLAT_RUNS := func:slow_1p08V_125C func:fast_1p32V_m40C shift:slow_1p08V_125C shi
 UTILIZATION_LEFS = $(addprefix $(PLATFORM)/lef/,sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef \
 	RM_IHPSG13_1P_512x64_c2_bm_bist.lef RM_IHPSG13_1P_256x64_c2_bm_bist.lef)
 
-.PHONY: own-checks flat-timing ir-em utilization
+.PHONY: own-checks flat-timing ir-em utilization clock-skew clock-skew-selftest
 
-# all three, each one even after another has failed
+# all of them, each one even after another has failed
 own-checks:
 	@failed=0; \
-	for check in flat-timing ir-em utilization; do $(MAKE) --no-print-directory $$check || failed=1; done; \
+	for check in flat-timing ir-em utilization clock-skew clock-skew-selftest; do $(MAKE) --no-print-directory $$check || failed=1; done; \
 	exit $$failed
 
 # one router run for each mode and corner, because with several corners loaded a generated clock's latency mixes them
@@ -35,6 +35,28 @@ flat-timing:
 	done > $(CHECKS)/flat_timing.rpt; \
 	grep -E '^(PASS|FAIL|ERROR) ' $(CHECKS)/flat_timing.rpt; \
 	[ $$failed = 0 ] && [ $$(grep -c '^PASS ' $(CHECKS)/flat_timing.rpt) = $(words $(FLAT_RUNS)) ]
+
+# register clock skew of clk_core over both levels, func mode at the slow corner, derates off
+SKEW_LIMIT := 0.25
+clock-skew:
+	mkdir -p $(CHECKS)
+	rm -f $(CHECKS)/clock_skew.rpt
+	CHIP_SIGNOFF=$(CHIP_SIGNOFF) LANE_SIGNOFF=$(LANE_SIGNOFF) LANES=$(LANES) LIMIT=$(SKEW_LIMIT) OUT=$(CHECKS)/clock_skew \
+		timeout $(CHECK_TIMEOUT) $(LAYOUT) flow/clock_skew.tcl > $(CHECKS)/clock_skew.log 2>&1; status=$$?; \
+		tail -n 1 $(CHECKS)/clock_skew.rpt 2>/dev/null || echo "ERROR clock skew: no report, see $(CHECKS)/clock_skew.log"; \
+		[ $$status = 0 ] && grep -q '^PASS ' $(CHECKS)/clock_skew.rpt
+
+# the same check must fail with 0.3 ns more on one register's clock wire
+SKEW_PROBE_PIN := u_core.u_spi_regs.irq_q$$_DFF_PN0_/CLK
+clock-skew-selftest:
+	mkdir -p $(CHECKS)
+	rm -f $(CHECKS)/clock_skew_probe.rpt
+	CHIP_SIGNOFF=$(CHIP_SIGNOFF) LANE_SIGNOFF=$(LANE_SIGNOFF) LANES=$(LANES) LIMIT=$(SKEW_LIMIT) OUT=$(CHECKS)/clock_skew_probe \
+		PROBE_PIN='$(SKEW_PROBE_PIN)' PROBE_DELAY=0.3 timeout $(CHECK_TIMEOUT) $(LAYOUT) flow/clock_skew.tcl \
+		> $(CHECKS)/clock_skew_probe.log 2>&1; status=$$?; \
+		[ $$status = 1 ] || { echo "clock skew selftest: exit $$status with the probe, 1 expected"; exit 1; }
+	grep -q '^FAIL register skew' $(CHECKS)/clock_skew_probe.rpt
+	@echo "clock skew selftest: $$(tail -n 1 $(CHECKS)/clock_skew_probe.rpt)"
 
 ir-em:
 	mkdir -p $(CHECKS)
