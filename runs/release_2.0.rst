@@ -12,7 +12,7 @@ Release 2.0 is commit 099b525: release 1.2's function with clock gating througho
 Timing
 ======
 
-Worst slack of the chip's sign-off in ns; the clock-gating checks that the timer infers at every gate are among the setup and hold checks.
+Worst slack of the chip's sign-off in ns; the clock-gating checks that the timer infers at every gate are among the setup and hold checks. The figures are those of the release run's sign-off report (``report.json``, as the report excerpts give them). Four of them were first written here from an earlier run and were corrected in release 2.1: func typical +3.122, func fast +3.408, shift slow +16.590 and shift typical +17.913 ns.
 
 .. list-table::
    :header-rows: 1
@@ -27,19 +27,19 @@ Worst slack of the chip's sign-off in ns; the clock-gating checks that the timer
      - +0.134
    * - func
      - typ
-     - +3.122
+     - +2.954
      - +0.087
    * - func
      - fast
-     - +3.408
+     - +3.282
      - +0.051
    * - shift
      - slow
-     - +16.590
+     - +13.306 (``spi_miso``)
      - +0.134
    * - shift
      - typ
-     - +17.913
+     - +17.459
      - +0.087
    * - shift
      - fast

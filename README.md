@@ -17,7 +17,7 @@ Figures below come from the release run `release_2.0` at commit 099b525; runs/ru
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, routed lane, both modes, three corners | setup and hold not negative | setup +2.529 ns, hold +0.052 ns | lane sign-off, `--release` |
-| Core clock, routed chip, both modes, three corners (clock-gating checks included) | setup and hold not negative | func setup +0.127 ns, hold +0.051 ns; shift setup +16.590 ns, hold +0.026 ns | chip sign-off, `--release` |
+| Core clock, routed chip, both modes, three corners (clock-gating checks included) | setup and hold not negative | func setup +0.127 ns, hold +0.051 ns; shift setup +13.306 ns, hold +0.026 ns | chip sign-off, `--release` |
 | Flat timing across chip and lanes (own check) | not negative | func setup +0.120 ns, hold +0.134 ns at the slow corner; passing at both corners in both modes | `make own-checks` |
 | Lag of all codes, bins and channels | 10,000 cycles | 8,464 cycles at six lanes | sign-off bench figure |
 | All 64 tracks after the window closes | 120,000 cycles | 43,420 in the workload | sign-off bench figure |
