@@ -52,6 +52,11 @@ set lane_gap 14.40
 set lane_above_history 40.0
 set detector_channel 80.0
 
+# bank clock gates by enable group: at most 32 registers and 200 um a gate, at least the four-bit minimum
+set bank_gate_bits 32
+set bank_gate_span 200.0
+set bank_gate_min_bits 4
+
 # routing
 set signal_layers Metal1-Metal5
 

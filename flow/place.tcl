@@ -21,6 +21,7 @@ proc forwarded_clock_latency {} {
 # first placement, then the chains by location, then placement again along the chains
 global_placement -timing_driven -density $place_density
 if {$level eq "chip"} {
+    source flow/bank_gates.tcl
     source flow/spares.tcl
 }
 source flow/$::env(LEVEL)_scan.tcl
