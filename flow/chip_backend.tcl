@@ -3,7 +3,17 @@ set port_buffers 0
 
 # clock tree
 set cts_max_skew 0.25
-set cts_options {}
+# The tree of sg13g2_buf_16 alone, with no tree made later for hold (CTS-0957), had the fewest buffers and the
+# narrowest spread of the variants tried on the placed chip of release 2.1 (runs/release_2.1.rst).
+set cts_options {-buf_list {sg13g2_buf_16} -no_tree_balance}
+# then the own balancing across gated and ungated sinks and the lanes (flow/clock_balance.tcl)
+set clock_balance flow/clock_balance.tcl
+set balance_band 0.14
+set balance_late 0.03
+set balance_rounds 6
+set balance_reach 400.0
+set balance_wire_delay 0.0002
+set balance_delay_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_balance flow/chip_clocks.tcl
 set hold_margin 0.1
 # The global route's estimates read setup optimistic against the routed chip on sign-off's spread: on run

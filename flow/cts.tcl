@@ -5,6 +5,7 @@ read_db $results/3_place.odb
 read_sdc $sdc_func
 source $platform/setRC.tcl
 source tools/layout.tcl
+source flow/tree_report.tcl
 set_dont_use $dont_use
 
 # port buffers
@@ -23,6 +24,11 @@ build_clock_tree 8 $cts_max_skew $cts_options
 if {[info exists tree_balance]} {
     source $tree_balance
 }
+if {[info exists clock_balance]} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    source $clock_balance
+}
 
 # the port budgets follow the built tree: they are read again against the registers' mean clock arrival
 set ::clock_tree_built 1
@@ -30,6 +36,9 @@ read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 3
+if {$level eq "chip"} {
+    tree_report
+}
 
 # timing repair on the tree
 repair_design
@@ -44,6 +53,9 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 report_clock_skew -digits 3
+if {$level eq "chip"} {
+    tree_report
+}
 report_checks -path_delay max -format full_clock_expanded -fields {fanout capacitance slew} -digits 3 > $results/4_cts_timing.rpt
 report_checks -path_delay min -format full_clock_expanded -fields {fanout capacitance slew} -digits 3 >> $results/4_cts_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $results/4_cts_limits.rpt

@@ -1,0 +1,556 @@
+# Balancing of the built tree of clk_core across gated and ungated sinks and the lanes. The tree builder keeps
+# its bound within a branch, but the registers behind a bank gate (whose subtree it does not count) and the ends
+# of some long branches still end early or late against the rest. The sinks are every register clock pin of
+# clk_core, and each lane's registers, taken as its clock pin plus the lane's insertion delay from its timing
+# view (its shortest and longest clock path at the pin's slew). They are held to a band of balance_band ns
+# whose top is the latency that one sink in two hundred passes, set in the first round. In each round:
+#  - a group of sinks above the top by more than balance_late moves, with the buffer or bank gate that drives
+#    it, to an earlier tree net of the same gated domain within balance_reach um that has room for a load;
+#  - from the root down, where the whole subtree below a clock cell lies early and can be made later without
+#    passing the top, the cell is made smaller or gets a delay cell ahead of it, once for all of it; else its
+#    children are tried;
+#  - tree buffers left without loads are removed.
+# Expects estimate_parasitics, propagated clocks and lane_views.
+
+set balance_block [ord::get_db_block]
+set balance_dbu [$balance_block getDbUnitsPerMicron]
+set balance_half [expr {[lindex [[lindex [get_clocks clk_core] 0] waveform] 1] * 1e9}]
+
+# the lane's insertion delay tables from its slow view: index and values of the shortest and longest clock path
+proc balance_lane_tables {file} {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    set at [string first "lu_table_template(template_2)" $text]
+    if {$at < 0 || ![regexp {index_1\("([^"]+)"\)} [string range $text $at end] -> index]} {
+        error "no template_2 index in $file"
+    }
+    set tables [dict create]
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+        set at [string first "timing_type : $type;" $text]
+        if {$at < 0 || ![regexp {cell_rise\(template_2\)\s*.\s*values\("([^"]+)"\)} [string range $text $at end] -> values]} {
+            error "no $type table in $file"
+        }
+        dict set tables $type [split $values ,]
+    }
+    return [list [split $index ,] $tables]
+}
+lassign [balance_lane_tables $lane_views/corr_lane_slow_1p08V_125C.lib] balance_lane_index balance_lane_tables
+
+proc balance_interpolate {index values x} {
+    set last [expr {[llength $index] - 1}]
+    for {set i 0} {$i < $last - 1 && $x > [lindex $index [expr {$i + 1}]]} {incr i} {}
+    set x0 [lindex $index $i]
+    set x1 [lindex $index [expr {$i + 1}]]
+    set y0 [lindex $values $i]
+    set y1 [lindex $values [expr {$i + 1}]]
+    expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}
+}
+
+proc balance_lane_insertion {pin} {
+    set slew [get_property $pin slew_max_rise]
+    set low [balance_interpolate $::balance_lane_index [dict get $::balance_lane_tables min_clock_tree_path] $slew]
+    set high [balance_interpolate $::balance_lane_index [dict get $::balance_lane_tables max_clock_tree_path] $slew]
+    list $low $high
+}
+
+proc balance_latency {pin} {
+    set arrival [get_property $pin arrival_max_rise]
+    expr {$arrival >= $::balance_half ? $arrival - $::balance_half : $arrival}
+}
+
+proc balance_is_gate {inst} {
+    string match sg13g2_*gcp_* [[$inst getMaster] getName]
+}
+proc balance_is_buffer {inst} {
+    string match sg13g2_buf_* [[$inst getMaster] getName]
+}
+
+# the input pin of a cell of the clock network
+proc balance_input {inst} {
+    if {[balance_is_gate $inst]} {
+        return [$inst findITerm CLK]
+    }
+    return [$inst findITerm A]
+}
+
+# domain of a net: the clock gates above it, nearest first, and whether it is inverted; "" where the net does
+# not come from the clock pad through buffers, inverters and gates alone
+proc balance_domain {net} {
+    set key [$net getName]
+    if {[dict exists $::balance_domains $key]} {
+        return [dict get $::balance_domains $key]
+    }
+    set driver [$net getFirstOutput]
+    set domain ""
+    if {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_IOPadIn* $master] && [$inst getName] eq "u_pad_clk"} {
+            set domain [list {} 0]
+        } elseif {[balance_is_gate $inst] || [balance_is_buffer $inst] || [string match sg13g2_inv_* $master]} {
+            set above [balance_domain [[balance_input $inst] getNet]]
+            if {$above ne ""} {
+                lassign $above gates inverted
+                if {[balance_is_gate $inst]} {
+                    set gates [concat [list [$inst getName]] $gates]
+                } elseif {[string match sg13g2_inv_* $master]} {
+                    set inverted [expr {!$inverted}]
+                }
+                set domain [list $gates $inverted]
+            }
+        }
+    }
+    dict set ::balance_domains $key $domain
+    return $domain
+}
+
+# true if the net lies at or below the given instance in the tree
+proc balance_below {net inst} {
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set cell [$driver getInst]
+        if {$cell eq $inst} {
+            return 1
+        }
+        set master [[$cell getMaster] getName]
+        if {![balance_is_gate $cell] && ![balance_is_buffer $cell] && ![string match sg13g2_inv_* $master]} {
+            return 0
+        }
+        set net [[balance_input $cell] getNet]
+    }
+    return 0
+}
+
+proc balance_loads {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# the unit that moves a register: the buffer or gate that drives it, or the bank gate above a buffer that
+# hangs straight from that gate
+proc balance_unit {iterm} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+        return ""
+    }
+    set inst [$driver getInst]
+    if {![balance_is_buffer $inst] && ![balance_is_gate $inst]} {
+        return ""
+    }
+    if {[balance_is_buffer $inst]} {
+        set domain [balance_domain [[balance_input $inst] getNet]]
+        if {$domain eq ""} {
+            return ""
+        }
+        set nearest [lindex $domain 0 0]
+        if {[string match clockgate* $nearest]} {
+            # a buffer of a bank gate's own subtree: the gate moves
+            set inst [$::balance_block findInst $nearest]
+        }
+    }
+    if {[balance_is_gate $inst] && ![string match clockgate* [$inst getName]]} {
+        # a unit gate or the report clock's gate is the root of a domain and does not move
+        return ""
+    }
+    return $inst
+}
+
+# every register's latency, and the lanes' as their clock pin's plus their insertion delay
+proc balance_sinks {} {
+    set sinks {}
+    foreach pin [all_registers -clock clk_core -clock_pins] {
+        if {[lmap clock [get_property $pin clocks] {get_full_name $clock}] ne "clk_core"} {
+            continue
+        }
+        set name [get_full_name $pin]
+        set ref [get_property [get_property $pin instance] ref_name]
+        if {[string match RM_IHPSG13_* $ref]} {
+            continue
+        }
+        set latency [balance_latency $pin]
+        if {[get_property $pin arrival_max_rise] >= $::balance_half} {
+            # the forwarded clock's falling-edge register is set against the report registers
+            continue
+        }
+        if {$ref eq "corr_lane"} {
+            lassign [balance_lane_insertion $pin] low high
+            lappend sinks [list $name [expr {$latency + $low}] [expr {$latency + $high}]]
+        } elseif {![string match sg13g2_*gcp_* $ref]} {
+            lappend sinks [list $name $latency $latency]
+        }
+    }
+    return $sinks
+}
+
+proc balance_median {values} {
+    set sorted [lsort -real $values]
+    lindex $sorted [expr {[llength $sorted] / 2}]
+}
+
+# tree nets that may take a moved unit: outputs of clock buffers and bank gates of clk_core's domains
+proc balance_tree_nets {} {
+    set nets {}
+    foreach inst [$::balance_block getInsts] {
+        if {[balance_is_buffer $inst] && ([string match clkbuf_* [$inst getName]] || [string match balance_* [$inst getName]])} {
+            set net [[$inst findITerm X] getNet]
+        } elseif {[balance_is_gate $inst]} {
+            set net [[$inst findITerm GCLK] getNet]
+        } else {
+            continue
+        }
+        if {$net eq "NULL" || [balance_domain $net] eq ""} {
+            continue
+        }
+        # only nets inside the tree, whose loads are clock cells and lanes: a unit hung on a net that drives
+        # registers would make them later
+        set internal 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set load [$iterm getInst]
+                if {![balance_is_buffer $load] && ![balance_is_gate $load] && ![[$load getMaster] isBlock]} {
+                    set internal 0
+                    break
+                }
+            }
+        }
+        if {!$internal} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set output [expr {[balance_is_gate $inst] ? "GCLK" : "X"}]
+        lappend nets [list $net [balance_latency [get_pins [$inst getName]/$output]] $x $y $inst]
+    }
+    return $nets
+}
+
+proc balance_summary {label sinks} {
+    set lows [lmap sink $sinks {lindex $sink 1}]
+    set highs [lmap sink $sinks {lindex $sink 2}]
+    set low [tcl::mathfunc::min {*}$lows]
+    set high [tcl::mathfunc::max {*}$highs]
+    puts [format "clock balance %s: %d sinks, latency %.3f to %.3f, spread %.3f, median %.3f" \
+        $label [llength $sinks] $low $high [expr {$high - $low}] [balance_median $lows]]
+    return [expr {$high - $low}]
+}
+
+proc balance_remove_dangling {} {
+    set removed 0
+    set again 1
+    while {$again} {
+        set again 0
+        foreach inst [$::balance_block getInsts] {
+            if {![balance_is_buffer $inst] || !([string match clkbuf_* [$inst getName]] || [string match balance_* [$inst getName]])} {
+                continue
+            }
+            set net [[$inst findITerm X] getNet]
+            if {$net ne "NULL" && [balance_loads $net] > 0} {
+                continue
+            }
+            set input [[$inst findITerm A] getNet]
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+            incr removed
+            set again 1
+        }
+    }
+    return $removed
+}
+
+# the range of latencies below a tree net, whether it is fixed, and its sinks: its register and lane pins, and
+# those below the clock cells that it drives; a subtree that holds a pin hung on the tree for its own paths
+# (clkbuf_hang_*) is fixed
+proc balance_subtree {net} {
+    set key [$net getName]
+    if {[dict exists $::balance_ranges $key]} {
+        return [dict get $::balance_ranges $key]
+    }
+    set low 1e9
+    set high -1e9
+    set fixed 0
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set name [$inst getName]/[[$iterm getMTerm] getName]
+        if {[dict exists $::balance_sink_range $name]} {
+            lassign [dict get $::balance_sink_range $name] sink_low sink_high pin
+            set low [expr {min($low, $sink_low)}]
+            set high [expr {max($high, $sink_high)}]
+            lappend pins $pin
+            continue
+        }
+        if {[string match clkbuf_hang_* [$inst getName]]} {
+            set fixed 1
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        set output ""
+        if {[balance_is_buffer $inst]} {
+            set output [$inst findITerm X]
+        } elseif {[balance_is_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+            set output [$inst findITerm GCLK]
+        } elseif {[string match sg13g2_inv_* $master]} {
+            set output [$inst findITerm Y]
+        }
+        if {$output eq "" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        lassign [balance_subtree [$output getNet]] sub_low sub_high sub_fixed sub_pins
+        set low [expr {min($low, $sub_low)}]
+        set high [expr {max($high, $sub_high)}]
+        set fixed [expr {$fixed || $sub_fixed}]
+        lappend pins {*}$sub_pins
+    }
+    set range [list $low $high $fixed $pins]
+    dict set ::balance_ranges $key $range
+    return $range
+}
+
+# the cells that a tree net drives, with their input pins
+proc balance_children {net} {
+    set children {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {[balance_is_buffer $inst] || ([balance_is_gate $inst] && $pin eq "CLK") || [string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+            lappend children [list $inst $pin]
+        }
+    }
+    return $children
+}
+
+# the output net of a clock cell
+proc balance_output {inst} {
+    if {[balance_is_gate $inst]} {
+        return [[$inst findITerm GCLK] getNet]
+    }
+    if {[balance_is_buffer $inst]} {
+        return [[$inst findITerm X] getNet]
+    }
+    return [[$inst findITerm Y] getNet]
+}
+
+# the sinks' latency ranges by the database's name of their pin, for the subtree ranges
+proc balance_sink_map {sinks} {
+    set ::balance_sink_range [dict create]
+    foreach sink $sinks {
+        set iterm [$::balance_block findITerm [lindex $sink 0]]
+        if {$iterm eq "NULL"} {
+            error "clock balance: no pin [lindex $sink 0] in the database"
+        }
+        dict set ::balance_sink_range [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [list {*}[lrange $sink 1 2] [lindex $sink 0]]
+    }
+    set ::balance_ranges [dict create]
+}
+
+# latest and earliest latency now of the given sinks
+proc balance_measure {pins} {
+    set low 1e9
+    set high -1e9
+    foreach name $pins {
+        set pin [get_pins $name]
+        set latency [balance_latency $pin]
+        if {[get_property [get_property $pin instance] ref_name] eq "corr_lane"} {
+            lassign [balance_lane_insertion $pin] in_low in_high
+            set low [expr {min($low, $latency + $in_low)}]
+            set high [expr {max($high, $latency + $in_high)}]
+        } else {
+            set low [expr {min($low, $latency)}]
+            set high [expr {max($high, $latency)}]
+        }
+    }
+    list $low $high
+}
+
+# Early subtrees from the root down: where the whole subtree below a cell lies early, and it can be made later
+# without passing the band's top, that is done once for all of it; else the cell's children are tried. The
+# ways tried are smaller sizes of the cell itself, if it is a buffer, and a delay cell of each of
+# balance_delay_cells ahead of it; the one that leaves the subtree's earliest sink latest and its latest within
+# the band is kept.
+proc balance_early {net floor ceiling} {
+    set changed 0
+    foreach child [balance_children $net] {
+        lassign $child inst pin
+        set output [balance_output $inst]
+        if {$output eq "NULL"} {
+            continue
+        }
+        lassign [balance_subtree $output] low high fixed pins
+        if {$low >= $floor || ![llength $pins]} {
+            continue
+        }
+        if {$fixed || $high > $ceiling - 0.02} {
+            incr changed [balance_early $output $floor $ceiling]
+            continue
+        }
+        set name [$inst getName]
+        set master [$inst getMaster]
+        set best ""
+        set best_low $low
+        set results {}
+        if {[balance_is_buffer $inst]} {
+            foreach cell $::balance_delay_cells {
+                set smaller [[ord::get_db] findMaster $cell]
+                if {[$smaller getWidth] >= [$master getWidth]} {
+                    continue
+                }
+                $inst swapMaster $smaller
+                estimate_parasitics -placement
+                lassign [balance_measure $pins] new_low new_high
+                if {$new_high <= $ceiling && $new_low > $best_low} {
+                    set best [list size $cell]
+                    set best_low $new_low
+                }
+                lappend results [format "%s %.3f" $cell $new_low]
+            }
+            $inst swapMaster $master
+        }
+        lassign [$inst getLocation] x y
+        set buffer [insert_buffer -buffer_cell [lindex $::balance_delay_cells 0] -load_pins [get_pins $name/$pin] \
+            -location [list [expr {$x / double($::balance_dbu)}] [expr {$y / double($::balance_dbu)}]] \
+            -buffer_name balance_delay -net_name balance_delay]
+        set buffer_name [get_full_name $buffer]
+        foreach cell $::balance_delay_cells {
+            [$::balance_block findInst $buffer_name] swapMaster [[ord::get_db] findMaster $cell]
+            estimate_parasitics -placement
+            lassign [balance_measure $pins] new_low new_high
+            if {$new_high <= $ceiling && $new_low > $best_low} {
+                set best [list delay $cell]
+                set best_low $new_low
+            }
+            lappend results [format "delay %s %.3f" $cell $new_low]
+        }
+        if {[lindex $best 0] eq "delay"} {
+            [$::balance_block findInst $buffer_name] swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+            incr ::balance_added
+        } else {
+            remove_buffers [list $buffer_name]
+            if {[lindex $best 0] eq "size"} {
+                $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+                incr ::balance_resized
+            }
+        }
+        estimate_parasitics -placement
+        set ::balance_ranges [dict create]
+        if {$best eq ""} {
+            puts [format "clock balance: below %s %.3f to %.3f, nothing fits the band" $name $low $high]
+            incr changed [balance_early $output $floor $ceiling]
+        } else {
+            puts [format "clock balance: below %s %.3f to %.3f: %s, earliest now %.3f" $name $low $high $best $best_low]
+            incr changed
+        }
+    }
+    return $changed
+}
+
+set balance_added 0
+set balance_resized 0
+set balance_moved 0
+set balance_removed 0
+set balance_root [[[$balance_block findInst u_pad_clk] findITerm p2c] getNet]
+for {set round 1} {$round <= $balance_rounds} {incr round} {
+    set ::balance_domains [dict create]
+    set sinks [balance_sinks]
+    balance_summary "round $round" $sinks
+    # the band: its top at the register that only one in two hundred passes, its bottom balance_band below
+    # once per level: a later pass, after pins were hung on the tree, keeps the first pass's band
+    if {![info exists ::balance_ceiling]} {
+        set highs [lsort -real [lmap sink $sinks {lindex $sink 2}]]
+        set ::balance_ceiling [lindex $highs [expr {int([llength $highs] * 0.995)}]]
+    }
+    set ceiling $::balance_ceiling
+    set floor [expr {$ceiling - $balance_band}]
+    balance_sink_map $sinks
+
+    # late groups: each unit to a nearby net of its domain that is earlier by up to the excess
+    set groups [dict create]
+    foreach sink $sinks {
+        set iterm [$balance_block findITerm [lindex $sink 0]]
+        if {$iterm eq "NULL"} {
+            continue
+        }
+        set unit [balance_unit $iterm]
+        if {$unit ne ""} {
+            dict lappend groups $unit $sink
+        }
+    }
+    set tree_nets [balance_tree_nets]
+    set taken [dict create]
+    set moves 0
+    foreach unit [dict keys $groups] {
+        set members [dict get $groups $unit]
+        set low [tcl::mathfunc::min {*}[lmap sink $members {lindex $sink 1}]]
+        set high [tcl::mathfunc::max {*}[lmap sink $members {lindex $sink 2}]]
+        if {$high <= $ceiling + $balance_late} {
+            continue
+        }
+        set input [balance_input $unit]
+        set pin [get_pins [$unit getName]/[[$input getMTerm] getName]]
+        set current [$input getNet]
+        set domain [balance_domain $current]
+        set input_arrival [balance_latency $pin]
+        lassign [$unit getLocation] ux uy
+        set best ""
+        set best_gain 0
+        foreach entry $tree_nets {
+            lassign $entry net arrival x y driver
+            if {$net eq $current || [dict exists $taken $net] || [balance_loads $net] >= 8} {
+                continue
+            }
+            set distance [expr {(abs($x - $ux) + abs($y - $uy)) / double($balance_dbu)}]
+            if {$distance > $balance_reach} {
+                continue
+            }
+            set gain [expr {$input_arrival - $arrival - $distance * $balance_wire_delay}]
+            if {$gain <= $best_gain || $low - $gain < $floor || [balance_domain $net] ne $domain || [balance_below $net $unit]} {
+                continue
+            }
+            set best $net
+            set best_gain $gain
+        }
+        set note [format "clock balance: %s %d sinks %.3f to %.3f" [$unit getName] [llength $members] $low $high]
+        if {$best ne ""} {
+            puts "$note: late, to [$best getName], [format %.3f $best_gain] earlier by estimate"
+            dict set taken $best 1
+            dict set taken $current 1
+            $input disconnect
+            $input connect $best
+            incr moves
+            incr balance_moved
+        } else {
+            puts "$note: late, no earlier net in reach"
+        }
+    }
+    if {$moves} {
+        estimate_parasitics -placement
+        set ::balance_ranges [dict create]
+    }
+
+    # early subtrees
+    incr moves [balance_early $balance_root $floor $ceiling]
+    incr balance_removed [balance_remove_dangling]
+    puts "clock balance round $round: band [format %.3f $floor] to [format %.3f $ceiling], $moves subtrees moved or delayed"
+    detailed_placement
+    estimate_parasitics -placement
+    if {$moves == 0} {
+        break
+    }
+}
+set ::balance_domains [dict create]
+set balance_spread [balance_summary "after $balance_moved moves, $balance_added delay cells, $balance_resized resized, $balance_removed buffers removed" [balance_sinks]]
