@@ -38,12 +38,13 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 # buffering toward the output pads beyond the last row of the core, so the ECO sizes cells for setup and
 # buffers for hold alone.
 # The ECO extracts each corner at sign-off's spread (flow/rc.tcl). On run chip_irq_budget its 20 worst setup
-# ends read 0.12 ns worse to 0.014 ns better than sign-off's, and its 20 worst hold ends within 0.005 ns, so
-# setup aims 0.1 ns above zero and hold 0.05 ns in both modes, against fill and later small edits.
-set eco_hold_margin 0.05
+# ends read 0.12 ns worse to 0.014 ns better than sign-off's, and its 20 worst hold ends within 0.005 ns.
+# Release 2.0 signed off with +0.127 ns of setup and +0.051 ns of hold, so the aims lie above those floors by
+# at least that difference: setup 0.15 ns and hold 0.06 ns in both modes.
+set eco_hold_margin 0.06
 set hold_delay_cell sg13g2_dlygate4sd3_1
 set macro_output_buffer sg13g2_buf_4
-set eco_setup_margin 0.1
+set eco_setup_margin 0.15
 set eco_repair_options {no_design_repair sizes_only}
 
 # ports on the Metal5 of their pad's pin: signals stay at Metal5 and below, ports too

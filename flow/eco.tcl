@@ -75,6 +75,79 @@ if {$mode eq "shift"} {
     puts "eco shift: [llength $reset_nets] reset nets kept"
 }
 
+# Shift mode's hold at the input pads. In shift the test clock replaces the converter clock, and the registers
+# that a converter pad reaches are clocked some 1.5 to 2.8 ns after the pad's earliest input, at the chain heads'
+# scan inputs and at the capture registers' D pins alike; the repair's buffers after the pad's fork gained nothing
+# there. Each input pad whose ends miss the hold margin gets delay cells once, on its own net between the pad
+# and its first fork, as many as its worst end needs at the corner where it is worst; they are counted by pad. Returns the
+# count of cells added.
+proc pad_hold_delays {pass} {
+    # every input port's worst hold end: a port's worst path need not be the worst path of any end
+    set worst [dict create]
+    foreach port [get_ports -filter "direction == input"] {
+        set name [get_full_name $port]
+        set slack [worst_port_hold $name]
+        if {$slack ne "" && $slack < $::eco_hold_margin} {
+            dict set worst $name $slack
+        }
+    }
+    set block [ord::get_db_block]
+    set added 0
+    foreach port [lsort -dictionary [dict keys $worst]] {
+        set pad [$block findInst u_pad_[string map {[ _ ] {}} $port]]
+        if {$pad eq "NULL"} {
+            error "no pad cell for input $port"
+        }
+        set net [[$pad findITerm p2c] getNet]
+        lassign [[$pad findITerm p2c] getAvgXY] - x y
+        set dbu [$block getDbUnitsPerMicron]
+        set cells 0
+        # one cell, then as many as the measured gain of the first says, then one at a time
+        for {set round 0} {$round < 12} {incr round} {
+            set slack [worst_port_hold $port]
+            if {$slack >= $::eco_hold_margin} {
+                break
+            }
+            if {$round == 1} {
+                set step [expr {max(0.05, $first_slack_gain)}]
+                set count [expr {max(1, int(floor(($::eco_hold_margin - $slack) / $step)))}]
+            } else {
+                set count 1
+            }
+            for {set i 0} {$i < $count} {incr i} {
+                insert_buffer -buffer_cell $::hold_delay_cell -net [$net getName] \
+                    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                    -buffer_name pad_hold -net_name pad_hold
+                incr cells
+            }
+            if {$round == 0} {
+                set first_slack_gain [expr {[worst_port_hold $port] - $slack}]
+            }
+        }
+        set final [worst_port_hold $port]
+        puts [format "eco shift pad hold %s: %s, %d delay cells, worst hold %.3f ns before, %.3f ns after" \
+            $port $pass $cells [dict get $worst $port] $final]
+        dict incr ::pad_hold_cells $port $cells
+        incr added $cells
+    }
+    if {$added} {
+        detailed_placement
+    }
+    return $added
+}
+
+# worst hold slack of the paths from an input port, "" where none is timed
+proc worst_port_hold {port} {
+    set slacks [lmap path [find_timing_paths -path_delay min -from [get_ports $port] -group_path_count 1 -endpoint_path_count 1] {
+        get_property $path slack
+    }]
+    if {![llength $slacks]} {
+        return ""
+    }
+    tcl::mathfunc::min {*}$slacks
+}
+set pad_hold_cells [dict create]
+
 # what the route left, at both corners
 set before [remaining before]
 set timing_misses [expr {[dict get $before setup_ends] + [dict get $before hold_ends] + [dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout]}]
@@ -94,32 +167,17 @@ if {$timing_misses > 0 || [dict get $before hold_slack] < $eco_hold_margin || [d
         }
     }
     set middle $before
+    if {$mode eq "shift" && [info exists hold_delay_cell]} {
+        pad_hold_delays first
+    }
     if {[dict get $before hold_slack] < $eco_hold_margin} {
         routed_hold_repair $eco_hold_margin $rules_early $eco_repair_options
         set middle [remaining hold]
     }
-
-    # Ends that the repair's rounds leave sit on nets that also feed other ends, where a buffer ahead of the
-    # fork gains nothing (shift mode's converter inputs at the test clock's deep tree). Each gets delay cells
-    # at its own pin, one for each 0.3 ns short, up to four. Only shift mode, whose setup has 12 ns to spare,
-    # takes them, and only at levels that name a delay cell.
     if {$mode eq "shift" && [info exists hold_delay_cell] && ([dict get $middle hold_ends] > 0 || [dict get $middle hold_slack] < $eco_hold_margin)} {
-        set padded 0
-        foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 200 -endpoint_path_count 1] {
-            set pin [get_full_name [get_property $path endpoint]]
-            if {![string match */* $pin]} {
-                continue
-            }
-            set short [expr {$eco_hold_margin - [get_property $path slack]}]
-            set cells [expr {min(4, int(ceil($short / 0.3)))}]
-            for {set cell 0} {$cell < $cells} {incr cell} {
-                insert_buffer -buffer_cell $hold_delay_cell -load_pins $pin -buffer_name hold_pad -net_name hold_pad
-                incr padded
-            }
+        if {[pad_hold_delays again]} {
+            set middle [remaining padded]
         }
-        detailed_placement
-        puts "eco $mode: $padded delay cells at the pins of the ends that hold repair left"
-        set middle [remaining padded]
     }
     set late_misses [expr {[dict get $middle setup_ends] + [dict get $middle slew] + [dict get $middle capacitance] + [dict get $middle fanout]}]
     if {$late_misses > 0 || [dict get $middle setup_slack] < $eco_setup_margin} {
@@ -157,8 +215,13 @@ if {$timing_misses > 0 || [dict get $before hold_slack] < $eco_hold_margin || [d
     global_connect
 }
 
+# cells put in after the last routed repair (macro output buffers, pad delay cells) are routed here
+if {[wiring_faults] > 0} {
+    detailed_route
+}
+
 # antennas and router markers left on the routed wires
-if {[dict get $before antennas] > 0} {
+if {[dict get $before antennas] > 0 || [check_antennas] > 0} {
     repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
     detailed_route
 }
@@ -220,6 +283,9 @@ set handle [open $results/$stage.rpt w]
 puts $handle "before $before"
 puts $handle "after $after"
 puts $handle "router markers $markers"
+foreach port [lsort -dictionary [dict keys $pad_hold_cells]] {
+    puts $handle "pad hold delay cells $port [dict get $pad_hold_cells $port]"
+}
 close $handle
 
 write_db $results/$stage.odb
