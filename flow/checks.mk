@@ -10,12 +10,12 @@ FLAT_RUNS := func:slow_1p08V_125C func:fast_1p32V_m40C shift:slow_1p08V_125C shi
 UTILIZATION_LEFS = $(addprefix $(PLATFORM)/lef/,sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef \
 	RM_IHPSG13_1P_512x64_c2_bm_bist.lef RM_IHPSG13_1P_256x64_c2_bm_bist.lef)
 
-.PHONY: own-checks flat-timing ir-em utilization clock-skew clock-skew-selftest
+.PHONY: own-checks flat-timing ir-em utilization clock-skew clock-skew-selftest common-path
 
 # all of them, each one even after another has failed
 own-checks:
 	@failed=0; \
-	for check in flat-timing ir-em utilization clock-skew clock-skew-selftest; do $(MAKE) --no-print-directory $$check || failed=1; done; \
+	for check in flat-timing ir-em utilization clock-skew clock-skew-selftest common-path; do $(MAKE) --no-print-directory $$check || failed=1; done; \
 	exit $$failed
 
 # one router run for each mode and corner, because with several corners loaded a generated clock's latency mixes them
@@ -57,6 +57,15 @@ clock-skew-selftest:
 		[ $$status = 1 ] || { echo "clock skew selftest: exit $$status with the probe, 1 expected"; exit 1; }
 	grep -q '^FAIL register skew' $(CHECKS)/clock_skew_probe.rpt
 	@echo "clock skew selftest: $$(tail -n 1 $(CHECKS)/clock_skew_probe.rpt)"
+
+# the clock path shared by launch and capture on the worst path of each bus between differently gated units
+common-path:
+	mkdir -p $(CHECKS)
+	rm -f $(CHECKS)/common_path.rpt
+	CHIP_SIGNOFF=$(CHIP_SIGNOFF) LANE_SIGNOFF=$(LANE_SIGNOFF) LANES=$(LANES) OUT=$(CHECKS)/common_path \
+		timeout $(CHECK_TIMEOUT) $(LAYOUT) flow/common_path.tcl > $(CHECKS)/common_path.log 2>&1 \
+		|| { tail -n 5 $(CHECKS)/common_path.log; exit 1; }
+	cat $(CHECKS)/common_path.rpt
 
 ir-em:
 	mkdir -p $(CHECKS)
