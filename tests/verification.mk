@@ -8,8 +8,15 @@ LOCKSTEP_JOBS ?= 4
 # leaves the parameter UNIT_GATES_OPEN out, for an RTL that does not have it
 LOCKSTEP_DEFINES ?=
 
-.PHONY: lockstep lockstep-cases lockstep-faults
-.SECONDARY: $(LOCKSTEP)/obj/Vlockstep_tb
+# the system testbench's own runs, with both copies behind its pads
+LOCKSTEP_BENCH := $(LOCKSTEP)/bench
+LOCKSTEP_BENCH_RUNS := resets spi random_start
+LOCKSTEP_BENCH_SOURCES := $(wildcard rtl/*.v tests/models/*.v tb/*.sv) tests/models/models.f tests/lockstep/bench.f \
+	tests/lockstep/bench_objects.mk tests/lockstep/lockstep_pair.vlt tests/lockstep/lockstep_pair.sv tests/lockstep/lockstep_main.cpp
+lockstep_plusargs_random_start := +verilator+rand+reset+2
+
+.PHONY: lockstep lockstep-cases lockstep-bench lockstep-runs lockstep-faults
+.SECONDARY: $(LOCKSTEP)/obj/Vlockstep_tb $(LOCKSTEP_BENCH)/obj/Vmerano_tb
 
 $(LOCKSTEP)/obj/Vlockstep_tb: $(LOCKSTEP_SOURCES)
 	mkdir -p $(@D)
@@ -22,34 +29,75 @@ $(LOCKSTEP)/%.passed: $(LOCKSTEP)/obj/Vlockstep_tb tests/cases/%.stim tests/case
 	grep -q '^LOCKSTEP PASS $*:' $(LOCKSTEP)/$*.log
 	touch $@
 
+# the testbench instantiates merano_chip, so the chip's top is compiled as merano_chip_copy and
+# tests/lockstep/lockstep_pair.sv takes its name
+$(LOCKSTEP_BENCH)/files.f: rtl/files.f rtl/merano_chip.v
+	mkdir -p $(@D)
+	sed 's/^module merano_chip\b/module merano_chip_copy/' rtl/merano_chip.v > $(@D)/merano_chip_copy.v
+	grep -q '^module merano_chip_copy\b' $(@D)/merano_chip_copy.v
+	sed 's|^rtl/merano_chip.v$$|$(@D)/merano_chip_copy.v|' rtl/files.f > $@
+	grep -q '^$(@D)/merano_chip_copy.v$$' $@
+
+# lockstep_main.cpp replaces the generated main, so the build is --exe rather than --binary
+$(LOCKSTEP_BENCH)/obj/Vmerano_tb: $(LOCKSTEP_BENCH)/files.f $(LOCKSTEP_BENCH_SOURCES)
+	mkdir -p $(@D)
+	$(subst --binary,--cc --exe --build,$(VERILATE)) $(LOCKSTEP_DEFINES) -MAKEFLAGS "-f $(CURDIR)/tests/lockstep/bench_objects.mk" \
+		-f tests/models/models.f -f $< -f tests/lockstep/bench.f --top-module merano_tb -Mdir $(@D) > $(LOCKSTEP_BENCH)/build.log 2>&1 \
+		|| { tail -n 30 $(LOCKSTEP_BENCH)/build.log; false; }
+
+$(LOCKSTEP_BENCH)/%.passed: $(LOCKSTEP_BENCH)/obj/Vmerano_tb
+	rm -f $@
+	$(call run_bench,$<,$(LOCKSTEP_BENCH)/$*.log,+test=$* $(lockstep_plusargs_$*))
+	grep -q '^BENCH PASS' $(LOCKSTEP_BENCH)/$*.log
+	grep -q '^LOCKSTEP PASS $*:' $(LOCKSTEP_BENCH)/$*.log
+	touch $@
+
 lockstep-cases: $(foreach case,$(LOCKSTEP_CASES),$(LOCKSTEP)/$(case).passed)
 
-# passes only if every case ran and matched; the summary line is printed either way
+lockstep-bench: $(foreach run,$(LOCKSTEP_BENCH_RUNS),$(LOCKSTEP_BENCH)/$(run).passed)
+
+lockstep-runs: lockstep-cases lockstep-bench
+
+# passes only if every case and testbench run ran and matched; the summary line is printed either way.
+# The testbench's build runs beside the cases.
 lockstep: $(LOCKSTEP)/obj/Vlockstep_tb
 	@start=$$(date +%s); \
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory --keep-going -j $(LOCKSTEP_JOBS) lockstep-cases; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory --keep-going -j $(LOCKSTEP_JOBS) lockstep-runs; \
 	passed=0; failed=""; \
 	for case in $(LOCKSTEP_CASES); do \
 		if [ -f $(LOCKSTEP)/$$case.passed ]; then passed=$$((passed + 1)); else failed="$$failed $$case"; fi; \
 	done; \
+	runs=0; \
+	for run in $(LOCKSTEP_BENCH_RUNS); do \
+		if [ -f $(LOCKSTEP_BENCH)/$$run.passed ]; then runs=$$((runs + 1)); else failed="$$failed +test=$$run"; fi; \
+	done; \
 	seconds=$$(( $$(date +%s) - start )); \
+	counts="$$passed of $(words $(LOCKSTEP_CASES)) cases and $$runs of $(words $(LOCKSTEP_BENCH_RUNS)) testbench runs"; \
 	if [ -z "$$failed" ]; then \
-		echo "LOCKSTEP PASS: $$passed of $(words $(LOCKSTEP_CASES)) cases matched in every cycle, $$seconds s"; \
+		echo "LOCKSTEP PASS: $$counts matched in every cycle, $$seconds s"; \
 	else \
-		grep -h '^LOCKSTEP FAIL' $(LOCKSTEP)/*.log 2>/dev/null; \
-		echo "LOCKSTEP FAIL: $$passed of $(words $(LOCKSTEP_CASES)) cases matched, failed:$$failed, $$seconds s"; \
+		grep -h '^LOCKSTEP FAIL' $(foreach case,$(LOCKSTEP_CASES),$(LOCKSTEP)/$(case).log) \
+			$(foreach run,$(LOCKSTEP_BENCH_RUNS),$(LOCKSTEP_BENCH)/$(run).log) 2>/dev/null; \
+		echo "LOCKSTEP FAIL: $$counts matched, failed:$$failed, $$seconds s"; \
 		false; \
 	fi
 
-# the compare must fail on a copy that differs: an output forced and a declaration dropped inside
+# the compare must fail on a copy that differs: an output forced and a declaration dropped inside, a
+# declaration dropped in the testbench's resets run, and the random start left apart in the two copies
 LOCKSTEP_FAULT_CASE := code_en_lanes
 
-lockstep-faults: $(LOCKSTEP)/obj/Vlockstep_tb
+lockstep-faults: $(LOCKSTEP)/obj/Vlockstep_tb $(LOCKSTEP_BENCH)/obj/Vmerano_tb
 	! $< +case=$(LOCKSTEP_FAULT_CASE) +force_cycle=150000 > $(LOCKSTEP)/fault_output.log 2>&1
 	grep -q '^LOCKSTEP FAIL $(LOCKSTEP_FAULT_CASE): cycle 150000 .*irq is 0 with the gates open and 1 as built' $(LOCKSTEP)/fault_output.log
 	! $< +case=$(LOCKSTEP_FAULT_CASE) +drop_declaration=3 > $(LOCKSTEP)/fault_declaration.log 2>&1
 	grep -q '^LOCKSTEP FAIL $(LOCKSTEP_FAULT_CASE): cycle .* rpt_' $(LOCKSTEP)/fault_declaration.log
-	@echo "LOCKSTEP FAULTS SEEN: $$(grep -h '^LOCKSTEP FAIL' $(LOCKSTEP)/fault_output.log $(LOCKSTEP)/fault_declaration.log | wc -l) of 2"
+	! $(word 2,$^) +verilator+seed+$(CI_SEED) +test=resets +drop_declaration=2 > $(LOCKSTEP_BENCH)/fault_resets.log 2>&1
+	grep -q '^LOCKSTEP FAIL resets: cycle .* rpt_' $(LOCKSTEP_BENCH)/fault_resets.log
+	! $(word 2,$^) +verilator+seed+$(CI_SEED) +test=random_start $(lockstep_plusargs_random_start) +separate_start \
+		> $(LOCKSTEP_BENCH)/fault_start.log 2>&1
+	grep -q '^LOCKSTEP FAIL random_start: cycle -2 .*the copies start apart' $(LOCKSTEP_BENCH)/fault_start.log
+	@echo "LOCKSTEP FAULTS SEEN: $$(grep -h '^LOCKSTEP FAIL' $(LOCKSTEP)/fault_output.log $(LOCKSTEP)/fault_declaration.log \
+		$(LOCKSTEP_BENCH)/fault_resets.log $(LOCKSTEP_BENCH)/fault_start.log | wc -l) of 4"
 
 # unit benches of the five unit gate enables, built and run as unit benches; det and rptq run again on
 # gate_tracker, for RST_CORR held with the detector's gate closed and for the track reports

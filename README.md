@@ -41,7 +41,7 @@ Open at this commit:
 - The cell count is about 1.4 times the 31,000 of the requirements (43,017 at synthesis); the locked plan's figure is 52,000.
 - Shift-mode hold at the converter pads is closed by 362 delay cells that the routed stage puts at the pins of the ends that hold repair left, since the repair's buffers ahead of the shared pad nets gained nothing.
 - Three chip mutants survive: the measurement gate's term `meas_active` stuck at 1 (the gate stays open, which no output shows; the gate's unit bench now fails on it), the step counter of `serial_mult` held at zero (output-equivalent) and the SPI request synchroniser's first stage without reset. One lane mutant survives ("first is never reset", runs/lane_mutants.rst).
-- The lock-step run covers every case file but not the locked bench's own runs (`resets`, `spi`, `random_start`), which have no case file. A track read cannot be placed in the exact cycle that tracking ends, and no case resets the correlator block in an exact cycle of a lag.
+- A track read cannot be placed in the exact cycle that tracking ends, and no case resets the correlator block in an exact cycle of a lag.
 - The gated-register check finds an enable by evaluating up to ten levels of logic before each register. A hold multiplexer that synthesis folds into the data multiplexer, or a hold on two signals, is not seen as an enable, so such a bank left ungated would pass the check.
 - The equivalence proof of the placed chip leaves the 27 spare flops out (their D is tied and they only shift); sign-off's own equivalence check reads them.
 - The stricter copy of the kit's antenna deck was not run on release 2.0's GDS.
@@ -57,7 +57,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-`make ci` took 950 s in a fresh clone at 099b525 with an empty HOME, beside the release run (10 parts passed). It checks the case files against the model, runs the unit testbenches (the five gate enable benches among them) and the four-state reset check, runs the lock-step run of every case and the gate benches' fault runs, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, builds both levels through placement with their stage and floorplan checks, counts gated and ungated registers of the synthesised chip (and sees that check fail on a bad netlist), shifts every scan chain, runs early sign-off on each placed level and proves the placed netlists equal to the RTL. Other targets:
+`make ci` took 950 s in a fresh clone at 099b525 with an empty HOME, beside the release run (10 parts passed). It checks the case files against the model, runs the unit testbenches (the five gate enable benches among them) and the four-state reset check, runs the lock-step run of every case and of the testbench's runs `resets`, `spi` and `random_start` and the fault runs of the lock-step run and the gate benches, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, builds both levels through placement with their stage and floorplan checks, counts gated and ungated registers of the synthesised chip (and sees that check fail on a bad netlist), shifts every scan chain, runs early sign-off on each placed level and proves the placed netlists equal to the RTL. Other targets:
 
     make lane chip               both levels through placement (LANES=6 by default)
     make lane-final chip-final   both levels routed, with GDS, seal ring, fill and pictures (about 10 minutes)
@@ -67,7 +67,8 @@ The test command, which CI runs through `.ci/run`, is:
                                  the routed netlists, the generated documents and the hand-off views; logs and times
                                  in build/release
     make clock-gating            gated and ungated registers of the synthesised chip by unit (build/checks)
-    make lockstep                every case in a copy with the unit gates held open and in the chip as built
+    make lockstep                every case and the testbench's resets, spi and random_start runs in a copy with the
+                                 unit gates held open and in the chip as built
     make own-checks              flat timing across both levels, static IR and DC current, utilization
     make bus-plan pad-list RUN_NAME=NAME   doc/bus_plan.rst and doc/pads.rst from the routed chip
     make handoff RUN_NAME=NAME   GDS, LEF, Liberty, netlists (also with supplies), SPEF and SDC in build/handoff,
