@@ -80,7 +80,7 @@ $(CHIP)/1_floorplan.odb: $(CHIP)/synth.v constraints/chip_func.sdc $(LANE_VIEWS)
 $(CHIP)/2_pdn.odb: $(CHIP)/1_floorplan.odb flow/chip_pdn.tcl
 	RESULTS=$(CHIP) LANE_VIEWS=$(LANE_VIEWS) $(LAYOUT) flow/chip_pdn.tcl 2>&1 | tee $(CHIP)/2_pdn.log
 
-$(CHIP)/3_place.odb: $(CHIP)/2_pdn.odb flow/place.tcl flow/spares.tcl flow/chip_scan.tcl flow/scan_stitch.tcl flow/sdc_checks.tcl flow/checks.tcl constraints/chip_func.sdc
+$(CHIP)/3_place.odb: $(CHIP)/2_pdn.odb flow/place.tcl flow/bank_gates.tcl flow/spares.tcl flow/chip_scan.tcl flow/scan_stitch.tcl flow/sdc_checks.tcl flow/checks.tcl constraints/chip_func.sdc
 	RESULTS=$(CHIP) LANE_VIEWS=$(LANE_VIEWS) LEVEL=chip $(LAYOUT) flow/place.tcl 2>&1 | tee $(CHIP)/3_place.log
 
 $(CHIP)/3_place.checked: $(CHIP)/3_place.odb flow/check_floorplan.tcl flow/shift_timing.tcl constraints/chip_shift.sdc

@@ -19,7 +19,7 @@ chip-final: $(CHIP)/final.gds runs/pictures/chip_route.png
 build/%/4_cts.odb: build/%/3_place.odb flow/cts.tcl flow/%_backend.tcl
 	RESULTS=build/$* LEVEL=$* LANE_VIEWS=$(LANE_VIEWS) $(LAYOUT) flow/cts.tcl 2>&1 | tee build/$*/4_cts.log
 
-$(CHIP)/4_cts.odb: flow/chip_clocks.tcl
+$(CHIP)/4_cts.odb: flow/chip_clocks.tcl flow/clock_balance.tcl flow/tree_report.tcl flow/chip_reset_clock.tcl
 $(LANE)/5_1_grt.odb: flow/lane_input_diodes.tcl
 $(CHIP)/5_1_grt.odb: flow/irq_reset_tap.tcl
 

@@ -3,8 +3,10 @@ set port_buffers 0
 
 # clock tree
 set cts_max_skew 0.25
-# The tree of sg13g2_buf_16 alone, with no tree made later for hold (CTS-0957), had the fewest buffers and the
-# narrowest spread of the variants tried on the placed chip of release 2.1 (runs/release_2.1.rst).
+# The tree of sg13g2_buf_16 alone, with no tree made later for hold (CTS-0957), was the only variant of those
+# tried on release 2.1's placed chip whose registers stayed within 0.25 ns after routing (runs/release_2.1.rst).
+# Smaller buffers in the tree or at the leaves saved up to 3.4 mW of clock power but spread the registers over
+# 0.27 to 0.33 ns once routed.
 set cts_options {-buf_list {sg13g2_buf_16} -no_tree_balance}
 # then the own balancing across gated and ungated sinks and the lanes (flow/clock_balance.tcl)
 set clock_balance flow/clock_balance.tcl
@@ -15,6 +17,8 @@ set balance_reach 400.0
 set balance_wire_delay 0.0002
 set balance_delay_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_balance flow/chip_clocks.tcl
+# after the balancing, the core reset synchroniser's register with the mean register (flow/chip_reset_clock.tcl)
+set tree_after_balance flow/chip_reset_clock.tcl
 set hold_margin 0.1
 # The global route's estimates read setup optimistic against the routed chip on sign-off's spread: on run
 # chip_irq_tap by a median of 0.126 ns over the 200 worst ends, 0.310 ns at the 95th percentile and 0.562 ns at

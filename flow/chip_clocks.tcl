@@ -53,21 +53,24 @@ proc in_phase {net} {
 }
 
 # tree nets by the arrival at their driver's output
-set tree_nets {}
-foreach inst [$block getInsts] {
-    if {![string match "clkbuf_*" [$inst getName]]} {
-        continue
+proc collect_tree_nets {} {
+    set ::tree_nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match "clkbuf_*" [$inst getName]]} {
+            continue
+        }
+        set output [$inst findITerm X]
+        if {$output eq "NULL"} {
+            set output [$inst findITerm Y]
+        }
+        set net [$output getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] > 8 || ![in_phase $net]} {
+            continue
+        }
+        lappend ::tree_nets [list $net [latency [$inst getName]/[[$output getMTerm] getName]] [$inst getLocation]]
     }
-    set output [$inst findITerm X]
-    if {$output eq "NULL"} {
-        set output [$inst findITerm Y]
-    }
-    set net [$output getNet]
-    if {[llength [$net getITerms]] > 8 || ![in_phase $net]} {
-        continue
-    }
-    lappend tree_nets [list $net [latency [$inst getName]/[[$output getMTerm] getName]] [$inst getLocation]]
 }
+collect_tree_nets
 
 # the nearest tree net, of those not yet tried, whose arrival with the new buffer comes within 30 ps of the target
 proc nearest_tree_net {x y target tried} {

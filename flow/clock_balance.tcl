@@ -269,7 +269,7 @@ proc balance_remove_dangling {} {
 
 # the range of latencies below a tree net, whether it is fixed, and its sinks: its register and lane pins, and
 # those below the clock cells that it drives; a subtree that holds a pin hung on the tree for its own paths
-# (clkbuf_hang_*) is fixed
+# (clkbuf_hang_*) of an SRAM or the forwarded clock is fixed
 proc balance_subtree {net} {
     set key [$net getName]
     if {[dict exists $::balance_ranges $key]} {
@@ -293,7 +293,13 @@ proc balance_subtree {net} {
             continue
         }
         if {[string match clkbuf_hang_* [$inst getName]]} {
-            set fixed 1
+            # an SRAM's or the forwarded clock's pin is set against its own paths; other hung pins move along
+            foreach load [[[$inst findITerm X] getNet] getITerms] {
+                set cell [$load getInst]
+                if {[$load isInputSignal] && ([[$cell getMaster] isBlock] || [string match sg13g2_inv_* [[$cell getMaster] getName]])} {
+                    set fixed 1
+                }
+            }
             continue
         }
         set master [[$inst getMaster] getName]
@@ -387,6 +393,9 @@ proc balance_early {net floor ceiling} {
     set changed 0
     foreach child [balance_children $net] {
         lassign $child inst pin
+        if {[string match clkbuf_hang_* [$inst getName]]} {
+            continue
+        }
         set output [balance_output $inst]
         if {$output eq "NULL"} {
             continue

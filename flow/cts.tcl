@@ -29,6 +29,9 @@ if {[info exists clock_balance]} {
     estimate_parasitics -placement
     source $clock_balance
 }
+if {[info exists tree_after_balance]} {
+    source $tree_after_balance
+}
 
 # the port budgets follow the built tree: they are read again against the registers' mean clock arrival
 set ::clock_tree_built 1
