@@ -59,3 +59,7 @@ release_1.2_1686941,all,6,final (release sign-off),0.046,0.000,0.066,,0,929016,"
 chip_r20_place,chip,6,place,,,,,,2025304,"release 2.0's frozen RTL (b2f4764) with spares, placed on release 1.1's outline: 860,379 um2 of chip cells, 2,025,304 um2 with lanes and SRAMs, 51.3% of the old core; sets the outline of 2,654 um square for 52%"
 chip_r20_record,chip,6,final (sign-off --record),0.127,0.000,0.026,,,903320,"the routed chip of release 2.0 on its new outline (final DEF dd695fa5): every check but the decks passed, figures recorded in runs/signoff.csv; power 69.18 mW; IR VDD 0.842%, VSS 0.766%"
 release_2.0_099b525,all,6,final (release sign-off),0.127,0.000,0.026,,0,903320,"the release: make signoff in a fresh clone at 099b525, 2,197 s, every step passed: lane and chip SIGNOFF PASS with --release (28 and 31 checks), own checks (flat timing, IR and current, utilization), gate count, four-state, lock-step 14 of 14, scan shift of the routed netlists, documents and hand-off; chip final DEF dd695fa5, GDS 0b0a1bba, lane 43f32c67; CI 10 of 10 in 950 s"
+lane_before,lane,,function (partial sign-off),,,,,,,"the RTL freeze of release 2.0 again: mutants 29 of 30 and 3 of 3; first is never reset survives; runs 0.15 s"
+chip_before,chip,6,function (partial sign-off),,,,,,,"the RTL freeze of release 2.0 again: mutants 27 of 30 and 20 of 20; survivors 18, 22 and 30; runs 63 s"
+lane_after,lane,,function (partial sign-off),,,,,,,"lane_reset_tb as an extra bench: mutants 30 of 30 and 3 of 3 (29 of 30 by the main bench, which binds at a release); first is never reset caught by cut_pass"
+chip_after,chip,6,function (partial sign-off),,,,,,,"bench unchanged, 60 s: mutants 27 of 30 and 20 of 20; survivors 18, 22 and 30 as at release 2.0, of which 18 and 30 are proved to change no output by make mutant-proofs"

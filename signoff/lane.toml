@@ -71,3 +71,9 @@ reason = "the template field shifts down by one lane, so a zero enters its top b
 what = "unread_input"
 names = ["test_mode"]
 reason = "every level keeps the chip's test ports; the lane's clock gate takes its test enable from scan_en"
+
+# the locked main bench never ends a pass that a reset cut without a new first, and an extra bench does not count at a release
+[[extra_bench]]
+top = "lane_reset_tb"
+files = ["tests/lane/lane_reset_tb.sv"]
+plusargs = ["+test=cut_pass"]

@@ -158,3 +158,38 @@ $(GATE_FAULTS)/%.stuck_open.seen: tests/unit/gates/%.f tests/unit/gates/tb_%.sv 
 
 gate-units-faults: $(foreach gate,$(GATE_BENCHES),$(GATE_FAULTS)/$(gate).seen $(GATE_FAULTS)/$(gate).stuck_open.seen)
 	@echo "GATE FAULTS SEEN: $(words $^) of $(words $(GATE_BENCHES) $(GATE_BENCHES))"
+
+# proofs that the serial multiplier's held step count and the SPI request synchroniser's unreset first stage
+# change no output. The masked copies of meas_assoc are proved equal to the plain ones both ways first.
+MUTANT_PROOFS := $(CI)/mutants
+MULTIPLIER_PROOFS := $(MUTANT_PROOFS)/multiplier
+MULTIPLIER_SYNTH_ENV = SYNTH_LIBS="$(CELL_LIB)" SYNTH_LEF=$(TECH_LEF) SYNTH_BLACKBOXES=
+MULTIPLIER_EQUIV_ENV = EQUIV_LIBS="$(CELL_LIB)" EQUIV_CLOCKS=clk
+MULTIPLIER_DESIGNS := plain masked plain_mutant masked_mutant masked_fault
+
+# golden RTL, then the netlist it is proved against
+MULTIPLIER_PAIRS := plain:masked masked:masked masked:plain plain:plain \
+	plain_mutant:masked_mutant masked_mutant:masked_mutant masked_mutant:plain_mutant plain_mutant:plain_mutant
+
+.PHONY: mutant-proofs
+
+mutant-proofs:
+	rm -rf $(MUTANT_PROOFS)
+	python3 tests/mutants/prove.py prepare $(MUTANT_PROOFS)
+	for design in $(MULTIPLIER_DESIGNS); do \
+		$(MULTIPLIER_SYNTH_ENV) $(SYNTHESIZE) meas_assoc $(MULTIPLIER_PROOFS)/$$design/files.f tests/mutants/meas_assoc.sdc \
+			$(MULTIPLIER_PROOFS)/$$design.v > $(MULTIPLIER_PROOFS)/$$design.synth.log 2>&1 || exit 1; \
+	done
+	for pair in $(MULTIPLIER_PAIRS); do \
+		golden=$${pair%%:*}; netlist=$${pair#*:}; \
+		$(MULTIPLIER_EQUIV_ENV) $(PROVE_EQUAL) rtl $(MULTIPLIER_PROOFS)/equal_$${golden}_$${netlist} meas_assoc \
+			$(MULTIPLIER_PROOFS)/$$golden/files.f $(MULTIPLIER_PROOFS)/$$netlist.v > $(MULTIPLIER_PROOFS)/equal_$${golden}_$${netlist}.log 2>&1 \
+			|| { tail -n 5 $(MULTIPLIER_PROOFS)/equal_$${golden}_$${netlist}.log; exit 1; }; \
+		echo "equal: $$golden and the netlist of $$netlist"; \
+	done
+	# exit 1 is a proved difference, and any other failure means that the proof did not run
+	status=0; $(MULTIPLIER_EQUIV_ENV) $(PROVE_EQUAL) rtl $(MULTIPLIER_PROOFS)/equal_plain_masked_fault meas_assoc \
+		$(MULTIPLIER_PROOFS)/plain/files.f $(MULTIPLIER_PROOFS)/masked_fault.v > $(MULTIPLIER_PROOFS)/equal_plain_masked_fault.log 2>&1 \
+		|| status=$$?; test $$status -eq 1
+	@echo "not equal, as it must be: plain and the netlist of masked_fault"
+	python3 tests/mutants/prove.py run $(MUTANT_PROOFS)

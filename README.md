@@ -40,7 +40,7 @@ Open at this commit:
 - The clock tree keeps its 0.25 ns skew bound within branches but not across gated and ungated ones: the registers of `clk_core` arrive over 0.96 ns at the slow corner, derates included, and the tree builder reports 1.26 ns between its earliest sink (a gate) and its latest register. Timing closes on it, but the common-path goal of the plan for the rotator, lane and detector buses was not worked beyond the placement of each unit's gate in its unit; only one tree was built, so the three attempts that a missed target needs were not made.
 - The cell count is about 1.4 times the 31,000 of the requirements (43,017 at synthesis); the locked plan's figure is 52,000.
 - Shift-mode hold at the converter pads is closed by 362 delay cells that the routed stage puts at the pins of the ends that hold repair left, since the repair's buffers ahead of the shared pad nets gained nothing.
-- Three chip mutants survive: the measurement gate's term `meas_active` stuck at 1 (the gate stays open, which no output shows; the gate's unit bench now fails on it), the step counter of `serial_mult` held at zero (output-equivalent) and the SPI request synchroniser's first stage without reset. One lane mutant survives ("first is never reset", runs/lane_mutants.rst).
+- Three chip mutants survive sign-off's check. Two are proved to change no output by `make mutant-proofs`: the step counter of `serial_mult` held at zero, and the SPI request synchroniser's first stage without reset (in test mode only for resets that span a clock edge). The third, the measurement gate's term `meas_active` stuck at 1, holds the gate open, which no output shows; the gate's unit bench fails on it, but no proof was completed. The lane's "first is never reset" is caught by the extra bench `lane_reset_tb`, which does not count at a release (run record "Mutant survivors after 2.0").
 - A track read cannot be placed in the exact cycle that tracking ends, and no case resets the correlator block in an exact cycle of a lag.
 - The gated-register check finds an enable by evaluating up to ten levels of logic before each register. A hold multiplexer that synthesis folds into the data multiplexer, or a hold on two signals, is not seen as an enable, so such a bank left ungated would pass the check.
 - The equivalence proof of the placed chip leaves the 27 spare flops out (their D is tied and they only shift); sign-off's own equivalence check reads them.
@@ -70,6 +70,7 @@ The test command, which CI runs through `.ci/run`, is:
     make lockstep                every case and the testbench's resets, spi and random_start runs in a copy with the
                                  unit gates held open and in the chip as built
     make own-checks              flat timing across both levels, static IR and DC current, utilization
+    make mutant-proofs           proofs that two surviving chip mutants change no output (build/ci/mutants)
     make bus-plan pad-list RUN_NAME=NAME   doc/bus_plan.rst and doc/pads.rst from the routed chip
     make handoff RUN_NAME=NAME   GDS, LEF, Liberty, netlists (also with supplies), SPEF and SDC in build/handoff,
                                  with a manifest of checksums, commit, run and step
@@ -88,7 +89,7 @@ Run `make lane-final chip-final` in sequence (not with `-j`): the chip is synthe
 | rtl/ | the Verilog of release 2.0, one module per file; rtl/files.f lists it in order |
 | model/ | the bit-exact reference model and the case generator |
 | tb/ | the chip testbench and the lane's own testbench |
-| tests/ | generated cases (tests/cases), cell models for simulation (tests/models), unit testbenches (tests/unit, the gate enable benches in tests/unit/gates), the lock-step run (tests/lockstep), the gate count's test netlists (tests/gating), the four-state and scan shift benches |
+| tests/ | generated cases (tests/cases), cell models for simulation (tests/models), unit testbenches (tests/unit, the gate enable benches in tests/unit/gates), the lock-step run (tests/lockstep), the gate count's test netlists (tests/gating), the four-state and scan shift benches, the lane's reset bench (tests/lane) and the mutant proofs (tests/mutants) |
 | constraints/ | SDC by level and mode |
 | flow/ | the layout scripts and settings, the fill, the own checks and the hand-off rules |
 | signoff/ | sign-off configurations, locked limits and the pending list |
