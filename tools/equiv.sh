@@ -2,7 +2,7 @@
 # tools/equiv.sh rtl FOLDER TOP FILELIST NETLIST [NAME=VALUE ..]
 # tools/equiv.sh netlist FOLDER TOP GOLDEN NETLIST
 # with EQUIV_LIBS, EQUIV_CLOCKS and optionally EQUIV_BOXES, EQUIV_HOLD, EQUIV_LEAVE_OUT, EQUIV_STAGES,
-# EQUIV_MODELS, EQUIV_OPEN, EQUIV_BUDGET and EQUIV_THREADS in the environment
+# EQUIV_MODELS, EQUIV_OPEN, EQUIV_GATE_ENABLES, EQUIV_BUDGET and EQUIV_THREADS in the environment
 set -euo pipefail
 
 kind=$1
@@ -139,6 +139,10 @@ job=$folder/job.yaml
         echo "hints: ['$stages']"
     elif [ $golden_x = dont_care ]; then
         echo "mode: replace"
+    fi
+    # clock gates read as the enables of their registers, so that gates joined or split by the layout need no partner
+    if [ -n "${EQUIV_GATE_ENABLES:-}" ]; then
+        echo "clock_gates: as_enables"
     fi
     echo "report_json: 'report.json'"
     echo "log_file: 'eqcheck.log'"
