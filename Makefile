@@ -270,7 +270,7 @@ $(EQUIV)/chip/in/net.v: $(CHIP)/3_place.odb flow/write_netlist.tcl
 # the pads are read as their simulation models, so that the held test_mode and scan_en reach the core
 $(EQUIV)/chip.proved: $(EQUIV)/chip/in/net.v $(EQUIV)/chip_rtl.proved tools/equiv.sh
 	EQUIV_LIBS="$(CELL_LIB) $(SRAM_LIBS) $(LANE_VIEWS)/corr_lane_slow_1p08V_125C.lib" EQUIV_MODELS="$(wildcard tests/models/sg13g2_IOPad*.v)" \
-		EQUIV_CLOCKS="$(CHIP_CLOCKS)" EQUIV_HOLD="scan_en=0 test_mode=0" EQUIV_OPEN=corr_lane/scan_in \
+		EQUIV_CLOCKS="$(CHIP_CLOCKS)" EQUIV_HOLD="scan_en=0 test_mode=0" EQUIV_OPEN=corr_lane/scan_in EQUIV_GATE_ENABLES=1 \
 		$(PROVE_EQUAL) netlist $(EQUIV)/chip merano_chip $(CHIP)/synth.v $< 2>&1 | tee $(EQUIV)/chip.log
 	touch $@
 
