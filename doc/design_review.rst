@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was held against the requirements before design work began, and again later on worked cases. Each row gives a case that failed on the plan as it then stood, the change made, and the test or run that covers it. The status column says what the latest run of that test showed; it is updated with each landing. Rows E1 to E7 come from the review of the release 1.2 change, the code enables made as a functional ECO, and rows C1 to C10 from the review of release 2.0, clock gating throughout.
+The plan was held against the requirements before design work began, and again later on worked cases. Each row gives a case that failed on the plan as it then stood, the change made, and the test or run that covers it. The status column says what the latest run of that test showed; it is updated with each landing. Rows E1 to E7 come from the review of the release 1.2 change, the code enables made as a functional ECO, rows C1 to C10 from the review of release 2.0, clock gating throughout, and rows D1 to D5 from the review of release 2.1, the clock tree and the shift-mode hold repair.
 
 .. list-table::
    :header-rows: 1
@@ -212,5 +212,36 @@ The plan was held against the requirements before design work began, and again l
      - Plan text corrected.
      - none needed
      - closed (text)
+
+   * - D1
+     - serious
+     - The plan took the shift-mode paths from the converter input pads to the capture registers' D pins as false. Those paths are real in the capture cycle (``scan_en`` low at the test clock), sign-off keeps the hold check of every clocked port, and without delay they are up to 1.3 ns short.
+     - No exception. Each input pad whose ends miss the hold margin gets its delay cells once, on its net between the pad and its first fork, as many as its worst end needs (``flow/eco.tcl``, shift mode). The 362 delay cells at register pins are gone.
+     - chip sign-off, shift hold at the fast corner; delay cells by pad in the release record; scan shift of the routed netlist
+     - passes (shift hold +0.061 ns at the fast corner with 42 delay cells on 18 input pads' nets and none at register pins; scan shift of the routed netlist; release_2.1)
+   * - D2
+     - minor
+     - The routed stages aimed at +0.1 ns of setup and +0.05 ns of hold, below release 2.0's +0.127 and +0.051 ns, while the flow reads setup up to 0.014 ns better than sign-off.
+     - The ECO aims at +0.15 ns of setup and +0.06 ns of hold.
+     - chip sign-off slack against the floors, in the release record
+     - passes (func setup +0.148 ns and hold +0.061 ns at sign-off against floors of +0.127 and +0.051 ns; release_2.1)
+   * - D3
+     - minor
+     - A skew figure built from each lane's clock pin and one insertion figure misses the spread of the lanes' own registers, about a third of all registers.
+     - ``flow/clock_skew.tcl`` reads the flat design (both routed netlists with sign-off's parasitics), func mode, slow corner, derates off, over every register of ``clk_core`` at both levels, with the SRAM clock pins listed apart, and fails above 0.25 ns. ``make clock-skew-selftest`` adds 0.3 ns ahead of one register's clock pin and must see it fail.
+     - ``clock-skew`` and ``clock-skew-selftest`` in the release run's own checks
+     - passes (register skew 0.212 ns in release_2.1; the selftest reads 0.399 ns with 0.3 ns added and fails, and release 2.0 reads 0.542 ns)
+   * - D4
+     - minor
+     - The gated-register check could not see a hold that synthesis folds into the data path, so a group that lost its gate would pass.
+     - ``flow/clock_gating.py`` also fails when the gated bits of a unit fall below release 2.0's (``tests/gating/release_2.0_floor.tsv``) or when synthesis keeps more than 2 enable bits on multiplexers. The selftest takes one enable group's gate out of the synthesised netlist (``tests/gating/lost_gate.py``) and must see the check fail.
+     - ``clock-gating``, ``clock-gating-final`` and ``clock-gating-selftest`` in CI and in the release run
+     - passes (the check fails on the lost-gate netlist, below the floor in u_core.u_spi_regs, and on three kept enable bits; release_2.1 and CI)
+   * - D5
+     - minor
+     - Two records of the release 2.0 run disagreed on four slack figures.
+     - Release 2.0's record was corrected from its run's sign-off report, and release 2.1's tables are taken from its own run's reports.
+     - release 2.1's before-and-after table beside the generated report excerpts
+     - closed (release 2.0's record corrected from its run's report.json; release 2.1's tables from its own run)
 
 The review also noted that the four-magnitude stage is the tightest of the latency pipeline at the slow corner, that the SRAMs' address and data inputs need hold buffering at the fast corner, and that the rotator's sixteen multipliers are the largest uncertainty in the cell count. None of these is a fault; each is watched in the timing runs.

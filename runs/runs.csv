@@ -63,3 +63,7 @@ lane_before,lane,,function (partial sign-off),,,,,,,"the RTL freeze of release 2
 chip_before,chip,6,function (partial sign-off),,,,,,,"the RTL freeze of release 2.0 again: mutants 27 of 30 and 20 of 20; survivors 18, 22 and 30; runs 63 s"
 lane_after,lane,,function (partial sign-off),,,,,,,"lane_reset_tb as an extra bench: mutants 30 of 30 and 3 of 3 (29 of 30 by the main bench, which binds at a release); first is never reset caught by cut_pass"
 chip_after,chip,6,function (partial sign-off),,,,,,,"bench unchanged, 60 s: mutants 27 of 30 and 20 of 20; survivors 18, 22 and 30 as at release 2.0, of which 18 and 30 are proved to change no output by make mutant-proofs"
+release_2.1_trial,all,6,final (release sign-off),0.135,0.000,0.068,,0,937120,"release 2.1's first layout (8b47dfc, tree of sg13g2_buf_16 alone, reset synchroniser not hung): chip sign-off --release passed 30 checks and failed only record (power 72.18 mW against 69.18, cell area and timed endpoints moved); clock network 9.08 mW by flow/power_share.py; strict antenna deck 0 markers in 2,773 s"
+chip_r21_trees,chip,6,final (flow),,,,,,,"tree variants on release 2.1's placement, each balanced, routed and repaired (runs/release_2.1.rst, Tree variants): sg13g2_buf_16 alone 0.211 to 0.218 ns of register skew once routed; buf_16/buf_8/buf_4 0.311; buf_16/buf_16/buf_4 0.269; buf_16/buf_16/buf_2 0.311; slew aim 0.15 ns 0.351; at most 8 registers a gate 12 levels and 1,594 buffers at the tree stage"
+chip_r21_record,chip,6,final (sign-off --record),0.148,0.000,0.061,,,940148,"the routed chip of release 2.1 (d1127fd's layout): every check but the decks passed, figures recorded in runs/signoff.csv; power 72.27 mW, clock network 9.40 mW"
+release_2.1_d1127fd,all,6,final (release sign-off),0.148,0.000,0.061,,0,940148,"the release: make signoff in a fresh clone at d1127fd, 2,381 s, every step passed: lane and chip SIGNOFF PASS with --release (28 and 31 checks), own checks (flat timing, register skew 0.212 ns and its selftest, common path, IR and current, utilization), gate count with selftest, four-state, lock-step 14 of 14 cases and 3 of 3 runs, scan shift of the routed netlists, documents and hand-off; chip final DEF 00f045e7, GDS 0f1612ab, lane 43f32c67; power 72.27 mW; CI 10 of 10 in 996 s at d142a52"
