@@ -33,7 +33,7 @@ Synthesis still gives 1,096 bank gates of 3 to 5 registers, because it splits ea
 
 The five groups with 3 registers are left as synthesis gated them.
 
-The tree builder keeps its skew bound within a branch only. The registers behind a bank gate, whose subtree it does not count, and the ends of some long branches still ended early or late. ``flow/clock_balance.tcl`` holds every register of ``clk_core`` and each lane's registers (its clock pin plus its insertion delay from its slow view) to a band of 0.14 ns after the SRAM and forwarded-clock pins are hung on the tree. Where a whole subtree lies early, the highest cell that covers it is made smaller or gets a delay cell, once for all of it. On the placed chip it left 35 delay cells, resized 17 buffers and removed 8. The core reset synchroniser's last register is then hung at the mean register (``flow/chip_reset_clock.tcl``), because at the band's top its recovery paths over the reset tree's buffer chains missed release 2.0's setup floor (+0.106 ns in the flow).
+The tree builder keeps its skew bound within a branch only. The registers behind a bank gate, whose subtree it does not count, and the ends of some long branches still ended early or late. ``flow/clock_balance.tcl`` holds every register of ``clk_core`` and each lane's registers (its clock pin plus its insertion delay from its slow view) to a band of 0.14 ns after the SRAM and forwarded-clock pins are hung on the tree. Where a whole subtree lies early, the highest cell that covers it is made smaller or gets a delay cell, once for all of it. On the placed chip it left 35 delay cells, resized 17 buffers and removed 8. The core reset synchroniser's last register is then hung at the mean register (``flow/chip_reset_clock.tcl``), because at the band's top its recovery paths over the reset tree's buffer chains set the chip's worst setup slack (+0.135 ns at sign-off on the first layout, 0.008 ns above release 2.0's floor, and +0.106 ns in the flow on one of the trees tried).
 
 The own skew check (``flow/clock_skew.tcl``) reads the flat design of the release run: both routed netlists with sign-off's parasitics, func mode, slow corner, derates off, over every register of both levels.
 
