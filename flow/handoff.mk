@@ -16,7 +16,7 @@ HOLD_CORNER := fast_1p32V_m40C
 SESSION_LIMIT := 1800
 IO_LEF = $(PLATFORM)/lef/sg13g2_io.lef $(PLATFORM)/lef/bondpad_70x70.lef
 
-.PHONY: bus-plan pad-list handoff release-reports run-name signoff
+.PHONY: bus-plan pad-list handoff release-reports clock-power clock-power-selftest run-name signoff
 
 # the documents name the run that made their figures
 run-name:
@@ -48,6 +48,27 @@ pad-list: run-name
 release-reports: run-name
 	python3 flow/signoff_excerpt.py --chip $(CHIP_SIGNOFF) $(RUN_NAME) --lane $(LANE_SIGNOFF) $(LANE_RUN_NAME) \
 		--commit $(RUN_COMMIT) --report $(DOCS)/release_reports.rst --out runs/release_reports.rst
+
+# sign-off's clock power split by level of clk_core's tree (trunk, branches, gates, behind the unit gates, leaves
+# behind the bank gates, the other clocks), from the chip's sign-off run and the final database that it read;
+# it fails where the levels do not add up to sign-off's clock power
+CLOCK_POWER_OUT ?= runs/clock_power.txt
+clock-power: run-name
+	mkdir -p $(DOCS)
+	DB=$(CHIP_DIR)/final.odb TSV=$(DOCS)/clock_levels.tsv timeout $(SESSION_LIMIT) $(LAYOUT) flow/clock_levels.tcl \
+		> $(DOCS)/clock_levels.log 2>&1 || { tail -n 20 $(DOCS)/clock_levels.log; exit 1; }
+	{ echo "# sign-off clock power by level of the tree, run $(RUN_NAME) at commit $(RUN_COMMIT), written by make clock-power"; \
+		python3 flow/clock_power_split.py $(CHIP_SIGNOFF)/power $(DOCS)/clock_levels.tsv --report $(CHIP_SIGNOFF)/report.json; \
+	} > $(CLOCK_POWER_OUT).part && mv $(CLOCK_POWER_OUT).part $(CLOCK_POWER_OUT)
+	cat $(CLOCK_POWER_OUT)
+
+# the split is seen to fail on a level list that names a cell outside sign-off's clock group
+clock-power-selftest: clock-power
+	{ cat $(DOCS)/clock_levels.tsv; printf 'no_such_clock_cell\tsg13g2_buf_16\tu_pad_clk\t1\t10\ttrunk\n'; } > $(DOCS)/clock_levels_bad.tsv
+	! python3 flow/clock_power_split.py $(CHIP_SIGNOFF)/power $(DOCS)/clock_levels_bad.tsv --report $(CHIP_SIGNOFF)/report.json \
+		> $(DOCS)/clock_power_selftest.log 2>&1
+	grep -q 'not in sign-off.s clock group' $(DOCS)/clock_power_selftest.log
+	@echo "clock power selftest: $$(tail -n 1 $(DOCS)/clock_power_selftest.log)"
 
 # hand-off views, with a manifest line for each file: checksum, size, commit, run, sign-off folder and the step
 # that made it
@@ -193,6 +214,7 @@ signoff: run-name
 	$(call release_step,bus-plan,$(release_make) bus-plan)
 	$(call release_step,pad-list,$(release_make) pad-list)
 	$(call release_step,release-reports,$(release_make) release-reports)
+	$(call release_step,clock-power,$(release_make) clock-power clock-power-selftest)
 	$(call release_step,handoff,$(release_make) handoff)
 	@awk '!/^#/ { total += $$2 } END { printf "%-16s %7d s\n", "total", total }' $(RELEASE)/times.txt >> $(RELEASE)/times.txt
 	@cat $(RELEASE)/times.txt
