@@ -66,3 +66,8 @@ proc routed_setup_repair {margin rules options} {
 proc repair_reachable_ends {} {
     set_opt_config -close_reachable 1
 }
+
+# routing layers (a range such as Metal3-Metal5) that the given nets keep to, as far as the routers can
+proc keep_net_layers {layers nets} {
+    set_net_routing -layers $layers [get_nets $nets]
+}
