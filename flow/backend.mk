@@ -19,15 +19,22 @@ chip-final: $(CHIP)/final.gds runs/pictures/chip_route.png
 build/%/4_cts.odb: build/%/3_place.odb flow/cts.tcl flow/%_backend.tcl
 	RESULTS=build/$* LEVEL=$* LANE_VIEWS=$(LANE_VIEWS) $(LAYOUT) flow/cts.tcl 2>&1 | tee build/$*/4_cts.log
 
-$(CHIP)/4_cts.odb: flow/chip_clocks.tcl flow/clock_balance.tcl flow/tree_report.tcl flow/chip_reset_clock.tcl
+$(CHIP)/4_cts.odb: flow/clock_sizing.tcl flow/clock_tree_walk.tcl flow/chip_clocks.tcl flow/clock_balance.tcl flow/tree_report.tcl flow/chip_reset_clock.tcl
 $(LANE)/5_1_grt.odb: flow/lane_input_diodes.tcl
-$(CHIP)/5_1_grt.odb: flow/irq_reset_tap.tcl
+$(CHIP)/5_1_grt.odb: flow/irq_reset_tap.tcl flow/clock_leaf_layers.tcl
+$(CHIP)/5_2_route.odb: flow/hold_wires.tcl
 
 build/%/5_1_grt.odb: build/%/4_cts.odb flow/global_route.tcl
 	RESULTS=build/$* LEVEL=$* LANE_VIEWS=$(LANE_VIEWS) $(LAYOUT) flow/global_route.tcl 2>&1 | tee build/$*/5_1_grt.log
 
 build/%/5_2_route.odb: build/%/5_1_grt.odb flow/detail_route.tcl
 	RESULTS=build/$* LEVEL=$* LANE_VIEWS=$(LANE_VIEWS) $(LAYOUT) flow/detail_route.tcl 2>&1 | tee build/$*/5_2_route.log
+
+# the chip's clock balanced on the routed database, ahead of the ECO of each mode
+$(CHIP)/5_3_clock.odb: $(CHIP)/5_2_route.odb flow/clock_routed.tcl flow/hold_wires.tcl flow/clock_balance.tcl flow/clock_tree_walk.tcl \
+		flow/tree_report.tcl flow/corners.tcl flow/chip_backend.tcl flow/rc.tcl flow/spef_without_ports.py $(RCX_RULES) constraints/chip_func.sdc
+	RESULTS=$(CHIP) LEVEL=chip LANE_VIEWS=$(LANE_VIEWS) $(LAYOUT) flow/clock_routed.tcl 2>&1 | tee $(CHIP)/5_3_clock.log
+$(CHIP)/6_1_eco_shift.odb: $(CHIP)/5_3_clock.odb
 
 # ECO on the routed database, one session a mode: shift hold first, then func, which writes the final database
 build/%/6_1_eco_shift.odb: build/%/5_2_route.odb flow/eco.tcl flow/corners.tcl

@@ -3,13 +3,22 @@ set port_buffers 0
 
 # clock tree
 set cts_max_skew 0.25
-# The tree of sg13g2_buf_16 alone, with no tree made later for hold (CTS-0957), was the only variant of those
-# tried on release 2.1's placed chip whose registers stayed within 0.25 ns after routing (runs/release_2.1.rst).
-# Smaller buffers in the tree or at the leaves saved up to 3.4 mW of clock power but spread the registers over
-# 0.27 to 0.33 ns once routed.
+# The tree builder's tree of sg13g2_buf_16 alone, with no tree made later for hold, is the start:
+# release 2.1 kept it and drew 9.40 mW of sign-off clock power; smaller buffers spread the registers over 0.27
+# to 0.33 ns once routed while the balancing worked on the placement's estimate (runs/release_2.1.rst).
 set cts_options {-buf_list {sg13g2_buf_16} -no_tree_balance}
+# The tree is then sized by level (flow/clock_sizing.tcl): one level of leaf cells behind each bank gate, and
+# below the trunk the smallest buffer whose loads see at most clock_size_slew at the slow corner on the estimate
+set clock_sizing flow/clock_sizing.tcl
+set clock_size_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_size_slew 0.150
+set trunk_registers 256
+set clock_collapse_reach 100.0
 # then the own balancing across gated and ungated sinks and the lanes (flow/clock_balance.tcl)
 set clock_balance flow/clock_balance.tcl
+# late subtrees are sped up by a larger driver, and the band is centred on the median sink
+set balance_upsize 1
+set balance_center median
 set balance_band 0.14
 set balance_late 0.03
 set balance_rounds 6
@@ -19,6 +28,24 @@ set balance_delay_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_balance flow/chip_clocks.tcl
 # after the balancing, the core reset synchroniser's register with the mean register (flow/chip_reset_clock.tcl)
 set tree_after_balance flow/chip_reset_clock.tcl
+# after routing, the balancing again on the routed extraction (flow/clock_routed.tcl): it stops at a spread of
+# routed_balance_stop ns, leaving room for the hold repair and antenna fixes after it, or after
+# routed_balance_rounds rounds; clock cells over clock_slew_bound at the typical corner are upsized (sign-off's
+# bound is 0.150 ns there)
+set routed_clock_stage flow/clock_routed.tcl
+set routed_balance_stop 0.22
+set routed_balance_band 0.18
+# the sizes that the routed balancing may give a tree buffer: slower ones too, which keep its nets and their
+# extraction, within a slow-corner slew of routed_slew_limit at its loads and its siblings (0.140 ns at the
+# typical corner reads about 1.53 times that at the slow one)
+set routed_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+set routed_slew_limit 0.21
+# and the delay cells that it may put ahead of a subtree that lies early as a whole, while its sinks have fewer
+# than routed_max_levels clock cells above them
+set routed_delay_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+set routed_max_levels 13
+set routed_balance_rounds 8
+set clock_slew_bound 0.140
 set hold_margin 0.1
 # The global route's estimates read setup optimistic against the routed chip on sign-off's spread: on run
 # chip_irq_tap by a median of 0.126 ns over the 200 worst ends, 0.310 ns at the 95th percentile and 0.562 ns at

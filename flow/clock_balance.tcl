@@ -3,14 +3,25 @@
 # of some long branches still end early or late against the rest. The sinks are every register clock pin of
 # clk_core, and each lane's registers, taken as its clock pin plus the lane's insertion delay from its timing
 # view (its shortest and longest clock path at the pin's slew). They are held to a band of balance_band ns
-# whose top is the latency that one sink in two hundred passes, set in the first round. In each round:
+# whose top is the latency that one sink in two hundred passes, set in the first round, or with balance_center
+# set to median, centred on the first round's median sink, or with balance_center a share, at the latency that
+# that share of the sinks does not pass. A delay cell goes in only where the sinks below it have fewer than
+# balance_max_levels clock cells above them, if that is set. In each round:
+#  - with balance_upsize set, from the root down, where the whole subtree below a tree buffer lies above the
+#    band's top and fits the band, the buffer takes the smallest larger size of balance_delay_cells that brings
+#    it into the band (or nearest to it); else its children are tried;
 #  - a group of sinks above the top by more than balance_late moves, with the buffer or bank gate that drives
-#    it, to an earlier tree net of the same gated domain within balance_reach um that has room for a load;
+#    it, to an earlier tree net of the same gated domain within balance_reach um that has room for a load
+#    (none where balance_reach is 0);
 #  - from the root down, where the whole subtree below a clock cell lies early and can be made later without
 #    passing the top, the cell is made smaller or gets a delay cell ahead of it, once for all of it; else its
 #    children are tried;
 #  - tree buffers left without loads are removed.
-# Expects estimate_parasitics, propagated clocks and lane_views.
+# Expects estimate_parasitics, propagated clocks and lane_views. With balance_routed set, it runs on a routed
+# database's extraction: each round sizes across the band (balance_resize) in place of the passes above; no
+# trial calls the placement estimate (a resized cell keeps its extracted wires), no delay cell goes in (a new
+# net would drop the extraction of the net that it splits), no cell is legalized and no sink moves;
+# balance_touched collects the nets that the reroute must take up.
 
 set balance_block [ord::get_db_block]
 set balance_dbu [$balance_block getDbUnitsPerMicron]
@@ -54,6 +65,24 @@ proc balance_lane_insertion {pin} {
     list $low $high
 }
 
+# the timing after a trial: the placement estimate, or on a routed database the extraction as it stands
+proc balance_update {} {
+    if {![info exists ::balance_routed] || !$::balance_routed} {
+        estimate_parasitics -placement
+    }
+}
+
+# the nets at a changed cell's pins, for the reroute, and the cell
+proc balance_touch {args} {
+    foreach net $args {
+        if {$net ne "NULL"} {
+            dict set ::balance_touched [$net getName] 1
+        }
+    }
+}
+set balance_touched [dict create]
+set balance_cells [dict create]
+
 proc balance_latency {pin} {
     set arrival [get_property $pin arrival_max_rise]
     expr {$arrival >= $::balance_half ? $arrival - $::balance_half : $arrival}
@@ -62,8 +91,10 @@ proc balance_latency {pin} {
 proc balance_is_gate {inst} {
     string match sg13g2_*gcp_* [[$inst getMaster] getName]
 }
+# buffers, and delay cells that the routed balancing may have put in a buffer's place
 proc balance_is_buffer {inst} {
-    string match sg13g2_buf_* [[$inst getMaster] getName]
+    set master [[$inst getMaster] getName]
+    expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}
 }
 
 # the input pin of a cell of the clock network
@@ -200,6 +231,10 @@ proc balance_median {values} {
 proc balance_tree_nets {} {
     set nets {}
     foreach inst [$::balance_block getInsts] {
+        if {[string match clkbuf_hang_* [$inst getName]]} {
+            # a hung pin's own buffer sits at its pin's latency, not the registers'
+            continue
+        }
         if {[balance_is_buffer $inst] && ([string match clkbuf_* [$inst getName]] || [string match balance_* [$inst getName]])} {
             set net [[$inst findITerm X] getNet]
         } elseif {[balance_is_gate $inst]} {
@@ -420,7 +455,7 @@ proc balance_early {net floor ceiling} {
                     continue
                 }
                 $inst swapMaster $smaller
-                estimate_parasitics -placement
+                balance_update
                 lassign [balance_measure $pins] new_low new_high
                 if {$new_high <= $ceiling && $new_low > $best_low} {
                     set best [list size $cell]
@@ -430,32 +465,44 @@ proc balance_early {net floor ceiling} {
             }
             $inst swapMaster $master
         }
-        lassign [$inst getLocation] x y
-        set buffer [insert_buffer -buffer_cell [lindex $::balance_delay_cells 0] -load_pins [get_pins $name/$pin] \
-            -location [list [expr {$x / double($::balance_dbu)}] [expr {$y / double($::balance_dbu)}]] \
-            -buffer_name balance_delay -net_name balance_delay]
-        set buffer_name [get_full_name $buffer]
-        foreach cell $::balance_delay_cells {
-            [$::balance_block findInst $buffer_name] swapMaster [[ord::get_db] findMaster $cell]
-            estimate_parasitics -placement
-            lassign [balance_measure $pins] new_low new_high
-            if {$new_high <= $ceiling && $new_low > $best_low} {
-                set best [list delay $cell]
-                set best_low $new_low
+        # on a routed database no delay cell goes in: a new net would drop the extraction of the one it splits
+        set routed [expr {[info exists ::balance_routed] && $::balance_routed}]
+        set level_room [expr {![info exists ::balance_max_levels] || [balance_levels $pins] < $::balance_max_levels}]
+        if {!$routed && $level_room} {
+            lassign [$inst getLocation] x y
+            set buffer [insert_buffer -buffer_cell [lindex $::balance_delay_cells 0] -load_pins [get_pins $name/$pin] \
+                -location [list [expr {$x / double($::balance_dbu)}] [expr {$y / double($::balance_dbu)}]] \
+                -buffer_name balance_delay -net_name balance_delay]
+            set buffer_name [get_full_name $buffer]
+            foreach cell $::balance_delay_cells {
+                [$::balance_block findInst $buffer_name] swapMaster [[ord::get_db] findMaster $cell]
+                balance_update
+                lassign [balance_measure $pins] new_low new_high
+                if {$new_high <= $ceiling && $new_low > $best_low} {
+                    set best [list delay $cell]
+                    set best_low $new_low
+                }
+                lappend results [format "delay %s %.3f" $cell $new_low]
             }
-            lappend results [format "delay %s %.3f" $cell $new_low]
         }
         if {[lindex $best 0] eq "delay"} {
-            [$::balance_block findInst $buffer_name] swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+            set delay [$::balance_block findInst $buffer_name]
+            $delay swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+            balance_touch [[$delay findITerm A] getNet] [[$delay findITerm X] getNet]
+            dict set ::balance_cells [$delay getName] 1
             incr ::balance_added
         } else {
-            remove_buffers [list $buffer_name]
+            if {!$routed && $level_room} {
+                remove_buffers [list $buffer_name]
+            }
             if {[lindex $best 0] eq "size"} {
                 $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+                balance_touch [[balance_input $inst] getNet] $output
+                dict set ::balance_cells [$inst getName] 1
                 incr ::balance_resized
             }
         }
-        estimate_parasitics -placement
+        balance_update
         set ::balance_ranges [dict create]
         if {$best eq ""} {
             puts [format "clock balance: below %s %.3f to %.3f, nothing fits the band" $name $low $high]
@@ -468,7 +515,248 @@ proc balance_early {net floor ceiling} {
     return $changed
 }
 
+# Late subtrees from the root down: where the whole subtree below a tree buffer lies above the band's top and
+# its range fits the band, the buffer takes the smallest larger size of balance_delay_cells that brings its
+# latest sink within the top with its earliest still above the bottom, or else the size that comes nearest
+# without passing the bottom; where its range does not fit, or no size helps, its children are tried.
+proc balance_late_up {net floor ceiling} {
+    set changed 0
+    foreach child [balance_children $net] {
+        lassign $child inst pin
+        if {[string match clkbuf_hang_* [$inst getName]]} {
+            continue
+        }
+        set output [balance_output $inst]
+        if {$output eq "NULL"} {
+            continue
+        }
+        lassign [balance_subtree $output] low high fixed pins
+        if {$high <= $ceiling || ![llength $pins]} {
+            continue
+        }
+        set master [$inst getMaster]
+        set larger {}
+        if {[balance_is_buffer $inst] && !$fixed && $high - $low <= $ceiling - $floor} {
+            foreach cell $::balance_delay_cells {
+                set size [[ord::get_db] findMaster $cell]
+                if {[$size getWidth] > [$master getWidth]} {
+                    lappend larger $size
+                }
+            }
+        }
+        set best ""
+        set best_high $high
+        foreach size $larger {
+            $inst swapMaster $size
+            balance_update
+            lassign [balance_measure $pins] new_low new_high
+            if {$new_low >= $floor && $new_high < $best_high - 0.005} {
+                set best $size
+                set best_high $new_high
+                if {$new_high <= $ceiling} {
+                    break
+                }
+            }
+        }
+        $inst swapMaster [expr {$best eq "" ? $master : $best}]
+        balance_update
+        set ::balance_ranges [dict create]
+        if {$best eq ""} {
+            incr changed [balance_late_up $output $floor $ceiling]
+        } else {
+            balance_touch [[balance_input $inst] getNet] $output
+            dict set ::balance_cells [$inst getName] 1
+            incr ::balance_upsized
+            incr changed
+            puts [format "clock balance: below %s %.3f to %.3f: up to %s, latest now %.3f" [$inst getName] $low $high [$best getName] $best_high]
+        }
+    }
+    return $changed
+}
+
+# Sizes across the band, for the routed database, from the root down: where the sinks below a tree buffer or
+# delay cell pass the band on either side, each cell of balance_resize_cells is tried on it, and the one that
+# leaves the least overflow (latest sink above the top plus earliest below the bottom) with the slew at its
+# loads and its siblings within balance_slew_limit is kept if it gains at least 2 ps. Where the subtree, a
+# gate's too, then still lies early as a whole, each of balance_insert_cells is tried as a delay cell ahead of
+# it, if its sinks have fewer than balance_max_levels clock cells above them; on a routed database the net
+# ahead keeps its extraction and the new short one is read by its pins alone. The cell's children are then
+# tried for what is left. Fixed subtrees pass the search on to their children.
+# worst slow-corner slew at the loads of a cell and at those of the net that feeds it
+proc balance_slew {inst} {
+    set worst 0.0
+    foreach net [list [[balance_input $inst] getNet] [balance_output $inst]] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            }
+        }
+    }
+    return $worst
+}
+# the most clock cells from the clock pad to any of the given sinks (flow/tree_report.tcl counts them so)
+proc balance_levels {pins} {
+    set most 0
+    foreach name $pins {
+        set iterm [$::balance_block findITerm $name]
+        if {$iterm eq "NULL"} {
+            continue
+        }
+        tree_gates_above $iterm
+        set most [expr {max($most, $::tree_depth)}]
+    }
+    return $most
+}
+proc balance_overflow {low high floor ceiling} {
+    expr {max(0.0, $high - $ceiling) + max(0.0, $floor - $low)}
+}
+proc balance_resize {net floor ceiling} {
+    set changed 0
+    foreach child [balance_children $net] {
+        lassign $child inst pin
+        if {[string match clkbuf_hang_* [$inst getName]]} {
+            continue
+        }
+        set output [balance_output $inst]
+        if {$output eq "NULL"} {
+            continue
+        }
+        lassign [balance_subtree $output] low high fixed pins
+        if {![llength $pins]} {
+            continue
+        }
+        set overflow [balance_overflow $low $high $floor $ceiling]
+        if {$overflow <= 0.0} {
+            continue
+        }
+        if {[balance_is_buffer $inst] && !$fixed} {
+            set master [$inst getMaster]
+            set best $master
+            set best_overflow $overflow
+            set best_range [list $low $high]
+            set slew_before [balance_slew $inst]
+            foreach cell $::balance_resize_cells {
+                set size [[ord::get_db] findMaster $cell]
+                if {$size eq $master} {
+                    continue
+                }
+                $inst swapMaster $size
+                balance_update
+                lassign [balance_measure $pins] new_low new_high
+                set new_overflow [balance_overflow $new_low $new_high $floor $ceiling]
+                if {$new_overflow < $best_overflow - 0.002 && [balance_slew $inst] <= max($::balance_slew_limit, $slew_before)} {
+                    set best $size
+                    set best_overflow $new_overflow
+                    set best_range [list $new_low $new_high]
+                }
+            }
+            $inst swapMaster $best
+            balance_update
+            set ::balance_ranges [dict create]
+            if {$best ne $master} {
+                balance_touch [[balance_input $inst] getNet] $output
+                dict set ::balance_cells [$inst getName] 1
+                incr ::balance_resized
+                incr changed
+                puts [format "clock balance: below %s %.3f to %.3f: %s to %s, now %.3f to %.3f" [$inst getName] $low $high \
+                    [$master getName] [$best getName] {*}$best_range]
+                if {$best_overflow <= 0.0} {
+                    continue
+                }
+                lassign $best_range low high
+                set overflow $best_overflow
+            }
+        }
+        # a subtree still early as a whole: a delay cell ahead of its root, where the levels allow one more
+        if {!$fixed && $low < $floor && $high < $ceiling && [balance_levels $pins] < $::balance_max_levels} {
+            set name [$inst getName]
+            lassign [$inst getLocation] x y
+            set buffer [insert_buffer -buffer_cell [lindex $::balance_insert_cells 0] -load_pins [get_pins $name/$pin] \
+                -location [list [expr {$x / double($::balance_dbu)}] [expr {$y / double($::balance_dbu)}]] \
+                -buffer_name balance_delay -net_name balance_delay]
+            set delay [$::balance_block findInst [get_full_name $buffer]]
+            set best ""
+            set best_overflow $overflow
+            foreach cell $::balance_insert_cells {
+                $delay swapMaster [[ord::get_db] findMaster $cell]
+                balance_update
+                lassign [balance_measure $pins] new_low new_high
+                set new_overflow [balance_overflow $new_low $new_high $floor $ceiling]
+                if {$new_overflow < $best_overflow - 0.002 && [balance_slew $delay] <= $::balance_slew_limit} {
+                    set best $cell
+                    set best_overflow $new_overflow
+                    set best_range [list $new_low $new_high]
+                }
+            }
+            if {$best eq ""} {
+                remove_buffers [list [$delay getName]]
+            } else {
+                $delay swapMaster [[ord::get_db] findMaster $best]
+                balance_touch [[$delay findITerm A] getNet] [[$delay findITerm X] getNet]
+                dict set ::balance_cells [$delay getName] 1
+                incr ::balance_added
+                incr changed
+                puts [format "clock balance: below %s %.3f to %.3f: delay %s ahead, now %.3f to %.3f" $name $low $high $best {*}$best_range]
+            }
+            balance_update
+            set ::balance_ranges [dict create]
+            if {$best ne "" && $best_overflow <= 0.0} {
+                continue
+            }
+        }
+        incr changed [balance_resize $output $floor $ceiling]
+    }
+    return $changed
+}
+
+# Power within the band, for the routed database, from the root down: a tree buffer ahead of every bank gate
+# (it switches every cycle or with its unit) whose sinks lie inside the band by balance_recover_margin on both
+# sides takes the next smaller size of balance_resize_cells's buffers if its sinks stay so and the slew at its
+# loads and its siblings stays within balance_slew_limit; then its children are tried.
+proc balance_recover {net floor ceiling} {
+    set changed 0
+    set sizes [lsearch -all -inline $::balance_resize_cells sg13g2_buf_*]
+    foreach child [balance_children $net] {
+        lassign $child inst pin
+        if {[string match clkbuf_hang_* [$inst getName]] || [string match clockgate* [$inst getName]]} {
+            continue
+        }
+        set output [balance_output $inst]
+        if {$output eq "NULL"} {
+            continue
+        }
+        lassign [balance_subtree $output] low high fixed pins
+        if {![llength $pins]} {
+            continue
+        }
+        set master [$inst getMaster]
+        set at [lsearch $sizes [$master getName]]
+        set margin $::balance_recover_margin
+        if {!$fixed && $at > 0 && $low >= $floor + $margin && $high <= $ceiling - $margin} {
+            set slew_before [balance_slew $inst]
+            $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$at - 1}]]]
+            balance_update
+            lassign [balance_measure $pins] new_low new_high
+            if {$new_low >= $floor + $margin && $new_high <= $ceiling - $margin && [balance_slew $inst] <= max($::balance_slew_limit, $slew_before)} {
+                balance_touch [[balance_input $inst] getNet] $output
+                dict set ::balance_cells [$inst getName] 1
+                incr ::balance_recovered
+                incr changed
+            } else {
+                $inst swapMaster $master
+                balance_update
+            }
+            set ::balance_ranges [dict create]
+        }
+        incr changed [balance_recover $output $floor $ceiling]
+    }
+    return $changed
+}
+
 set balance_added 0
+set balance_recovered 0
+set balance_upsized 0
 set balance_resized 0
 set balance_moved 0
 set balance_removed 0
@@ -479,13 +767,37 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     balance_summary "round $round" $sinks
     # the band: its top at the register that only one in two hundred passes, its bottom balance_band below
     # once per level: a later pass, after pins were hung on the tree, keeps the first pass's band
-    if {![info exists ::balance_ceiling]} {
+    if {![info exists ::balance_ceiling] && [info exists ::balance_center] && $::balance_center eq "median"} {
+        set ::balance_ceiling [expr {[balance_median [lmap sink $sinks {lindex $sink 1}]] + $balance_band / 2.0}]
+    } elseif {![info exists ::balance_ceiling] && [info exists ::balance_center] && [string is double -strict $::balance_center]} {
+        set highs [lsort -real [lmap sink $sinks {lindex $sink 2}]]
+        set ::balance_ceiling [lindex $highs [expr {int([llength $highs] * $::balance_center)}]]
+    } elseif {![info exists ::balance_ceiling]} {
         set highs [lsort -real [lmap sink $sinks {lindex $sink 2}]]
         set ::balance_ceiling [lindex $highs [expr {int([llength $highs] * 0.995)}]]
     }
     set ceiling $::balance_ceiling
     set floor [expr {$ceiling - $balance_band}]
     balance_sink_map $sinks
+
+    set moves 0
+    if {[info exists ::balance_routed] && $::balance_routed} {
+        incr moves [balance_resize $balance_root $floor $ceiling]
+        if {[info exists ::balance_recover_margin]} {
+            set ::balance_ranges [dict create]
+            incr moves [balance_recover $balance_root $floor $ceiling]
+        }
+        incr balance_removed [balance_remove_dangling]
+        puts "clock balance round $round: band [format %.3f $floor] to [format %.3f $ceiling], $moves cells resized, $::balance_recovered of them smaller for power"
+        balance_update
+        continue
+    }
+    if {[info exists ::balance_upsize] && $::balance_upsize} {
+        incr moves [balance_late_up $balance_root $floor $ceiling]
+        set ::balance_domains [dict create]
+        set sinks [balance_sinks]
+        balance_sink_map $sinks
+    }
 
     # late groups: each unit to a nearby net of its domain that is earlier by up to the excess
     set groups [dict create]
@@ -499,9 +811,11 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
             dict lappend groups $unit $sink
         }
     }
-    set tree_nets [balance_tree_nets]
+    set tree_nets [expr {$balance_reach > 0 ? [balance_tree_nets] : {}}]
+    if {$balance_reach <= 0} {
+        set groups [dict create]
+    }
     set taken [dict create]
-    set moves 0
     foreach unit [dict keys $groups] {
         set members [dict get $groups $unit]
         set low [tcl::mathfunc::min {*}[lmap sink $members {lindex $sink 1}]]
@@ -547,19 +861,35 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
         }
     }
     if {$moves} {
-        estimate_parasitics -placement
+        balance_update
         set ::balance_ranges [dict create]
     }
 
     # early subtrees
     incr moves [balance_early $balance_root $floor $ceiling]
     incr balance_removed [balance_remove_dangling]
-    puts "clock balance round $round: band [format %.3f $floor] to [format %.3f $ceiling], $moves subtrees moved or delayed"
-    detailed_placement
-    estimate_parasitics -placement
+    puts "clock balance round $round: band [format %.3f $floor] to [format %.3f $ceiling], $moves subtrees moved, resized or delayed"
+    if {![info exists ::balance_routed] || !$::balance_routed} {
+        detailed_placement
+    }
+    balance_update
     if {$moves == 0} {
         break
     }
 }
+# on the tree stage's estimate, power back once the rounds are done, where balance_tree_recover_margin is set:
+# the buffers ahead of the bank gates whose sinks lie inside the band by that margin take smaller sizes
+if {(![info exists ::balance_routed] || !$::balance_routed) && [info exists ::balance_tree_recover_margin] && [info exists floor]} {
+    set ::balance_domains [dict create]
+    balance_sink_map [balance_sinks]
+    set balance_recover_margin $balance_tree_recover_margin
+    set balance_resize_cells $balance_delay_cells
+    set balance_slew_limit $clock_size_slew
+    balance_recover $balance_root $floor $ceiling
+    unset balance_recover_margin
+    detailed_placement
+    balance_update
+    puts "clock balance: $balance_recovered buffers ahead of the bank gates smaller for power"
+}
 set ::balance_domains [dict create]
-set balance_spread [balance_summary "after $balance_moved moves, $balance_added delay cells, $balance_resized resized, $balance_removed buffers removed" [balance_sinks]]
+set balance_spread [balance_summary "after $balance_moved moves, $balance_added delay cells, $balance_resized resized, $balance_upsized upsized, $balance_removed buffers removed" [balance_sinks]]

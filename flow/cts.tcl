@@ -21,6 +21,11 @@ if {$port_buffers} {
 set_cts_config -sink_clustering_size 8
 estimate_parasitics -placement
 build_clock_tree 8 $cts_max_skew $cts_options
+if {[info exists clock_sizing]} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    source $clock_sizing
+}
 if {[info exists tree_balance]} {
     source $tree_balance
 }

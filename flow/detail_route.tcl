@@ -8,8 +8,25 @@ set_propagated_clock [all_clocks]
 source flow/rc.tcl
 set_dont_use $dont_use
 
-# detailed routing
+# detailed routing; clock wires routed first are held, and only nets that the repairs broke are routed again
+set clock_first [expr {[info exists clock_route_first] && $clock_route_first}]
+if {$clock_first} {
+    source flow/hold_wires.tcl
+    set clock_nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+            lappend clock_nets $net
+        }
+    }
+    puts "clock first: [hold_wires $clock_nets] clock nets held"
+}
 detailed_route -output_drc $results/5_2_route_drc.rpt -verbose 1
+if {$clock_first} {
+    release_wires
+    if {[wiring_faults] > 0} {
+        detailed_route
+    }
+}
 check_antennas -report_file $results/5_2_route_antenna.rpt
 
 # fill cells alone: the kit's decap cells break M1.b beside the rails

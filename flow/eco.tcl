@@ -4,7 +4,9 @@ source flow/corners.tcl
 # one session a mode: shift first, from the routed database, then func, which writes the final one
 set mode $::env(MODE)
 set stage [dict get {shift 6_1_eco_shift func 6_2_eco_func} $mode]
-read_db $results/[dict get {shift 5_2_route func 6_1_eco_shift} $mode].odb
+# at the chip the shift session starts from the clock balanced on the routed database (flow/clock_routed.tcl)
+set routed_stage [expr {[info exists routed_clock_stage] ? "5_3_clock" : "5_2_route"}]
+read_db $results/[dict get [list shift $routed_stage func 6_1_eco_shift] $mode].odb
 set ::clock_tree_built 1
 read_sdc [set sdc_$mode]
 if {$mode eq "func" && $flow_budgets ne ""} {

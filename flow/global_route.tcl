@@ -1,7 +1,9 @@
 source flow/$::env(LEVEL)_settings.tcl
 source flow/$::env(LEVEL)_backend.tcl
 source flow/corners.tcl
-read_db $results/4_cts.odb
+# the chip's clock nets may be routed and balanced before the signals (flow/clock_routed.tcl with CLOCK_FIRST)
+set clock_first [expr {[info exists clock_route_first] && $clock_route_first}]
+read_db $results/[expr {$clock_first ? "4_1_clock" : "4_cts"}].odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
 if {$flow_budgets ne ""} {
@@ -22,9 +24,15 @@ if {$level eq "chip"} {
 
 # routing layers and capacity
 set_routing_layers -signal $signal_layers
+# the chip's leaf clock nets of small drivers on their own layers, where a layout sets them
+if {[info exists clock_leaf_layers]} {
+    source flow/clock_leaf_layers.tcl
+}
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+# clock wires routed first keep their wires; global routing gives them guides too, for the timing of the
+# repairs, and detailed routing holds them (flow/detail_route.tcl)
 global_route -congestion_report_file $results/5_1_congestion.rpt -verbose
 
 # timing on the global routes
@@ -55,5 +63,14 @@ report_checks -path_delay max -format full_clock_expanded -fields {fanout capaci
 report_checks -path_delay min -format full_clock_expanded -fields {fanout capacitance slew} -digits 3 >> $results/5_1_grt_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $results/5_1_grt_limits.rpt
 
+if {$clock_first} {
+    set kept 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+            incr kept
+        }
+    }
+    puts "clock first: $kept clock nets keep their wires"
+}
 write_db $results/5_1_grt.odb
 write_def $results/5_1_grt.def

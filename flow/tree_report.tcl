@@ -83,14 +83,14 @@ proc tree_report {{tsv ""}} {
         set master [[$inst getMaster] getName]
         if {[string match sg13g2_*gcp_* $master]} {
             incr gates
-        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
-            set net [[$inst findITerm [expr {[string match sg13g2_buf_* $master] ? "X" : "Y"}]] getNet]
+        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] || [string match sg13g2_dlygate* $master]} {
+            set net [[$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]] getNet]
             if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
                 incr buffers
             }
         }
     }
-    puts "clock tree of clk_core: $buffers buffers and inverters on clock nets, $gates clock gates"
+    puts "clock tree of clk_core: $buffers buffers, inverters and delay cells on clock nets, $gates clock gates"
     puts [format "clock tree of clk_core: %-16s %6s %8s %8s %8s %8s" "clock pins" count min mean max spread]
     foreach class [lsort [dict keys $classes]] {
         set values [dict get $classes $class]
