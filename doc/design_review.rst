@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was held against the requirements before design work began, and again later on worked cases. Each row gives a case that failed on the plan as it then stood, the change made, and the test or run that covers it. The status column says what the latest run of that test showed; it is updated with each landing. Rows E1 to E7 come from the review of the release 1.2 change, the code enables made as a functional ECO, rows C1 to C10 from the review of release 2.0, clock gating throughout, and rows D1 to D5 from the review of release 2.1, the clock tree and the shift-mode hold repair.
+The plan was held against the requirements before design work began, and again later on worked cases. Each row gives a case that failed on the plan as it then stood, the change made, and the test or run that covers it. The status column says what the latest run of that test showed; it is updated with each landing. Rows E1 to E7 come from the review of the release 1.2 change, the code enables made as a functional ECO, rows C1 to C10 from the review of release 2.0, clock gating throughout, rows D1 to D5 from the review of release 2.1, the clock tree and the shift-mode hold repair, and rows F1 to F9 from the review of release 2.2, clock power recovered on the balanced tree.
 
 .. list-table::
    :header-rows: 1
@@ -243,5 +243,59 @@ The plan was held against the requirements before design work began, and again l
      - Release 2.0's record was corrected from its run's sign-off report, and release 2.1's tables are taken from its own run's reports.
      - release 2.1's before-and-after table beside the generated report excerpts
      - closed (release 2.0's record corrected from its run's report.json; release 2.1's tables from its own run)
+   * - F1
+     - serious
+     - The balancing script calls the placement estimate after every trial cell, so run on the routed database it throws the routed extraction away and sees the band it built at the tree stage, while the routed spread stays at 0.27 to 0.35 ns; its legalization also moves cells under routed wires.
+     - ``flow/clock_routed.tcl`` runs the balancing on the extraction at sign-off's spread of each corner; no trial calls the estimate (a resized cell keeps its wires, a delay cell's new short net is read by its pins), and only the changed cells are legalized, every other cell locked.
+     - the routed balancing's report of each round (``5_3_clock.rpt``); the own skew check on the final database in the release run
+     - passes (routed balancing 0.408 to 0.207 ns in four rounds on sign-off's spread; register skew 0.218 ns on the final database; release_2.2)
+   * - F2
+     - serious
+     - The script pulls a late group in only by moving its sinks, which a routed stage must not do, and each reroute lets the router move neighbouring clock wires, so untouched subtrees shift from round to round.
+     - The routed stage moves no sink: it upsizes the driver of a late subtree and sizes down or delays an early one. Each round reroutes only the nets at the changed cells' pins, with every other clock net's wiring held as special wires (``flow/hold_wires.tcl``), and reports how far the sinks under untouched clock nets moved.
+     - the routed balancing's report: cells resized and added, nets rerouted, clock nets held, shift of the untouched sinks; the level count
+     - passes (no sink moved; 137, 101, 50 and 11 nets rerouted with 2,202 to 2,350 clock nets held; sinks under untouched clock nets moved by at most 0.022 ns a round; 13 levels; release_2.2). A round is not taken back where it widens the spread, so the rounds are not monotonic; flow/README.rst gives the three ways tried
+   * - F3
+     - serious
+     - A ``buf_2`` leaf chosen at 60 fF on the estimate reads about 130 ps at the typical corner and about 195 ps at 1.53 times that load once routed, over sign-off's 150 ps clock slew bound, and no later step repairs clock slew.
+     - ``flow/clock_sizing.tcl`` sizes each cell below the trunk for 0.150 ns at the slow corner on the estimate, which stands for 150 ps typical at 1.4 times the load, with ``buf_4`` as the smallest size; each routed round reads the typical-corner slew and upsizes any clock cell over 0.140 ns at its loads.
+     - sign-off's clocks and electrical checks with ``--release``; the typical-corner clock slew in each round's report
+     - passes (sign-off clock slew 132 ps at the typical corner against 150; typical slew at the register pins at most 0.135 ns in every round; release_2.2)
+   * - F4
+     - serious
+     - Outside the clock network release 2.1 draws 62.87 mW, so the 69.18 mW workload target needs the clock network under about 6.31 mW, and the router's power figure toggles every clock net, counting the leaves behind bank gates in full.
+     - The target is under 6.31 mW. Sign-off's clock power is split by level (``make clock-power``), which put 82% of release 2.1's 9.40 mW in the branches ahead of the gates and the cells behind the unit gates, and each attempt was judged by sign-off's power check.
+     - sign-off's power check on each attempt's layout; the split by level in the release record (``runs/clock_power_2.1.txt``, ``runs/clock_power.txt``)
+     - open: the target is missed (clock network 6.38 mW against under 6.31, workload 69.29 mW against under 69.18; release 2.1: 9.40 and 72.27); the split by level adds up to sign-off's clock power (runs/clock_power.txt; release_2.2)
+   * - F5
+     - serious
+     - The fallbacks act on the wrong nets or on the same estimate: a routing rule on the strong trunk changes little, and balancing on global-route parasitics reads loads that routed ones exceed by 1.53 to 1.66 times.
+     - Attempt 2 keeps the clock nets of small drivers on Metal3 to Metal5 (``flow/clock_leaf_layers.tcl``); attempt 3 routes the clock nets alone first and balances them on their own extraction before any signal is routed (``CLOCK_FIRST``).
+     - the tree attempts table of the release record, each judged with the own skew check and sign-off's power check
+     - done (attempt 2: register skew 0.219 ns, 6.375 mW; attempt 3: 0.356 ns, over the bound; neither chosen; runs/release_2.2.rst, Tree attempts)
+   * - F6
+     - minor
+     - A balancing that stops at exactly 0.25 ns leaves nothing for the hold repair, antenna fixes and reroutes after it.
+     - The routed balancing stops at 0.22 ns; the skew check of the release run reads the final database.
+     - the own skew check in the release run
+     - passes (the routed balancing stopped at 0.207 ns; the release run's skew check read 0.218 ns on the final database)
+   * - F7
+     - minor
+     - Shift hold at the fast corner was 0.010 ns above its floor, but skew was balanced at the slow corner only.
+     - Each routed round reports the spread of the registers' early arrivals at the fast corner.
+     - chip sign-off, shift hold at the fast corner
+     - passes (the fast corner's spread of early arrivals reported in each round, 0.165 to 0.178 ns; shift hold +0.065 ns at the fast corner at sign-off against the +0.051 ns floor; release_2.2)
+   * - F8
+     - minor
+     - The power split by kind counted only the tree builder's cell names as clock buffers, so delay cells counted as logic (8.40 plus 0.68 mW against sign-off's 9.40 mW).
+     - ``flow/clock_power_split.py`` takes every cell of sign-off's own clock group, delay cells included, and fails unless its levels add up to sign-off's clock power; its selftest sees it fail on a cell outside the group.
+     - the split by level in the release record; ``clock-power-selftest`` in the release run
+     - passes (six rows adding up to sign-off's 6.376 mW; the selftest fails on a cell outside the clock group; release_2.2)
+   * - F9
+     - minor
+     - Release 2.1 was named at a commit whose CI had not passed (the equivalence setting came one commit later).
+     - Release 2.2 is named at the commit at which both CI and the release run passed.
+     - CI on the release commit
+     - passes (CI 10 of 10 and the release run both at 3756253)
 
 The review also noted that the four-magnitude stage is the tightest of the latency pipeline at the slow corner, that the SRAMs' address and data inputs need hold buffering at the fast corner, and that the rotator's sixteen multipliers are the largest uncertainty in the cell count. None of these is a fault; each is watched in the timing runs.

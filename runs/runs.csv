@@ -67,3 +67,11 @@ release_2.1_trial,all,6,final (release sign-off),0.135,0.000,0.068,,0,937120,"re
 chip_r21_trees,chip,6,final (flow),,,,,,,"tree variants on release 2.1's placement, each balanced, routed and repaired (runs/release_2.1.rst, Tree variants): sg13g2_buf_16 alone 0.211 to 0.218 ns of register skew once routed; buf_16/buf_8/buf_4 0.311; buf_16/buf_16/buf_4 0.269; buf_16/buf_16/buf_2 0.311; slew aim 0.15 ns 0.351; at most 8 registers a gate 12 levels and 1,594 buffers at the tree stage"
 chip_r21_record,chip,6,final (sign-off --record),0.148,0.000,0.061,,,940148,"the routed chip of release 2.1 (d1127fd's layout): every check but the decks passed, figures recorded in runs/signoff.csv; power 72.27 mW, clock network 9.40 mW"
 release_2.1_d1127fd,all,6,final (release sign-off),0.148,0.000,0.061,,0,940148,"the release: make signoff in a fresh clone at d1127fd, 2,381 s, every step passed: lane and chip SIGNOFF PASS with --release (28 and 31 checks), own checks (flat timing, register skew 0.212 ns and its selftest, common path, IR and current, utilization), gate count with selftest, four-state, lock-step 14 of 14 cases and 3 of 3 runs, scan shift of the routed netlists, documents and hand-off; chip final DEF 00f045e7, GDS 0f1612ab, lane 43f32c67; power 72.27 mW; CI 10 of 10 in 996 s at d142a52"
+chip_r22_a,chip,6,final (flow),0.104,0.000,0.076,,,,"release 2.2 tree attempt 1, first script: tree sized by level (buf_4 to buf_16 below the trunk), balanced at the tree stage around the median with late subtrees upsized, and on the routed extraction in 8 rounds (0.408 to 0.237 ns); own skew check on the flow's extraction 0.224 ns; sign-off power (--only power) 69.424 mW, clock network 6.450 mW; 13 levels, 1,641 buffers"
+chip_r22_f,chip,6,final (flow),0.126,0.000,0.069,,,,"release 2.2 tree attempt 1, final script (the release layout): routed balancing 0.408 to 0.207 ns in 4 rounds; own skew check on the flow's extraction 0.213 ns; sign-off power (--only power) 69.293 mW, clock network 6.376 mW; 13 levels, 1,642 buffers"
+chip_r22_g,chip,6,final (flow),0.135,0.000,0.066,,,,"release 2.2 tree attempt 1 with power given back at the tree stage (172 buffers smaller, margin 0.02 ns): routed balancing 0.424 to 0.281 ns, then wider; own skew check 0.293 ns, over the bound; power not measured"
+chip_r22_b,chip,6,final (flow),0.155,0.000,0.062,,,,"release 2.2 tree attempt 2: attempt 1's tree with the clock nets of small drivers kept to Metal3 to Metal5; routed balancing (first script) 0.418 to 0.230 ns in 7 rounds; own skew check 0.219 ns; sign-off power (--only power) 69.250 mW, clock network 6.375 mW; 13 levels, 1,646 buffers"
+chip_r22_c,chip,6,final (flow),-0.030,,0.068,,,,"release 2.2 tree attempt 3: clock nets routed alone first and balanced on their own extraction (0.377 to 0.313 ns in 8 rounds), then the signals routed around the held clock wires (0.555 ns) and balanced again (0.374 ns); own skew check 0.356 ns, over the bound; func setup -0.030 ns in the flow; power not measured"
+chip_r22_record,chip,6,final (sign-off --record),0.148,0.000,0.065,,,894969,"the routed chip of release 2.2 (attempt 1, final script; d6ccf16's flow): every check but the decks passed, figures recorded in runs/signoff.csv; power 69.29 mW, clock network 6.38 mW; own skew check on its parasitics 0.218 ns"
+release_2.2_3756253,all,6,final (release sign-off),0.148,0.000,0.065,,0,894969,"the release: make signoff in a fresh clone at 3756253, 2,621 s, every step passed: lane and chip SIGNOFF PASS with --release (28 and 31 checks), own checks (flat timing, register skew 0.218 ns and its selftest, common path, IR and current, utilization), gate count with selftest, four-state, lock-step 14 of 14 cases and 3 of 3 runs, scan shift of the routed netlists, documents, clock power split with selftest and hand-off; chip final DEF 6372580c, GDS 0706dd73, lane 43f32c67; power 69.29 mW, clock network 6.38 mW; CI 10 of 10 at 3756253"
+handdrc_2.1,chip,6,final (kit deck by hand),,,,,1442,,"the kit's full DRC deck (run_drc.py, default tables and extra rules, one core) on release 2.1's GDS 0f1612ab: 13,338 s; 1,442 markers in 12 rules (recommended pad rules 1,332, M2/M3/M4Fil.c 78 along the lane rows' edges, metal1_pin_Offgrid 32), none reported by sign-off's drc"
