@@ -1,10 +1,7 @@
-# functional ECO on the routed chip: a change stands as two patches to the sources at the routed base's commit,
-# eco/$(ECO_NAME)/rtl.patch and eco/$(ECO_NAME)/verification.patch, which are applied to a copy, synthesised, and
-# copied into the routed chip's database cone by cone. No ECO is open at this commit: release 1.2's code enables,
-# made by these stages on release 1.1 (runs/eco_code_enable.rst), joined the main sources, and its patches and
-# sign-off configuration are at commit 1686941. A new ECO names itself with ECO_NAME and brings its sign-off
-# configuration, signoff/chip_eco.toml, which includes the frozen table that make eco-frozen writes.
-ECO_NAME ?=
+# functional ECO on the routed chip: a change stands as two patches to the frozen sources,
+# eco/$(ECO_NAME)/rtl.patch and eco/$(ECO_NAME)/verification.patch, which are applied to a copy. Release 2.3's
+# change, access_error, is wired by hand on the spare cells of release 2.2's routed chip.
+ECO_NAME ?= access_error
 ECO := build/chip_eco
 ECO_SRC := $(ECO)/src
 ECO_RTL_PATCH := eco/$(ECO_NAME)/rtl.patch
