@@ -27,6 +27,9 @@ SYNTHESIZE_STAGES = SYNTH_THREADS=$(THREADS) gatesyn tools/stages.tcl
 # with EQUIV_LIBS, EQUIV_CLOCKS and the other EQUIV_ settings of tools/equiv.sh in the environment
 PROVE_EQUAL = EQUIV_THREADS=$(THREADS) bash tools/equiv.sh
 
+# $(MAP_PATCH) TERMS NETLIST: an ECO's terms mapped onto the spare groups' kinds of gate, with PATCH_LIB in the environment
+MAP_PATCH = gatesyn tools/patch_map.tcl
+
 # the four tools must be on PATH
 TEAM_TOOLS := gatesyn laypnr poppy eqcheck
 
