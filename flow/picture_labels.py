@@ -3,7 +3,8 @@
 # The router's picture cuts a block's name to its last letters, so the floorplan can't be read from it. This
 # script lays that picture (drawn over the die area alone) under a layout that holds a frame and the instance's
 # name for each block and SRAM, placed from the DEF's components and the LEFs' sizes, and saves the view again.
-# Run by klayout -zz -r with -rd design=DEF -rd lefs="LEF ..." -rd png=PNG (read and written) -rd width=PIXELS.
+# Run by klayout -zz -r with -rd design=DEF -rd lefs="LEF ..." -rd png=PNG (read and written) -rd width=PIXELS,
+# and -rd marks="INSTANCE ..." to ring standard cells, such as the spares that an ECO uses.
 import re
 import sys
 
@@ -40,6 +41,18 @@ for match in re.finditer(r"^\s*- (\S+) (\S+)\s*(?:\+ SOURCE \S+\s*)?\+ (?:PLACED
 if not blocks:
     sys.exit("picture labels: no block or SRAM found in " + design)  # noqa: F821
 
+# marked cells, ringed 30 um around each, rings that touch drawn as one
+wanted = set((globals().get("marks") or "").split())
+marked = pya.Region()
+for match in re.finditer(r"^\s*- (\S+) (\S+)\s*(?:\+ SOURCE \S+\s*)?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text, re.M):
+    if match.group(1).replace("\\", "") in wanted:
+        x0, y0 = int(match.group(3)), int(match.group(4))
+        marked.insert(pya.Box(x0, y0, x0 + 1, y0 + 1).enlarged(30 * int(units), 30 * int(units)))
+        wanted.discard(match.group(1).replace("\\", ""))
+if wanted:
+    sys.exit("picture labels: marked cells not in the design: " + " ".join(sorted(wanted)))
+marked.merge()
+
 # frames and names on a layout of their own
 layout = pya.Layout()
 layout.dbu = 0.001
@@ -50,6 +63,11 @@ for name, box in blocks:
     short = name.replace("u_core.", "").replace(".g_macro.u_macro", "").replace(".u_lane", "")
     top.shapes(frames).insert(box)
     top.shapes(names).insert(pya.DText(short, pya.DTrans(pya.DPoint(box.left + 6, box.bottom + 6)), 36, -1))
+rings = layout.layer(pya.LayerInfo(3, 0, "marks"))
+for ring in marked.each():
+    box = pya.DBox(ring.bbox().left / units, ring.bbox().bottom / units, ring.bbox().right / units, ring.bbox().top / units)
+    top.shapes(rings).insert(box)
+    top.shapes(names).insert(pya.DText("spares", pya.DTrans(pya.DPoint(box.right + 6, box.bottom)), 36, -1))
 
 view = pya.LayoutView()
 view.set_config("background-color", "#000000")
@@ -64,8 +82,9 @@ view.add_missing_layers()
 layers = view.begin_layers()
 while not layers.at_end():
     props = layers.current()
-    props.frame_color = 0xffff60
-    props.fill_color = 0xffff60
+    colour = 0x40ffff if props.source_layer == 3 else 0xffff60
+    props.frame_color = colour
+    props.fill_color = colour
     props.dither_pattern = 1
     props.width = 2
     view.set_layer_properties(layers, props)
@@ -80,4 +99,4 @@ view.insert_image(picture)
 height = int(round(pixels * (die[3] - die[1]) / (die[2] - die[0])))
 view.max_hier()
 view.save_image_with_options(png, pixels, height, 0, 1, 1, pya.DBox(die[0], die[1], die[2], die[3]), False)  # noqa: F821
-print("picture labels: %d blocks and SRAMs named on %s" % (len(blocks), png))  # noqa: F821
+print("picture labels: %d blocks and SRAMs named, %d groups of marked cells ringed on %s" % (len(blocks), marked.count(), png))  # noqa: F821

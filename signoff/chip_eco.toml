@@ -5,7 +5,8 @@ patience = 4
 # the ECO's build folder; -D eco=FOLDER signs off a copy
 [vars]
 eco = "build/chip_eco"
-lane_gds = "build/lane/final.gds"
+lane_gds = "build/lane_mended/final.gds"
+lane_signoff = "build/signoff/lane_mended"
 
 # release 2.3: writes that land nowhere flag ACCESS_ERROR, and VERSION reads 0x0306, wired on the spare cells of
 # release 2.2's routed chip (flow/eco.mk)
@@ -37,7 +38,7 @@ name = "corr_lane"
 lef = "build/lane/views/corr_lane.lef"
 gds = "$lane_gds"
 lib = { slow_1p08V_125C = "build/lane/views/corr_lane_slow_1p08V_125C.lib", typ_1p20V_25C = "build/lane/views/corr_lane_typ_1p20V_25C.lib", fast_1p32V_m40C = "build/lane/views/corr_lane_fast_1p32V_m40C.lib" }
-report = "build/signoff/lane/report.json"
+report = "$lane_signoff/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0, "u_core.g_lane*.u_lane/scan_in" = 0 }
