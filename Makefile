@@ -98,6 +98,7 @@ include flow/eco.mk
 include flow/checks.mk
 include flow/gating.mk
 include flow/handoff.mk
+include flow/kit_deck.mk
 
 # pictures of the placed levels, drawn from their DEF
 pictures: runs/pictures/lane_place.png runs/pictures/chip_place.png
