@@ -235,6 +235,8 @@ Mode 0: ``spi_mosi`` is sampled on the rising edge of ``spi_sclk``, and ``spi_mi
 
 While ``STATUS.READY`` is 0 a read returns zero and a write is discarded. An access to an address that is not in the map reads zero and writes nothing.
 
+From release 2.3 (``VERSION`` bits 15:8 at 0x03), a completed write that lands nowhere sets ``EVENTS.ACCESS_ERROR``: a write to an address that is not in the map, or to a read-only register (``ID``, ``VERSION``, ``STATUS``, ``TIMESTAMP_HI``, ``TIMESTAMP_LO``, ``LAG_CYCLES``, ``TRACK_CYCLES_HI``, ``TRACK_CYCLES_LO``, ``TRK_D0`` to ``TRK_D3``). Such a write still changes nothing else. The writable addresses are ``CTRL``, ``EVENTS``, 0x05 to 0x0E, ``CODE_EN0`` to ``CODE_EN3``, 0x18 to 0x1F, ``TMPL_ADDR``, ``TMPL_D0`` to ``TMPL_D3`` and ``TRK_ADDR``. A read of any address sets nothing, and neither does a write discarded while ``READY`` is 0 or a frame that ends before its 24th rising edge.
+
 Registers
 ---------
 
@@ -254,8 +256,8 @@ Registers
    * - 0x01
      - ``VERSION``
      - R
-     - 0x0206
-     - bits 15:8 version (0x01 in release 1.1, 0x02 from release 1.2), bits 7:0 ``LANES`` (6)
+     - 0x0306
+     - bits 15:8 version of the register map (0x01 in release 1.1, 0x02 from release 1.2, 0x03 from release 2.3), bits 7:0 ``LANES`` (6)
    * - 0x02
      - ``CTRL``
      - RW
@@ -417,6 +419,8 @@ Requests that meet
      - Outcome
    * - SPI write of a register and a hardware update of the same bit of ``EVENTS`` in one cycle
      - the bit stays set
+   * - SPI write of ``EVENTS`` and an ``ACCESS_ERROR`` set by an SPI write
+     - cannot meet, because the chip serves one SPI command at a time
    * - ``CODE_EN`` write and the fetch of a code's word 0 for a pass or the sweep
      - the write applies to the code's declaration if it completes before the fetch; for passes already started the order is free
    * - ``CODE_EN`` write while ``STATUS.TRACKING`` is 1

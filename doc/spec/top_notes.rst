@@ -90,7 +90,9 @@ Register access
    * - ``GROUPS``, ``HOLD``
      - stored as written; the range rules are applied by the units
    * - ``TRK_D0`` to ``TRK_D3`` written
-     - ignored
+     - ignored; from release 2.3 ``ACCESS_ERROR``
+   * - write to a read-only register or to an address outside the map (release 2.3)
+     - nothing written, ``ACCESS_ERROR``; the term joins the template refusals in ``access_error``, from ``do_write`` and the command address outside the writable set
    * - template access while ``CORR_EN`` or ``RST_CORR`` is 1
      - refused in ``spi_regs`` without a request, ``ACCESS_ERROR``
    * - template access refused by ``corr_sched``
