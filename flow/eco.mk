@@ -29,7 +29,7 @@ $(ECO)/design.json $(ECO)/files.f &: $(ECO_SRC)/.applied flow/eco_design.py
 
 # synthesis of the changed RTL, as the base's, with the inner stages for the proof; sign-off's reference for
 # the ECO's equivalence
-$(ECO)/synth.v: $(ECO)/files.f constraints/chip_synth.sdc tools/synth.tcl tools/stages.tcl $(LANE_VIEWS)/corr_lane_slow_1p08V_125C.lib
+$(ECO)/synth.v: $(ECO)/files.f $(ECO_RTL_PATCH) $(CHIP_RTL) constraints/chip_synth.sdc tools/synth.tcl tools/stages.tcl $(LANE_VIEWS)/corr_lane_slow_1p08V_125C.lib
 	rm -rf $(ECO)/proof_rtl/in
 	mkdir -p $(ECO)/proof_rtl/in
 	EQUIV_STAGES=$(ECO)/proof_rtl/in/stages $(CHIP_SYNTH_ENV) \
@@ -138,8 +138,8 @@ $(SCAN_ECO)/lengths.txt: $(CHIP)/3_place.odb $(LANE)/3_place.odb tests/scan/chai
 # the ECO's function checks, its model's cases and the unit benches that it names in ECO_UNIT_BENCHES, built in the
 # ECO's copy of the sources
 .PHONY: ci-eco function-eco eco-units
-ECO_UNIT_BENCHES ?=
-ECO_UNITS := $(CI)/eco_units
+ECO_UNIT_BENCHES ?= top/spi top/chip
+ECO_UNITS := $(ECO)/units
 ci-eco: function-eco fourstate-eco eco-units
 	cd $(ECO_SRC) && python3 model/gen_cases.py --check && python3 model/test_model.py
 
@@ -157,3 +157,6 @@ $(ECO_UNITS)/%.passed: $(ECO_UNITS)/%/Vtb
 function-eco: $(ECO)/design.json
 	mkdir -p $(CI)
 	$(call signoff_partial,signoff/chip_eco.toml,$(CI)/chip_eco_function,--only $(FUNCTION_CHECKS))
+
+# the lock-step run on the patched copy
+include tests/eco.mk

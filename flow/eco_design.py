@@ -24,11 +24,18 @@ def main():
         json.dump(design, handle, indent=2)
         handle.write("\n")
 
-    with open(prefix + "rtl/files.f") as source, open(options.files, "w") as target:
-        for line in source:
-            path = line.strip()
-            if path and not path.startswith(("//", "#")):
-                target.write(prefix + path + "\n")
+    # the file list is written again only when it changes, so that a change to the tests alone leaves the
+    # synthesis and layout as they are
+    with open(prefix + "rtl/files.f") as source:
+        lines = [prefix + line.strip() + "\n" for line in source if line.strip() and not line.strip().startswith(("//", "#"))]
+    text = "".join(lines)
+    try:
+        old = open(options.files).read()
+    except FileNotFoundError:
+        old = None
+    if old != text:
+        with open(options.files, "w") as target:
+            target.write(text)
 
 
 if __name__ == "__main__":
