@@ -119,7 +119,7 @@ CI := build/ci
 EQUIV := build/equiv
 UNITS := $(CI)/units
 CI_SEED := 1
-CI_PARTS := ci-model ci-units ci-fourstate ci-lockstep ci-function ci-flow ci-gating ci-scan ci-early ci-equiv
+CI_PARTS := ci-model ci-units ci-fourstate ci-lockstep ci-function ci-eco ci-flow ci-gating ci-scan ci-early ci-equiv
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 BENCH_TIMEOUT := 1200
 VERILATE := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(THREADS)
@@ -207,8 +207,10 @@ $(UNITS)/track/track_%.passed: $(UNITS)/track/track/Vtb $(UNITS)/track/vectors_%
 signoff_partial = signoff run $(1) $(3) --out $(2) 2>&1 | tee $(2).log && \
 	tail -n 1 $(2).log | grep -q '^SIGNOFF PARTIAL' && ! grep -Eq '^(FAIL|ERROR)' $(2).log
 
-# sign-off's function checks: the lock, design.json and the system bench on the RTL
-ci-function: function-lane function-chip
+# sign-off's function checks: the lock, design.json and the system bench on the RTL of the lane, the chip and
+# the ECO's patched copy, side by side
+ci-function:
+	$(MAKE) --no-print-directory -j 3 function-lane function-chip function-eco
 
 function-lane:
 	mkdir -p $(CI)

@@ -101,7 +101,7 @@ $(ECO)/7_sealed.gds: $(ECO)/final.def $(ECO)/sealring.gds flow/gds.py $(ECO_LANE
 runs/pictures/chip_eco_route.png: $(ECO)/final.def $(ECO)/5_2_route.odb flow/picture.tcl flow/picture_labels.py
 	mkdir -p runs/pictures
 	QT_QPA_PLATFORM=offscreen LEVEL=chip LANE_VIEWS=$(LANE_VIEWS) DEF=$< WIDTH=$(PICTURE_WIDTH) PNG=$@ openroad -no_init -no_splash -exit flow/picture.tcl
-	$(PICTURE_LABELS) -rd design=$< -rd png=$@ -rd marks="$$(awk -F'\t' '$$1 == "spare" {print $$3}' $(ECO)/eco_spares.txt)"
+	$(PICTURE_LABELS) -rd design=$< -rd png=$@ -rd marks="$$(awk -F'\t' '$$1 == "spare" {print $$4}' $(ECO)/eco_spares.txt)"
 
 eco-signoff: $(ECO)/final.gds
 	signoff run signoff/chip_eco.toml
@@ -135,12 +135,12 @@ $(SCAN_ECO)/lengths.txt: $(CHIP)/3_place.odb $(LANE)/3_place.odb tests/scan/chai
 	mkdir -p $(@D)
 	python3 tests/scan/chain_lengths.py $(CHIP)/3_place.log $(LANE)/3_place.log > $@
 
-# the ECO's function checks, its model's cases and the unit benches that it names in ECO_UNIT_BENCHES, built in the
-# ECO's copy of the sources
+# the ECO's four-state check, model, cases, lock-step run and the unit benches that it names in ECO_UNIT_BENCHES,
+# built in the ECO's copy of the sources; sign-off's function checks of the copy run with the other levels'
 .PHONY: ci-eco function-eco eco-units
 ECO_UNIT_BENCHES ?= top/spi top/chip
 ECO_UNITS := $(ECO)/units
-ci-eco: function-eco fourstate-eco eco-units
+ci-eco: fourstate-eco eco-units lockstep-eco
 	cd $(ECO_SRC) && python3 model/gen_cases.py --check && python3 model/test_model.py
 
 eco-units: $(foreach bench,$(ECO_UNIT_BENCHES),$(ECO_UNITS)/$(bench).passed)

@@ -39,7 +39,9 @@ for match in re.finditer(r"^\s*- (\S+) (\S+)\s*(?:\+ SOURCE \S+\s*)?\+ (?:PLACED
     x0, y0 = float(x) / units, float(y) / units
     blocks.append((name.replace("\\", ""), pya.DBox(x0, y0, x0 + width, y0 + height)))
 if not blocks:
-    sys.exit("picture labels: no block or SRAM found in " + design)  # noqa: F821
+    # KLayout exits 0 on a SystemExit that carries a message, so the message is printed and the code given
+    print("picture labels: no block or SRAM found in " + design)  # noqa: F821
+    sys.exit(1)
 
 # marked cells, ringed 30 um around each, rings that touch drawn as one
 wanted = set((globals().get("marks") or "").split())
@@ -50,7 +52,8 @@ for match in re.finditer(r"^\s*- (\S+) (\S+)\s*(?:\+ SOURCE \S+\s*)?\+ (?:PLACED
         marked.insert(pya.Box(x0, y0, x0 + 1, y0 + 1).enlarged(30 * int(units), 30 * int(units)))
         wanted.discard(match.group(1).replace("\\", ""))
 if wanted:
-    sys.exit("picture labels: marked cells not in the design: " + " ".join(sorted(wanted)))
+    print("picture labels: marked cells not in the design: " + " ".join(sorted(wanted)))
+    sys.exit(1)
 marked.merge()
 
 # frames and names on a layout of their own
