@@ -355,8 +355,10 @@ foreach net [dict values $touched] {
 }
 global_route -end_incremental
 
-# Every other net's wiring is held. Where the router still leaves violations after a round, the held nets with
-# a wire within a micron of one are routed again with the patch's nets in the next round, and recorded.
+# Every other net's wiring is held. Where the router still leaves violations after a round, the held signal nets
+# with a wire within a micron of one are routed again with the patch's nets in the next round, and recorded.
+# Clock nets are released only in a round where no signal net lies near a violation: with them held
+# throughout, one Metal1 spacing violation inside a spare group stayed through three rounds.
 proc violation_boxes {file} {
     set boxes {}
     set handle [open $file]
@@ -411,14 +413,23 @@ for {set round 1} {$round <= $route_rounds} {incr round} {
         break
     }
     set reach $dbu
-    foreach net $others {
-        if {[wire_near [$net getWire] $boxes $reach]} {
-            lappend released [$net getName]
-            touch $net
-            odb::dbWire_destroy [$net getWire]
+    set count [llength $released]
+    foreach kind {signal clock} {
+        foreach net $others {
+            if {($kind eq "clock") == ([$net getSigType] eq "CLOCK") && [wire_near [$net getWire] $boxes $reach]} {
+                lappend released [$net getName]
+                touch $net
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        if {[llength $released] > $count} {
+            break
         }
     }
     note "eco spares: [llength $released] held nets released beside the violations"
+}
+if {[llength $boxes]} {
+    error "eco spares: [llength $boxes] routing violations left after $route_rounds rounds"
 }
 note "eco spares: [dict size $touched] nets rerouted, [llength $released] of them released beside violations, wiring faults $faults_before before and [wiring_faults] after"
 foreach name [lsort $released] {

@@ -78,7 +78,7 @@ HANDOFF_FILES = merano_chip.gds corr_lane.gds merano_chip.lef corr_lane.lef mera
 
 chip_stage = $(if $(filter $(ECO),$(CHIP_DIR)),eco-final,chip-final)
 step.merano_chip.gds = $(chip_stage) $(if $(filter $(ECO),$(CHIP_DIR)),flow/eco_fill.py,flow/fill.py)
-step.corr_lane.gds = lane-final flow/fill.py
+step.corr_lane.gds = $(if $(filter $(ECO),$(CHIP_DIR)),lane-mended flow/lane_fill_mend.py,lane-final flow/fill.py)
 step.merano_chip.v = $(chip_stage) $(if $(filter $(ECO),$(CHIP_DIR)),flow/eco_spare_timing.tcl,flow/eco.tcl)
 step.corr_lane.v = lane-final flow/eco.tcl
 step.merano_chip_lvs.v = handoff flow/handoff.tcl netlist
@@ -113,7 +113,8 @@ $(HANDOFF)/merano_chip.gds: $(CHIP_DIR)/final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/corr_lane.gds: $(LANE_DIR)/final.gds
+LANE_GDS ?= $(LANE_DIR)/final.gds
+$(HANDOFF)/corr_lane.gds: $(LANE_GDS)
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -184,7 +185,8 @@ $(HANDOFF)/merano_chip_%.lib: $(CHIP_DIR)/final.odb $(HANDOFF)/merano_chip_%.spe
 RELEASE := build/release
 
 # the own checks, documents and hand-off views take the ECO's layout and its sign-off run
-ECO_VIEWS := CHIP_DIR=$(ECO) CHIP_SIGNOFF=build/signoff/chip_eco CHIP_FINAL=$(ECO)/final.def CHIP_FINAL_NETLIST=$(ECO)/final.v
+ECO_VIEWS := CHIP_DIR=$(ECO) CHIP_SIGNOFF=build/signoff/chip_eco CHIP_FINAL=$(ECO)/final.def CHIP_FINAL_NETLIST=$(ECO)/final.v \
+	LANE_SIGNOFF=build/signoff/lane_mended LANE_GDS=build/lane_mended/final.gds
 
 # steps reach make through a variable, so that make -n lists them and starts none
 release_make = $(MAKE) --no-print-directory RUN_NAME=$(RUN_NAME) RUN_COMMIT=$$(cat $(RELEASE)/commit)
@@ -203,6 +205,7 @@ release_verdict = @tail -n 1 $(RELEASE)/$(1)-signoff.log | grep -q '^SIGNOFF PAS
 BASE_CHIP_DEF_MD5 := 6372580c
 BASE_CHIP_GDS_MD5 := 0706dd73
 BASE_LANE_DEF_MD5 := 43f32c67
+BASE_LANE_GDS_MD5 := ff94e669
 base_bytes = test "$$(md5sum < $(1) | cut -c1-8)" = $(2) || { echo "$(1) is not release 2.2's ($(2))"; false; }
 
 signoff: run-name
@@ -213,15 +216,18 @@ signoff: run-name
 	$(call release_step,lane-final,$(release_make) lane-final)
 	$(call release_step,chip-final,$(release_make) chip-final)
 	$(call release_step,base-bytes,$(call base_bytes,$(CHIP)/final.def,$(BASE_CHIP_DEF_MD5)) && \
-		$(call base_bytes,$(CHIP)/final.gds,$(BASE_CHIP_GDS_MD5)) && $(call base_bytes,$(LANE)/final.def,$(BASE_LANE_DEF_MD5)))
+		$(call base_bytes,$(CHIP)/final.gds,$(BASE_CHIP_GDS_MD5)) && $(call base_bytes,$(LANE)/final.def,$(BASE_LANE_DEF_MD5)) && \
+		$(call base_bytes,$(LANE)/final.gds,$(BASE_LANE_GDS_MD5)))
 	$(call release_step,eco-final,$(release_make) eco-final runs/pictures/chip_eco_route.png)
 	$(call release_step,lane-signoff,signoff run signoff/lane.toml --release)
 	$(call release_verdict,lane)
+	$(call release_step,lane_mended-signoff,signoff run signoff/lane_mended.toml --release)
+	$(call release_verdict,lane_mended)
 	$(call release_step,chip-signoff,signoff run signoff/chip.toml --release)
 	$(call release_verdict,chip)
 	$(call release_step,chip_eco-signoff,signoff run signoff/chip_eco.toml --release)
 	$(call release_verdict,chip_eco)
-	$(call release_step,eco-checks,$(release_make) eco-base-layers eco-base-layers-selftest)
+	$(call release_step,eco-checks,$(release_make) eco-base-layers eco-base-layers-selftest eco-fill-rules)
 	$(call release_step,own-checks,$(release_make) $(ECO_VIEWS) own-checks)
 	$(call release_step,clock-gating,$(release_make) $(ECO_VIEWS) clock-gating clock-gating-final clock-gating-selftest)
 	$(call release_step,fourstate,$(release_make) fourstate-eco)
