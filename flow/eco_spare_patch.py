@@ -52,17 +52,20 @@ def main():
 
     name, ports, gates = read_netlist(options.netlist)
     mapping = {}
+    buffered = []
     for line in open(options.nets):
         line = line.rstrip("\n")
         if not line or line.startswith("#"):
             continue
         fields = line.split("\t")
-        if len(fields) != 3 or fields[0] not in ("input", "output"):
+        if len(fields) not in (3, 4) or fields[0] not in ("input", "output") or fields[3:] not in ([], ["buffered"]):
             fail(f"cannot read '{line}' in {options.nets}")
-        direction, port, target = fields
-        if ports.get(port) != direction:
-            fail(f"{direction} {port} is not a port of {name}")
+        direction, port, target = fields[:3]
+        if ports.get(port) != direction or (fields[3:] and direction != "input"):
+            fail(f"{direction} {port} is not a port of {name}, or cannot be buffered")
         mapping[port] = (direction, target)
+        if fields[3:]:
+            buffered.append(port)
     missing = sorted(set(ports) - set(mapping))
     if missing:
         fail(f"ports without a base net or pin: {' '.join(missing)}")
@@ -86,11 +89,21 @@ def main():
                 else:
                     if direction == "output":
                         fail(f"{instance}/{pin} reads the output port {net}")
-                    lines.append(f"pin\t{instance}\t{pin}\tbase\t{target}")
+                    if net in buffered:
+                        lines.append(f"pin\t{instance}\t{pin}\tnew\teco_{net}_buffered")
+                    else:
+                        lines.append(f"pin\t{instance}\t{pin}\tbase\t{target}")
             else:
                 if pin in OUTPUT_PINS:
                     driven[net] += 1
                 lines.append(f"pin\t{instance}\t{pin}\tnew\teco_{net.strip(chr(92)).strip('_')}")
+    # a base net that a patch gate reads far from its weak driver takes a spare buffer beside the driver
+    for port in buffered:
+        kinds["sg13g2_buf_1"] += 1
+        lines.append(f"gate\tbuffer_{port}\tsg13g2_buf_1")
+        lines.append(f"pin\tbuffer_{port}\tX\tnew\teco_{port}_buffered")
+        lines.append(f"pin\tbuffer_{port}\tA\tbase\t{mapping[port][1]}")
+        lines.append(f"near\tbuffer_{port}\t{mapping[port][1]}")
     for port, (direction, target) in mapping.items():
         if direction == "output":
             if driven[port] != 1:
@@ -98,7 +111,7 @@ def main():
             lines.append(f"end\t{target}\teco_{port}")
     with open(options.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print(f"eco spare patch: {len(gates)} gates, " + ", ".join(f"{kinds[kind]} {kind}" for kind in SPARE_KINDS if kinds[kind]))
+    print(f"eco spare patch: {len(gates) + len(buffered)} gates, " + ", ".join(f"{kinds[kind]} {kind}" for kind in SPARE_KINDS if kinds[kind]))
 
 
 if __name__ == "__main__":

@@ -53,6 +53,7 @@ proc pin_xy {iterm} {
 # the patch
 set gates {}
 set gate_pins [dict create]
+set near_nets [dict create]
 set ends {}
 set handle [open $::env(PATCH)]
 foreach line [split [read $handle] "\n"] {
@@ -69,6 +70,7 @@ foreach line [split [read $handle] "\n"] {
             dict lappend gate_pins $name [list $pin $kind $net]
         }
         end {lappend ends [lrange $fields 1 end]}
+        near {dict set near_nets [lindex $fields 1] [lindex $fields 2]}
         "" {}
         default {error "eco spares: cannot read '$line'"}
     }
@@ -160,14 +162,16 @@ proc half_perimeter {net chosen} {
     expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
 }
 
-# A spare gate is of the smallest size, so the net from the patch to a base pin counts end_weight times: with
-# equal weights the AOI21 ahead of the read data register's bit 8 took a group 540 um from it and its 0.1 pF
-# took 1.45 ns, 0.46 ns short of the core clock
+# A spare gate is of the smallest size, so the net from the patch to a base pin counts end_weight times, as does
+# the net from a base driver to the buffer that the patch puts beside it: with equal weights the AOI21 ahead of
+# the read data register's bit 8 took a group 540 um from it and its 0.1 pF took 1.45 ns, 0.46 ns short of the
+# core clock
 set end_weight 4
 proc gate_cost {name chosen} {
     set cost 0
     foreach net [lsort -unique [lmap entry [dict get $::gate_pins $name] {lindex $entry 2}]] {
-        set weight [expr {[lsearch -index 1 $::ends $net] >= 0 ? $::end_weight : 1}]
+        set near [expr {[dict exists $::near_nets $name] && [dict get $::near_nets $name] eq $net}]
+        set weight [expr {[lsearch -index 1 $::ends $net] >= 0 || $near ? $::end_weight : 1}]
         incr cost [expr {$weight * [half_perimeter $net $chosen]}]
     }
     return $cost
