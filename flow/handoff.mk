@@ -208,6 +208,14 @@ BASE_LANE_DEF_MD5 := 43f32c67
 BASE_LANE_GDS_MD5 := ff94e669
 base_bytes = test "$$(md5sum < $(1) | cut -c1-8)" = $(2) || { echo "$(1) is not release 2.2's ($(2))"; false; }
 
+.PHONY: base-bytes
+base-bytes:
+	$(call base_bytes,$(CHIP)/final.def,$(BASE_CHIP_DEF_MD5))
+	$(call base_bytes,$(CHIP)/final.gds,$(BASE_CHIP_GDS_MD5))
+	$(call base_bytes,$(LANE)/final.def,$(BASE_LANE_DEF_MD5))
+	$(call base_bytes,$(LANE)/final.gds,$(BASE_LANE_GDS_MD5))
+	@echo "base: release 2.2's bytes"
+
 signoff: run-name
 	@git diff --quiet HEAD -- || { echo "release $(RUN_NAME) not started: the checkout has uncommitted changes"; exit 1; }
 	@mkdir -p $(RELEASE) && rm -f $(RELEASE)/*.log
@@ -215,9 +223,7 @@ signoff: run-name
 	@echo "# release $(RUN_NAME) at commit $$(cat $(RELEASE)/commit), started $$(date '+%F %T'), wall time of each step" > $(RELEASE)/times.txt
 	$(call release_step,lane-final,$(release_make) lane-final)
 	$(call release_step,chip-final,$(release_make) chip-final)
-	$(call release_step,base-bytes,$(call base_bytes,$(CHIP)/final.def,$(BASE_CHIP_DEF_MD5)) && \
-		$(call base_bytes,$(CHIP)/final.gds,$(BASE_CHIP_GDS_MD5)) && $(call base_bytes,$(LANE)/final.def,$(BASE_LANE_DEF_MD5)) && \
-		$(call base_bytes,$(LANE)/final.gds,$(BASE_LANE_GDS_MD5)))
+	$(call release_step,base-bytes,$(release_make) base-bytes)
 	$(call release_step,eco-final,$(release_make) eco-final runs/pictures/chip_eco_route.png)
 	$(call release_step,lane-signoff,signoff run signoff/lane.toml --release)
 	$(call release_verdict,lane)

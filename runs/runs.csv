@@ -75,3 +75,8 @@ chip_r22_c,chip,6,final (flow),-0.030,,0.068,,,,"release 2.2 tree attempt 3: clo
 chip_r22_record,chip,6,final (sign-off --record),0.148,0.000,0.065,,,894969,"the routed chip of release 2.2 (attempt 1, final script; d6ccf16's flow): every check but the decks passed, figures recorded in runs/signoff.csv; power 69.29 mW, clock network 6.38 mW; own skew check on its parasitics 0.218 ns"
 release_2.2_3756253,all,6,final (release sign-off),0.148,0.000,0.065,,0,894969,"the release: make signoff in a fresh clone at 3756253, 2,621 s, every step passed: lane and chip SIGNOFF PASS with --release (28 and 31 checks), own checks (flat timing, register skew 0.218 ns and its selftest, common path, IR and current, utilization), gate count with selftest, four-state, lock-step 14 of 14 cases and 3 of 3 runs, scan shift of the routed netlists, documents, clock power split with selftest and hand-off; chip final DEF 6372580c, GDS 0706dd73, lane 43f32c67; power 69.29 mW, clock network 6.38 mW; CI 10 of 10 at 3756253"
 handdrc_2.1,chip,6,final (kit deck by hand),,,,,1442,,"the kit's full DRC deck (run_drc.py, default tables and extra rules, one core) on release 2.1's GDS 0f1612ab: 13,338 s; 1,442 markers in 12 rules (recommended pad rules 1,332, M2/M3/M4Fil.c 78 along the lane rows' edges, metal1_pin_Offgrid 32), none reported by sign-off's drc"
+chip_eco23_a,chip,6,eco routed (flow),0.010,,0.069,,,894969,"release 2.3 spare patch, first form: VERSION bit 8 ORed after the read data register's last gate (a21oi and inv on the D), at most three gates a group, 56 nets rerouted; the tracker SRAM's read path through the two spare gates and 540 um of wire +0.010 ns setup on the router's extraction, below the floor; not carried on"
+chip_eco23_b,chip,6,eco routed (flow),-0.459,,0.069,,,894969,"release 2.3 spare patch with the term at B1 of that gate (one a21oi from the read value's side): the gate took group 22, 540 um from the register, and drove 0.1 pF in 1.45 ns; func setup -0.459 ns through the patch on the router's extraction; not carried on"
+chip_eco23_c,chip,6,eco routed (sign-off --record),0.146,0.000,0.065,,,894969,"release 2.3 spare patch as released but without the buffer on VERSION's select net (inverter and a21oi in group 23, the patch's end nets weighted four times): func setup through the patch +0.521 ns in the flow; sign-off electrical failed, 5 pins of that net at 2.516 ns slew against 2.507; every other check but the decks passed"
+chip_eco23_record,chip,6,eco final (sign-off --record),0.146,0.000,0.065,,,894969,"the ECO of release 2.3 (dd49dd1's flow, 19 gates and a buffer on spares in 8 groups): every check but the decks passed, figures recorded in runs/signoff.csv; 0 cells added, removed, resized or moved, 63 nets rerouted (40 the ECO's own, 23 released beside routing violations, 2 of them clock nets); power 69.30 mW; own skew check 0.216 ns"
+lane_mended23_record,lane,,final (sign-off --record),2.529,0.000,0.052,,0,52921,"the lane's release layout with its metal fill mended (0.42 um inside the outline, 0.92 um off every pin): SIGNOFF PASS, figures recorded in runs/signoff.csv"
