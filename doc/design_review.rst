@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was held against the requirements before design work began, and again later on worked cases. Each row gives a case that failed on the plan as it then stood, the change made, and the test or run that covers it. The status column says what the latest run of that test showed; it is updated with each landing. Rows E1 to E7 come from the review of the release 1.2 change, the code enables made as a functional ECO, rows C1 to C10 from the review of release 2.0, clock gating throughout, rows D1 to D5 from the review of release 2.1, the clock tree and the shift-mode hold repair, and rows F1 to F9 from the review of release 2.2, clock power recovered on the balanced tree.
+The plan was held against the requirements before design work began, and again later on worked cases. Each row gives a case that failed on the plan as it then stood, the change made, and the test or run that covers it. The status column says what the latest run of that test showed; it is updated with each landing. Rows E1 to E7 come from the review of the release 1.2 change, the code enables made as a functional ECO, rows C1 to C10 from the review of release 2.0, clock gating throughout, rows D1 to D5 from the review of release 2.1, the clock tree and the shift-mode hold repair, rows F1 to F9 from the review of release 2.2, clock power recovered on the balanced tree, and rows G1 to G8 from the review of release 2.3, a metal-only ECO on release 2.2's base layers.
 
 .. list-table::
    :header-rows: 1
@@ -297,5 +297,53 @@ The plan was held against the requirements before design work began, and again l
      - Release 2.2 is named at the commit at which both CI and the release run passed.
      - CI on the release commit
      - passes (CI 10 of 10 and the release run both at 3756253)
+   * - G1
+     - serious
+     - Finding the changed endpoints by simulating both netlists, as release 1.2 did, needs every base register by name in the new netlist and stops at the first of release 2.2's 27 spare flops, and the ECO's synthesis differs from the base in its 710 bank gates, so every gated register's D reads as changed.
+     - The patch is written by hand at the two changed D pins as terms over base nets (``eco/access_error/patch_terms.v``), mapped onto the spare kinds alone, and judged by equivalence proofs of the patched chip.
+     - ``patch.proved``: the patched RTL against its synthesis, and that netlist against the routed chip with the bank gates read as enables and the spare flops left out, before any timing work; sign-off's equiv of chip_eco
+     - passes (patch.proved: both proofs EQUIVALENT, and release 2.2's routed chip against the patched synthesis NOT-EQUIVALENT; sign-off's equiv of chip_eco with ``--release``; release_2.3)
+   * - G2
+     - serious
+     - A resynthesised read multiplexer for ``VERSION`` bit 8 needs 40 to 80 gates mapped onto spares, more than the 50 two-input spares around ``spi_regs``, on the path that carries the tracker SRAM's read data.
+     - One OR term from the base's select net for address 0x01 (``_06096_``, which decodes read data bits 1, 2 and 9), ANDed with the register's load of a plain read. It enters at B1 of the register's last gate, since on A2 the tracker SRAM's data has 0.66 ns; an OR after the D had left that path +0.010 ns on the router's extraction.
+     - the spare count by kind in the ECO record; ``VERSION`` read as 0x0306 in the bench on RTL and on the routed netlist (gatesim); chip_eco sign-off timing
+     - passes (19 gates and 1 buffer on spares, against 10 of each two-input kind and inverter and 5 buffers free in the five groups around ``spi_regs``; ``VERSION`` read as 0x0306 by the bench on RTL and by gatesim on the routed netlist; chip_eco setup +0.146 ns; release_2.3)
+   * - G3
+     - serious
+     - The fill script makes the lane's, the base chip's and the ECO's GDS, so mending it would rebuild the frozen base and lane to new bytes, and an ECO fill drawn anew would redraw Activ and GatPoly fill, which sign-off's frozen check of instances cannot see.
+     - ``flow/fill.py`` is unchanged. The lane's mended fill is a separate script on a copy (``flow/lane_fill_mend.py``), the ECO's fill a stage of its own from the base's fill (``flow/eco_fill.py``), and ``flow/base_layers.py`` compares every layer below Metal1 with the base's.
+     - the base rebuilt to chip DEF 6372580c and GDS 0706dd73 and the lane to DEF 43f32c67 and GDS ff94e669 in the release run (step base-bytes); the layer comparison and its selftest on a moved Activ fill square
+     - passes (step base-bytes of the release run: chip DEF 6372580c and GDS 0706dd73, lane DEF 43f32c67 and GDS ff94e669; the layer comparison passes on 20 layers and its selftest fails on the moved square; release_2.3)
+   * - G4
+     - serious
+     - Mending the chip's fill alone would leave the 78 fill markers, since the chip's fill already keeps 0.42 um from every shape of the merged GDS and the markers lie at the lanes' south edges.
+     - Every one of the 78 markers was traced: each pairs the lane's own fill with the chip's wiring on the first track outside a lane, because the lane's fill keeps 0.42 um inside the layout's extent, which TopMetal1 puts 0.63 um past the outline. The mended lane keeps its fill 0.42 um inside the outline and 0.92 um off every pin, and is signed off again.
+     - the trace in the ECO record; the fill rules on the lane-row windows (``make eco-fill-rules``); the kit's full deck on release 2.3's GDS; lane_mended sign-off
+     - passes (all 78 markers traced to the lane's fill; the kit's full deck on release 2.3's GDS finds no Fil.c marker, against 78 on release 2.1's and 85 by the fill rules on release 2.2's; lane_mended SIGNOFF PASS with ``--release``; release_2.3)
+   * - G5
+     - serious
+     - A check of an SPI write to ``EVENTS`` meeting an SPI-caused ``ACCESS_ERROR`` cannot fail, since one command is served at a time, and the existing bench writes only three unmapped addresses, so a decode that misses 0x0F or 0x29 to 0x2C would pass.
+     - The edge check is dropped and the interface document notes that the two cannot meet. The testbench patch adds a sweep that writes every address from 0x00 to 0x7F and checks ``EVENTS`` bit 7 after each, and reads every address to see that reads set nothing.
+     - the sweep in the patched bench on RTL and on the routed netlist; sign-off's mutants at ``--release``; hand mutants of the new decode
+     - passes (the sweep on RTL and on the routed netlist in sign-off's bench and gatesim; mutants 90% and 100% at ``--release``, none drawn in the new decode; its three hand mutants fail the patched bench; release_2.3)
+   * - G6
+     - minor
+     - The new ``EVENTS`` path starts at the ``clk_spi`` command address register, a crossing bounded by two core periods with hold cut in func; in shift both ends run on the test clock and hold is checked.
+     - Shift hold on the new nets may be repaired only with spare buffers and delay cells; the timing stage fails below the floors instead of repairing by other means.
+     - ``flow/eco_spare_timing.tcl``; chip_eco sign-off, shift hold at the fast corner
+     - passes (through the patch shift hold +0.514 ns on the router's extraction with no repair; chip_eco shift hold +0.065 ns at the fast corner at sign-off against the +0.051 ns floor; release_2.3)
+   * - G7
+     - minor
+     - ``metal1_pin_Offgrid`` is rule 3.1, not a recommended rule, so a disposition for its 32 markers would be a waiver.
+     - Each kind of marker inside a kit cell is traced by running the deck on the cell alone and listed as the kit's, open, with rule and count; nothing is waived.
+     - ``make kit-deck-cells`` (runs/kit_cells.txt)
+     - done, open as the kit's (``Pad.kR`` 144 in the bond pad cell alone and 576 on the chip; ``metal1_pin_Offgrid`` 4 in the SRAMs' ``RM_IHPSG13_1P_BLDRV`` alone and 32 on the chip; the pad cells alone give none; runs/kit_cells.txt)
+   * - G8
+     - minor
+     - The full deck needs the ECO's final GDS, so it cannot start early.
+     - The fill is iterated with the deck's fill rules alone on windows over the lane rows; the full deck runs once on the final GDS, its tables side by side (``make kit-deck``).
+     - the deck's tables, times and results in the ECO record
+     - done (main 3,295 s, density 801 s and extra rules 8,414 s side by side on release 2.3's GDS, against 13,338 s in sequence on release 2.1's; 1,364 markers, none in the project's wiring or fill; the 756 of recommended pad rules where the bond pads meet their pad cells are open, since moving the bond pads changes their passivation openings; runs/release_2.3.rst, Kit's full deck)
 
 The review also noted that the four-magnitude stage is the tightest of the latency pipeline at the slow corner, that the SRAMs' address and data inputs need hold buffering at the fast corner, and that the rotator's sixteen multipliers are the largest uncertainty in the cell count. None of these is a fault; each is watched in the timing runs.

@@ -80,3 +80,5 @@ chip_eco23_b,chip,6,eco routed (flow),-0.459,,0.069,,,894969,"release 2.3 spare 
 chip_eco23_c,chip,6,eco routed (sign-off --record),0.146,0.000,0.065,,,894969,"release 2.3 spare patch as released but without the buffer on VERSION's select net (inverter and a21oi in group 23, the patch's end nets weighted four times): func setup through the patch +0.521 ns in the flow; sign-off electrical failed, 5 pins of that net at 2.516 ns slew against 2.507; every other check but the decks passed"
 chip_eco23_record,chip,6,eco final (sign-off --record),0.146,0.000,0.065,,,894969,"the ECO of release 2.3 (dd49dd1's flow, 19 gates and a buffer on spares in 8 groups): every check but the decks passed, figures recorded in runs/signoff.csv; 0 cells added, removed, resized or moved, 63 nets rerouted (40 the ECO's own, 23 released beside routing violations, 2 of them clock nets); power 69.30 mW; own skew check 0.216 ns"
 lane_mended23_record,lane,,final (sign-off --record),2.529,0.000,0.052,,0,52921,"the lane's release layout with its metal fill mended (0.42 um inside the outline, 0.92 um off every pin): SIGNOFF PASS, figures recorded in runs/signoff.csv"
+release_2.3_71c809c,all,6,final (release sign-off),0.146,0.000,0.065,,0,894969,"the release: make signoff in a fresh clone at 71c809c, 4,958 s, every step passed: base rebuilt to release 2.2's bytes, lane, mended lane, chip and chip_eco SIGNOFF PASS with --release (28, 28, 31 and 32 checks), layer comparison below Metal1 with selftest, fill rules on the lane rows, own checks on the ECO (register skew 0.216 ns), gate count, four-state, ECO unit benches and model, lock-step of the patched copy 15 of 15 cases and 3 of 3 runs, scan shift of the routed ECO netlist, documents, clock power split and hand-off; chip_eco final DEF 14ca3943, GDS e048a52b, mended lane GDS 7022f1dc; power 69.30 mW; CI 11 of 11 at 71c809c in 1,091 s"
+handdrc_2.3,chip,6,final (kit deck by hand),,,,,1364,,"the kit's full DRC deck on release 2.3's GDS e048a52b, main, density and extra rules side by side (6, 1 and 2 threads): 8,414 s; 1,364 markers: Pad.fR 748 and Pad.d1R 8 where the bond pads meet their pad cells, Pad.kR 576 and metal1_pin_Offgrid 32 inside kit cells; no fill marker (release 2.1: 78)"
