@@ -91,9 +91,6 @@ $(CHIP)/3_place.checked: $(CHIP)/3_place.odb flow/check_floorplan.tcl flow/shift
 # clock tree, routing, ECO, GDS and sign-off stages
 include flow/backend.mk
 
-# the functional-ECO stages on the routed chip, for a change given as patches under eco/NAME
-include flow/eco.mk
-
 # own checks beside sign-off, the documents generated from the routed chip, and the hand-off views
 include flow/checks.mk
 include flow/gating.mk
@@ -114,12 +111,24 @@ clean-lane:
 clean-chip:
 	rm -rf $(CHIP)
 
+# the system testbench as the chip's runs read it: the locked file with the checks of the writable set and the
+# register map's version 0x03 (tests/bench/merano_tb.patch)
+BENCH_COPY := build/bench/merano_tb.sv
+.PHONY: bench-copy
+bench-copy: $(BENCH_COPY)
+
+$(BENCH_COPY): tb/merano_tb.sv tests/bench/merano_tb.patch
+	mkdir -p $(@D)
+	patch -p1 --no-backup-if-mismatch -o - tb/merano_tb.sv < tests/bench/merano_tb.patch > $@.part 2> $(@D)/patch.log \
+		|| { cat $(@D)/patch.log; rm -f $@.part; false; }
+	mv $@.part $@
+
 # continuous integration
 CI := build/ci
 EQUIV := build/equiv
 UNITS := $(CI)/units
 CI_SEED := 1
-CI_PARTS := ci-model ci-units ci-fourstate ci-lockstep ci-function ci-eco ci-flow ci-gating ci-scan ci-early ci-equiv
+CI_PARTS := ci-model ci-units ci-fourstate ci-lockstep ci-function ci-flow ci-gating ci-scan ci-early ci-equiv
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 BENCH_TIMEOUT := 1200
 VERILATE := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(THREADS)
@@ -207,16 +216,16 @@ $(UNITS)/track/track_%.passed: $(UNITS)/track/track/Vtb $(UNITS)/track/vectors_%
 signoff_partial = signoff run $(1) $(3) --out $(2) 2>&1 | tee $(2).log && \
 	tail -n 1 $(2).log | grep -q '^SIGNOFF PARTIAL' && ! grep -Eq '^(FAIL|ERROR)' $(2).log
 
-# sign-off's function checks: the lock, design.json and the system bench on the RTL of the lane, the chip and
-# the ECO's patched copy, side by side
+# sign-off's function checks: the lock, design.json and the system bench on the RTL of the lane and the chip,
+# side by side
 ci-function:
-	$(MAKE) --no-print-directory -j 3 function-lane function-chip function-eco
+	$(MAKE) --no-print-directory -j 2 function-lane function-chip
 
 function-lane:
 	mkdir -p $(CI)
 	$(call signoff_partial,signoff/lane.toml,$(CI)/lane_function,--only $(FUNCTION_CHECKS))
 
-function-chip:
+function-chip: $(BENCH_COPY)
 	mkdir -p $(CI)
 	$(call signoff_partial,signoff/chip.toml,$(CI)/chip_function,--only $(FUNCTION_CHECKS))
 

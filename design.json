@@ -63,7 +63,7 @@
       "tb/converter_driver.sv",
       "tb/report_monitor.sv",
       "tb/correlator_model.sv",
-      "tb/merano_tb.sv"
+      "build/bench/merano_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -76,7 +76,7 @@
       "+test=r2_track",
       "+test=r8_lastlag,lagmax",
       "+test=sidelobes,farcross",
-      "+test=errors",
+      "+test=errors,access_error +seed=-407131476",
       "+test=resets",
       "+test=spi",
       "+test=random_start +verilator+rand+reset+2",

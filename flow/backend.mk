@@ -1,10 +1,11 @@
+LANE_MENDED := build/lane_mended
 KIT_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 LAYER_MAP := $(PLATFORM)/sg13g2.map
 CELL_LEF := $(TECH_LEF) $(PLATFORM)/lef/sg13g2_stdcell.lef
 CHIP_LEF := $(CELL_LEF) $(PLATFORM)/lef/sg13g2_io.lef $(PLATFORM)/lef/bondpad_70x70.lef \
 	$(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(PLATFORM)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(LANE_VIEWS)/corr_lane.lef
 CHIP_GDS := $(KIT_GDS) $(KIT)/sg13g2_io/gds/sg13g2_io.gds $(PLATFORM)/gds/bondpad_70x70.gds \
-	$(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds $(LANE)/final.gds
+	$(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds $(LANE_MENDED)/final.gds
 GDS_MERGE := klayout -zz -r flow/gds.py
 
 .PHONY: lane-final lane-routed-views lane-signoff chip-final chip-signoff
@@ -12,7 +13,7 @@ GDS_MERGE := klayout -zz -r flow/gds.py
 # every stage's database and layout stays, so that a run restarts from the stage that changed
 .PRECIOUS: build/%.odb build/%.def build/%.gds
 
-lane-final: $(LANE)/final.gds $(LANE)/views.routed runs/pictures/lane_route.png
+lane-final: $(LANE)/final.gds $(LANE)/views.routed runs/pictures/lane_route.png $(LANE_MENDED)/final.gds
 chip-final: $(CHIP)/final.gds runs/pictures/chip_route.png
 
 # clock tree, global route, detailed route and fill; each stage a session of its own
@@ -74,6 +75,21 @@ $(LANE)/7_merged.gds: $(LANE)/final.def flow/gds.py
 $(LANE)/final.gds: $(LANE)/7_merged.gds flow/fill.py
 	klayout -zz -r flow/fill.py -rd input=$< -rd layers="Metal1 Metal2 Metal3 Metal4" -rd edge=0.42 -rd out=$@ 2>&1 | tee $(LANE)/7_fill.log
 
+# The lane's fill comes within 0.1 to 0.2 um of its outline at the south and north edges, because the fill stage
+# sizes the layout's extent (TopMetal1 reaches 0.63 um past the outline) and not the outline, and the chip's wires
+# on the first track outside the lanes then sit 0.415 um from it. The chip takes a copy whose fill keeps 0.42 um
+# inside the outline and 0.92 um off every pin, signed off as the level lane_mended; the lane's GDS stays as it is.
+.PHONY: lane-mended lane-mended-signoff
+lane-mended: $(LANE_MENDED)/final.gds
+
+$(LANE_MENDED)/final.gds: $(LANE)/final.gds $(LANE_VIEWS)/corr_lane.lef flow/lane_fill_mend.py
+	mkdir -p $(@D)
+	klayout -zz -r flow/lane_fill_mend.py -rd input=$< -rd abstract=$(LANE_VIEWS)/corr_lane.lef -rd layers="Metal1 Metal2 Metal3 Metal4" \
+		-rd edge=0.42 -rd out=$@ 2>&1 | tee $(@D)/7_fill_mend.log
+
+lane-mended-signoff: $(LANE_MENDED)/final.gds
+	signoff run signoff/lane_mended.toml
+
 # seal ring on the die's outline, drawn by the kit's generator
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
@@ -83,7 +99,7 @@ $(CHIP)/sealring.gds: $(CHIP)/final.def
 		-rd height=$$(awk '/^DIEAREA/ {print $$8 / 1000}' $<) -rd output=$@ 2>&1 | tee $(CHIP)/7_sealring.log
 
 # the chip with its pads, bond pads, SRAMs and lanes; the SRAMs' bit-cell kits hold cells that are empty
-$(CHIP)/7_sealed.gds: $(CHIP)/final.def $(CHIP)/sealring.gds flow/gds.py $(LANE)/final.gds
+$(CHIP)/7_sealed.gds: $(CHIP)/final.def $(CHIP)/sealring.gds flow/gds.py $(LANE_MENDED)/final.gds
 	$(GDS_MERGE) -rd design=$< -rd lefs="$(CHIP_LEF)" -rd layouts="$(CHIP_GDS)" -rd map=$(LAYER_MAP) \
 		-rd extra=$(CHIP)/sealring.gds -rd allow_empty=RM_IHPSG13_1P_BITKIT_16x2_ -rd out=$@ 2>&1 | tee $(CHIP)/7_gds.log
 

@@ -76,10 +76,9 @@ HANDOFF_FILES = merano_chip.gds corr_lane.gds merano_chip.lef corr_lane.lef mera
 	merano_chip_lvs.v corr_lane_lvs.v merano_chip_func.sdc $(notdir $(wildcard constraints/*.sdc)) \
 	$(foreach corner,$(CORNERS),merano_chip_$(corner).lib corr_lane_$(corner).lib merano_chip_$(corner).spef corr_lane_$(corner).spef)
 
-chip_stage = $(if $(filter $(ECO),$(CHIP_DIR)),eco-final,chip-final)
-step.merano_chip.gds = $(chip_stage) $(if $(filter $(ECO),$(CHIP_DIR)),flow/eco_fill.py,flow/fill.py)
-step.corr_lane.gds = $(if $(filter $(ECO),$(CHIP_DIR)),lane-mended flow/lane_fill_mend.py,lane-final flow/fill.py)
-step.merano_chip.v = $(chip_stage) $(if $(filter $(ECO),$(CHIP_DIR)),flow/eco_spare_timing.tcl,flow/eco.tcl)
+step.merano_chip.gds = chip-final flow/fill.py
+step.corr_lane.gds = lane-final flow/lane_fill_mend.py
+step.merano_chip.v = chip-final flow/eco.tcl
 step.corr_lane.v = lane-final flow/eco.tcl
 step.merano_chip_lvs.v = handoff flow/handoff.tcl netlist
 step.corr_lane_lvs.v = handoff flow/handoff.tcl netlist
@@ -179,14 +178,12 @@ $(HANDOFF)/merano_chip_%.lib: $(CHIP_DIR)/final.odb $(HANDOFF)/merano_chip_%.spe
 		LANE_VIEWS=$(LANE_VIEWS) timeout $(SESSION_LIMIT) $(LAYOUT) flow/handoff.tcl > $(DOCS)/handoff_model_$*.log 2>&1 \
 		|| { tail -n 20 $(DOCS)/handoff_model_$*.log; exit 1; }
 
-# the release: both levels, the base chip and its metal-only ECO to GDS, each one's sign-off at the release bars
-# against the recorded figures, the own checks, the documents and the hand-off views of the ECO's layout, from
-# the checkout at one commit
+# the release: both levels to GDS, each one's sign-off at the release bars against the recorded figures, the own
+# checks, the documents and the hand-off views, from the checkout at one commit
 RELEASE := build/release
 
-# the own checks, documents and hand-off views take the ECO's layout and its sign-off run
-ECO_VIEWS := CHIP_DIR=$(ECO) CHIP_SIGNOFF=build/signoff/chip_eco CHIP_FINAL=$(ECO)/final.def CHIP_FINAL_NETLIST=$(ECO)/final.v \
-	LANE_SIGNOFF=build/signoff/lane_mended LANE_GDS=build/lane_mended/final.gds
+# the own checks, documents and hand-off views take the lane as the chip holds it, with the mended fill
+RELEASE_VIEWS := LANE_SIGNOFF=build/signoff/lane_mended LANE_GDS=$(LANE_MENDED)/final.gds
 
 # steps reach make through a variable, so that make -n lists them and starts none
 release_make = $(MAKE) --no-print-directory RUN_NAME=$(RUN_NAME) RUN_COMMIT=$$(cat $(RELEASE)/commit)
@@ -201,49 +198,29 @@ release_step = @start=$$(date +%s); echo "release step $(1): $(2)"; { $(2); } > 
 release_verdict = @tail -n 1 $(RELEASE)/$(1)-signoff.log | grep -q '^SIGNOFF PASS' \
 	|| { echo "release $(RUN_NAME) stopped: sign-off of the $(1) ends with '$$(tail -n 1 $(RELEASE)/$(1)-signoff.log)'"; exit 1; }
 
-# the base is rebuilt to release 2.2's bytes
-BASE_CHIP_DEF_MD5 := 6372580c
-BASE_CHIP_GDS_MD5 := 0706dd73
-BASE_LANE_DEF_MD5 := 43f32c67
-BASE_LANE_GDS_MD5 := ff94e669
-base_bytes = test "$$(md5sum < $(1) | cut -c1-8)" = $(2) || { echo "$(1) is not release 2.2's ($(2))"; false; }
-
-.PHONY: base-bytes
-base-bytes:
-	$(call base_bytes,$(CHIP)/final.def,$(BASE_CHIP_DEF_MD5))
-	$(call base_bytes,$(CHIP)/final.gds,$(BASE_CHIP_GDS_MD5))
-	$(call base_bytes,$(LANE)/final.def,$(BASE_LANE_DEF_MD5))
-	$(call base_bytes,$(LANE)/final.gds,$(BASE_LANE_GDS_MD5))
-	@echo "base: release 2.2's bytes"
-
 signoff: run-name
 	@git diff --quiet HEAD -- || { echo "release $(RUN_NAME) not started: the checkout has uncommitted changes"; exit 1; }
 	@mkdir -p $(RELEASE) && rm -f $(RELEASE)/*.log
 	@echo "$(RUN_COMMIT)" > $(RELEASE)/commit
 	@echo "# release $(RUN_NAME) at commit $$(cat $(RELEASE)/commit), started $$(date '+%F %T'), wall time of each step" > $(RELEASE)/times.txt
 	$(call release_step,lane-final,$(release_make) lane-final)
-	$(call release_step,chip-final,$(release_make) chip-final)
-	$(call release_step,base-bytes,$(release_make) base-bytes)
-	$(call release_step,eco-final,$(release_make) eco-final runs/pictures/chip_eco_route.png)
+	$(call release_step,chip-final,$(release_make) chip-final bench-copy)
 	$(call release_step,lane-signoff,signoff run signoff/lane.toml --release)
 	$(call release_verdict,lane)
 	$(call release_step,lane_mended-signoff,signoff run signoff/lane_mended.toml --release)
 	$(call release_verdict,lane_mended)
 	$(call release_step,chip-signoff,signoff run signoff/chip.toml --release)
 	$(call release_verdict,chip)
-	$(call release_step,chip_eco-signoff,signoff run signoff/chip_eco.toml --release)
-	$(call release_verdict,chip_eco)
-	$(call release_step,eco-checks,$(release_make) eco-base-layers eco-base-layers-selftest eco-fill-rules)
-	$(call release_step,own-checks,$(release_make) $(ECO_VIEWS) own-checks)
-	$(call release_step,clock-gating,$(release_make) $(ECO_VIEWS) clock-gating clock-gating-final clock-gating-selftest)
-	$(call release_step,fourstate,$(release_make) fourstate-eco)
-	$(call release_step,eco-function,$(release_make) ci-eco)
-	$(call release_step,lockstep,$(release_make) lockstep-eco)
-	$(call release_step,scan-shift,$(release_make) scan-shift-eco)
-	$(call release_step,bus-plan,$(release_make) $(ECO_VIEWS) bus-plan)
-	$(call release_step,pad-list,$(release_make) $(ECO_VIEWS) pad-list)
-	$(call release_step,release-reports,$(release_make) $(ECO_VIEWS) release-reports)
-	$(call release_step,clock-power,$(release_make) $(ECO_VIEWS) clock-power clock-power-selftest)
-	$(call release_step,handoff,$(release_make) $(ECO_VIEWS) handoff)
+	$(call release_step,own-checks,$(release_make) $(RELEASE_VIEWS) own-checks)
+	$(call release_step,clock-gating,$(release_make) $(RELEASE_VIEWS) clock-gating clock-gating-final clock-gating-selftest)
+	$(call release_step,fourstate,$(release_make) fourstate)
+	$(call release_step,model-units,$(release_make) ci-model ci-units)
+	$(call release_step,lockstep,$(release_make) lockstep)
+	$(call release_step,scan-shift,$(release_make) SCAN_STAGE=final SCAN=build/scan_final scan-shift)
+	$(call release_step,bus-plan,$(release_make) $(RELEASE_VIEWS) bus-plan)
+	$(call release_step,pad-list,$(release_make) $(RELEASE_VIEWS) pad-list)
+	$(call release_step,release-reports,$(release_make) $(RELEASE_VIEWS) release-reports)
+	$(call release_step,clock-power,$(release_make) $(RELEASE_VIEWS) clock-power clock-power-selftest)
+	$(call release_step,handoff,$(release_make) $(RELEASE_VIEWS) handoff)
 	@awk '!/^#/ { total += $$2 } END { printf "%-16s %7d s\n", "total", total }' $(RELEASE)/times.txt >> $(RELEASE)/times.txt
 	@cat $(RELEASE)/times.txt

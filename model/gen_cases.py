@@ -214,10 +214,11 @@ class Case:
         self.stim.append('# ' + text)
 
     def spi_w(self, name, value):
-        address = ADDRESSES.get(name)
+        """A write by register name, or by address for one outside the register map."""
+        address = name if isinstance(name, int) else ADDRESSES.get(name)
         if address is None:
             address = next(number for number, register in self.chip.tracker_names.items() if register == name)
-        if name.startswith('CODE_EN'):
+        if str(name).startswith('CODE_EN'):
             require(self.quiet(), '%s: %s written while a lag, sweep or tracking may run' % (self.name, name))
         self.chip.spi_write(address, value)
         self.stim.append('spi_w %02x %04x' % (address, value & 0xFFFF))
@@ -979,6 +980,64 @@ def errors(codes, lanes):
     events = case.events()
     require(events & merano.RPT_OVERFLOW, 'errors: report queue overflow not certain')
     return case
+
+
+@bench_case
+def access_error(codes, lanes):
+    case = Case('access_error', [
+        'writes that land nowhere. A write to each read-only register and to unmapped addresses at',
+        'the edges of the register map and above it sets ACCESS_ERROR and changes nothing that is read',
+        'back, and a write of its own value to each writable register sets nothing. A clear of the',
+        'other EVENTS bits leaves ACCESS_ERROR set, and with it enabled in IRQ_MASK it raises irq.',
+        'Unmapped addresses read zero and set nothing.',
+    ], codes, lanes)
+    chip = case.chip
+    unmapped = [0x25, 0x26, 0x27, 0x2D, 0x2E, 0x2F, 0x30, 0x3F, 0x40, 0x7F]
+    read_only = sorted(merano.READ_ONLY, key=ADDRESSES.get)
+    writable = [name for address, (name, _) in sorted(merano.REGISTERS.items()) if name not in merano.READ_ONLY]
+    writable[writable.index('TMPL_ADDR'):writable.index('TMPL_ADDR')] = [chip.tracker_names[address]
+                                                                         for address in sorted(chip.tracker_names)]
+
+    case.note('reads of unmapped addresses')
+    for address in unmapped:
+        require(case.spi_r(address) == 0, 'access_error: address %02x reads nonzero' % address)
+    require(case.events() == 0, 'access_error: a read set an event')
+
+    # the other read-only registers follow the chip's timing or the track memory, so only these two
+    # are read back
+    case.note('writes to the read-only registers, ID and VERSION read back')
+    for name in read_only:
+        value = chip.regs[name]
+        case.spi_w(name, ~value)
+        require(case.events() == merano.ACCESS_ERROR, 'access_error: %s written without ACCESS_ERROR' % name)
+        if name in ('ID', 'VERSION'):
+            require(case.spi_r(name) == value, 'access_error: %s changed' % name)
+
+    case.note('writes to unmapped addresses, each read back')
+    for address in unmapped:
+        case.spi_w(address, 0xFFFF)
+        require(case.events() == merano.ACCESS_ERROR, 'access_error: address %02x written without ACCESS_ERROR' % address)
+        case.spi_r(address)
+
+    case.note('writes of their own values to the writable registers, TMPL_D3 among them')
+    for name in writable:
+        case.spi_w(name, 0 if name == 'EVENTS' else chip.regs[name])
+    require(case.events() == 0, 'access_error: a write to a writable register set an event')
+    case.spi_r('TMPL_ADDR')
+
+    case.note('a clear of the other bits leaves ACCESS_ERROR set')
+    case.spi_w('TIMESTAMP_LO', 0x1234)
+    case.spi_w('EVENTS', 0x007F)
+    require(case.events() == merano.ACCESS_ERROR, 'access_error: ACCESS_ERROR cleared by a write of 0')
+
+    case.note('irq on ACCESS_ERROR')
+    case.spi_w('IRQ_MASK', merano.ACCESS_ERROR)
+    case.spi_w('VERSION', 0x0000)
+    case.wait_irq()
+    case.events()
+    case.spi_w('IRQ_MASK', 0x0000)
+    return case
+
 
 def enable_bits(codes):
     return sum(1 << (code & 15) for code in codes)

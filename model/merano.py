@@ -7,7 +7,7 @@ from measurement import Measurement
 
 REGISTERS = {
     0x00: ('ID', 0x4D54),
-    0x01: ('VERSION', 0x0200),
+    0x01: ('VERSION', 0x0300),
     0x02: ('CTRL', 0x0000),
     0x03: ('STATUS', 0x0000),
     0x04: ('EVENTS', 0x0000),
@@ -117,7 +117,7 @@ class Chip:
         self.regs = dict(tracker_resets)
         for address, (name, value) in REGISTERS.items():
             self.regs[name] = value if value is not None else 0
-        self.regs['VERSION'] = 0x0200 | lanes
+        self.regs['VERSION'] = 0x0300 | lanes
         self.regs['GROUPS'] = self.group_count
         self.tmpl_data = [0, 0, 0, 0]
         self.trk_data = [0, 0, 0, 0]
@@ -159,9 +159,11 @@ class Chip:
         return None
 
     def spi_write(self, address, value):
+        """A write to an unmapped or read-only address changes nothing but ACCESS_ERROR."""
         name = self.register_name(address)
         value &= 0xFFFF
         if name is None or name in READ_ONLY:
+            self.events |= ACCESS_ERROR
             return
         if name == 'EVENTS':
             self.events &= ~value

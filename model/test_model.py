@@ -92,12 +92,39 @@ def declaration(code, lag, psum, sweep=False):
 
 def test_code_enables_reset():
     chip = merano.Chip(lanes=6)
-    assert chip.spi_read(0x01) == (0x0206, 0xFFFF)
+    assert chip.spi_read(0x01) == (0x0306, 0xFFFF)
     assert [chip.spi_read(address)[0] for address in range(0x14, 0x18)] == [0xFFFF] * 4
     chip.spi_write(0x15, 0x1234)
     chip.spi_write(0x02, merano.RST_CORR | merano.RST_TRK)
     chip.spi_write(0x02, 0x0000)
     assert chip.spi_read(0x15)[0] == 0x1234 and chip.code_enabled(18) and not chip.code_enabled(16)
+
+
+WRITABLE = {0x02, 0x04} | set(range(0x05, 0x0F)) | set(range(0x14, 0x20)) | set(range(0x20, 0x25)) | {0x28}
+
+
+def test_version():
+    for lanes in (6, 8, 10):
+        assert merano.Chip(lanes=lanes).spi_read(0x01) == (0x0300 | lanes, 0xFFFF)
+
+
+def test_access_error_outside_writable_set():
+    chip = merano.Chip(lanes=6)
+    for address in range(0x80):
+        chip.spi_read(address)
+    assert chip.events == 0
+
+    for address in range(0x80):
+        value = chip.spi_read(address)[0]
+        registers = dict(chip.regs)
+        chip.spi_write(address, value if address in WRITABLE else ~value)
+        flagged = bool(chip.events & merano.ACCESS_ERROR)
+        assert flagged == (address not in WRITABLE), hex(address)
+        assert chip.events & ~merano.ACCESS_ERROR == 0
+        if flagged:
+            assert chip.regs == registers, hex(address)
+            chip.spi_write(0x04, merano.ACCESS_ERROR)
+            assert chip.events == 0
 
 
 def test_disabled_code_measured_but_not_reported():

@@ -28,9 +28,9 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "corr_lane"
 lef = "build/lane/views/corr_lane.lef"
-gds = "build/lane/final.gds"
+gds = "build/lane_mended/final.gds"
 lib = { slow_1p08V_125C = "build/lane/views/corr_lane_slow_1p08V_125C.lib", typ_1p20V_25C = "build/lane/views/corr_lane_typ_1p20V_25C.lib", fast_1p32V_m40C = "build/lane/views/corr_lane_fast_1p32V_m40C.lib" }
-report = "build/signoff/lane/report.json"
+report = "build/signoff/lane_mended/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0, "u_core.g_lane*.u_lane/scan_in" = 0 }

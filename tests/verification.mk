@@ -11,7 +11,7 @@ LOCKSTEP_DEFINES ?=
 # the system testbench's own runs, with both copies behind its pads
 LOCKSTEP_BENCH := $(LOCKSTEP)/bench
 LOCKSTEP_BENCH_RUNS := resets spi random_start
-LOCKSTEP_BENCH_SOURCES := $(wildcard rtl/*.v tests/models/*.v tb/*.sv) tests/models/models.f tests/lockstep/bench.f \
+LOCKSTEP_BENCH_SOURCES := $(wildcard rtl/*.v tests/models/*.v tb/*.sv) $(BENCH_COPY) tests/models/models.f tests/lockstep/bench.f \
 	tests/lockstep/bench_objects.mk tests/lockstep/lockstep_pair.vlt tests/lockstep/lockstep_pair.sv tests/lockstep/lockstep_main.cpp
 lockstep_plusargs_random_start := +verilator+rand+reset+2
 

@@ -148,7 +148,11 @@ module tb;
         end
 
         expect_read(7'h00, 16'h4D54);
-        expect_read(7'h01, 16'h0208);
+        expect_read(7'h01, 16'h0308);
+        spi_frame(8'h01, 16'hFFFF, rd);
+        expect_read(7'h04, 16'h0080);
+        spi_frame(8'h04, 16'h0080, rd);
+        expect_read(7'h01, 16'h0308);
         expect_read(7'h0E, 16'h0008);
         spi_frame(8'h06, 16'h1234, rd);
         expect_read(7'h06, 16'h1234);

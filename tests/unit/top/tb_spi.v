@@ -308,10 +308,12 @@ module tb;
         rst_n = 1'b1;
         #300;
 
-        // not ready: reads are zero and writes discarded
+        // not ready: reads are zero and writes discarded, unflagged
         check(blk_rst[0] == 1'b1, "cnv held");
         expect_read(7'h00, 16'h0000);
         spi_write(7'h07, 16'h1234);
+        spi_write(7'h00, 16'hFFFF);
+        spi_write(7'h7F, 16'hFFFF);
         expect_read(7'h03, 16'h0000);
         clear_done = 1'b1;
         #100;
@@ -320,7 +322,7 @@ module tb;
 
         // identity and reset values
         expect_read(7'h00, 16'h4D54);
-        expect_read(7'h01, 16'h0208);
+        expect_read(7'h01, 16'h0308);
         expect_read(7'h02, 16'h0000);
         expect_read(7'h04, 16'h0000);
         expect_read(7'h05, 16'h0000);
@@ -396,17 +398,38 @@ module tb;
                  code_en_change - last_rise, (code_en_change - last_rise) / (2.0 * CORE_HALF));
         check(cfg_code_en == 64'hA5C3_8001_7FFF_FFFE, "code enables 2");
 
-        // unmapped addresses
-        spi_write(7'h25, 16'hFFFF);
-        spi_write(7'h7F, 16'hFFFF);
+        // unmapped addresses read zero and flag a write
         expect_read(7'h25, 16'h0000);
         expect_read(7'h30, 16'h0000);
         expect_read(7'h7F, 16'h0000);
+        expect_read(7'h04, 16'h0000);
+        spi_write(7'h25, 16'hFFFF);
+        expect_read(7'h04, 16'h0080);
+        spi_write(7'h04, 16'h0080);
+        spi_write(7'h7F, 16'hFFFF);
+        expect_read(7'h04, 16'h0080);
+        spi_write(7'h04, 16'h0080);
+        expect_read(7'h25, 16'h0000);
+        expect_read(7'h7F, 16'h0000);
         expect_read(7'h06, 16'hA5C3);
 
-        // a cut write frame writes nothing
+        // read-only registers and the unmapped addresses next to the map flag a write
+        for (index = 16'h00; index < 16'h80; index = index + 16'd1) begin
+            if (index <= 16'h01 || index == 16'h03 || (index >= 16'h0F && index <= 16'h13)
+                || (index >= 16'h25 && index <= 16'h27) || (index >= 16'h29 && index <= 16'h30) || index == 16'h40) begin
+                spi_write(index[6:0], 16'h0000);
+                expect_read(7'h04, 16'h0080);
+                spi_write(7'h04, 16'h0080);
+            end
+        end
+        expect_read(7'h00, 16'h4D54);
+        expect_read(7'h01, 16'h0308);
+
+        // a cut write frame writes nothing and flags nothing
         spi_frame({1'b0, 7'h06}, 16'h0000, 23, rd);
         expect_read(7'h06, 16'hA5C3);
+        spi_frame({1'b0, 7'h7F}, 16'hFFFF, 23, rd);
+        expect_read(7'h04, 16'h0000);
 
         // status inputs
         st_window = 1'b1;
