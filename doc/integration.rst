@@ -604,7 +604,7 @@ The items below come from the notes of the sign-off reports of the release run `
      - The kit has no SRAM Liberty at -40 C, so the SRAMs are timed with its 1.32 V, -55 C models at ``fast_1p32V_m40C``.
      - 
    * - output pads
-     - The output pads' Liberty limits their load to 0.7 to 2.6 pF, below the board's 10 pF. Sign-off holds the 20 output pins that face the board to the range of their delay tables (10 to 30 pF) and does not judge their slew. Sign-off's extraction counts no capacitance for the bond pads' plates, which the router's extraction puts at 1.6 pF a pad.
+     - The Liberty of ``sg13g2_IOPadOut16mA``, behind every output, limits its load to 2.10, 4.21 and 6.50 pF at the slow, typical and fast corners, below the board's 10 pF. Sign-off holds the 20 output pins that face the board to the range of their delay tables (1 to 15 pF) and does not judge their slew. Sign-off's extraction counts no capacitance for the bond pads' plates, which the router's extraction puts at 1.6 pF a pad.
      - 
    * - antenna
      - Not checked at the bond pads and at the inputs of the output pads, whose LEF gives no gate area. Each lane protects its 112 gate-fed inputs with diodes inside it, and its abstract gives them their diffusion area. A stricter copy of the kit's deck, which counts a diode only from the layer that joins it, found nothing on the chip's GDS of run ``chip_irq_tap`` (runs/lane_input_diodes.rst) nor on the GDS of release 1.2 (runs/eco_code_enable.rst); it is not a sign-off check.

@@ -117,7 +117,7 @@ Board timing
 Converter port
 ==============
 
-``cnv_clk`` runs continuously. A sample instant is eight words on consecutive rising edges, channel 0 I, channel 0 Q, channel 1 I, channel 1 Q, channel 2 I, channel 2 Q, channel 3 I, channel 3 Q, with ``cnv_chan`` and ``cnv_iq`` giving each word's place. ``cnv_frame`` is 1 on the first word and 0 on the others. ``cnv_ping`` on the first word marks the sample at which the transponders were interrogated. Between sample instants ``cnv_frame`` is 0 and the other inputs are ignored. Sample instants must be at least eight ``cnv_clk`` periods apart.
+``cnv_clk`` runs continuously. A sample instant is eight words on consecutive rising edges, channel 0 I, channel 0 Q, channel 1 I, channel 1 Q, channel 2 I, channel 2 Q, channel 3 I, channel 3 Q, with ``cnv_chan`` and ``cnv_iq`` giving each word's place. ``cnv_frame`` is 1 on the first word and 0 on the others. ``cnv_ping`` on the first word marks the sample at which the transponders were interrogated. Between sample instants ``cnv_frame`` is 0 and the other inputs are ignored. Sample instants must be at least eight ``cnv_clk`` periods apart. Within a listening window they must also be at least 20 periods (2.5 us) apart, and at most three may follow a sample that starts a lag before that lag ends (``LAG_CYCLES``).
 
 A word out of order, or a frame word before the eighth word of the sample, drops the sample and sets the event ``TAG_ERROR``. While ``RST_CNV`` is set or ``STATUS.READY`` is 0, words are ignored.
 
@@ -235,7 +235,7 @@ Mode 0: ``spi_mosi`` is sampled on the rising edge of ``spi_sclk``, and ``spi_mi
 
 While ``STATUS.READY`` is 0 a read returns zero and a write is discarded. An access to an address that is not in the map reads zero and writes nothing.
 
-From release 2.3 (``VERSION`` bits 15:8 at 0x03), a completed write that lands nowhere sets ``EVENTS.ACCESS_ERROR``: a write to an address that is not in the map, or to a read-only register (``ID``, ``VERSION``, ``STATUS``, ``TIMESTAMP_HI``, ``TIMESTAMP_LO``, ``LAG_CYCLES``, ``TRACK_CYCLES_HI``, ``TRACK_CYCLES_LO``, ``TRK_D0`` to ``TRK_D3``). Such a write still changes nothing else. The writable addresses are ``CTRL``, ``EVENTS``, 0x05 to 0x0E, ``CODE_EN0`` to ``CODE_EN3``, 0x18 to 0x1F, ``TMPL_ADDR``, ``TMPL_D0`` to ``TMPL_D3`` and ``TRK_ADDR``. A read of any address sets nothing, and neither does a write discarded while ``READY`` is 0 or a frame that ends before its 24th rising edge.
+From release 2.3 (``VERSION`` bits 15:8 at 0x03), a completed write that lands nowhere sets ``EVENTS.ACCESS_ERROR``: a write to an address that is not in the map, or to a read-only register (``ID``, ``VERSION``, ``STATUS``, ``TIMESTAMP_HI``, ``TIMESTAMP_LO``, ``LAG_CYCLES``, ``TRACK_CYCLES_HI``, ``TRACK_CYCLES_LO``, ``TRK_D0`` to ``TRK_D3``). Such a write still changes nothing else. The writable addresses are ``CTRL``, ``EVENTS``, 0x05 to 0x0E, ``CODE_EN0`` to ``CODE_EN3``, 0x18 to 0x1F, ``TMPL_ADDR``, ``TMPL_D0`` to ``TMPL_D3`` and ``TRK_ADDR``. A read sets nothing, apart from a refused template read, and neither does a write discarded while ``READY`` is 0 or a frame that ends before its 24th rising edge.
 
 Registers
 ---------
@@ -402,12 +402,12 @@ An SPI write completes in the core domain within 6 core cycles after the 24th ri
 Template access
 ---------------
 
-A write of ``TMPL_D3`` writes ``{TMPL_D3, TMPL_D2, TMPL_D1, TMPL_D0}`` to template word ``TMPL_ADDR`` and then increments ``TMPL_ADDR``. A read of ``TMPL_D0`` reads word ``TMPL_ADDR`` into ``TMPL_D0`` to ``TMPL_D3``; a read of ``TMPL_D3`` then increments ``TMPL_ADDR``. Templates can be written and read only while ``CORR_EN`` is 0 and no lag is running. At other times the write is not made, the read returns zero and leaves ``TMPL_D0`` to ``TMPL_D3`` unchanged, and ``ACCESS_ERROR`` is set.
+A write of ``TMPL_D3`` writes ``{TMPL_D3, TMPL_D2, TMPL_D1, TMPL_D0}`` to template word ``TMPL_ADDR`` and then increments ``TMPL_ADDR``. A read of ``TMPL_D0`` reads word ``TMPL_ADDR`` into ``TMPL_D0`` to ``TMPL_D3``; a read of ``TMPL_D3`` then increments ``TMPL_ADDR``. A read of ``TMPL_D3`` increments ``TMPL_ADDR`` also while template access is refused. Templates can be written and read only while ``CORR_EN`` is 0 and no lag is running. At other times the write is not made, the read returns zero and leaves ``TMPL_D0`` to ``TMPL_D3`` unchanged, and ``ACCESS_ERROR`` is set.
 
 Track access
 ------------
 
-A read of ``TRK_D0`` reads track word ``TRK_ADDR`` into ``TRK_D0`` to ``TRK_D3``; a read of ``TRK_D3`` then increments ``TRK_ADDR``. The read is served between the tracker's own accesses, so a word read while ``STATUS.TRACKING`` is 1 holds its value from either before or after that target's update, and the order is free. A host that needs one target's words from one update reads them while ``TRACKING`` is 0. The layout of the 16 words is in :doc:`spec/tracker`.
+A read of ``TRK_D0`` reads track word ``TRK_ADDR`` into ``TRK_D0`` to ``TRK_D3``; a read of ``TRK_D3`` then increments ``TRK_ADDR``. A read of ``TRK_D3`` increments ``TRK_ADDR`` also while ``RST_TRK`` is 1. The read is served between the tracker's own accesses, so a word read while ``STATUS.TRACKING`` is 1 holds its value from either before or after that target's update, and the order is free. A host that needs one target's words from one update reads them while ``TRACKING`` is 0. The layout of the 16 words is in :doc:`spec/tracker`.
 
 Requests that meet
 ==================
@@ -462,13 +462,13 @@ After ``rst_n`` rises, the chip runs its clear sequences and then sets ``STATUS.
      - converter port; a partly received sample is dropped
      - one register write
    * - ``RST_CORR``
-     - history writer, scheduler, rotator, lanes, detector, measurement; window closed, ``u_peak`` and ``u_cand`` cleared after release, 510 samples needed before the next lag
+     - history writer, scheduler, rotator, lanes, detector, measurement; window closed, ``LAG_CYCLES`` to 0, ``u_peak`` and ``u_cand`` cleared after release, 510 samples needed before the next lag
      - one register write
    * - ``RST_TRK``
-     - tracker; every target's status cleared after release
+     - tracker; ``TRACK_CYCLES`` to 0, every target's status cleared after release
      - one register write
    * - ``RST_RPT``
-     - report port; queue emptied, ``rpt_valid`` low; ``rpt_clk`` keeps running with its phase
+     - report port; queue emptied, ``rpt_valid`` low; ``rpt_clk`` keeps running with its phase; a track report that it cuts is sent again whole after the release
      - one register write
 
 The SPI slave itself is reset only by ``rst_n``, and its shift logic by ``spi_cs_n`` high. A frame cut by ``spi_cs_n`` rising writes nothing.

@@ -160,7 +160,7 @@ Magnitude, noise and threshold
 
 For each channel, with ``A = |I|`` and ``B = |Q|`` of the 20-bit sums, the magnitude is ``max(A, B) + ((3 x min(A, B)) >> 3)``. The channel sum ``S`` is the sum of the four magnitudes, 22 bits unsigned.
 
-Each code keeps a noise level ``N`` (22 bits). In every pass of the code, after the comparisons below, ``N = N + ((S - N) >>> NSHIFT)`` with the difference taken as a signed 23-bit value and the shift arithmetic (rounding toward minus infinity). The threshold of a pass is ``T = (max(N, NOISE_MIN x 64) x THR) >> 4`` from the values held before the pass.
+Each code keeps a noise level ``N`` (22 bits). In every pass of the code, after the comparisons below, ``N = N + ((S - N) >>> NSHIFT)`` with the difference taken as a signed 23-bit value and the shift arithmetic (rounding toward minus infinity). The threshold of a pass is ``T = (max(N, NOISE_MIN x 64) x THR) >> 4``, with ``N`` as held before the pass. ``THR`` and ``NOISE_MIN`` are read when the code's result is compared.
 
 Peak hold and declaration
 -------------------------

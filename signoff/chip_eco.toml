@@ -122,7 +122,7 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 # output pads into the board's load
 [[timing.macro_pin]]
 name = ["u_pad_rpt_clk/pad", "u_pad_rpt_data_*/pad", "u_pad_rpt_valid/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
-reason = "the board's 10 pF lies above the output pads' Liberty limit of 0.7 to 2.6 pF, inside the 10 to 30 pF range of their delay tables"
+reason = "the board's 10 pF lies above the output pads' Liberty limit of 2.10 to 6.50 pF (sg13g2_IOPadOut16mA, slow to fast corner), inside the 1 to 15 pF range of their delay tables"
 
 # a metal-only change against release 2.2's routed chip: every cell keeps its master and place, fill included
 [frozen]

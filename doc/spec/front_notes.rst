@@ -61,7 +61,7 @@ A lag is counted as running from the history write that requests it to its ``lag
 History writes and the window
 =============================
 
-``cnv_port`` raises ``smp_valid`` two to four core cycles after the ``cnv_clk`` edge that takes the eighth word, depending on the phase of the two clocks. ``hist_writer`` raises ``pair_valid`` one cycle after ``smp_valid``. ``corr_sched`` writes the pair sum two cycles after ``pair_valid`` when no pass runs, or else in cycle 255 of the running pass. ``hist_din`` is ``pair_word`` itself, which ``hist_writer`` holds until its next pulse, so two samples less than one pass apart during a lag would lose the older one. At 12 kS/s this never happens.
+``cnv_port`` raises ``smp_valid`` two to four core cycles after the ``cnv_clk`` edge that takes the eighth word, depending on the phase of the two clocks. ``hist_writer`` raises ``pair_valid`` one cycle after ``smp_valid``. ``corr_sched`` writes the pair sum two cycles after ``pair_valid`` when no pass runs, or else in cycle 255 of the running pass. ``hist_din`` is ``pair_word`` itself, which ``hist_writer`` holds until its next pulse. Samples inside a window are at least 20 converter periods (300 core cycles) apart, longer than a pass, so each pair sum is written before the next sample replaces it.
 
 The window logic acts on each history write:
 
@@ -157,4 +157,4 @@ Converter port
 
 A frame word with the expected tag starts a new sample. A word with a wrong tag, or a frame word that arrives while a sample is incomplete, ends the sample and makes one error transfer. If the frame word that cuts a sample also has a wrong tag, both samples are dropped under that single transfer. Words after a wrong tag are ignored until the next frame word.
 
-Each finished sample or error loads the held register (word, ping and error flag) and inverts the toggle on the same ``cnv_clk`` edge. In the core domain a change of the synchronised toggle loads ``smp_word`` and ``smp_ping`` and pulses ``smp_valid``, or pulses ``ev_tag_error`` for an error. The held register stays stable for at least one ``cnv_clk`` period (15 core cycles) after each toggle, which is longer than the three core cycles the toggle needs to pass its synchroniser. The paths from the held register into the core domain therefore need only a maximum delay of one core period and no synchronisers of their own.
+Each finished sample or error loads the held register (word, ping and error flag) and inverts the toggle on the same ``cnv_clk`` edge. In the core domain a change of the synchronised toggle loads ``smp_word`` and ``smp_ping`` and pulses ``smp_valid``, or pulses ``ev_tag_error`` for an error. The held register stays stable for at least one ``cnv_clk`` period (15 core cycles) after each toggle, which is longer than the three core cycles the toggle needs to pass its synchroniser. The paths from the held register into the core domain need no synchronisers of their own. The constraints bound them to two core periods, because the word is taken two core edges after the synchroniser's first register takes its toggle.

@@ -167,30 +167,38 @@ The data pads of ``merano_chip`` are plain ``input`` and ``output`` ports. The k
 Timing exceptions
 =================
 
+The func-mode constraints bound every path between asynchronous clocks by a maximum delay without clock latency and leave its hold to the receiving synchroniser or handshake.
+
 .. list-table::
    :header-rows: 1
 
    * - From
      - To
      - Constraint
-   * - ``u_spi_regs/u_slave`` command registers (``cmd_read_q``, ``cmd_addr_q``, ``cmd_wdata_q``)
-     - core registers of ``u_spi_regs``
-     - at most one core period; they are stable two core cycles before the synchronised request is seen
-   * - ``u_spi_regs`` answer data register
-     - ``u_spi_regs/u_slave`` ``miso_q``
-     - at most one SPI period
-   * - every ``sync_bit`` and ``sync_reset`` input
-     - its first register
-     - asynchronous
-   * - ``u_clk_rst`` block reset register (``blk_rst_n_q``) and ``u_sync_core``
-     - ``rpt_data``, ``rpt_valid`` pads, through the gate with ``rst_rpt_n``
-     - no setup check; the reset is released while the pad registers hold 0
+   * - ``rst_n`` pad
+     - every register
+     - at most one core period, no hold check
+   * - core registers
+     - ``irq`` pad
+     - at most one core period, no hold check
+   * - ``clk_cnv`` registers: the held sample (``held_word``, ``held_ping``, ``held_error``), the toggle and scan links
+     - ``clk_core`` and ``clk_rpt`` registers
+     - at most two core periods, no hold check; the word is taken two core edges after the synchroniser's first register takes its toggle
+   * - ``clk_core`` and ``clk_rpt`` registers: the block reset into ``u_sync_cnv`` and scan links
+     - ``clk_cnv`` registers
+     - at most one core period, no hold check
+   * - ``clk_spi`` registers: the held command (``cmd_read_q``, ``cmd_addr_q``, ``cmd_wdata_q``), the request toggle and scan links
+     - ``clk_core`` and ``clk_rpt`` registers
+     - at most two core periods, no hold check; the command is taken two core edges after the synchroniser's first register takes its request
+   * - ``clk_core`` and ``clk_rpt`` registers: the answer data register, the answer toggle and scan links
+     - ``clk_spi`` registers
+     - at most one core period, no hold check; the answer data is taken only after its toggle has passed the synchroniser, within the turnaround byte
    * - ``u_clk_rst`` falling-edge register (``rpt_clk_q``)
      - ``rpt_clk`` pad
      - generated clock, divide by 2 from the falling edge of ``clk``
-   * - ``test_mode``
+   * - ``test_mode`` and ``scan_en``
      - 
-     - case analysis 0 in func; it only selects clocks and resets
+     - case analysis 0 in func; they only select clocks, resets and scan inputs
 
 Simulation
 ==========

@@ -87,7 +87,7 @@ Three steps are approximated, and the reference model contains exactly these app
 - ``log2(S)`` is taken from a 48-entry table on the same normalised argument, with an error of at most 0.045 in the logarithm (1.6% in the likelihood ratio).
 - ``2^-x`` is taken from a 64-entry table of the fraction of ``x``, with an error of at most 0.55%.
 
-On a target that turns, the reported positions stay within 0.1 lag and the model probability within 0.005 of a floating-point IMM fed with the same measurements (the tracker's model check in the unit tests).
+On a target that turns, the reported positions stay within 0.1 lag and the model probability within 0.015 of a floating-point IMM fed with the same measurements (the tracker's model check in the unit tests).
 
 Track life
 ----------
@@ -148,7 +148,7 @@ The parameters are registers 0x18 to 0x1F, delivered as ``cfg_trk`` with registe
      - ``INIT_VVAR``
      - unsigned F0
      - 0x09C4 (2500)
-     - velocity variance of a new track, (lag/ping)^2, limited to 8191
+     - velocity variance of a new track, (lag/ping)^2, values above 8191 give 8191.999
 
 ``R_MEAS`` should be at least 4, because the position variance has four fraction bits and a smaller ``R`` leaves the gains coarse.
 
@@ -303,7 +303,7 @@ A target that was active before or after its update half gets a track report (:d
 End of the ping
 ---------------
 
-``ev_ping_done`` is pulsed in the cycle after the one in which the status word of target 63 is written, or after the one in which its update half is found to have nothing to write (cycle ``D``). ``track_cycles`` is loaded in the same cycle with ``D - W``, where ``W`` is the cycle of the last ``window_close``, and holds until the next ping's end. The count saturates at 2^32 - 1.
+``ev_ping_done`` is pulsed in the cycle after the one in which the status word of target 63 is written, or after the one in which its update half is found to have nothing to write (cycle ``D``). ``track_cycles`` is loaded in the same cycle with ``D - W``, where ``W`` is the cycle of the last ``window_close``, and holds until the next ping's end or ``RST_TRK``. The count saturates at 2^32 - 1.
 
 Clear and track reads
 ---------------------
