@@ -1,3 +1,4 @@
+# release 2.3's stages, outside the build and CI; they run at commit 71c809c, where the sources are release 2.2's
 # functional ECO on the routed chip: a change stands as two patches to the frozen sources,
 # eco/$(ECO_NAME)/rtl.patch and eco/$(ECO_NAME)/verification.patch, which are applied to a copy. Release 2.3's
 # change, access_error, is wired by hand on the spare cells of release 2.2's routed chip.
