@@ -111,17 +111,28 @@ clean-lane:
 clean-chip:
 	rm -rf $(CHIP)
 
-# the system testbench as the chip's runs read it: the locked file with the checks of the writable set and the
-# register map's version 0x03 (tests/bench/merano_tb.patch)
+# the system testbench and its cases as the chip's runs read them: the locked files with the checks of the
+# writable set and the register map's version 0x03 (tests/bench)
 BENCH_COPY := build/bench/merano_tb.sv
+BENCH_CASES := build/bench/cases
 .PHONY: bench-copy
-bench-copy: $(BENCH_COPY)
+bench-copy: $(BENCH_COPY) $(BENCH_CASES)/.copied
+
+# $(call bench_patch,FILE,PATCH,OUT)
+bench_patch = patch -p1 --no-backup-if-mismatch -o - $(1) < $(2) > $(3).part 2> $(3).log || { cat $(3).log; rm -f $(3).part; false; }; \
+	mv $(3).part $(3)
 
 $(BENCH_COPY): tb/merano_tb.sv tests/bench/merano_tb.patch
 	mkdir -p $(@D)
-	patch -p1 --no-backup-if-mismatch -o - tb/merano_tb.sv < tests/bench/merano_tb.patch > $@.part 2> $(@D)/patch.log \
-		|| { cat $(@D)/patch.log; rm -f $@.part; false; }
-	mv $@.part $@
+	$(call bench_patch,tb/merano_tb.sv,tests/bench/merano_tb.patch,$@)
+
+$(BENCH_CASES)/.copied: $(wildcard tests/cases/*) tests/bench/workload.patch
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp tests/cases/*.stim tests/cases/*.exp $(@D)
+	$(call bench_patch,tests/cases/workload.stim,tests/bench/workload.patch,$(@D)/workload.stim)
+	rm -f $(@D)/workload.stim.log
+	touch $@
 
 # continuous integration
 CI := build/ci
@@ -162,8 +173,8 @@ include tests/verification.mk
 ci-lockstep: lockstep lockstep-faults gate-units-faults
 
 # reference model
-ci-model:
-	python3 model/gen_cases.py --check
+ci-model: bench-copy
+	python3 model/gen_cases.py --check --out $(BENCH_CASES)
 	python3 model/test_model.py
 
 # unit testbenches, one build per file list
@@ -225,7 +236,7 @@ function-lane:
 	mkdir -p $(CI)
 	$(call signoff_partial,signoff/lane.toml,$(CI)/lane_function,--only $(FUNCTION_CHECKS))
 
-function-chip: $(BENCH_COPY)
+function-chip: bench-copy
 	mkdir -p $(CI)
 	$(call signoff_partial,signoff/chip.toml,$(CI)/chip_function,--only $(FUNCTION_CHECKS))
 

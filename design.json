@@ -67,22 +67,22 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/bench/cases"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=r1_bins,r3_crosscode",
-      "+test=r2_track",
-      "+test=r8_lastlag,lagmax",
-      "+test=sidelobes,farcross",
-      "+test=errors,access_error +seed=-407131476",
-      "+test=resets",
-      "+test=spi",
-      "+test=random_start +verilator+rand+reset+2",
-      "+test=code_en_lanes,gate_tracker,gate_reports +seed=1665458338",
-      "+test=code_en_ghost",
-      "+test=code_en_timing"
+      "+test=workload +cases=build/bench/cases",
+      "+test=r1_bins,r3_crosscode +cases=build/bench/cases",
+      "+test=r2_track +cases=build/bench/cases",
+      "+test=r8_lastlag,lagmax +cases=build/bench/cases",
+      "+test=sidelobes,farcross +cases=build/bench/cases",
+      "+test=errors,access_error +seed=-407131476 +cases=build/bench/cases",
+      "+test=resets +cases=build/bench/cases",
+      "+test=spi +cases=build/bench/cases",
+      "+test=random_start +verilator+rand+reset+2 +cases=build/bench/cases",
+      "+test=code_en_lanes,gate_tracker,gate_reports +seed=1665458338 +cases=build/bench/cases",
+      "+test=code_en_ghost +cases=build/bench/cases",
+      "+test=code_en_timing +cases=build/bench/cases"
     ],
     "timescale": "1ns/1ps"
   },

@@ -23,9 +23,9 @@ $(LOCKSTEP)/obj/Vlockstep_tb: $(LOCKSTEP_SOURCES)
 	$(VERILATE) $(LOCKSTEP_DEFINES) -f tests/lockstep/lockstep.f --top-module lockstep_tb -Mdir $(@D) > $(LOCKSTEP)/build.log 2>&1 \
 		|| { tail -n 30 $(LOCKSTEP)/build.log; false; }
 
-$(LOCKSTEP)/%.passed: $(LOCKSTEP)/obj/Vlockstep_tb tests/cases/%.stim tests/cases/%.exp
+$(LOCKSTEP)/%.passed: $(LOCKSTEP)/obj/Vlockstep_tb tests/cases/%.stim tests/cases/%.exp $(BENCH_CASES)/.copied
 	rm -f $@
-	$(call run_bench,$<,$(LOCKSTEP)/$*.log,+case=$*)
+	$(call run_bench,$<,$(LOCKSTEP)/$*.log,+case=$* +cases=$(BENCH_CASES))
 	grep -q '^LOCKSTEP PASS $*:' $(LOCKSTEP)/$*.log
 	touch $@
 
