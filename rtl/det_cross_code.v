@@ -22,10 +22,11 @@ module det_cross_code (
     // lag being computed: its largest sum so far and that sum's code
     reg  [5:0]  newest_code;
 
-    // completed lags by lag modulo 8: the largest sum times XFRAC / 256, and its code
+    // completed lags by lag modulo 8: the largest sum times XFRAC / 256, its code and the lag's upper bits
     reg  [7:0]  lag_valid;
     reg  [21:0] lag_scaled [0:7];
     reg  [5:0]  lag_code [0:7];
+    reg  [10:0] lag_upper [0:7];
 
     // a tie keeps the earlier code, as the passes run in the order of the lag
     always @(posedge clk or negedge rst_n) begin
@@ -56,25 +57,31 @@ module det_cross_code (
         if (store_valid) begin
             lag_scaled[newest_lag[2:0]] <= store_scaled;
             lag_code[newest_lag[2:0]] <= newest_code;
+            lag_upper[newest_lag[2:0]] <= newest_lag[13:3];
         end
     end
 
     // query: lags Lp - 1, Lp and Lp + 1 compared in turn
     reg  [1:0]  step;
     reg         flag_acc;
-    reg  [2:0]  lookup_index;
+    reg  [13:0] lookup_lag;
+    wire [2:0]  lookup_index;
+    wire        lookup_hit;
     wire        above;
 
     always @(*) begin
         if (query_start)
-            lookup_index = query_lag[2:0] - 3'd1;
+            lookup_lag = query_lag - 14'd1;
         else if (step[0])
-            lookup_index = query_lag[2:0];
+            lookup_lag = query_lag;
         else
-            lookup_index = query_lag[2:0] + 3'd1;
+            lookup_lag = query_lag + 14'd1;
     end
 
-    assign above = lag_valid[lookup_index] && lag_code[lookup_index] != query_code && query_sum < lag_scaled[lookup_index];
+    // an entry counts only for the lag that wrote it, so a lag never computed has no maximum
+    assign lookup_index = lookup_lag[2:0];
+    assign lookup_hit = lag_valid[lookup_index] && lag_upper[lookup_index] == lookup_lag[13:3];
+    assign above = lookup_hit && lag_code[lookup_index] != query_code && query_sum < lag_scaled[lookup_index];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -57,7 +57,9 @@ Declarations
 
 A declaration of a bin-2 pass is decided when word 0 is fetched, about 250 cycles before the result, from the valid bit and ``L - Lp >= H``. At edge 5 the pipeline reports it with the fetched bin, lag and sum, and the new-peak decision at edge 4 treats the declared peak as not held.
 
-The cross-code flag is also formed at the fetch, one lag a cycle. ``det_cross_code`` keeps the largest sum and its code of the lag being computed, and stores them for lags indexed by the lag modulo 8 once a result of the next lag arrives (or before the sweep), already multiplied by ``XFRAC`` and shifted right by 8. The threshold multiplier does this in the cycle after that result, in which it has no threshold to compute. A tie keeps the code of the earlier pass. The per-ping clear empties the memory. A lag without sums (before the window, or skipped after ``OVERRUN``) reads as the lag eight before it, or as empty in the first eight lags of a ping; the test case generator rejects every case in which that could change a flag.
+The cross-code flag is also formed at the fetch, one lag a cycle. ``det_cross_code`` keeps the largest sum and its code of the lag being computed, and stores them for lags indexed by the lag modulo 8 once a result of the next lag arrives (or before the sweep), already multiplied by ``XFRAC`` and shifted right by 8. The threshold multiplier does this in the cycle after that result, in which it has no threshold to compute. A tie keeps the code of the earlier pass. The per-ping clear empties the memory.
+
+Each entry also keeps bits 13:3 of its lag, and a lookup counts the entry only if they match the lag looked up. A lag that was never computed therefore has no largest sum and sets no flag. This covers the lag before the window's first, lags skipped after ``OVERRUN`` or while ``CORR_EN`` is 0, and the lag after the window's last, which the sweep looks up for a peak held at that lag. The tag compare runs beside the sum compare, on the same lookup index.
 
 Measurement requests
 ====================
