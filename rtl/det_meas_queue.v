@@ -1,4 +1,6 @@
-module det_meas_queue (
+module det_meas_queue #(
+    parameter DEPTH = 8
+) (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         push_valid,
@@ -22,15 +24,24 @@ module det_meas_queue (
     output reg          ev_overflow
 );
 
+    localparam integer POINTER_BITS = (DEPTH > 16) ? 5 : (DEPTH > 8) ? 4 : 3;
+    localparam integer COUNT_BITS = POINTER_BITS + 1;
+    localparam integer LAST_VALUE = DEPTH - 1;
+    localparam [POINTER_BITS-1:0] POINTER_LAST = LAST_VALUE[POINTER_BITS-1:0];
+    localparam [COUNT_BITS-1:0] COUNT_FULL = DEPTH[COUNT_BITS-1:0];
+    localparam WRAP = DEPTH != (1 << POINTER_BITS);
+
     integer k;
 
     // queued declarations
-    reg  [5:0] record_code [0:7];
-    reg        record_xflag [0:7];
-    reg  [7:0] record_live;
-    reg  [2:0] head;
-    reg  [2:0] tail;
-    reg  [3:0] count;
+    reg  [5:0] record_code [0:DEPTH-1];
+    reg        record_xflag [0:DEPTH-1];
+    reg  [DEPTH-1:0] record_live;
+    reg  [POINTER_BITS-1:0] head;
+    reg  [POINTER_BITS-1:0] tail;
+    reg  [COUNT_BITS-1:0]   count;
+    wire [POINTER_BITS-1:0] head_next;
+    wire [POINTER_BITS-1:0] tail_next;
     wire       full;
     wire       push;
     wire       pop;
@@ -45,10 +56,13 @@ module det_meas_queue (
     wire       output_free;
     wire       load_abort;
 
-    assign full = count[3];
+    // a depth below a power of two wraps by compare
+    assign full = WRAP ? count == COUNT_FULL : count[COUNT_BITS-1];
+    assign head_next = (WRAP && head == POINTER_LAST) ? {POINTER_BITS{1'b0}} : head + 1'b1;
+    assign tail_next = (WRAP && tail == POINTER_LAST) ? {POINTER_BITS{1'b0}} : tail + 1'b1;
     assign push = push_valid && !full;
     assign output_free = !load_active && (!meas_valid || meas_ready);
-    assign pop = output_free && count != 4'd0;
+    assign pop = output_free && count != {COUNT_BITS{1'b0}};
 
     assign read_request = load_active && !load_word[2];
     assign read_addr = {meas_code, load_word[1:0]};
@@ -59,7 +73,7 @@ module det_meas_queue (
 
     always @(*) begin
         drop_hit = 1'b0;
-        for (k = 0; k < 8; k = k + 1) begin
+        for (k = 0; k < DEPTH; k = k + 1) begin
             if (record_live[k] && record_code[k] == drop_code)
                 drop_hit = 1'b1;
         end
@@ -74,25 +88,25 @@ module det_meas_queue (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            record_live <= 8'd0;
-            head <= 3'd0;
-            tail <= 3'd0;
-            count <= 4'd0;
+            record_live <= {DEPTH{1'b0}};
+            head <= {POINTER_BITS{1'b0}};
+            tail <= {POINTER_BITS{1'b0}};
+            count <= {COUNT_BITS{1'b0}};
             ev_overflow <= 1'b0;
         end else begin
             if (push)
-                tail <= tail + 3'd1;
+                tail <= tail_next;
             if (pop)
-                head <= head + 3'd1;
+                head <= head_next;
             if (push && !pop)
-                count <= count + 4'd1;
+                count <= count + 1'b1;
             else if (pop && !push)
-                count <= count - 4'd1;
+                count <= count - 1'b1;
 
-            for (k = 0; k < 8; k = k + 1) begin
-                if (push && tail == k[2:0])
+            for (k = 0; k < DEPTH; k = k + 1) begin
+                if (push && tail == k[POINTER_BITS-1:0])
                     record_live[k] <= 1'b1;
-                else if (pop && head == k[2:0])
+                else if (pop && head == k[POINTER_BITS-1:0])
                     record_live[k] <= 1'b0;
                 else if (drop_valid && record_code[k] == drop_code)
                     record_live[k] <= 1'b0;
@@ -152,6 +166,6 @@ module det_meas_queue (
         end
     end
 
-    assign empty = count == 4'd0 && !load_active && !meas_valid;
+    assign empty = count == {COUNT_BITS{1'b0}} && !load_active && !meas_valid;
 
 endmodule

@@ -54,6 +54,9 @@ module detector #(
     localparam integer COUNT_VALUE = LANES;
     localparam [7:0] LANE_COUNT = COUNT_VALUE[7:0];
 
+    // measurement records for the bin-2 passes of all groups (detector notes, Measurement requests)
+    localparam integer MEAS_DEPTH = (LANES > 8) ? 19 : 8;
+
     localparam [1:0] ENTRY_FREE = 2'd0;
     localparam [1:0] ENTRY_LOAD = 2'd1;
     localparam [1:0] ENTRY_READY = 2'd2;
@@ -692,7 +695,7 @@ module detector #(
     );
 
     // measurement requests
-    det_meas_queue u_meas_queue (
+    det_meas_queue #(.DEPTH(MEAS_DEPTH)) u_meas_queue (
         .clk          (clk),
         .rst_n        (rst_n),
         .push_valid   (meas_push),

@@ -64,12 +64,42 @@ Each entry also keeps bits 13:3 of its lag, and a lookup counts the entry only i
 Measurement requests
 ====================
 
-A declaration pushes a record of its code and flag into a queue of eight as soon as the fetch has made it, so a request can reach ``meas_assoc`` before its report. The oldest record's words 0 to 3 are read from ``u_peak`` into the output registers (bin, lag and sum from word 0, channel data from words 1 to 3), and ``meas_valid`` is then held until ``meas_ready``. ``MEAS_OVERFLOW`` is set, and the declaration is not measured, in two cases:
+A declaration pushes a record of its code and flag into the queue as soon as the fetch has made it, so a request can reach ``meas_assoc`` before its report. The queue holds ``MEAS_DEPTH`` records, 8 at six and eight lanes and 19 at ten. The oldest record's words 0 to 3 are read from ``u_peak`` into the output registers (bin, lag and sum from word 0, channel data from words 1 to 3), and ``meas_valid`` is then held until ``meas_ready``. ``MEAS_OVERFLOW`` is set, and the declaration is not measured, in two cases:
 
 - the queue is full when the declaration is made;
 - the record's code holds a new peak before the record's words have been read, which would overwrite them.
 
-With ``meas_assoc`` taking a request every 21 cycles, no record of a pass in which all ten lanes declare and hold a new peak is dropped.
+The depth covers the burst in which the bin-2 passes of all ``G = ceil(64 / LANES)`` groups declare every code. These passes follow each other 256 cycles apart, and ``meas_assoc`` starts a measurement every 31 cycles (:doc:`measurement`, Measurement timing), the first within 31 cycles of the first declaration. When pass ``p`` (counted from 0) starts, ``min(LANES (p + 1), 64)`` declarations have been made at most, counting all of pass ``p`` at once, and at least ``floor(256 p / 31)`` measurements have started and left the queue. The queue therefore never holds more than
+
+.. code-block:: text
+
+   max over p < G of  min(LANES (p + 1), 64) - floor(256 p / 31)
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - ``G``
+     - Largest term
+     - At pass
+     - ``MEAS_DEPTH``
+   * - 6
+     - 11
+     - 6
+     - 0
+     - 8
+   * - 8
+     - 8
+     - 8
+     - 0 to 3
+     - 8
+   * - 10
+     - 7
+     - 19
+     - 5
+     - 19
+
+The depth stays at 8 where the bound allows it, so the six-lane chip keeps its queue. A depth that is not a power of two wraps its pointers by compare. The bound assumes that ``meas_assoc`` takes only measurements during the burst, as it does while the window is open. The close-out sweep is not covered, because it declares a code every 5 cycles.
 
 Close-out sweep
 ===============

@@ -301,7 +301,7 @@ Measurement timing
    * - 30
      - slot write, ``meas_ready`` high again
 
-A declaration therefore takes 31 cycles. The bin-2 passes of all groups follow each other, so at eight lanes up to 64 declarations can arrive within ``256 x G`` = 2,048 cycles. In that time 66 are measured, so the detector's queue of eight never overflows, and the same holds at six and ten lanes. A close-out sweep adds 31 cycles for each declaration that it makes.
+A declaration therefore takes 31 cycles. The bin-2 passes of all groups follow each other, so up to 64 declarations can arrive within ``256 x G`` cycles, faster than they are measured at ten lanes. The detector's queue is sized for that burst at each lane count (:doc:`detect_notes`, Measurement requests). A close-out sweep adds 31 cycles for each declaration that it makes.
 
 ``meas_idle`` is a registered copy of the condition that ``meas_valid`` is low and no measurement runs. The last slot write is made in the first cycle in which it is high.
 
