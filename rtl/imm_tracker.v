@@ -51,6 +51,7 @@ module imm_tracker (
     wire         engine_done;
     wire [71:0]  assoc_pred;
     wire [119:0] assoc_gate;
+    wire [71:0]  update_pos;
     wire         sequencer_active;
     wire         engine_req;
     wire         engine_we;
@@ -81,6 +82,8 @@ module imm_tracker (
         .assoc_active   (assoc_active),
         .assoc_done     (assoc_done),
         .assoc_found    (assoc_found),
+        .assoc_pos      ({assoc_z, assoc_y, assoc_x}),
+        .update_pos     (update_pos),
         .engine_start   (engine_start),
         .engine_program (engine_program),
         .engine_done    (engine_done),
@@ -111,7 +114,7 @@ module imm_tracker (
         .program_select (engine_program),
         .done           (engine_done),
         .cfg_trk        (cfg_trk),
-        .meas           ({assoc_z, assoc_y, assoc_x}),
+        .meas           (update_pos),
         .mem_req        (engine_req),
         .mem_we         (engine_we),
         .mem_word       (engine_word),

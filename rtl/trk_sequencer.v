@@ -9,6 +9,8 @@ module trk_sequencer (
     output reg          assoc_active,
     input  wire         assoc_done,
     input  wire         assoc_found,
+    input  wire [71:0]  assoc_pos,
+    output reg  [71:0]  update_pos,
     output reg          engine_start,
     output reg  [2:0]   engine_program,
     input  wire         engine_done,
@@ -148,6 +150,7 @@ module trk_sequencer (
             cur_miss <= 4'd0;
             cur_found <= 1'b0;
             cur_done <= 1'b0;
+            update_pos <= 72'd0;
             new_active <= 1'b0;
             new_miss <= 4'd0;
             new_flags <= 4'd0;
@@ -164,9 +167,11 @@ module trk_sequencer (
                 trk_rpt_valid <= 1'b0;
             end
 
+            // the measurement is copied with its handshake, because RST_CORR clears meas_assoc's copy
             if (assoc_req && assoc_done) begin
                 assoc_req <= 1'b0;
                 cur_found <= assoc_found;
+                update_pos <= assoc_pos;
                 cur_done <= 1'b1;
             end
 
@@ -214,7 +219,7 @@ module trk_sequencer (
                     end
                 end
 
-                // update half of target t - 1, with the measurement that meas_assoc holds until the next request
+                // update half of target t - 1, with the measurement taken at assoc_done
                 STATE_WAIT_DONE: begin
                     if (cur_done) begin
                         state <= STATE_UPD_START;

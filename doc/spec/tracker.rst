@@ -262,7 +262,7 @@ The targets are processed in this order:
 
 So ``meas_assoc`` associates target ``t`` while the engine runs the predict half of target ``t + 1``. The predict half of a target reads its status word and, for an active target, runs the predict program on the three axes, which stores the prediction and the gate of each axis in word ``5 k + 4``. For the association request the hold program loads these into ``assoc_pred_*`` and ``assoc_gate_*``, or the clear program sets them to 0 for an inactive target. ``assoc_req`` is then raised with ``assoc_target`` and ``assoc_active`` and held until ``assoc_done``. Bits 6:0 of each ``assoc_gate_*`` repeat bit 7, which holds because a gate is ``2^8`` times an integer unless it is limited to ``2^40 - 1``.
 
-``assoc_found`` is captured with ``assoc_done``. The update half reads ``assoc_x``, ``assoc_y`` and ``assoc_z`` directly, because ``meas_assoc`` holds them until it takes the next request (:doc:`measurement`, Handshakes), and the next request is raised only after the update half.
+``assoc_found``, ``assoc_x``, ``assoc_y`` and ``assoc_z`` are captured with ``assoc_done`` into the sequencer's own registers, and the update half reads only these. ``RST_CORR`` clears the outputs of ``meas_assoc``, so a reset after ``assoc_done`` leaves the target's update whole. A reset before ``assoc_done`` restarts the association after the candidate clear, which finds no candidate, so the target coasts, as do the targets associated after it.
 
 .. list-table::
    :header-rows: 1
@@ -511,7 +511,7 @@ Other codes read 0.
    * - ``ex``
      - result of ``exp2``
    * - ``z``
-     - ``assoc_x``, ``assoc_y`` or ``assoc_z`` of the current axis
+     - the captured ``assoc_x``, ``assoc_y`` or ``assoc_z`` of the current axis
    * - ``qlo``, ``qhi``
      - ``Q_LOW``, ``Q_HIGH``
    * - ``rm``
