@@ -77,6 +77,7 @@ module meas_assoc (
     wire       side_end;
     reg        cand_end;
     wire       assoc_last;
+    wire       assoc_withdrawn;
 
     assign meas_end = state == ST_MEAS && count == 9'd29;
     assign start_clear = state == ST_IDLE && clear_pending;
@@ -86,6 +87,7 @@ module meas_assoc (
     assign stream_end = state == ST_ASSOC && phase == PH_STREAM && count == 9'd263;
     assign side_end = state == ST_ASSOC && phase == PH_SIDE && count == 9'd11;
     assign assoc_last = state == ST_ASSOC && phase == PH_WRITE && count == 9'd3;
+    assign assoc_withdrawn = state == ST_ASSOC && !assoc_req;
     assign active = state != ST_IDLE || clear_pending;
 
     always @(*) begin
@@ -107,8 +109,12 @@ module meas_assoc (
                 if (meas_end)
                     state_next = ST_IDLE;
             end
+            // a request that falls before assoc_done comes from a tracker reset and is dropped whole,
+            // because its target, prediction and gate are already cleared
             ST_ASSOC: begin
-                if (assoc_last)
+                if (assoc_withdrawn)
+                    state_next = ST_IDLE;
+                else if (assoc_last)
                     state_next = ST_GUARD;
             end
             // assoc_req falls one cycle after assoc_done, so it is ignored for two cycles
@@ -652,7 +658,7 @@ module meas_assoc (
             assoc_z <= 24'd0;
             assoc_done <= 1'b0;
         end else begin
-            assoc_done <= assoc_last;
+            assoc_done <= assoc_last && !assoc_withdrawn;
 
             if (start_assoc) begin
                 cand_slot <= 2'd0;
@@ -757,7 +763,7 @@ module meas_assoc (
                 cand_ren <= 1'b1;
                 cand_addr <= issue_addr;
             end
-            if (state == ST_ASSOC && phase == PH_WRITE) begin
+            if (state == ST_ASSOC && phase == PH_WRITE && !assoc_withdrawn) begin
                 cand_men <= 1'b1;
                 cand_wen <= 1'b1;
                 cand_addr <= {assoc_target, count[1:0]};

@@ -310,6 +310,8 @@ Association timing
 
 ``assoc_req`` is taken when the unit is idle and ``meas_valid`` is low. The request's inputs are read throughout the association and must hold until ``assoc_done``. ``assoc_done`` is a pulse, and ``assoc_found``, ``assoc_x``, ``assoc_y`` and ``assoc_z`` hold from it until the next request is taken. The unit ignores ``assoc_req`` in the cycle of ``assoc_done`` and in the next, so the tracker has one cycle to drop it.
 
+A request that falls before ``assoc_done`` ends the association in that cycle, with no further write-back and no ``assoc_done``. Only ``RST_TRK`` drops a request early, and it clears the target, prediction and gate with it, so the association is lost whole. The outcomes already written back are only the record of an association and change no other result.
+
 .. list-table::
    :header-rows: 1
 
