@@ -78,6 +78,10 @@ set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_clocks 
 # hold across the asynchronous SPI crossing is left to the synchroniser
 set_false_path -hold -from [get_clocks clk_spi] -to [get_clocks {clk_core clk_rpt}]
 
+# chip select into the core's synchroniser that arms the SPI reset: asynchronous, and the input delay against
+# clk_spi is part of the path, so the bound is one core period beyond it
+set_max_delay [expr {45.0 + $core_period}] -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks clk_core]
+
 # core to SPI: the held read data, taken by SPI edges of the turnaround byte, and scan links
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks {clk_core clk_rpt}] -to [get_clocks clk_spi]
 # hold across the asynchronous SPI crossing is left to the turnaround byte

@@ -471,4 +471,4 @@ After ``rst_n`` rises, the chip runs its clear sequences and then sets ``STATUS.
      - report port; queue emptied, ``rpt_valid`` low; ``rpt_clk`` keeps running with its phase
      - one register write
 
-The SPI slave itself is reset only by ``rst_n``, and its shift logic by ``spi_cs_n`` high. A frame cut by ``spi_cs_n`` rising writes nothing.
+The SPI slave itself is reset only by ``rst_n``, and its shift logic by ``spi_cs_n`` high. After ``rst_n`` rises, the shift logic stays in reset until ``spi_cs_n`` has been high for at least 50 ns and falls, so a frame that ``rst_n`` cuts is ignored up to its end. A frame cut by ``spi_cs_n`` rising writes nothing.

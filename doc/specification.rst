@@ -297,7 +297,7 @@ The modes are func and shift. In shift, ``test_mode`` and ``scan_en`` are 1, eve
 Resets
 ------
 
-``rst_n`` is asserted asynchronously and released through a two-register synchroniser in each domain with a running clock. The timestamp counter is 0 in the cycle that starts at the second rising edge of ``clk`` after ``rst_n`` rises, and counts every core cycle. The SPI shift logic is held in reset while ``spi_cs_n`` is high, except in test mode. Register ``CTRL`` gives separate block resets, each held while its bit is 1:
+``rst_n`` is asserted asynchronously and released through a two-register synchroniser in each domain with a running clock. The timestamp counter is 0 in the cycle that starts at the second rising edge of ``clk`` after ``rst_n`` rises, and counts every core cycle. The SPI shift logic is held in reset while ``spi_cs_n`` is high, and after ``rst_n`` until ``spi_cs_n`` has been high, except in test mode. Register ``CTRL`` gives separate block resets, each held while its bit is 1:
 
 .. list-table::
    :header-rows: 1

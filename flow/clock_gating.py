@@ -20,7 +20,7 @@ CLASSES = [
     ("small", f"load enable shared by fewer than {MIN_BITS} registers"),
     ("fail", f"load enable shared by {MIN_BITS} or more registers, must be gated"),
 ]
-SYNCHRONISERS = re.compile(r"(^|\.)u_sync_(core|cnv|toggle|req|answer)\.sync_q[12]$")
+SYNCHRONISERS = re.compile(r"(^|\.)u_sync_(core|cnv|toggle|req|answer|select)\.sync_q[12]$")
 DIVIDER = re.compile(r"^u_core\.u_clk_rst\.(divider|rpt_clk_q)$")
 OUTPUTS = re.compile(r"^u_core\.u_rpt_port\.(rpt_data\[\d+\]|rpt_valid)$")
 

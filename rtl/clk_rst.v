@@ -27,6 +27,8 @@ module clk_rst (
     reg        rpt_clk_q;
     reg [31:0] ts_q;
     reg [3:0]  blk_rst_n_q;
+    reg        spi_armed_q;
+    wire       select_high;
 
     assign clk_core = clk;
 
@@ -110,6 +112,22 @@ module clk_rst (
     );
 
     // spi shift reset
-    assign rst_spi_n = rst_n & (test_mode | ~spi_cs_n);
+    // after rst_n the SPI side waits for spi_cs_n to be seen high, so that a frame cut by the reset
+    // is lost whole; the flag changes only while rst_n or spi_cs_n holds rst_spi_n low
+    sync_bit u_sync_select (
+        .clk   (clk_core),
+        .rst_n (rst_core_n),
+        .d     (spi_cs_n),
+        .q     (select_high)
+    );
+
+    always @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n)
+            spi_armed_q <= 1'b0;
+        else if (select_high)
+            spi_armed_q <= 1'b1;
+    end
+
+    assign rst_spi_n = rst_n & (test_mode | (~spi_cs_n & spi_armed_q));
 
 endmodule

@@ -41,10 +41,17 @@ reason = "scan chains are stitched after placement, through the lanes' scan_in, 
 # resets
 [[crossing]]
 scheme = "other"
-from = ["rst_n"]
+from = ["rst_n", "spi_cs_n", "u_core.u_clk_rst.spi_armed_q"]
 to = ["u_core.u_spi_regs.u_slave.*"]
 modes = ["func"]
-reason = "the SPI slave is cleared by rst_n and released by spi_cs_n, which the host drives low at least half an sclk period before the first edge and never while rst_n rises"
+reason = "the SPI slave is cleared by rst_n and released only by spi_cs_n falling, which the host does at least half an sclk period before the first edge; spi_armed_q is cleared by the core reset and set once spi_cs_n has been seen high, so it changes only while rst_n or spi_cs_n holds the slave in reset, and rst_n rising never releases it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n"]
+to = ["u_core.u_clk_rst.u_sync_select.*"]
+modes = ["func"]
+reason = "chip select, sampled by the core to set spi_armed_q; the host holds it high for at least 50 ns, six core cycles, after rst_n and between frames"
 
 [[crossing]]
 scheme = "reset"
@@ -64,7 +71,7 @@ scheme = "other"
 from = ["u_core.u_clk_rst.u_sync_core.sync_q2"]
 to = ["u_core.u_spi_regs.u_slave.clock_seen_q"]
 modes = ["func"]
-reason = "the core reset clears the SPI slave's first-edge flag, whose input is 1; the frame logic takes the same step at that edge whether or not it sees the flag, so a release close to an SPI edge changes nothing"
+reason = "the core reset clears the SPI slave's first-edge flag, whose input is 1; the frame logic stays in reset until spi_cs_n has been seen high after the core reset and falls, and its first edge takes the same step whether or not it sees the flag, so a release close to an SPI edge changes nothing"
 
 [[crossing]]
 scheme = "reset"

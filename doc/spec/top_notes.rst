@@ -32,7 +32,9 @@ The ``rpt_clk`` output register is clocked on the falling edge of ``clk_core`` i
      - on the second rising edge of ``clk_cnv`` after ``rst_cnvc_n`` is released
    * - ``rst_spi_n``
      - at once while ``rst_n`` is 0 or ``spi_cs_n`` is 1
-     - when ``spi_cs_n`` falls
+     - when ``spi_cs_n`` falls, once ``spi_armed_q`` is set
+
+``spi_armed_q`` is cleared by ``rst_core_n`` and set once ``spi_cs_n``, through the two-register synchroniser ``u_sync_select``, has been seen high, at the latest on the third core edge after ``spi_cs_n`` rises or ``rst_core_n`` is released. ``rst_spi_n`` is ``rst_n`` AND (``test_mode`` OR (NOT ``spi_cs_n`` AND ``spi_armed_q``)). A frame that ``rst_n`` cuts therefore stays in reset until ``spi_cs_n`` rises, and every edge of it after the reset is ignored. The flag changes only while ``rst_n`` or ``spi_cs_n`` holds ``rst_spi_n`` low, so ``rst_spi_n`` is always released by ``spi_cs_n`` falling.
 
 Each block reset is the AND of ``rst_core_n`` and its register, so a block is in reset whenever the core is, whatever value the register holds before its own clear takes effect. While ``test_mode`` is 1, every block reset equals ``rst_core_n``, which equals ``rst_n``, so that shifting never resets a block and the tester controls every asynchronous reset from the pad. ``rst_spi_n`` then ignores ``spi_cs_n``.
 
@@ -72,7 +74,7 @@ The core side answers a read by loading the read data into a held register and i
 
 Two limits follow from this, which the host and the units must meet:
 
-- ``spi_cs_n`` must stay high for at least 50 ns between frames, so that the core side sees the request fall (three core cycles are enough).
+- ``spi_cs_n`` must stay high for at least 50 ns between frames, so that the core side sees the request fall (three core cycles are enough), and for at least 50 ns after ``rst_n`` rises before the first frame, so that ``spi_armed_q`` is set (five core edges after ``rst_n`` rises).
 - At 10 MHz the answer must reach the SPI synchroniser before edge 14. A track read that the tracker acknowledges within 67 core cycles of ``spi_trk_req`` is answered in time, which leaves three cycles above the 64 of :doc:`../interface` (Requests that meet). A later acknowledge makes the read return zero, and the SPI side does not hang.
 
 A read frame that is cut after edge 8 still performs the read and its side effects (the ``TIMESTAMP_HI`` latch, a template or track read, the address increment after ``TMPL_D3`` or ``TRK_D3``).
@@ -182,6 +184,9 @@ Timing exceptions
    * - every ``sync_bit`` and ``sync_reset`` input
      - its first register
      - asynchronous
+   * - ``spi_cs_n`` pad
+     - ``u_clk_rst/u_sync_select``
+     - at most one core period beyond its input delay of 45 ns against ``spi_sclk``
    * - ``u_clk_rst`` block reset register (``blk_rst_n_q``) and ``u_sync_core``
      - ``rpt_data``, ``rpt_valid`` pads, through the gate with ``rst_rpt_n``
      - no setup check; the reset is released while the pad registers hold 0
