@@ -25,14 +25,14 @@ module rpt_port (
     wire        queue_full;
     wire [77:0] head_record;
 
-    // a track report is kept as x, y, z and the ping count
-    wire [87:0] track_record;
+    // a track report is kept as its words 1 to 7
+    wire [111:0] track_record;
 
     // report being sent
     reg         report_busy;
     reg         report_track;
     reg  [2:0]  report_word;
-    reg  [87:0] report_record;
+    reg  [111:0] report_record;
     reg  [15:0] det_next;
     reg  [15:0] track_next;
     wire        report_last;
@@ -48,7 +48,7 @@ module rpt_port (
     wire        pop;
 
     assign det_record = {det_word0[11:8], det_word0[5:0], det_words[79:48], det_words[45:32], det_words[21:0]};
-    assign track_record = {trk_rpt_words[103:80], trk_rpt_words[71:48], trk_rpt_words[39:16], trk_rpt_words[15:0]};
+    assign track_record = trk_rpt_words[111:0];
     assign head_record = queue_record[queue_head];
     assign queue_empty = queue_count == 4'd0;
     assign queue_full = queue_count[3];
@@ -74,15 +74,16 @@ module rpt_port (
 
     always @(*) begin
         case (report_word)
-            3'd1: track_next = {{8{report_record[87]}}, report_record[87:80]};
-            3'd2: track_next = report_record[79:64];
-            3'd3: track_next = {{8{report_record[63]}}, report_record[63:56]};
-            3'd4: track_next = report_record[55:40];
-            3'd5: track_next = {{8{report_record[39]}}, report_record[39:32]};
+            3'd1: track_next = report_record[111:96];
+            3'd2: track_next = report_record[95:80];
+            3'd3: track_next = report_record[79:64];
+            3'd4: track_next = report_record[63:48];
+            3'd5: track_next = report_record[47:32];
             3'd6: track_next = report_record[31:16];
             default: track_next = report_record[15:0];
         endcase
     end
+
     assign report_last = report_track ? report_word == 3'd7 : report_word == 3'd5;
 
     always @(posedge clk) begin
@@ -93,9 +94,9 @@ module rpt_port (
     // every report is sent from its own copy, so a tracker reset leaves a report in progress whole
     always @(posedge clk) begin
         if (start_queued)
-            report_record <= {10'd0, head_record};
+            report_record <= {34'd0, head_record};
         else if (start_direct)
-            report_record <= {10'd0, det_record};
+            report_record <= {34'd0, det_record};
         else if (start_track)
             report_record <= track_record;
     end

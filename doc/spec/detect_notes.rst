@@ -134,7 +134,7 @@ The output station is loaded at the end of every cycle with an odd timestamp (``
    * - 5
      - zero, with ``rpt_valid`` low
 
-The queue holds eight detection reports besides the one being sent, each as flags, bin, code, timestamp, lag and sum (78 bits). A queued report leaves the queue when its first word is loaded, and a declaration in that same cycle finds the freed place. A declaration that finds eight reports waiting is lost and sets ``RPT_OVERFLOW``. A track report takes its first word from ``trk_rpt_words`` and copies x, y, z (24 bits each) and the ping count into the record register as it starts, in the same cycle. Words 1 to 7 are sent from that copy, with words 1, 3 and 5 sign-extended from the 24-bit values, so a report leaves whole with the words that it started with even if ``RST_TRK`` clears the tracker meanwhile. ``trk_rpt_ready`` is a pulse in the cycle after its last word is loaded. ``rst_rpt_n`` empties the queue and clears the report in progress and the output registers. It also gates ``rpt_data`` and ``rpt_valid`` after their registers, so the pads are 0 from the moment it falls, also in a simulation that starts with it low, where the registers take it only at the first edge of ``clk_rpt``. ``clk_rpt`` runs while ``rst_core_n`` is low (:doc:`top_notes`, Clocks and resets).
+The queue holds eight detection reports besides the one being sent, each as flags, bin, code, timestamp, lag and sum (78 bits). A queued report leaves the queue when its first word is loaded, and a declaration in that same cycle finds the freed place. A declaration that finds eight reports waiting is lost and sets ``RPT_OVERFLOW``. A track report takes its first word from ``trk_rpt_words`` and copies words 1 to 7 into the record register (112 bits, of which a detection report uses 78) as it starts, in the same cycle. Words 1 to 7 are sent from that copy, so a report leaves whole with the words that it started with even if ``RST_TRK`` clears the tracker meanwhile. ``trk_rpt_ready`` is a pulse in the cycle after its last word is loaded. ``rst_rpt_n`` empties the queue and clears the report in progress and the output registers. It also gates ``rpt_data`` and ``rpt_valid`` after their registers, so the pads are 0 from the moment it falls, also in a simulation that starts with it low, where the registers take it only at the first edge of ``clk_rpt``. ``clk_rpt`` runs while ``rst_core_n`` is low (:doc:`top_notes`, Clocks and resets).
 
 Assertions
 ==========
