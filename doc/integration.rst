@@ -91,7 +91,7 @@ clk_rst
      - core-domain block resets
    * - ``rst_spi_n``
      - out
-     - SPI shift reset: low while ``rst_n`` is low or ``spi_cs_n`` is high, except that ``spi_cs_n`` is ignored while ``test_mode`` is 1
+     - SPI shift reset: low while ``rst_n`` is low or ``spi_cs_n`` is high, and after ``rst_n`` until ``spi_cs_n`` has been seen high, except that ``spi_cs_n`` and that condition are ignored while ``test_mode`` is 1
 
 cnv_port
 --------
@@ -578,7 +578,7 @@ Reset sequence
 1. Hold ``rst_n`` low for at least 500 ns with ``clk`` and ``cnv_clk`` running. The assertion is asynchronous, and ``rpt_valid`` and ``irq`` are low while it lasts.
 2. Release ``rst_n``. Its edge need not be aligned to any clock, since each domain releases it through its own two-register synchroniser. The timestamp counter is 0 in the core cycle that starts at the second rising edge of ``clk`` after the release, and ``rpt_clk`` rises for the first time in the middle of that cycle.
 3. The chip then runs its clear sequences. No port accepts a transfer until ``STATUS.READY`` is 1, so the host polls ``STATUS`` over SPI (a read returns zero until then).
-4. The host must not lower ``spi_cs_n`` while ``rst_n`` rises, and must lower it at least half an ``spi_sclk`` period before the first rising edge of a frame. The crossing check takes both as given.
+4. The host keeps ``spi_cs_n`` high for at least 50 ns after ``rst_n`` rises before its first frame, and lowers it at least half an ``spi_sclk`` period before the first rising edge of a frame. The crossing check takes both as given. A frame that ``rst_n`` cuts is ignored up to its end, whatever the host does with ``spi_cs_n`` while ``rst_n`` rises.
 5. Templates and registers are then written with ``CORR_EN`` at 0, and ``CORR_EN`` and ``TRK_EN`` are set last. The correlator starts no lag until 510 samples have been written.
 
 In test mode the synchronisers are bypassed, and ``rst_n`` acts on every register at once.
