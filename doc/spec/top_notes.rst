@@ -34,7 +34,7 @@ The ``rpt_clk`` output register is clocked on the falling edge of ``clk_core`` i
      - at once while ``rst_n`` is 0 or ``spi_cs_n`` is 1
      - when ``spi_cs_n`` falls, once ``spi_armed_q`` is set
 
-``spi_armed_q`` is cleared by ``rst_core_n`` and set once ``spi_cs_n``, through the two-register synchroniser ``u_sync_select``, has been seen high, at the latest on the third core edge after ``spi_cs_n`` rises or ``rst_core_n`` is released. ``rst_spi_n`` is ``rst_n`` AND (``test_mode`` OR (NOT ``spi_cs_n`` AND ``spi_armed_q``)). A frame that ``rst_n`` cuts therefore stays in reset until ``spi_cs_n`` rises, and every edge of it after the reset is ignored. The flag changes only while ``rst_n`` or ``spi_cs_n`` holds ``rst_spi_n`` low, so ``rst_spi_n`` is always released by ``spi_cs_n`` falling.
+``spi_armed_q`` is cleared by ``rst_core_n`` and set once ``spi_cs_n``, through the two-register synchroniser ``u_sync_select``, has been seen high, at the latest on the third core edge after ``spi_cs_n`` rises or ``rst_core_n`` is released. ``rst_spi_n`` is ``rst_n`` AND (``test_mode`` OR (NOT ``spi_cs_n`` AND ``spi_armed_q``)). A frame that ``rst_n`` cuts therefore stays in reset until ``spi_cs_n`` rises, and every edge of it after the reset is ignored. As long as the host keeps ``spi_cs_n`` high for at least 50 ns at a time (see SPI frame), the flag changes only while ``rst_n`` or ``spi_cs_n`` holds ``rst_spi_n`` low, so ``rst_spi_n`` is always released by ``spi_cs_n`` falling.
 
 Each block reset is the AND of ``rst_core_n`` and its register, so a block is in reset whenever the core is, whatever value the register holds before its own clear takes effect. While ``test_mode`` is 1, every block reset equals ``rst_core_n``, which equals ``rst_n``, so that shifting never resets a block and the tester controls every asynchronous reset from the pad. ``rst_spi_n`` then ignores ``spi_cs_n``.
 
