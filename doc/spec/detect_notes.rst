@@ -57,17 +57,49 @@ Declarations
 
 A declaration of a bin-2 pass is decided when word 0 is fetched, about 250 cycles before the result, from the valid bit and ``L - Lp >= H``. At edge 5 the pipeline reports it with the fetched bin, lag and sum, and the new-peak decision at edge 4 treats the declared peak as not held.
 
-The cross-code flag is also formed at the fetch, one lag a cycle. ``det_cross_code`` keeps the largest sum and its code of the lag being computed, and stores them for lags indexed by the lag modulo 8 once a result of the next lag arrives (or before the sweep), already multiplied by ``XFRAC`` and shifted right by 8. The threshold multiplier does this in the cycle after that result, in which it has no threshold to compute. A tie keeps the code of the earlier pass. The per-ping clear empties the memory. A lag without sums (before the window, or skipped after ``OVERRUN``) reads as the lag eight before it, or as empty in the first eight lags of a ping; the test case generator rejects every case in which that could change a flag.
+The cross-code flag is also formed at the fetch, one lag a cycle. ``det_cross_code`` keeps the largest sum and its code of the lag being computed, and stores them for lags indexed by the lag modulo 8 once a result of the next lag arrives (or before the sweep), already multiplied by ``XFRAC`` and shifted right by 8. The threshold multiplier does this in the cycle after that result, in which it has no threshold to compute. A tie keeps the code of the earlier pass. The per-ping clear empties the memory.
+
+Each entry also keeps bits 13:3 of its lag, and a lookup counts the entry only if they match the lag looked up. A lag that was never computed therefore has no largest sum and sets no flag. This covers the lag before the window's first, lags skipped after ``OVERRUN`` or while ``CORR_EN`` is 0, and the lag after the window's last, which the sweep looks up for a peak held at that lag. The tag compare runs beside the sum compare, on the same lookup index.
 
 Measurement requests
 ====================
 
-A declaration pushes a record of its code and flag into a queue of eight as soon as the fetch has made it, so a request can reach ``meas_assoc`` before its report. The oldest record's words 0 to 3 are read from ``u_peak`` into the output registers (bin, lag and sum from word 0, channel data from words 1 to 3), and ``meas_valid`` is then held until ``meas_ready``. ``MEAS_OVERFLOW`` is set, and the declaration is not measured, in two cases:
+A declaration pushes a record of its code and flag into the queue as soon as the fetch has made it, so a request can reach ``meas_assoc`` before its report. The queue holds ``MEAS_DEPTH`` records, 8 at six and eight lanes and 19 at ten. The oldest record's words 0 to 3 are read from ``u_peak`` into the output registers (bin, lag and sum from word 0, channel data from words 1 to 3), and ``meas_valid`` is then held until ``meas_ready``. ``MEAS_OVERFLOW`` is set, and the declaration is not measured, in two cases:
 
 - the queue is full when the declaration is made;
 - the record's code holds a new peak before the record's words have been read, which would overwrite them.
 
-With ``meas_assoc`` taking a request every 21 cycles, no record of a pass in which all ten lanes declare and hold a new peak is dropped.
+The depth covers the burst in which the bin-2 passes of all ``G = ceil(64 / LANES)`` groups declare every code. These passes follow each other 256 cycles apart, and ``meas_assoc`` starts a measurement every 31 cycles (:doc:`measurement`, Measurement timing), the first within 31 cycles of the first declaration. When pass ``p`` (counted from 0) starts, ``min(LANES (p + 1), 64)`` declarations have been made at most, counting all of pass ``p`` at once, and at least ``floor(256 p / 31)`` measurements have started and left the queue. The queue therefore never holds more than
+
+.. code-block:: text
+
+   max over p < G of  min(LANES (p + 1), 64) - floor(256 p / 31)
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - ``G``
+     - Largest term
+     - At pass
+     - ``MEAS_DEPTH``
+   * - 6
+     - 11
+     - 6
+     - 0
+     - 8
+   * - 8
+     - 8
+     - 8
+     - 0 to 3
+     - 8
+   * - 10
+     - 7
+     - 19
+     - 5
+     - 19
+
+The depth stays at 8 where the bound allows it, so the six-lane chip keeps its queue. A depth that is not a power of two wraps its pointers by compare. The bound assumes that ``meas_assoc`` takes only measurements during the burst, as it does while the window is open. The close-out sweep is not covered, because it declares a code every 5 cycles.
 
 Close-out sweep
 ===============
@@ -102,7 +134,7 @@ The output station is loaded at the end of every cycle with an odd timestamp (``
    * - 5
      - zero, with ``rpt_valid`` low
 
-The queue holds eight detection reports besides the one being sent, each as flags, bin, code, timestamp, lag and sum (78 bits). A queued report leaves the queue when its first word is loaded, and a declaration in that same cycle finds the freed place. A declaration that finds eight reports waiting is lost and sets ``RPT_OVERFLOW``. A track report is sent from ``trk_rpt_words`` as the tracker holds it, and ``trk_rpt_ready`` is a pulse in the cycle after its last word is loaded. ``rst_rpt_n`` empties the queue and clears the report in progress and the output registers. It also gates ``rpt_data`` and ``rpt_valid`` after their registers, so the pads are 0 from the moment it falls, also in a simulation that starts with it low, where the registers take it only at the first edge of ``clk_rpt``. ``clk_rpt`` runs while ``rst_core_n`` is low (:doc:`top_notes`, Clocks and resets).
+The queue holds eight detection reports besides the one being sent, each as flags, bin, code, timestamp, lag and sum (78 bits). A queued report leaves the queue when its first word is loaded, and a declaration in that same cycle finds the freed place. A declaration that finds eight reports waiting is lost and sets ``RPT_OVERFLOW``. A track report takes its first word from ``trk_rpt_words`` and copies words 1 to 7 into the record register (112 bits, of which a detection report uses 78) as it starts, in the same cycle. Words 1 to 7 are sent from that copy, so a report leaves whole with the words that it started with even if ``RST_TRK`` clears the tracker meanwhile. ``trk_rpt_ready`` is a pulse in the cycle after its last word is loaded. ``rst_rpt_n`` empties the queue and clears the report in progress and the output registers. It also gates ``rpt_data`` and ``rpt_valid`` after their registers, so the pads are 0 from the moment it falls, also in a simulation that starts with it low, where the registers take it only at the first edge of ``clk_rpt``. ``clk_rpt`` runs while ``rst_core_n`` is low (:doc:`top_notes`, Clocks and resets).
 
 Assertions
 ==========

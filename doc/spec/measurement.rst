@@ -301,7 +301,7 @@ Measurement timing
    * - 30
      - slot write, ``meas_ready`` high again
 
-A declaration therefore takes 31 cycles. The bin-2 passes of all groups follow each other, so at eight lanes up to 64 declarations can arrive within ``256 x G`` = 2,048 cycles. In that time 66 are measured, so the detector's queue of eight never overflows, and the same holds at six and ten lanes. A close-out sweep adds 31 cycles for each declaration that it makes.
+A declaration therefore takes 31 cycles. The bin-2 passes of all groups follow each other, so up to 64 declarations can arrive within ``256 x G`` cycles, faster than they are measured at ten lanes. The detector's queue is sized for that burst at each lane count (:doc:`detect_notes`, Measurement requests). A close-out sweep adds 31 cycles for each declaration that it makes.
 
 ``meas_idle`` is a registered copy of the condition that ``meas_valid`` is low and no measurement runs. The last slot write is made in the first cycle in which it is high.
 
@@ -309,6 +309,8 @@ Association timing
 ------------------
 
 ``assoc_req`` is taken when the unit is idle and ``meas_valid`` is low. The request's inputs are read throughout the association and must hold until ``assoc_done``. ``assoc_done`` is a pulse, and ``assoc_found``, ``assoc_x``, ``assoc_y`` and ``assoc_z`` hold from it until the next request is taken. The unit ignores ``assoc_req`` in the cycle of ``assoc_done`` and in the next, so the tracker has one cycle to drop it.
+
+A request that falls before ``assoc_done`` ends the association in that cycle, with no further write-back and no ``assoc_done``. Only ``RST_TRK`` drops a request early, and it clears the target, prediction and gate with it, so the association is lost whole. The outcomes already written back are only the record of an association and change no other result.
 
 .. list-table::
    :header-rows: 1
