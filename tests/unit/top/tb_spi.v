@@ -295,6 +295,66 @@ module tb;
         end
     endtask
 
+
+    // a frame cut by rst_n: k edges of the first frame, the reset with chip select held low, then the
+    // edges of a second frame, none of which may be taken
+    task cut_by_reset;
+        input integer       cut_edges;
+        input [31:0]        before_bits;
+        input [31:0]        after_bits;
+        input integer       after_edges;
+        integer             n;
+        reg [15:0]          ctrl_read;
+        reg [15:0]          events_read;
+        reg [15:0]          mask_read;
+        begin
+            repeat (20 + $urandom % 40) #1;
+            spi_cs_n = 1'b0;
+            for (n = 1; n <= cut_edges; n = n + 1) begin
+                spi_mosi = before_bits[32 - n];
+                #(SPI_HALF);
+                spi_sclk = 1'b1;
+                #(SPI_HALF);
+                spi_sclk = 1'b0;
+            end
+            spi_mosi = 1'b0;
+            #(SPI_HALF);
+            rst_n = 1'b0;
+            #500;
+            rst_n = 1'b1;
+            #6000;
+
+            for (n = 1; n <= after_edges; n = n + 1) begin
+                spi_mosi = after_bits[32 - n];
+                #(SPI_HALF);
+                if (spi_miso !== 1'b0) begin
+                    errors = errors + 1;
+                    $display("%0t: reset after edge %0d: miso %b at edge %0d of the cut frame", $time, cut_edges, spi_miso, n);
+                end
+                spi_sclk = 1'b1;
+                #(SPI_HALF);
+                spi_sclk = 1'b0;
+            end
+            #(SPI_HALF);
+            spi_cs_n = 1'b1;
+            spi_mosi = 1'b0;
+            #200;
+            if (spi_miso !== 1'b0) begin
+                errors = errors + 1;
+                $display("%0t: reset after edge %0d: miso %b after the cut frame", $time, cut_edges, spi_miso);
+            end
+
+            spi_read(7'h02, ctrl_read);
+            spi_read(7'h04, events_read);
+            spi_read(7'h05, mask_read);
+            if (ctrl_read != 16'h0000 || events_read != 16'h0000 || mask_read != 16'h0000) begin
+                errors = errors + 1;
+                $display("%0t: reset after edge %0d: the cut frame changed CTRL %h EVENTS %h IRQ_MASK %h, expected all 0",
+                         $time, cut_edges, ctrl_read, events_read, mask_read);
+            end
+        end
+    endtask
+
     initial begin
         for (i = 0; i < 256; i = i + 1)
             tmpl_mem[i] = 64'd0;
@@ -584,6 +644,12 @@ module tb;
         expect_read(7'h06, 16'hA5C3);
         expect_read(7'h16, 16'h8001);
         check(cfg_code_en == 64'hA5C3_8001_7FFF_FFFE, "enables kept");
+
+        // rst_n in the middle of a frame: a write, a write to a read-only register and a read after the reset
+        cut_by_reset(0, {8'h05, 16'h00FF, 8'h00}, {8'h05, 16'h00FF, 8'h00}, 24);
+        cut_by_reset(7, {8'h8C, 24'h000000}, {8'h00, 16'h0000, 8'h00}, 24);
+        cut_by_reset(12, {8'h02, 16'h0003, 8'h00}, {8'h80, 24'h000000}, 32);
+        cut_by_reset(23, {8'h02, 16'h0003, 8'h00}, {8'h02, 16'h0003, 8'h00}, 24);
 
         if (errors != 0)
             $error("spi: %0d errors", errors);
