@@ -183,6 +183,16 @@ $(UNITS)/%_lanes$(LANES)/Vtb: tests/unit/%.f $(UNIT_SOURCES)
 	mkdir -p $(@D)
 	$(VERILATE) -GLANES=$(LANES) -f $< --top-module tb -Mdir $(@D) > $(@D).build.log 2>&1 || { tail -n 30 $(@D).build.log; false; }
 
+# the detector runs again at ten lanes, the most that the specification allows, where its measurement queue
+# meets the longest burst
+WIDE_BENCHES := detect/detector
+ci-units: $(foreach bench,$(WIDE_BENCHES),$(UNITS)/$(bench)_lanes10.passed)
+.SECONDARY: $(foreach bench,$(WIDE_BENCHES),$(UNITS)/$(bench)_lanes10/Vtb)
+
+$(UNITS)/%_lanes10/Vtb: tests/unit/%.f $(UNIT_SOURCES)
+	mkdir -p $(@D)
+	$(VERILATE) -GLANES=10 -f $< --top-module tb -Mdir $(@D) > $(@D).build.log 2>&1 || { tail -n 30 $(@D).build.log; false; }
+
 # $(call run_bench,BINARY,LOG,PLUSARGS): a bench passes if it exits 0 and reports no error
 run_bench = { timeout $(BENCH_TIMEOUT) $(1) +verilator+seed+$(CI_SEED) $(3) > $(2) 2>&1 && ! grep -q '%Error' $(2); } || { tail -n 30 $(2); false; }
 

@@ -188,6 +188,7 @@ module tb;
     reg  [159:0] exp_meas_chan [$];
 
     // measurement requests taken from the detector
+    int          meas_busy = MEAS_BUSY;
     int          meas_busy_count = 0;
     int          meas_taken = 0;
     int          meas_skipped = 0;
@@ -609,7 +610,7 @@ module tb;
             got_xflag.push_back(int'(meas_xflag));
             got_chan.push_back(meas_chan);
             meas_ready <= 1'b0;
-            meas_busy_count <= MEAS_BUSY;
+            meas_busy_count <= meas_busy;
         end else if (meas_busy_count > 1) begin
             meas_busy_count <= meas_busy_count - 1;
         end else if (meas_busy_count == 1) begin
@@ -1059,6 +1060,41 @@ module tb;
         end
         data_mode = 0;
         enable_all();
+
+        // burst of every group: each code peaks on lag 300 and is declared in a bin-2 pass of lag 302,
+        // while requests are taken every 31 cycles as meas_assoc takes them. The first lags bring the
+        // noise levels of the last phase down with a short time constant.
+        cfg_groups = GROUP_COUNT[3:0];
+        cfg_hold = 4'd2;
+        cfg_thr = 8'h30;
+        cfg_nshift = 4'd2;
+        meas_busy = 30;
+        pulse_ping_clear();
+        clear_records();
+        clear_targets();
+        for (int c = 0; c < 64; c++)
+            add_target(c, 300, 1, 200000);
+        for (int lag = 280; lag <= 295; lag++)
+            run_lag(lag);
+        cfg_nshift = 4'd8;
+        taken_before = meas_taken;
+        meas_overflows_before = meas_overflows;
+        declared_before = declared;
+        for (int lag = 296; lag <= 303; lag++)
+            run_lag(lag);
+        drain();
+        if (meas_overflows != meas_overflows_before)
+            fail($sformatf("burst of every group: %0d measurement overflows", meas_overflows - meas_overflows_before));
+        if (declared - declared_before != 64 || meas_taken - taken_before != 64)
+            fail($sformatf("burst of every group: %0d declarations and %0d measured, expected 64 of each",
+                           declared - declared_before, meas_taken - taken_before));
+        for (int c = 0; c < 64; c++) begin
+            if (!measured[c])
+                fail($sformatf("burst of every group: code %0d declared but not measured", c));
+        end
+        sweep();
+        check_totals("burst of every group");
+        meas_busy = MEAS_BUSY;
 
         if (detections == 0 || meas_taken == 0)
             fail("nothing declared");
