@@ -74,7 +74,7 @@
       "+test=workload",
       "+test=r1_bins,r3_crosscode",
       "+test=r2_track",
-      "+test=r8_lastlag,lagmax",
+      "+test=r8_lastlag,lagmax,crosscode_lastlag +seed=-736605062",
       "+test=sidelobes,farcross",
       "+test=errors,access_error +seed=-407131476",
       "+test=resets",

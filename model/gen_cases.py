@@ -209,6 +209,7 @@ class Case:
         self.tracking_pending = False
         self.lag_writes = []
         self.window_first = 0
+        self.unrun_lags = False
 
     def note(self, text):
         self.stim.append('# ' + text)
@@ -485,7 +486,7 @@ class Case:
         for scene in self.scenes:
             require(scene.clipped == 0, '%s: %d converter words clipped' % (self.name, scene.clipped))
         for declaration in self.chip.declarations:
-            require(not declaration.flag_depends_on_missing_lag,
+            require(self.unrun_lags or not declaration.flag_depends_on_missing_lag,
                     '%s: the flag of code %d at lag %d depends on a lag without sums'
                     % (self.name, declaration.code, declaration.lag))
 
@@ -1512,6 +1513,35 @@ def gate_reports(codes, lanes):
             case.exp_notes.append('the report of code 3 in the second window is emptied from the queue by RST_RPT')
         case.wait(5000)
         case.events()
+    return case
+
+
+@bench_case
+def crosscode_lastlag(codes, lanes):
+    case = Case('crosscode_lastlag', [
+        'code 1 peaks eight lags before the end of the window and code 0, six times weaker, in its last',
+        'lag. The close-out sweep declares code 0, whose flag must not be taken from the lag after the',
+        'window, which was never computed.',
+    ], codes, lanes)
+    case.unrun_lags = True
+    step = 0x0100
+    hold = 2
+    scene = Scene(codes, step, noise=40.0, seed=1701)
+    strong = scene.add(Reply(1, 13, 1500.0, (20, 10, 40), doppler=0.0, phase=0.7))
+    weak = scene.add(Reply(0, 20, 250.0, (-15, 20, 45), doppler=0.0, phase=2.5))
+    last = weak.peak_lag
+    case.note('code 1 peaks at lag %d, code 0 at lag %d, the last' % (strong.peak_lag, last))
+    case.start(groups=1, trk=False, DOPPLER_STEP=step, THRESH=0x0830, NOISE_MIN=0x0300, HOLD=hold,
+               TURN=0x0010, BLANKING=last - 24, WINDOW_LEN=last + 1, XFRAC=0x4040)
+    case.note('samples')
+    case.window(scene, pre=HISTORY_READY)
+    case.wait(5000)
+    case.events()
+
+    swept = [d for d in case.declarations(weak.code) if d.sweep]
+    require(len(swept) == 1 and swept[0].lag == last, 'crosscode_lastlag: code 0 not swept at lag %d' % last)
+    require(not swept[0].xflag and swept[0].flag_depends_on_missing_lag,
+            'crosscode_lastlag: the flag of code 0 does not hang on the lag after the window')
     return case
 
 
