@@ -73,7 +73,7 @@
     "plusargs": [
       "+test=workload",
       "+test=r1_bins,r3_crosscode",
-      "+test=r2_track",
+      "+test=r2_track,track_report_reset +seed=-734637747",
       "+test=r8_lastlag,lagmax,crosscode_lastlag +seed=-736605062",
       "+test=sidelobes,farcross",
       "+test=errors,access_error +seed=-407131476",
@@ -81,7 +81,7 @@
       "+test=spi",
       "+test=random_start +verilator+rand+reset+2",
       "+test=code_en_lanes,gate_tracker,gate_reports +seed=1665458338",
-      "+test=code_en_ghost",
+      "+test=code_en_ghost,track_update_reset +seed=1661050666",
       "+test=code_en_timing"
     ],
     "timescale": "1ns/1ps"

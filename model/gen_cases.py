@@ -3,6 +3,7 @@
 
 import argparse
 import cmath
+import copy
 import math
 import os
 import random
@@ -55,6 +56,13 @@ TRACK_MARGIN = 300
 # that declaration reaches the port
 RPT_RESET_QUEUED = 508
 RPT_RESET_BEFORE = 200
+
+# block resets timed from the return of the window's last sample of the second ping, measured on the RTL:
+# RST_TRK lands on word 2 of the track report of target 2, and RST_CORR about 1,000 cycles after the
+# track report of target 1, while target 2 is updated
+TRACK_REPORT_RESET = 6265
+TRACK_UPDATE_RESET = 5723
+TRACK_UPDATE_HOLD = 700
 
 # samples whose lags are skipped, counted from the frame of the sample that started the lag
 SKIP_FIRST = 150
@@ -513,7 +521,7 @@ class Case:
                     sum(1 for declaration in declarations if declaration.xflag),
                     sum(1 for declaration in declarations if declaration.sweep),
                     sum(1 for report in reports if report.kind == 'detection'),
-                    sum(1 for report in reports if report.optional),
+                    sum(1 for report in reports if report.optional and report.kind == 'detection'),
                     sum(1 for report in reports if report.kind == 'track'), self.cycles))
 
 
@@ -1542,6 +1550,135 @@ def crosscode_lastlag(codes, lanes):
     require(len(swept) == 1 and swept[0].lag == last, 'crosscode_lastlag: code 0 not swept at lag %d' % last)
     require(not swept[0].xflag and swept[0].flag_depends_on_missing_lag,
             'crosscode_lastlag: the flag of code 0 does not hang on the lag after the window')
+    return case
+
+
+def tracked_scene(codes, seed, ranges):
+    """Replies of codes 0 to 5 at the given ranges in lags, with direction cosines of 0.25 to 0.45 in x
+    and y and the same directions in every ping."""
+    scene = Scene(codes, 0x0100, noise=40.0, seed=seed)
+    generator = random.Random(1801)
+    replies = []
+    for code, distance in enumerate(ranges):
+        ux = generator.uniform(0.25, 0.45) * generator.choice((-1, 1))
+        uy = generator.uniform(0.25, 0.45) * generator.choice((-1, 1))
+        uz = math.sqrt(1.0 - ux * ux - uy * uy)
+        position = (distance * ux, distance * uy, distance * uz)
+        replies.append(scene.add(Reply(code, 0x0010 + distance, 90.0, position, doppler=0.0,
+                                       phase=generator.uniform(0, 2 * math.pi) + seed)))
+    return scene, replies
+
+
+def tracked_start(case, ranges, **registers):
+    """Registers for the replies of tracked_scene, and the first ping, which starts the tracks."""
+    hold = 2
+    scene, replies = tracked_scene(case.codes, 1811, ranges)
+    first = min(reply.peak_lag for reply in replies)
+    last = max(reply.peak_lag for reply in replies)
+    case.start(groups=1, trk=True, DOPPLER_STEP=0x0100, THRESH=0x0830, NOISE_MIN=0x00b0, HOLD=hold,
+               TURN=0x0010, BLANKING=first - 5, WINDOW_LEN=last + hold + 5, IRQ_MASK=merano.PING_DONE,
+               **registers)
+    case.note('first ping, which starts the tracks of codes 0 to 5 at lags %d to %d' % (first, last))
+    case.window(scene, pre=HISTORY_READY)
+    case.wait_irq()
+    case.events()
+    flags = [(report.words[0] >> 8) & 0xF for report in case.chip.reports if report.kind == 'track']
+    require(flags == [0x4] * len(ranges), '%s: tracks started with flags %s' % (case.name, flags))
+    return case.chip.regs['WINDOW_LEN'] - 1
+
+
+def ping_reports(case, count):
+    return [report for report in case.chip.reports[count:] if report.kind == 'track']
+
+
+@bench_case
+def track_report_reset(codes, lanes):
+    case = Case('track_report_reset', [
+        'RST_TRK while a track report leaves the pads. One ping starts the tracks of codes 0 to 5 and',
+        'the next updates them. RST_TRK is written so that it completes while word 2 of the report of',
+        'target 2 is on the pads. That report must leave whole, with the words that it started with,',
+        'and the tracker sends no later report of the ping.',
+    ], codes, lanes)
+    cut = 2
+    base = merano.CORR_EN | merano.TRK_EN
+    last = tracked_start(case, [30, 37, 44, 51, 58, 65])
+
+    def reset_tracker():
+        case.note('RST_TRK while the report of target %d leaves' % cut)
+        case.wait(TRACK_REPORT_RESET)
+        case.spi_w('CTRL', base | merano.RST_TRK)
+        case.spi_w('CTRL', base)
+
+    scene, _ = tracked_scene(codes, 1812, [30, 37, 44, 51, 58, 65])
+    case.note('second ping, which updates the tracks')
+    count = len(case.chip.reports)
+    case.window(scene, pre=0, after={last: reset_tracker})
+    updates = ping_reports(case, count)
+    require([(report.words[0] >> 8) & 0xF for report in updates] == [0x1] * 6,
+            'track_report_reset: the second ping does not update every track')
+    case.chip.reports = [report for report in case.chip.reports
+                         if report not in updates or report.words[0] & 0x3F <= cut]
+    case.chip.events_unknown |= merano.PING_DONE
+    case.wait(20000)
+    case.events()
+    return case
+
+
+@bench_case
+def track_update_reset(codes, lanes):
+    case = Case('track_update_reset', [
+        'RST_CORR while the tracker updates a target. One ping starts the tracks of codes 0 to 5 and the',
+        'next updates them. RST_CORR is set about 1,000 cycles after the track report of target 1 and',
+        'cleared 1,000 cycles later. Target 2 is either updated with its whole measurement or coasts,',
+        'so its report has two optional lines, and targets 3 to 5 coast.',
+    ], codes, lanes)
+    cut = 2
+    base = merano.CORR_EN | merano.TRK_EN
+    ranges = [30, 37, 44, 51, 58, 65]
+    last = tracked_start(case, ranges, MISS_MAX=15)
+
+    def reset_correlator():
+        case.note('RST_CORR while target %d is updated' % cut)
+        case.wait(TRACK_UPDATE_RESET)
+        case.spi_w('CTRL', base | merano.RST_CORR)
+        case.wait(TRACK_UPDATE_HOLD)
+        case.spi_w('CTRL', base)
+
+    # targets after the cut find the measurement cleared; the cut one is also run as a coast from a copy
+    chip = case.chip
+    tracker_before = copy.deepcopy(chip.tracker)
+    found = {}
+
+    def associate(target, active, pred, gate):
+        if target > cut:
+            return 0, (0, 0, 0)
+        found[target] = Chip.associate(chip, target, active, pred, gate)
+        return found[target]
+
+    def coast(target, active, pred, gate):
+        return (0, (0, 0, 0)) if target >= cut else found[target]
+
+    scene, _ = tracked_scene(codes, 1812, ranges)
+    case.note('second ping, which updates the tracks')
+    count = len(chip.reports)
+    chip.associate = associate
+    case.window(scene, pre=0, after={last: reset_correlator})
+    del chip.associate
+    case.wait_irq()
+    case.events()
+
+    updates = ping_reports(case, count)
+    flags = [(report.words[0] >> 8) & 0xF for report in updates]
+    require(flags == [0x1] * (cut + 1) + [0x2] * (len(ranges) - cut - 1),
+            'track_update_reset: second ping flags %s' % flags)
+    coasted = [words for words in tracker_before.run_ping(coast) if words[0] & 0x3F == cut]
+    updated = updates[cut]
+    require(len(coasted) == 1 and coasted[0] != updated.words, 'track_update_reset: no coast of target %d' % cut)
+    index = chip.reports.index(updated)
+    chip.reports[index:index + 1] = [
+        merano.Report(merano.TRACK_MASK | merano.OPTIONAL, updated.words, 'track'),
+        merano.Report(merano.TRACK_MASK | merano.OPTIONAL, coasted[0], 'track'),
+    ]
     return case
 
 
