@@ -1529,7 +1529,9 @@ def crosscode_lastlag(codes, lanes):
     case = Case('crosscode_lastlag', [
         'code 1 peaks eight lags before the end of the window and code 0, six times weaker, in its last',
         'lag. The close-out sweep declares code 0, whose flag must not be taken from the lag after the',
-        'window, which was never computed.',
+        'window, which was never computed. In a second window the pair is seven lags apart in the middle',
+        "of the window, and the lag after code 0's peak is skipped with OVERRUN, so that code 0 is",
+        'declared in a pass with the flag left clear.',
     ], codes, lanes)
     case.unrun_lags = True
     step = 0x0100
@@ -1550,6 +1552,23 @@ def crosscode_lastlag(codes, lanes):
     require(len(swept) == 1 and swept[0].lag == last, 'crosscode_lastlag: code 0 not swept at lag %d' % last)
     require(not swept[0].xflag and swept[0].flag_depends_on_missing_lag,
             'crosscode_lastlag: the flag of code 0 does not hang on the lag after the window')
+
+    # the same pair seven lags apart in the middle of the window, the lag after code 0's peak skipped
+    scene = Scene(codes, step, noise=40.0, seed=1702)
+    strong = scene.add(Reply(1, 2, 1500.0, (20, 10, 40), doppler=0.0, phase=1.3))
+    weak = scene.add(Reply(0, 9, 250.0, (-15, 20, 45), doppler=0.0, phase=0.4))
+    case.note('second window: code 1 peaks at lag %d, code 0 at lag %d, and lag %d is skipped with OVERRUN'
+              % (strong.peak_lag, weak.peak_lag, weak.peak_lag + 1))
+    count = len(case.chip.declarations)
+    case.window(scene, pre=0, dense=[(last - 24, weak.peak_lag), (weak.peak_lag + 2, last)])
+    case.wait(5000)
+    case.events()
+    require(case.chip.lags_skipped[-1:] == [weak.peak_lag + 1], 'crosscode_lastlag: lags skipped %s'
+            % case.chip.lags_skipped)
+    declared = [d for d in case.chip.declarations[count:] if d.code == weak.code and d.lag == weak.peak_lag]
+    require(len(declared) == 1 and not declared[0].sweep, 'crosscode_lastlag: code 0 not declared in a pass')
+    require(not declared[0].xflag and declared[0].flag_depends_on_missing_lag,
+            'crosscode_lastlag: the flag of code 0 does not hang on the skipped lag')
     return case
 
 
