@@ -57,9 +57,9 @@ TRACK_MARGIN = 300
 RPT_RESET_QUEUED = 508
 RPT_RESET_BEFORE = 200
 
-# block resets timed from the return of the window's last sample of the second ping, measured on the RTL:
-# RST_TRK lands on word 2 of the track report of target 2, and RST_CORR about 1,000 cycles after the
-# track report of target 1, while target 2 is updated
+# block resets timed from the return of the last sample of the second ping, measured on the RTL. RST_TRK
+# lands on word 4 of the track report of target 2, and RST_CORR about 1,000 cycles after the track report
+# of target 1, while target 2 is updated.
 TRACK_REPORT_RESET = 6265
 TRACK_UPDATE_RESET = 5723
 TRACK_UPDATE_HOLD = 700
@@ -1527,9 +1527,9 @@ def gate_reports(codes, lanes):
 @bench_case
 def crosscode_lastlag(codes, lanes):
     case = Case('crosscode_lastlag', [
-        'code 1 peaks eight lags before the end of the window and code 0, six times weaker, in its last',
-        'lag. The close-out sweep declares code 0, whose flag must not be taken from the lag after the',
-        'window, which was never computed. In a second window the pair is seven lags apart in the middle',
+        'code 1 peaks eight lags before the first lag after the window and code 0, six times weaker, in',
+        'the last lag. The close-out sweep declares code 0, whose flag must not be taken from the lag',
+        'after the window, which was never computed. In a second window the pair is seven lags apart in the middle',
         "of the window, and the lag after code 0's peak is skipped with OVERRUN, so that code 0 is",
         'declared in a pass with the flag left clear.',
     ], codes, lanes)
@@ -1614,7 +1614,7 @@ def ping_reports(case, count):
 def track_report_reset(codes, lanes):
     case = Case('track_report_reset', [
         'RST_TRK while a track report leaves the pads. One ping starts the tracks of codes 0 to 5 and',
-        'the next updates them. RST_TRK is written so that it completes while word 2 of the report of',
+        'the next updates them. RST_TRK is written so that it completes while word 4 of the report of',
         'target 2 is on the pads. That report must leave whole, with the words that it started with,',
         'and the tracker sends no later report of the ping.',
     ], codes, lanes)
@@ -1663,7 +1663,7 @@ def track_update_reset(codes, lanes):
         case.wait(TRACK_UPDATE_HOLD)
         case.spi_w('CTRL', base)
 
-    # targets after the cut find the measurement cleared; the cut one is also run as a coast from a copy
+    # targets after the cut find no arrival, and the cut one is run again as a coast from a copy
     chip = case.chip
     tracker_before = copy.deepcopy(chip.tracker)
     found = {}
