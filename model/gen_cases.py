@@ -1616,7 +1616,8 @@ def track_report_reset(codes, lanes):
         'RST_TRK while a track report leaves the pads. One ping starts the tracks of codes 0 to 5 and',
         'the next updates them. RST_TRK is written so that it completes while word 4 of the report of',
         'target 2 is on the pads. That report must leave whole, with the words that it started with,',
-        'and the tracker sends no later report of the ping.',
+        'and the tracker sends no later report of the ping. The reports of targets 2 and 3 are optional,',
+        'so that the case still holds if the reset comes a few cycles earlier or later.',
     ], codes, lanes)
     cut = 2
     base = merano.CORR_EN | merano.TRK_EN
@@ -1635,8 +1636,13 @@ def track_report_reset(codes, lanes):
     updates = ping_reports(case, count)
     require([(report.words[0] >> 8) & 0xF for report in updates] == [0x1] * 6,
             'track_report_reset: the second ping does not update every track')
+    # a report that has not started when the reset comes is lost whole, so the reports of the cut target
+    # and the next are optional, and a cut report matches neither
+    for report in updates:
+        if report.words[0] & 0x3F in (cut, cut + 1):
+            report.mask |= merano.OPTIONAL
     case.chip.reports = [report for report in case.chip.reports
-                         if report not in updates or report.words[0] & 0x3F <= cut]
+                         if report not in updates or report.words[0] & 0x3F <= cut + 1]
     case.chip.events_unknown |= merano.PING_DONE
     case.wait(20000)
     case.events()
