@@ -98,6 +98,69 @@ module tb;
             peak_mem[peak_addr] <= peak_din;
     end
 
+    // measurement unit, which takes the requests instead of the model in the burst phase
+    reg          measure_in_unit = 1'b0;
+    wire         unit_meas_ready;
+    wire         detector_meas_ready = measure_in_unit ? unit_meas_ready : meas_ready;
+    wire         cand_men;
+    wire         cand_wen;
+    wire         cand_ren;
+    wire [7:0]   cand_addr;
+    wire [63:0]  cand_din;
+    wire [63:0]  cand_dout;
+
+    sram_1p #(.WORDS(256)) u_cand (
+        .clk  (clk),
+        .men  (cand_men),
+        .wen  (cand_wen),
+        .ren  (cand_ren),
+        .addr (cand_addr),
+        .din  (cand_din),
+        .dout (cand_dout)
+    );
+
+    meas_assoc u_meas_assoc (
+        .clk              (clk),
+        .rst_n            (rst_corr_n),
+        .meas_valid       (meas_valid && measure_in_unit),
+        .meas_code        (meas_code),
+        .meas_lag         (meas_lag),
+        .meas_bin         (meas_bin),
+        .meas_sum         (meas_sum),
+        .meas_xflag       (meas_xflag),
+        .meas_chan        (meas_chan),
+        .meas_ready       (unit_meas_ready),
+        .ping_clear       (ping_clear),
+        .cfg_turn         (14'd16),
+        .cfg_sfrac        (8'h40),
+        .cfg_xfrac        (cfg_xfrac),
+        .cfg_code_en      (cfg_code_en),
+        .cand_men         (cand_men),
+        .cand_wen         (cand_wen),
+        .cand_ren         (cand_ren),
+        .cand_addr        (cand_addr),
+        .cand_din         (cand_din),
+        .cand_dout        (cand_dout),
+        .assoc_req        (1'b0),
+        .assoc_target     (6'd0),
+        .assoc_active     (1'b0),
+        .assoc_pred_x     (24'd0),
+        .assoc_pred_y     (24'd0),
+        .assoc_pred_z     (24'd0),
+        .assoc_gate_x     (40'd0),
+        .assoc_gate_y     (40'd0),
+        .assoc_gate_z     (40'd0),
+        .assoc_done       (),
+        .assoc_found      (),
+        .assoc_x          (),
+        .assoc_y          (),
+        .assoc_z          (),
+        .meas_idle        (),
+        .clear_done       (),
+        .ev_cand_overflow (),
+        .active           ()
+    );
+
     detector #(.LANES(LANES)) u_detector (
         .clk              (clk),
         .rst_n            (rst_corr_n),
@@ -133,7 +196,7 @@ module tb;
         .meas_sum         (meas_sum),
         .meas_xflag       (meas_xflag),
         .meas_chan        (meas_chan),
-        .meas_ready       (meas_ready),
+        .meas_ready       (detector_meas_ready),
         .sweep_done       (sweep_done),
         .clear_done       (clear_done),
         .ev_detection     (ev_detection),
@@ -188,7 +251,6 @@ module tb;
     reg  [159:0] exp_meas_chan [$];
 
     // measurement requests taken from the detector
-    int          meas_busy = MEAS_BUSY;
     int          meas_busy_count = 0;
     int          meas_taken = 0;
     int          meas_skipped = 0;
@@ -600,7 +662,7 @@ module tb;
     always @(posedge clk) begin
         if (rst_corr_n && ev_meas_overflow)
             meas_overflows++;
-        if (rst_corr_n && meas_valid && meas_ready) begin
+        if (rst_corr_n && meas_valid && detector_meas_ready) begin
             meas_taken++;
             measured[meas_code] = 1'b1;
             got_code.push_back(int'(meas_code));
@@ -610,7 +672,7 @@ module tb;
             got_xflag.push_back(int'(meas_xflag));
             got_chan.push_back(meas_chan);
             meas_ready <= 1'b0;
-            meas_busy_count <= meas_busy;
+            meas_busy_count <= MEAS_BUSY;
         end else if (meas_busy_count > 1) begin
             meas_busy_count <= meas_busy_count - 1;
         end else if (meas_busy_count == 1) begin
@@ -1062,13 +1124,13 @@ module tb;
         enable_all();
 
         // burst of every group: each code peaks on lag 300 and is declared in a bin-2 pass of lag 302,
-        // while requests are taken every 31 cycles as meas_assoc takes them. The first lags bring the
-        // noise levels of the last phase down with a short time constant.
+        // and meas_assoc takes the requests. The first lags bring the noise levels of the last phase
+        // down with a short time constant.
         cfg_groups = GROUP_COUNT[3:0];
         cfg_hold = 4'd2;
         cfg_thr = 8'h30;
         cfg_nshift = 4'd2;
-        meas_busy = 30;
+        measure_in_unit = 1'b1;
         pulse_ping_clear();
         clear_records();
         clear_targets();
@@ -1094,7 +1156,7 @@ module tb;
         end
         sweep();
         check_totals("burst of every group");
-        meas_busy = MEAS_BUSY;
+        measure_in_unit = 1'b0;
 
         if (detections == 0 || meas_taken == 0)
             fail("nothing declared");
