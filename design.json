@@ -73,15 +73,15 @@
     "plusargs": [
       "+test=workload +cases=build/bench/cases",
       "+test=r1_bins,r3_crosscode +cases=build/bench/cases",
-      "+test=r2_track +cases=build/bench/cases",
-      "+test=r8_lastlag,lagmax +cases=build/bench/cases",
+      "+test=r2_track,track_report_reset +seed=-734637747 +cases=build/bench/cases",
+      "+test=r8_lastlag,lagmax,crosscode_lastlag +seed=-736605062 +cases=build/bench/cases",
       "+test=sidelobes,farcross +cases=build/bench/cases",
       "+test=errors,access_error +seed=-407131476 +cases=build/bench/cases",
       "+test=resets +cases=build/bench/cases",
       "+test=spi +cases=build/bench/cases",
       "+test=random_start +verilator+rand+reset+2 +cases=build/bench/cases",
       "+test=code_en_lanes,gate_tracker,gate_reports +seed=1665458338 +cases=build/bench/cases",
-      "+test=code_en_ghost +cases=build/bench/cases",
+      "+test=code_en_ghost,track_update_reset +seed=1661050666 +cases=build/bench/cases",
       "+test=code_en_timing +cases=build/bench/cases"
     ],
     "timescale": "1ns/1ps"
