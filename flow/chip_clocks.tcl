@@ -67,6 +67,18 @@ proc collect_tree_nets {} {
         if {$net eq "NULL" || [llength [$net getITerms]] > 8 || ![in_phase $net]} {
             continue
         }
+
+        # a net that clocks a lane or an SRAM takes no hung pin: the balancing holds a net with a hung pin as it
+        # is, and could then no longer move the lane on it
+        set clocks_block 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+                set clocks_block 1
+            }
+        }
+        if {$clocks_block} {
+            continue
+        }
         lappend ::tree_nets [list $net [latency [$inst getName]/[[$output getMTerm] getName]] [$inst getLocation]]
     }
 }
