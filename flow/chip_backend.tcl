@@ -74,7 +74,7 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 # at least that difference: setup 0.15 ns and hold 0.06 ns in both modes.
 set eco_hold_margin 0.06
 set hold_delay_cell sg13g2_dlygate4sd3_1
-set macro_output_buffer sg13g2_buf_4
+set load_buffer sg13g2_buf_4
 set eco_setup_margin 0.15
 set eco_repair_options {no_design_repair sizes_only}
 

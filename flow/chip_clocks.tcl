@@ -84,7 +84,9 @@ proc collect_tree_nets {} {
 }
 collect_tree_nets
 
-# the nearest tree net, of those not yet tried, whose arrival with the new buffer comes within 30 ps of the target
+# the nearest tree net, of those not yet tried and with a load to spare, whose arrival with the new buffer comes
+# within 30 ps of the target
+set max_fanout 8
 proc nearest_tree_net {x y target tried} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set best ""
@@ -92,6 +94,15 @@ proc nearest_tree_net {x y target tried} {
     foreach entry $::tree_nets {
         lassign $entry net arrival location
         if {[dict exists $tried $net]} {
+            continue
+        }
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads >= $::max_fanout} {
             continue
         }
         lassign $location net_x net_y

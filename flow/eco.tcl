@@ -186,10 +186,11 @@ if {$timing_misses > 0 || [dict get $before hold_slack] < $eco_hold_margin || [d
         routed_setup_repair $eco_setup_margin $rules_late $eco_repair_options
     }
 
-    # A macro's output over its load limit on the routed wires, which the repair does not buffer: a buffer
-    # beside the pin takes the net's loads (three outputs of u_trk1 at 67 fF against 64 on the first routed
-    # chip of release 2.0).
-    if {[info exists macro_output_buffer]} {
+    # An output over its load limit on the routed wires, which the repair does not buffer: a buffer beside the
+    # pin takes the net's loads (three outputs of u_trk1 at 67 fF against 64 on the first routed chip of release
+    # 2.0, and a report register's scan link at 312 fF against 300 on release 2.4's second layout). The pads'
+    # outputs face the board's load and stay as they are.
+    if {[info exists load_buffer]} {
         with_output_to_variable limits { report_check_types -max_capacitance -violators }
         set buffered 0
         foreach line [split $limits "\n"] {
@@ -197,17 +198,17 @@ if {$timing_misses > 0 || [dict get $before hold_slack] < $eco_hold_margin || [d
                 continue
             }
             set iterm [[ord::get_db_block] findITerm $pin]
-            if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock] || ![$iterm isOutputSignal]} {
+            if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [string match PAD* [[[$iterm getInst] getMaster] getType]]} {
                 continue
             }
             lassign [$iterm getAvgXY] - x y
             set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-            insert_buffer -buffer_cell $macro_output_buffer -net [get_full_name [get_nets -of_objects [get_pins $pin]]] \
+            insert_buffer -buffer_cell $load_buffer -net [get_full_name [get_nets -of_objects [get_pins $pin]]] \
                 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 6.0}]] -buffer_name macro_out -net_name macro_out
             incr buffered
         }
         detailed_placement
-        puts "eco $mode: $buffered macro outputs buffered"
+        puts "eco $mode: $buffered outputs over their load limit buffered"
     }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
