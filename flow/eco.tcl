@@ -168,6 +168,17 @@ if {$timing_misses > 0 || [dict get $before hold_slack] < $eco_hold_margin || [d
             }
         }
     }
+
+    # the delay cells of shift mode at the input pads keep their size in func mode, whose repair once made the one
+    # on spi_cs_n a buf_8 and so gave back 0.17 ns of the shift hold that it was put in for
+    if {$mode eq "func"} {
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[string match pad_hold* [$inst getName]] && ![$inst isDoNotTouch]} {
+                $inst setDoNotTouch 1
+                lappend locked $inst
+            }
+        }
+    }
     set middle $before
     if {$mode eq "shift" && [info exists hold_delay_cell]} {
         pad_hold_delays first
