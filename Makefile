@@ -170,7 +170,7 @@ ci:
 # the compare fails on a copy that differs
 include tests/verification.mk
 .PHONY: ci-lockstep
-ci-lockstep: lockstep lockstep-faults gate-units-faults
+ci-lockstep: lockstep lockstep-faults gate-units-faults mutant-units
 
 # reference model
 ci-model: bench-copy

@@ -82,3 +82,8 @@ chip_eco23_record,chip,6,eco final (sign-off --record),0.146,0.000,0.065,,,89496
 lane_mended23_record,lane,,final (sign-off --record),2.529,0.000,0.052,,0,52921,"the lane's release layout with its metal fill mended (0.42 um inside the outline, 0.92 um off every pin): SIGNOFF PASS, figures recorded in runs/signoff.csv"
 release_2.3_71c809c,all,6,final (release sign-off),0.146,0.000,0.065,,0,894969,"the release: make signoff in a fresh clone at 71c809c, 4,958 s, every step passed: base rebuilt to release 2.2's bytes, lane, mended lane, chip and chip_eco SIGNOFF PASS with --release (28, 28, 31 and 32 checks), layer comparison below Metal1 with selftest, fill rules on the lane rows, own checks on the ECO (register skew 0.216 ns), gate count, four-state, ECO unit benches and model, lock-step of the patched copy 15 of 15 cases and 3 of 3 runs, scan shift of the routed ECO netlist, documents, clock power split and hand-off; chip_eco final DEF 14ca3943, GDS e048a52b, mended lane GDS 7022f1dc; power 69.30 mW; CI 11 of 11 at 71c809c in 1,091 s"
 handdrc_2.3,chip,6,final (kit deck by hand),,,,,1364,,"the kit's full DRC deck on release 2.3's GDS e048a52b, main, density and extra rules side by side (6, 1 and 2 threads): 8,414 s; 1,364 markers: Pad.fR 748 and Pad.d1R 8 where the bond pads meet their pad cells, Pad.kR 576 and metal1_pin_Offgrid 32 inside kit cells; no fill marker (release 2.1: 78)"
+chip_r24_fold,chip,6,final (flow),0.208,0.000,0.061,,,,"release 2.3's change folded into the sources (663f560), before the five mends: the flow's own routed extraction gave func setup +0.208 ns and hold +0.061 ns after the ECO stages; a trial of the restructured build, not signed off in full"
+chip_r24_a,chip,6,final (sign-off),0.236,0.000,0.064,,0,912473,"first layout of the mended RTL (52168a9): 43,541 cells at synthesis; chip SIGNOFF PASS with 30 checks, clock skew by sign-off 0.217 ns, power 69.93 mW, clock network 7.14 mW; own register skew check failed at 0.326 ns against 0.25: u_cand's clock pin hung on the tree net of lane 3's clock pin, which the balancing then held, so lane 3's registers stayed 0.18 ns early (clock tree 1,798 buffers); not released"
+chip_r24_b,chip,6,final (sign-off --record without drc and lvs),0.187,0.000,0.060,,,914791,"second layout (64f5717): hung pins kept off the tree nets that clock a lane or an SRAM; own register skew 0.232 ns; sign-off failed electrical: a leaf net with u_cand's clock pin and the forwarded clock's inverter both hung on it drove nine loads against eight, and a report register's scan link read 312 fF against 300, which the routed repair left; power 70.07 mW, clock network 7.22 mW; built at 8 threads; not released"
+chip_r24_c,chip,6,final (sign-off --record without drc and lvs),0.276,0.000,0.037,,,909276,"third layout (95e3ae5), built from synthesis at the release run's four threads: hung pins only on nets with fewer than eight loads, outputs over their load limit buffered after the routed repair (none left); every check passed, own register skew 0.211 ns; shift hold +0.037 ns from spi_cs_n into the chip-select synchroniser, below the +0.051 ns floor: the func repair had made the pad's shift-hold delay cell a buf_8 (flow +0.206 ns with the delay cell); power 69.94 mW, clock network 7.17 mW, 1,795 clock buffers; not released"
+chip_r24_d,chip,6,final (sign-off --record without drc and lvs),0.275,0.000,0.059,,,909301,"fourth layout (0ece350), the release candidate, from chip_r24_c's synthesis, placement and tree at four threads: the pads' shift-hold delay cells keep their size through the func repair; every check but the decks passed, figures recorded in runs/signoff.csv; func setup +0.275, hold +0.059, shift hold +0.059 ns; own register skew 0.211 ns; power 69.94 mW, clock network 7.17 mW; 1,795 clock buffers; mutants 90%, a new survivor in the chip-select synchroniser that the SPI unit bench catches"

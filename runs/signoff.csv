@@ -2,19 +2,19 @@ name,figure,value
 chip,bench_lag_cycles,8464
 chip,bench_report_latency_cycles,7
 chip,bench_track_cycles,43420
-chip,cell_area_um2,894969
+chip,cell_area_um2,909301
 chip,core_area_um2,3.89454e+06
 chip,die_area_um2,7.04372e+06
-chip,excepted_endpoints,438
-chip,exceptions,21
-chip,hold_slack_ns,0.065058
-chip,max_delays_ns,64.999
+chip,excepted_endpoints,493
+chip,exceptions,22
+chip,hold_slack_ns,0.059063
+chip,max_delays_ns,118.332
 chip,period_ns,8.333
-chip,power_mw,69.2929
-chip,setup_slack_ns,0.148284
-chip,synth_cells,43017
-chip,timed_endpoints,33125
-chip,wire_length_um,4.11915e+06
+chip,power_mw,69.9386
+chip,setup_slack_ns,0.274962
+chip,synth_cells,43541
+chip,timed_endpoints,34118
+chip,wire_length_um,4.37506e+06
 chip_eco,bench_lag_cycles,8464
 chip_eco,bench_report_latency_cycles,7
 chip_eco,bench_track_cycles,43420

@@ -193,3 +193,24 @@ mutant-proofs:
 		|| status=$$?; test $$status -eq 1
 	@echo "not equal, as it must be: plain and the netlist of masked_fault"
 	python3 tests/mutants/prove.py run $(MUTANT_PROOFS)
+
+# sign-off's surviving mutant of the chip-select synchroniser (u_sync_select's output inverted): the system
+# testbench never holds spi_cs_n low across rst_n, so it arms the SPI side as before there, and the SPI unit
+# bench, which cuts frames with rst_n, must fail on it
+MUTANT_UNITS := $(CI)/mutant_units
+.PHONY: mutant-units
+mutant-units: $(MUTANT_UNITS)/spi_arm.failed
+
+$(MUTANT_UNITS)/spi_arm.failed: $(UNIT_SOURCES)
+	rm -rf $(MUTANT_UNITS)/spi_arm
+	mkdir -p $(MUTANT_UNITS)/spi_arm
+	sed 's/else if (select_high)/else if (!select_high)/' rtl/clk_rst.v > $(MUTANT_UNITS)/spi_arm/clk_rst.v
+	! cmp -s rtl/clk_rst.v $(MUTANT_UNITS)/spi_arm/clk_rst.v
+	sed 's|^rtl/clk_rst.v$$|$(MUTANT_UNITS)/spi_arm/clk_rst.v|' tests/unit/top/spi.f > $(MUTANT_UNITS)/spi_arm/spi.f
+	grep -q '^$(MUTANT_UNITS)/spi_arm/clk_rst.v$$' $(MUTANT_UNITS)/spi_arm/spi.f
+	$(VERILATE) -f $(MUTANT_UNITS)/spi_arm/spi.f --top-module tb -Mdir $(MUTANT_UNITS)/spi_arm/obj > $(MUTANT_UNITS)/spi_arm/build.log 2>&1 \
+		|| { tail -n 30 $(MUTANT_UNITS)/spi_arm/build.log; false; }
+	! timeout $(BENCH_TIMEOUT) $(MUTANT_UNITS)/spi_arm/obj/Vtb +verilator+seed+$(CI_SEED) > $(MUTANT_UNITS)/spi_arm/run.log 2>&1
+	grep -q 'reset after edge 0: the cut frame changed' $(MUTANT_UNITS)/spi_arm/run.log
+	@echo "mutant units: the SPI unit bench fails on the inverted chip-select synchroniser"
+	touch $@

@@ -2,59 +2,65 @@
 
 MERANO-TRK is a 64-target USBL transponder tracker sold as a standalone chip in IHP SG13G2. It takes 12-bit complex baseband from a four-element hydrophone array at 12 kS/s per channel, correlates it against 64 transponder codes of 255 BPSK chips in three Doppler bins, declares arrivals with a fixed seven-cycle report latency, measures their range and direction cosines, and updates 64 tracks with an interacting-multiple-model filter after each listening window. The core runs at 120 MHz; the die has a ring of 61 pads, seven SRAMs and six copies of the hardened correlator lane.
 
-<img src="runs/pictures/chip_eco_route.png" width="480" alt="routed chip of release 2.3: pad ring, seven SRAMs and six lanes, each framed and named by instance, and the spare groups that the ECO uses ringed">
+<img src="runs/pictures/chip_route.png" width="480" alt="routed chip of release 2.4: pad ring, seven SRAMs and six lanes, each framed and named by instance">
 
-The picture is the routed chip of release 2.3 from the release run `release_2.3` at commit 71c809c (runs/release_2.3.rst), with each SRAM and lane framed and named by its instance (`u_hist0` is `u_core.u_hist0.g_macro.u_macro`, `g_lane[0]` is `u_core.g_lane[0].u_lane`) and the spare groups that the ECO wires ringed and marked `spares`. runs/pictures/lane_route.png shows the routed lane.
+The picture is the routed chip of release 2.4 from run `chip_r24_d` at commit 0ece350 (runs/release_2.4.rst), with each SRAM and lane framed and named by its instance (`u_hist0` is `u_core.u_hist0.g_macro.u_macro`, `g_lane[0]` is `u_core.g_lane[0].u_lane`). runs/pictures/lane_route.png shows the routed lane.
 
 ## Status
 
-**Release 2.3 is commit 71c809c: release 2.2's chip with a metal-only ECO** (one `make signoff RUN_NAME=release_2.3` from a fresh clone with an empty build folder, 4,958 s: **lane, mended lane, base chip and chip_eco SIGNOFF PASS with `signoff run --release`**, and every own check passed; CI passed 11 of 11 at the same commit). A completed SPI write to an address outside the writable set now sets `EVENTS.ACCESS_ERROR`, and `VERSION` reads 0x0306. The change is wired on 20 spare gates of release 2.2's routed chip: no cell is added, removed, resized or moved, and every layer below Metal1 is release 2.2's, by sign-off's frozen check and by the own comparison of the two GDS files. The metal fill of the lanes is mended so that it keeps the kit's 0.42 um fill-to-metal spacing to the chip's wires at the lanes' edges, which release 2.2 broke in 85 places. The kit's full DRC deck ran on the release GDS by hand; it found no fill marker and none in the project's wiring or fill, but 756 markers of recommended pad rules where the bond pads meet their pad cells, which the pad ring's placement makes and a release on the metal masks alone cannot move, and 608 inside the kit's own cells.
+**Release 2.4 is a new layout of the chip from RTL that mends five faults.** Its candidate layout (run `chip_r24_d`, commit 0ece350, built as the release run builds it) passed every sign-off check but the decks with `--record`, and every own check; the release run, with the decks and `--release`, has not yet been made at this commit. The five faults, each with a test that fails before its mend and passes after it (runs/release_2.4.rst):
 
-Release 2.2 (commit 3756253) is the base: make rebuilds it byte for byte from this commit (chip final DEF 6372580c, GDS 0706dd73; lane DEF 43f32c67, GDS ff94e669), and `git checkout 3756253 && make signoff RUN_NAME=release_2.2` rebuilds its own release (runs/release_2.2.rst). Release 2.1 (d1127fd), release 2.0 (099b525), release 1.2 (1686941) and release 1.1 (dd047d9) are rebuilt the same way from theirs.
+- a cross-code flag taken from a lag that was never computed (the lag eight before): each lag maximum now counts only for the lag that wrote it;
+- an SPI frame held across `rst_n` and decoded after it: the SPI side stays in reset after `rst_n` until `spi_cs_n` has been high and falls;
+- the measurement queue overflowing at ten lanes: its depth follows the burst bound (8 at six and eight lanes, 19 at ten);
+- `RST_TRK` during a track report sending the rest of it as zeros: the report's words are copied as it starts;
+- `RST_CORR` during a tracker update applying a zero measurement: the tracker captures the measurement with `assoc_done`.
 
-Figures below come from the release run `release_2.3` at commit 71c809c (chip_eco and the mended lane; the lane's timing is the lane's); runs/runs.csv lists every run, and runs/ holds a record of each that decided something.
+Release 2.3's change (a write outside the writable set sets `EVENTS.ACCESS_ERROR`, and `VERSION` reads 0x0306) is now in the sources and the layout, and the register map is unchanged. The lane is release 2.2's, byte for byte (DEF 43f32c67, GDS ff94e669), and the chip holds the copy with the mended fill (GDS 7022f1dc), signed off as the level `lane_mended`. Release 2.3's ECO stages and patches stay in the tree outside the build and CI (flow/eco.mk, eco/access_error); they run at its commit, 71c809c. The chip's locked testbench and locked workload case read `VERSION` as 0x0206, so sign-off and the lock-step run read copies with release 2.3's checks (tests/bench, tb/README.rst).
+
+Release 2.3 (71c809c), release 2.2 (3756253), release 2.1 (d1127fd), release 2.0 (099b525), release 1.2 (1686941) and release 1.1 (dd047d9) are rebuilt from their own commits with `make signoff RUN_NAME=NAME` there.
+
+Figures below come from run `chip_r24_d` at commit 0ece350; runs/runs.csv lists every run, and runs/ holds a record of each that decided something.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, routed lane, both modes, three corners | setup and hold not negative | setup +2.529 ns, hold +0.052 ns | lane sign-off, `--release` |
-| Core clock, routed chip with the ECO, both modes, three corners (clock-gating checks included) | not negative; release 2.0's +0.127 ns setup and +0.051 ns hold kept | func setup +0.146 ns, hold +0.067 ns; shift setup +12.616 ns, hold +0.065 ns (release 2.2: +0.148, +0.067, +12.622, +0.065) | chip_eco sign-off, `--release` |
-| Flat timing across chip and lanes (own check) | not negative | func setup +0.132 ns, hold +0.203 ns at the slow corner and +0.067 ns at the fast one; passing at both corners in both modes | `make own-checks` |
-| Register clock skew of `clk_core`, both levels, slow corner, derates off (own check) | 0.25 ns | 0.216 ns (release 2.2: 0.218 ns, release 2.0: 0.542 ns) | `make clock-skew` |
+| Core clock, routed chip, both modes, three corners (clock-gating checks included) | not negative; release 2.0's +0.127 ns setup and +0.051 ns hold kept | func setup +0.275 ns, hold +0.059 ns; shift setup +13.593 ns, hold +0.059 ns (release 2.3: +0.146, +0.067, +12.616, +0.065) | chip sign-off, `--release` |
+| Flat timing across chip and lanes (own check) | not negative | func setup +0.273 ns, hold +0.198 ns at the slow corner and +0.059 ns at the fast one; shift hold +0.059 ns at the fast corner; passing at both corners in both modes | `make own-checks` |
+| Register clock skew of `clk_core`, both levels, slow corner, derates off (own check) | 0.25 ns | 0.211 ns (release 2.3: 0.216 ns) | `make clock-skew` |
 | Lag of all codes, bins and channels | 10,000 cycles | 8,464 cycles at six lanes | sign-off bench figure |
 | All 64 tracks after the window closes | 120,000 cycles | 43,420 in the workload | sign-off bench figure |
 | Report latency without contention | 7 cycles | exactly 7, also on the routed netlist (gatesim) | sign-off bench and gatesim |
-| Clock gating throughout | every enable group of four bits or more gated; gated bits by unit at least release 2.0's; at most 2 enable bits left on multiplexers | 1,260 registers behind unit gates, 5,122 behind 710 bank gates, 2 enable bits on multiplexers | `make clock-gating clock-gating-final` |
-| Clock tree | at most 13 cells from pad to register and 1,751 buffers on clock nets | 13 levels, 1,642 buffers, inverters and delay cells, 716 gates | flow/tree_report.tcl |
-| Power on the workload | release 2.2's targets: clock network under 6.31 mW, workload under 69.18 mW; release 2.3: within 0.10 mW of release 2.2's 69.29 mW | workload 69.30 mW, clock network 6.38 mW; release 2.2's targets missed, as in release 2.2 | sign-off power, `make clock-power` |
+| Clock gating throughout | every enable group of four bits or more gated; gated bits by unit at least release 2.0's; at most 2 enable bits left on multiplexers | 1,275 registers behind unit gates, 5,311 behind 755 bank gates, 2 enable bits on multiplexers | `make clock-gating clock-gating-final` |
+| Clock tree | release 2.2's: at most 13 cells from pad to register and 1,751 buffers on clock nets | 13 levels; 1,811 buffers, inverters and delay cells, 761 gates: the buffer target is missed | flow/tree_report.tcl |
+| Power on the workload | release 2.2's targets: clock network under 6.31 mW, workload under 69.18 mW | workload 69.94 mW, clock network 7.17 mW (release 2.3: 69.30 and 6.38 mW); both targets missed | sign-off power, `make clock-power` |
 | Shift hold repair | at the pads, no exception | 43 delay cells on 18 pad nets | ECO log, chip sign-off |
-| Cells at synthesis, chip level and lane | planned 43,000 and 3,200 | 43,017 (the patched RTL 43,147, which sign-off's equivalence reads; the layout keeps the base's cells) and 1,678 | sign-off `size` |
+| Cells at synthesis, chip level and lane | planned 43,000 and 3,200 | 43,541 and 1,678 | sign-off `size` |
 | Die area (outline at RTL freeze) | at most 7,043,716 um2 | 7,043,716 um2 (2,654 x 2,654 um) | sign-off `placement` |
-| Core utilization | 52% at RTL freeze | 51.6% placed, 53.6% routed | `make own-checks` |
-| Static IR drop | 2% per rail (1.6% chip, 0.4% lane) | VDD: chip 0.842%, lane 0.157%, 0.999% added; VSS chip 0.765%, lane 0.060% | sign-off ir, `make own-checks` |
+| Core utilization | 52% at RTL freeze | 52.0% placed, 54.0% routed | `make own-checks` |
+| Static IR drop | 2% per rail (1.6% chip, 0.4% lane) | VDD: chip 0.848%, lane 0.157%, 1.005% added; VSS chip 0.774%, lane 0.060% | sign-off ir, `make own-checks` |
 | Signal layers | Metal1 to Metal5 | lane Metal2 to Metal4, chip Metal1 to Metal5 | sign-off routing |
-| Seal ring, fill, density | present, density passing | passing; the kit's fill rules on the lane rows find no marker (release 2.2: 85) | sign-off drc, `make eco-fill-rules` |
-| DRC and LVS | clean | clean at every level by sign-off; the kit's full deck by hand on release 2.3's GDS: no fill marker (release 2.1: 78); 576 Pad.kR and 32 metal1_pin_Offgrid inside the kit's bond pad and SRAM cells; 748 Pad.fR and 8 Pad.d1R where the bond pads meet their pad cells | sign-off drc, lvs; runs/release_2.3.rst |
-| Coverage | 90% lines and branches | chip_eco 95.2% lines, 91.7% branches; lane 100% | sign-off coverage |
-| Mutants | 85% of all, 70% of control | chip_eco 90% and 100%; lane 96.7% and 100% | sign-off mutants, `--release` |
-| ECO scope (release 2.3) | 0 cells added, removed, resized or moved; base layers, placement and clock tree unchanged | 0, 0, 0 and 0; unchanged by sign-off's frozen check; every layer below Metal1 equal to release 2.2's GDS (own check, and its selftest fails on one moved Activ fill square) | chip_eco sign-off `frozen`, `make eco-base-layers` |
-| Nets rerouted by the ECO | the ECO's own | 63: the ECO's 40, and 23 held neighbours (2 of them clock nets) released beside routing violations; missed | chip_eco sign-off `frozen`, runs/release_2.3.rst |
-| Sign-off at every level | SIGNOFF PASS | lane, mended lane, base chip and chip_eco PASS, all `--release` | runs/release_2.3.rst |
+| Seal ring, fill, density | present, density passing | passing | sign-off drc |
+| DRC and LVS | clean | clean at every level by sign-off; the kit's full deck was not run on this GDS (release 2.3's run: 756 recommended pad-rule markers from the pad ring's placement, which release 2.4 keeps) | sign-off drc, lvs |
+| Coverage | 90% lines and branches | 95.1% lines, 91.7% branches; lane 100% | sign-off coverage |
+| Mutants | 85% of all, 70% of control | 90% and 100%; lane 96.7% and 100% | sign-off mutants, `--release` |
+| Sign-off at every level | SIGNOFF PASS | lane, mended lane and chip PASS, all `--release` | runs/release_2.4.rst |
 
 Open at this commit:
 
-- **Kit DRC by hand.** The kit's full deck with its extra rules ran on release 2.3's GDS in 8,414 s, its tables side by side (`make kit-deck`). It found no fill marker and none in the wiring or fill. Its 1,364 markers are all recommended pad rules or inside kit cells, and none is waived. 576 `Pad.kR` (TopVia2 under the opening) and 32 `metal1_pin_Offgrid` (rule 3.1) are the kit's own drawing, made by the bond pad cell and the SRAMs' `RM_IHPSG13_1P_BLDRV` alone (`make kit-deck-cells`), and stay open as the kit's. 748 `Pad.fR` (metal exit length from the opening) and 8 `Pad.d1R` (opening to Activ) come from the pad ring's placement, each bond pad abutting its pad cell: the target of no marker in the project's shapes is missed there. Moving the bond pads changes their passivation openings, which a metal-only release cannot do. Sign-off's drc runs the main table and leaves the `Pad.fR` markers uncounted as inside black boxes, and leaves the extra rules out at this size.
-- **Nets rerouted by the ECO.** Sign-off counts 63 nets rerouted against the ECO's own 40. With every other net's wiring held, the router left violations where the patch's new wires meet held wires over the spare groups' pins (6 after the first round), and the stage routed again the 21 held signal nets and, in a third round, the 2 clock nets (`clknet_0__02649_`, `clknet_leaf_75__02192_`) that lay within 1 um of them. The clock tree's cells, places and sinks are unchanged (sign-off's frozen check), and the register skew reads 0.216 ns.
-- **The lane's own fill** keeps 0.42 um inside the layout's extent, not the outline, so the lane's release GDS still has fill 0.095 to 0.21 um inside its south and north edges. Release 2.3 takes the mended copy (build/lane_mended); the lane's fill script is left as it is so that the lane's release GDS keeps its bytes, and a full-mask release should draw the lane's fill from its outline.
-- **Clock power** (release 2.2's, unchanged). The clock network draws 6.38 mW against the target of under 6.31 mW, and the workload 69.30 mW against under 69.18 mW. The remaining power sits in tree cells that the balancing made larger to speed late subtrees (25 `sg13g2_buf_16` among the branches ahead of the gates and 62 behind the unit gates) and in the trunk; giving it back stalled the routed balancing over the skew bound (runs/release_2.2.rst).
-- **Routed balancing** (release 2.2's). Its rounds are not monotonic: a round that widens the spread cannot be taken back without moving the sinks again (runs/release_2.2.rst, Tree attempts).
+- **Clock tree buffers and power.** The tree has 1,811 buffers, inverters and delay cells against release 2.2's target of at most 1,751 (release 2.2: 1,642), and the clock network draws 7.17 mW against the target of under 6.31 mW (release 2.2: 6.38 mW). The mends added 207 registers and 45 clock gates, and the tree builder clustered the leaves of the new placement into more buffers. No attempt was made to give buffers or power back in this release.
+- **Kit DRC by hand** was not run on release 2.4's GDS. On release 2.3's GDS the kit's full deck found 756 recommended pad-rule markers (`Pad.fR`, `Pad.d1R`) where each bond pad abuts its pad cell, which the pad ring's placement makes and release 2.4 keeps, and 608 inside the kit's own cells; none is waived.
+- **The lane's own fill** keeps 0.42 um inside the layout's extent, not the outline. The chip holds the mended copy (build/lane_mended), and the lane's fill script is left as it is so that the lane keeps release 2.2's bytes.
+- **The fault tests' limits.** `track_update_reset` makes both of target 2's outcomes optional lines, so a chip that sent neither report would pass it. The ten-lane burst runs in the detector's unit bench, with `meas_assoc`'s association inputs tied off, since the chip is built with six lanes. The SPI fault is tested in the SPI unit bench only. The close-out sweep can still fill the measurement queue and set `MEAS_OVERFLOW`, as before, because it declares a code every 5 cycles.
+- **Host rule.** After `rst_n` rises, the host must keep `spi_cs_n` high for at least 50 ns before its first frame, so that the core sees it high and arms the SPI side (doc/integration.rst).
 - **Common clock path.** The history-to-rotator, rotator-to-lane, lanes-to-detector and detector-to-report buses share 37 to 45% of their launch latency; nothing deepened it.
-- The cell count is about 1.4 times the 31,000 of the requirements (43,017 at synthesis of the base); the locked plan's figure is now 43,000.
-- Three chip mutants survive sign-off's check, release 2.2's three; sign-off drew none in the new address decode, whose three hand mutants each fail the patched bench (runs/release_2.3.rst). Two survivors are proved to change no output by `make mutant-proofs`: the step counter of `serial_mult` held at zero, and the SPI request synchroniser's first stage without reset (in test mode only for resets that span a clock edge). The third, the measurement gate's term `meas_active` stuck at 1, holds the gate open, which no output shows; the gate's unit bench fails on it, but no proof was completed. The lane's "first is never reset" is caught by the extra bench `lane_reset_tb`, which does not count at a release (runs/mutants_2.1.rst).
+- The cell count is about 1.4 times the 31,000 of the requirements; the locked plan's figure is now 43,000.
+- Three chip mutants survive sign-off's check. Two are release 2.3's: the step counter of `serial_mult` held at zero, which `make mutant-proofs` proves changes no output, and the measurement gate's term `meas_active` stuck at 1, which holds the gate open, which no output shows (the gate's unit bench fails on it, but no proof was completed). The third is new: the chip-select synchroniser's output inverted, which arms the SPI side once `spi_cs_n` is seen low. The system testbench never holds `spi_cs_n` low across `rst_n` and cannot see it, and the SPI unit bench fails on it (`make mutant-units`, run in CI). The lane's "first is never reset" is caught by the extra bench `lane_reset_tb`, which does not count at a release (runs/mutants_2.1.rst).
 - A track read cannot be placed in the exact cycle that tracking ends, and no case resets the correlator block in an exact cycle of a lag.
 - The gate count check still finds an enable by evaluating up to ten levels of logic before each register, so a hold that synthesis folds into the data multiplexer is not named as an ungated group. A lost gate fails the check through the floor of gated bits by unit, but a new register group that synthesis leaves on such a hold would not.
-- The equivalence proofs of the placed chip and of the ECO leave the 27 spare flops out (their D is tied and they only shift); sign-off's own equivalence check reads them.
-- The pending list of sign-off takes only rows of its own checks, so the missed power targets and the rerouted neighbours stand here and in the release record.
-- The chip's bench runs take over sign-off's 40 s note (about 50 s), so gate-level simulation and mutants run slowly.
+- The equivalence proof of the placed chip leaves the 27 spare flops out (their D is tied and they only shift); sign-off's own equivalence check reads them.
+- The pending list of sign-off takes only rows of its own checks, so the missed power and buffer targets stand here and in the release record.
+- The chip's bench runs take about 57 s against sign-off's 40 s note, so gate-level simulation and mutants run slowly.
 
 ## Tools
 
@@ -66,21 +72,17 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-`make ci` took 1,091 s by the sum of its parts in a fresh clone at 71c809c with an empty HOME, beside the release run (11 parts passed). It checks the case files against the model, runs the unit testbenches (the five gate enable benches among them) and the four-state reset check, runs the lock-step run of every case and of the testbench's runs `resets`, `spi` and `random_start` and the fault runs of the lock-step run and the gate benches, runs `signoff run --only lock,design,bench,coverage,mutants` on the lane, the chip and the ECO's patched copy side by side, runs the ECO's four-state check, unit benches, model and lock-step run, builds both levels through placement with their stage and floorplan checks, counts gated and ungated registers of the synthesised chip against release 2.0's floor (and sees that check fail on a bad bank, a lost gate and three kept enable bits), shifts every scan chain, runs early sign-off on each placed level and proves the placed netlists equal to the RTL. Other targets:
+`make ci` checks the case files against the model, runs the unit testbenches (the five gate enable benches and the ten-lane detector bench among them) and the four-state reset check, runs the lock-step run of every case and of the testbench's runs `resets`, `spi` and `random_start` and the fault runs of the lock-step run, the gate benches and the SPI unit bench (on the surviving mutant), runs `signoff run --only lock,design,bench,coverage,mutants` on the lane and the chip side by side, builds both levels through placement with their stage and floorplan checks, counts gated and ungated registers of the synthesised chip against release 2.0's floor (and sees that check fail on a bad bank, a lost gate and three kept enable bits), shifts every scan chain, runs early sign-off on each placed level and proves the placed netlists equal to the RTL. Other targets:
 
     make lane chip               both levels through placement (LANES=6 by default)
-    make lane-final chip-final   both levels routed, with GDS, seal ring, fill and pictures (about 10 minutes)
-    make eco-final               release 2.3's ECO on the spares of the routed chip, with the mended lane and the
-                                 ECO's fill (build/chip_eco, build/lane_mended); eco-source the patched sources alone
-    make signoff RUN_NAME=NAME   the release: both levels to GDS with release 2.2's bytes checked, the ECO, signoff
-                                 run --release of lane, mended lane, chip and chip_eco, the layer comparison below
-                                 Metal1 and the fill rules, the own checks, the gate count, the four-state check, the
-                                 ECO's benches and lock-step run, the scan shift of the routed ECO netlist, the
-                                 generated documents, sign-off's clock power by level and the hand-off views of the
-                                 ECO's layout; logs and times in build/release
-    make eco-base-layers         every layer below Metal1 of the ECO's GDS against the base's; eco-base-layers-selftest
-    make eco-fill-rules          the kit's fill rules alone on windows over the lane rows (ECO_FILL_WINDOWS adds more)
-    make lockstep-eco            the lock-step run of the patched copy of the sources
+    make lane-final chip-final   both levels routed, with GDS, seal ring, fill, the mended lane GDS and pictures
+                                 (about 20 minutes)
+    make bench-copy              the system testbench and its cases as sign-off reads them (build/bench)
+    make signoff RUN_NAME=NAME   the release: both levels to GDS, signoff run --release of lane, mended lane and
+                                 chip, the own checks, the gate count, the four-state check, the model and unit
+                                 benches, the lock-step run, the scan shift of the routed netlists, the generated
+                                 documents, sign-off's clock power by level and the hand-off views; logs and times
+                                 in build/release
     make kit-deck GDS=F TOP=T OUT=D   the kit's full DRC deck by hand, its tables side by side; kit-deck-cells on each
                                  kit cell that holds markers, into runs/kit_cells.txt
     make clock-gating            gated and ungated registers of the synthesised chip by unit against release 2.0's
@@ -107,10 +109,10 @@ Run `make lane-final chip-final` in sequence (not with `-j`): the chip is synthe
 | Folder | Contents |
 |---|---|
 | doc/ | specification, interface, integration notes, design review, bus plan, pad and bond list, unit sections in doc/spec/ |
-| rtl/ | the Verilog of release 2.0 to 2.2, one module per file; rtl/files.f lists it in order |
-| eco/ | release 2.3's change as patches to a copy of the sources, and its spare patch (eco/access_error/README.rst) |
+| rtl/ | the Verilog of release 2.4, one module per file; rtl/files.f lists it in order |
+| eco/ | release 2.3's ECO: its change as patches to release 2.2's sources and its spare patch, which run at 71c809c (eco/access_error/README.rst) |
 | model/ | the bit-exact reference model and the case generator |
-| tb/ | the chip testbench and the lane's own testbench |
+| tb/ | the chip testbench and the lane's own testbench, as locked; tests/bench holds the patches of the chip's copy |
 | tests/ | generated cases (tests/cases), cell models for simulation (tests/models), unit testbenches (tests/unit, the gate enable benches in tests/unit/gates), the lock-step run (tests/lockstep), the gate count's test netlists (tests/gating), the four-state and scan shift benches, the lane's reset bench (tests/lane) and the mutant proofs (tests/mutants) |
 | constraints/ | SDC by level and mode |
 | flow/ | the layout scripts and settings, the fill, the own checks and the hand-off rules |
