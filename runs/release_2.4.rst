@@ -95,7 +95,7 @@ Sign-off of the second layout (``--record`` without the decks) then failed its e
    * - clock tree: buffers, gates
      - 1,642, 716
      - 1,798, 761
-     - 1,811, 761
+     - 1,795, 761
    * - workload power, clock network (mW)
      - 69.30, 6.38
      - 69.93, 7.14
@@ -106,6 +106,40 @@ Sign-off of the second layout (``--record`` without the decks) then failed its e
      - 43,541, 909,301
 
 
+Release run
+===========
+
+The release is commit 7b98695. One ``make signoff RUN_NAME=release_2.4`` in a fresh clone with an empty build folder passed every step in 2,767 s, and its chip layout is the fourth layout's, byte for byte (final DEF abb419bc, GDS f334d3ac; lane DEF 43f32c67, GDS ff94e669, mended lane GDS 7022f1dc). CI passed 10 of 10 at the same commit in 856 s by its parts.
+
+.. code-block:: text
+
+   lane-final            29 s
+   chip-final           828 s
+   lane-signoff          43 s     SIGNOFF PASS lane: 28 passed
+   lane_mended-signoff   42 s     SIGNOFF PASS lane_mended: 28 passed
+   chip-signoff        1509 s     SIGNOFF PASS chip: 31 passed; not applicable: frozen, rebuilt, faults
+   own-checks            15 s     flat timing passing, register skew 0.211 ns, IR VDD 1.005% added
+   clock-gating          29 s     1,275 registers behind unit gates, 5,311 behind 755 bank gates
+   fourstate              0 s
+   model-units          190 s     the model, the cases and every unit bench, the ten-lane detector among them
+   lockstep              62 s     18 of 18 cases and 3 of 3 testbench runs
+   scan-shift             2 s
+   bus-plan, pad-list, release-reports, clock-power, handoff   18 s
+   total               2767 s
+
+The mends' registers sit mostly behind the unit gates of the tracker, the detector and the report port, and the clock tree there grew with them (``make clock-power``, runs/clock_power.txt):
+
+.. code-block:: text
+
+   level                                           2.2 cells     mW      2.4 cells     mW
+   trunk: to the unit gates, over 256 registers           32   0.780             27   0.685
+   branches ahead of every gate                          159   2.417            152   2.228
+   unit and bank clock gates                             716   0.666            761   0.702
+   behind a unit gate, ahead of bank gates               424   2.360            526   3.397
+   leaves behind bank gates                              974   0.082           1037   0.081
+   other clocks (converter, SPI)                          55   0.071             55   0.073
+   clock network (sign-off clock group)                 2360   6.376           2558   7.167
+
 Failed or unchecked
 ===================
 
@@ -115,3 +149,6 @@ Failed or unchecked
 - The queue bound covers the burst of pass declarations. The close-out sweep declares a code every 5 cycles and can still fill the queue and set ``MEAS_OVERFLOW``, as before.
 - ``RST_TRK`` in the four cycles of the association's write-back can leave some outcome bits written; they record the association and change no result.
 - The system testbench's runs take about 57 s in sign-off's build against its 40 s note.
+- Sign-off's mutant check has a new survivor, the chip-select synchroniser's output inverted. It arms the SPI side once ``spi_cs_n`` is seen low, which the system testbench cannot tell apart, since it never holds ``spi_cs_n`` low across ``rst_n``. The SPI unit bench fails on it, with 10 errors, and ``make mutant-units`` checks that in CI.
+- The clock tree has 1,795 buffers against release 2.2's target of 1,751, and the clock network draws 7.17 mW and the workload 69.94 mW against release 2.2's targets of 6.31 and 69.18 mW. No attempt was made to give them back.
+- The kit's full DRC deck was not run on this GDS.

@@ -87,3 +87,4 @@ chip_r24_a,chip,6,final (sign-off),0.236,0.000,0.064,,0,912473,"first layout of 
 chip_r24_b,chip,6,final (sign-off --record without drc and lvs),0.187,0.000,0.060,,,914791,"second layout (64f5717): hung pins kept off the tree nets that clock a lane or an SRAM; own register skew 0.232 ns; sign-off failed electrical: a leaf net with u_cand's clock pin and the forwarded clock's inverter both hung on it drove nine loads against eight, and a report register's scan link read 312 fF against 300, which the routed repair left; power 70.07 mW, clock network 7.22 mW; built at 8 threads; not released"
 chip_r24_c,chip,6,final (sign-off --record without drc and lvs),0.276,0.000,0.037,,,909276,"third layout (95e3ae5), built from synthesis at the release run's four threads: hung pins only on nets with fewer than eight loads, outputs over their load limit buffered after the routed repair (none left); every check passed, own register skew 0.211 ns; shift hold +0.037 ns from spi_cs_n into the chip-select synchroniser, below the +0.051 ns floor: the func repair had made the pad's shift-hold delay cell a buf_8 (flow +0.206 ns with the delay cell); power 69.94 mW, clock network 7.17 mW, 1,795 clock buffers; not released"
 chip_r24_d,chip,6,final (sign-off --record without drc and lvs),0.275,0.000,0.059,,,909301,"fourth layout (0ece350), the release candidate, from chip_r24_c's synthesis, placement and tree at four threads: the pads' shift-hold delay cells keep their size through the func repair; every check but the decks passed, figures recorded in runs/signoff.csv; func setup +0.275, hold +0.059, shift hold +0.059 ns; own register skew 0.211 ns; power 69.94 mW, clock network 7.17 mW; 1,795 clock buffers; mutants 90%, a new survivor in the chip-select synchroniser that the SPI unit bench catches"
+release_2.4_7b98695,all,6,final (release sign-off),0.275,0.000,0.059,,0,909301,"the release: make signoff in a fresh clone at 7b98695, 2,767 s, every step passed: lane, mended lane and chip SIGNOFF PASS with --release (28, 28 and 31 checks), own checks (flat timing, register skew 0.211 ns and its selftest, common path, IR VDD 1.005% added, utilization), gate count with selftest, four-state, model and unit benches, lock-step 18 of 18 cases and 3 of 3 runs, scan shift of the routed netlists, documents, clock power split with selftest and hand-off; chip final DEF abb419bc, GDS f334d3ac, the fourth layout's byte for byte; power 69.94 mW, clock network 7.17 mW; CI 10 of 10 at 7b98695"

@@ -4,11 +4,11 @@ MERANO-TRK is a 64-target USBL transponder tracker sold as a standalone chip in 
 
 <img src="runs/pictures/chip_route.png" width="480" alt="routed chip of release 2.4: pad ring, seven SRAMs and six lanes, each framed and named by instance">
 
-The picture is the routed chip of release 2.4 from run `chip_r24_d` at commit 0ece350 (runs/release_2.4.rst), with each SRAM and lane framed and named by its instance (`u_hist0` is `u_core.u_hist0.g_macro.u_macro`, `g_lane[0]` is `u_core.g_lane[0].u_lane`). runs/pictures/lane_route.png shows the routed lane.
+The picture is the routed chip of release 2.4 from the release run `release_2.4` at commit 7b98695 (runs/release_2.4.rst), with each SRAM and lane framed and named by its instance (`u_hist0` is `u_core.u_hist0.g_macro.u_macro`, `g_lane[0]` is `u_core.g_lane[0].u_lane`). runs/pictures/lane_route.png shows the routed lane.
 
 ## Status
 
-**Release 2.4 is a new layout of the chip from RTL that mends five faults.** Its candidate layout (run `chip_r24_d`, commit 0ece350, built as the release run builds it) passed every sign-off check but the decks with `--record`, and every own check; the release run, with the decks and `--release`, has not yet been made at this commit. The five faults, each with a test that fails before its mend and passes after it (runs/release_2.4.rst):
+**Release 2.4 is commit 7b98695: a new layout of the chip from RTL that mends five faults** (one `make signoff RUN_NAME=release_2.4` from a fresh clone with an empty build folder, 2,767 s: **lane, mended lane and chip SIGNOFF PASS with `signoff run --release`**, and every own check passed; CI passed 10 of 10 at the same commit). The chip's final DEF is abb419bc and its GDS f334d3ac. The five faults, each with a test that fails before its mend and passes after it (runs/release_2.4.rst):
 
 - a cross-code flag taken from a lag that was never computed (the lag eight before): each lag maximum now counts only for the lag that wrote it;
 - an SPI frame held across `rst_n` and decoded after it: the SPI side stays in reset after `rst_n` until `spi_cs_n` has been high and falls;
@@ -20,7 +20,7 @@ Release 2.3's change (a write outside the writable set sets `EVENTS.ACCESS_ERROR
 
 Release 2.3 (71c809c), release 2.2 (3756253), release 2.1 (d1127fd), release 2.0 (099b525), release 1.2 (1686941) and release 1.1 (dd047d9) are rebuilt from their own commits with `make signoff RUN_NAME=NAME` there.
 
-Figures below come from run `chip_r24_d` at commit 0ece350; runs/runs.csv lists every run, and runs/ holds a record of each that decided something.
+Figures below come from the release run `release_2.4` at commit 7b98695; runs/runs.csv lists every run, and runs/ holds a record of each that decided something.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -32,7 +32,7 @@ Figures below come from run `chip_r24_d` at commit 0ece350; runs/runs.csv lists 
 | All 64 tracks after the window closes | 120,000 cycles | 43,420 in the workload | sign-off bench figure |
 | Report latency without contention | 7 cycles | exactly 7, also on the routed netlist (gatesim) | sign-off bench and gatesim |
 | Clock gating throughout | every enable group of four bits or more gated; gated bits by unit at least release 2.0's; at most 2 enable bits left on multiplexers | 1,275 registers behind unit gates, 5,311 behind 755 bank gates, 2 enable bits on multiplexers | `make clock-gating clock-gating-final` |
-| Clock tree | release 2.2's: at most 13 cells from pad to register and 1,751 buffers on clock nets | 13 levels; 1,811 buffers, inverters and delay cells, 761 gates: the buffer target is missed | flow/tree_report.tcl |
+| Clock tree | release 2.2's: at most 13 cells from pad to register and 1,751 buffers on clock nets | 13 levels; 1,795 buffers, inverters and delay cells, 761 gates: the buffer target is missed | flow/tree_report.tcl |
 | Power on the workload | release 2.2's targets: clock network under 6.31 mW, workload under 69.18 mW | workload 69.94 mW, clock network 7.17 mW (release 2.3: 69.30 and 6.38 mW); both targets missed | sign-off power, `make clock-power` |
 | Shift hold repair | at the pads, no exception | 43 delay cells on 18 pad nets | ECO log, chip sign-off |
 | Cells at synthesis, chip level and lane | planned 43,000 and 3,200 | 43,541 and 1,678 | sign-off `size` |
@@ -48,7 +48,7 @@ Figures below come from run `chip_r24_d` at commit 0ece350; runs/runs.csv lists 
 
 Open at this commit:
 
-- **Clock tree buffers and power.** The tree has 1,811 buffers, inverters and delay cells against release 2.2's target of at most 1,751 (release 2.2: 1,642), and the clock network draws 7.17 mW against the target of under 6.31 mW (release 2.2: 6.38 mW). The mends added 207 registers and 45 clock gates, and the tree builder clustered the leaves of the new placement into more buffers. No attempt was made to give buffers or power back in this release.
+- **Clock tree buffers and power.** The tree has 1,795 buffers, inverters and delay cells against release 2.2's target of at most 1,751 (release 2.2: 1,642), and the clock network draws 7.17 mW against the target of under 6.31 mW (release 2.3: 6.38 mW). The mends added 207 registers and 45 clock gates, most of them behind the unit gates, where the tree ahead of the bank gates grew from 424 cells and 2.36 mW to 526 cells and 3.40 mW (runs/clock_power.txt). No attempt was made to give buffers or power back in this release.
 - **Kit DRC by hand** was not run on release 2.4's GDS. On release 2.3's GDS the kit's full deck found 756 recommended pad-rule markers (`Pad.fR`, `Pad.d1R`) where each bond pad abuts its pad cell, which the pad ring's placement makes and release 2.4 keeps, and 608 inside the kit's own cells; none is waived.
 - **The lane's own fill** keeps 0.42 um inside the layout's extent, not the outline. The chip holds the mended copy (build/lane_mended), and the lane's fill script is left as it is so that the lane keeps release 2.2's bytes.
 - **The fault tests' limits.** `track_update_reset` makes both of target 2's outcomes optional lines, so a chip that sent neither report would pass it. The ten-lane burst runs in the detector's unit bench, with `meas_assoc`'s association inputs tied off, since the chip is built with six lanes. The SPI fault is tested in the SPI unit bench only. The close-out sweep can still fill the measurement queue and set `MEAS_OVERFLOW`, as before, because it declares a code every 5 cycles.
@@ -72,7 +72,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-`make ci` checks the case files against the model, runs the unit testbenches (the five gate enable benches and the ten-lane detector bench among them) and the four-state reset check, runs the lock-step run of every case and of the testbench's runs `resets`, `spi` and `random_start` and the fault runs of the lock-step run, the gate benches and the SPI unit bench (on the surviving mutant), runs `signoff run --only lock,design,bench,coverage,mutants` on the lane and the chip side by side, builds both levels through placement with their stage and floorplan checks, counts gated and ungated registers of the synthesised chip against release 2.0's floor (and sees that check fail on a bad bank, a lost gate and three kept enable bits), shifts every scan chain, runs early sign-off on each placed level and proves the placed netlists equal to the RTL. Other targets:
+`make ci` took 856 s by the sum of its parts in a fresh clone at 7b98695 with an empty HOME (10 parts passed). It checks the case files against the model, runs the unit testbenches (the five gate enable benches and the ten-lane detector bench among them) and the four-state reset check, runs the lock-step run of every case and of the testbench's runs `resets`, `spi` and `random_start` and the fault runs of the lock-step run, the gate benches and the SPI unit bench (on the surviving mutant), runs `signoff run --only lock,design,bench,coverage,mutants` on the lane and the chip side by side, builds both levels through placement with their stage and floorplan checks, counts gated and ungated registers of the synthesised chip against release 2.0's floor (and sees that check fail on a bad bank, a lost gate and three kept enable bits), shifts every scan chain, runs early sign-off on each placed level and proves the placed netlists equal to the RTL. Other targets:
 
     make lane chip               both levels through placement (LANES=6 by default)
     make lane-final chip-final   both levels routed, with GDS, seal ring, fill, the mended lane GDS and pictures
