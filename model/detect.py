@@ -48,7 +48,6 @@ class Detector:
         self.peak_lag = [0] * CODES
         self.peak_bin = [0] * CODES
         self.peak_chan = [None] * CODES
-        self.lag_max = {}
         self.window_max = {}
 
     def configure(self, regs):
@@ -96,11 +95,8 @@ class Detector:
                         best_sum = total
                         best_code = code
 
-        self.lag_max[lag] = (best_sum, best_code)
         self.window_max[lag] = (best_sum, best_code)
         self.ring[lag % LAG_MEMORY] = (best_sum, best_code)
-        for old in [old for old in self.lag_max if old <= lag - LAG_MEMORY]:
-            del self.lag_max[old]
         return declarations
 
     def sweep(self):
@@ -126,7 +122,7 @@ class Detector:
 
     def cross_flag(self, code, peak_lag, psum):
         for lag in (peak_lag - 1, peak_lag, peak_lag + 1):
-            if lag in self.lag_max and self.flags(code, psum, self.lag_max[lag]):
+            if lag in self.window_max and self.flags(code, psum, self.window_max[lag]):
                 return 1
         return 0
 
@@ -140,6 +136,6 @@ class Detector:
         if self.cross_flag(code, peak_lag, psum):
             return False
         for lag in (peak_lag - 1, peak_lag, peak_lag + 1):
-            if lag not in self.lag_max and self.flags(code, psum, self.ring[lag % LAG_MEMORY]):
+            if lag not in self.window_max and self.flags(code, psum, self.ring[lag % LAG_MEMORY]):
                 return True
         return False

@@ -56,6 +56,7 @@ module detector #(
 
     // measurement records for the bin-2 passes of all groups (detector notes, Measurement requests)
     localparam integer MEAS_DEPTH = (LANES > 8) ? 19 : 8;
+    localparam MEAS_COPY = LANES > 8;
 
     localparam [1:0] ENTRY_FREE = 2'd0;
     localparam [1:0] ENTRY_LOAD = 2'd1;
@@ -72,6 +73,7 @@ module detector #(
     localparam [1:0] MODE_PASS = 2'd0;
     localparam [1:0] MODE_SWEEP = 2'd1;
     localparam [1:0] MODE_CLEAR = 2'd2;
+    localparam [1:0] MODE_FOLD = 2'd3;
 
     integer e;
     integer k;
@@ -209,6 +211,7 @@ module detector #(
     wire        hold_over;
     wire        pass_declare;
     reg         fetch_declare;
+    reg         fetch_query;
     wire        fetch_eval;
     wire        fetch_item_done;
     wire        fetch_item_last;
@@ -224,6 +227,24 @@ module detector #(
     wire        query_start;
     wire        query_done;
     wire        query_flag;
+    wire        fetch_xflag;
+
+    // held peaks of codes that a lag leaves out, still to be folded
+    wire        left_valid;
+    wire [5:0]  left_first;
+    wire [5:0]  left_last;
+    wire        left_take;
+    reg         fold_pending;
+    reg  [5:0]  fold_next;
+    reg  [5:0]  fold_last;
+    reg  [63:0] fold_word;
+    reg  [5:0]  fold_code;
+    reg         fold_dirty;
+    reg         fold_hazard;
+    wire        fold_mode;
+    wire        fold_end;
+    wire        start_fold;
+    wire        lane_fetch;
 
     // sequences
     reg         reset_clear;
@@ -236,6 +257,8 @@ module detector #(
     // port
     reg  [LANE_BITS-1:0]  writeback_lane;
     reg         writeback_request;
+    reg         writeback_entry;
+    wire        writeback_fold;
     wire        meas_read_request;
     wire [7:0]  meas_read_addr;
     wire        grant_clear;
@@ -401,7 +424,8 @@ module detector #(
     assign noise_next = {1'b0, sum_entry[21:0]} + noise_wide[22:0];
     assign update_entry = sum_valid && sum_live;
     assign updated_word[63] = sum_new || (sum_entry[63] && !sum_declare);
-    assign updated_word[62:60] = 3'd0;
+    assign updated_word[62] = !sum_new && !sum_declare && sum_entry[63] && sum_xflag;
+    assign updated_word[61:60] = 2'd0;
     assign updated_word[59:22] = sum_new ? {sum_bin, sum_lag, sum_value} : sum_entry[59:22];
     assign updated_word[21:0] = noise_next[21:0];
     assign pipe_declare = update_entry && sum_declare;
@@ -431,7 +455,7 @@ module detector #(
             if (sweep_stamp)
                 det_stamp <= ts;
             if (sweep_declare) begin
-                det_flag <= query_flag;
+                det_flag <= fetch_xflag;
                 det_sweep <= 1'b1;
                 det_bin <= fetch_entry[59:58];
                 det_code <= fetch_code[5:0];
@@ -521,9 +545,11 @@ module detector #(
     // written back from the previous one, and a bin-2 pass decides its declarations here,
     // long before the results
     assign hold_limit = (cfg_hold < 4'd2) ? 4'd2 : (cfg_hold > 4'd6) ? 4'd6 : cfg_hold;
-    assign fetch_entry = entry_word[fetch_lane];
-    assign fetch_skip = fetch_state == FETCH_READ && fetch_code[7:6] != 2'd0;
-    assign fetch_request = fetch_state == FETCH_READ && !fetch_skip && entry_state[fetch_lane] == ENTRY_FREE;
+    assign fold_mode = fetch_mode == MODE_FOLD;
+    assign lane_fetch = !fold_mode;
+    assign fetch_entry = fold_mode ? fold_word : entry_word[fetch_lane];
+    assign fetch_skip = fetch_state == FETCH_READ && (fetch_code[7:6] != 2'd0 || (fold_mode && fold_hazard));
+    assign fetch_request = fetch_state == FETCH_READ && !fetch_skip && (fold_mode ? !fold_dirty : entry_state[fetch_lane] == ENTRY_FREE);
     assign hold_diff = {1'b0, context_lag[context_fetch[0]]} - {1'b0, fetch_entry[57:44]};
     assign hold_over = !hold_diff[14] && hold_diff[13:0] >= {10'd0, hold_limit};
     assign pass_declare = context_bin[context_fetch[0]] == 2'd2 && fetch_entry[63] && hold_over;
@@ -536,15 +562,26 @@ module detector #(
         endcase
     end
 
+    // every held peak that a bin-2 pass reads is compared with the lag maxima, and a flag that it finds is kept
+    // in bit 62 of word 0 until the peak is declared or replaced, because a lag can leave the memory before then
+    always @(*) begin
+        case (fetch_mode)
+            MODE_PASS: fetch_query = context_bin[context_fetch[0]] == 2'd2 && fetch_entry[63];
+            MODE_CLEAR: fetch_query = 1'b0;
+            default: fetch_query = fetch_entry[63];
+        endcase
+    end
+
     assign fetch_eval = fetch_state == FETCH_EVAL;
-    assign query_start = fetch_eval && fetch_declare;
-    assign fetch_item_done = (fetch_eval && !fetch_declare) || (fetch_state == FETCH_FLAG && query_done);
-    assign fetch_item_last = fetch_code[5:0] == 6'd63 || (fetch_mode == MODE_PASS && fetch_lane == LANE_LAST);
+    assign query_start = fetch_eval && fetch_query;
+    assign fetch_xflag = query_flag || fetch_entry[62];
+    assign fetch_item_done = (fetch_eval && !fetch_query) || (fetch_state == FETCH_FLAG && query_done);
+    assign fetch_item_last = fetch_code[5:0] == 6'd63 || (fetch_mode == MODE_PASS && fetch_lane == LANE_LAST) || fold_mode;
     assign fetch_finish = (fetch_item_done && fetch_item_last) || fetch_skip;
     assign sweep_declare = fetch_mode == MODE_SWEEP && fetch_state == FETCH_FLAG && query_done;
     assign sweep_stamp = fetch_mode == MODE_SWEEP && fetch_grant;
     assign sweep_enable = entry_enable[fetch_lane];
-    assign meas_push = fetch_mode != MODE_CLEAR && fetch_state == FETCH_FLAG && query_done;
+    assign meas_push = (fetch_mode == MODE_PASS || fetch_mode == MODE_SWEEP) && fetch_state == FETCH_FLAG && query_done && fetch_declare;
 
     always @(*) begin
         entries_free = 1'b1;
@@ -554,10 +591,13 @@ module detector #(
         end
     end
 
-    assign machine_idle = context_read == context_write && !pass_waiting && !in_valid && !mag_valid && !sum_valid && entries_free && slot_busy == {SLOTS{1'b0}};
+    assign machine_idle = context_read == context_write && !pass_waiting && !in_valid && !mag_valid && !sum_valid && entries_free && slot_busy == {SLOTS{1'b0}}
+        && !fold_dirty;
     assign start_pass = fetch_state == FETCH_IDLE && !reset_clear && pass_waiting;
     assign start_sweep = fetch_state == FETCH_IDLE && !reset_clear && machine_idle && sweep_request;
     assign start_clear = fetch_state == FETCH_IDLE && !reset_clear && machine_idle && !sweep_request && clear_request;
+    assign start_fold = fetch_state == FETCH_IDLE && !reset_clear && !pass_waiting && !sweep_request && !clear_request && fold_pending
+        && !fold_dirty;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -581,6 +621,10 @@ module detector #(
                         fetch_state <= FETCH_READ;
                         fetch_mode <= MODE_CLEAR;
                         fetch_code <= 8'd0;
+                    end else if (start_fold) begin
+                        fetch_state <= FETCH_READ;
+                        fetch_mode <= MODE_FOLD;
+                        fetch_code <= {2'd0, fold_next};
                     end
                 end
                 FETCH_READ: begin
@@ -614,27 +658,27 @@ module detector #(
     // entries
     always @(posedge clk) begin
         for (e = 0; e < LANES; e = e + 1) begin
-            if (fetch_state == FETCH_WAIT && fetch_lane == e[LANE_BITS-1:0])
+            if (fetch_state == FETCH_WAIT && lane_fetch && fetch_lane == e[LANE_BITS-1:0])
                 entry_word[e] <= peak_dout;
             else if (fetch_eval && fetch_mode == MODE_CLEAR && fetch_lane == e[LANE_BITS-1:0])
-                entry_word[e][63] <= 1'b0;
+                entry_word[e][63:62] <= 2'd0;
             else if (update_entry && sum_lane == e[LANE_BITS-1:0])
                 entry_word[e] <= updated_word;
 
             // the code's enable is read with its word 0 and kept in the entry, because the
             // next pass starts before this one declares
-            if (fetch_grant && fetch_lane == e[LANE_BITS-1:0]) begin
+            if (fetch_grant && lane_fetch && fetch_lane == e[LANE_BITS-1:0]) begin
                 entry_code[e] <= fetch_code[5:0];
                 entry_enable[e] <= cfg_code_en[fetch_code[5:0]];
             end
 
-            if (fetch_eval && fetch_lane == e[LANE_BITS-1:0])
+            if (fetch_eval && lane_fetch && fetch_lane == e[LANE_BITS-1:0])
                 entry_declare[e] <= fetch_declare;
 
-            if (fetch_eval && !fetch_declare && fetch_lane == e[LANE_BITS-1:0])
-                entry_xflag[e] <= 1'b0;
-            else if (fetch_state == FETCH_FLAG && query_done && fetch_lane == e[LANE_BITS-1:0])
-                entry_xflag[e] <= query_flag;
+            if (fetch_eval && lane_fetch && !fetch_query && fetch_lane == e[LANE_BITS-1:0])
+                entry_xflag[e] <= fetch_entry[62];
+            else if (fetch_state == FETCH_FLAG && lane_fetch && query_done && fetch_lane == e[LANE_BITS-1:0])
+                entry_xflag[e] <= fetch_xflag;
         end
     end
 
@@ -644,13 +688,13 @@ module detector #(
                 entry_state[e] <= ENTRY_FREE;
         end else begin
             for (e = 0; e < LANES; e = e + 1) begin
-                if (grant_writeback && writeback_lane == e[LANE_BITS-1:0])
+                if (grant_writeback && !writeback_fold && writeback_lane == e[LANE_BITS-1:0])
                     entry_state[e] <= ENTRY_FREE;
                 else if (update_entry && sum_lane == e[LANE_BITS-1:0])
                     entry_state[e] <= ENTRY_DIRTY;
-                else if (fetch_grant && fetch_lane == e[LANE_BITS-1:0])
+                else if (fetch_grant && lane_fetch && fetch_lane == e[LANE_BITS-1:0])
                     entry_state[e] <= ENTRY_LOAD;
-                else if (fetch_item_done && fetch_lane == e[LANE_BITS-1:0]) begin
+                else if (fetch_item_done && lane_fetch && fetch_lane == e[LANE_BITS-1:0]) begin
                     case (fetch_mode)
                         MODE_PASS: entry_state[e] <= ENTRY_READY;
                         MODE_SWEEP: entry_state[e] <= ENTRY_FREE;
@@ -662,13 +706,66 @@ module detector #(
     end
 
     always @(*) begin
-        writeback_request = 1'b0;
+        writeback_entry = 1'b0;
         writeback_lane = {LANE_BITS{1'b0}};
         for (e = LANES - 1; e >= 0; e = e - 1) begin
             if (entry_state[e] == ENTRY_DIRTY) begin
-                writeback_request = 1'b1;
+                writeback_entry = 1'b1;
                 writeback_lane = e[LANE_BITS-1:0];
             end
+        end
+        writeback_request = writeback_entry || fold_dirty;
+    end
+
+    assign writeback_fold = !writeback_entry;
+
+    // fold: when a lag leaves codes out, each held peak among them is compared with the lag maxima while these
+    // still hold the lags around it; a code whose word 0 sits in an entry is passed over, since its group is
+    // computed again and its bin-2 pass compares it
+    assign left_take = left_valid && fetch_state != FETCH_FLUSH;
+    assign fold_end = fold_mode && fetch_finish;
+
+    always @(*) begin
+        fold_hazard = 1'b0;
+        for (e = 0; e < LANES; e = e + 1) begin
+            if (entry_state[e] != ENTRY_FREE && entry_code[e] == fetch_code[5:0])
+                fold_hazard = 1'b1;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fold_pending <= 1'b0;
+            fold_dirty <= 1'b0;
+        end else begin
+            if (start_sweep || start_clear)
+                fold_pending <= 1'b0;
+            else if (left_take)
+                fold_pending <= 1'b1;
+            else if (fold_end)
+                fold_pending <= fold_next != fold_last;
+
+            if (grant_writeback && writeback_fold)
+                fold_dirty <= 1'b0;
+            else if (fold_mode && fetch_state == FETCH_FLAG && query_done && query_flag && !fold_word[62])
+                fold_dirty <= 1'b1;
+        end
+    end
+
+    // a range that arrives while one is pending is merged, which at worst folds some codes twice
+    always @(posedge clk) begin
+        if (left_take) begin
+            fold_next <= (fold_pending && fold_next < left_first) ? fold_next : left_first;
+            fold_last <= (fold_pending && fold_last > left_last) ? fold_last : left_last;
+        end else if (fold_end) begin
+            fold_next <= fold_next + 6'd1;
+        end
+
+        if (fold_mode && fetch_state == FETCH_WAIT) begin
+            fold_word <= peak_dout;
+            fold_code <= fetch_code[5:0];
+        end else if (fold_mode && fetch_state == FETCH_FLAG && query_done && query_flag) begin
+            fold_word[62] <= 1'b1;
         end
     end
 
@@ -686,6 +783,9 @@ module detector #(
         .newest_valid (newest_valid),
         .newest_lag   (newest_lag),
         .newest_max   (newest_max),
+        .left_valid   (left_valid),
+        .left_first   (left_first),
+        .left_last    (left_last),
         .query_start  (query_start),
         .query_lag    (fetch_entry[57:44]),
         .query_code   (fetch_code[5:0]),
@@ -695,12 +795,15 @@ module detector #(
     );
 
     // measurement requests
-    det_meas_queue #(.DEPTH(MEAS_DEPTH)) u_meas_queue (
+    det_meas_queue #(.DEPTH(MEAS_DEPTH), .COPY(MEAS_COPY)) u_meas_queue (
         .clk          (clk),
         .rst_n        (rst_n),
         .push_valid   (meas_push),
         .push_code    (fetch_code[5:0]),
-        .push_xflag   (query_flag),
+        .push_xflag   (fetch_xflag),
+        .push_bin     (fetch_entry[59:58]),
+        .push_lag     (fetch_entry[57:44]),
+        .push_sum     (fetch_entry[43:22]),
         .drop_valid   (sum_valid && sum_new),
         .drop_code    (sum_code),
         .read_request (meas_read_request),
@@ -764,7 +867,7 @@ module detector #(
     // any state that moves without a new pass, sweep or clear
     assign active = context_read != context_write || pass_waiting || in_valid || mag_valid || sum_valid || !entries_free
         || slot_busy != {SLOTS{1'b0}} || fetch_state != FETCH_IDLE || reset_clear || sweep_request || clear_request
-        || sweep_drain || sweep_done || det_valid || !meas_empty;
+        || sweep_drain || sweep_done || det_valid || !meas_empty || fold_pending || fold_dirty;
     assign meas_pending = !meas_empty;
 
     // port of u_peak
@@ -784,7 +887,7 @@ module detector #(
         else if (slot_request)
             peak_addr = {slot_code[slot_now], word_now + 2'd1};
         else if (writeback_request)
-            peak_addr = {entry_code[writeback_lane], 2'd0};
+            peak_addr = writeback_fold ? {fold_code, 2'd0} : {entry_code[writeback_lane], 2'd0};
         else if (meas_read_request)
             peak_addr = meas_read_addr;
         else
@@ -796,6 +899,8 @@ module detector #(
             peak_din = 64'd0;
         else if (slot_request)
             peak_din = slot_din;
+        else if (writeback_fold)
+            peak_din = fold_word;
         else
             peak_din = entry_word[writeback_lane];
     end
@@ -820,8 +925,24 @@ module detector #(
             if (entry_state[e] == ENTRY_DIRTY && entry_code[e] == fetch_code[5:0])
                 writeback_hazard = 1'b1;
         end
+        if (fold_dirty && fold_code == fetch_code[5:0])
+            writeback_hazard = 1'b1;
     end
 
+    // a pending fold must end before the lags that it compares leave the memory, seven lags after it was due
+    reg [3:0] fold_age;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            fold_age <= 4'd0;
+        else if (!fold_pending)
+            fold_age <= 4'd0;
+        else if (convert_now && newest_valid)
+            fold_age <= fold_age + 4'd1;
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) convert_now && newest_valid && fold_pending |-> fold_age < 4'd6)
+        else $error("fold of codes %0d to %0d still pending six lags after it was due", fold_next, fold_last);
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) fetch_grant |-> !writeback_hazard)
         else $error("word 0 of code %0d read while its write-back is pending", fetch_code);
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) in_valid && in_live |-> entry_state[in_lane] == ENTRY_READY && entry_code[in_lane] == in_code)
@@ -832,7 +953,7 @@ module detector #(
         else $error("third pass started before the results of the first");
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) convert_now |-> !in_valid)
         else $error("lag maximum scaled in a cycle with a threshold to compute");
-    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) pass_start |-> !reset_clear && (fetch_mode == MODE_PASS || fetch_state == FETCH_IDLE))
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) pass_start |-> !reset_clear && (fetch_mode == MODE_PASS || fetch_mode == MODE_FOLD || fetch_state == FETCH_IDLE))
         else $error("pass started during a clear or sweep");
 `endif
 

@@ -57,14 +57,21 @@ Declarations
 
 A declaration of a bin-2 pass is decided when word 0 is fetched, about 250 cycles before the result, from the valid bit and ``L - Lp >= H``. At edge 5 the pipeline reports it with the fetched bin, lag and sum, and the new-peak decision at edge 4 treats the declared peak as not held.
 
-The cross-code flag is also formed at the fetch, one lag a cycle. ``det_cross_code`` keeps the largest sum and its code of the lag being computed, and stores them for lags indexed by the lag modulo 8 once a result of the next lag arrives (or before the sweep), already multiplied by ``XFRAC`` and shifted right by 8. The threshold multiplier does this in the cycle after that result, in which it has no threshold to compute. A tie keeps the code of the earlier pass. The per-ping clear empties the memory.
+The cross-code flag is formed at the fetch, one lag a cycle. ``det_cross_code`` keeps the largest sum and its code of the lag being computed, and stores them for the last eight lags computed, in order, once a result of the next lag arrives (or before the sweep), already multiplied by ``XFRAC`` and shifted right by 8. The threshold multiplier does this in the cycle after that result, in which it has no threshold to compute. A tie keeps the code of the earlier pass. The per-ping clear empties the memory.
 
-Each entry also keeps bits 13:3 of its lag, and a lookup counts the entry only if they match the lag looked up. A lag that was never computed therefore has no largest sum and sets no flag. This covers the lag before the window's first, lags skipped after ``OVERRUN`` or while ``CORR_EN`` is 0, and the lag after the window's last, which the sweep looks up for a peak held at that lag. The tag compare runs beside the sum compare, on the same lookup index.
+Each entry keeps its lag, and a lookup counts an entry only for that lag. A lag that was never computed therefore has no largest sum and sets no flag. This covers the lag before the window's first, lags skipped after ``OVERRUN`` or while ``CORR_EN`` is 0, and the lag after the window's last, which the sweep looks up for a peak held at that lag.
+
+A peak can be declared long after the lags around it have left the memory, when ``GROUPS`` leaves the code's group out in between. The flag is therefore gathered while the lags are held, and kept in bit 62 of the code's word 0 until the peak is declared or replaced, or the per-ping clear:
+
+- Every bin-2 pass compares each held peak that it reads, declared or not, and sets the bit if a lag gives the flag.
+- A lag whose highest computed code is below that of the lag stored before it leaves the codes in between out. Their held peaks still need the maxima of these two lags, which stay in the memory for six more lags. A fold then reads word 0 of each of these codes between passes, compares a held peak in the same way, and writes the bit back.
+
+A declaration's flag is bit 62 ORed with its own compare. The fold takes the fetch when no pass waits for it, one code at a time (a read, a compare of three cycles and, if the bit changes, a write-back at the priority of an entry's), so a pass that starts meanwhile waits for at most one code. A code whose word 0 is in an entry is passed over, because its group is being computed again and its own bin-2 pass compares it while the lags are held. Ranges that come while a fold is pending are merged. The sweep and the per-ping clear drop a pending fold, because the sweep compares every held peak while the lags are held and the clear ends the window. An assertion checks that no fold is still pending when the sixth lag after it is stored.
 
 Measurement requests
 ====================
 
-A declaration pushes a record of its code and flag into the queue as soon as the fetch has made it, so a request can reach ``meas_assoc`` before its report. The queue holds ``MEAS_DEPTH`` records, 8 at six and eight lanes and 19 at ten. The oldest record's words 0 to 3 are read from ``u_peak`` into the output registers (bin, lag and sum from word 0, channel data from words 1 to 3), and ``meas_valid`` is then held until ``meas_ready``. ``MEAS_OVERFLOW`` is set, and the declaration is not measured, in two cases:
+A declaration pushes a record of its code and flag into the queue as soon as the fetch has made it, so a request can reach ``meas_assoc`` before its report. The queue holds ``MEAS_DEPTH`` records, 8 at six and eight lanes and 19 at ten. At six and eight lanes the oldest record's words 0 to 3 are read from ``u_peak`` into the output registers (bin, lag and sum from word 0, channel data from words 1 to 3), and ``meas_valid`` is then held until ``meas_ready``. At ten lanes each record keeps its own copy of the words, as described below. ``MEAS_OVERFLOW`` is set, and the declaration is not measured, in two cases:
 
 - the queue is full when the declaration is made;
 - the record's code holds a new peak before the record's words have been read, which would overwrite them.
@@ -100,6 +107,8 @@ The depth covers the burst in which the bin-2 passes of all ``G = ceil(64 / LANE
      - 19
 
 The depth stays at 8 where the bound allows it, so the six-lane chip keeps its queue. A depth that is not a power of two wraps its pointers by compare. The bound assumes that ``meas_assoc`` takes only measurements during the burst, as it does while the window is open. The close-out sweep is not covered, because it declares a code every 5 cycles.
+
+A record must also be read before its own pass holds a new peak of its code, which writes the code's words with the lane's result about 250 cycles after the fetch that declared it. With the queue busy from the burst's first declaration, the record of lane ``i`` in pass ``p`` is read when the measurement before it starts, about ``31 (LANES p + i)`` cycles after that declaration, against the new peak's write about ``256 p + 250 + 2 i`` cycles after it. The record is therefore read in time while ``(31 LANES - 256) p + 29 i`` stays below about 250. At six and eight lanes ``31 LANES`` is below 256 and the term is largest at pass 0, lane ``LANES - 1`` (203 at eight lanes). At ten lanes it grows by 54 a pass and is exceeded from the second pass on, where a record waits longer than its pass. At ten lanes each record therefore keeps its peak's words: bin, lag and sum from the fetched word 0, and the channel data, which the queue reads from words 1 to 3 in the order of the records as soon as the port allows, a few cycles after the push. The record is then measured from its copy, and a new peak of its code no longer drops it once the copy has been read. The copy takes 198 bits a record, 3,762 registers at ten lanes, which is why the six- and eight-lane queues read the words only at the head.
 
 Close-out sweep
 ===============
