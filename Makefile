@@ -204,6 +204,15 @@ $(UNITS)/%_lanes10/Vtb: tests/unit/%.f $(UNIT_SOURCES)
 	mkdir -p $(@D)
 	$(VERILATE) -GLANES=10 -f $< --top-module tb -Mdir $(@D) > $(@D).build.log 2>&1 || { tail -n 30 $(@D).build.log; false; }
 
+# and at eight lanes, so that it runs at each lane count that the specification allows: six (the chip's),
+# eight and ten
+ci-units: $(foreach bench,$(WIDE_BENCHES),$(UNITS)/$(bench)_lanes8.passed)
+.SECONDARY: $(foreach bench,$(WIDE_BENCHES),$(UNITS)/$(bench)_lanes8/Vtb)
+
+$(UNITS)/%_lanes8/Vtb: tests/unit/%.f $(UNIT_SOURCES)
+	mkdir -p $(@D)
+	$(VERILATE) -GLANES=8 -f $< --top-module tb -Mdir $(@D) > $(@D).build.log 2>&1 || { tail -n 30 $(@D).build.log; false; }
+
 # $(call run_bench,BINARY,LOG,PLUSARGS): a bench passes if it exits 0 and reports no error
 run_bench = { timeout $(BENCH_TIMEOUT) $(1) +verilator+seed+$(CI_SEED) $(3) > $(2) 2>&1 && ! grep -q '%Error' $(2); } || { tail -n 30 $(2); false; }
 

@@ -322,10 +322,29 @@ module tb;
         return 1'b0;
     endfunction
 
+    // the model's declarations of each code since clear_declared(): count, and the last one's flag,
+    // peak lag and the lag of the declaring pass (-1 for the sweep)
+    int          model_count [64];
+    int          model_flag [64];
+    int          model_peak_lag [64];
+    int          model_at_lag [64];
+    int          model_lag = -1;
+
+    // declarations whose own pass also holds a new peak of the code: the result's cycle, the peak lag
+    // of the declared peak, and the number of them since clear_declared()
+    int          renew_cycle [64];
+    int          renew_peak_lag [64];
+    bit          renew_armed [64];
+    int          renewed = 0;
+
     task automatic model_declare(input int code, input bit sweep, input int cycle);
         bit flag;
         flag = cross_flag(code, peak_lag[code], peak_sum[code]);
         held[code] = 1'b0;
+        model_count[code]++;
+        model_flag[code] = int'(flag);
+        model_peak_lag[code] = peak_lag[code];
+        model_at_lag[code] = sweep ? -1 : model_lag;
         if (model_enable[code]) begin
             exp_cycle.push_back(sweep ? -1 : cycle + 4);
             exp_stamp.push_back(cycle - 1);
@@ -352,14 +371,24 @@ module tb;
         int threshold;
         int floor_value;
         int base;
+        bit declaring;
         total = channel_sum(data);
         floor_value = int'(cfg_noise_min) * 64;
         base = noise[code] > floor_value ? noise[code] : floor_value;
         threshold = int'((longint'(base) * cfg_thr) >>> 4);
-        if (bin == 2 && held[code] && lag - peak_lag[code] >= hold_limit())
+        declaring = bin == 2 && held[code] && lag - peak_lag[code] >= hold_limit();
+        if (declaring) begin
+            model_lag = lag;
             model_declare(code, 1'b0, cycle);
+        end
         if (total > threshold && (!held[code] || total > peak_sum[code])) begin
             if (DEBUG) $display("hold %0d lag %0d bin %0d sum %0d thr %0d noise %0d", code, lag, bin, total, threshold, noise[code]);
+            if (declaring) begin
+                renewed++;
+                renew_cycle[code] = cycle;
+                renew_peak_lag[code] = model_peak_lag[code];
+                renew_armed[code] = 1'b1;
+            end
             held[code] = 1'b1;
             peak_sum[code] = total;
             peak_lag[code] = lag;
@@ -534,6 +563,7 @@ module tb;
         sweep_begin = int'(ts);
         sweep_last = sweep_begin;
         sweep_count = sweep_declared;
+        model_lag = -1;
         for (int c = 0; c < 64; c++) begin
             if (held[c])
                 model_declare(c, 1'b1, 0);
@@ -706,6 +736,63 @@ module tb;
         end
     end
 
+    // per code since clear_declared(): reports and measurement hand-overs with their flags, the cycle
+    // of the latest read of any of the code's four words in u_peak, the lag of the first hand-over and
+    // the last read before it, and for a declaration whose pass also holds a new peak the cycle of the
+    // new peak's first channel-data write. A request can be taken before its pass's result arrives.
+    int          report_count [64];
+    int          report_flag [64];
+    int          report_sweep [64];
+    int          handover_count [64];
+    int          handover_flag [64];
+    int          last_read [64];
+    int          renew_write [64];
+    int          handover_lag [64];
+    int          handover_read [64];
+
+    always @(posedge clk) begin
+        if (rst_corr_n && peak_men && peak_ren && !peak_wen)
+            last_read[peak_addr[7:2]] = int'(ts);
+        if (rst_corr_n && peak_men && peak_wen && peak_addr[1:0] != 2'd0 && renew_armed[peak_addr[7:2]]) begin
+            renew_write[peak_addr[7:2]] = int'(ts);
+            renew_armed[peak_addr[7:2]] = 1'b0;
+        end
+        if (rst_corr_n && meas_valid && detector_meas_ready) begin
+            handover_count[meas_code]++;
+            handover_flag[meas_code] = int'(meas_xflag);
+            if (handover_count[meas_code] == 1) begin
+                handover_lag[meas_code] = int'(meas_lag);
+                handover_read[meas_code] = last_read[meas_code];
+            end
+        end
+        if (rst_corr_n && det_valid) begin
+            report_count[det_word0[5:0]]++;
+            report_flag[det_word0[5:0]] = int'(det_word0[11]);
+            report_sweep[det_word0[5:0]] = int'(det_word0[10]);
+        end
+    end
+
+    task automatic clear_declared();
+        for (int c = 0; c < 64; c++) begin
+            model_count[c] = 0;
+            model_flag[c] = -1;
+            model_peak_lag[c] = -1;
+            model_at_lag[c] = -2;
+            renew_cycle[c] = -1;
+            renew_peak_lag[c] = -1;
+            renew_armed[c] = 1'b0;
+            report_count[c] = 0;
+            report_flag[c] = -1;
+            report_sweep[c] = -1;
+            handover_count[c] = 0;
+            handover_flag[c] = -1;
+            handover_lag[c] = -1;
+            renew_write[c] = -1;
+            handover_read[c] = -1;
+        end
+        renewed = 0;
+    endtask
+
     // report port: words on clk_rpt, exact latency without contention
 
     reg  [15:0]  rpt_expected [$];
@@ -868,6 +955,105 @@ module tb;
         end
     endtask
 
+    // burst of every group in which passes also hold new peaks of the codes they declare. Every code
+    // peaks at lag 500 in bin 1, with its own amplitude so that some are flagged as cross-code, and is
+    // declared in the bin-2 pass of its group at lag 502. The codes with code % stride = 0 are above
+    // the threshold again there, so that pass also holds their new peak: the declared peak counts as
+    // not held. meas_assoc takes the requests. Each declaration must have one hand-over with the
+    // declared peak's code, lag, bin, sum and channel data and the reported flag, and no
+    // MEAS_OVERFLOW may be set. The margin printed for each such declaration is the cycles from the
+    // last read of the code's words before its hand-over to the new peak's first channel-data write.
+    task automatic declare_and_hold(input string phase, input int stride);
+        int expected;
+        int overflows_before;
+        int skipped_before;
+        int margin;
+        int smallest;
+        int smallest_code;
+        int measured_renewed;
+        cfg_groups = GROUP_COUNT[3:0];
+        cfg_hold = 4'd2;
+        cfg_thr = 8'h30;
+        cfg_noise_min = 16'h0100;
+        cfg_nshift = 4'd2;
+        cfg_xfrac = 8'hC0;
+        data_mode = 0;
+        noise_amp = 1500;
+        measure_in_unit = 1'b1;
+        pulse_ping_clear();
+        clear_records();
+        clear_targets();
+        expected = 0;
+        for (int c = 0; c < 64; c++) begin
+            add_target(c, 500, 1, 150000 + ((37 * c) % 64) * 1600);
+            if (c % stride == 0) begin
+                add_target(c, 502, 2, 30000);
+                expected++;
+            end
+        end
+        // the noise levels of the phases before come down first
+        for (int lag = 486; lag <= 495; lag++)
+            run_lag(lag);
+        cfg_nshift = 4'd8;
+        clear_declared();
+        overflows_before = meas_overflows;
+        skipped_before = meas_skipped;
+        for (int lag = 496; lag <= 506; lag++)
+            run_lag(lag);
+        drain();
+
+        if (renewed != expected)
+            fail($sformatf("%s: stimulus: %0d declarations with a new peak in their pass, expected %0d", phase, renewed, expected));
+        for (int c = 0; c < 64; c++) begin
+            if (model_count[c] != (c % stride == 0 ? 2 : 1))
+                fail($sformatf("%s: stimulus: code %0d declared %0d times by the model", phase, c, model_count[c]));
+        end
+
+        if (meas_overflows != overflows_before)
+            fail($sformatf("%s: %0d MEAS_OVERFLOW events", phase, meas_overflows - overflows_before));
+        for (int c = 0; c < 64; c++) begin
+            if (renew_cycle[c] >= 0 && handover_lag[c] != renew_peak_lag[c] && handover_count[c] < model_count[c])
+                fail($sformatf("%s: code %0d declared at lag 502 (peak at lag %0d) while its pass holds a new peak, and not measured", phase, c, renew_peak_lag[c]));
+            else if (renew_cycle[c] >= 0 && handover_lag[c] != renew_peak_lag[c])
+                fail($sformatf("%s: code %0d declared at lag 502 (peak at lag %0d) while its pass holds a new peak, and measured with lag %0d", phase, c, renew_peak_lag[c], handover_lag[c]));
+            if (handover_count[c] != model_count[c])
+                fail($sformatf("%s: code %0d declared %0d times, measured %0d times", phase, c, model_count[c], handover_count[c]));
+            else if (report_count[c] != model_count[c])
+                fail($sformatf("%s: code %0d declared %0d times, reported %0d times", phase, c, model_count[c], report_count[c]));
+            else if (handover_flag[c] != report_flag[c])
+                fail($sformatf("%s: code %0d measured with cross-code flag %0d, reported with %0d", phase, c, handover_flag[c], report_flag[c]));
+        end
+        if (meas_skipped != skipped_before || got_code.size() != 0)
+            fail($sformatf("%s: %0d measurements not of the declared peak in declaration order", phase, meas_skipped - skipped_before + got_code.size()));
+
+        smallest = 1 << 30;
+        smallest_code = -1;
+        measured_renewed = 0;
+        for (int c = 0; c < 64; c++) begin
+            if (renew_cycle[c] >= 0 && handover_lag[c] == renew_peak_lag[c] && renew_write[c] >= 0) begin
+                measured_renewed++;
+                margin = renew_write[c] - handover_read[c];
+                if (DEBUG)
+                    $display("%s: code %0d margin %0d", phase, c, margin);
+                if (margin < smallest) begin
+                    smallest = margin;
+                    smallest_code = c;
+                end
+            end
+        end
+        if (smallest_code >= 0)
+            $display("%s: %0d of %0d declarations that meet a new peak in their pass measured; smallest margin %0d cycles from the last read of the declared peak to the new peak's write (code %0d)",
+                     phase, measured_renewed, renewed, smallest, smallest_code);
+        else
+            $display("%s: none of %0d declarations that meet a new peak in their pass measured", phase, renewed);
+
+        sweep();
+        check_totals(phase);
+        measure_in_unit = 1'b0;
+        cfg_xfrac = 8'h40;
+        clear_targets();
+    endtask
+
     int declared_before;
     int taken_before;
     int meas_overflows_before;
@@ -885,6 +1071,7 @@ module tb;
         model_ping_clear();
         enable_all();
         clear_records();
+        clear_declared();
 
         #1;
         rst_n = 1'b0;
@@ -1157,6 +1344,10 @@ module tb;
         sweep();
         check_totals("burst of every group");
         measure_in_unit = 1'b0;
+
+        // declarations whose pass also holds a new peak of the same code, in the burst of every group
+        declare_and_hold("declare and hold again, every code", 1);
+        declare_and_hold("declare and hold again, every third code", 3);
 
         if (detections == 0 || meas_taken == 0)
             fail("nothing declared");
