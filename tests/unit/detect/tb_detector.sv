@@ -431,6 +431,21 @@ module tb;
         return 20'(value);
     endfunction
 
+    // results with an exact channel sum at one code, bin and lag: the I component of every channel
+    // carries a quarter of the sum and Q is zero, so each magnitude is |I|
+    int spike_code [$];
+    int spike_lag [$];
+    int spike_bin [$];
+    int spike_sum [$];
+
+    function automatic reg [159:0] spike_data(input int total);
+        reg [159:0] data;
+        data = 160'd0;
+        for (int c = 0; c < 4; c++)
+            data[40*c +: 20] = 20'(total / 4 + (c == 0 ? total % 4 : 0));
+        return data;
+    endfunction
+
     function automatic reg [159:0] make_data(input int code, input int bin, input int lag);
         reg [159:0] data;
         int amp;
@@ -438,6 +453,10 @@ module tb;
         int distance;
         int offset;
         int sign;
+        for (int s = 0; s < spike_code.size(); s++) begin
+            if (spike_code[s] == code && spike_lag[s] == lag && spike_bin[s] == bin)
+                return spike_data(spike_sum[s]);
+        end
         amp = 0;
         for (int t = 0; t < target_code.size(); t++) begin
             if (target_code[t] == code) begin
@@ -955,6 +974,20 @@ module tb;
         end
     endtask
 
+    task automatic clear_spikes();
+        spike_code.delete();
+        spike_lag.delete();
+        spike_bin.delete();
+        spike_sum.delete();
+    endtask
+
+    task automatic add_spike(input int code, input int lag, input int bin, input int total);
+        spike_code.push_back(code);
+        spike_lag.push_back(lag);
+        spike_bin.push_back(bin);
+        spike_sum.push_back(total);
+    endtask
+
     // burst of every group in which passes also hold new peaks of the codes they declare. Every code
     // peaks at lag 500 in bin 1, with its own amplitude so that some are flagged as cross-code, and is
     // declared in the bin-2 pass of its group at lag 502. The codes with code % stride = 0 are above
@@ -983,6 +1016,7 @@ module tb;
         pulse_ping_clear();
         clear_records();
         clear_targets();
+        clear_spikes();
         expected = 0;
         for (int c = 0; c < 64; c++) begin
             add_target(c, 500, 1, 150000 + ((37 * c) % 64) * 1600);
@@ -1052,6 +1086,65 @@ module tb;
         measure_in_unit = 1'b0;
         cfg_xfrac = 8'h40;
         clear_targets();
+    endtask
+
+    // lags that each phase of the GROUPS changes computes, and the groups of each; 0 for a lag that is
+    // not computed, as after OVERRUN
+    int plan_groups [16384];
+
+    task automatic plan(input int first, input int last, input int groups);
+        for (int l = first; l <= last; l++)
+            plan_groups[l] = groups;
+    endtask
+
+    // GROUPS changes between lags: code LANES + 5 of group 1 holds a peak at lag 519 (bin 2), and the
+    // plan leaves its group out of later lags for more than eight computed lags. Code 5 of group 0
+    // carries the spikes that decide its flag. The code is declared once, in a bin-2 pass of
+    // declare_lag or by the sweep after lag last, with the flag that the specification's rule gives.
+    task automatic gap_phase(input string phase, input int hold, input int last, input bit by_sweep,
+                             input int declare_lag, input int expect_flag);
+        int code;
+        code = LANES + 5;
+        cfg_groups = 4'd2;
+        cfg_hold = 4'(hold);
+        cfg_thr = 8'h30;
+        cfg_noise_min = 16'h0100;
+        cfg_nshift = 4'd2;
+        cfg_xfrac = 8'h40;
+        data_mode = 0;
+        noise_amp = 300;
+        pulse_ping_clear();
+        clear_records();
+        clear_targets();
+        for (int lag = 506; lag <= 513; lag++)
+            run_lag(lag);
+        cfg_nshift = 4'd8;
+        clear_declared();
+        for (int lag = 514; lag <= last; lag++) begin
+            if (plan_groups[lag] > 0) begin
+                cfg_groups = 4'(plan_groups[lag]);
+                run_lag(lag);
+            end
+        end
+        sweep();
+        check_totals(phase);
+
+        if (model_count[code] != 1 || model_peak_lag[code] != 519 || model_at_lag[code] != declare_lag || model_flag[code] != expect_flag)
+            fail($sformatf("%s: stimulus: the model declares code %0d %0d time(s), the last with peak lag %0d in lag %0d and flag %0d",
+                           phase, code, model_count[code], model_peak_lag[code], model_at_lag[code], model_flag[code]));
+        if (report_count[code] != 1 || handover_count[code] != 1)
+            fail($sformatf("%s: code %0d reported %0d and measured %0d time(s), expected once", phase, code, report_count[code], handover_count[code]));
+        if (report_flag[code] != expect_flag)
+            fail($sformatf("%s: code %0d, peak at lag 519, declared %s reported with cross-code flag %0d, expected %0d",
+                           phase, code, by_sweep ? "by the sweep" : $sformatf("in lag %0d", declare_lag), report_flag[code], expect_flag));
+        if (handover_flag[code] != expect_flag)
+            fail($sformatf("%s: code %0d measured with cross-code flag %0d, expected %0d", phase, code, handover_flag[code], expect_flag));
+        if (report_count[code] == 1 && report_sweep[code] != int'(by_sweep))
+            fail($sformatf("%s: code %0d reported with SWEEP %0d", phase, code, report_sweep[code]));
+        for (int l = 0; l < 16384; l++)
+            plan_groups[l] = 0;
+        clear_spikes();
+        cfg_groups = GROUP_COUNT[3:0];
     endtask
 
     int declared_before;
@@ -1348,6 +1441,60 @@ module tb;
         // declarations whose pass also holds a new peak of the same code, in the burst of every group
         declare_and_hold("declare and hold again, every code", 1);
         declare_and_hold("declare and hold again, every third code", 3);
+
+        // GROUPS leaves the group of code LANES + 5 out of more than eight lags while it holds its peak
+        // at lag 519, and the flag hangs on lags computed before. Code 5's sum at lag 520 sets the flag
+        // at XFRAC 0x40 if P < (M x 64) >> 8: 70,867 < 114,108.
+        add_spike(LANES + 5, 519, 2, 70867);
+        add_spike(5, 520, 1, 456432);
+        plan(514, 520, 2);
+        plan(521, 545, 1);
+        plan(546, 548, 2);
+        gap_phase("group left out, pass", 2, 548, 1'b0, 546, 1);
+
+        add_spike(LANES + 5, 519, 2, 70867);
+        add_spike(5, 520, 1, 456432);
+        plan(514, 520, 2);
+        plan(521, 530, 1);
+        gap_phase("group left out, sweep", 2, 530, 1'b1, -1, 1);
+
+        add_spike(LANES + 5, 519, 2, 70867);
+        add_spike(5, 520, 1, 456432);
+        plan(514, 520, 2);
+        plan(521, 526, 1);
+        plan(534, 545, 1);
+        plan(546, 548, 2);
+        gap_phase("group left out, lags 527 to 533 not computed", 2, 548, 1'b0, 546, 1);
+
+        // the group back for lags 523 and 524, inside the hold of 6
+        add_spike(LANES + 5, 519, 2, 70867);
+        add_spike(5, 520, 1, 456432);
+        plan(514, 520, 2);
+        plan(521, 522, 1);
+        plan(523, 524, 2);
+        plan(525, 545, 1);
+        plan(546, 548, 2);
+        gap_phase("group left out, brought back, left out again", 6, 548, 1'b0, 546, 1);
+
+        // controls that must leave the flag clear: code 5 at lag 520 exactly at the limit,
+        // (283,468 x 64) >> 8 = 70,867, not above P; and lag 520 never computed while lags 528, 536
+        // and 544, of the same index modulo 8, hold code 5's strong sums
+        add_spike(LANES + 5, 519, 2, 70867);
+        add_spike(5, 520, 1, 283468);
+        plan(514, 520, 2);
+        plan(521, 545, 1);
+        plan(546, 548, 2);
+        gap_phase("group left out, flag at its limit", 2, 548, 1'b0, 546, 0);
+
+        add_spike(LANES + 5, 519, 2, 70867);
+        add_spike(5, 528, 1, 456432);
+        add_spike(5, 536, 1, 456432);
+        add_spike(5, 544, 1, 456432);
+        plan(514, 519, 2);
+        plan(521, 545, 1);
+        plan(546, 548, 2);
+        gap_phase("group left out, lag 520 not computed", 2, 548, 1'b0, 546, 0);
+        cfg_hold = 4'd2;
 
         if (detections == 0 || meas_taken == 0)
             fail("nothing declared");
