@@ -96,11 +96,11 @@ class Detector:
                         best_sum = total
                         best_code = code
 
+        # every lag computed in the window keeps its maximum, also when GROUPS leaves a code's group out of
+        # more than eight lags between its peak and its declaration
         self.lag_max[lag] = (best_sum, best_code)
         self.window_max[lag] = (best_sum, best_code)
         self.ring[lag % LAG_MEMORY] = (best_sum, best_code)
-        for old in [old for old in self.lag_max if old <= lag - LAG_MEMORY]:
-            del self.lag_max[old]
         return declarations
 
     def sweep(self):

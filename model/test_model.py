@@ -80,6 +80,25 @@ def test_hold_and_declaration():
     assert declared == [(3, 2, 1, 900)]
 
 
+def test_cross_flag_after_group_left_out():
+    # code 9 of group 1 peaks at lag 519 and code 5 of group 0 at lag 520; GROUPS 1 leaves group 1 out of
+    # lags 521 to 545, and lag 546's bin-2 pass declares code 9 with the flag of lags 518 to 520
+    for strong, flag in ((456432, 1), (283468, 0)):
+        detector = Detector()
+        detector.configure({'THRESH': 0x0810, 'NOISE_MIN': 1, 'HOLD': 2, 'XFRAC': 0x0040})
+        detector.ping_clear()
+        declared = []
+        for lag in range(514, 549):
+            groups = 1 if 521 <= lag <= 545 else 2
+            sums = np.zeros((3, 16, 8), dtype=np.int64)
+            if lag == 519:
+                sums[2, 9, 0] = 70867
+            if lag == 520:
+                sums[1, 5, 0] = strong
+            declared += [(d.code, d.lag, d.declared_at[0], d.xflag) for d in detector.run_lag(lag, sums, 8, groups)]
+        assert (9, 519, 546, flag) in declared, declared
+
+
 def test_signed():
     assert signed(0x800, 12) == -2048 and signed(0x7FF, 12) == 2047
 
