@@ -1572,6 +1572,72 @@ def crosscode_lastlag(codes, lanes):
     return case
 
 
+@bench_case
+def crosscode_groups(codes, lanes):
+    near, weak, strong, swept = 1, lanes + 1, lanes + 3, 2 * lanes + 1
+    case = Case('crosscode_groups', [
+        'GROUPS written between lags. Code %d of group 1, code %d of group 1 and code %d of group 2 peak at'
+        % (weak, strong, swept),
+        'lag Lp, and code %d of group 0, six times stronger than the weak ones, at Lp + 1. GROUPS goes from'
+        % near,
+        '3 to 1 after lag Lp + 1, so groups 1 and 2 are left out of more than eight lags while their',
+        'peaks are held. GROUPS 2 brings group 1 back, whose bin-2 pass declares codes %d and %d, and group'
+        % (weak, strong),
+        '2 stays out until the close-out sweep declares code %d. The flags of codes %d and %d must be set'
+        % (swept, weak, swept),
+        'by the lags around Lp, computed before the groups were left out, and that of code %d, as strong'
+        % strong,
+        'as a third of code %d, must stay clear.' % near,
+    ], codes, lanes)
+    step = 0x0100
+    hold = 2
+    scene = Scene(codes, step, noise=40.0, seed=1901)
+    weak_reply = scene.add(Reply(weak, 12, 170.0, (-15, 20, 45), doppler=0.0, phase=2.5))
+    scene.add(Reply(strong, 12, 400.0, (25, -10, 50), doppler=0.0, phase=0.9))
+    scene.add(Reply(swept, 12, 170.0, (10, 25, 40), doppler=0.0, phase=4.1))
+    scene.add(Reply(near, 13, 1000.0, (20, 10, 40), doppler=0.0, phase=0.7))
+    peak = weak_reply.peak_lag
+    out_first, back = peak + 2, peak + 14
+    last = back + 3
+    case.note('codes %d, %d and %d peak at lag %d and code %d at lag %d; lags %d to %d compute group 0'
+              ' alone, and lags %d to %d groups 0 and 1' % (weak, strong, swept, peak, near, peak + 1,
+                                                           out_first, back - 1, back, last))
+    case.start(groups=3, trk=False, DOPPLER_STEP=step, THRESH=0x0830, NOISE_MIN=0x0300, HOLD=hold,
+               TURN=0x0010, BLANKING=peak - 4, WINDOW_LEN=last + 1, XFRAC=0x4040)
+
+    def write_groups(groups):
+        def write():
+            # the lag of the sample before has ended before the write completes
+            case.wait(WRITE_AFTER_FRAME + case.lag_length + LAG_MARGIN)
+            case.note('GROUPS %d' % groups)
+            case.spi_w('GROUPS', groups)
+        return write
+
+    case.note('samples')
+    case.window(scene, pre=HISTORY_READY, after={out_first - 1: write_groups(1), back - 1: write_groups(2)})
+    case.wait(5000)
+    case.events()
+
+    detector = case.chip.detector
+    computed = sorted(detector.window_max)
+    require([lag for lag in computed if lag > peak + 1][:1] == [out_first]
+            and len([lag for lag in computed if peak + 1 < lag < back]) > 8,
+            'crosscode_groups: lags computed %s' % computed)
+    for code, expected, sweep in ((weak, 1, False), (strong, 0, False), (swept, 1, True)):
+        found = [d for d in case.declarations(code) if d.lag == peak]
+        require(len(found) == 1 and found[0].sweep == sweep
+                and (sweep or found[0].declared_at[0] == back),
+                'crosscode_groups: code %d declared as %s' % (code, [(d.lag, d.declared_at) for d in found]))
+        # the rule of Peak hold and declaration over every lag computed in the window
+        by_lag = [lag in detector.window_max and detector.flags(code, found[0].psum, detector.window_max[lag])
+                  for lag in (peak - 1, peak, peak + 1)]
+        require(int(any(by_lag)) == expected,
+                'crosscode_groups: code %d flagged by lags %s' % (code, by_lag))
+        require(found[0].xflag == expected,
+                'crosscode_groups: the model flags code %d with %d, the rule with %d' % (code, found[0].xflag, expected))
+    return case
+
+
 def tracked_scene(codes, seed, ranges):
     """Replies of codes 0 to 5 at the given ranges in lags, with direction cosines of 0.25 to 0.45 in x
     and y and the same directions in every ping."""
