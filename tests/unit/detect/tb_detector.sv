@@ -322,10 +322,29 @@ module tb;
         return 1'b0;
     endfunction
 
+    // the model's declarations of each code since clear_declared(): count, and the last one's flag,
+    // peak lag and the lag of the declaring pass (-1 for the sweep)
+    int          model_count [64];
+    int          model_flag [64];
+    int          model_peak_lag [64];
+    int          model_at_lag [64];
+    int          model_lag = -1;
+
+    // declarations whose own pass also holds a new peak of the code: the result's cycle, the peak lag
+    // of the declared peak, and the number of them since clear_declared()
+    int          renew_cycle [64];
+    int          renew_peak_lag [64];
+    bit          renew_armed [64];
+    int          renewed = 0;
+
     task automatic model_declare(input int code, input bit sweep, input int cycle);
         bit flag;
         flag = cross_flag(code, peak_lag[code], peak_sum[code]);
         held[code] = 1'b0;
+        model_count[code]++;
+        model_flag[code] = int'(flag);
+        model_peak_lag[code] = peak_lag[code];
+        model_at_lag[code] = sweep ? -1 : model_lag;
         if (model_enable[code]) begin
             exp_cycle.push_back(sweep ? -1 : cycle + 4);
             exp_stamp.push_back(cycle - 1);
@@ -352,14 +371,24 @@ module tb;
         int threshold;
         int floor_value;
         int base;
+        bit declaring;
         total = channel_sum(data);
         floor_value = int'(cfg_noise_min) * 64;
         base = noise[code] > floor_value ? noise[code] : floor_value;
         threshold = int'((longint'(base) * cfg_thr) >>> 4);
-        if (bin == 2 && held[code] && lag - peak_lag[code] >= hold_limit())
+        declaring = bin == 2 && held[code] && lag - peak_lag[code] >= hold_limit();
+        if (declaring) begin
+            model_lag = lag;
             model_declare(code, 1'b0, cycle);
+        end
         if (total > threshold && (!held[code] || total > peak_sum[code])) begin
             if (DEBUG) $display("hold %0d lag %0d bin %0d sum %0d thr %0d noise %0d", code, lag, bin, total, threshold, noise[code]);
+            if (declaring) begin
+                renewed++;
+                renew_cycle[code] = cycle;
+                renew_peak_lag[code] = model_peak_lag[code];
+                renew_armed[code] = 1'b1;
+            end
             held[code] = 1'b1;
             peak_sum[code] = total;
             peak_lag[code] = lag;
@@ -402,6 +431,21 @@ module tb;
         return 20'(value);
     endfunction
 
+    // results with an exact channel sum at one code, bin and lag: the I component of every channel
+    // carries a quarter of the sum and Q is zero, so each magnitude is |I|
+    int spike_code [$];
+    int spike_lag [$];
+    int spike_bin [$];
+    int spike_sum [$];
+
+    function automatic reg [159:0] spike_data(input int total);
+        reg [159:0] data;
+        data = 160'd0;
+        for (int c = 0; c < 4; c++)
+            data[40*c +: 20] = 20'(total / 4 + (c == 0 ? total % 4 : 0));
+        return data;
+    endfunction
+
     function automatic reg [159:0] make_data(input int code, input int bin, input int lag);
         reg [159:0] data;
         int amp;
@@ -409,6 +453,10 @@ module tb;
         int distance;
         int offset;
         int sign;
+        for (int s = 0; s < spike_code.size(); s++) begin
+            if (spike_code[s] == code && spike_lag[s] == lag && spike_bin[s] == bin)
+                return spike_data(spike_sum[s]);
+        end
         amp = 0;
         for (int t = 0; t < target_code.size(); t++) begin
             if (target_code[t] == code) begin
@@ -534,6 +582,7 @@ module tb;
         sweep_begin = int'(ts);
         sweep_last = sweep_begin;
         sweep_count = sweep_declared;
+        model_lag = -1;
         for (int c = 0; c < 64; c++) begin
             if (held[c])
                 model_declare(c, 1'b1, 0);
@@ -706,6 +755,63 @@ module tb;
         end
     end
 
+    // per code since clear_declared(): reports and measurement hand-overs with their flags, the cycle
+    // of the latest read of any of the code's four words in u_peak, the lag of the first hand-over and
+    // the last read before it, and for a declaration whose pass also holds a new peak the cycle of the
+    // new peak's first channel-data write. A request can be taken before its pass's result arrives.
+    int          report_count [64];
+    int          report_flag [64];
+    int          report_sweep [64];
+    int          handover_count [64];
+    int          handover_flag [64];
+    int          last_read [64];
+    int          renew_write [64];
+    int          handover_lag [64];
+    int          handover_read [64];
+
+    always @(posedge clk) begin
+        if (rst_corr_n && peak_men && peak_ren && !peak_wen)
+            last_read[peak_addr[7:2]] = int'(ts);
+        if (rst_corr_n && peak_men && peak_wen && peak_addr[1:0] != 2'd0 && renew_armed[peak_addr[7:2]]) begin
+            renew_write[peak_addr[7:2]] = int'(ts);
+            renew_armed[peak_addr[7:2]] = 1'b0;
+        end
+        if (rst_corr_n && meas_valid && detector_meas_ready) begin
+            handover_count[meas_code]++;
+            handover_flag[meas_code] = int'(meas_xflag);
+            if (handover_count[meas_code] == 1) begin
+                handover_lag[meas_code] = int'(meas_lag);
+                handover_read[meas_code] = last_read[meas_code];
+            end
+        end
+        if (rst_corr_n && det_valid) begin
+            report_count[det_word0[5:0]]++;
+            report_flag[det_word0[5:0]] = int'(det_word0[11]);
+            report_sweep[det_word0[5:0]] = int'(det_word0[10]);
+        end
+    end
+
+    task automatic clear_declared();
+        for (int c = 0; c < 64; c++) begin
+            model_count[c] = 0;
+            model_flag[c] = -1;
+            model_peak_lag[c] = -1;
+            model_at_lag[c] = -2;
+            renew_cycle[c] = -1;
+            renew_peak_lag[c] = -1;
+            renew_armed[c] = 1'b0;
+            report_count[c] = 0;
+            report_flag[c] = -1;
+            report_sweep[c] = -1;
+            handover_count[c] = 0;
+            handover_flag[c] = -1;
+            handover_lag[c] = -1;
+            renew_write[c] = -1;
+            handover_read[c] = -1;
+        end
+        renewed = 0;
+    endtask
+
     // report port: words on clk_rpt, exact latency without contention
 
     reg  [15:0]  rpt_expected [$];
@@ -868,6 +974,179 @@ module tb;
         end
     endtask
 
+    task automatic clear_spikes();
+        spike_code.delete();
+        spike_lag.delete();
+        spike_bin.delete();
+        spike_sum.delete();
+    endtask
+
+    task automatic add_spike(input int code, input int lag, input int bin, input int total);
+        spike_code.push_back(code);
+        spike_lag.push_back(lag);
+        spike_bin.push_back(bin);
+        spike_sum.push_back(total);
+    endtask
+
+    // burst of every group in which passes also hold new peaks of the codes they declare. Every code
+    // peaks at lag 500 in bin 1, with its own amplitude so that some are flagged as cross-code, and is
+    // declared in the bin-2 pass of its group at lag 502. The codes with code % stride = 0 are above
+    // the threshold again there, so that pass also holds their new peak: the declared peak counts as
+    // not held. meas_assoc takes the requests. Each declaration must have one hand-over with the
+    // declared peak's code, lag, bin, sum and channel data and the reported flag, and no
+    // MEAS_OVERFLOW may be set. The margin printed for each such declaration is the cycles from the
+    // last read of the code's words before its hand-over to the new peak's first channel-data write.
+    task automatic declare_and_hold(input string phase, input int stride);
+        int expected;
+        int overflows_before;
+        int skipped_before;
+        int margin;
+        int smallest;
+        int smallest_code;
+        int measured_renewed;
+        cfg_groups = GROUP_COUNT[3:0];
+        cfg_hold = 4'd2;
+        cfg_thr = 8'h30;
+        cfg_noise_min = 16'h0100;
+        cfg_nshift = 4'd2;
+        cfg_xfrac = 8'hC0;
+        data_mode = 0;
+        noise_amp = 1500;
+        measure_in_unit = 1'b1;
+        pulse_ping_clear();
+        clear_records();
+        clear_targets();
+        clear_spikes();
+        expected = 0;
+        for (int c = 0; c < 64; c++) begin
+            add_target(c, 500, 1, 150000 + ((37 * c) % 64) * 1600);
+            if (c % stride == 0) begin
+                add_target(c, 502, 2, 30000);
+                expected++;
+            end
+        end
+        // the noise levels of the phases before come down first
+        for (int lag = 486; lag <= 495; lag++)
+            run_lag(lag);
+        cfg_nshift = 4'd8;
+        clear_declared();
+        overflows_before = meas_overflows;
+        skipped_before = meas_skipped;
+        for (int lag = 496; lag <= 506; lag++)
+            run_lag(lag);
+        drain();
+
+        if (renewed != expected)
+            fail($sformatf("%s: stimulus: %0d declarations with a new peak in their pass, expected %0d", phase, renewed, expected));
+        for (int c = 0; c < 64; c++) begin
+            if (model_count[c] != (c % stride == 0 ? 2 : 1))
+                fail($sformatf("%s: stimulus: code %0d declared %0d times by the model", phase, c, model_count[c]));
+        end
+
+        if (meas_overflows != overflows_before)
+            fail($sformatf("%s: %0d MEAS_OVERFLOW events", phase, meas_overflows - overflows_before));
+        for (int c = 0; c < 64; c++) begin
+            if (renew_cycle[c] >= 0 && handover_lag[c] != renew_peak_lag[c] && handover_count[c] < model_count[c])
+                fail($sformatf("%s: code %0d declared at lag 502 (peak at lag %0d) while its pass holds a new peak, and not measured", phase, c, renew_peak_lag[c]));
+            else if (renew_cycle[c] >= 0 && handover_lag[c] != renew_peak_lag[c])
+                fail($sformatf("%s: code %0d declared at lag 502 (peak at lag %0d) while its pass holds a new peak, and measured with lag %0d", phase, c, renew_peak_lag[c], handover_lag[c]));
+            if (handover_count[c] != model_count[c])
+                fail($sformatf("%s: code %0d declared %0d times, measured %0d times", phase, c, model_count[c], handover_count[c]));
+            else if (report_count[c] != model_count[c])
+                fail($sformatf("%s: code %0d declared %0d times, reported %0d times", phase, c, model_count[c], report_count[c]));
+            else if (handover_flag[c] != report_flag[c])
+                fail($sformatf("%s: code %0d measured with cross-code flag %0d, reported with %0d", phase, c, handover_flag[c], report_flag[c]));
+        end
+        if (meas_skipped != skipped_before || got_code.size() != 0)
+            fail($sformatf("%s: %0d measurements not of the declared peak in declaration order", phase, meas_skipped - skipped_before + got_code.size()));
+
+        smallest = 1 << 30;
+        smallest_code = -1;
+        measured_renewed = 0;
+        for (int c = 0; c < 64; c++) begin
+            if (renew_cycle[c] >= 0 && handover_lag[c] == renew_peak_lag[c] && renew_write[c] >= 0) begin
+                measured_renewed++;
+                margin = renew_write[c] - handover_read[c];
+                if (DEBUG)
+                    $display("%s: code %0d margin %0d", phase, c, margin);
+                if (margin < smallest) begin
+                    smallest = margin;
+                    smallest_code = c;
+                end
+            end
+        end
+        if (smallest_code >= 0)
+            $display("%s: %0d of %0d declarations that meet a new peak in their pass measured; smallest margin %0d cycles from the last read of the declared peak to the new peak's write (code %0d)",
+                     phase, measured_renewed, renewed, smallest, smallest_code);
+        else
+            $display("%s: none of %0d declarations that meet a new peak in their pass measured", phase, renewed);
+
+        sweep();
+        check_totals(phase);
+        measure_in_unit = 1'b0;
+        cfg_xfrac = 8'h40;
+        clear_targets();
+    endtask
+
+    // lags that each phase of the GROUPS changes computes, and the groups of each; 0 for a lag that is
+    // not computed, as after OVERRUN
+    int plan_groups [16384];
+
+    task automatic plan(input int first, input int last, input int groups);
+        for (int l = first; l <= last; l++)
+            plan_groups[l] = groups;
+    endtask
+
+    // GROUPS changes between lags: code LANES + 5 of group 1 holds a peak at lag 519 (bin 2), and the
+    // plan leaves its group out of later lags for more than eight computed lags. Code 5 of group 0
+    // carries the spikes that decide its flag. The code is declared once, in a bin-2 pass of
+    // declare_lag or by the sweep after lag last, with the flag that the specification's rule gives.
+    task automatic gap_phase(input string phase, input int hold, input int last, input bit by_sweep,
+                             input int declare_lag, input int expect_flag);
+        int code;
+        code = LANES + 5;
+        cfg_groups = 4'd2;
+        cfg_hold = 4'(hold);
+        cfg_thr = 8'h30;
+        cfg_noise_min = 16'h0100;
+        cfg_nshift = 4'd2;
+        cfg_xfrac = 8'h40;
+        data_mode = 0;
+        noise_amp = 300;
+        pulse_ping_clear();
+        clear_records();
+        clear_targets();
+        for (int lag = 506; lag <= 513; lag++)
+            run_lag(lag);
+        cfg_nshift = 4'd8;
+        clear_declared();
+        for (int lag = 514; lag <= last; lag++) begin
+            if (plan_groups[lag] > 0) begin
+                cfg_groups = 4'(plan_groups[lag]);
+                run_lag(lag);
+            end
+        end
+        sweep();
+        check_totals(phase);
+
+        if (model_count[code] != 1 || model_peak_lag[code] != 519 || model_at_lag[code] != declare_lag || model_flag[code] != expect_flag)
+            fail($sformatf("%s: stimulus: the model declares code %0d %0d time(s), the last with peak lag %0d in lag %0d and flag %0d",
+                           phase, code, model_count[code], model_peak_lag[code], model_at_lag[code], model_flag[code]));
+        if (report_count[code] != 1 || handover_count[code] != 1)
+            fail($sformatf("%s: code %0d reported %0d and measured %0d time(s), expected once", phase, code, report_count[code], handover_count[code]));
+        if (report_flag[code] != expect_flag)
+            fail($sformatf("%s: code %0d, peak at lag 519, declared %s reported with cross-code flag %0d, expected %0d",
+                           phase, code, by_sweep ? "by the sweep" : $sformatf("in lag %0d", declare_lag), report_flag[code], expect_flag));
+        if (handover_flag[code] != expect_flag)
+            fail($sformatf("%s: code %0d measured with cross-code flag %0d, expected %0d", phase, code, handover_flag[code], expect_flag));
+        if (report_count[code] == 1 && report_sweep[code] != int'(by_sweep))
+            fail($sformatf("%s: code %0d reported with SWEEP %0d", phase, code, report_sweep[code]));
+        for (int l = 0; l < 16384; l++)
+            plan_groups[l] = 0;
+        clear_spikes();
+        cfg_groups = GROUP_COUNT[3:0];
+    endtask
+
     int declared_before;
     int taken_before;
     int meas_overflows_before;
@@ -885,6 +1164,7 @@ module tb;
         model_ping_clear();
         enable_all();
         clear_records();
+        clear_declared();
 
         #1;
         rst_n = 1'b0;
@@ -1157,6 +1437,64 @@ module tb;
         sweep();
         check_totals("burst of every group");
         measure_in_unit = 1'b0;
+
+        // declarations whose pass also holds a new peak of the same code, in the burst of every group
+        declare_and_hold("declare and hold again, every code", 1);
+        declare_and_hold("declare and hold again, every third code", 3);
+
+        // GROUPS leaves the group of code LANES + 5 out of more than eight lags while it holds its peak
+        // at lag 519, and the flag hangs on lags computed before. Code 5's sum at lag 520 sets the flag
+        // at XFRAC 0x40 if P < (M x 64) >> 8: 70,867 < 114,108.
+        add_spike(LANES + 5, 519, 2, 70867);
+        add_spike(5, 520, 1, 456432);
+        plan(514, 520, 2);
+        plan(521, 545, 1);
+        plan(546, 548, 2);
+        gap_phase("group left out, pass", 2, 548, 1'b0, 546, 1);
+
+        add_spike(LANES + 5, 519, 2, 70867);
+        add_spike(5, 520, 1, 456432);
+        plan(514, 520, 2);
+        plan(521, 530, 1);
+        gap_phase("group left out, sweep", 2, 530, 1'b1, -1, 1);
+
+        add_spike(LANES + 5, 519, 2, 70867);
+        add_spike(5, 520, 1, 456432);
+        plan(514, 520, 2);
+        plan(521, 526, 1);
+        plan(534, 545, 1);
+        plan(546, 548, 2);
+        gap_phase("group left out, lags 527 to 533 not computed", 2, 548, 1'b0, 546, 1);
+
+        // the group back for lags 523 and 524, inside the hold of 6
+        add_spike(LANES + 5, 519, 2, 70867);
+        add_spike(5, 520, 1, 456432);
+        plan(514, 520, 2);
+        plan(521, 522, 1);
+        plan(523, 524, 2);
+        plan(525, 545, 1);
+        plan(546, 548, 2);
+        gap_phase("group left out, brought back, left out again", 6, 548, 1'b0, 546, 1);
+
+        // controls that must leave the flag clear: code 5 at lag 520 exactly at the limit,
+        // (283,468 x 64) >> 8 = 70,867, not above P; and lag 520 never computed while lags 528, 536
+        // and 544, of the same index modulo 8, hold code 5's strong sums
+        add_spike(LANES + 5, 519, 2, 70867);
+        add_spike(5, 520, 1, 283468);
+        plan(514, 520, 2);
+        plan(521, 545, 1);
+        plan(546, 548, 2);
+        gap_phase("group left out, flag at its limit", 2, 548, 1'b0, 546, 0);
+
+        add_spike(LANES + 5, 519, 2, 70867);
+        add_spike(5, 528, 1, 456432);
+        add_spike(5, 536, 1, 456432);
+        add_spike(5, 544, 1, 456432);
+        plan(514, 519, 2);
+        plan(521, 545, 1);
+        plan(546, 548, 2);
+        gap_phase("group left out, lag 520 not computed", 2, 548, 1'b0, 546, 0);
+        cfg_hold = 4'd2;
 
         if (detections == 0 || meas_taken == 0)
             fail("nothing declared");
