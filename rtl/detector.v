@@ -56,7 +56,7 @@ module detector #(
 
     // measurement records for the bin-2 passes of all groups (detector notes, Measurement requests)
     localparam integer MEAS_DEPTH = (LANES > 8) ? 19 : 8;
-    localparam MEAS_COPY = LANES > 8;
+    localparam MEAS_COPY = LANES > 6;
 
     localparam [1:0] ENTRY_FREE = 2'd0;
     localparam [1:0] ENTRY_LOAD = 2'd1;

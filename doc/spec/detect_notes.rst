@@ -71,7 +71,7 @@ A declaration's flag is bit 62 ORed with its own compare. The fold takes the fet
 Measurement requests
 ====================
 
-A declaration pushes a record of its code and flag into the queue as soon as the fetch has made it, so a request can reach ``meas_assoc`` before its report. The queue holds ``MEAS_DEPTH`` records, 8 at six and eight lanes and 19 at ten. At six and eight lanes the oldest record's words 0 to 3 are read from ``u_peak`` into the output registers (bin, lag and sum from word 0, channel data from words 1 to 3), and ``meas_valid`` is then held until ``meas_ready``. At ten lanes each record keeps its own copy of the words, as described below. ``MEAS_OVERFLOW`` is set, and the declaration is not measured, in two cases:
+A declaration pushes a record of its code and flag into the queue as soon as the fetch has made it, so a request can reach ``meas_assoc`` before its report. The queue holds ``MEAS_DEPTH`` records, 8 at six and eight lanes and 19 at ten. At six lanes the oldest record's words 0 to 3 are read from ``u_peak`` into the output registers (bin, lag and sum from word 0, channel data from words 1 to 3), and ``meas_valid`` is then held until ``meas_ready``. At eight and ten lanes each record keeps its own copy of the words, as described below. ``MEAS_OVERFLOW`` is set, and the declaration is not measured, in two cases:
 
 - the queue is full when the declaration is made;
 - the record's code holds a new peak before the record's words have been read, which would overwrite them.
@@ -108,7 +108,9 @@ The depth covers the burst in which the bin-2 passes of all ``G = ceil(64 / LANE
 
 The depth stays at 8 where the bound allows it, so the six-lane chip keeps its queue. A depth that is not a power of two wraps its pointers by compare. The bound assumes that ``meas_assoc`` takes only measurements during the burst, as it does while the window is open. The close-out sweep is not covered, because it declares a code every 5 cycles.
 
-A record must also be read before its own pass holds a new peak of its code, which writes the code's words with the lane's result about 250 cycles after the fetch that declared it. With the queue busy from the burst's first declaration, the record of lane ``i`` in pass ``p`` is read when the measurement before it starts, about ``31 (LANES p + i)`` cycles after that declaration, against the new peak's write about ``256 p + 250 + 2 i`` cycles after it. The record is therefore read in time while ``(31 LANES - 256) p + 29 i`` stays below about 250. At six and eight lanes ``31 LANES`` is below 256 and the term is largest at pass 0, lane ``LANES - 1`` (203 at eight lanes). At ten lanes it grows by 54 a pass and is exceeded from the second pass on, where a record waits longer than its pass. At ten lanes each record therefore keeps its peak's words: bin, lag and sum from the fetched word 0, and the channel data, which the queue reads from words 1 to 3 in the order of the records as soon as the port allows, a few cycles after the push. The record is then measured from its copy, and a new peak of its code no longer drops it once the copy has been read. The copy takes 198 bits a record, 3,762 registers at ten lanes, which is why the six- and eight-lane queues read the words only at the head.
+A record must also be read before its own pass holds a new peak of its code, which writes the code's words with the lane's result about 250 cycles after the fetch that declared it. With the queue busy from the burst's first declaration, the record of lane ``i`` in pass ``p`` is read when the measurement before it starts, about ``31 (LANES p + i)`` cycles after that declaration, against the new peak's write about ``256 p + 250 + 2 i`` cycles after it. The wait is longest at pass 0, lane ``LANES - 1`` wherever ``31 LANES`` is below 256. The detector bench's burst, in which every code is declared and held again by its pass, measured the smallest margin between the last read of a declared peak's words and its new peak's write as 108 cycles at six lanes and 38 at eight, little more than one measurement. At ten lanes ``31 LANES`` exceeds 256, and from the second pass on a record waits longer than its pass.
+
+At eight and ten lanes each record therefore keeps its peak's words: bin, lag and sum from the fetched word 0, and the channel data, which the queue reads from words 1 to 3 in the order of the records as soon as the port allows, a few cycles after the push. The record is then measured from its copy, and a new peak of its code no longer drops it once the copy has been read. The copy takes 198 bits a record (1,584 registers at eight lanes and 3,762 at ten), so the six-lane chip reads the words at the head.
 
 Close-out sweep
 ===============
