@@ -172,7 +172,7 @@ Each code holds at most one peak: a valid bit, the sum ``P``, its lag ``Lp``, it
 
 The declaration is made no earlier than the second lag after the peak was held, so that the sums of every code and bin at lags ``Lp - 1``, ``Lp`` and ``Lp + 1`` are complete when the cross-code flag is formed.
 
-The detector keeps, for each of the last eight lags, the largest channel sum over all codes and bins (``M``) and its code. A declared peak is flagged as cross-code if, at any lag ``l`` from ``Lp - 1`` to ``Lp + 1``, the code with the largest sum is another code and ``P < (M[l] x XFRAC) >> 8``.
+For each lag computed, ``M`` is the largest channel sum over all codes and bins of that lag, and the detector keeps it with its code. A declared peak is flagged as cross-code if, at any lag ``l`` from ``Lp - 1`` to ``Lp + 1``, the code with the largest sum is another code and ``P < (M[l] x XFRAC) >> 8``. This holds however many lags the declaration comes after the peak, as it can when ``GROUPS`` leaves the code's group out in between.
 
 When the lag with the window's last sample has ended, a close-out sweep reads every code's word 0 in code order and declares each peak still held, whatever its hold count. Sweep declarations carry the flag ``SWEEP`` and the timestamp of the sweep's read.
 
