@@ -562,11 +562,10 @@ module detector #(
         endcase
     end
 
-    // every held peak that a bin-2 pass reads is compared with the lag maxima, and a flag that it finds is kept
-    // in bit 62 of word 0 until the peak is declared or replaced, because a lag can leave the memory before then
+    // a declaration's flag also takes bit 62 of word 0, set by a fold while the code's group was left out
     always @(*) begin
         case (fetch_mode)
-            MODE_PASS: fetch_query = context_bin[context_fetch[0]] == 2'd2 && fetch_entry[63];
+            MODE_PASS: fetch_query = pass_declare;
             MODE_CLEAR: fetch_query = 1'b0;
             default: fetch_query = fetch_entry[63];
         endcase
@@ -594,10 +593,9 @@ module detector #(
     assign machine_idle = context_read == context_write && !pass_waiting && !in_valid && !mag_valid && !sum_valid && entries_free && slot_busy == {SLOTS{1'b0}}
         && !fold_dirty;
     assign start_pass = fetch_state == FETCH_IDLE && !reset_clear && pass_waiting;
-    assign start_sweep = fetch_state == FETCH_IDLE && !reset_clear && machine_idle && sweep_request;
+    assign start_sweep = fetch_state == FETCH_IDLE && !reset_clear && machine_idle && !fold_pending && sweep_request;
     assign start_clear = fetch_state == FETCH_IDLE && !reset_clear && machine_idle && !sweep_request && clear_request;
-    assign start_fold = fetch_state == FETCH_IDLE && !reset_clear && !pass_waiting && !sweep_request && !clear_request && fold_pending
-        && !fold_dirty;
+    assign start_fold = fetch_state == FETCH_IDLE && !reset_clear && !pass_waiting && !clear_request && fold_pending && !fold_dirty;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -719,9 +717,9 @@ module detector #(
 
     assign writeback_fold = !writeback_entry;
 
-    // fold: when a lag leaves codes out, each held peak among them is compared with the lag maxima while these
-    // still hold the lags around it; a code whose word 0 sits in an entry is passed over, since its group is
-    // computed again and its bin-2 pass compares it
+    // fold: when a lag leaves codes out, each held peak among them is compared with the lag maxima before the
+    // next lag is stored; a code whose word 0 sits in an entry is passed over, since its group is computed again
+    // and declares it while the lags are held
     assign left_take = left_valid && fetch_state != FETCH_FLUSH;
     assign fold_end = fold_mode && fetch_finish;
 
@@ -738,7 +736,7 @@ module detector #(
             fold_pending <= 1'b0;
             fold_dirty <= 1'b0;
         end else begin
-            if (start_sweep || start_clear)
+            if (start_clear)
                 fold_pending <= 1'b0;
             else if (left_take)
                 fold_pending <= 1'b1;
@@ -752,11 +750,10 @@ module detector #(
         end
     end
 
-    // a range that arrives while one is pending is merged, which at worst folds some codes twice
     always @(posedge clk) begin
         if (left_take) begin
-            fold_next <= (fold_pending && fold_next < left_first) ? fold_next : left_first;
-            fold_last <= (fold_pending && fold_last > left_last) ? fold_last : left_last;
+            fold_next <= left_first;
+            fold_last <= left_last;
         end else if (fold_end) begin
             fold_next <= fold_next + 6'd1;
         end
@@ -929,20 +926,9 @@ module detector #(
             writeback_hazard = 1'b1;
     end
 
-    // a pending fold must end before the lags that it compares leave the memory, seven lags after it was due
-    reg [3:0] fold_age;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            fold_age <= 4'd0;
-        else if (!fold_pending)
-            fold_age <= 4'd0;
-        else if (convert_now && newest_valid)
-            fold_age <= fold_age + 4'd1;
-    end
-
-    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) convert_now && newest_valid && fold_pending |-> fold_age < 4'd6)
-        else $error("fold of codes %0d to %0d still pending six lags after it was due", fold_next, fold_last);
+    // the next lag stored would overwrite the oldest lag that a pending fold compares
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) convert_now && newest_valid |-> !fold_pending)
+        else $error("lag stored while the fold of codes %0d to %0d is pending", fold_next, fold_last);
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) fetch_grant |-> !writeback_hazard)
         else $error("word 0 of code %0d read while its write-back is pending", fetch_code);
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) in_valid && in_live |-> entry_state[in_lane] == ENTRY_READY && entry_code[in_lane] == in_code)

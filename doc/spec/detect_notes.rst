@@ -61,12 +61,9 @@ The cross-code flag is formed at the fetch, one lag a cycle. ``det_cross_code`` 
 
 Each entry keeps its lag, and a lookup counts an entry only for that lag. A lag that was never computed therefore has no largest sum and sets no flag. This covers the lag before the window's first, lags skipped after ``OVERRUN`` or while ``CORR_EN`` is 0, and the lag after the window's last, which the sweep looks up for a peak held at that lag.
 
-A peak can be declared long after the lags around it have left the memory, when ``GROUPS`` leaves the code's group out in between. The flag is therefore gathered while the lags are held, and kept in bit 62 of the code's word 0 until the peak is declared or replaced, or the per-ping clear:
+A peak can be declared long after the lags around it have left the memory, when ``GROUPS`` leaves the code's group out in between. A lag whose highest computed code is below that of the lag stored before it leaves the codes in between out, and at that store the memory holds the eight lags from six before the last lag that computed them to the lag after it, which is every lag that their held peaks can need. A fold then reads word 0 of each of these codes, compares a held peak with the lag maxima as a declaration would, and writes a flag that it finds into bit 62 of word 0, where it stays until the peak is declared or replaced, or the per-ping clear. A declaration's flag is bit 62 ORed with its own compare.
 
-- Every bin-2 pass compares each held peak that it reads, declared or not, and sets the bit if a lag gives the flag.
-- A lag whose highest computed code is below that of the lag stored before it leaves the codes in between out. Their held peaks still need the maxima of these two lags, which stay in the memory for six more lags. A fold then reads word 0 of each of these codes between passes, compares a held peak in the same way, and writes the bit back.
-
-A declaration's flag is bit 62 ORed with its own compare. The fold takes the fetch when no pass waits for it, one code at a time (a read, a compare of three cycles and, if the bit changes, a write-back at the priority of an entry's), so a pass that starts meanwhile waits for at most one code. A code whose word 0 is in an entry is passed over, because its group is being computed again and its own bin-2 pass compares it while the lags are held. Ranges that come while a fold is pending are merged. The sweep and the per-ping clear drop a pending fold, because the sweep compares every held peak while the lags are held and the clear ends the window. An assertion checks that no fold is still pending when the sixth lag after it is stored.
+The fold takes the fetch when no pass waits for it, one code at a time (a read, a compare of three cycles and, if the bit changes, a write-back at the priority of an entry's), so a pass that starts meanwhile waits for at most one code. It must end before the next lag is stored, which overwrites the oldest of the eight, and an assertion checks this. A lag computes at least three passes, 768 cycles. With every group but the first left out and every one of their codes holding a peak, the detector bench measured the fold at 459 cycles for 58 codes at six lanes and 458 for 54 at ten, ending 309 cycles before the next store. A code whose word 0 is in an entry is passed over, because its group is being computed again, and its next bin-2 pass declares it while the lags are held. The sweep waits for a pending fold.
 
 Measurement requests
 ====================
@@ -196,4 +193,4 @@ The registers are mostly storage that the rules demand at the worst case: one en
 Unit tests
 ==========
 
-``tests/unit/detect`` holds two testbenches. ``tb_detector`` runs ``u_peak`` as ``sram_1p`` on the PDK's behavioural model and drives passes as the front end does, with lane ``i`` of a pass ``OFFSET`` + ``2 i`` cycles after ``pass_start``, and compares every declaration, its cycle at edge 5, every report word and every measurement request with a model of the rules. It covers a held peak declared after ``HOLD`` lags, a stronger bin in the lag that ends a hold, cross-code flags from codes in earlier and later groups, ``GROUPS`` = 1, ``GROUPS`` written between lags so that a code's group is left out of more than eight lags while it holds its peak (declared by a pass or by the sweep, with lags not computed, with the group brought back inside the hold, and two controls whose flag must stay clear), the ``HOLD`` limits, a new peak in every lane of every pass, the burst of every group measured by ``meas_assoc``, also with bin-2 passes that hold a new peak of the codes that they declare, in which every declaration must be measured with the declared peak's words and no ``MEAS_OVERFLOW``, the sweep, the per-ping clear, a correlator reset in the middle of a lag, and the exact seven-cycle path to the pads. CI runs it at six, eight and ten lanes. ``tb_rpt_port`` compares the port cycle by cycle with a model of the order above, with bursts that overflow the queue, track reports and report-port resets in the middle of a report.
+``tests/unit/detect`` holds two testbenches. ``tb_detector`` runs ``u_peak`` as ``sram_1p`` on the PDK's behavioural model and drives passes as the front end does, with lane ``i`` of a pass ``OFFSET`` + ``2 i`` cycles after ``pass_start``, and compares every declaration, its cycle at edge 5, every report word and every measurement request with a model of the rules. It covers a held peak declared after ``HOLD`` lags, a stronger bin in the lag that ends a hold, cross-code flags from codes in earlier and later groups, ``GROUPS`` = 1, ``GROUPS`` written between lags so that a code's group is left out of more than eight lags while it holds its peak (declared by a pass or by the sweep, with lags not computed, with the group brought back inside the hold, with every group but the first left out, and two controls whose flag must stay clear), the ``HOLD`` limits, a new peak in every lane of every pass, the burst of every group measured by ``meas_assoc``, also with bin-2 passes that hold a new peak of the codes that they declare, in which every declaration must be measured with the declared peak's words and no ``MEAS_OVERFLOW``, the sweep, the per-ping clear, a correlator reset in the middle of a lag, and the exact seven-cycle path to the pads. CI runs it at six, eight and ten lanes. ``tb_rpt_port`` compares the port cycle by cycle with a model of the order above, with bursts that overflow the queue, track reports and report-port resets in the middle of a report.

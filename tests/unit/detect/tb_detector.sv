@@ -1476,6 +1476,16 @@ module tb;
         plan(546, 548, 2);
         gap_phase("group left out, brought back, left out again", 6, 548, 1'b0, 546, 1);
 
+        // every group but the first left out, with every code of them holding a peak, so that the fold
+        // compares the most codes that it can meet before the next lag is stored
+        for (int c = LANES; c < 64; c++)
+            add_spike(c, 519, 2, 70867);
+        add_spike(5, 520, 1, 456432);
+        plan(514, 520, GROUP_COUNT);
+        plan(521, 545, 1);
+        plan(546, 548, GROUP_COUNT);
+        gap_phase("every group but the first left out", 2, 548, 1'b0, 546, 1);
+
         // controls that must leave the flag clear: code 5 at lag 520 exactly at the limit,
         // (283,468 x 64) >> 8 = 70,867, not above P; and lag 520 never computed while lags 528, 536
         // and 544, of the same index modulo 8, hold code 5's strong sums
