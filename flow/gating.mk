@@ -8,7 +8,7 @@ GATING_KEPT := $(CHIP)/synth_gating.txt
 GATING_CHECK = timeout 600 python3 flow/clock_gating.py $(addprefix --liberty ,$(GATING_LIBS)) --floor $(GATING_FLOOR) \
 	--kept-enables $(GATING_KEPT) --kept-limit 2
 # the enable group whose gate the selftest takes out, in the SPI registers
-LOST_GATE := clockgate$$_706
+LOST_GATE := clockgate$$_817
 
 .PHONY: clock-gating clock-gating-final clock-gating-selftest
 
