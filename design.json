@@ -74,7 +74,7 @@
       "+test=workload +cases=build/bench/cases",
       "+test=r1_bins,r3_crosscode +cases=build/bench/cases",
       "+test=r2_track,track_report_reset +seed=-734637747 +cases=build/bench/cases",
-      "+test=r8_lastlag,lagmax,crosscode_lastlag,crosscode_groups +seed=-736605062 +cases=build/bench/cases",
+      "+test=r8_lastlag,lagmax,crosscode_lastlag,crosscode_groups,crosscode_dip +seed=-736605062 +cases=build/bench/cases",
       "+test=sidelobes,farcross +cases=build/bench/cases",
       "+test=errors,access_error +seed=-407131476 +cases=build/bench/cases",
       "+test=resets +cases=build/bench/cases",

@@ -49,6 +49,7 @@ class Detector:
         self.peak_bin = [0] * CODES
         self.peak_chan = [None] * CODES
         self.window_max = {}
+        self.window_groups = {}
 
     def configure(self, regs):
         thresh = regs['THRESH']
@@ -96,6 +97,7 @@ class Detector:
                         best_code = code
 
         self.window_max[lag] = (best_sum, best_code)
+        self.window_groups[lag] = groups
         self.ring[lag % LAG_MEMORY] = (best_sum, best_code)
         return declarations
 

@@ -1638,6 +1638,59 @@ def crosscode_groups(codes, lanes):
     return case
 
 
+@bench_case
+def crosscode_dip(codes, lanes):
+    near, weak, strong = 1, lanes + 1, lanes + 3
+    case = Case('crosscode_dip', [
+        'GROUPS 1 for one lag. Codes %d and %d of group 1 peak at lag Lp and code %d of group 0, six times'
+        % (weak, strong, near),
+        'stronger than the weak one, at Lp + 1. GROUPS goes from 3 to 1 after lag Lp + 1 and back to 3',
+        'after lag Lp + 2, so the detector folds the codes that lag Lp + 2 left out while the passes of',
+        'lag Lp + 3 already hold group 1 in their entries, and passes over those. The bin-2 pass of group',
+        '1 in lag Lp + 3 declares codes %d and %d: the flag of code %d must be set, that of code %d, as'
+        % (weak, strong, weak, strong),
+        'strong as a third of code %d, clear.' % near,
+    ], codes, lanes)
+    step = 0x0100
+    hold = 2
+    scene = Scene(codes, step, noise=40.0, seed=1907)
+    weak_reply = scene.add(Reply(weak, 12, 170.0, (15, -20, 45), doppler=0.0, phase=1.3))
+    scene.add(Reply(strong, 12, 400.0, (-25, 10, 50), doppler=0.0, phase=3.7))
+    scene.add(Reply(near, 13, 1000.0, (20, 10, 40), doppler=0.0, phase=0.4))
+    peak = weak_reply.peak_lag
+    dip, back = peak + 2, peak + 3
+    last = back + 3
+    case.note('codes %d and %d peak at lag %d and code %d at lag %d; lag %d computes group 0 alone'
+              % (weak, strong, peak, near, peak + 1, dip))
+    case.start(groups=3, trk=False, DOPPLER_STEP=step, THRESH=0x0830, NOISE_MIN=0x0300, HOLD=hold,
+               TURN=0x0010, BLANKING=peak - 4, WINDOW_LEN=last + 1, XFRAC=0x4040)
+
+    def write_groups(groups):
+        def write():
+            # the lag of the sample before has ended before the write completes
+            case.wait(WRITE_AFTER_FRAME + case.lag_length + LAG_MARGIN)
+            case.note('GROUPS %d' % groups)
+            case.spi_w('GROUPS', groups)
+        return write
+
+    case.note('samples')
+    case.window(scene, pre=HISTORY_READY, after={dip - 1: write_groups(1), dip: write_groups(3)})
+    case.wait(5000)
+    case.events()
+
+    detector = case.chip.detector
+    groups = detector.window_groups
+    require(groups.get(peak + 1) == 3 and groups.get(dip) == 1 and groups.get(back) == 3,
+            'crosscode_dip: groups by lag %s' % sorted(groups.items()))
+    for code, expected in ((weak, 1), (strong, 0)):
+        found = [d for d in case.declarations(code) if d.lag == peak]
+        require(len(found) == 1 and not found[0].sweep and found[0].declared_at[0] == back,
+                'crosscode_dip: code %d declared as %s' % (code, [(d.lag, d.declared_at) for d in found]))
+        require(found[0].xflag == expected,
+                'crosscode_dip: the model flags code %d with %d, the rule with %d' % (code, found[0].xflag, expected))
+    return case
+
+
 def tracked_scene(codes, seed, ranges):
     """Replies of codes 0 to 5 at the given ranges in lags, with direction cosines of 0.25 to 0.45 in x
     and y and the same directions in every ping."""

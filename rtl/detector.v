@@ -926,6 +926,21 @@ module detector #(
             writeback_hazard = 1'b1;
     end
 
+    // the fold must never read a code whose word 0 is in an entry, whose write-back would undo its own
+    reg fold_entry_code;
+
+    always @(*) begin
+        fold_entry_code = 1'b0;
+        for (e = 0; e < LANES; e = e + 1) begin
+            if (entry_state[e] == ENTRY_LOAD || entry_state[e] == ENTRY_READY || entry_state[e] == ENTRY_DIRTY)
+                if (entry_code[e] == fetch_code[5:0])
+                    fold_entry_code = 1'b1;
+        end
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) fetch_grant && fold_mode |-> !fold_entry_code)
+        else $error("fold read word 0 of code %0d while an entry holds it", fetch_code);
+
     // the next lag stored would overwrite the oldest lag that a pending fold compares
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) convert_now && newest_valid |-> !fold_pending)
         else $error("lag stored while the fold of codes %0d to %0d is pending", fold_next, fold_last);
