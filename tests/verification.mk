@@ -199,7 +199,7 @@ mutant-proofs:
 # bench, which cuts frames with rst_n, must fail on it
 MUTANT_UNITS := $(CI)/mutant_units
 .PHONY: mutant-units
-mutant-units: $(MUTANT_UNITS)/spi_arm.failed
+mutant-units: $(MUTANT_UNITS)/spi_arm.failed $(MUTANT_UNITS)/fold_entry.failed
 
 $(MUTANT_UNITS)/spi_arm.failed: $(UNIT_SOURCES)
 	rm -rf $(MUTANT_UNITS)/spi_arm
@@ -214,3 +214,20 @@ $(MUTANT_UNITS)/spi_arm.failed: $(UNIT_SOURCES)
 	grep -q 'reset after edge 0: the cut frame changed' $(MUTANT_UNITS)/spi_arm/run.log
 	@echo "mutant units: the SPI unit bench fails on the inverted chip-select synchroniser"
 	touch $@
+
+# sign-off's surviving mutant of the detector's fold (its test of an entry that holds the code stuck at 0): a
+# fold that reads such a code is undone by the entry's write-back, which no output shows, and sign-off's mutants
+# run without assertions; the detector bench's assertion must fail on it in the lag that leaves a group out
+$(MUTANT_UNITS)/fold_entry.failed: $(UNIT_SOURCES)
+	rm -rf $(MUTANT_UNITS)/fold_entry
+	mkdir -p $(MUTANT_UNITS)/fold_entry
+	sed 's/if (entry_state\[e\] != ENTRY_FREE && entry_code\[e\] == fetch_code\[5:0\])/if (1'"'"'b0 \&\& entry_code[e] == fetch_code[5:0])/' \
+		rtl/detector.v > $(MUTANT_UNITS)/fold_entry/detector.v
+	! cmp -s rtl/detector.v $(MUTANT_UNITS)/fold_entry/detector.v
+	sed 's|^rtl/detector.v$$|$(MUTANT_UNITS)/fold_entry/detector.v|' tests/unit/detect/detector.f > $(MUTANT_UNITS)/fold_entry/detector.f
+	grep -q '^$(MUTANT_UNITS)/fold_entry/detector.v$$' $(MUTANT_UNITS)/fold_entry/detector.f
+	$(VERILATE) -GLANES=$(LANES) -f $(MUTANT_UNITS)/fold_entry/detector.f --top-module tb -Mdir $(MUTANT_UNITS)/fold_entry/obj \
+		> $(MUTANT_UNITS)/fold_entry/build.log 2>&1 || { tail -n 30 $(MUTANT_UNITS)/fold_entry/build.log; false; }
+	! timeout $(BENCH_TIMEOUT) $(MUTANT_UNITS)/fold_entry/obj/Vtb +verilator+seed+$(CI_SEED) > $(MUTANT_UNITS)/fold_entry/run.log 2>&1
+	grep -q 'fold read word 0 of code .* while an entry holds it' $(MUTANT_UNITS)/fold_entry/run.log
+	@echo "mutant units: the detector bench fails on the fold that reads a code held in an entry"

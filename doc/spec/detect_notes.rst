@@ -193,4 +193,4 @@ The registers are mostly storage that the rules demand at the worst case: one en
 Unit tests
 ==========
 
-``tests/unit/detect`` holds two testbenches. ``tb_detector`` runs ``u_peak`` as ``sram_1p`` on the PDK's behavioural model and drives passes as the front end does, with lane ``i`` of a pass ``OFFSET`` + ``2 i`` cycles after ``pass_start``, and compares every declaration, its cycle at edge 5, every report word and every measurement request with a model of the rules. It covers a held peak declared after ``HOLD`` lags, a stronger bin in the lag that ends a hold, cross-code flags from codes in earlier and later groups, ``GROUPS`` = 1, ``GROUPS`` written between lags so that a code's group is left out of more than eight lags while it holds its peak (declared by a pass or by the sweep, with lags not computed, with the group brought back inside the hold, with every group but the first left out, and two controls whose flag must stay clear), the ``HOLD`` limits, a new peak in every lane of every pass, the burst of every group measured by ``meas_assoc``, also with bin-2 passes that hold a new peak of the codes that they declare, in which every declaration must be measured with the declared peak's words and no ``MEAS_OVERFLOW``, the sweep, the per-ping clear, a correlator reset in the middle of a lag, and the exact seven-cycle path to the pads. CI runs it at six, eight and ten lanes. ``tb_rpt_port`` compares the port cycle by cycle with a model of the order above, with bursts that overflow the queue, track reports and report-port resets in the middle of a report.
+``tests/unit/detect`` holds two testbenches. ``tb_detector`` runs ``u_peak`` as ``sram_1p`` on the PDK's behavioural model and drives passes as the front end does, with lane ``i`` of a pass ``OFFSET`` + ``2 i`` cycles after ``pass_start``, and compares every declaration, its cycle at edge 5, every report word and every measurement request with a model of the rules. It covers a held peak declared after ``HOLD`` lags, a stronger bin in the lag that ends a hold, cross-code flags from codes in earlier and later groups, ``GROUPS`` = 1, ``GROUPS`` written between lags so that a code's group is left out of more than eight lags while it holds its peak (declared by a pass or by the sweep, with lags not computed, with the group brought back inside the hold, with the group left out of a single lag, with every group but the first left out, and two controls whose flag must stay clear), the ``HOLD`` limits, a new peak in every lane of every pass, the burst of every group measured by ``meas_assoc``, also with bin-2 passes that hold a new peak of the codes that they declare, in which every declaration must be measured with the declared peak's words and no ``MEAS_OVERFLOW``, the sweep, the per-ping clear, a correlator reset in the middle of a lag, and the exact seven-cycle path to the pads. CI runs it at six, eight and ten lanes. ``tb_rpt_port`` compares the port cycle by cycle with a model of the order above, with bursts that overflow the queue, track reports and report-port resets in the middle of a report.

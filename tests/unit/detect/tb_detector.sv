@@ -1476,6 +1476,15 @@ module tb;
         plan(546, 548, 2);
         gap_phase("group left out, brought back, left out again", 6, 548, 1'b0, 546, 1);
 
+        // the group left out of lag 521 alone: the fold of its codes comes while the passes of lag 522
+        // already hold them in their entries, and must pass over them
+        add_spike(LANES + 5, 519, 2, 70867);
+        add_spike(5, 520, 1, 456432);
+        plan(514, 520, 2);
+        plan(521, 521, 1);
+        plan(522, 530, 2);
+        gap_phase("group left out of one lag", 2, 530, 1'b0, 522, 1);
+
         // every group but the first left out, with every code of them holding a peak, so that the fold
         // compares the most codes that it can meet before the next lag is stored
         for (int c = LANES; c < 64; c++)
