@@ -14,8 +14,8 @@
 #    it, to an earlier tree net of the same gated domain within balance_reach um that has room for a load
 #    (none where balance_reach is 0);
 #  - from the root down, where the whole subtree below a clock cell lies early and can be made later without
-#    passing the top, the cell is made smaller or gets a delay cell ahead of it, once for all of it; else its
-#    children are tried;
+#    passing the top, the cell is made smaller or gets a delay cell ahead of it (behind it, if it is a clock
+#    gate), once for all of it; else its children are tried;
 #  - tree buffers left without loads are removed.
 # Expects estimate_parasitics, propagated clocks and lane_views. With balance_routed set, it runs on a routed
 # database's extraction: each round sizes across the band (balance_resize) in place of the passes above; no
@@ -376,6 +376,17 @@ proc balance_children {net} {
     return $children
 }
 
+# the input pins on a net
+proc balance_load_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    return $pins
+}
+
 # the output net of a clock cell
 proc balance_output {inst} {
     if {[balance_is_gate $inst]} {
@@ -422,8 +433,8 @@ proc balance_measure {pins} {
 # Early subtrees from the root down: where the whole subtree below a cell lies early, and it can be made later
 # without passing the band's top, that is done once for all of it; else the cell's children are tried. The
 # ways tried are smaller sizes of the cell itself, if it is a buffer, and a delay cell of each of
-# balance_delay_cells ahead of it; the one that leaves the subtree's earliest sink latest and its latest within
-# the band is kept.
+# balance_delay_cells ahead of it, or behind it if it is a clock gate; the one that leaves the subtree's earliest
+# sink latest and its latest within the band is kept.
 proc balance_early {net floor ceiling} {
     set changed 0
     foreach child [balance_children $net] {
@@ -470,7 +481,13 @@ proc balance_early {net floor ceiling} {
         set level_room [expr {![info exists ::balance_max_levels] || [balance_levels $pins] < $::balance_max_levels}]
         if {!$routed && $level_room} {
             lassign [$inst getLocation] x y
-            set buffer [insert_buffer -buffer_cell [lindex $::balance_delay_cells 0] -load_pins [get_pins $name/$pin] \
+            # A delay cell ahead of a gate would switch with the clock above it, every cycle or whenever the unit
+            # is enabled, while behind the gate it switches only when the gate passes the clock.
+            set loads [get_pins $name/$pin]
+            if {[balance_is_gate $inst]} {
+                set loads [balance_load_pins $output]
+            }
+            set buffer [insert_buffer -buffer_cell [lindex $::balance_delay_cells 0] -load_pins $loads \
                 -location [list [expr {$x / double($::balance_dbu)}] [expr {$y / double($::balance_dbu)}]] \
                 -buffer_name balance_delay -net_name balance_delay]
             set buffer_name [get_full_name $buffer]
