@@ -12,7 +12,7 @@
 #    it into the band (or nearest to it); else its children are tried;
 #  - a group of sinks above the top by more than balance_late moves, with the buffer or bank gate that drives
 #    it, to an earlier tree net of the same gated domain within balance_reach um that has room for a load
-#    (none where balance_reach is 0);
+#    (none where balance_reach is 0), and goes back where it or the new net's sinks then lie later;
 #  - from the root down, where the whole subtree below a clock cell lies early and can be made later without
 #    passing the top, the cell is made smaller or gets a delay cell ahead of it (behind it, if it is a clock
 #    gate), once for all of it; else its children are tried;
@@ -833,6 +833,7 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
         set groups [dict create]
     }
     set taken [dict create]
+    set moved {}
     foreach unit [dict keys $groups] {
         set members [dict get $groups $unit]
         set low [tcl::mathfunc::min {*}[lmap sink $members {lindex $sink 1}]]
@@ -869,6 +870,8 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
             puts "$note: late, to [$best getName], [format %.3f $best_gain] earlier by estimate"
             dict set taken $best 1
             dict set taken $current 1
+            lassign [balance_subtree $best] - best_high - best_pins
+            lappend moved [list $unit $input $current $high [lmap sink $members {lindex $sink 0}] [expr {max($best_high, $ceiling)}] $best_pins]
             $input disconnect
             $input connect $best
             incr moves
@@ -878,6 +881,28 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
         }
     }
     if {$moves} {
+        balance_update
+        set ::balance_ranges [dict create]
+    }
+
+    # The gain of a move is estimated without the load that the unit's wire adds to its new net, which can make
+    # the unit and that net's other sinks later: such a move is taken back.
+    set returned 0
+    foreach entry $moved {
+        lassign $entry unit input old high pins bound others
+        lassign [balance_measure $pins] - new_high
+        lassign [balance_measure $others] - others_high
+        if {$new_high < $high && $others_high <= $bound} {
+            continue
+        }
+        puts [format "clock balance: %s back on %s, latest %.3f after the move against %.3f, its new net's %.3f" \
+            [$unit getName] [$old getName] $new_high $high $others_high]
+        $input disconnect
+        $input connect $old
+        incr returned
+        incr balance_moved -1
+    }
+    if {$returned} {
         balance_update
         set ::balance_ranges [dict create]
     }
