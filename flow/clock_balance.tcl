@@ -14,7 +14,8 @@
 #    it, to an earlier tree net of the same gated domain within balance_reach um that has room for a load
 #    (none where balance_reach is 0), and goes back where it or the new net's sinks then lie later;
 #  - from the root down, where the whole subtree below a clock cell lies early and can be made later without
-#    passing the top, the cell is made smaller or gets a delay cell ahead of it (behind it, if it is a clock
+#    passing the top, the cell is made smaller, or a clock gate's leaf buffers take another size, or where no
+#    size brings the subtree into the band, it gets a delay cell ahead of it (behind it, if it is a clock
 #    gate), once for all of it; else its children are tried;
 #  - tree buffers left without loads are removed.
 # Expects estimate_parasitics, propagated clocks and lane_views. With balance_routed set, it runs on a routed
@@ -432,9 +433,10 @@ proc balance_measure {pins} {
 
 # Early subtrees from the root down: where the whole subtree below a cell lies early, and it can be made later
 # without passing the band's top, that is done once for all of it; else the cell's children are tried. The
-# ways tried are smaller sizes of the cell itself, if it is a buffer, and a delay cell of each of
-# balance_delay_cells ahead of it, or behind it if it is a clock gate; the one that leaves the subtree's earliest
-# sink latest and its latest within the band is kept.
+# ways tried are smaller sizes of the cell itself, if it is a buffer, each of balance_delay_cells for all the
+# leaf buffers of a clock gate, and a delay cell of each of balance_delay_cells ahead of the cell, or behind it if
+# it is a clock gate; the one that leaves the subtree's earliest sink latest and its latest within the band is
+# kept. A delay cell is tried only where no size brings the subtree into the band, since it adds a cell.
 proc balance_early {net floor ceiling} {
     set changed 0
     foreach child [balance_children $net] {
@@ -476,10 +478,49 @@ proc balance_early {net floor ceiling} {
             }
             $inst swapMaster $master
         }
-        # on a routed database no delay cell goes in: a new net would drop the extraction of the one it splits
+        # a gate's leaf buffers, all at one size, within the sizing's slew at their loads: a larger leaf also
+        # loads the gate's weak output, and both lie behind the gate
+        if {[balance_is_gate $inst]} {
+            set leaves {}
+            foreach leaf [balance_children $output] {
+                if {[balance_is_buffer [lindex $leaf 0]]} {
+                    lappend leaves [lindex $leaf 0] [[lindex $leaf 0] getMaster]
+                }
+            }
+            foreach cell [expr {[llength $leaves] ? $::balance_delay_cells : {}}] {
+                set size [[ord::get_db] findMaster $cell]
+                set any 0
+                foreach {leaf leaf_master} $leaves {
+                    $leaf swapMaster $size
+                    if {$size ne $leaf_master} {
+                        set any 1
+                    }
+                }
+                if {!$any} {
+                    continue
+                }
+                balance_update
+                lassign [balance_measure $pins] new_low new_high
+                set slew 0.0
+                foreach {leaf leaf_master} $leaves {
+                    set slew [expr {max($slew, [balance_slew $leaf])}]
+                }
+                if {$new_high <= $ceiling && $new_low > $best_low && $slew <= $::clock_size_slew} {
+                    set best [list leaves $cell]
+                    set best_low $new_low
+                }
+                lappend results [format "leaves %s %.3f" $cell $new_low]
+            }
+            foreach {leaf leaf_master} $leaves {
+                $leaf swapMaster $leaf_master
+            }
+        }
+        # on a routed database no delay cell goes in: a new net would drop the extraction of the one it splits;
+        # nor where a size alone brings the subtree into the band
         set routed [expr {[info exists ::balance_routed] && $::balance_routed}]
         set level_room [expr {![info exists ::balance_max_levels] || [balance_levels $pins] < $::balance_max_levels}]
-        if {!$routed && $level_room} {
+        set sized [expr {$best ne "" && $best_low >= $floor}]
+        if {!$routed && $level_room && !$sized} {
             lassign [$inst getLocation] x y
             # A delay cell ahead of a gate would switch with the clock above it, every cycle or whenever the unit
             # is enabled, while behind the gate it switches only when the gate passes the clock.
@@ -509,7 +550,7 @@ proc balance_early {net floor ceiling} {
             dict set ::balance_cells [$delay getName] 1
             incr ::balance_added
         } else {
-            if {!$routed && $level_room} {
+            if {!$routed && $level_room && !$sized} {
                 remove_buffers [list $buffer_name]
             }
             if {[lindex $best 0] eq "size"} {
@@ -517,6 +558,17 @@ proc balance_early {net floor ceiling} {
                 balance_touch [[balance_input $inst] getNet] $output
                 dict set ::balance_cells [$inst getName] 1
                 incr ::balance_resized
+            }
+            if {[lindex $best 0] eq "leaves"} {
+                set size [[ord::get_db] findMaster [lindex $best 1]]
+                foreach {leaf leaf_master} $leaves {
+                    if {$size ne $leaf_master} {
+                        $leaf swapMaster $size
+                        balance_touch [[balance_input $leaf] getNet] [balance_output $leaf]
+                        dict set ::balance_cells [$leaf getName] 1
+                        incr ::balance_resized
+                    }
+                }
             }
         }
         balance_update
