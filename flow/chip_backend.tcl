@@ -55,6 +55,11 @@ set hold_margin 0.1
 set grt_setup_margin 0.4
 set grt_load_margin 40
 set grt_design_again 1
+# Setup repair at global route keeps the buffers that design repair put in. Taken out, they left nets that the
+# global route had not routed whole, and the routed chip read two of them past their driver's reach: from
+# sg13g2_xnor2_1 _51962_ 0.193 pF at 2.47 ns of slew (run a4, 342 buffers taken out) and _52343_ 3.34 ns against
+# its limit of 2.507 ns (run a6, 292), where release 2.4's run had taken out 169 and kept a buffer on each.
+set grt_keep_buffers 1
 # every stage reads the pads' outside nets as sign-off does, so no budget of the flow's own
 set flow_budgets ""
 

@@ -40,7 +40,8 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 repair_design -cap_margin $grt_load_margin -slew_margin $grt_load_margin
-repair_timing -setup -setup_margin $grt_setup_margin
+set setup_options [expr {[info exists grt_keep_buffers] && $grt_keep_buffers ? {-skip_buffer_removal} : {}}]
+repair_timing -setup -setup_margin $grt_setup_margin {*}$setup_options
 repair_timing -hold -hold_margin $hold_margin
 # setup repair can leave a new buffer far from its driver, past that driver's load limit (run chip_own_fill)
 if {$grt_design_again} {
