@@ -197,17 +197,20 @@ if {$timing_misses > 0 || [dict get $before hold_slack] < $eco_hold_margin || [d
         routed_setup_repair $eco_setup_margin $rules_late $eco_repair_options
     }
 
-    # An output over its load limit on the routed wires, which the repair does not buffer: a buffer beside the
-    # pin takes the net's loads (three outputs of u_trk1 at 67 fF against 64 on the first routed chip of release
-    # 2.0, and a report register's scan link at 312 fF against 300 on release 2.4's second layout). The pads'
-    # outputs face the board's load and stay as they are.
+    # An output over its load or slew limit on the routed wires, which the repair does not buffer: a buffer
+    # beside the pin takes the net's loads (three outputs of u_trk1 at 67 fF against 64 on the first routed chip
+    # of release 2.0, a report register's scan link at 312 fF against 300 on release 2.4's second layout, and
+    # _52493_ at 2.99 ns of slew against 2.507 into a far setup buffer in run a7). The pads' outputs face the
+    # board's load and stay as they are.
     if {[info exists load_buffer]} {
-        with_output_to_variable limits { report_check_types -max_capacitance -violators }
+        with_output_to_variable limits { report_check_types -max_capacitance -max_slew -violators }
         set buffered 0
+        set seen [dict create]
         foreach line [split $limits "\n"] {
-            if {![regexp {^(\S+/\S+)\s.*\(VIOLATED\)} $line -> pin]} {
+            if {![regexp {^(\S+/\S+)\s.*\(VIOLATED\)} $line -> pin] || [dict exists $seen $pin]} {
                 continue
             }
+            dict set seen $pin 1
             set iterm [[ord::get_db_block] findITerm $pin]
             if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [string match PAD* [[[$iterm getInst] getMaster] getType]]} {
                 continue
@@ -219,7 +222,7 @@ if {$timing_misses > 0 || [dict get $before hold_slack] < $eco_hold_margin || [d
             incr buffered
         }
         detailed_placement
-        puts "eco $mode: $buffered outputs over their load limit buffered"
+        puts "eco $mode: $buffered outputs over their load or slew limit buffered"
     }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
