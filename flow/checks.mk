@@ -67,6 +67,19 @@ common-path:
 		|| { tail -n 5 $(CHECKS)/common_path.log; exit 1; }
 	cat $(CHECKS)/common_path.rpt
 
+# clk_core's network power on the tree stage's or the global route's database, with the workload activity of a
+# sign-off run: for judging a tree before routing. On release 2.4 it read 7.40 mW at both stages against
+# sign-off's 7.17 mW on the final database.
+CLOCK_ESTIMATE_STAGE ?= 5_1_grt
+.PHONY: clock-power-estimate
+clock-power-estimate:
+	mkdir -p $(CHECKS)
+	DB=$(CHIP)/$(CLOCK_ESTIMATE_STAGE).odb PARASITICS=$(if $(filter 4_cts,$(CLOCK_ESTIMATE_STAGE)),placement,global_route) \
+		ACTIVITY=$(CHIP_SIGNOFF)/activity/activity.tcl LANE_VIEWS=$(LANE_VIEWS) TSV=$(CHECKS)/clock_power_$(CLOCK_ESTIMATE_STAGE).tsv \
+		timeout $(CHECK_TIMEOUT) $(LAYOUT) flow/clock_power_estimate.tcl > $(CHECKS)/clock_power_$(CLOCK_ESTIMATE_STAGE).log 2>&1 \
+		|| { tail -n 5 $(CHECKS)/clock_power_$(CLOCK_ESTIMATE_STAGE).log; exit 1; }
+	grep '^clock power estimate' $(CHECKS)/clock_power_$(CLOCK_ESTIMATE_STAGE).log
+
 ir-em:
 	mkdir -p $(CHECKS)
 	rm -f $(CHECKS)/ir_em.rpt
