@@ -12,10 +12,11 @@
 #    it into the band (or nearest to it); else its children are tried;
 #  - a group of sinks above the top by more than balance_late moves, with the buffer or bank gate that drives
 #    it, to an earlier tree net of the same gated domain within balance_reach um that has room for a load
-#    (none where balance_reach is 0);
+#    (none where balance_reach is 0), and goes back where it or the new net's sinks then lie later;
 #  - from the root down, where the whole subtree below a clock cell lies early and can be made later without
-#    passing the top, the cell is made smaller or gets a delay cell ahead of it, once for all of it; else its
-#    children are tried;
+#    passing the top, the cell is made smaller, or a clock gate's leaf buffers take another size, or where no
+#    size brings the subtree into the band, it gets a delay cell ahead of it (behind it, if it is a clock
+#    gate), once for all of it; else its children are tried;
 #  - tree buffers left without loads are removed.
 # Expects estimate_parasitics, propagated clocks and lane_views. With balance_routed set, it runs on a routed
 # database's extraction: each round sizes across the band (balance_resize) in place of the passes above; no
@@ -376,6 +377,17 @@ proc balance_children {net} {
     return $children
 }
 
+# the input pins on a net
+proc balance_load_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    return $pins
+}
+
 # the output net of a clock cell
 proc balance_output {inst} {
     if {[balance_is_gate $inst]} {
@@ -421,9 +433,10 @@ proc balance_measure {pins} {
 
 # Early subtrees from the root down: where the whole subtree below a cell lies early, and it can be made later
 # without passing the band's top, that is done once for all of it; else the cell's children are tried. The
-# ways tried are smaller sizes of the cell itself, if it is a buffer, and a delay cell of each of
-# balance_delay_cells ahead of it; the one that leaves the subtree's earliest sink latest and its latest within
-# the band is kept.
+# ways tried are smaller sizes of the cell itself, if it is a buffer, each of balance_delay_cells for all the
+# leaf buffers of a clock gate, and a delay cell of each of balance_delay_cells ahead of the cell, or behind it if
+# it is a clock gate; the one that leaves the subtree's earliest sink latest and its latest within the band is
+# kept. A delay cell is tried only where no size brings the subtree into the band, since it adds a cell.
 proc balance_early {net floor ceiling} {
     set changed 0
     foreach child [balance_children $net] {
@@ -465,12 +478,57 @@ proc balance_early {net floor ceiling} {
             }
             $inst swapMaster $master
         }
-        # on a routed database no delay cell goes in: a new net would drop the extraction of the one it splits
+        # a gate's leaf buffers, all at one size, within the sizing's slew at their loads: a larger leaf also
+        # loads the gate's weak output, and both lie behind the gate
+        if {[balance_is_gate $inst]} {
+            set leaves {}
+            foreach leaf [balance_children $output] {
+                if {[balance_is_buffer [lindex $leaf 0]]} {
+                    lappend leaves [lindex $leaf 0] [[lindex $leaf 0] getMaster]
+                }
+            }
+            foreach cell [expr {[llength $leaves] ? $::balance_delay_cells : {}}] {
+                set size [[ord::get_db] findMaster $cell]
+                set any 0
+                foreach {leaf leaf_master} $leaves {
+                    $leaf swapMaster $size
+                    if {$size ne $leaf_master} {
+                        set any 1
+                    }
+                }
+                if {!$any} {
+                    continue
+                }
+                balance_update
+                lassign [balance_measure $pins] new_low new_high
+                set slew 0.0
+                foreach {leaf leaf_master} $leaves {
+                    set slew [expr {max($slew, [balance_slew $leaf])}]
+                }
+                if {$new_high <= $ceiling && $new_low > $best_low && $slew <= $::clock_size_slew} {
+                    set best [list leaves $cell]
+                    set best_low $new_low
+                }
+                lappend results [format "leaves %s %.3f" $cell $new_low]
+            }
+            foreach {leaf leaf_master} $leaves {
+                $leaf swapMaster $leaf_master
+            }
+        }
+        # on a routed database no delay cell goes in: a new net would drop the extraction of the one it splits;
+        # nor where a size alone brings the subtree into the band
         set routed [expr {[info exists ::balance_routed] && $::balance_routed}]
         set level_room [expr {![info exists ::balance_max_levels] || [balance_levels $pins] < $::balance_max_levels}]
-        if {!$routed && $level_room} {
+        set sized [expr {$best ne "" && $best_low >= $floor}]
+        if {!$routed && $level_room && !$sized} {
             lassign [$inst getLocation] x y
-            set buffer [insert_buffer -buffer_cell [lindex $::balance_delay_cells 0] -load_pins [get_pins $name/$pin] \
+            # A delay cell ahead of a gate would switch with the clock above it, every cycle or whenever the unit
+            # is enabled, while behind the gate it switches only when the gate passes the clock.
+            set loads [get_pins $name/$pin]
+            if {[balance_is_gate $inst]} {
+                set loads [balance_load_pins $output]
+            }
+            set buffer [insert_buffer -buffer_cell [lindex $::balance_delay_cells 0] -load_pins $loads \
                 -location [list [expr {$x / double($::balance_dbu)}] [expr {$y / double($::balance_dbu)}]] \
                 -buffer_name balance_delay -net_name balance_delay]
             set buffer_name [get_full_name $buffer]
@@ -492,7 +550,7 @@ proc balance_early {net floor ceiling} {
             dict set ::balance_cells [$delay getName] 1
             incr ::balance_added
         } else {
-            if {!$routed && $level_room} {
+            if {!$routed && $level_room && !$sized} {
                 remove_buffers [list $buffer_name]
             }
             if {[lindex $best 0] eq "size"} {
@@ -500,6 +558,17 @@ proc balance_early {net floor ceiling} {
                 balance_touch [[balance_input $inst] getNet] $output
                 dict set ::balance_cells [$inst getName] 1
                 incr ::balance_resized
+            }
+            if {[lindex $best 0] eq "leaves"} {
+                set size [[ord::get_db] findMaster [lindex $best 1]]
+                foreach {leaf leaf_master} $leaves {
+                    if {$size ne $leaf_master} {
+                        $leaf swapMaster $size
+                        balance_touch [[balance_input $leaf] getNet] [balance_output $leaf]
+                        dict set ::balance_cells [$leaf getName] 1
+                        incr ::balance_resized
+                    }
+                }
             }
         }
         balance_update
@@ -816,6 +885,7 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
         set groups [dict create]
     }
     set taken [dict create]
+    set moved {}
     foreach unit [dict keys $groups] {
         set members [dict get $groups $unit]
         set low [tcl::mathfunc::min {*}[lmap sink $members {lindex $sink 1}]]
@@ -852,6 +922,8 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
             puts "$note: late, to [$best getName], [format %.3f $best_gain] earlier by estimate"
             dict set taken $best 1
             dict set taken $current 1
+            lassign [balance_subtree $best] - best_high - best_pins
+            lappend moved [list $unit $input $current $high [lmap sink $members {lindex $sink 0}] [expr {max($best_high, $ceiling)}] $best_pins]
             $input disconnect
             $input connect $best
             incr moves
@@ -861,6 +933,28 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
         }
     }
     if {$moves} {
+        balance_update
+        set ::balance_ranges [dict create]
+    }
+
+    # The gain of a move is estimated without the load that the unit's wire adds to its new net, which can make
+    # the unit and that net's other sinks later: such a move is taken back.
+    set returned 0
+    foreach entry $moved {
+        lassign $entry unit input old high pins bound others
+        lassign [balance_measure $pins] - new_high
+        lassign [balance_measure $others] - others_high
+        if {$new_high < $high && $others_high <= $bound} {
+            continue
+        }
+        puts [format "clock balance: %s back on %s, latest %.3f after the move against %.3f, its new net's %.3f" \
+            [$unit getName] [$old getName] $new_high $high $others_high]
+        $input disconnect
+        $input connect $old
+        incr returned
+        incr balance_moved -1
+    }
+    if {$returned} {
         balance_update
         set ::balance_ranges [dict create]
     }
