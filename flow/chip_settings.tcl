@@ -52,8 +52,10 @@ set lane_gap 14.40
 set lane_above_history 40.0
 set detector_channel 80.0
 
-# bank clock gates by enable group: at most 32 registers and 200 um a gate, at least the four-bit minimum
-set bank_gate_bits 32
+# bank clock gates by enable group: at most 8 registers and 200 um a gate, at least the four-bit minimum. A gate
+# of more registers needs leaf buffers behind the weak gate cell, and that level lay late where the balancing
+# could not speed it up
+set bank_gate_bits 8
 set bank_gate_span 200.0
 set bank_gate_min_bits 4
 

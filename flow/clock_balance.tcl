@@ -584,10 +584,11 @@ proc balance_early {net floor ceiling} {
     return $changed
 }
 
-# Late subtrees from the root down: where the whole subtree below a tree buffer lies above the band's top and
-# its range fits the band, the buffer takes the smallest larger size of balance_delay_cells that brings its
-# latest sink within the top with its earliest still above the bottom, or else the size that comes nearest
-# without passing the bottom; where its range does not fit, or no size helps, its children are tried.
+# Late subtrees from the root down: where the subtree below a tree buffer reaches above the band's top, the
+# buffer takes the smallest larger size of balance_delay_cells that brings its latest sink within the top with
+# its earliest still above the bottom, or else the size that comes nearest without passing the bottom; where no
+# size helps, its children are tried. A subtree wider than the band is sped up too, because below a bank gate
+# its late end cannot come earlier by itself.
 proc balance_late_up {net floor ceiling} {
     set changed 0
     foreach child [balance_children $net] {
@@ -605,7 +606,7 @@ proc balance_late_up {net floor ceiling} {
         }
         set master [$inst getMaster]
         set larger {}
-        if {[balance_is_buffer $inst] && !$fixed && $high - $low <= $ceiling - $floor} {
+        if {[balance_is_buffer $inst] && !$fixed} {
             foreach cell $::balance_delay_cells {
                 set size [[ord::get_db] findMaster $cell]
                 if {[$size getWidth] > [$master getWidth]} {
