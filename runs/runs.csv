@@ -88,3 +88,8 @@ chip_r24_b,chip,6,final (sign-off --record without drc and lvs),0.187,0.000,0.06
 chip_r24_c,chip,6,final (sign-off --record without drc and lvs),0.276,0.000,0.037,,,909276,"third layout (95e3ae5), built from synthesis at the release run's four threads: hung pins only on nets with fewer than eight loads, outputs over their load limit buffered after the routed repair (none left); every check passed, own register skew 0.211 ns; shift hold +0.037 ns from spi_cs_n into the chip-select synchroniser, below the +0.051 ns floor: the func repair had made the pad's shift-hold delay cell a buf_8 (flow +0.206 ns with the delay cell); power 69.94 mW, clock network 7.17 mW, 1,795 clock buffers; not released"
 chip_r24_d,chip,6,final (sign-off --record without drc and lvs),0.275,0.000,0.059,,,909301,"fourth layout (0ece350), the release candidate, from chip_r24_c's synthesis, placement and tree at four threads: the pads' shift-hold delay cells keep their size through the func repair; every check but the decks passed, figures recorded in runs/signoff.csv; func setup +0.275, hold +0.059, shift hold +0.059 ns; own register skew 0.211 ns; power 69.94 mW, clock network 7.17 mW; 1,795 clock buffers; mutants 90%, a new survivor in the chip-select synchroniser that the SPI unit bench catches"
 release_2.4_7b98695,all,6,final (release sign-off),0.275,0.000,0.059,,0,909301,"the release: make signoff in a fresh clone at 7b98695, 2,767 s, every step passed: lane, mended lane and chip SIGNOFF PASS with --release (28, 28 and 31 checks), own checks (flat timing, register skew 0.211 ns and its selftest, common path, IR VDD 1.005% added, utilization), gate count with selftest, four-state, model and unit benches, lock-step 18 of 18 cases and 3 of 3 runs, scan shift of the routed netlists, documents, clock power split with selftest and hand-off; chip final DEF abb419bc, GDS f334d3ac, the fourth layout's byte for byte; power 69.94 mW, clock network 7.17 mW; CI 10 of 10 at 7b98695"
+chip_r25_base,chip,6,final (sign-off power clocks slack electrical),0.338,0.000,0.060,,,,"mended netlist of release 2.5 (608af6b, 44,731 cells at synthesis, 7,202 registers) through release 2.4's flow: tree stage spread 0.542 ns, routed balancing stopped at 0.524 ns after eight rounds with u_sync_core.sync_q2 earliest and u_hist_writer.pair_word latest; clock network 6.767 mW, workload 69.782 mW; 1,768 buffers at the tree stage"
+chip_r25_a,chip,6,final (flow),0.057,0.000,0.064,,,,"the mended netlist with the tree changes of runs/clock_tree_power.rst (8b32f1f): tree stage 0.444 ns, routed balancing 0.397 ns with the history writer's registers latest behind joined bank gates of up to 25 registers and their leaf buffers (clockgate$_845 at 2.690 ns, u_hist_writer.previous[12] at 2.919 ns on the estimate); the flow's setup +0.057 ns from u_sync_core.sync_q2 to irq; not signed off"
+chip_r25_b,chip,6,final (sign-off power clocks slack electrical routing),0.092,0.000,0.061,,,,"chip_r25_a with bank gates of at most 8 registers (1,042 gates): tree stage 0.676 to 0.269 ns in six rounds, 1,673 buffers; routed balancing stopped at 0.332 ns, the history writer still latest; own register skew 0.362 ns (fails 0.25); clock network 6.209 mW, workload 69.750 mW"
+chip_r25_d,chip,6,final (flow),,,,,,,"chip_r25_b with bank gates of at most 100 um as well (1,047 gates): tree stage 0.285 ns, routed balancing 0.319 ns; not carried on"
+chip_r25_c,chip,6,final (sign-off power clocks slack electrical routing),0.206,0.000,0.078,,,,"chip_r25_b with late subtrees wider than the band sized by their driver (8b45a0c), the release candidate: tree stage 0.280 ns, routed balancing 0.230 and 0.208 ns in two rounds; 1,678 buffers, inverters and delay cells on clock nets; own register skew 0.231 ns; clock network 6.467 mW, workload 69.517 mW; behind the unit gates 389 cells and 2.376 mW"
