@@ -114,3 +114,37 @@ The balancing found no earlier net for these gates within its reach, and it did 
    clock network (sign-off clock group)                 2558   7.167           2728   6.467
 
 Behind the unit gates the level is back to release 2.2's 2.36 mW. The 287 more bank gates draw 0.21 mW, and the clock network misses the issue's bound of 6.42 mW (release 2.3's 6.38 mW plus 0.04 mW) by 0.05 mW. The workload's 69.52 mW misses its bound of 69.34 mW: outside the clock network it draws 63.05 mW, against 62.92 mW in release 2.3. The buffer target of at most 1,751 is met.
+
+Failed or unchecked
+===================
+
+- The clock network draws 6.47 mW against the issue's bound of 6.42 mW and release 2.2's target of 6.31 mW, and the workload 69.52 mW against 69.34 and 69.18 mW. The 287 more bank gates cost 0.21 mW, and outside the clock network the chip draws 0.13 mW more than release 2.3.
+- Sign-off's mutant check has a new survivor: the fold's test of an entry that holds the code stuck at 0. A fold that reads such a code writes its word 0 back before the entry's own write-back replaces it, so no output differs, and the stale write that the test prevents needs the code's result to come inside the fold's read and write, which the passes' timing does not bring. Sign-off's mutants run without assertions. The detector bench's assertion fails on it in the phase that leaves a group out of one lag (``make mutant-units``, in CI), and the system case ``crosscode_dip`` fails on it through the same assertion in the bench check.
+- The eight-lane margin of the head-read queue (38 cycles) and the fold's deadline (459 of 768 cycles) were measured on the detector bench's worst bursts, not proved. Eight lanes now keep copies, and an assertion checks the fold in every run.
+- The ten-lane tests run in the detector's unit bench with ``meas_assoc``'s association inputs tied off; no system run is made at eight or ten lanes.
+- The gate count selftest names ``clockgate$_817`` of the synthesised netlist, which a change of the RTL can rename; the gate of release 2.4's selftest no longer made the check fail.
+- The kit's full DRC deck was not run on this GDS.
+- The system testbench's runs take about 57 s in sign-off's build against its 40 s note; the two new cases add about 640,000 cycles.
+
+Release run
+===========
+
+The release is commit ba0c0a1. One ``make signoff RUN_NAME=release_2.5`` in a fresh clone with an empty build folder passed every step in 2,797 s, and its chip layout is the recorded candidate's, byte for byte (final DEF 708b2f77, GDS 32bbc067; lane DEF 43f32c67, GDS ff94e669, mended lane GDS 7022f1dc). CI passed 10 of 10 in a fresh clone with an empty HOME at 8b45a0c, the candidate's design commit, in 1,453 s by its parts.
+
+.. code-block:: text
+
+   lane-final             21 s
+   chip-final            505 s
+   lane-signoff           42 s     SIGNOFF PASS --release, 28 checks
+   lane_mended-signoff    42 s     SIGNOFF PASS --release, 28 checks
+   chip-signoff         1757 s     SIGNOFF PASS --release, 31 checks
+   own-checks             20 s     flat timing, register skew 0.231 ns and its selftest, common path, IR, utilization
+   clock-gating           29 s     1,290 registers behind unit gates, 5,420 behind 1,042 bank gates
+   fourstate               0 s
+   model-units           303 s
+   lockstep               57 s
+   scan-shift              3 s
+   bus-plan, pad-list, release-reports, clock-power, handoff   18 s
+   total                2797 s
+
+Sign-off reads func setup +0.206 ns and hold +0.078 ns, shift setup +13.325 ns and hold +0.078 ns, power 69.52 mW with 6.47 mW in the clock network, coverage 95.3% of lines and 91.9% of branches, and mutants 90% and 95%.

@@ -2,64 +2,63 @@
 
 MERANO-TRK is a 64-target USBL transponder tracker sold as a standalone chip in IHP SG13G2. It takes 12-bit complex baseband from a four-element hydrophone array at 12 kS/s per channel, correlates it against 64 transponder codes of 255 BPSK chips in three Doppler bins, declares arrivals with a fixed seven-cycle report latency, measures their range and direction cosines, and updates 64 tracks with an interacting-multiple-model filter after each listening window. The core runs at 120 MHz; the die has a ring of 61 pads, seven SRAMs and six copies of the hardened correlator lane.
 
-<img src="runs/pictures/chip_route.png" width="480" alt="routed chip of release 2.4: pad ring, seven SRAMs and six lanes, each framed and named by instance">
+<img src="runs/pictures/chip_route.png" width="480" alt="routed chip of release 2.5: pad ring, seven SRAMs and six lanes, each framed and named by instance">
 
-The picture is the routed chip of release 2.4 from the release run `release_2.4` at commit 7b98695 (runs/release_2.4.rst), with each SRAM and lane framed and named by its instance (`u_hist0` is `u_core.u_hist0.g_macro.u_macro`, `g_lane[0]` is `u_core.g_lane[0].u_lane`). runs/pictures/lane_route.png shows the routed lane.
+The picture is the routed chip of release 2.5 from the release run `release_2.5` at commit ba0c0a1 (runs/release_2.5.rst), with each SRAM and lane framed and named by its instance (`u_hist0` is `u_core.u_hist0.g_macro.u_macro`, `g_lane[0]` is `u_core.g_lane[0].u_lane`). runs/pictures/lane_route.png shows the routed lane.
 
 ## Status
 
-**Release 2.4 is commit 7b98695: a new layout of the chip from RTL that mends five faults** (one `make signoff RUN_NAME=release_2.4` from a fresh clone with an empty build folder, 2,767 s: **lane, mended lane and chip SIGNOFF PASS with `signoff run --release`**, and every own check passed; CI passed 10 of 10 at the same commit). The chip's final DEF is abb419bc and its GDS f334d3ac. The five faults, each with a test that fails before its mend and passes after it (runs/release_2.4.rst):
+**Release 2.5 is commit ba0c0a1: a new layout of the chip from RTL that mends two faults of the detector and gives back most of the clock power of release 2.4** (one `make signoff RUN_NAME=release_2.5` from a fresh clone with an empty build folder, 2,797 s: **lane, mended lane and chip SIGNOFF PASS with `signoff run --release`**, and every own check passed; CI passed 10 of 10 at 8b45a0c, the design commit of the candidate). The chip's final DEF is 708b2f77 and its GDS 32bbc067, the recorded candidate's byte for byte. The two faults, each with a test that fails before its mend and passes after it (runs/release_2.5.rst):
 
-- a cross-code flag taken from a lag that was never computed (the lag eight before): each lag maximum now counts only for the lag that wrote it;
-- an SPI frame held across `rst_n` and decoded after it: the SPI side stays in reset after `rst_n` until `spi_cs_n` has been high and falls;
-- the measurement queue overflowing at ten lanes: its depth follows the burst bound (8 at six and eight lanes, 19 at ten);
-- `RST_TRK` during a track report sending the rest of it as zeros: the report's words are copied as it starts;
-- `RST_CORR` during a tracker update applying a zero measurement: the tracker captures the measurement with `assoc_done`.
+- a declared peak left unmeasured at ten lanes, because its record waited past its own pass's new peak of the same code: at eight and ten lanes each measurement record now keeps its peak's words, read as soon as the port allows;
+- a cross-code flag formed without the lags around the peak, when `GROUPS` had left the code's group out of more than eight lags before its declaration: when a lag leaves codes out, a fold compares their held peaks with the lag maxima before the next lag is stored and keeps a flag that it finds in the code's word 0.
 
-Release 2.3's change (a write outside the writable set sets `EVENTS.ACCESS_ERROR`, and `VERSION` reads 0x0306) is now in the sources and the layout, and the register map is unchanged. The lane is release 2.2's, byte for byte (DEF 43f32c67, GDS ff94e669), and the chip holds the copy with the mended fill (GDS 7022f1dc), signed off as the level `lane_mended`. Release 2.3's ECO stages and patches stay in the tree outside the build and CI (flow/eco.mk, eco/access_error); they run at its commit, 71c809c. The chip's locked testbench and locked workload case read `VERSION` as 0x0206, so sign-off and the lock-step run read copies with release 2.3's checks (tests/bench, tb/README.rst).
+The clock tree behind the unit gates is back to release 2.2's power: delay cells for early bank gates go behind the gate, the balancing's moves that come out later are taken back, bank gates keep at most eight registers, and a late subtree wider than the band takes a larger driver (runs/clock_tree_power.rst, runs/release_2.5.rst). The lane is release 2.2's, byte for byte (DEF 43f32c67, GDS ff94e669), and the chip holds the copy with the mended fill (GDS 7022f1dc), signed off as the level `lane_mended`. The register map and `VERSION` (0x0306) are unchanged. Release 2.3's ECO stages and patches stay in the tree outside the build and CI (flow/eco.mk, eco/access_error); they run at its commit, 71c809c. The chip's locked testbench and locked workload case read `VERSION` as 0x0206, so sign-off and the lock-step run read copies with release 2.3's checks (tests/bench, tb/README.rst).
 
-Release 2.3 (71c809c), release 2.2 (3756253), release 2.1 (d1127fd), release 2.0 (099b525), release 1.2 (1686941) and release 1.1 (dd047d9) are rebuilt from their own commits with `make signoff RUN_NAME=NAME` there.
+Release 2.4 (7b98695), release 2.3 (71c809c), release 2.2 (3756253), release 2.1 (d1127fd), release 2.0 (099b525), release 1.2 (1686941) and release 1.1 (dd047d9) are rebuilt from their own commits with `make signoff RUN_NAME=NAME` there.
 
-Figures below come from the release run `release_2.4` at commit 7b98695; runs/runs.csv lists every run, and runs/ holds a record of each that decided something.
+Figures below come from the release run `release_2.5` at commit ba0c0a1; runs/runs.csv lists every run, and runs/ holds a record of each that decided something.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, routed lane, both modes, three corners | setup and hold not negative | setup +2.529 ns, hold +0.052 ns | lane sign-off, `--release` |
-| Core clock, routed chip, both modes, three corners (clock-gating checks included) | not negative; release 2.0's +0.127 ns setup and +0.051 ns hold kept | func setup +0.275 ns, hold +0.059 ns; shift setup +13.593 ns, hold +0.059 ns (release 2.3: +0.146, +0.067, +12.616, +0.065) | chip sign-off, `--release` |
-| Flat timing across chip and lanes (own check) | not negative | func setup +0.273 ns, hold +0.198 ns at the slow corner and +0.059 ns at the fast one; shift hold +0.059 ns at the fast corner; passing at both corners in both modes | `make own-checks` |
-| Register clock skew of `clk_core`, both levels, slow corner, derates off (own check) | 0.25 ns | 0.211 ns (release 2.3: 0.216 ns) | `make clock-skew` |
+| Core clock, routed chip, both modes, three corners (clock-gating checks included) | not negative; release 2.0's +0.127 ns setup and +0.051 ns hold kept | func setup +0.206 ns, hold +0.078 ns; shift setup +13.325 ns, hold +0.078 ns (release 2.4: +0.275, +0.059, +13.593, +0.059) | chip sign-off, `--release` |
+| Flat timing across chip and lanes (own check) | not negative | func setup +0.205 ns, hold +0.266 ns at the slow corner and +0.078 ns at the fast one; shift hold +0.078 ns at the fast corner; passing at both corners in both modes | `make own-checks` |
+| Register clock skew of `clk_core`, both levels, slow corner, derates off (own check) | 0.25 ns | 0.231 ns (release 2.4: 0.211 ns) | `make clock-skew` |
 | Lag of all codes, bins and channels | 10,000 cycles | 8,464 cycles at six lanes | sign-off bench figure |
 | All 64 tracks after the window closes | 120,000 cycles | 43,420 in the workload | sign-off bench figure |
 | Report latency without contention | 7 cycles | exactly 7, also on the routed netlist (gatesim) | sign-off bench and gatesim |
-| Clock gating throughout | every enable group of four bits or more gated; gated bits by unit at least release 2.0's; at most 2 enable bits left on multiplexers | 1,275 registers behind unit gates, 5,311 behind 755 bank gates, 2 enable bits on multiplexers | `make clock-gating clock-gating-final` |
-| Clock tree | release 2.2's: at most 13 cells from pad to register and 1,751 buffers on clock nets | 13 levels; 1,795 buffers, inverters and delay cells, 761 gates: the buffer target is missed | flow/tree_report.tcl |
-| Power on the workload | release 2.2's targets: clock network under 6.31 mW, workload under 69.18 mW | workload 69.94 mW, clock network 7.17 mW (release 2.3: 69.30 and 6.38 mW); both targets missed | sign-off power, `make clock-power` |
-| Shift hold repair | at the pads, no exception | 43 delay cells on 18 pad nets | ECO log, chip sign-off |
-| Cells at synthesis, chip level and lane | planned 43,000 and 3,200 | 43,541 and 1,678 | sign-off `size` |
+| Clock gating throughout | every enable group of four bits or more gated; gated bits by unit at least release 2.0's; at most 2 enable bits left on multiplexers | 1,290 registers behind unit gates, 5,420 behind 1,042 bank gates (1,161 at synthesis), 2 enable bits on multiplexers | `make clock-gating clock-gating-final` |
+| Clock tree | release 2.2's: at most 13 cells from pad to register and 1,751 buffers on clock nets | 13 levels; 1,678 buffers, inverters and delay cells, 1,048 gates (release 2.4: 1,795 and 761) | flow/tree_report.tcl |
+| Power on the workload | release 2.2's targets: clock network under 6.31 mW, workload under 69.18 mW | workload 69.52 mW, clock network 6.47 mW (release 2.4: 69.94 and 7.17 mW; release 2.3: 69.30 and 6.38 mW); both targets missed | sign-off power, `make clock-power` |
+| Shift hold repair | at the pads, no exception | 46 delay cells on 18 pad nets | ECO log, chip sign-off |
+| Cells at synthesis, chip level and lane | planned 43,000 and 3,200 | 44,868 and 1,678 | sign-off `size` |
 | Die area (outline at RTL freeze) | at most 7,043,716 um2 | 7,043,716 um2 (2,654 x 2,654 um) | sign-off `placement` |
-| Core utilization | 52% at RTL freeze | 52.0% placed, 54.0% routed | `make own-checks` |
-| Static IR drop | 2% per rail (1.6% chip, 0.4% lane) | VDD: chip 0.848%, lane 0.157%, 1.005% added; VSS chip 0.774%, lane 0.060% | sign-off ir, `make own-checks` |
+| Core utilization | 52% at RTL freeze | 52.9% placed, 54.8% routed | `make own-checks` |
+| Static IR drop | 2% per rail (1.6% chip, 0.4% lane) | VDD: chip 0.840%, lane 0.157%, 0.997% added; VSS chip 0.767%, lane 0.060% | sign-off ir, `make own-checks` |
 | Signal layers | Metal1 to Metal5 | lane Metal2 to Metal4, chip Metal1 to Metal5 | sign-off routing |
 | Seal ring, fill, density | present, density passing | passing | sign-off drc |
-| DRC and LVS | clean | clean at every level by sign-off; the kit's full deck was not run on this GDS (release 2.3's run: 756 recommended pad-rule markers from the pad ring's placement, which release 2.4 keeps) | sign-off drc, lvs |
-| Coverage | 90% lines and branches | 95.1% lines, 91.7% branches; lane 100% | sign-off coverage |
-| Mutants | 85% of all, 70% of control | 90% and 100%; lane 96.7% and 100% | sign-off mutants, `--release` |
-| Sign-off at every level | SIGNOFF PASS | lane, mended lane and chip PASS, all `--release` | runs/release_2.4.rst |
+| DRC and LVS | clean | clean at every level by sign-off; the kit's full deck was not run on this GDS (release 2.3's run: 756 recommended pad-rule markers from the pad ring's placement, which release 2.5 keeps) | sign-off drc, lvs |
+| Coverage | 90% lines and branches | 95.3% lines, 91.9% branches; lane 100% | sign-off coverage |
+| Mutants | 85% of all, 70% of control | 90% and 95%; lane 96.7% and 100% | sign-off mutants, `--release` |
+| Sign-off at every level | SIGNOFF PASS | lane, mended lane and chip PASS, all `--release` | runs/release_2.5.rst |
 
 Open at this commit:
 
-- **Clock tree buffers and power.** The tree has 1,795 buffers, inverters and delay cells against release 2.2's target of at most 1,751 (release 2.2: 1,642), and the clock network draws 7.17 mW against the target of under 6.31 mW (release 2.3: 6.38 mW). The mends added 207 registers and 45 clock gates, most of them behind the unit gates, where the tree ahead of the bank gates grew from 424 cells and 2.36 mW to 526 cells and 3.40 mW (runs/clock_power.txt). No attempt was made to give buffers or power back in this release.
-- **Kit DRC by hand** was not run on release 2.4's GDS. On release 2.3's GDS the kit's full deck found 756 recommended pad-rule markers (`Pad.fR`, `Pad.d1R`) where each bond pad abuts its pad cell, which the pad ring's placement makes and release 2.4 keeps, and 608 inside the kit's own cells; none is waived.
+- **Power.** The clock network draws 6.47 mW against the issue's bound of 6.42 mW (release 2.3's 6.38 mW plus 0.04 mW for the gates and leaves that release 2.4 added) and release 2.2's target of under 6.31 mW, and the workload 69.52 mW against 69.34 and 69.18 mW. Behind the unit gates the tree is back to release 2.2's 2.38 mW, but the 287 more bank gates that keep the history writer's and the converter port's registers in the band draw 0.21 mW, and outside the clock network the chip draws 63.05 mW against release 2.3's 62.92 mW (runs/clock_power.txt, runs/release_2.5.rst). The buffer target is met (1,678 against at most 1,751).
+- **Kit DRC by hand** was not run on release 2.5's GDS. On release 2.3's GDS the kit's full deck found 756 recommended pad-rule markers (`Pad.fR`, `Pad.d1R`) where each bond pad abuts its pad cell, which the pad ring's placement makes and release 2.5 keeps, and 608 inside the kit's own cells; none is waived.
 - **The lane's own fill** keeps 0.42 um inside the layout's extent, not the outline. The chip holds the mended copy (build/lane_mended), and the lane's fill script is left as it is so that the lane keeps release 2.2's bytes.
-- **The fault tests' limits.** `track_update_reset` makes both of target 2's outcomes optional lines, so a chip that sent neither report would pass it. The ten-lane burst runs in the detector's unit bench, with `meas_assoc`'s association inputs tied off, since the chip is built with six lanes. The SPI fault is tested in the SPI unit bench only. The close-out sweep can still fill the measurement queue and set `MEAS_OVERFLOW`, as before, because it declares a code every 5 cycles.
+- **The fault tests' limits.** The ten-lane tests run in the detector's unit bench, with `meas_assoc`'s association inputs tied off, since the chip is built with six lanes; the eight-lane margin of the head-read queue (38 cycles) was measured on the bench's burst, not proved, and eight lanes now keep copies instead. `track_update_reset` makes both of target 2's outcomes optional lines, so a chip that sent neither report would pass it. The SPI fault of release 2.4 is tested in the SPI unit bench only. The close-out sweep can still fill the measurement queue and set `MEAS_OVERFLOW`, because it declares a code every 5 cycles.
+- **The fold's deadline** rests on a measured margin: the longest fold (every group but the first left out, all of their codes holding a peak) took 459 cycles against 768 to the next lag's store, and a simulation assertion checks it in every run. No proof bounds it under every pattern of passes.
 - **Host rule.** After `rst_n` rises, the host must keep `spi_cs_n` high for at least 50 ns before its first frame, so that the core sees it high and arms the SPI side (doc/integration.rst).
-- **Common clock path.** The history-to-rotator, rotator-to-lane, lanes-to-detector and detector-to-report buses share 37 to 45% of their launch latency; nothing deepened it.
+- **Common clock path.** The history-to-rotator, rotator-to-lane, lanes-to-detector and detector-to-report buses share 31 to 40% of their launch latency (`make own-checks`, common path); nothing deepened it.
 - The cell count is about 1.4 times the 31,000 of the requirements; the locked plan's figure is now 43,000.
-- Three chip mutants survive sign-off's check. Two are release 2.3's: the step counter of `serial_mult` held at zero, which `make mutant-proofs` proves changes no output, and the measurement gate's term `meas_active` stuck at 1, which holds the gate open, which no output shows (the gate's unit bench fails on it, but no proof was completed). The third is new: the chip-select synchroniser's output inverted, which arms the SPI side once `spi_cs_n` is seen low. The system testbench never holds `spi_cs_n` low across `rst_n` and cannot see it, and the SPI unit bench fails on it (`make mutant-units`, run in CI). The lane's "first is never reset" is caught by the extra bench `lane_reset_tb`, which does not count at a release (runs/mutants_2.1.rst).
+- Four chip mutants survive sign-off's check. Release 2.3's two: the step counter of `serial_mult` held at zero, which `make mutant-proofs` proves changes no output, and the measurement gate's term `meas_active` stuck at 1, which holds the gate open and which no output shows. Release 2.4's: the chip-select synchroniser's output inverted, which the system testbench cannot see and the SPI unit bench fails on (`make mutant-units`). New in release 2.5: the fold's test of an entry that holds the code stuck at 0. A fold that reads such a code writes its word back before the entry's own write-back replaces it, so no output differs, and sign-off's mutants run without assertions; the detector bench's assertion fails on it in the phase that leaves a group out of one lag (`make mutant-units`, in CI). The lane's "first is never reset" is caught by the extra bench `lane_reset_tb`, which does not count at a release (runs/mutants_2.1.rst).
 - A track read cannot be placed in the exact cycle that tracking ends, and no case resets the correlator block in an exact cycle of a lag.
-- The gate count check still finds an enable by evaluating up to ten levels of logic before each register, so a hold that synthesis folds into the data multiplexer is not named as an ungated group. A lost gate fails the check through the floor of gated bits by unit, but a new register group that synthesis leaves on such a hold would not.
+- The gate count check still finds an enable by evaluating up to ten levels of logic before each register, so a hold that synthesis folds into the data multiplexer is not named as an ungated group. A lost gate fails the check through the floor of gated bits by unit, but a new register group that synthesis leaves on such a hold would not. Its selftest names a gate of the synthesised netlist (`clockgate$_817`), which a change of the RTL can rename.
 - The equivalence proof of the placed chip leaves the 27 spare flops out (their D is tied and they only shift); sign-off's own equivalence check reads them.
-- The pending list of sign-off takes only rows of its own checks, so the missed power and buffer targets stand here and in the release record.
+- The detector notes' Size table was not measured again for release 2.5's detector, whose fold and lag memory added 124 registers.
+- The pending list of sign-off takes only rows of its own checks, so the missed power targets stand here and in the release record.
 - The chip's bench runs take about 57 s against sign-off's 40 s note, so gate-level simulation and mutants run slowly.
 
 ## Tools
@@ -72,7 +71,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-`make ci` took 856 s by the sum of its parts in a fresh clone at 7b98695 with an empty HOME (10 parts passed). It checks the case files against the model, runs the unit testbenches (the five gate enable benches and the ten-lane detector bench among them) and the four-state reset check, runs the lock-step run of every case and of the testbench's runs `resets`, `spi` and `random_start` and the fault runs of the lock-step run, the gate benches and the SPI unit bench (on the surviving mutant), runs `signoff run --only lock,design,bench,coverage,mutants` on the lane and the chip side by side, builds both levels through placement with their stage and floorplan checks, counts gated and ungated registers of the synthesised chip against release 2.0's floor (and sees that check fail on a bad bank, a lost gate and three kept enable bits), shifts every scan chain, runs early sign-off on each placed level and proves the placed netlists equal to the RTL. Other targets:
+`make ci` took 1,453 s by the sum of its parts in a fresh clone at 8b45a0c, the design commit of release 2.5, with an empty HOME (10 parts passed), while the candidate's sign-off ran beside it. It checks the case files against the model, runs the unit testbenches (the five gate enable benches and the detector bench at six, eight and ten lanes among them) and the four-state reset check, runs the lock-step run of every case and of the testbench's runs `resets`, `spi` and `random_start` and the fault runs of the lock-step run, the gate benches, and the SPI unit bench and the detector bench on two surviving mutants, runs `signoff run --only lock,design,bench,coverage,mutants` on the lane and the chip side by side, builds both levels through placement with their stage and floorplan checks, counts gated and ungated registers of the synthesised chip against release 2.0's floor (and sees that check fail on a bad bank, a lost gate and three kept enable bits), shifts every scan chain, runs early sign-off on each placed level and proves the placed netlists equal to the RTL. Other targets:
 
     make lane chip               both levels through placement (LANES=6 by default)
     make lane-final chip-final   both levels routed, with GDS, seal ring, fill, the mended lane GDS and pictures
@@ -109,7 +108,7 @@ Run `make lane-final chip-final` in sequence (not with `-j`): the chip is synthe
 | Folder | Contents |
 |---|---|
 | doc/ | specification, interface, integration notes, design review, bus plan, pad and bond list, unit sections in doc/spec/ |
-| rtl/ | the Verilog of release 2.4, one module per file; rtl/files.f lists it in order |
+| rtl/ | the Verilog of release 2.5, one module per file; rtl/files.f lists it in order |
 | eco/ | release 2.3's ECO: its change as patches to release 2.2's sources and its spare patch, which run at 71c809c (eco/access_error/README.rst) |
 | model/ | the bit-exact reference model and the case generator |
 | tb/ | the chip testbench and the lane's own testbench, as locked; tests/bench holds the patches of the chip's copy |
