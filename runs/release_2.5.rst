@@ -113,12 +113,12 @@ The balancing found no earlier net for these gates within its reach, and it did 
    other clocks (converter, SPI)                          55   0.073             61   0.076
    clock network (sign-off clock group)                 2558   7.167           2728   6.467
 
-Behind the unit gates the level is back to release 2.2's 2.36 mW. The 287 more bank gates draw 0.21 mW, and the clock network misses the issue's bound of 6.42 mW (release 2.3's 6.38 mW plus 0.04 mW) by 0.05 mW. The workload's 69.52 mW misses its bound of 69.34 mW: outside the clock network it draws 63.05 mW, against 62.92 mW in release 2.3. The buffer target of at most 1,751 is met.
+Behind the unit gates the level is back to release 2.2's 2.36 mW. The 287 more bank gates draw 0.21 mW, and the clock network misses the bound of 6.42 mW set for this release (release 2.3's 6.38 mW plus 0.04 mW) by 0.05 mW. The workload's 69.52 mW misses its bound of 69.34 mW: outside the clock network it draws 63.05 mW, against 62.92 mW in release 2.3. The buffer target of at most 1,751 is met.
 
 Failed or unchecked
 ===================
 
-- The clock network draws 6.47 mW against the issue's bound of 6.42 mW and release 2.2's target of 6.31 mW, and the workload 69.52 mW against 69.34 and 69.18 mW. The 287 more bank gates cost 0.21 mW, and outside the clock network the chip draws 0.13 mW more than release 2.3.
+- The clock network draws 6.47 mW against the bound of 6.42 mW set for this release and release 2.2's target of 6.31 mW, and the workload 69.52 mW against 69.34 and 69.18 mW. The 287 more bank gates cost 0.21 mW, and outside the clock network the chip draws 0.13 mW more than release 2.3.
 - Sign-off's mutant check has a new survivor: the fold's test of an entry that holds the code stuck at 0. A fold that reads such a code writes its word 0 back before the entry's own write-back replaces it, so no output differs, and the stale write that the test prevents needs the code's result to come inside the fold's read and write, which the passes' timing does not bring. Sign-off's mutants run without assertions. The detector bench's assertion fails on it in the phase that leaves a group out of one lag (``make mutant-units``, in CI), and the system case ``crosscode_dip`` fails on it through the same assertion in the bench check.
 - The eight-lane margin of the head-read queue (38 cycles) and the fold's deadline (459 of 768 cycles) were measured on the detector bench's worst bursts, not proved. Eight lanes now keep copies, and an assertion checks the fold in every run.
 - The ten-lane tests run in the detector's unit bench with ``meas_assoc``'s association inputs tied off; no system run is made at eight or ten lanes.
