@@ -117,7 +117,7 @@ Board timing
 Converter port
 ==============
 
-``cnv_clk`` runs continuously. A sample instant is eight words on consecutive rising edges, channel 0 I, channel 0 Q, channel 1 I, channel 1 Q, channel 2 I, channel 2 Q, channel 3 I, channel 3 Q, with ``cnv_chan`` and ``cnv_iq`` giving each word's place. ``cnv_frame`` is 1 on the first word and 0 on the others. ``cnv_ping`` on the first word marks the sample at which the transponders were interrogated. Between sample instants ``cnv_frame`` is 0 and the other inputs are ignored. Sample instants must be at least eight ``cnv_clk`` periods apart. Within a listening window they must also be at least 20 periods (2.5 us) apart, and at most three may follow a sample that starts a lag before that lag ends (``LAG_CYCLES``).
+``cnv_clk`` runs continuously. A sample instant is eight words on consecutive rising edges, channel 0 I, channel 0 Q, channel 1 I, channel 1 Q, channel 2 I, channel 2 Q, channel 3 I, channel 3 Q, with ``cnv_chan`` and ``cnv_iq`` giving each word's place. ``cnv_frame`` is 1 on the first word and 0 on the others. ``cnv_ping`` on the first word marks the sample at which the transponders were interrogated. Between sample instants ``cnv_frame`` is 0 and the other inputs are ignored. Sample instants must be at least eight ``cnv_clk`` periods apart. Within a listening window, and until the lag of its last sample has ended (``LAG_CYCLES``), they must also be at least 20 periods (2.5 us) apart, and at most three may follow a sample that starts a lag before that lag ends.
 
 A word out of order, or a frame word before the eighth word of the sample, drops the sample and sets the event ``TAG_ERROR``. While ``RST_CNV`` is set or ``STATUS.READY`` is 0, words are ignored.
 

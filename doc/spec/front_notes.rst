@@ -61,7 +61,7 @@ A lag is counted as running from the history write that requests it to its ``lag
 History writes and the window
 =============================
 
-``cnv_port`` raises ``smp_valid`` two to four core cycles after the ``cnv_clk`` edge that takes the eighth word, depending on the phase of the two clocks. ``hist_writer`` raises ``pair_valid`` one cycle after ``smp_valid``. ``corr_sched`` writes the pair sum two cycles after ``pair_valid`` when no pass runs, or else in cycle 255 of the running pass. ``hist_din`` is ``pair_word`` itself, which ``hist_writer`` holds until its next pulse. Samples inside a window are at least 20 converter periods (300 core cycles) apart, longer than a pass, so each pair sum is written before the next sample replaces it.
+``cnv_port`` raises ``smp_valid`` two to four core cycles after the ``cnv_clk`` edge that takes the eighth word, depending on the phase of the two clocks. ``hist_writer`` raises ``pair_valid`` one cycle after ``smp_valid``. ``corr_sched`` writes the pair sum two cycles after ``pair_valid`` when no pass runs, or else in cycle 255 of the running pass. ``hist_din`` is ``pair_word`` itself, which ``hist_writer`` holds until its next pulse. Samples inside a window and during its last lag are at least 20 converter periods (300 core cycles) apart, longer than a pass, so each pair sum is written before the next sample replaces it.
 
 The window logic acts on each history write:
 

@@ -15,6 +15,8 @@ The picture is the routed chip of release 2.5 from the release run `release_2.5`
 
 The clock tree behind the unit gates is back to release 2.2's power: delay cells for early bank gates go behind the gate, the balancing's moves that come out later are taken back, bank gates keep at most eight registers, and a late subtree wider than the band takes a larger driver (runs/clock_tree_power.rst, runs/release_2.5.rst). The lane is release 2.2's, byte for byte (DEF 43f32c67, GDS ff94e669), and the chip holds the copy with the mended fill (GDS 7022f1dc), signed off as the level `lane_mended`. The register map and `VERSION` (0x0306) are unchanged. Release 2.3's ECO stages and patches stay in the tree outside the build and CI (flow/eco.mk, eco/access_error); they run at its commit, 71c809c. The chip's locked testbench and locked workload case read `VERSION` as 0x0206, so sign-off and the lock-step run read copies with release 2.3's checks (tests/bench, tb/README.rst).
 
+Commits after ba0c0a1 change only documents and records. Among them, the interface's 20-period spacing of converter samples now holds until the lag of a window's last sample has ended, as the design already required.
+
 Release 2.4 (7b98695), release 2.3 (71c809c), release 2.2 (3756253), release 2.1 (d1127fd), release 2.0 (099b525), release 1.2 (1686941) and release 1.1 (dd047d9) are rebuilt from their own commits with `make signoff RUN_NAME=NAME` there.
 
 Figures below come from the release run `release_2.5` at commit ba0c0a1; runs/runs.csv lists every run, and runs/ holds a record of each that decided something.
