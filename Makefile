@@ -96,6 +96,7 @@ include flow/checks.mk
 include flow/gating.mk
 include flow/handoff.mk
 include flow/kit_deck.mk
+include flow/unit_size.mk
 
 # pictures of the placed levels, drawn from their DEF
 pictures: runs/pictures/lane_place.png runs/pictures/chip_place.png

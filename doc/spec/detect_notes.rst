@@ -152,7 +152,7 @@ The assertions are compiled only outside synthesis (``SYNTHESIS`` undefined). Th
 Size
 ====
 
-Synthesis at the slow corner with every register kept as written, and with clock gates inferred for registers with an enable:
+Each unit synthesised alone at the slow corner with every register kept as written (``make unit-size``, ``runs/unit_size.txt``), and the detector again with clock gates inferred for groups of four or more registers with an enable:
 
 .. list-table::
    :header-rows: 1
@@ -164,31 +164,31 @@ Synthesis at the slow corner with every register kept as written, and with clock
      - Cells with clock gates
      - Area with clock gates (um2)
    * - ``detector``, 6 lanes
-     - 13,464
-     - 2,220
-     - 212,100
-     - 9,886
-     - 188,300
+     - 14,821
+     - 2,438
+     - 233,900
+     - 12,548
+     - 221,100
    * - ``detector``, 8 lanes
-     - 14,497
-     - 2,368
-     - 228,100
-     - 10,782
-     - 203,000
+     - 22,924
+     - 4,185
+     - 378,000
+     - 18,255
+     - 349,800
    * - ``detector``, 10 lanes
-     - 16,506
-     - 2,692
-     - 259,600
-     - 12,214
-     - 231,300
+     - 36,020
+     - 6,798
+     - 603,800
+     - 26,876
+     - 546,100
    * - ``rpt_port``
-     - 3,299
-     - 743
-     - 60,100
+     - 3,452
+     - 787
+     - 63,900
      -
      -
 
-The registers are mostly storage that the rules demand at the worst case: one entry per lane, the slots for a pass in which every lane holds a new peak, the 205-bit measurement output, the lag memory and the eight queued reports. Registers with an enable cost a multiplexer each unless their clock is gated, which is why clock gating saves a quarter of the cells.
+The registers are mostly storage that the rules demand at the worst case: one entry per lane, the slots for a pass in which every lane holds a new peak, the 205-bit measurement output, the lag memory of eight lags and the eight queued reports, and at eight and ten lanes the copies of the measurement records. Registers with an enable cost a multiplexer each unless their clock is gated, so clock gating saves 15% of the cells at six lanes and 25% at ten.
 
 Unit tests
 ==========

@@ -59,7 +59,6 @@ Open at this commit:
 - A track read cannot be placed in the exact cycle that tracking ends, and no case resets the correlator block in an exact cycle of a lag.
 - The gate count check still finds an enable by evaluating up to ten levels of logic before each register, so a hold that synthesis folds into the data multiplexer is not named as an ungated group. A lost gate fails the check through the floor of gated bits by unit, but a new register group that synthesis leaves on such a hold would not. Its selftest names a gate of the synthesised netlist (`clockgate$_817`), which a change of the RTL can rename.
 - The equivalence proof of the placed chip leaves the 27 spare flops out (their D is tied and they only shift); sign-off's own equivalence check reads them.
-- The detector notes' Size table was not measured again for release 2.5's detector, whose fold and lag memory added 124 registers.
 - The pending list of sign-off takes only rows of its own checks, so the missed power targets stand here and in the release record.
 - The chip's bench runs take about 57 s against sign-off's 40 s note, so gate-level simulation and mutants run slowly.
 
@@ -92,6 +91,8 @@ The test command, which CI runs through `.ci/run`, is:
                                  unit gates held open and in the chip as built
     make own-checks              flat timing across both levels, register clock skew and its selftest, common clock
                                  path of the buses, static IR and DC current, utilization
+    make unit-size               the detector (6, 8 and 10 lanes, without and with clock gates) and the report port
+                                 synthesised alone, cells, registers and area in runs/unit_size.txt
     make mutant-proofs           proofs that two surviving chip mutants change no output (build/ci/mutants)
     make bus-plan pad-list RUN_NAME=NAME   doc/bus_plan.rst and doc/pads.rst from the routed chip
     make handoff RUN_NAME=NAME   GDS, LEF, Liberty, netlists (also with supplies), SPEF and SDC in build/handoff,
