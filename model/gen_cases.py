@@ -3,7 +3,6 @@
 
 import argparse
 import cmath
-import copy
 import math
 import os
 import random
@@ -59,7 +58,8 @@ RPT_RESET_BEFORE = 200
 
 # block resets timed from the return of the last sample of the second ping, measured on the RTL. RST_TRK
 # lands on word 4 of the track report of target 2, and RST_CORR about 1,000 cycles after the track report
-# of target 1, while target 2 is updated.
+# of target 1, while target 2 is updated: in the system testbench's run it fell 580 cycles after target 2's
+# assoc_done and 571 cycles before target 3's association began.
 TRACK_REPORT_RESET = 6265
 TRACK_UPDATE_RESET = 5723
 TRACK_UPDATE_HOLD = 700
@@ -1772,9 +1772,9 @@ def track_report_reset(codes, lanes):
 def track_update_reset(codes, lanes):
     case = Case('track_update_reset', [
         'RST_CORR while the tracker updates a target. One ping starts the tracks of codes 0 to 5 and the',
-        'next updates them. RST_CORR is set about 1,000 cycles after the track report of target 1 and',
-        'cleared 1,000 cycles later. Target 2 is either updated with its whole measurement or coasts,',
-        'so its report has two optional lines, and targets 3 to 5 coast.',
+        'next updates them. RST_CORR is set about 1,000 cycles after the track report of target 1, in',
+        'the update half of target 2, after its association has ended, and cleared about 1,000 cycles later.',
+        'Target 2 is updated with its whole measurement, and targets 3 to 5 coast.',
     ], codes, lanes)
     cut = 2
     base = merano.CORR_EN | merano.TRK_EN
@@ -1788,19 +1788,13 @@ def track_update_reset(codes, lanes):
         case.wait(TRACK_UPDATE_HOLD)
         case.spi_w('CTRL', base)
 
-    # targets after the cut find no arrival, and the cut one is run again as a coast from a copy
+    # targets after the cut find no arrival
     chip = case.chip
-    tracker_before = copy.deepcopy(chip.tracker)
-    found = {}
 
     def associate(target, active, pred, gate):
         if target > cut:
             return 0, (0, 0, 0)
-        found[target] = Chip.associate(chip, target, active, pred, gate)
-        return found[target]
-
-    def coast(target, active, pred, gate):
-        return (0, (0, 0, 0)) if target >= cut else found[target]
+        return Chip.associate(chip, target, active, pred, gate)
 
     scene, _ = tracked_scene(codes, 1812, ranges)
     case.note('second ping, which updates the tracks')
@@ -1815,14 +1809,6 @@ def track_update_reset(codes, lanes):
     flags = [(report.words[0] >> 8) & 0xF for report in updates]
     require(flags == [0x1] * (cut + 1) + [0x2] * (len(ranges) - cut - 1),
             'track_update_reset: second ping flags %s' % flags)
-    coasted = [words for words in tracker_before.run_ping(coast) if words[0] & 0x3F == cut]
-    updated = updates[cut]
-    require(len(coasted) == 1 and coasted[0] != updated.words, 'track_update_reset: no coast of target %d' % cut)
-    index = chip.reports.index(updated)
-    chip.reports[index:index + 1] = [
-        merano.Report(merano.TRACK_MASK | merano.OPTIONAL, updated.words, 'track'),
-        merano.Report(merano.TRACK_MASK | merano.OPTIONAL, coasted[0], 'track'),
-    ]
     return case
 
 
