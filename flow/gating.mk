@@ -7,8 +7,8 @@ GATING_FLOOR := tests/gating/release_2.0_floor.tsv
 GATING_KEPT := $(CHIP)/synth_gating.txt
 GATING_CHECK = timeout 600 python3 flow/clock_gating.py $(addprefix --liberty ,$(GATING_LIBS)) --floor $(GATING_FLOOR) \
 	--kept-enables $(GATING_KEPT) --kept-limit 2
-# the enable group whose gate the selftest takes out, in the SPI registers
-LOST_GATE := clockgate$$_817
+# the unit whose first bank gate the selftest takes out: the SPI registers, whose gated bits equal the floor
+LOST_GATE_UNIT := u_core.u_spi_regs
 
 .PHONY: clock-gating clock-gating-final clock-gating-selftest
 
@@ -34,7 +34,7 @@ clock-gating-selftest: $(CHIP_SYNTH) $(GATING_KEPT)
 		status=$$?; [ $$status = 1 ] || { echo "clock gating selftest: bad.v gave exit $$status, 1 expected"; exit 1; }
 	python3 flow/clock_gating.py --netlist tests/gating/good.v --liberty $(CELL_LIB) --report $(GATING_TESTS)/good.rpt
 	grep -q '^load  *high  *u_core.u_detector  *4 ' $(GATING_TESTS)/bad.rpt
-	python3 tests/gating/lost_gate.py $(CHIP_SYNTH) '$(LOST_GATE)' $(GATING_TESTS)/lost_gate.v
+	python3 tests/gating/lost_gate.py $(CHIP_SYNTH) $(LOST_GATE_UNIT) $(GATING_TESTS)/lost_gate.v
 	$(GATING_CHECK) --netlist $(GATING_TESTS)/lost_gate.v --report $(GATING_TESTS)/lost_gate.rpt; \
 		status=$$?; [ $$status = 1 ] || { echo "clock gating selftest: lost_gate.v gave exit $$status, 1 expected"; exit 1; }
 	grep -q '^FAIL clock gating: .*below the floor: u_core.u_spi_regs bank gate' $(GATING_TESTS)/lost_gate.rpt

@@ -57,7 +57,7 @@ Open at this commit:
 - The cell count is about 1.4 times the 31,000 of the requirements; the locked plan's figure is now 43,000.
 - Four chip mutants survive sign-off's check. Release 2.3's two: the step counter of `serial_mult` held at zero, which `make mutant-proofs` proves changes no output, and the measurement gate's term `meas_active` stuck at 1, which holds the gate open and which no output shows. Release 2.4's: the chip-select synchroniser's output inverted, which the system testbench cannot see and the SPI unit bench fails on (`make mutant-units`). New in release 2.5: the fold's test of an entry that holds the code stuck at 0. A fold that reads such a code writes its word back before the entry's own write-back replaces it, so no output differs, and sign-off's mutants run without assertions; the detector bench's assertion fails on it in the phase that leaves a group out of one lag (`make mutant-units`, in CI). The lane's "first is never reset" is caught by the extra bench `lane_reset_tb`, which does not count at a release (runs/mutants_2.1.rst).
 - A track read cannot be placed in the exact cycle that tracking ends, and no case resets the correlator block in an exact cycle of a lag.
-- The gate count check still finds an enable by evaluating up to ten levels of logic before each register, so a hold that synthesis folds into the data multiplexer is not named as an ungated group. A lost gate fails the check through the floor of gated bits by unit, but a new register group that synthesis leaves on such a hold would not. Its selftest names a gate of the synthesised netlist (`clockgate$_817`), which a change of the RTL can rename.
+- The gate count check still finds an enable by evaluating up to ten levels of logic before each register, so a hold that synthesis folds into the data multiplexer is not named as an ungated group. A lost gate fails the check through the floor of gated bits by unit, but a new register group that synthesis leaves on such a hold would not. Its selftest takes out the first bank gate of the SPI registers, whose gated bits equal the floor, so it relies on that unit keeping no gated bits above it.
 - The equivalence proof of the placed chip leaves the 27 spare flops out (their D is tied and they only shift); sign-off's own equivalence check reads them.
 - The pending list of sign-off takes only rows of its own checks, so the missed power targets stand here and in the release record.
 - The chip's bench runs take about 57 s against sign-off's 40 s note, so gate-level simulation and mutants run slowly.
