@@ -194,9 +194,9 @@ mutant-proofs:
 	@echo "not equal, as it must be: plain and the netlist of masked_fault"
 	python3 tests/mutants/prove.py run $(MUTANT_PROOFS)
 
-# sign-off's surviving mutant of the chip-select synchroniser (u_sync_select's output inverted): the system
-# testbench never holds spi_cs_n low across rst_n, so it arms the SPI side as before there, and the SPI unit
-# bench, which cuts frames with rst_n, must fail on it
+# the surviving mutant of the chip-select synchroniser in release 2.5's sign-off (u_sync_select's output
+# inverted): the SPI unit bench, which cuts frames with rst_n, must fail on it, as the system testbench's
+# resets run does since its frames cut by rst_n end in a whole write (tests/bench/merano_tb.patch)
 MUTANT_UNITS := $(CI)/mutant_units
 .PHONY: mutant-units
 mutant-units: $(MUTANT_UNITS)/spi_arm.failed $(MUTANT_UNITS)/fold_entry.failed
