@@ -94,3 +94,4 @@ chip_r25_b,chip,6,final (sign-off power clocks slack electrical routing),0.092,0
 chip_r25_d,chip,6,final (flow),,,,,,,"chip_r25_b with bank gates of at most 100 um as well (1,047 gates): tree stage 0.285 ns, routed balancing 0.319 ns; not carried on"
 chip_r25_c,chip,6,final (sign-off power clocks slack electrical routing),0.206,0.000,0.078,,,,"chip_r25_b with late subtrees wider than the band sized by their driver (8b45a0c), the release candidate: tree stage 0.280 ns, routed balancing 0.230 and 0.208 ns in two rounds; 1,678 buffers, inverters and delay cells on clock nets; own register skew 0.231 ns; clock network 6.467 mW, workload 69.517 mW; behind the unit gates 389 cells and 2.376 mW"
 release_2.5_ba0c0a1,all,6,final (release sign-off),0.206,0.000,0.078,,0,938511,"the release: make signoff in a fresh clone at ba0c0a1, 2,797 s, every step passed: lane, mended lane and chip SIGNOFF PASS with --release (28, 28 and 31 checks), own checks (register skew 0.231 ns), gate count, four-state, model and unit benches, lock-step run, scan shift, documents, clock power and hand-off; chip final DEF 708b2f77 and GDS 32bbc067, the candidate chip_r25_c byte for byte; power 69.52 mW, clock network 6.47 mW"
+release_2.5.1_27cc908,all,6,final (release sign-off),0.206,0.000,0.078,,0,938511,"make signoff in a fresh clone at 27cc908, 3,115 s, every step passed: lane, mended lane and chip SIGNOFF PASS with --release (28, 28 and 31 checks); release 2.5's chip byte for byte (final DEF 708b2f77, GDS 32bbc067); tests and documents changed: mutants 93.3% and 95% with the resets run's frames cut by rst_n; power 69.52 mW, clock network 6.47 mW"

@@ -4,22 +4,27 @@ MERANO-TRK is a 64-target USBL transponder tracker sold as a standalone chip in 
 
 <img src="runs/pictures/chip_route.png" width="480" alt="routed chip of release 2.5: pad ring, seven SRAMs and six lanes, each framed and named by instance">
 
-The picture is the routed chip of release 2.5 from the release run `release_2.5` at commit ba0c0a1 (runs/release_2.5.rst), with each SRAM and lane framed and named by its instance (`u_hist0` is `u_core.u_hist0.g_macro.u_macro`, `g_lane[0]` is `u_core.g_lane[0].u_lane`). runs/pictures/lane_route.png shows the routed lane.
+The picture is the routed chip of release 2.5 from the release run `release_2.5` at commit ba0c0a1 (runs/release_2.5.rst), which release 2.5.1 keeps byte for byte, with each SRAM and lane framed and named by its instance (`u_hist0` is `u_core.u_hist0.g_macro.u_macro`, `g_lane[0]` is `u_core.g_lane[0].u_lane`). runs/pictures/lane_route.png shows the routed lane.
 
 ## Status
 
-**Release 2.5 is commit ba0c0a1: a new layout of the chip from RTL that mends two faults of the detector and gives back most of the clock power of release 2.4** (one `make signoff RUN_NAME=release_2.5` from a fresh clone with an empty build folder, 2,797 s: **lane, mended lane and chip SIGNOFF PASS with `signoff run --release`**, and every own check passed; CI passed 10 of 10 at 8b45a0c, the design commit of the candidate). The chip's final DEF is 708b2f77 and its GDS 32bbc067, the recorded candidate's byte for byte. The two faults, each with a test that fails before its mend and passes after it (runs/release_2.5.rst):
+**Release 2.5.1 is commit 27cc908: release 2.5's chip, byte for byte, with its documents and tests completed** (one `make signoff RUN_NAME=release_2.5.1` from a fresh clone with an empty build folder, 3,115 s: **lane, mended lane and chip SIGNOFF PASS with `signoff run --release`**, and every own check passed; CI passed 10 of 10 at 27cc908). The committed flow rebuilt release 2.5's layout (chip final DEF 708b2f77, GDS 32bbc067). What changed (runs/release_2.5.1.rst):
+
+- the interface's 20-period spacing of converter samples now holds until the lag of a window's last sample has ended, as the design requires;
+- the system testbench's `resets` run cuts SPI frames with `rst_n` whose edges after the reset form a whole write, so sign-off's mutant check now kills the chip-select synchroniser's inverted output (mutants 93.3% against release 2.5's 90%);
+- the case `track_update_reset` requires target 2's whole update instead of accepting either outcome;
+- the detector notes' Size table was measured again (`make unit-size`), and the gate count selftest picks its lost gate by unit instead of by a name that synthesis gives.
+
+Release 2.5 (commit ba0c0a1) was a new layout of the chip from RTL that mends two faults of the detector and gives back most of the clock power of release 2.4 (`make signoff RUN_NAME=release_2.5`, 2,797 s, every step passed; its chip is the recorded candidate's byte for byte). The two faults, each with a test that fails before its mend and passes after it (runs/release_2.5.rst):
 
 - a declared peak left unmeasured at ten lanes, because its record waited past its own pass's new peak of the same code: at eight and ten lanes each measurement record now keeps its peak's words, read as soon as the port allows;
 - a cross-code flag formed without the lags around the peak, when `GROUPS` had left the code's group out of more than eight lags before its declaration: when a lag leaves codes out, a fold compares their held peaks with the lag maxima before the next lag is stored and keeps a flag that it finds in the code's word 0.
 
 The clock tree behind the unit gates is back to release 2.2's power: delay cells for early bank gates go behind the gate, the balancing's moves that come out later are taken back, bank gates keep at most eight registers, and a late subtree wider than the band takes a larger driver (runs/clock_tree_power.rst, runs/release_2.5.rst). The lane is release 2.2's, byte for byte (DEF 43f32c67, GDS ff94e669), and the chip holds the copy with the mended fill (GDS 7022f1dc), signed off as the level `lane_mended`. The register map and `VERSION` (0x0306) are unchanged. Release 2.3's ECO stages and patches stay in the tree outside the build and CI (flow/eco.mk, eco/access_error); they run at its commit, 71c809c. The chip's locked testbench and locked workload case read `VERSION` as 0x0206, so sign-off and the lock-step run read copies with release 2.3's checks (tests/bench, tb/README.rst).
 
-Commits after ba0c0a1 change only documents and records. Among them, the interface's 20-period spacing of converter samples now holds until the lag of a window's last sample has ended, as the design already required.
+Release 2.5 (ba0c0a1), release 2.4 (7b98695), release 2.3 (71c809c), release 2.2 (3756253), release 2.1 (d1127fd), release 2.0 (099b525), release 1.2 (1686941) and release 1.1 (dd047d9) are rebuilt from their own commits with `make signoff RUN_NAME=NAME` there.
 
-Release 2.4 (7b98695), release 2.3 (71c809c), release 2.2 (3756253), release 2.1 (d1127fd), release 2.0 (099b525), release 1.2 (1686941) and release 1.1 (dd047d9) are rebuilt from their own commits with `make signoff RUN_NAME=NAME` there.
-
-Figures below come from the release run `release_2.5` at commit ba0c0a1; runs/runs.csv lists every run, and runs/ holds a record of each that decided something.
+Figures below come from the release run `release_2.5.1` at commit 27cc908, and apart from the mutants they equal release 2.5's; runs/runs.csv lists every run, and runs/ holds a record of each that decided something.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -42,8 +47,8 @@ Figures below come from the release run `release_2.5` at commit ba0c0a1; runs/ru
 | Seal ring, fill, density | present, density passing | passing | sign-off drc |
 | DRC and LVS | clean | clean at every level by sign-off; the kit's full deck was not run on this GDS (release 2.3's run: 756 recommended pad-rule markers from the pad ring's placement, which release 2.5 keeps) | sign-off drc, lvs |
 | Coverage | 90% lines and branches | 95.3% lines, 91.9% branches; lane 100% | sign-off coverage |
-| Mutants | 85% of all, 70% of control | 90% and 95%; lane 96.7% and 100% | sign-off mutants, `--release` |
-| Sign-off at every level | SIGNOFF PASS | lane, mended lane and chip PASS, all `--release` | runs/release_2.5.rst |
+| Mutants | 85% of all, 70% of control | 93.3% and 95% (release 2.5: 90% and 95%); lane 96.7% and 100% | sign-off mutants, `--release` |
+| Sign-off at every level | SIGNOFF PASS | lane, mended lane and chip PASS, all `--release` | runs/release_2.5.1.rst |
 
 Open at this commit:
 
@@ -55,7 +60,7 @@ Open at this commit:
 - **Host rule.** After `rst_n` rises, the host must keep `spi_cs_n` high for at least 50 ns before its first frame, so that the core sees it high and arms the SPI side (doc/integration.rst).
 - **Common clock path.** The history-to-rotator, rotator-to-lane, lanes-to-detector and detector-to-report buses share 31 to 40% of their launch latency (`make own-checks`, common path); nothing deepened it.
 - The cell count is about 1.4 times the 31,000 of the requirements; the locked plan's figure is now 43,000.
-- Four chip mutants survive sign-off's check. Release 2.3's two: the step counter of `serial_mult` held at zero, which `make mutant-proofs` proves changes no output, and the measurement gate's term `meas_active` stuck at 1, which holds the gate open and which no output shows. Release 2.4's: the chip-select synchroniser's output inverted, which the system testbench cannot see and the SPI unit bench fails on (`make mutant-units`). New in release 2.5: the fold's test of an entry that holds the code stuck at 0. A fold that reads such a code writes its word back before the entry's own write-back replaces it, so no output differs, and sign-off's mutants run without assertions; the detector bench's assertion fails on it in the phase that leaves a group out of one lag (`make mutant-units`, in CI). The lane's "first is never reset" is caught by the extra bench `lane_reset_tb`, which does not count at a release (runs/mutants_2.1.rst).
+- Three chip mutants survive sign-off's check. Release 2.3's two: the step counter of `serial_mult` held at zero, which `make mutant-proofs` proves changes no output, and the measurement gate's term `meas_active` stuck at 1, which holds the gate open and which no output shows. Release 2.4's survivor, the chip-select synchroniser's output inverted, is killed since release 2.5.1 by the `resets` run's frames cut by `rst_n`, and the SPI unit bench fails on it as well (`make mutant-units`). New in release 2.5: the fold's test of an entry that holds the code stuck at 0. A fold that reads such a code writes its word back before the entry's own write-back replaces it, so no output differs, and sign-off's mutants run without assertions; the detector bench's assertion fails on it in the phase that leaves a group out of one lag (`make mutant-units`, in CI). The lane's "first is never reset" is caught by the extra bench `lane_reset_tb`, which does not count at a release (runs/mutants_2.1.rst).
 - A track read cannot be placed in the exact cycle that tracking ends, and no case resets the correlator block in an exact cycle of a lag.
 - The gate count check still finds an enable by evaluating up to ten levels of logic before each register, so a hold that synthesis folds into the data multiplexer is not named as an ungated group. A lost gate fails the check through the floor of gated bits by unit, but a new register group that synthesis leaves on such a hold would not. Its selftest takes out the first bank gate of the SPI registers, whose gated bits equal the floor, so it relies on that unit keeping no gated bits above it.
 - The equivalence proof of the placed chip leaves the 27 spare flops out (their D is tied and they only shift); sign-off's own equivalence check reads them.
@@ -72,7 +77,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-`make ci` took 1,453 s by the sum of its parts in a fresh clone at 8b45a0c, the design commit of release 2.5, with an empty HOME (10 parts passed), while the candidate's sign-off ran beside it. It checks the case files against the model, runs the unit testbenches (the five gate enable benches and the detector bench at six, eight and ten lanes among them) and the four-state reset check, runs the lock-step run of every case and of the testbench's runs `resets`, `spi` and `random_start` and the fault runs of the lock-step run, the gate benches, and the SPI unit bench and the detector bench on two surviving mutants, runs `signoff run --only lock,design,bench,coverage,mutants` on the lane and the chip side by side, builds both levels through placement with their stage and floorplan checks, counts gated and ungated registers of the synthesised chip against release 2.0's floor (and sees that check fail on a bad bank, a lost gate and three kept enable bits), shifts every scan chain, runs early sign-off on each placed level and proves the placed netlists equal to the RTL. Other targets:
+`make ci` took 1,111 s by the sum of its parts in a fresh clone at 27cc908, release 2.5.1, with an empty HOME (10 parts passed), while the kit's DRC deck ran beside it. It checks the case files against the model, runs the unit testbenches (the five gate enable benches and the detector bench at six, eight and ten lanes among them) and the four-state reset check, runs the lock-step run of every case and of the testbench's runs `resets`, `spi` and `random_start` and the fault runs of the lock-step run, the gate benches, and the SPI unit bench and the detector bench on two surviving mutants, runs `signoff run --only lock,design,bench,coverage,mutants` on the lane and the chip side by side, builds both levels through placement with their stage and floorplan checks, counts gated and ungated registers of the synthesised chip against release 2.0's floor (and sees that check fail on a bad bank, a lost gate and three kept enable bits), shifts every scan chain, runs early sign-off on each placed level and proves the placed netlists equal to the RTL. Other targets:
 
     make lane chip               both levels through placement (LANES=6 by default)
     make lane-final chip-final   both levels routed, with GDS, seal ring, fill, the mended lane GDS and pictures
