@@ -69,6 +69,11 @@ SKIP_FIRST = 150
 SKIP_SPACING = 280
 SKIP_MARGIN = 60
 
+# while a lag runs the history takes one sample a pass, at the pass's end, so two samples after the lag's own
+# are at least a pass apart, with a margin for the phase of the two clocks
+PASS_CYCLES = 256
+PASS_MARGIN = 8
+
 # a reply's first chip starts this many samples before the lag of its peak
 PEAK_OFFSET = WINDOW_SPAN + 1
 
@@ -327,6 +332,10 @@ class Case:
         else:
             earliest = self.last_frame + gap
         frame = max(earliest, self.cycles)
+        # the window's last lag runs on after the window, so this holds for the samples after it as well
+        if self.lag_started is not None and self.last_frame is not None and self.last_frame > self.lag_started:
+            require(frame >= self.lag_started + self.lag_length or frame - self.last_frame >= PASS_CYCLES + PASS_MARGIN,
+                    '%s: two samples %d cycles apart within one pass of a running lag' % (self.name, frame - self.last_frame))
         self.cycles = frame + SAMPLE_CYCLES
         self.last_frame = frame
 

@@ -194,6 +194,27 @@ def test_write_in_tracking_checks_free_targets():
     assert chip.order_conflicts == [2]
 
 
+def test_case_generator_refuses_two_samples_in_one_pass():
+    import gen_cases
+    words = [0] * 8
+
+    def running_lag(gap):
+        case = gen_cases.Case('pass_check', [], gen_cases.make_codes(), 6)
+        case.lag_started = 1000
+        case.lag_length = case.lag_cycles()
+        case.last_frame = 1280
+        case.cycles = 1280
+        case.smp(gap, words)
+
+    try:
+        running_lag(200)
+    except gen_cases.CaseError as error:
+        assert 'within one pass of a running lag' in str(error)
+    else:
+        raise AssertionError('the case generator took two samples 200 cycles apart in a running lag')
+    running_lag(280)
+
+
 if __name__ == '__main__':
     for name, function in sorted(globals().items()):
         if name.startswith('test_'):

@@ -68,5 +68,5 @@ Failed or unchecked
 
 - Release 2.5's power misses stand: the clock network draws 6.47 mW against 6.42 and 6.31 mW, and the workload 69.52 mW against 69.34 and 69.18 mW.
 - Three chip mutants survive sign-off's check: ``serial_mult``'s step counter held at zero, ``meas_active`` stuck at 1, and the fold's test of an entry that holds the code stuck at 0 (control). Each is described in the README.
-- The sample times were probed by a script run once, not by a committed check, and the model does not check the interface's spacing rules on the cases that it writes.
+- At the release the sample times were probed by a script run once. After it, the case generator refuses a sample within a pass of the previous one while a lag runs (``test_model.py`` sees it refuse two samples 200 cycles apart), and every case still matches its committed files. The interface's 20-period spacing itself is not checked, since the cases break it on purpose where the design takes the samples.
 - The new ``resets`` frames and ``track_update_reset`` depend on measured timing: the reset lands at a fixed time in the frame, and ``RST_CORR`` lands between target 2's association and target 3's.
