@@ -61,7 +61,21 @@ One ``make signoff RUN_NAME=release_2.5.1`` in a fresh clone at 27cc908 with an 
 
 Sign-off reads what release 2.5's did: func setup +0.206 ns and hold +0.078 ns, shift setup +13.325 ns and hold +0.078 ns, power 69.52 mW with 6.47 mW in the clock network, coverage 95.3% of lines and 91.9% of branches, and 44,868 cells at synthesis. Only the mutants differ, at 93.3% and 95%. The bench runs took 57 s against sign-off's note of 40 s.
 
-CI passed 10 of 10 in a fresh clone at 27cc908 with an empty HOME, in 1,111 s by its parts.
+CI passed 10 of 10 in a fresh clone at 27cc908 with an empty HOME, in 1,111 s by its parts, and again at 2556235, the generator's check added after the release, in 1,039 s.
+
+Kit DRC by hand
+===============
+
+The kit's full deck ran by hand on release 2.5's GDS (32bbc067, which this release keeps byte for byte), its tables side by side (``make kit-deck``, 4, 1 and 3 threads), while the release run and CI ran beside it:
+
+.. code-block:: text
+
+   table    seconds  exit  markers  rules
+   main        3410     0      780  Pad.fR 748 (M2 419, M3 61, M4 61, M5 61, TM1 61, TM2 85), metal1_pin_Offgrid 32
+   density      687     0        0
+   extra       8839     0      584  Pad.kR 576, Pad.d1R 8
+
+The counts by rule and by cell equal those on release 2.3's GDS. All 748 ``Pad.fR`` markers lie in the top cell within 147 um of the die's edge, where each bond pad abuts its pad cell; the core starts 340 um in. ``Pad.d1R`` lies in the bond pad cell, ``Pad.kR`` in the bond pad's own drawing and ``metal1_pin_Offgrid`` in the SRAMs' ``RM_IHPSG13_1P_BLDRV``. The deck found no fill or density marker, and none in the project's wiring. The recommended pad rules stay, since moving the bond pads changes the base layers. Nothing is waived.
 
 Failed or unchecked
 ===================
