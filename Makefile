@@ -171,7 +171,7 @@ ci:
 # the compare fails on a copy that differs
 include tests/verification.mk
 .PHONY: ci-lockstep
-ci-lockstep: lockstep lockstep-faults gate-units-faults mutant-units
+ci-lockstep: lockstep lockstep-faults gate-units-faults mutant-units wide-system
 
 # reference model
 ci-model: bench-copy

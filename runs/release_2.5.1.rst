@@ -77,6 +77,14 @@ The kit's full deck ran by hand on release 2.5's GDS (32bbc067, which this relea
 
 The counts by rule and by cell equal those on release 2.3's GDS. All 748 ``Pad.fR`` markers lie in the top cell within 147 um of the die's edge, where each bond pad abuts its pad cell; the core starts 340 um in. ``Pad.d1R`` lies in the bond pad cell, ``Pad.kR`` in the bond pad's own drawing and ``metal1_pin_Offgrid`` in the SRAMs' ``RM_IHPSG13_1P_BLDRV``. The deck found no fill or density marker, and none in the project's wiring. The recommended pad rules stay, since moving the bond pads changes the base layers. Nothing is waived.
 
+After the release
+=================
+
+These commits change checks, not the chip, and CI ran them as noted in the README:
+
+- The case generator refuses a sample within a pass of the previous one while a lag runs (see the last section).
+- ``make wide-system`` (in CI) runs the system testbench's twelve runs on the RTL built with eight and with ten lanes, from the cases that the model writes for each width. ``code_en_lanes`` at both widths and ``crosscode_groups`` at ten are left out, because the generator stops on their own purpose checks, which are written for six lanes (at eight lanes ``code_en_lanes`` finds codes 0, 10, 18 and 19 declared twice; at ten lanes ``crosscode_groups`` finds code 21 undeclared). Every run passed at both widths. The runner failed, as it must, on a copy of the eight-lane cases with one compared word of ``r1_bins`` changed (``1 misses in run r1_bins,r3_crosscode``).
+
 Failed or unchecked
 ===================
 

@@ -231,3 +231,42 @@ $(MUTANT_UNITS)/fold_entry.failed: $(UNIT_SOURCES)
 	! timeout $(BENCH_TIMEOUT) $(MUTANT_UNITS)/fold_entry/obj/Vtb +verilator+seed+$(CI_SEED) > $(MUTANT_UNITS)/fold_entry/run.log 2>&1
 	grep -q 'fold read word 0 of code .* while an entry holds it' $(MUTANT_UNITS)/fold_entry/run.log
 	@echo "mutant units: the detector bench fails on the fold that reads a code held in an entry"
+
+# the system testbench at eight and ten lanes: the chip's RTL with LANES set in a copy of its top, and the
+# cases that the model writes for that width, in the runs that sign-off makes at six lanes. code_en_lanes, and
+# crosscode_groups at ten lanes, check their own purpose for six lanes and are left out
+WIDE := $(CI)/wide
+comma := ,
+WIDE_WIDTHS := 8 10
+WIDE_SKIP_8 := code_en_lanes
+WIDE_SKIP_10 := code_en_lanes,crosscode_groups
+WIDE_SOURCES := $(wildcard rtl/*.v tests/models/*.v tb/*.sv) $(BENCH_COPY) rtl/files.f tests/models/models.f
+.PHONY: wide-system
+.SECONDARY: $(foreach width,$(WIDE_WIDTHS),$(WIDE)/$(width)/obj/Vmerano_tb $(WIDE)/$(width)/files.f $(WIDE)/$(width)/cases/.written)
+wide-system: $(foreach width,$(WIDE_WIDTHS),$(WIDE)/$(width).passed)
+
+$(WIDE)/%/files.f: rtl/files.f rtl/merano_chip.v
+	mkdir -p $(@D)
+	sed 's/^    parameter LANES = 6,$$/    parameter LANES = $*,/' rtl/merano_chip.v > $(@D)/merano_chip.v
+	grep -q '^    parameter LANES = $*,$$' $(@D)/merano_chip.v
+	sed 's|^rtl/merano_chip.v$$|$(@D)/merano_chip.v|' rtl/files.f > $@
+	grep -q '^$(@D)/merano_chip.v$$' $@
+
+$(WIDE)/%/obj/Vmerano_tb: $(WIDE)/%/files.f $(WIDE_SOURCES)
+	$(VERILATE) -f tests/models/models.f -f $< tb/spi_master.sv tb/converter_driver.sv tb/report_monitor.sv \
+		tb/correlator_model.sv $(BENCH_COPY) --top-module merano_tb -Mdir $(@D) > $(WIDE)/$*/build.log 2>&1 \
+		|| { tail -n 30 $(WIDE)/$*/build.log; false; }
+
+$(WIDE)/%/cases/.written: $(wildcard model/*.py) $(wildcard tests/cases/*.stim)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	python3 model/gen_cases.py --lanes $* --out $(@D) \
+		$(filter-out $(subst $(comma), ,$(WIDE_SKIP_$*)),$(patsubst tests/cases/%.stim,%,$(wildcard tests/cases/*.stim))) \
+		> $(WIDE)/$*/cases.log 2>&1 || { tail -n 20 $(WIDE)/$*/cases.log; false; }
+	touch $@
+
+$(WIDE)/%.passed: $(WIDE)/%/obj/Vmerano_tb $(WIDE)/%/cases/.written tests/wide/run_wide.py design.json
+	rm -f $@
+	python3 tests/wide/run_wide.py --binary $< --cases $(WIDE)/$*/cases --skip '$(WIDE_SKIP_$*)' --out $(WIDE)/$* \
+		--seed $(CI_SEED) --timeout $(BENCH_TIMEOUT) | tee $(WIDE)/$*.txt
+	touch $@

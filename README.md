@@ -55,7 +55,7 @@ Open at this commit:
 - **Power.** The clock network draws 6.47 mW against the bound of 6.42 mW set for this release (release 2.3's 6.38 mW plus 0.04 mW for the gates and leaves that release 2.4 added) and release 2.2's target of under 6.31 mW, and the workload 69.52 mW against 69.34 and 69.18 mW. Behind the unit gates the tree is back to release 2.2's 2.38 mW, but the 287 more bank gates that keep the history writer's and the converter port's registers in the band draw 0.21 mW, and outside the clock network the chip draws 63.05 mW against release 2.3's 62.92 mW (runs/clock_power.txt, runs/release_2.5.rst). The buffer target is met (1,678 against at most 1,751).
 - **Kit DRC by hand.** The kit's full deck on release 2.5's GDS (32bbc067, which release 2.5.1 keeps; `make kit-deck`, tables side by side, 8,839 s) found 1,364 markers, by rule and by cell the same as on release 2.3's GDS. 756 are recommended pad rules where each bond pad abuts its pad cell, which the pad ring's placement makes: 748 `Pad.fR`, all within 147 um of the die's edge, and 8 `Pad.d1R`. 608 lie inside the kit's own cells: 576 `Pad.kR` in the bond pad and 32 `metal1_pin_Offgrid` in the SRAMs' bit-line driver. The deck found no fill or density marker. None is waived (runs/release_2.5.1.rst).
 - **The lane's own fill** keeps 0.42 um inside the layout's extent, not the outline. The chip holds the mended copy (build/lane_mended), and the lane's fill script is left as it is so that the lane keeps release 2.2's bytes.
-- **The fault tests' limits.** The ten-lane tests run in the detector's unit bench, with `meas_assoc`'s association inputs tied off, since the chip is built with six lanes; the eight-lane margin of the head-read queue (38 cycles) was measured on the bench's burst, not proved, and eight lanes now keep copies instead. The SPI fault of release 2.4 is tested in the SPI unit bench and in the system testbench's `resets` run, whose frames cut by `rst_n` end in a whole write (added after release 2.5's sign-off run). The close-out sweep can still fill the measurement queue and set `MEAS_OVERFLOW`, because it declares a code every 5 cycles.
+- **The fault tests' limits.** The ten-lane burst tests run in the detector's unit bench, with `meas_assoc`'s association inputs tied off, since the chip is built with six lanes. The system testbench's twelve runs also run on the RTL at eight and ten lanes with the cases that the model writes for those widths (`make wide-system`, in CI), but `code_en_lanes`, and `crosscode_groups` at ten lanes, are left out there, since their own purpose checks are written for six lanes, and no case reaches the ten-lane measurement burst; the eight-lane margin of the head-read queue (38 cycles) was measured on the bench's burst, not proved, and eight lanes now keep copies instead. The SPI fault of release 2.4 is tested in the SPI unit bench and in the system testbench's `resets` run, whose frames cut by `rst_n` end in a whole write (added after release 2.5's sign-off run). The close-out sweep can still fill the measurement queue and set `MEAS_OVERFLOW`, because it declares a code every 5 cycles.
 - **The fold's deadline** rests on a measured margin: the longest fold (every group but the first left out, all of their codes holding a peak) took 459 cycles against 768 to the next lag's store, and a simulation assertion checks it in every run. No proof bounds it under every pattern of passes.
 - **Host rule.** After `rst_n` rises, the host must keep `spi_cs_n` high for at least 50 ns before its first frame, so that the core sees it high and arms the SPI side (doc/integration.rst).
 - **Common clock path.** The history-to-rotator, rotator-to-lane, lanes-to-detector and detector-to-report buses share 31 to 40% of their launch latency (`make own-checks`, common path); nothing deepened it.
@@ -77,7 +77,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-`make ci` took 1,039 s by the sum of its parts in a fresh clone at 2556235, the last commit that changes a check, with an empty HOME (10 parts passed), while the kit's DRC deck ran beside it; at 27cc908, release 2.5.1, it took 1,111 s. It checks the case files against the model, runs the unit testbenches (the five gate enable benches and the detector bench at six, eight and ten lanes among them) and the four-state reset check, runs the lock-step run of every case and of the testbench's runs `resets`, `spi` and `random_start` and the fault runs of the lock-step run, the gate benches, and the SPI unit bench and the detector bench on two surviving mutants, runs `signoff run --only lock,design,bench,coverage,mutants` on the lane and the chip side by side, builds both levels through placement with their stage and floorplan checks, counts gated and ungated registers of the synthesised chip against release 2.0's floor (and sees that check fail on a bad bank, a lost gate and three kept enable bits), shifts every scan chain, runs early sign-off on each placed level and proves the placed netlists equal to the RTL. Other targets:
+`make ci` took 1,039 s by the sum of its parts in a fresh clone at 2556235, the last commit that changes a check, with an empty HOME (10 parts passed), while the kit's DRC deck ran beside it; at 27cc908, release 2.5.1, it took 1,111 s. It checks the case files against the model, runs the unit testbenches (the five gate enable benches and the detector bench at six, eight and ten lanes among them) and the four-state reset check, runs the lock-step run of every case and of the testbench's runs `resets`, `spi` and `random_start` and the fault runs of the lock-step run, the gate benches, and the SPI unit bench and the detector bench on two surviving mutants, runs the system testbench's runs on the RTL at eight and ten lanes with cases written for those widths, runs `signoff run --only lock,design,bench,coverage,mutants` on the lane and the chip side by side, builds both levels through placement with their stage and floorplan checks, counts gated and ungated registers of the synthesised chip against release 2.0's floor (and sees that check fail on a bad bank, a lost gate and three kept enable bits), shifts every scan chain, runs early sign-off on each placed level and proves the placed netlists equal to the RTL. Other targets:
 
     make lane chip               both levels through placement (LANES=6 by default)
     make lane-final chip-final   both levels routed, with GDS, seal ring, fill, the mended lane GDS and pictures
@@ -98,6 +98,8 @@ The test command, which CI runs through `.ci/run`, is:
                                  path of the buses, static IR and DC current, utilization
     make unit-size               the detector (6, 8 and 10 lanes, without and with clock gates) and the report port
                                  synthesised alone, cells, registers and area in runs/unit_size.txt
+    make wide-system             the system testbench's runs on the RTL at eight and ten lanes, with the cases that the
+                                 model writes for each width (build/ci/wide)
     make mutant-proofs           proofs that two surviving chip mutants change no output (build/ci/mutants)
     make bus-plan pad-list RUN_NAME=NAME   doc/bus_plan.rst and doc/pads.rst from the routed chip
     make handoff RUN_NAME=NAME   GDS, LEF, Liberty, netlists (also with supplies), SPEF and SDC in build/handoff,
