@@ -55,7 +55,7 @@ Open at this commit:
 - **Power.** The clock network draws 6.47 mW against the bound of 6.42 mW set for this release (release 2.3's 6.38 mW plus 0.04 mW for the gates and leaves that release 2.4 added) and release 2.2's target of under 6.31 mW, and the workload 69.52 mW against 69.34 and 69.18 mW. Behind the unit gates the tree is back to release 2.2's 2.38 mW, but the 287 more bank gates that keep the history writer's and the converter port's registers in the band draw 0.21 mW, and outside the clock network the chip draws 63.05 mW against release 2.3's 62.92 mW (runs/clock_power.txt, runs/release_2.5.rst). The buffer target is met (1,678 against at most 1,751).
 - **Kit DRC by hand.** The kit's full deck on release 2.5's GDS (32bbc067, which release 2.5.1 keeps; `make kit-deck`, tables side by side, 8,839 s) found 1,364 markers, by rule and by cell the same as on release 2.3's GDS. 756 are recommended pad rules where each bond pad abuts its pad cell, which the pad ring's placement makes: 748 `Pad.fR`, all within 147 um of the die's edge, and 8 `Pad.d1R`. 608 lie inside the kit's own cells: 576 `Pad.kR` in the bond pad and 32 `metal1_pin_Offgrid` in the SRAMs' bit-line driver. The deck found no fill or density marker. None is waived (runs/release_2.5.1.rst).
 - **The lane's own fill** keeps 0.42 um inside the layout's extent, not the outline. The chip holds the mended copy (build/lane_mended), and the lane's fill script is left as it is so that the lane keeps release 2.2's bytes.
-- **The fault tests' limits.** The ten-lane burst tests run in the detector's unit bench, with `meas_assoc`'s association inputs tied off, since the chip is built with six lanes. The system testbench's twelve runs also run on the RTL at eight and ten lanes with the cases that the model writes for those widths (`make wide-system`, in CI), but `code_en_lanes`, and `crosscode_groups` at ten lanes, are left out there, since their own purpose checks are written for six lanes, and no case reaches the ten-lane measurement burst; the eight-lane margin of the head-read queue (38 cycles) was measured on the bench's burst, not proved, and eight lanes now keep copies instead. The SPI fault of release 2.4 is tested in the SPI unit bench and in the system testbench's `resets` run, whose frames cut by `rst_n` end in a whole write (added after release 2.5's sign-off run). The close-out sweep can still fill the measurement queue and set `MEAS_OVERFLOW`, because it declares a code every 5 cycles.
+- **The fault tests' limits.** The ten-lane burst tests run in the detector's unit bench, with `meas_assoc`'s association inputs tied off, since the chip is built with six lanes. The system testbench's twelve runs also run on the RTL at eight and ten lanes with the cases that the model writes for those widths (`make wide-system`, in CI), but `code_en_lanes`, and `crosscode_groups` at ten lanes, are left out there, since their own purpose checks are written for six lanes, and the burst of the ten-lane fault is built only in the unit bench; the eight-lane margin of the head-read queue (38 cycles) was measured on the bench's burst, not proved, and eight lanes now keep copies instead. The SPI fault of release 2.4 is tested in the SPI unit bench and in the system testbench's `resets` run, whose frames cut by `rst_n` end in a whole write (added after release 2.5's sign-off run). The close-out sweep can still fill the measurement queue and set `MEAS_OVERFLOW`, because it declares a code every 5 cycles.
 - **The fold's deadline** rests on a measured margin: the longest fold (every group but the first left out, all of their codes holding a peak) took 459 cycles against 768 to the next lag's store, and a simulation assertion checks it in every run. No proof bounds it under every pattern of passes.
 - **Host rule.** After `rst_n` rises, the host must keep `spi_cs_n` high for at least 50 ns before its first frame, so that the core sees it high and arms the SPI side (doc/integration.rst).
 - **Common clock path.** The history-to-rotator, rotator-to-lane, lanes-to-detector and detector-to-report buses share 31 to 40% of their launch latency (`make own-checks`, common path); nothing deepened it.
