@@ -61,7 +61,7 @@ One ``make signoff RUN_NAME=release_2.5.1`` in a fresh clone at 27cc908 with an 
 
 Sign-off reads what release 2.5's did: func setup +0.206 ns and hold +0.078 ns, shift setup +13.325 ns and hold +0.078 ns, power 69.52 mW with 6.47 mW in the clock network, coverage 95.3% of lines and 91.9% of branches, and 44,868 cells at synthesis. Only the mutants differ, at 93.3% and 95%. The bench runs took 57 s against sign-off's note of 40 s.
 
-CI passed 10 of 10 in a fresh clone at 27cc908 with an empty HOME, in 1,111 s by its parts, and again at 2556235, the generator's check added after the release, in 1,039 s.
+CI passed 10 of 10 in a fresh clone at 27cc908 with an empty HOME, in 1,111 s by its parts, again at 2556235, with the generator's check added after the release, in 1,039 s, and at 44e13bb, with the runs at eight and ten lanes, in 1,355 s.
 
 Kit DRC by hand
 ===============

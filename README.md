@@ -77,7 +77,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-`make ci` took 1,039 s by the sum of its parts in a fresh clone at 2556235, the last commit that changes a check, with an empty HOME (10 parts passed), while the kit's DRC deck ran beside it; at 27cc908, release 2.5.1, it took 1,111 s. It checks the case files against the model, runs the unit testbenches (the five gate enable benches and the detector bench at six, eight and ten lanes among them) and the four-state reset check, runs the lock-step run of every case and of the testbench's runs `resets`, `spi` and `random_start` and the fault runs of the lock-step run, the gate benches, and the SPI unit bench and the detector bench on two surviving mutants, runs the system testbench's runs on the RTL at eight and ten lanes with cases written for those widths, runs `signoff run --only lock,design,bench,coverage,mutants` on the lane and the chip side by side, builds both levels through placement with their stage and floorplan checks, counts gated and ungated registers of the synthesised chip against release 2.0's floor (and sees that check fail on a bad bank, a lost gate and three kept enable bits), shifts every scan chain, runs early sign-off on each placed level and proves the placed netlists equal to the RTL. Other targets:
+`make ci` took 1,355 s by the sum of its parts in a fresh clone at 44e13bb, the last commit that changes a check, with an empty HOME (10 parts passed); at 27cc908, release 2.5.1, it took 1,111 s. It checks the case files against the model, runs the unit testbenches (the five gate enable benches and the detector bench at six, eight and ten lanes among them) and the four-state reset check, runs the lock-step run of every case and of the testbench's runs `resets`, `spi` and `random_start` and the fault runs of the lock-step run, the gate benches, and the SPI unit bench and the detector bench on two surviving mutants, runs the system testbench's runs on the RTL at eight and ten lanes with cases written for those widths, runs `signoff run --only lock,design,bench,coverage,mutants` on the lane and the chip side by side, builds both levels through placement with their stage and floorplan checks, counts gated and ungated registers of the synthesised chip against release 2.0's floor (and sees that check fail on a bad bank, a lost gate and three kept enable bits), shifts every scan chain, runs early sign-off on each placed level and proves the placed netlists equal to the RTL. Other targets:
 
     make lane chip               both levels through placement (LANES=6 by default)
     make lane-final chip-final   both levels routed, with GDS, seal ring, fill, the mended lane GDS and pictures
