@@ -16,7 +16,7 @@ HOLD_CORNER := fast_1p32V_m40C
 SESSION_LIMIT := 1800
 IO_LEF = $(PLATFORM)/lef/sg13g2_io.lef $(PLATFORM)/lef/bondpad_70x70.lef
 
-.PHONY: bus-plan pad-list handoff release-reports clock-power clock-power-selftest run-name signoff
+.PHONY: bus-plan pad-list handoff release-reports clock-power clock-power-selftest unit-power unit-power-selftest run-name signoff
 
 # the documents name the run that made their figures
 run-name:
@@ -61,6 +61,29 @@ clock-power: run-name
 		python3 flow/clock_power_split.py $(CHIP_SIGNOFF)/power $(DOCS)/clock_levels.tsv --report $(CHIP_SIGNOFF)/report.json; \
 	} > $(CLOCK_POWER_OUT).part && mv $(CLOCK_POWER_OUT).part $(CLOCK_POWER_OUT)
 	cat $(CLOCK_POWER_OUT)
+
+# sign-off's power by unit of the RTL's hierarchy (registers, other cells, bank gates with the cells behind them,
+# other clock cells), beside release 2.3's split (runs/unit_power_2.3.json, written by the same script from that
+# release's sign-off run); it fails where an instance has no power row or the rows do not add up
+UNIT_POWER_OUT ?= runs/unit_power.txt
+UNIT_POWER_BASE ?= runs/unit_power_2.3.json
+STD_LIBERTY_TYP = $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+unit-power: run-name
+	mkdir -p $(DOCS)
+	{ echo "# sign-off power by unit, run $(RUN_NAME) at commit $(RUN_COMMIT), beside release 2.3, written by make unit-power"; \
+		python3 flow/unit_power.py $(CHIP_SIGNOFF)/layout/final.v $(CHIP_SIGNOFF)/power --liberty $(STD_LIBERTY_TYP) \
+			--json $(DOCS)/unit_power.json --against $(UNIT_POWER_BASE) --against-label "release 2.3"; \
+	} > $(UNIT_POWER_OUT).part && mv $(UNIT_POWER_OUT).part $(UNIT_POWER_OUT)
+	cat $(UNIT_POWER_OUT)
+
+# the split is seen to fail on a power list that lacks one instance of the netlist
+unit-power-selftest: unit-power
+	mkdir -p $(DOCS)/unit_power_bad
+	cp $(CHIP_SIGNOFF)/power/clocks.log $(DOCS)/unit_power_bad/
+	grep -v '^u_core.u_spi_regs.irq_q' $(CHIP_SIGNOFF)/power/instances.tsv > $(DOCS)/unit_power_bad/instances.tsv
+	! python3 flow/unit_power.py $(CHIP_SIGNOFF)/layout/final.v $(DOCS)/unit_power_bad --liberty $(STD_LIBERTY_TYP) \
+		> $(DOCS)/unit_power_selftest.log 2>&1
+	grep -q 'instances without a power row' $(DOCS)/unit_power_selftest.log
 
 # the split is seen to fail on a level list that names a cell outside sign-off's clock group
 clock-power-selftest: clock-power
@@ -221,6 +244,7 @@ signoff: run-name
 	$(call release_step,pad-list,$(release_make) $(RELEASE_VIEWS) pad-list)
 	$(call release_step,release-reports,$(release_make) $(RELEASE_VIEWS) release-reports)
 	$(call release_step,clock-power,$(release_make) $(RELEASE_VIEWS) clock-power clock-power-selftest)
+	$(call release_step,unit-power,$(release_make) $(RELEASE_VIEWS) unit-power unit-power-selftest)
 	$(call release_step,handoff,$(release_make) $(RELEASE_VIEWS) handoff)
 	@awk '!/^#/ { total += $$2 } END { printf "%-16s %7d s\n", "total", total }' $(RELEASE)/times.txt >> $(RELEASE)/times.txt
 	@cat $(RELEASE)/times.txt
