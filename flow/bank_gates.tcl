@@ -6,6 +6,7 @@
 # output the tree builder buffers later. A part never has fewer registers than the four-bit minimum, since a
 # split of more than bank_gate_bits registers leaves at least half of them on each side, and a split by span
 # is made only where both sides keep that minimum. Groups that synthesis gated with fewer registers are listed. The gates that are left without registers are removed.
+# Units named in bank_gate_unit_bits take their own register limit in place of bank_gate_bits.
 # Writes the gate count and the fanout distribution to the log and to $results/bank_gates.rpt.
 
 set block [ord::get_db_block]
@@ -55,13 +56,13 @@ proc sinks_of {gate} {
 }
 
 # split a list of sinks by place until each part keeps to the limits
-proc split_sinks {sinks} {
+proc split_sinks {sinks bits} {
     set count [llength $sinks]
     set xs [lmap sink $sinks {lindex $sink 1}]
     set ys [lmap sink $sinks {lindex $sink 2}]
     set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($::dbu)}]
     set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
-    set too_many [expr {$count > $::bank_gate_bits}]
+    set too_many [expr {$count > $bits}]
     set too_wide [expr {max($width, $height) > $::bank_gate_span && $count >= 2 * $::bank_gate_min_bits}]
     if {!$too_many && !$too_wide} {
         return [list $sinks]
@@ -69,7 +70,7 @@ proc split_sinks {sinks} {
     set index [expr {$width >= $height ? 1 : 2}]
     set sorted [lsort -integer -index $index $sinks]
     set half [expr {$count / 2}]
-    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]]] [split_sinks [lrange $sorted $half end]]]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $bits] [split_sinks [lrange $sorted $half end] $bits]]
 }
 
 set parts_all {}
@@ -82,7 +83,17 @@ foreach key [dict keys $groups] {
     foreach gate $gates {
         set sinks [concat $sinks [sinks_of $gate]]
     }
-    set parts [split_sinks $sinks]
+    # the register limit of the group's unit, by the name of its first register
+    set bits $bank_gate_bits
+    if {[info exists bank_gate_unit_bits]} {
+        set first [[[lindex $sinks 0 0] getInst] getName]
+        dict for {unit unit_bits} $bank_gate_unit_bits {
+            if {[string match $unit* $first]} {
+                set bits $unit_bits
+            }
+        }
+    }
+    set parts [split_sinks $sinks $bits]
     # a group split by span into more parts than synthesis gave it gates gets copies of its first gate
     set copy 0
     while {[llength $gates] < [llength $parts]} {

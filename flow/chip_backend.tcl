@@ -23,6 +23,8 @@ set balance_band 0.14
 set balance_late 0.03
 set balance_rounds 6
 set balance_reach 400.0
+# an early bank gate moves to a later tree net of its domain before it takes a delay cell
+set balance_early_moves 1
 set balance_wire_delay 0.0002
 set balance_delay_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_balance flow/chip_clocks.tcl

@@ -52,10 +52,13 @@ set lane_gap 14.40
 set lane_above_history 40.0
 set detector_channel 80.0
 
-# bank clock gates by enable group: at most 8 registers and 200 um a gate, at least the four-bit minimum. A gate
-# of more registers needs leaf buffers behind the weak gate cell, and that level lay late where the balancing
-# could not speed it up
-set bank_gate_bits 8
+# bank clock gates by enable group: at most 16 registers and 200 um a gate, at least the four-bit minimum. Each
+# gate switches with its unit's clock, so fewer gates draw less; a gate of up to 32 registers left gates of very
+# different loads in one unit, whose early ones took delay cells behind them past the buffer target. The history
+# writer's and the converter port's gates keep at most 8: with more, the leaf buffers behind the weak gate cell
+# lay late where the balancing could not bring them in
+set bank_gate_bits 16
+set bank_gate_unit_bits {u_core.u_hist_writer. 8 u_core.u_cnv_port. 8}
 set bank_gate_span 200.0
 set bank_gate_min_bits 4
 

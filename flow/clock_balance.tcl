@@ -13,6 +13,9 @@
 #  - a group of sinks above the top by more than balance_late moves, with the buffer or bank gate that drives
 #    it, to an earlier tree net of the same gated domain within balance_reach um that has room for a load
 #    (none where balance_reach is 0), and goes back where it or the new net's sinks then lie later;
+#  - with balance_early_moves set, a bank gate whose registers all lie below the bottom by more than balance_late
+#    moves to a later tree net of its domain within balance_reach um, and goes back where it then lies no nearer
+#    the band or passes the top, or the new net's sinks pass the top;
 #  - from the root down, where the whole subtree below a clock cell lies early and can be made later without
 #    passing the top, the cell is made smaller, or a clock gate's leaf buffers take another size, or where no
 #    size brings the subtree into the band, it gets a delay cell ahead of it (behind it, if it is a clock
@@ -958,6 +961,90 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     if {$returned} {
         balance_update
         set ::balance_ranges [dict create]
+    }
+
+    # Early bank gates: with balance_early_moves set, a gate whose registers all lie below the band's bottom by
+    # more than balance_late moves to a later tree net of its domain within balance_reach um, the one that brings
+    # its earliest register nearest the bottom with its latest at least 0.02 ns below the top, in place of a delay
+    # cell behind it. It goes back where its earliest register then lies no later, its latest passes the top, or
+    # its new net's other sinks pass the top.
+    if {[info exists ::balance_early_moves] && $::balance_early_moves && $balance_reach > 0} {
+        set early_moved {}
+        foreach unit [dict keys $groups] {
+            if {![balance_is_gate $unit] || [dict exists $taken [[balance_input $unit] getNet]]} {
+                continue
+            }
+            set members [dict get $groups $unit]
+            set low [tcl::mathfunc::min {*}[lmap sink $members {lindex $sink 1}]]
+            set high [tcl::mathfunc::max {*}[lmap sink $members {lindex $sink 2}]]
+            if {$low >= $floor - $balance_late} {
+                continue
+            }
+            set input [balance_input $unit]
+            set current [$input getNet]
+            set domain [balance_domain $current]
+            set input_arrival [balance_latency [get_pins [$unit getName]/[[$input getMTerm] getName]]]
+            lassign [$unit getLocation] ux uy
+            set best ""
+            set best_low $low
+            foreach entry $tree_nets {
+                lassign $entry net arrival x y driver
+                if {$net eq $current || [dict exists $taken $net] || [balance_loads $net] >= 8} {
+                    continue
+                }
+                set distance [expr {(abs($x - $ux) + abs($y - $uy)) / double($balance_dbu)}]
+                if {$distance > $balance_reach} {
+                    continue
+                }
+                set gain [expr {$arrival + $distance * $balance_wire_delay - $input_arrival}]
+                if {$gain <= 0 || $high + $gain > $ceiling - 0.02 || $low + $gain <= $best_low} {
+                    continue
+                }
+                if {[balance_domain $net] ne $domain || [balance_below $net $unit]} {
+                    continue
+                }
+                set best $net
+                set best_low [expr {$low + $gain}]
+            }
+            set note [format "clock balance: %s %d sinks %.3f to %.3f" [$unit getName] [llength $members] $low $high]
+            if {$best ne ""} {
+                puts "$note: early, to [$best getName], [format %.3f [expr {$best_low - $low}]] later by estimate"
+                dict set taken $best 1
+                dict set taken $current 1
+                lassign [balance_subtree $best] - best_high - best_pins
+                lappend early_moved [list $unit $input $current $low [lmap sink $members {lindex $sink 0}] \
+                    [expr {max($best_high, $ceiling)}] $best_pins]
+                $input disconnect
+                $input connect $best
+                incr moves
+                incr balance_moved
+            }
+        }
+        if {[llength $early_moved]} {
+            balance_update
+            set ::balance_ranges [dict create]
+            set returned 0
+            foreach entry $early_moved {
+                lassign $entry unit input old low pins bound others
+                lassign [balance_measure $pins] new_low new_high
+                lassign [balance_measure $others] - others_high
+                if {$new_low > $low && $new_high <= $ceiling && $others_high <= $bound} {
+                    continue
+                }
+                puts [format "clock balance: %s back on %s, earliest %.3f and latest %.3f after the move against %.3f, its new net's latest %.3f" \
+                    [$unit getName] [$old getName] $new_low $new_high $low $others_high]
+                $input disconnect
+                $input connect $old
+                incr returned
+                incr balance_moved -1
+            }
+            if {$returned} {
+                balance_update
+            }
+            # the subtrees below see the latencies after the moves
+            set sinks [balance_sinks]
+            balance_sink_map $sinks
+        }
     }
 
     # early subtrees
