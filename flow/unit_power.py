@@ -249,7 +249,7 @@ def main():
     header = (f"{'unit':40} {'regs':>5} {'mW':>6} {'cells':>6} {'mW':>6} {'gates':>5} {'mW':>6} {'tree':>5} {'mW':>6} "
               f"{'macros':>6} {'total':>7}")
     if earlier:
-        header += f" | {options.against_label:>10}: {'regs':>5} {'cells':>6} {'gates':>6} {'total':>7} {'change':>7}"
+        header += f" | {options.against_label}: {'regs':>5} {'mW':>6} {'gates':>5} {'mW':>6} {'cell mW':>7} {'total':>7} {'change':>7}"
     print(header)
     empty = {kind: [0, 0.0] for kind in kinds}
     for unit in sorted(set(rows) | set(earlier)):
@@ -261,8 +261,10 @@ def main():
         if earlier:
             before = earlier.get(unit, empty)
             before_total = sum(before.get(kind, [0, 0.0])[1] for kind in kinds)
-            line += (f" | {'':>10}  {before.get('registers', [0, 0])[1]:5.3f} {before.get('logic', [0, 0])[1]:6.3f} "
-                     f"{before.get('gates', [0, 0])[1]:6.3f} {before_total:7.3f} {line_total - before_total:+7.3f}")
+            pad = " " * len(options.against_label)
+            line += (f" | {pad}  {before.get('registers', [0, 0])[0]:5d} {before.get('registers', [0, 0])[1]:6.3f} "
+                     f"{before.get('gates', [0, 0])[0]:5d} {before.get('gates', [0, 0])[1]:6.3f} "
+                     f"{before.get('logic', [0, 0])[1]:7.3f} {before_total:7.3f} {line_total - before_total:+7.3f}")
         print(line)
     if options.instances:
         with open(options.instances, "w") as handle:

@@ -95,3 +95,17 @@ chip_r25_d,chip,6,final (flow),,,,,,,"chip_r25_b with bank gates of at most 100 
 chip_r25_c,chip,6,final (sign-off power clocks slack electrical routing),0.206,0.000,0.078,,,,"chip_r25_b with late subtrees wider than the band sized by their driver (8b45a0c), the release candidate: tree stage 0.280 ns, routed balancing 0.230 and 0.208 ns in two rounds; 1,678 buffers, inverters and delay cells on clock nets; own register skew 0.231 ns; clock network 6.467 mW, workload 69.517 mW; behind the unit gates 389 cells and 2.376 mW"
 release_2.5_ba0c0a1,all,6,final (release sign-off),0.206,0.000,0.078,,0,938511,"the release: make signoff in a fresh clone at ba0c0a1, 2,797 s, every step passed: lane, mended lane and chip SIGNOFF PASS with --release (28, 28 and 31 checks), own checks (register skew 0.231 ns), gate count, four-state, model and unit benches, lock-step run, scan shift, documents, clock power and hand-off; chip final DEF 708b2f77 and GDS 32bbc067, the candidate chip_r25_c byte for byte; power 69.52 mW, clock network 6.47 mW"
 release_2.5.1_27cc908,all,6,final (release sign-off),0.206,0.000,0.078,,0,938511,"make signoff in a fresh clone at 27cc908, 3,115 s, every step passed: lane, mended lane and chip SIGNOFF PASS with --release (28, 28 and 31 checks); release 2.5's chip byte for byte (final DEF 708b2f77, GDS 32bbc067); tests and documents changed: mutants 93.3% and 95% with the resets run's frames cut by rst_n; power 69.52 mW, clock network 6.47 mW"
+chip_r26_a,chip,6,final (sign-off power clocks slack electrical routing),0.211,0.000,0.058,,,,"release 2.5's synthesis with bank gates of at most 32 registers and 8 in the history writer and the converter port (796 gates): tree stage 0.312 ns and 1,751 buffers, routed balancing 0.208 ns and 1,768 buffers (target at most 1,751; 94 early gates with a delay cell behind them); clock network 5.957 mW, workload 68.992 mW; own register skew 0.220 ns"
+chip_r26_b,chip,6,final (flow),,,,,,,"chip_r26_a without the sizing of late subtrees wider than the band: tree stage 0.305 ns and 1,752 buffers, routed 0.239 ns and 1,776 buffers; not signed off"
+chip_r26_c,chip,6,global route (flow),,,,,,,"chip_r26_a with that sizing only within 256 registers: tree stage 0.312 ns and 1,751 buffers, estimate 6.20 mW; stopped at global route"
+chip_r26_d,chip,6,global route (flow),,,,,,,"release 2.5's bank gates of at most 8 registers with that sizing only within 256 registers: tree stage 0.273 ns and 1,672 buffers, trunk 32 cells, estimate 6.58 mW on placement; stopped at global route"
+chip_r26_e,chip,6,final (flow),,,,,,,"bank gates of at most 16 registers everywhere (799 gates), release 2.5's balancing: tree stage 0.213 ns and 1,718 buffers, routed balancing 0.271 ns after three rounds, estimate 6.58 mW; not signed off"
+chip_r26_f,chip,6,final (flow),,,,,,,"chip_r26_a with a tree-stage band of 0.16 ns: tree stage 1,741 buffers, routed 0.225 ns and 1,776 buffers"
+chip_r26_g,chip,6,final (flow),,,,,,,"chip_r26_a with a size within 0.02 ns of the band taken before a delay cell: tree stage 1,749 buffers, routed 0.214 ns and 1,770 buffers"
+chip_r26_h,chip,6,detailed route (flow),,,,,,,"chip_r26_a with sg13g2_buf_1 among the bank gates' leaf sizes: tree stage 1,750 buffers; stopped after routing"
+chip_r26_i,chip,6,routed balancing (flow),,,,,,,"chip_r26_a with f, g and h together: tree stage 0.317 ns and 1,740 buffers, routed 0.293 ns after one round; stopped"
+chip_r26_j,chip,6,routed balancing (flow),,,,,,,"chip_r26_a with early bank gates moved to a later tree net before a delay cell: 17 moves kept, 101 delay cells against 111, tree stage 0.312 ns and 1,744 buffers, routed 0.437 ns after one round; stopped"
+chip_r26_k,chip,6,final (sign-off power clocks slack electrical routing),0.198,0.000,0.066,,,,"bank gates of at most 16 registers and 8 in the history writer and the converter port (819 gates) with early bank gates moved (02538dc): tree stage 0.228 ns and 1,718 buffers, routed 0.207 ns in three rounds and 1,731 buffers, 825 clock gates; clock network 6.113 mW, workload 69.155 mW; own register skew 0.204 ns; the release candidate"
+chip_r26_l,chip,6,routed balancing (flow),,,,,,,"as chip_r26_k with 12 registers (864 gates): tree stage 0.241 ns and 1,796 buffers, routed 0.213 ns and 1,814 buffers; stopped"
+chip_r26_m,chip,6,routed balancing (flow),,,,,,,"chip_r26_j with f, g and h: tree stage 0.317 ns and 1,732 buffers, routed 0.284 ns after two rounds; stopped"
+chip_r26_k_record,chip,6,final (sign-off with --record),0.199,0.000,0.066,,0,930420,"chip_r26_k rebuilt with make chip-final at 02538dc (placement, tree-stage and final DEF equal chip_r26_k's; final DEF md5 972defd8, GDS 5c63ef15): SIGNOFF PASS, 30 checks, figures recorded in runs/signoff.csv; power 69.155 mW; 4,089 s at 8 cores beside the kit's DRC deck"

@@ -2,19 +2,19 @@ name,figure,value
 chip,bench_lag_cycles,8464
 chip,bench_report_latency_cycles,7
 chip,bench_track_cycles,43420
-chip,cell_area_um2,938511
+chip,cell_area_um2,930423
 chip,core_area_um2,3.89454e+06
 chip,die_area_um2,7.04372e+06
 chip,excepted_endpoints,493
 chip,exceptions,22
-chip,hold_slack_ns,0.078308
+chip,hold_slack_ns,0.065568
 chip,max_delays_ns,118.332
 chip,period_ns,8.333
-chip,power_mw,69.5168
-chip,setup_slack_ns,0.20591
+chip,power_mw,69.1551
+chip,setup_slack_ns,0.198496
 chip,synth_cells,44868
-chip,timed_endpoints,35194
-chip,wire_length_um,4.36852e+06
+chip,timed_endpoints,34748
+chip,wire_length_um,4.35704e+06
 chip_eco,bench_lag_cycles,8464
 chip_eco,bench_report_latency_cycles,7
 chip_eco,bench_track_cycles,43420
