@@ -2,7 +2,7 @@
 Release 2.6
 ===========
 
-Release 2.6 is a new layout of the chip from release 2.5's RTL and synthesis, whose clock tree gives back the power that release 2.5's tree spent on bank gates and trunk drivers. The RTL, the constraints, the floorplan and the register map (``VERSION`` 0x0306) are unchanged; the synthesised netlist is release 2.5's, byte for byte. The lane is release 2.2's, byte for byte (DEF 43f32c67, GDS ff94e669), and the chip holds its mended copy (GDS 7022f1dc).
+Release 2.6 is commit f2f238d, a new layout of the chip from release 2.5's RTL and synthesis, whose clock tree gives back the power that release 2.5's tree spent on bank gates and trunk drivers. The RTL, the constraints, the floorplan and the register map (``VERSION`` 0x0306) are unchanged; the synthesised netlist is release 2.5's, byte for byte. The lane is release 2.2's, byte for byte (DEF 43f32c67, GDS ff94e669), and the chip holds its mended copy (GDS 7022f1dc).
 
 The bounds
 ==========
@@ -178,3 +178,43 @@ Failed or unchecked
 
 - The power by unit is an attribution: a cell shared by two units goes to their common parent, and a unit's figure moves with the layout's buffering. For example, ``u_doppler_rot``'s other cells draw 3.958 mW against release 2.3's 4.002 mW, with no change to its RTL.
 - The early-gate move was tried on two placements: it kept 17 moves on the 32-register placement, and it is part of the released run. Its effect alone was not measured on the 16-register placement.
+
+Release run
+===========
+
+One ``make signoff RUN_NAME=release_2.6`` in a fresh clone at f2f238d with an empty build folder passed every step in 3,448 s. The chip's final DEF (md5 972defd8) and GDS (md5 5c63ef15) are ``chip_r26_k``'s, byte for byte; the lane's DEF 43f32c67 and GDS ff94e669 and the mended lane's GDS 7022f1dc are release 2.2's. The kit's DRC deck ran beside it.
+
+.. code-block:: text
+
+   lane-final             23 s
+   chip-final            710 s
+   lane-signoff           61 s     SIGNOFF PASS --release, 28 checks
+   lane_mended-signoff    40 s     SIGNOFF PASS --release, 28 checks
+   chip-signoff         2150 s     SIGNOFF PASS --release, 31 checks
+   own-checks             30 s     flat timing, register skew 0.204 ns and its selftest (0.427 ns with the probe), common path, IR, utilization
+   clock-gating           39 s     1,290 registers behind unit gates, 5,420 behind 819 bank gates (1,161 at synthesis); selftest
+   fourstate               1 s
+   model-units           302 s
+   lockstep               65 s     20 of 20 cases and 3 of 3 testbench runs
+   scan-shift              2 s
+   bus-plan, pad-list, release-reports, clock-power   7 s
+   unit-power              5 s     and its selftest
+   handoff                13 s
+   total                3448 s
+
+Sign-off reads func setup +0.198 ns and hold +0.066 ns, shift setup +13.027 ns and hold +0.066 ns, power 69.155 mW with 6.113 mW in the clock network, coverage 95.3% of lines and 91.9% of branches, mutants 93.3% and 95% with the three survivors of release 2.5.1, and 44,868 cells at synthesis. The flat timing reads func setup +0.197 ns and hold +0.066 ns at the fast corner; the shift repair put 41 delay cells on 18 pad nets (release 2.5: 46); utilization is 52.7% placed and 54.5% routed; static IR drop on VDD is 0.836% at the chip and 0.993% with the lane added.
+
+CI passed 10 of 10 in a fresh clone at 02538dc, the flow's commit and the last that changes a check, with an empty HOME, in 1,363 s by its parts.
+
+Kit DRC by hand
+===============
+
+The kit's full deck ran by hand on release 2.6's GDS (the candidate's, md5 5c63ef15), its tables side by side (``make kit-deck``), beside the candidate's sign-off and the release run:
+
+.. code-block:: text
+
+   table    seconds  exit  markers  rules
+   main        4229     0      780  Pad.fR 748 (M2 419, M3 61, M4 61, M5 61, TM1 61, TM2 85), metal1_pin_Offgrid 32
+   density      553     0        0
+
+These are release 2.5's counts by rule. The extra table had not ended when this record was written; on release 2.5's GDS it found 576 ``Pad.kR`` and 8 ``Pad.d1R`` in the bond pad.

@@ -109,3 +109,4 @@ chip_r26_k,chip,6,final (sign-off power clocks slack electrical routing),0.198,0
 chip_r26_l,chip,6,routed balancing (flow),,,,,,,"as chip_r26_k with 12 registers (864 gates): tree stage 0.241 ns and 1,796 buffers, routed 0.213 ns and 1,814 buffers; stopped"
 chip_r26_m,chip,6,routed balancing (flow),,,,,,,"chip_r26_j with f, g and h: tree stage 0.317 ns and 1,732 buffers, routed 0.284 ns after two rounds; stopped"
 chip_r26_k_record,chip,6,final (sign-off with --record),0.199,0.000,0.066,,0,930420,"chip_r26_k rebuilt with make chip-final at 02538dc (placement, tree-stage and final DEF equal chip_r26_k's; final DEF md5 972defd8, GDS 5c63ef15): SIGNOFF PASS, 30 checks, figures recorded in runs/signoff.csv; power 69.155 mW; 4,089 s at 8 cores beside the kit's DRC deck"
+release_2.6_f2f238d,all,6,final (release sign-off),0.198,0.000,0.066,,0,930420,"the release: make signoff in a fresh clone at f2f238d, 3,448 s, every step passed: lane, mended lane and chip SIGNOFF PASS with --release (28, 28 and 31 checks), own checks (register skew 0.204 ns), gate count, four-state, model and unit benches, lock-step 20 of 20 cases and 3 of 3 runs, scan shift, documents, clock power, power by unit and hand-off; chip final DEF 972defd8 and GDS 5c63ef15 (md5), the candidate chip_r26_k byte for byte; power 69.155 mW, clock network 6.113 mW; 1,731 buffers on clock nets, 825 clock gates"
