@@ -17,7 +17,7 @@ Release 2.5 held every bank gate to eight registers, so that the history writer'
 - the 287 more gates drew 0.21 mW (1,048 gates and unit gates, 0.912 mW);
 - the tree builder, given 1,042 gate sinks, built a trunk of 32 cells drawing 0.839 mW. With 32 registers a gate (run ``chip_r26_a`` below), the trunk had 22 cells and drew 0.537 mW.
 
-On placement with the release 2.5 settings and the wider subtree sizing limited to 256 registers (run ``chip_r26_d``), the trunk was already 32 cells and the estimate 6.58 mW. The sizing of late subtrees wider than the band was therefore not what raised the trunk. Limiting that sizing to 256 registers, or taking it out, changed the tree stage's spread by less than 0.01 ns on the 32-register placement (runs ``chip_r26_a`` to ``chip_r26_c``).
+At the tree stage of run ``chip_r26_d`` (eight registers a gate, with the sizing of wider subtrees kept within 256 registers), the trunk already had 32 cells and the estimate read 6.58 mW. The sizing of late subtrees wider than the band was therefore not what raised the trunk. Limiting that sizing to 256 registers, or taking it out, changed the tree stage's spread by less than 0.01 ns on the 32-register placement (runs ``chip_r26_a`` to ``chip_r26_c``).
 
 Release 2.5's record gives run ``chip_r25_b`` (eight registers a gate, no sizing of wider subtrees) as 1,042 gates and 6.209 mW. Its build folder is still on this machine. The placement and tree stage there hold 1,048 clock gates, but the final DEF that its sign-off read (sha256 d848d248) holds 776, the count of 32-register gates. The 6.209 mW figure may therefore belong to a layout of 32-register gates, and this release does not rely on it.
 
@@ -159,7 +159,7 @@ Power by unit against release 2.3
 
 ``flow/unit_power.py`` (``make unit-power``) gives every instance of the netlist that sign-off read to a unit of the RTL. Registers, SRAMs and lanes go by their names. Every other cell goes to the nearest common unit of what its output reaches. The clock cells are split into bank gates with the cells behind them, and the rest of the tree. Release 2.3's split (``runs/unit_power_2.3.json``) was written from release 2.3 rebuilt at 71c809c (base DEF md5 6372580c, release 2.2's) and its sign-off power check, which read 69.299 mW and 6.381 mW, the figures of its record.
 
-Release 2.5 added its logic to the detector: the fold's registers and the sweep's wait in ``u_detector``, and the whole lags in ``u_cross_code``'s lag memory. The measurement queue's copies are built only at eight and ten lanes. Against release 2.4, whose RTL lacks release 2.5's mend alone, those two units of ``chip_r26_k`` hold:
+Release 2.5 added its logic to the detector: the fold's registers and the sweep's wait in ``u_detector``, and the whole lags in ``u_cross_code``'s lag memory. The measurement queue's copies are built only at eight and ten lanes. Against release 2.4, whose RTL lacks release 2.5's mend alone, those two units of ``chip_r26_k`` hold the figures below. Release 2.4's rows come from the same script run on its release run's sign-off output (``release_2.4`` at 7b98695), which is not committed.
 
 .. code-block:: text
 
