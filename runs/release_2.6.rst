@@ -216,5 +216,6 @@ The kit's full deck ran by hand on release 2.6's GDS (the candidate's, md5 5c63e
    table    seconds  exit  markers  rules
    main        4229     0      780  Pad.fR 748 (M2 419, M3 61, M4 61, M5 61, TM1 61, TM2 85), metal1_pin_Offgrid 32
    density      553     0        0
+   extra      10358     0      584  Pad.kR 576, Pad.d1R 8
 
-These are release 2.5's counts by rule. The extra table had not ended when this record was written; on release 2.5's GDS it found 576 ``Pad.kR`` and 8 ``Pad.d1R`` in the bond pad.
+The counts by rule and by cell equal those on release 2.5's GDS. All 748 ``Pad.fR`` markers lie in the top cell within 143 um of the die's edge, where each bond pad abuts its pad cell; the core starts 340 um in. ``Pad.d1R`` and ``Pad.kR`` lie in the bond pad cell and its drawing, and ``metal1_pin_Offgrid`` in the SRAMs' ``RM_IHPSG13_1P_BLDRV``. The deck found no fill or density marker, and none in the project's wiring. The recommended pad rules stay, since moving the bond pads changes the base layers. Nothing is waived.

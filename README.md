@@ -41,7 +41,7 @@ Figures below come from the release run `release_2.6` at commit f2f238d; runs/ru
 | Static IR drop | 2% per rail (1.6% chip, 0.4% lane) | VDD: chip 0.836%, lane 0.157%, 0.993% added; VSS chip 0.762%, lane 0.060% | sign-off ir, `make own-checks` |
 | Signal layers | Metal1 to Metal5 | lane Metal2 to Metal4, chip Metal1 to Metal5 | sign-off routing |
 | Seal ring, fill, density | present, density passing | passing | sign-off drc |
-| DRC and LVS | clean | clean at every level by sign-off; the kit's full deck by hand on release 2.5's GDS: 756 recommended pad-rule markers from the pad ring's placement and 608 inside the kit's own cells, none in the project's wiring or fill; on release 2.6's GDS its main and density tables give the same 780 and 0 markers, and its extra table had not ended at this commit | sign-off drc, lvs |
+| DRC and LVS | clean | clean at every level by sign-off; the kit's full deck by hand on release 2.5's GDS: 756 recommended pad-rule markers from the pad ring's placement and 608 inside the kit's own cells, none in the project's wiring or fill; on release 2.6's GDS the same 1,364 markers by rule and by cell | sign-off drc, lvs |
 | Coverage | 90% lines and branches | 95.3% lines, 91.9% branches; lane 100% | sign-off coverage |
 | Mutants | 85% of all, 70% of control | 93.3% and 95%; lane 96.7% and 100% | sign-off mutants, `--release` |
 | Sign-off at every level | SIGNOFF PASS | lane, mended lane and chip PASS, all `--release` | runs/release_2.6.rst |
@@ -50,7 +50,7 @@ Open at this commit:
 
 - **Power by unit** is an attribution (`make unit-power`): a cell shared by two units goes to their common parent, and a unit's figure moves with the layout's buffering; `u_doppler_rot`'s other cells, for example, draw 3.958 mW against release 2.3's 4.002 mW with no change to its RTL. The figure for release 2.5's logic (0.088 mW against release 2.4) therefore bounds nothing, and no bound was raised by it.
 - **The buffer target holds by 20 cells** (1,731 against at most 1,751). Bank gates of up to 32 registers drew 0.16 mW less in the clock network (run `chip_r26_a`, 5.957 mW) but gave 1,768 buffers, because their early gates took delay cells; the move of early gates to later nets, part of the released flow, was measured alone only on that placement, where it kept 17 moves (runs/release_2.6.rst).
-- **Kit DRC by hand.** On release 2.6's GDS (md5 5c63ef15) the kit's main table gave 780 markers, 748 `Pad.fR` and 32 `metal1_pin_Offgrid`, as on release 2.5's, and its density table none; its extra table, which found release 2.5's 584 `Pad.kR` and `Pad.d1R`, had not ended at this commit. The kit's full deck on release 2.5's GDS (32bbc067; `make kit-deck`, tables side by side, 8,839 s) found 1,364 markers, by rule and by cell the same as on release 2.3's GDS. 756 are recommended pad rules where each bond pad abuts its pad cell, which the pad ring's placement makes: 748 `Pad.fR`, all within 147 um of the die's edge, and 8 `Pad.d1R`. 608 lie inside the kit's own cells: 576 `Pad.kR` in the bond pad and 32 `metal1_pin_Offgrid` in the SRAMs' bit-line driver. The deck found no fill or density marker. None is waived (runs/release_2.5.1.rst).
+- **Kit DRC by hand.** On release 2.6's GDS (md5 5c63ef15; `make kit-deck`, tables side by side, 10,358 s) the kit's full deck found 1,364 markers, by rule and by cell those of release 2.5's GDS: 748 `Pad.fR` in the top cell, all within 143 um of the die's edge, 32 `metal1_pin_Offgrid` in the SRAMs' bit-line driver, 576 `Pad.kR` and 8 `Pad.d1R` in the bond pad, and no fill or density marker (runs/release_2.6.rst). The kit's full deck on release 2.5's GDS (32bbc067; `make kit-deck`, tables side by side, 8,839 s) found 1,364 markers, by rule and by cell the same as on release 2.3's GDS. 756 are recommended pad rules where each bond pad abuts its pad cell, which the pad ring's placement makes: 748 `Pad.fR`, all within 147 um of the die's edge, and 8 `Pad.d1R`. 608 lie inside the kit's own cells: 576 `Pad.kR` in the bond pad and 32 `metal1_pin_Offgrid` in the SRAMs' bit-line driver. The deck found no fill or density marker. None is waived (runs/release_2.5.1.rst).
 - **The lane's own fill** keeps 0.42 um inside the layout's extent, not the outline. The chip holds the mended copy (build/lane_mended), and the lane's fill script is left as it is so that the lane keeps release 2.2's bytes.
 - **The fault tests' limits.** The ten-lane burst tests run in the detector's unit bench, with `meas_assoc`'s association inputs tied off, since the chip is built with six lanes. The system testbench's twelve runs also run on the RTL at eight and ten lanes with the cases that the model writes for those widths (`make wide-system`, in CI), but `code_en_lanes`, and `crosscode_groups` at ten lanes, are left out there, since their own purpose checks are written for six lanes, and the burst of the ten-lane fault is built only in the unit bench; the eight-lane margin of the head-read queue (38 cycles) was measured on the bench's burst, not proved, and eight lanes now keep copies instead. The SPI fault of release 2.4 is tested in the SPI unit bench and in the system testbench's `resets` run, whose frames cut by `rst_n` end in a whole write (added after release 2.5's sign-off run). The close-out sweep can still fill the measurement queue and set `MEAS_OVERFLOW`, because it declares a code every 5 cycles.
 - **The fold's deadline** rests on a measured margin: the longest fold (every group but the first left out, all of their codes holding a peak) took 459 cycles against 768 to the next lag's store, and a simulation assertion checks it in every run. No proof bounds it under every pattern of passes.
